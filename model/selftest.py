@@ -1,0 +1,242 @@
+# Reference model self-checks
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import petunia_model as model
+
+SEED = 11
+
+# Error limits of the fixed-point transforms against floating point
+SCALED_LIMIT = 6.0
+UNSCALED_LIMIT = 96.0
+
+failures = []
+
+
+def check(name, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
+    if not passed:
+        failures.append(name)
+
+
+def random_block(generator, sigma):
+    real = np.clip(np.round(generator.normal(0.0, sigma, model.FFT_POINTS)), -32768, 32767)
+    imag = np.clip(np.round(generator.normal(0.0, sigma, model.FFT_POINTS)), -32768, 32767)
+    return real.astype(np.int64), imag.astype(np.int64)
+
+
+def check_twiddles():
+    worst = 0
+    for inverse in (False, True):
+        sign = 1.0 if inverse else -1.0
+        for index in range(256):
+            angle = 2.0 * np.pi * index / model.FFT_POINTS
+            expected = (round(32767 * np.cos(angle)), round(sign * 32767 * np.sin(angle)))
+            worst = max(worst, abs(model.twiddle(index, inverse)[0] - expected[0]),
+                        abs(model.twiddle(index, inverse)[1] - expected[1]))
+    check("twiddles", worst == 0, f"quarter-wave table against the direct formula, worst difference {worst}")
+
+
+def check_transforms(generator):
+    worst_forward = 0.0
+    worst_inverse = 0.0
+    worst_unscaled = 0.0
+    for trial in range(10):
+        real, imag = random_block(generator, 6000.0)
+        result_re, result_im = model.natural_order(*model.fft512(real, imag, inverse=False, scaled=True))
+        reference = np.fft.fft(real + 1j * imag) / model.FFT_POINTS
+        worst_forward = max(worst_forward, np.max(np.abs(result_re + 1j * result_im - reference)))
+
+        result_re, result_im = model.natural_order(*model.fft512(real, imag, inverse=True, scaled=True))
+        reference = np.fft.ifft(real + 1j * imag)
+        worst_inverse = max(worst_inverse, np.max(np.abs(result_re + 1j * result_im - reference)))
+
+        # Unscaled forward on a correlator-like block of 39 words
+        sparse_re = np.zeros(model.FFT_POINTS, dtype=np.int64)
+        sparse_im = np.zeros(model.FFT_POINTS, dtype=np.int64)
+        sparse_re[:39] = generator.integers(-300, 300, 39)
+        sparse_im[:39] = generator.integers(-300, 300, 39)
+        result_re, result_im = model.natural_order(*model.fft512(sparse_re, sparse_im, inverse=False, scaled=False))
+        reference = np.fft.fft(sparse_re + 1j * sparse_im)
+        worst_unscaled = max(worst_unscaled, np.max(np.abs(result_re + 1j * result_im - reference)))
+    check("forward scaled", worst_forward <= SCALED_LIMIT,
+          f"worst error {worst_forward:.2f} LSB against DFT/512 (limit {SCALED_LIMIT})")
+    check("inverse scaled", worst_inverse <= SCALED_LIMIT,
+          f"worst error {worst_inverse:.2f} LSB against IDFT (limit {SCALED_LIMIT})")
+    check("forward unscaled", worst_unscaled <= UNSCALED_LIMIT,
+          f"worst error {worst_unscaled:.2f} LSB against DFT of 39 words (limit {UNSCALED_LIMIT})")
+
+
+def check_split_inverse(generator):
+    h_re, h_im = random_block(generator, 4000.0)
+    whole_re, whole_im = model.fft512(h_re, h_im, inverse=True, scaled=True)
+    rx_re, rx_im, tx_re, tx_im = model.split_inverse(h_re, h_im)
+    same = (np.array_equal(whole_re[:256], rx_re) and np.array_equal(whole_im[:256], rx_im)
+            and np.array_equal(whole_re[256:], tx_re) and np.array_equal(whole_im[256:], tx_im))
+    check("split inverse layout", same, "pair-by-pair stages equal the 512-point inverse word for word")
+
+    # Find h(n) where the layout says it is
+    natural_re, natural_im = model.natural_order(whole_re, whole_im)
+    misplaced = 0
+    for sample in range(model.FFT_POINTS):
+        pair, local = model.inverse_output_location(sample)
+        stored = (rx_re[local], rx_im[local]) if pair == "RX" else (tx_re[local], tx_im[local])
+        misplaced += stored != (natural_re[sample], natural_im[sample])
+    reference = np.fft.ifft(h_re + 1j * h_im)
+    error = np.max(np.abs(natural_re + 1j * natural_im - reference))
+    check("split inverse values", misplaced == 0 and error <= SCALED_LIMIT,
+          f"{misplaced} samples misplaced, worst error {error:.2f} LSB against IDFT")
+
+    # Banks alternate with the parity of the index
+    banks = [model.pair_location(index)[0] for index in range(model.FFT_POINTS)]
+    alternate = all(banks[index] != banks[index + 256] for index in range(256))
+    check("pair parity", alternate, "operands of every first-stage butterfly lie in different banks")
+
+
+def check_divide():
+    sxd_re = np.array([10000, -10000, 1 << 30, -(1 << 30), 5 << 20], dtype=np.int64)
+    sxd_im = np.array([-3000, 3000, 0, 0, 1], dtype=np.int64)
+    sdd = np.array([30000, 30000, 256, 256, 16 << 8], dtype=np.int64)
+    mean, count, total = model.mean_spectrum(sdd, 16)
+    averaged = (mean, count, total) == (30000, 2, 60000)
+    h_re, h_im = model.divide(sxd_re, sxd_im, sdd, 16, mean)
+    first = list(h_re[:2]) == [2, -2] and list(h_im[:2]) == [0, 0]
+    floored = list(h_re[2:]) == [0, 0, 0] and list(h_im[2:]) == [0, 0, 0]
+    h_re, h_im = model.divide(np.array([1 << 30, -(1 << 30)]), np.array([0, 0]), np.array([1000, 1000]), 0, 1000)
+    saturated = list(h_re) == [32767, -32768]
+    empty = model.mean_spectrum(np.array([256, 300]), 1) == (0, 0, 0)
+    h_re, h_im = model.divide(np.array([5000, 6000]), np.array([0, 0]), np.array([256, 300]), 1, 0)
+    empty = empty and list(h_re) == [0, 0]
+    check("divide", averaged and first and floored and saturated and empty,
+          f"mean over bins above the floor {averaged}, truncation toward zero {first}, floor {floored},"
+          f" saturation {saturated}, no bin above the floor {empty}")
+
+
+def check_averaging():
+    shifts = [model.averaging_shift(block, 4) for block in range(20)]
+    expected = [0, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4]
+    warmup = [block for block in range(20) if model.warming_up(block, 4)]
+    short = [block for block in range(6) if model.warming_up(block, 2)]
+    loads = model.average(np.array([5]), np.array([-5]), np.array([7]),
+                          np.array([3]), np.array([-3]), np.array([2]), np.array([1]), 0)
+    loaded = [int(loads[0][0]), int(loads[1][0]), int(loads[2][0])] == [3 << 16, -3 << 16, 5]
+    step = model.average(np.array([0]), np.array([0]), np.array([100]),
+                         np.array([1]), np.array([-1]), np.array([0]), np.array([0]), 2)
+    floored = [int(step[0][0]), int(step[1][0]), int(step[2][0])] == [16384, -16384, 75]
+    passed = shifts == expected and warmup == list(range(15)) and short == [0, 1, 2] and loaded and floored
+    check("averaging", passed,
+          f"shifts {shifts[:16]}, warm-up blocks {warmup[0]}..{warmup[-1]} at AVG_SHIFT 4, "
+          f"{short} at 2, load {loaded}, floor of the difference {floored}")
+
+
+def check_converter():
+    accumulator = 0
+    for sample in range(4000):
+        hp, accumulator = model.dc_removal(300 << 4, accumulator, 6)
+    settled = abs(hp) <= 1
+    full = model.output_stage(32767, -32768, 48, False) == 2047
+    negative = model.output_stage(-32768, 32767, 48, False) == -2048
+    muted = model.output_stage(1000, 0, 32, True) == 0
+    unity = model.output_stage(1600, 0, 32, False) == 100
+    check("converter", settled and full and negative and muted and unity,
+          f"DC settles {settled} (hp {hp}), saturation {full and negative}, mute {muted}, unity gain {unity}")
+
+
+def check_correlator(generator):
+    tap_count = 13
+    hp_re = generator.integers(-20000, 20000, 512)
+    hp_im = generator.integers(-20000, 20000, 512)
+    past_re = generator.integers(-20000, 20000, 512 + tap_count - 1)
+    past_im = generator.integers(-20000, 20000, 512 + tap_count - 1)
+    rw_re, rw_im = model.correlate(hp_re, hp_im, past_re, past_im, tap_count)
+    mismatch = 0
+    for lag in (0, 5, 12):
+        sum_re = 0
+        sum_im = 0
+        for t in range(512):
+            d_re = int(past_re[t + tap_count - 1 - lag])
+            d_im = int(past_im[t + tap_count - 1 - lag])
+            sum_re += (int(hp_re[t]) * d_re + int(hp_im[t]) * d_im) >> 8
+            sum_im += (int(hp_im[t]) * d_re - int(hp_re[t]) * d_im) >> 8
+        mismatch += (model.sat16(sum_re >> 14) != rw_re[lag]) + (model.sat16(sum_im >> 14) != rw_im[lag])
+    check("correlator", mismatch == 0, f"{mismatch} words differ from a scalar evaluation")
+
+
+def check_peak():
+    taps_re = np.zeros(39, dtype=np.int64)
+    taps_im = np.zeros(39, dtype=np.int64)
+    taps_re[9] = 8192
+    taps_im[9] = -4096
+    taps_re[20] = -12288
+    register = model.tap_peak_register(taps_re, taps_im)
+    tie = model.tap_peak(np.array([100, -100]), np.array([0, 0]))
+    big = model.tap_peak(np.array([32767]), np.array([32767]))
+    passed = register == ((96 << 8) | 9) and tie == (0, 0) and big == (0, 255)
+    check("tap peak", passed, f"register 0x{register:04x}, tie {tie}, saturated {big}")
+
+
+def check_convergence():
+    """Closed loop from the register reset values: warm-up, gain ramp, converged taps."""
+    generator = np.random.default_rng(SEED)
+    s_i, s_q = model.multicarrier(generator, 16384)
+    chip = model.Chip()
+    coupling = {chip.registers["delay"] + 9: (8192, 4096)}
+    warmup = (1 << chip.registers["avg_shift"]) - 1
+    blocks = warmup + 20
+    slots = warmup * (512 + chip.warmup_gap_slots) + (blocks - warmup) * (512 + chip.gap_slots)
+    record = model.run_closed_loop(chip, s_i, s_q, coupling, slots)
+    done = [block for block in chip.blocks if "end_slot" in block]
+    quiet = all(block["gain_after"] == 8 and "load_slot" not in block for block in done[:warmup])
+    gains = [block["gain_after"] for block in done[warmup:]]
+    reached = 32 in gains
+    # Measure after the last load that a whole window follows
+    loaded = [number for number, block in enumerate(done) if block.get("load_slot", slots) + 512 <= slots]
+    if not loaded:
+        check("convergence", False, f"no tap load with a whole window after it, muted {chip.muted}")
+        return
+    last = done[loaded[-1]]
+    cancellation = model.cancellation_db(record, last["load_slot"], 512, last["gain_after"])
+    peak = last["peak"]
+    passed = (quiet and reached and not chip.muted and peak[0] == 9 and abs(peak[1] - 96) <= 12
+              and cancellation >= 10.0)
+    check("convergence", passed,
+          f"reset values: {warmup} warm-up blocks quiet {quiet}, gains after them {gains}, "
+          f"muted {chip.muted}; block {loaded[-1]}: TAP_PEAK {peak[0]}/{peak[1]}, "
+          f"cancellation {cancellation:.1f} dB (need no mute, gain 32, index 9, magnitude 96 +- 12, 10 dB)")
+
+
+def check_unmute():
+    chip = model.Chip(registers={"gain_min": 12})
+    chip.unmute()
+    chip.gain = 20
+    chip.unmute()
+    ignored = chip.gain == 20 and not chip.muted
+    check("unmute", ignored and chip.registers["avg_shift"] == 4 and chip.registers["floor"] == 2,
+          f"unmute while not muted leaves the gain at {chip.gain}; reset AVG_SHIFT "
+          f"{chip.registers['avg_shift']}, FLOOR {chip.registers['floor']}")
+
+
+def main():
+    generator = np.random.default_rng(SEED)
+    check_twiddles()
+    check_transforms(generator)
+    check_split_inverse(generator)
+    check_divide()
+    check_averaging()
+    check_converter()
+    check_correlator(generator)
+    check_peak()
+    check_unmute()
+    check_convergence()
+    if failures:
+        print(f"FAILED: {', '.join(failures)}")
+        sys.exit(1)
+    print("all model checks passed")
+
+
+if __name__ == "__main__":
+    main()
