@@ -147,6 +147,9 @@ module seq #(
     always @(*) begin
         standby_next = muted && flush_slots_reached && !bist_pending && !bist_req && !clear_pending;
         standby_next = standby_next && !bist_next && phase_next == PHASE_IDLE;
+
+        // Keep the lanes clocked until a loaded page has been swapped in
+        standby_next = standby_next && !swap_pending && !tap_swap;
     end
 
     // Phase state
