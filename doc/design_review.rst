@@ -7,14 +7,18 @@ concrete cases through it (areas and pin counts against the floorplan,
 timing budgets across boundaries and corners, clock and power plans, and the
 design's own hazards) and reported only faults that a failing case shows.
 Every finding below was fixed in the plan before the RTL was written, and
-the fixes are part of the design specification.
+the fixes are part of the design specification. The rows describe the design
+as built, with two cancellation lanes.
 
 A test is named as you run it. Testbench runs are named by their plusargs
-(``workload``, ``reflector``, ``startup``, ``stall``, ``spi_reset``,
-``resets``, ``spi``, ``guard``, ``bist``, ``dcgain``), sign-off checks by the
-check names of the sign-off command, and the project's own scripts by their
-make targets. A row marked "planned, not yet run" names a test that does not
-exist yet or has not passed yet.
+(``+test=workload``, ``reflector``, ``startup``, ``stall``, ``spi_reset``,
+``resets``, ``spi``, ``guard``, ``bist``, ``dcgain`` and ``mute``, with
+``+bist_fault=cap``, ``xspec``, ``spectrum`` or ``tap`` for the memory test
+with one stuck bit), sign-off checks by the check names of the sign-off
+command, and the project's own scripts by their make targets. A test marked
+"not yet run" exists but has no recorded result yet. One marked "planned,
+not yet run" does not exist yet. The reference model's self-test
+(``python3 -m model.selftest``) has been run and passes all 14 of its checks.
 
 
 First review
@@ -22,9 +26,9 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 30 22
+   :widths: 6 35 8 29 22
 
-   * - #
+   * - Item
      - Failing case
      - Severity
      - Fix, or the reason for none
@@ -37,10 +41,11 @@ First review
        canceller. With D = 0, tap 0 needs d(n), which depends on e(n).
      - serious
      - One convention throughout. Tap k multiplies d(n - D - k), the capture
-       pairs x(n) with d(n - D), D is 2 to 17, and e(n + 1) is computed
-       during the slot of x(n).
-     - testbench run ``reflector`` (one path at a known lag, tap peak at
-       that index, cancellation figure met). Planned, not yet run.
+       and the correlator pair x(n) with d(n - D - j), D is 2 to 17, and
+       e(n + 1) is computed during the slot of x(n).
+     - testbench runs ``reflector`` (path at lag D + 9, ``TAP_PEAK`` index 9,
+       cancellation figure met) and ``mute`` (path at lag 10, index
+       10 - D). Not yet run.
    * - 2
      - Startup and mute. The spectral memories, ``PREV`` and the tap banks
        hold power-up or BIST contents, so the first taps are random and
@@ -49,12 +54,13 @@ First review
        oscillates, mutes again, and the gain only ever steps down.
      - serious
      - The sequencer clears those memories after every reset and BIST.
-       ``taps_valid`` holds e(n) at zero until the first load, the first
-       block loads instead of averaging, averaging and new blocks stop while
-       muted, and an unmute starts at the minimum gain and climbs one step
-       per passing check.
-     - testbench run ``startup`` (reset, unmute, gain ramp, convergence).
-       Sign-off ``gatesim`` from random starts. Planned, not yet run.
+       ``taps_valid`` holds e(n) at zero until the first load. After a clear
+       the averaging memory grows from a load, and warm-up blocks load
+       nothing (second review, cases 1b and 1c). Averaging and new blocks
+       stop while muted, and an unmute starts at the minimum gain and climbs
+       one step per passing check.
+     - testbench run ``startup`` (reset, unmute, warm-up, exact gain ramp,
+       convergence). Sign-off ``gatesim`` from random starts. Not yet run.
    * - 3
      - DAC FIFO. With an offset of 3 the core path, once its own slot is
        counted, takes 38 to 39 core cycles against 39.4. An underrun check
@@ -64,11 +70,14 @@ First review
      - serious
      - Offset 4 (latency 6 sample periods), e(n) computed in the previous
        slot, the output register enabled by the synchronized core write
-       pointer, zero and a sticky flag on a miss, one entry written every
-       slot, muted or not.
-     - testbench runs ``workload`` (``latency_samples`` at several clock
-       phases) and ``stall`` (core stalled mid-traffic, zero output and the
-       sticky flag). Sign-off ``crossings``. Planned, not yet run.
+       pointer (one to three entries ahead and moving), zero and a sticky
+       flag on a miss, one entry written every slot, muted or not. The core
+       path is 12 core cycles in steady state against 26.
+     - testbench runs ``workload`` (``latency_samples``), ``stall`` (stalls
+       of 2 to 4 sample periods, zero output and the sticky flag), and
+       ``resets`` and ``spi_reset`` (latency after each reset). Every run
+       starts at a random phase of the three clocks. Sign-off
+       ``crossings``. Not yet run.
    * - 4
      - Scan shift resets domains. The reset synchronizers and the soft-reset
        bits are scan flops, so a 0 shifted through a synchronizer's last
@@ -78,8 +87,9 @@ First review
      - With ``test_mode`` at 1 each domain's reset comes from ``rst_n``
        directly and the soft resets are blocked. The test modes get crossing
        entries of their own.
-     - ``make scan-shift-sim`` (final netlist, every chain, 0s and 1s at
-       every synchronizer and soft-reset flop). Planned, not yet run.
+     - scan shift simulation of the final netlist through every chain, with
+       0s and 1s at every synchronizer and soft-reset flop. Planned, not yet
+       run.
    * - 5
      - Register handshake under ``core_reset``. The core's receiver toggle
        reset with the core while the SPI side kept its own, so after the
@@ -90,9 +100,9 @@ First review
        reset by ``rst_n`` alone, and a write during ``core_reset`` is
        applied.
      - testbench runs ``spi_reset`` (one register written once and another
-       twice, ``core_reset`` pulsed, both read back from the core's
-       behaviour) and ``resets`` (writes during a reset and in the first
-       cycle after it). Planned, not yet run.
+       twice, ``core_reset`` with a write and a command inside it, both
+       values checked in the datapath) and ``resets`` (a write right after
+       each release). Not yet run.
    * - 6
      - Peak power. Capture stops the transforms 45% of the time and the
        spectral memories are idle most of a block, so a whole-block workload
@@ -104,8 +114,9 @@ First review
        where every memory is accessed. The own IR and EM script works at
        1.25 times that power, with every SRAM at one access per cycle as
        the upper bound.
-     - sign-off ``power`` and ``ir`` on the window of run ``workload``.
-       ``make ir-em`` and ``make idle-power``. Planned, not yet run.
+     - testbench run ``workload`` prints the window. Sign-off ``power`` and
+       ``ir`` on it, not yet run. The own IR, EM and idle-power scripts,
+       planned, not yet run.
    * - 7
      - Floorplan fit. Two macro columns (703 and 860 um) left 117 um at
        N_LANES = 3 for four halos, the cell strips and the signal gap,
@@ -116,18 +127,21 @@ First review
      - A horizontal spine. The tap banks face one channel from above and
        below, the lanes sit at their pin edges, the converters at the
        spine's ends, and the buses between estimator and capture banks run
-       in a corridor east of the tap banks.
-     - ``make check-floorplan`` in CI (positions, orientation, channels, pin
-       sides). Sign-off ``routing`` after the first full route. Planned, not
+       in a corridor east of the tap banks. At N_LANES = 2 one column of
+       tap banks is used.
+     - ``make check-floorplan`` in CI (positions, orientation, pin sides,
+       utilization). Sign-off ``routing`` after the first full route. Not
        yet run.
    * - 8
      - Die size. The kit's pad frame puts the pads' inner edge 320 um inside
        the die edge, so a 1.68 mm core needs about 2.41 mm of die, not
        2.2 mm. At 2.2 mm the utilization would be 64%.
      - serious
-     - The die is derived from the core, core plus about 0.74 mm.
-     - ``make check-floorplan`` (53% utilization at the first placement).
-       Planned, not yet run.
+     - The die is derived from the core, which is derived from the
+       synthesized cell and SRAM area at 53%. The die is the core plus
+       370 um on each side.
+     - ``make check-floorplan`` (53% utilization at the first placement,
+       square core). Not yet run.
    * - 9
      - SPI edges. MISO launched only on rising edges cannot present read bit
        0 on the edge that samples the last address bit. In mode 0 MOSI
@@ -136,8 +150,9 @@ First review
      - serious
      - A turnaround byte on reads. ``spi_mosi`` and ``spi_cs_n`` are
        constrained from the falling edge.
-     - testbench run ``spi`` (reads and writes at 10 MHz, with a status
-       snapshot). Sign-off ``slack`` on the SPI ports. Planned, not yet run.
+     - testbench run ``spi`` (every field, clamps, unknown addresses and
+       snapshots at 10 MHz). Sign-off ``slack`` on the SPI ports. Not yet
+       run.
    * - 10
      - Inverse transform overflow. Only the forward pass scaled, and a
        reflector with h(5) = 0.25 overflows the 16-bit words by the third
@@ -145,8 +160,9 @@ First review
      - serious
      - Every stage of the inverse and of the output spectrum scales by one
        half. Data, H and the taps are 16-bit fractions.
-     - testbench run ``reflector`` at full scale, with the output compared
-       against the reference model. Planned, not yet run.
+     - reference model self-test (both scaled transforms within 4.5 LSB of
+       the exact transform), passed. Testbench run ``reflector``, with the
+       taps' peak against the model's range, not yet run.
    * - 11
      - Bank conflicts in the first inverse stage. That stage reads and writes
        both pairs, and in natural order half of its cycles read and write
@@ -155,38 +171,41 @@ First review
      - A butterfly order whose bank parity alternates every cycle, and an
        odd pipeline depth.
      - the assertion in every single-port SRAM wrapper, active in every
-       testbench run. Planned, not yet run.
+       testbench run, not yet run. Reference model self-test (operands of
+       every first-stage butterfly in different banks), passed.
    * - 12
      - Floor rule. The plan gave both H = Sxd / max(Sdd, floor) and H = 0
        under the floor, and no reset value, so a floor of 0 with Sdd = 0
        divides 0 by 0.
      - minor
-     - H = 0 where Sdd is at or under the floor, with a non-zero reset
-       value.
-     - testbench run ``guard`` (band-limited output, empty guard bins), and
-       the same case in the reference model. Planned, not yet run.
+     - H = 0 where Sdd is at or under the floor, or where no bin lies above
+       it, with a reset value of 0x0002 (second review, case 1a).
+     - reference model self-test (divide), passed. Testbench run ``guard``
+       (band-limited output, empty guard bins), not yet run.
    * - 13
      - Output pad load. The 5 pF board load is above the output pad's
        Liberty limit of 2.1 pF at the slow corner.
      - minor
      - Each output pad's outside pin is listed as a macro pin. Its delay
        tables reach 15 pF.
-     - sign-off ``electrical``. Planned, not yet run.
+     - sign-off ``electrical``. Not yet run.
    * - 14
      - SRAM enable setup. The plan called all SRAM input setup negative, but
        the enables need 0.3 to 1.0 ns at the slow corner.
      - minor
      - Stated in the specification's memory section, and paid out of the
        early macro clock.
-     - sign-off ``slack`` at the slow corner. Planned, not yet run.
+     - sign-off ``slack`` at the slow corner. Not yet run.
    * - 15
      - Sizing parameter. Choosing N_LANES by cell count also sets the tap
        span (2.8, 4.3 or 5.7 us) and the SRAM count (9, 10 or 11).
      - minor
-     - None. The requirements set the rule, and the specification states
-       the span that results.
-     - the first synthesis record in the table of runs, with the cell count
-       of each N_LANES tried. Planned, not yet run.
+     - None, since the requirements set the rule. The first synthesis gave
+       65,346, 79,628 and 94,691 cells at 2, 3 and 4 lanes, so N_LANES is
+       2, with 26 taps, 2.8 us of span and nine SRAMs. The specification
+       states the span and why the chip is about twice the planned count.
+     - synthesis of the core at each lane count. Its record in the table of
+       runs is planned, not yet written.
 
 
 Second review
@@ -194,47 +213,111 @@ Second review
 
 The fixes above changed the architecture, so the changed plan was reviewed
 again in the same way. It found five more cases, fixed before the RTL was
-written.
+written. The fix of case 1 was then run in closed loop in the reference
+model, from the register reset values that the plan gave, and that showed
+the failing cases 1a to 1d. Their fixes are part of the plan, the model and
+the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 30 22
+   :widths: 6 35 8 29 22
 
-   * - #
+   * - Item
      - Failing case
      - Severity
      - Fix, or the reason for none
      - Covered by
    * - 1
      - Closed-loop estimator. The estimator divided the full cross-spectrum
-       of x and d by the output auto-spectrum. In the closed loop
-       x = d/g + e holds exactly, so it finds 1/g plus the loaded taps. From
-       zero taps and one coupling path it loads zero taps again, block after
-       block, and the coupling is never seen.
+       of x and d by the output auto-spectrum. In the closed loop the
+       residual is the output over the gain, so x = d/g + e holds exactly,
+       and the estimator finds 1/g plus the loaded taps. From zero taps and
+       one coupling path it loads zero taps again, block after block. In the
+       model the estimate stayed at the loaded taps to -40 dB, and a path of
+       0.28 was cancelled by 0.7 dB.
      - serious
-     - A correlator in each lane forms the cross-correlation of x with the
-       delayed output over the tap window only, where the wanted signal is
-       uncorrelated with the earlier outputs. Its transform R replaces the
-       cross-spectrum, so the taps converge to the coupling.
-     - testbench runs ``reflector`` (convergence from zero taps) and
-       ``startup``. Planned, not yet run.
+     - A correlator in each lane forms the cross-correlation of x with
+       d(n - D - j) over the 26 lags of the taps only. An output depends
+       only on earlier inputs and an OFDM signal is white over a few
+       samples, so at lags of D and more the wanted signal is uncorrelated
+       with the outputs. In that window the cross-correlation is the
+       coupling convolved with the output's autocorrelation, whatever taps
+       are loaded. The transform R of the correlation replaces the cross-spectrum, so the
+       taps converge to the coupling. It costs about 40% of each lane's
+       cells.
+     - reference model self-test (closed-loop convergence from the reset
+       values to ``TAP_PEAK`` index 9 and 15.5 dB at block 33), passed.
+       Testbench runs ``reflector``, ``guard`` and ``startup``, not yet run.
+   * - 1a
+     - Per-bin divisor. The correlator's spectrum is smooth, but a single
+       block's output periodogram is noisy, and dividing by it per bin blows
+       up in its dips. With a band-limited output and a floor of 0 the
+       cancellation ranged from -10.5 to 4.5 dB.
+     - serious
+     - The divisor is the mean of the averaged output auto-spectrum over the
+       bins above ``FLOOR``, one per block, and a bin at or under the floor
+       gives 0. ``FLOOR`` resets to 0x0002, low enough that the band stays
+       above it at the minimum gain.
+     - reference model self-test (mean divisor, floor and saturation),
+       passed. Testbench run ``guard``, not yet run.
+   * - 1b
+     - First block loads. With a fixed averaging weight the first block after
+       a clear dominates the averages for about 2^AVG_SHIFT blocks, and its
+       taps made the coupling 3 to 7 dB worse for about 10 blocks.
+     - serious
+     - A growing memory. Block b since the clear averages with the shift
+       min(``AVG_SHIFT``, floor(log2(b + 1))), so block 0 loads and every
+       later block has about the same weight until the memory is full.
+     - reference model self-test (shifts of blocks 0 to 15), passed.
+       Testbench run ``startup``, not yet run.
+   * - 1c
+     - Gain ramp from reset. In the first blocks the estimate's noise falls
+       as 1/G, so the check statistic G x max abs(dH) sits near the margin
+       at any gain. From the reset values the check of block 0 came out at
+       1.4 times the margin, the back-off from 8 fell below ``GAIN_MIN`` and
+       the chip muted for good.
+       With ``AVG_SHIFT`` at 2 the ramp muted in 24 of 24 runs.
+     - serious
+     - Warm-up blocks. The blocks whose shift is still below ``AVG_SHIFT``
+       average and write ``PREV``, but their check takes no decision and
+       they load no taps. ``AVG_SHIFT`` resets to 4, ``MARGIN`` and
+       ``MUTE_TH`` keep 0x2000 and 0x6000. In 63 model runs from the reset
+       values none muted.
+     - reference model self-test (15 quiet warm-up blocks, then the gain
+       8 to 32 in six checks, no mute), passed. Testbench run ``startup``,
+       not yet run.
+   * - 1d
+     - Warm-up that never ends. A block count that stopped at 15 gives a
+       shift of at most 4, so with ``AVG_SHIFT`` of 5 to 7 no block would
+       ever check or load.
+     - minor
+     - The block count has 7 bits and stops at 127, so warm-up ends for
+       every ``AVG_SHIFT`` up to 7.
+     - planned, not yet run
    * - 2
      - Frame abort. A frame cut short by the master left the bit counter in
        the middle of a frame, so every later frame was shifted and its
        write landed in the wrong register.
      - serious
-     - ``spi_cs_n`` high clears the frame state without a clock edge,
-       except in ``test_mode``.
-     - testbench run ``spi`` (frames cut at several edges, each followed by
-       a full frame). Planned, not yet run.
+     - ``spi_cs_n`` high clears the frame state asynchronously, without a
+       clock edge, except in ``test_mode``, where a scan shift must not
+       reset it.
+     - testbench runs ``spi`` (frames cut after 3, 5, 20 and 23 edges, and
+       ``spi_cs_n`` toggled without a clock, each followed by a full frame)
+       and ``resets`` (a write cut at edge 20). Not yet run.
    * - 3
      - Memory test in operation. A BIST start during tracking overwrote the
        memories while the taps were in use at full gain, and an unmute
        during the clear that follows restarted with half-cleared taps.
      - serious
-     - ``bist_start`` mutes, sets the minimum gain and drops
-       ``taps_valid``. An unmute is ignored until the clear has ended.
-     - testbench run ``bist``. Planned, not yet run.
+     - ``bist_start`` mutes, sets the minimum gain and clears
+       ``taps_valid`` at once, and the block in progress is dropped when
+       its phase ends. The mute is held, and every unmute ignored, until the
+       clear after the test has ended.
+     - testbench run ``bist`` (test started while tracking and unmuted, an
+       unmute sent during the test ignored, ``taps_valid`` 0 in the test),
+       and ``bist`` with ``+bist_fault`` for each kind of memory. Not yet
+       run.
    * - 4
      - Mute inside a block. A check that mutes during the divide phase froze
        the tap load, so ``PREV`` and the averaged spectra held an estimate
@@ -242,17 +325,19 @@ written.
        its change against it.
      - minor
      - A block past its averaging phase finishes its divide, inverse and
-       load after a mute. A block not yet past it is abandoned with no
+       load after a mute. A block not yet past it is dropped with no
        averaging write.
-     - testbench run ``startup`` (mute by a forced check failure during a
-       block). Planned, not yet run.
+     - testbench run ``mute`` (a step of the coupling makes a check mute,
+       and ``BLOCKS`` and ``TAP_PEAK`` show the muting block's load). Not
+       yet run.
    * - 5
      - Standby too early. Stopping the lanes' clock at the mute froze the
        last outputs in the delay line, so after the unmute the first
        D + 13 x N_LANES estimates used outputs that were never sent.
      - minor
      - The lanes stay clocked after the mute until zeros have filled the
-       bulk delay and the delay line (D + 13 x N_LANES + 2 slots), and only
-       then enter standby.
-     - testbench run ``startup`` (output after an unmute from standby
-       against the reference model). Planned, not yet run.
+       bulk delay and the delay line (D + 13 x N_LANES + 2 slots) and a
+       loaded page has been swapped in, and only then enter standby.
+     - testbench run ``mute`` (standby with the taps kept, then the first
+       outputs after the unmute against an estimate from zeros). Not yet
+       run.

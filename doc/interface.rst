@@ -6,9 +6,10 @@ filler. It takes 12-bit I/Q sample pairs at 9.14 Msps, subtracts its estimate
 of the transmit antenna's coupling, applies the output gain and sends the
 result to the DAC exactly six sample periods later. You configure it through
 an SPI register file and watch it on two status pins, ``mute`` and ``irq``.
-What the datapath computes, bit for bit, is given in the design specification
-(section Arithmetic of the design specification). This guide gives what you see at the pins
-and registers, and the outcome wherever two requests meet.
+What the datapath computes, bit for bit, is given in the design specification,
+section Arithmetic. This guide gives what you see at the pins and registers,
+and the outcome wherever two requests meet. It describes the chip as built,
+with two cancellation lanes (26 taps).
 
 
 Pins
@@ -210,18 +211,32 @@ The ADC presents one pair every period of ``adc_clk``. The chip samples
 The output for that pair leaves on ``dac_data`` with its I launched at the
 sixth rising edge of ``adc_clk`` after the one that sampled the input I, and
 its Q at the falling edge that follows. This latency of six sample periods is
-the same after every reset, so the taps stay valid across resets. The limit is
-seven.
+the same at every phase of ``clk`` against ``adc_clk`` and after every reset,
+so the taps stay valid across resets. The limit is seven.
 
 The core processes one pair every 13 core cycles (9.23 Msps), which is
-faster than the ADC. If the core has not written a pair's output by the time
-the DAC side reads it, for example because ``clk`` stopped, the DAC sends zero
-for that pair and ``STATUS.underrun`` is set. No underrun is flagged for the
-reads that follow a reset.
+faster than the ADC, so in steady state it waits for each pair. The ADC FIFO
+holds eight pairs. After a stall of the core, for example because ``clk``
+stopped, the core skips to the newest pair whenever four or more pairs wait,
+and the pairs in between are dropped. With one to three pairs waiting it
+processes them in order, back to back. The high-pass sees only the pairs
+that the core processes.
+
+The DAC side reads each pair four sample periods after the ADC side wrote it.
+It sends the pair only when the core's write pointer, as the sample domain
+sees it through its synchronizer, is one to three entries past that pair and
+has moved within the last two sample periods. Otherwise it sends zero for
+that pair and sets ``STATUS.underrun``. So every pair that the core dropped
+or wrote too late leaves the DAC as zero, and a stopped ``clk`` gives zeros
+from the first missed pair on. The first four reads after a reset of either
+FIFO side send zero and never count as an underrun.
 
 While muted, the chip sends zero on ``dac_data`` and ``mute`` is 1. The
 converter side keeps running while muted, so the ADC is still sampled and
-``LEVEL`` is still updated.
+``LEVEL`` is still updated. ``dac_clk`` is ``adc_clk`` passed through, and
+each ``dac_data`` pin is driven from one register that moves at the rising
+edge and one that moves at the falling edge, so I changes only after a
+rising edge and Q only after a falling edge.
 
 
 SPI frames
@@ -247,11 +262,11 @@ bit (1 for a read) followed by the 7-bit address.
      - ``spi_mosi`` = 1
    * - 2 to 8
      - address bits 6 to 0
-     - address bits 6 to 0
+     - address bits 6 to 0. The snapshot request leaves at edge 8.
    * - 9 to 16
      - data bits 15 to 8
-     - turnaround byte, ``spi_mosi`` ignored. The core takes its snapshot,
-       and data bit 15 is launched on ``spi_miso`` at edge 16
+     - turnaround byte, ``spi_mosi`` ignored. Data bit 15 is launched on
+       ``spi_miso`` at edge 16.
    * - 17 to 24
      - data bits 7 to 0, the register is written at edge 24
      - the master samples data bits 15 to 8
@@ -263,30 +278,38 @@ A frame is one command. Edges after the last bit of the frame are ignored
 until ``spi_cs_n`` rises, and ``spi_miso`` is 0 outside the 16 data bits of a
 read. Keep ``spi_cs_n`` high for at least 100 ns between frames.
 
-``spi_cs_n`` high clears the bit counter and frame state at once, without a
-clock edge, and leaves every register as it is. So you can abort a frame at
-any point. A write frame cut before edge 24 writes nothing. A read frame cut
-before edge 8 has no effect. A read frame that reached edge 8 has its snapshot
-taken even if it is cut afterwards, which matters only for ``SLOT_MIN``.
+Outside ``test_mode``, ``spi_cs_n`` high clears the bit counter and frame
+state at once, without a clock edge, and leaves every register as it is. So
+you can abort a frame at any point. A write frame cut before edge 24 writes
+nothing. A read frame cut before edge 8 has no effect. A read frame that
+reached edge 8 has its snapshot taken even if it is cut afterwards, which
+matters only for ``SLOT_MIN``.
 
 After ``rst_n`` rises the SPI logic needs two rising edges of ``spi_sclk`` to
 leave reset. Send one dummy byte (``spi_cs_n`` low, eight edges with
 ``spi_mosi`` at 0, then ``spi_cs_n`` high) before the first frame. The frame
-after the dummy byte is accepted in full.
+after the dummy byte is accepted in full. Without the dummy byte the first
+frame loses its first bits, so a read returns 0x0000 and a write can land
+shifted in another register.
 
 Writes to a read-only or unknown address are ignored. Reads of an unknown
 address return 0. Unused bits read 0 and ignore writes.
 
 A read of a read-write register returns the value that the SPI side holds,
 which is the last value written (after clamping), so a read in the frame right
-after a write returns the new value. A write reaches the core's copy of the
-register within 5 core cycles after edge 24, by a handshake that crosses once
-per write. The field then acts as its row below says.
+after a write returns the new value. Each write to an address from ``CTRL``
+to ``MUTE_TH`` crosses to the core once, by a toggle that carries no
+acknowledge, and reaches the core's copy within 4 core cycles after edge
+24. A command acts within 6 core cycles after edge 24. ``SCRATCH`` stays in
+the SPI domain. ``CTRL.core_reset`` and ``CTRL.conv_reset`` act straight
+from the SPI register, at edge 24.
 
-A read of a snapshot register returns a value that the core captured in one
-core cycle, within 5 core cycles after edge 8 of the read frame. All bits of
-one register come from that cycle. Two registers read in two frames are two
-separate snapshots.
+A read of a snapshot register returns the addressed register as the core
+captured it in one core cycle, 2 to 3 core cycles after edge 8 of the read
+frame. All bits of one register come from that cycle. Two registers read in
+two frames are two separate snapshots. The core's answer must be back in the
+SPI domain by edge 16, which it is whenever ``clk`` runs. If ``clk`` is
+stopped the read returns 0x0000.
 
 
 Registers
@@ -347,12 +370,12 @@ Registers
    * - 0x08
      - ``AVG_SHIFT``
      - RW
-     - 2
-     - [2:0] averaging shift A, 0 to 7
+     - 4
+     - [2:0] averaging memory, 0 to 7
    * - 0x09
      - ``FLOOR``
      - RW
-     - 0x0010
+     - 0x0002
      - [15:0] auto-spectrum floor
    * - 0x0A
      - ``GAIN_TARGET``
@@ -403,12 +426,12 @@ Registers
      - ``BLOCKS``
      - RO snapshot
      - 0
-     - [15:0] tap loads since reset
+     - [15:0] tap loads since the last core reset
    * - 0x14
      - ``BIST_FAIL``
      - RO snapshot
      - 0
-     - [N_LANES+6:0] one fail flag per memory
+     - [8:0] one fail flag per memory
    * - 0x15
      - ``UPDATE_CYCLES``
      - RO snapshot
@@ -429,7 +452,8 @@ Gains are unsigned with 5 fraction bits, so 32 is unity and 8 is one
 quarter. ``MARGIN`` and ``MUTE_TH`` are magnitudes of the loop gain with 15
 fraction bits, so 0x2000 is 0.25 and 0x6000 is 0.75. How the core uses
 ``DELAY``, ``DC_SHIFT``, ``AVG_SHIFT``, ``FLOOR`` and the gain fields is given
-in the design specification (section Arithmetic of the design specification).
+in the design specification, section Arithmetic. Why the estimator's fields
+reset to these values is given there in section Reset settings.
 
 Only the listed bits of a register are written. A ``DELAY`` field value
 below 2 stores 2 and one above 17 stores 17, and a ``DC_SHIFT`` field value
@@ -450,8 +474,8 @@ Control and commands
    * - ``CTRL[0]``
      - ``track_en``
      - 1 lets the sequencer start estimation blocks while the transmitter is
-       not muted. A block starts at a slot boundary. Writing 0 lets the block
-       in progress finish and starts no new one.
+       not muted. Writing 0 lets the block in progress finish and starts no
+       new one.
    * - ``CTRL[1]``
      - ``core_reset``
      - 1 holds the core in reset until you write 0 (section Resets)
@@ -460,23 +484,25 @@ Control and commands
      - 1 holds the sample domain in reset until you write 0
    * - ``CMD[0]``
      - ``unmute``
-     - clears the mute and sets ``GAIN_CUR`` to ``GAIN_MIN``, from the first
-       slot that starts after the command reaches the core. Ignored while not
-       muted, while the memory test or the memory clear runs, and while the
-       core is in reset.
+     - clears the mute and sets the gain in use to ``GAIN_MIN``. The output
+       is unmuted from the next DAC FIFO write, and ``mute`` falls within
+       three rising edges of ``adc_clk``. Ignored while not muted (the gain
+       stays as it is), from ``bist_start`` until the memory clear after the
+       test has ended, during every memory clear, while the core is in
+       reset, and when the same write sets ``bist_start``.
    * - ``CMD[1]``
      - ``bist_start``
-     - mutes the transmitter and sets ``GAIN_CUR`` to ``GAIN_MIN`` at once,
-       runs the memory test when the sequencer's current phase has ended,
-       and then the memory clear. The transmitter stays muted
-       until you unmute it. Ignored while a test runs and while the core is
-       in reset.
+     - mutes the transmitter, sets the gain to ``GAIN_MIN`` and clears
+       ``taps_valid`` at once. The memory test starts when the sequencer's
+       current phase has ended, and the memory clear follows it. The
+       transmitter stays muted until you unmute it. Ignored while a test
+       runs or waits to start, and while the core is in reset.
    * - ``CMD[2]``
      - ``clear_underrun``
      - clears ``STATUS.underrun``. Ignored while the core is in reset.
 
-A command bit written as 0 does nothing. If one write sets both
-``bist_start`` and ``unmute``, the test starts and the unmute is ignored.
+A command bit written as 0 does nothing. Commands are not held while they
+are ignored, so send them again when the condition has ended.
 
 
 Status
@@ -493,26 +519,28 @@ Status
      - ``muted``
      - the core's mute state. 1 after every core reset and ``bist_start``,
        and after a check that mutes, until an accepted unmute. It stays 1
-       through the memory test and the memory clear.
+       through the memory test and the memory clear. A ``conv_reset`` does
+       not change it, though the ``mute`` pin is 1 during that reset.
    * - 1
      - ``taps_valid``
-     - 1 from the first tap load after a memory clear. While 0 the
-       estimate is zero and the output is the input after the high-pass and
-       gain. Cleared by the memory clear, and 0 from the start of a memory
-       test.
+     - 1 from the slot start at which the first loaded taps come into use
+       after a memory clear. While 0 the estimate is zero and the output is
+       the input after the high-pass and gain. Cleared by a core reset and
+       at once by ``bist_start``.
    * - 2
      - ``tracking``
-     - 1 while an estimation block is in progress (``phase`` 2 to 7)
+     - 1 while an estimation block is in progress (``phase`` 2 to 7),
+       warm-up blocks included
    * - 3
      - ``bist_busy``
-     - 1 while the memory test runs
+     - 1 while the memory test runs, about 10,260 core cycles
    * - 4
      - ``bist_done``
-     - 1 after a memory test ended, until the next ``bist_start`` or core
+     - 1 after a memory test ended, until the next test starts or a core
        reset
    * - 5
      - ``bist_fail``
-     - OR of ``BIST_FAIL``, valid while ``bist_done`` is 1
+     - OR of ``BIST_FAIL``
    * - 6
      - ``underrun``
      - 1 after the DAC side missed a pair, until ``CMD.clear_underrun``,
@@ -520,7 +548,7 @@ Status
    * - 7
      - ``standby``
      - 1 while the lanes, transform engine, estimator, monitor and their
-       memories have their clocks stopped (section Standby)
+       memories have their clocks stopped (section Mute and standby)
    * - 10:8
      - ``phase``
      - sequencer phase: 0 idle, 1 clear, 2 capture, 3 forward transform,
@@ -528,11 +556,13 @@ Status
        The memory test shows as 0 with ``bist_busy`` at 1.
    * - 11
      - ``clear_busy``
-     - 1 while the memory clear runs (``phase`` 1)
+     - 1 while the memory clear writes its 512 words, inside ``phase`` 1
 
-Right after a reset of the core ``STATUS`` reads 0x0901 (muted, clear) for
-the 512 core cycles of the memory clear, then 0x0001, and 0x0081 once standby
-is reached.
+The memory clear (``phase`` 1) lasts 518 core cycles. During a core reset
+``STATUS`` reads 0x0001, or 0x0041 with an underrun kept from before. After
+the release it reads 0x0101 for the first 2 and the last 4 cycles of the
+clear and 0x0901 in between, then 0x0001, and 0x0081 once standby is
+reached, at the earliest D + 28 slots after the release.
 
 The other snapshot registers hold the following.
 
@@ -543,30 +573,84 @@ The other snapshot registers hold the following.
    * - Register
      - Meaning
    * - ``GAIN_CUR``
-     - the gain G in use, G/32. It reads 8 after a core reset and takes the
-       value of ``GAIN_MIN`` at an unmute, at a mute and at ``bist_start``.
+     - the gain G in use, G/32. After a core reset, a mute, an unmute and
+       ``bist_start`` the gain is at its minimum, and ``GAIN_CUR`` then
+       follows ``GAIN_MIN``, also when you write it, until the first check
+       that steps the gain. It reads 8 after a core reset with ``GAIN_MIN``
+       at its reset value.
    * - ``LEVEL``
      - max(abs(I), abs(Q)) of the 12-bit ADC words, peak over the last
-       completed group of 1024 pairs, with 2048 read as 2047. It is updated
-       at the end of every group, muted or not.
+       completed group of 1024 processed pairs, with -2048 read as 2047. It
+       is updated at the end of every group, muted or not. A core reset
+       clears it, and it stands still while no slot runs.
    * - ``TAP_PEAK``
-     - for the last loaded taps, the index k of the tap with the largest
-       abs(T_I) + abs(T_Q) (the lowest index on a tie), and bits 14 to 7 of
-       that sum, or 255 where the sum is 32,768 or more
+     - for the last loaded taps, the index k (0 to 25) of the tap with the
+       largest abs(T_I) + abs(T_Q), the lowest index on a tie, and bits 14
+       to 7 of that sum, or 255 where the sum is 32,768 or more. It changes
+       when the load phase ends.
    * - ``BLOCKS``
-     - number of tap loads since the last core reset, modulo 65,536
+     - number of tap loads since the last core reset, modulo 65,536. It
+       counts when the load phase ends, up to one slot before the taps come
+       into use. Warm-up blocks load nothing and leave it as it is.
    * - ``BIST_FAIL``
-     - one sticky flag per memory from the last test, bit 0 to N_LANES + 6
-       in the order ``CAP_RX_E``, ``CAP_RX_O``, ``CAP_TX_E``, ``CAP_TX_O``,
-       ``XSPEC``, ``ASPEC``, ``PREV``, ``TAP0`` to ``TAP<N_LANES-1>``.
-       Cleared at ``bist_start`` and by a core reset.
+     - one sticky flag per memory from the last test, bit 0 to 8 in the
+       order ``CAP_RX_E``, ``CAP_RX_O``, ``CAP_TX_E``, ``CAP_TX_O``,
+       ``XSPEC``, ``ASPEC``, ``PREV``, ``TAP0``, ``TAP1``. All flags are set
+       when the test ends. Cleared when a test starts and by a core reset.
    * - ``UPDATE_CYCLES``
-     - core cycles from the last averaging write of the last loaded block to
-       the slot start at which its taps came into use, saturating at 65,535
+     - for the last loaded block, core cycles from the end of its averaging
+       pass (two cycles after its last averaging write) to the slot start at
+       which its taps came into use, saturating at 65,535
    * - ``SLOT_MIN``
      - the least number of core cycles between two consecutive slot starts
-       since the last read of this register, saturating at 255. The read sets
-       it back to 255 in its snapshot cycle.
+       since the last read of this register, saturating at 255. At
+       9.14 Msps most intervals are 13 cycles and some 14, and back-to-back
+       slots after a stall give 13. The read sets it back to 255 in its
+       snapshot cycle.
+
+
+Tracking
+~~~~~~~~
+
+Every memory clear (after ``rst_n``, a core reset and every memory test)
+starts the averaging memory afresh. Block b after the clear (b = 0, 1, 2 and
+so on, counting completed averaging phases up to 127) averages with the
+shift min(``AVG_SHIFT``, floor(log2(b + 1))). The blocks with b below
+2^AVG_SHIFT - 1 are warm-up blocks, 15 of them at the reset value 4. A
+warm-up block captures, transforms, averages and divides, and writes
+``PREV``, but its check changes neither the gain nor the mute and raises no
+interrupt, and it loads no taps. It ends after its divide phase. So after a
+memory clear ``BLOCKS`` and ``GAIN_CUR`` stand still and ``taps_valid`` stays
+0 for the first 2^AVG_SHIFT - 1 blocks, and the next block is the first that
+checks and loads. ``AVG_SHIFT`` at 0 gives no warm-up. An unmute does not
+clear the memories, so it starts no warm-up.
+
+``AVG_SHIFT`` and ``FLOOR`` are taken in the first cycles of each averaging
+phase and hold for that block's averaging, warm-up decision, mean divisor
+and divide. A larger ``AVG_SHIFT`` puts the following blocks back into
+warm-up until the block count since the clear reaches 2^AVG_SHIFT - 1, and
+the taps in use stay.
+
+In a normal block the check compares the block's largest change of estimate,
+weighed with the square of the gain in use at the start of the divide
+phase, against ``MARGIN`` and ``MUTE_TH``, which the monitor takes in the
+first 40 core cycles of that phase. The check ends about 1,070 core cycles
+after the phase starts, and the gain steps then, with the values of
+``GAIN_STEP``, ``GAIN_BACKOFF``, ``GAIN_MIN`` and ``GAIN_TARGET`` at that
+moment. A passing check sets the gain to min(G + ``GAIN_STEP``,
+``GAIN_TARGET``), also where that lowers it. A failing check sets
+``IRQ_STATUS.check_fail`` and lowers the gain by ``GAIN_BACKOFF``, or mutes
+where that would fall below ``GAIN_MIN``. A check above ``MUTE_TH`` mutes. A
+check that mutes also sets ``IRQ_STATUS.mute_event`` and sets the gain to
+``GAIN_MIN``. The block's taps come into use about 2,400 core cycles after
+the check, passing or not.
+
+A normal block lasts about 16,000 core cycles (133 us) and a warm-up block
+about 13,600 (113 us). From an unmute after a memory clear, at the reset
+values, the first load comes after about 1.8 ms and the gain can reach 32
+after about 2.5 ms. Short testbench runs raise ``MARGIN`` or set
+``GAIN_MIN`` equal to ``GAIN_TARGET``, and lower ``AVG_SHIFT``, as the cases
+of the design specification, section Closed-loop behaviour, explain.
 
 
 Interrupts
@@ -587,14 +671,16 @@ change within three rising edges of ``adc_clk``. ``IRQ_STATUS`` is reset by
      - Set when
    * - 0
      - ``check_fail``
-     - a loop-gain check fails (its block maximum exceeds the margin)
+     - the check of a normal block fails (its block maximum exceeds the
+       margin or the mute threshold). Never set by a warm-up block.
    * - 1
      - ``mute_event``
-     - a loop-gain check mutes the transmitter. A mute by reset or by
-       ``bist_start`` does not set it.
+     - a check mutes the transmitter. A mute by reset or by ``bist_start``
+       does not set it, nor does a check that finds the transmitter muted.
    * - 2
      - ``underrun``
-     - ``STATUS.underrun`` rises
+     - ``STATUS.underrun`` rises, as the core sees it, so only while
+       ``clk`` runs
    * - 3
      - ``bist_done``
      - a memory test ends
@@ -608,13 +694,63 @@ within three rising edges. It is also 1 at once, without a clock edge, while
 any of ``rst_n``, ``core_reset`` or ``conv_reset`` is asserted. The chip comes
 out of every core reset muted, and only ``CMD.unmute`` clears the mute.
 
+The mute state is decided in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Rank
+     - Request
+     - Outcome
+   * - 1
+     - hold from ``bist_start`` until the memory clear after the test has
+       ended, and through every memory clear
+     - muted at the gain ``GAIN_MIN``. A check that ends meanwhile takes no
+       decision and sets no ``mute_event``.
+   * - 2
+     - a check that exceeds ``MUTE_TH``, or fails where the back-off would
+       fall below ``GAIN_MIN``
+     - muted at the gain ``GAIN_MIN``, ``mute_event`` set
+   * - 3
+     - ``unmute``, only while muted
+     - unmuted at the gain ``GAIN_MIN``
+   * - 4
+     - a passing or failing check, only while not muted
+     - the gain steps (section Tracking)
+
+A block whose averaging phase has ended finishes its divide, inverse
+transform and load after a mute, so the taps that the muting check measured
+are loaded and ``BLOCKS`` counts them. A block that is still in its capture,
+forward transform or averaging phase when the mute comes runs that phase to
+its end and is then dropped, with no averaging write. No block starts while
+muted. The taps and ``taps_valid`` are kept through a mute, so an unmute
+brings the last loaded taps back at ``GAIN_MIN``.
+
 Once muted, the core keeps its lanes running for D + 13 x N_LANES + 2
-further slots, so zeros fill the bulk delay and the lanes' delay line, and
-until any block in progress has finished. It then stops the clocks of the
-lanes, transform engine, estimator, monitor and every SRAM, and sets
+further slots (D + 28 at N_LANES = 2), so zeros fill the bulk delay and the
+lanes' delay line. It also waits until the block in progress has ended or
+been dropped and a loaded page has been swapped in. It then stops the clocks
+of the lanes, transform engine, estimator, monitor and every SRAM, and sets
 ``STATUS.standby``. Only the converter interface, the level detect, the
 sequencer's state and the SPI logic stay clocked. An accepted unmute ends
-standby before the first slot after it.
+standby before the first slot after it. If the mute lasted D + 28 slots or
+more, the delay line holds only the zeros sent while muted, so the first
+estimates after the unmute use no output from before the mute.
+
+
+Memory test
+~~~~~~~~~~~
+
+``bist_start`` mutes at once, sets the gain to ``GAIN_MIN``, clears
+``taps_valid`` and makes every unmute ignored. The sequencer lets its
+current phase end and drops the block in progress, so no tap load follows.
+A capture waits for its slots, so with ``adc_clk`` stopped in a capture the
+test waits too. The test then runs March C- on all nine memories in three
+groups (``bist_busy`` at 1, about 10,260 core cycles), sets ``BIST_FAIL``,
+``bist_done`` and ``IRQ_STATUS.bist_done``, and the memory clear follows.
+The transmitter stays muted until you unmute it after the clear, and the
+averaging starts afresh with warm-up blocks.
 
 
 Resets
@@ -636,29 +772,32 @@ that port accepts nothing.
      - Every domain is in reset. ``mute`` is 1, ``irq``, ``dac_data`` and
        ``spi_miso`` are 0, SPI frames are ignored and ADC pairs are dropped.
      - Every register holds its reset value. The SPI logic needs the dummy
-       byte. The core clears its memories (512 cycles), stays muted and idle,
+       byte. The core clears its memories (518 cycles), stays muted and idle,
        and enters standby.
    * - ``core_reset``
-     - The core datapath, sequencer, transform engine, estimator, monitor,
-       lanes, memory test and both sides of both FIFOs are in reset. ``mute``
-       is 1 and ``dac_data`` is 0. ADC pairs are dropped. The SPI port works
-       fully. Writes reach the core's copies and are applied. Commands are
-       dropped. Snapshots return the reset values of the core's status.
-       ``IRQ_STATUS`` and ``irq`` keep working.
-     - As after ``rst_n`` for the core. ``GAIN_CUR`` reads 8, ``BLOCKS``,
-       ``BIST_FAIL``, ``TAP_PEAK`` and ``UPDATE_CYCLES`` read 0,
-       ``SLOT_MIN`` reads 255. Register values
-       written before or during the reset are in use. The latency is six
-       sample periods again.
+     - The core datapath (high-pass, bulk delay, level detect), sequencer,
+       transform engine, estimator, monitor, lanes, memory test and both
+       sides of both FIFOs are in reset. ``mute`` is 1 and ``dac_data`` is
+       0. ADC pairs are dropped. The SPI port works fully. Writes reach the
+       core's copies and are applied. Commands are dropped. Snapshots return
+       the reset values of the core's status. ``IRQ_STATUS``, ``irq`` and
+       ``STATUS.underrun`` keep their values and keep working.
+     - As after ``rst_n`` for the core. ``GAIN_CUR`` reads ``GAIN_MIN``,
+       ``BLOCKS``, ``BIST_FAIL``, ``TAP_PEAK``, ``UPDATE_CYCLES`` and
+       ``LEVEL`` read 0, ``SLOT_MIN`` reads 255. Register values written
+       before or during the reset are in use. The latency is six sample
+       periods again.
    * - ``conv_reset``
      - The sample domain (ADC capture, DAC drive, the ``mute`` and ``irq``
        output registers, the underrun flag) and both sides of both FIFOs are
        in reset. ``mute`` is 1, ``irq`` and ``dac_data`` are 0 and ADC pairs
-       are dropped. The core keeps its state but starts no slot, so the
-       sequencer waits in its phase. The SPI port and the core's commands
+       are dropped. ``STATUS.muted`` keeps the core's state. The core keeps
+       its state but starts no slot, so a capture and a page swap wait,
+       while the other phases run on. The SPI port and the core's commands
        work.
-     - ``mute`` and ``irq`` follow the core again. The block in progress
-       goes on with the new pairs. The latency is six sample periods again.
+     - ``mute`` and ``irq`` follow the core again, and ``STATUS.underrun``
+       is 0. The block in progress goes on with the new pairs. The latency
+       is six sample periods again.
    * - SPI domain
      - Reset by ``rst_n`` alone. The bit counter and frame state are also
        cleared by ``spi_cs_n`` high, which is not a reset of the registers.
@@ -674,13 +813,12 @@ frame that follows the dummy byte is accepted. After ``core_reset`` the
 core's copies were never reset, so a write arriving in the first core cycle
 after the release is applied, and a ``bist_start`` arriving then is accepted
 (the test runs once the memory clear has ended, and a full clear follows
-it). An
-``unmute`` in the first 512 cycles falls in the memory clear and is ignored.
-After ``conv_reset`` or ``rst_n``, pairs sampled at the first four rising
-edges of ``adc_clk`` after the release may be dropped. Every pair from the
-fifth rising edge on is captured and leaves the DAC at the six-period
-latency, and until the first captured pair's output is due the DAC sends
-zero.
+it). An ``unmute`` in the first 518 core cycles after the release falls in
+the memory clear and is ignored. After ``conv_reset``, ``core_reset`` or
+``rst_n``, pairs sampled at the first four rising edges of ``adc_clk`` after
+the release may be dropped. Every pair from the fifth rising edge on is
+captured and leaves the DAC at the six-period latency, and until the first
+captured pair's output is due the DAC sends zero.
 
 
 Requests that meet
@@ -709,18 +847,31 @@ outcomes.
        bits of the register come from one cycle.
    * - ``GAIN_CUR`` snapshot and the gain step at the end of a check
      - Either the old or the new gain, never a mix.
-   * - A write of ``MARGIN``, ``MUTE_TH`` or a gain field and a check
-     - A write that reaches the core before the divide phase of a block
-       starts is used by that block's check. One that arrives during that
-       phase may be used by it or by the next (either).
-   * - A write of ``AVG_SHIFT`` or ``FLOOR`` during its phase
-     - Each bin uses the value that the core holds when it processes that
-       bin, so the later bins of that phase may use the new value.
-   * - A write of ``DELAY`` or ``DC_SHIFT`` and a slot
+   * - A write of ``MARGIN`` or ``MUTE_TH`` and a check
+     - A write that reaches the core before the divide phase starts is used
+       by that block's check. One that arrives in the first 40 core cycles
+       of the phase may be used by it or by the next (either), and a later
+       one by the next.
+   * - A write of ``GAIN_STEP``, ``GAIN_BACKOFF`` or ``GAIN_TARGET`` and the
+       end of a check
+     - A write that reaches the core before the check ends is used for its
+       gain step. One in the same cycle may be used or not (either).
+   * - A write of ``GAIN_MIN`` while the gain is at its minimum
+     - The gain in use and ``GAIN_CUR`` take the new value at once, and the
+       next output sample whose gain stage follows uses it.
+   * - A write of ``AVG_SHIFT`` or ``FLOOR`` and a block
+     - A write that reaches the core before the averaging phase starts is
+       used by that block. One that arrives in the first two cycles of the
+       phase may be used by it or by the next (either), and a later one by
+       the next.
+   * - A write of ``DELAY`` and a slot
      - The new value is used from the first slot that starts after the
-       write reaches the core. The slot in progress keeps the old one.
-       Taps estimated with the old D stay in use until the next load, so
-       change ``DELAY`` with ``track_en`` at 0 or while muted.
+       write reaches the core. Taps estimated with the old D stay in use
+       until the next load, so change ``DELAY`` with ``track_en`` at 0 or
+       while muted.
+   * - A write of ``DC_SHIFT`` and a slot
+     - The slot in progress or the next one takes the new value first
+       (either).
    * - Two writes to one register
      - The later one wins, in the SPI register and in the core's copy.
    * - A write while ``core_reset`` is asserted
@@ -732,29 +883,42 @@ outcomes.
        write of the load, in every lane in the same slot, so no slot uses a
        mix of old and new taps. The next load writes the page that went out
        of use, and cannot start before the swap, since a whole capture lies
-       between. If no slot starts (``conv_reset``, ADC clock stopped), the
-       load phase waits.
+       between. If no slot starts (``conv_reset``, ``adc_clk`` stopped),
+       the swap waits, and so does the next capture.
    * - ``bist_start`` while tracking
      - The mute, the minimum gain and ``taps_valid`` at 0 take effect at
-       once. The block in progress is abandoned when its current phase
+       once. The block in progress is dropped when its current phase
        ends, whatever the phase, so no tap load follows. The test then
        starts, and the memory clear follows it.
+   * - ``bist_start`` during a divide phase
+     - The check that ends before the phase ends takes no decision. If it
+       fails, ``IRQ_STATUS.check_fail`` is still set.
    * - ``bist_start`` during the memory clear
      - Accepted. The test starts when the clear has ended, and a full clear
        follows it.
-   * - ``bist_start`` while a test runs
-     - Ignored.
-   * - ``unmute`` while the memory test or the memory clear runs
+   * - ``bist_start`` while a test runs or waits for its phase to end
+     - Ignored. One test runs and one clear follows it.
+   * - ``bist_start`` and ``unmute`` in one write
+     - The test starts and the unmute is ignored.
+   * - ``unmute`` from ``bist_start`` to the end of the memory clear after
+       the test, or during any memory clear
      - Ignored. It is not held until they end.
+   * - ``unmute`` while not muted
+     - Ignored. The gain stays as it is.
    * - ``unmute`` and a check that mutes, in the same core cycle
-     - The transmitter is muted.
+     - The transmitter is muted, and ``mute_event`` is set.
    * - ``track_en`` cleared during a block
-     - The block finishes, with its load. No new block starts.
+     - The block finishes, a normal block with its load and a warm-up block
+       after its divide. No new block starts.
    * - ``core_reset`` during the memory test
      - The test stops, ``BIST_FAIL`` and ``bist_done`` read 0, and no
        ``bist_done`` interrupt is raised.
    * - ``conv_reset`` during a block
      - The block waits and then goes on with the pairs after the release.
+   * - A stall of ``clk`` and ADC traffic
+     - Pairs that the DAC side reads before the core has written them go out
+       as zero and set ``STATUS.underrun``. When ``clk`` returns with four
+       or more pairs waiting, the core skips to the newest pair.
    * - A read of ``SLOT_MIN`` and a slot start in its snapshot cycle
      - The interval ending at that slot start is counted in the next period,
        not in the value read.

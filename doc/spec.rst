@@ -13,7 +13,7 @@ filter runs. A loop-gain monitor checks every new estimate and backs off the
 gain or mutes the transmitter before the loop can oscillate.
 
 The chip is built in IHP SG13G2 with a 64-pad ring, at a 120 MHz core clock,
-with about 32,000 standard cells and ten SRAMs. It is implemented flat as one
+with two cancellation lanes and nine SRAMs. It is implemented flat as one
 level, ``petunia``, which holds the pad ring and one ``petunia_core``. The
 pins, registers and the outcome of colliding requests are given in the guide
 to ports and registers. This document gives the design behind them.
@@ -40,7 +40,7 @@ Units
      - ``lane``, N_LANES copies
      - complex MAC over 13 taps per sample, and a correlator over the same
        13 lags
-     - ``TAP0`` to ``TAP<N_LANES-1>``
+     - ``TAP0``, ``TAP1``
    * - Transform engine
      - ``xform``
      - 512-point radix-2 FFT and IFFT in the capture banks, one butterfly
@@ -48,8 +48,8 @@ Units
      - ``CAP_RX_E``, ``CAP_RX_O``, ``CAP_TX_E``, ``CAP_TX_O``
    * - Spectral estimator
      - ``spec``
-     - capture control, averaging of the spectra, per-bin divide, window and
-       tap load
+     - capture control, averaging of the spectra with a growing memory,
+       mean divisor, per-bin divide, window and tap load
      - ``XSPEC``, ``ASPEC``
    * - Loop-gain monitor
      - ``lgm``
@@ -68,7 +68,9 @@ Units
 
 Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
 (``sram_1p_256x32``, ``sram_1p_512x64``, ``sram_1p_512x32``,
-``sram_2p_256x32``, ``cell_icg``, ``cell_clkmux``, ``cell_sync``).
+``sram_2p_256x32``, ``cell_icg``, ``cell_clkmux``, ``cell_sync``). The tap
+bank of lane i is the instance ``TAP`` inside ``g_lane[i]``, called ``TAP0``
+and ``TAP1`` in this document.
 
 
 Sizing
@@ -76,63 +78,80 @@ Sizing
 
 The sizing parameter ``N_LANES`` (2 to 4) sets the number of lanes. A lane
 serves 13 taps, one per core cycle of a sample slot, so the filter has
-13 x N_LANES taps. It is set from the first synthesis to the value whose cell
-count lies nearest 32,000.
+13 x N_LANES taps. The requirements set ``N_LANES`` to the value whose cell
+count after the first synthesis lies nearest 32,000. That synthesis of the
+whole core at the slow corner gave the counts below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 24 16 32
+   :widths: 14 18 14 22 12 20
 
    * - N_LANES
+     - Cells
      - Taps
      - Span of coupling path
      - SRAMs
      - SRAM area
-   * - 2
-     - 26
-     - 2.8 us
-     - 9
-     - 0.700 mm2
+   * - **2**
+     - **65,346**
+     - **26**
+     - **2.8 us**
+     - **9**
+     - **0.700 mm2**
    * - 3
+     - 79,628
      - 39
      - 4.3 us
      - 10
      - 0.796 mm2
    * - 4
+     - 94,691
      - 52
      - 5.7 us
      - 11
      - 0.893 mm2
 
-.. note::
+The design is built with **N_LANES = 2**, the default of ``petunia_core``.
+The filter has 26 taps and covers lags D to D + 25 samples, 2.8 us of
+coupling path. Every figure in this document that depends on ``N_LANES`` is
+given for 2.
 
-   Chosen value: **N_LANES = 3** (the planned value, in force until the
-   first synthesis sets it). Tap span 4.3 us. Every figure in this document
-   that depends on N_LANES is given for 3.
-
-The span starts at the bulk delay D, so the filter covers lags D to
-D + 13 x N_LANES - 1 samples.
+The chip is about twice the planned cell count. The plan's estimate of 32,000
+cells predates the correlator in each lane, which the second design review
+added to make the estimate converge in the closed loop (design review,
+section Second review, case 1). A lane is about 13,300 cells, or 9,900 where synthesis
+infers its clock gates, and the correlator with its 13 complex accumulators
+of 34 bits and its own complex multiplier is about 40% of that. The estimator, the
+transform engine and the converter interface take most of the rest (about
+11,000, 7,000 and 7,500 cells). Even the smallest lane count is therefore
+about twice the estimate, and 2 is the value that lies nearest.
 
 
 Cancellation path
 -----------------
 
 A sample slot is exactly 13 core cycles (``slot_cycle`` 0 to 12). A slot
-starts when the ADC FIFO holds a pair and the previous slot has ended, so the
-core can take 9.23 Msps against the ADC's 9.14 Msps and waits a little in
-every sample period. ``conv_adc`` owns the slot timer.
+starts when the ADC FIFO holds a pair and the previous slot is in its last
+cycle, so the core can take 9.23 Msps against the ADC's 9.14 Msps and waits a
+little in every sample period. ``conv_adc`` owns the slot timer.
 
 During the slot of sample n the core does the following:
 
-* ``conv_adc`` passes x(n) through the high-pass, subtracts the estimate
-  e(n) computed in the previous slot, applies the gain and saturates. The
-  result d(n) is written to the DAC FIFO and enters the delay line. This
-  takes eight pipeline stages from the slot start to the FIFO write.
-* Each lane reads one tap per cycle from the active page of its tap bank,
-  multiplies it with one entry of the delay line and accumulates, so that
-  the sum of all lanes is e(n + 1) at the end of the slot.
-* Each lane's correlator multiplies the high-passed x(n) with the conjugate
-  of 13 older outputs and accumulates them, while a capture block runs.
+* ``conv_adc`` reads x(n) from the ADC FIFO in cycle 0, passes it through the
+  high-pass, subtracts the estimate e(n) computed in the previous slot,
+  applies the gain and saturates. The result d(n) is written to the DAC FIFO
+  at the end of cycle 8 and enters the delay line.
+* Each lane reads one tap per cycle (cycles 0 to 12) from the active page of
+  its tap bank, multiplies it with one entry of the delay line and
+  accumulates, so that the sum of both lanes is e(n + 1) at the end of the
+  slot. The delay line shifts at the end of cycle 0.
+* While a capture block runs, each lane's correlator multiplies the
+  high-passed x(n) with the conjugate of 13 older outputs and accumulates
+  the products.
+
+Both the MAC and the correlator form exact complex products with three
+multipliers. Every output is a multiple of 16, so the delay line keeps only
+the 12 upper bits of each component.
 
 Tap k multiplies the output d(n - D - k), where the bulk delay D is the
 ``DELAY`` register (2 to 17). Because D is at least 2, e(n + 1) needs no
@@ -146,12 +165,17 @@ The core writes one entry into the DAC FIFO in every slot, muted or not
 taps are loaded after a memory clear, ``taps_valid`` holds the estimate at
 zero.
 
-The DAC FIFO is read in the sample domain at a fixed offset of L = 4 entries
-behind the ADC FIFO's write pointer. The DAC output register loads only when
-the two-stage synchronized copy of the core's write pointer shows the entry
-written, which makes the crossing a qualified one. A missed entry sends zero
-and sets the sticky underrun flag. Both pointers live in the sample domain,
-so the latency is the same number of sample periods after every reset.
+The DAC FIFO is read in the sample domain four entries behind the ADC FIFO's
+write pointer. The DAC output register loads an entry only when the
+two-stage synchronized copy of the core's write pointer is one to three
+entries past it and has moved within the last two sample periods, which makes
+the crossing a qualified one. A missed entry sends zero and sets the sticky
+underrun flag. Both pointers live in the sample domain, so the latency is the
+same number of sample periods after every reset.
+
+After a stall of the core clock, the core skips to the newest pair when four
+or more pairs wait in the ADC FIFO. The pairs in between are dropped, because
+their DAC slots have passed anyway. The ADC FIFO holds eight pairs.
 
 
 Estimation
@@ -178,26 +202,50 @@ a capture block. An output depends only on inputs up to its own time, and an
 OFDM signal is white over a few samples, so at lags of D and more the wanted
 signal is uncorrelated with the earlier outputs. In that window the
 cross-correlation is the coupling convolved with the output's
-autocorrelation, which the division by the output auto-spectrum removes.
-The estimate then converges to the coupling and not to the loaded taps.
+autocorrelation, whatever taps are loaded, and the estimate converges to the
+coupling and not to the loaded taps.
+
+The correlator already assumes that the coupling lies inside the 26 lags, so
+its spectrum R is smooth. Dividing it bin by bin by the output's periodogram
+would blow up in the periodogram's dips. The divisor is therefore one number
+per block, the mean output auto-spectrum over the occupied bins, which takes
+the output spectrum as flat. A bin counts as occupied when its averaged
+auto-spectrum lies above ``FLOOR``, and a bin at or under the floor gives an
+estimate of zero.
 
 One block runs as follows. During capture, the lanes correlate and
 ``spec`` writes d(n - D) into the output pair of capture banks. After the
 block the correlator results are written into the received pair. The
-transform engine forms R, the transform of the correlation, and the spectrum
-of the output block. ``spec`` averages R and the output auto-spectrum into
-``XSPEC`` and ``ASPEC``, divides per bin, and sends every bin H to the
-loop-gain monitor and back into the capture banks. The inverse transform
-gives the impulse response h, whose tap j is the coupling at lag D + j, the
-same lag that lane tap j applies. ``spec`` windows the first
-13 x N_LANES values, writes them into every lane's shadow page and requests
-the page swap.
+transform engine forms R and the spectrum of the output block. ``spec``
+averages R and the output auto-spectrum into ``XSPEC`` and ``ASPEC``, forms
+the mean divisor, divides per bin, and sends every bin H to the loop-gain
+monitor and back into the capture banks. The inverse transform gives the
+impulse response h, whose tap j is the coupling at lag D + j, the same lag
+that lane tap j applies. ``spec`` windows the first 26 values, writes them
+into every lane's shadow page and requests the page swap.
 
 The averaging uses a single-pole filter with a power-of-two weight,
-S = S + ((P - S) >>> A), and the DC removal uses the same shift-only form. Both
-follow the shift-only first-order filters of the paper on the low-power
+S = S + ((P - S) >>> s), and the DC removal uses the same shift-only form.
+Both follow the shift-only first-order filters of the paper on the low-power
 design of the DSP block in a three-phase integrated power meter IC (section
 3, the architecture of the DSP block), which need no multiplier.
+
+The averaging memory grows after every memory clear. Block b since the clear
+(b = 0, 1, 2 and so on, counting completed averaging passes and stopping at
+127) uses the shift s(b) = min(``AVG_SHIFT``, floor(log2(b + 1))). Block 0
+loads the spectra, blocks 1 and 2 average with a weight of one half, blocks 3
+to 6 with one quarter, and so on until the shift reaches ``AVG_SHIFT``. Every
+block since the clear then has about the same weight. With a fixed weight
+from the start, the first block would dominate the averages for about
+2^AVG_SHIFT blocks, and its taps would make the coupling worse.
+
+The blocks with s(b) below ``AVG_SHIFT`` (b below 2^AVG_SHIFT - 1, so 15
+blocks at the reset value 4) are warm-up blocks. They capture, transform,
+average and divide, and ``PREV`` is written, but the check takes no decision
+and no inverse transform or load follows, so ``taps_valid`` stays 0. One
+block at the minimum gain estimates the coupling with an error of about 16
+times its power. Loading it would make the loop worse, and the first checks
+would mute the chip.
 
 
 Arithmetic
@@ -208,7 +256,7 @@ clamps to [-32768, 32767]. The operator ``>>>`` is an arithmetic shift right
 (it rounds toward minus infinity) and ``<<<`` a shift left. A complex word
 has 32 bits, I in [31:16] and Q in [15:0], each a Q1.15 fraction. A complex
 product is exact (re = ar x br - ai x bi, im = ar x bi + ai x br) unless a
-conjugate is written.
+conjugate is written. N is ``N_LANES``.
 
 Cancellation, per slot n (once per slot, muted or not):
 
@@ -316,7 +364,8 @@ transforms. The cross-pair first stage of the inverse orders its butterflies
 so that the bank parity alternates every cycle, so no single-port bank is
 read and written in one cycle.
 
-Averaging, two cycles a bin, all 512 bins:
+Averaging, two cycles a bin, all 512 bins, with the shift s = s(b) of the
+block (section Estimation):
 
 .. list-table::
    :header-rows: 1
@@ -328,14 +377,22 @@ Averaging, two cycles a bin, all 512 bins:
      - Pxd = R <<< 16 per component (32 bits). Pdd = Dr x Dr + Di x Di
        (32-bit unsigned), from Ds.
    * - Cross-spectrum
-     - Sxd = Pxd in the first block after a memory clear, else
-       Sxd + ((Pxd - Sxd) >>> AVG) per component, with a 33-bit difference
+     - Sxd = Sxd + ((Pxd - Sxd) >>> s) per component, with a 33-bit
+       difference. With s = 0 this loads Pxd.
    * - Auto-spectrum
-     - Sdd = Pdd in the first block, else Sdd + ((Pdd - Sdd) >>> AVG), with
-       a signed 34-bit difference and an unsigned 32-bit result
+     - Sdd = Sdd + ((Pdd - Sdd) >>> s), with a signed 34-bit difference and
+       an unsigned 32-bit result
    * - Storage
      - ``XSPEC`` word k = {Sxd I in [63:32], Sxd Q in [31:0]}, ``ASPEC``
-       word k = Sdd. AVG is ``AVG_SHIFT``.
+       word k = Sdd
+   * - Mean divisor
+     - sum is the 41-bit sum of the new Sdd over the bins with
+       Sdd[31:8] > ``FLOOR`` (zero-extended), and count is the number of
+       such bins. After the pass, mean = floor(sum / count) in 32 bits, or
+       0 when count is 0. A 16-cycle division forms it.
+
+``AVG_SHIFT`` and ``FLOOR`` are taken as the averaging phase starts and hold
+for the averaging, the mean and the divide of that block.
 
 Divide and check, two cycles a bin:
 
@@ -346,8 +403,8 @@ Divide and check, two cycles a bin:
    * - Step
      - Rule
    * - Divide
-     - If Sdd[31:8] is at or below ``FLOOR`` (zero-extended), H = 0. Else
-       H = sat16(trunc((Sxd <<< 3) / Sdd)) per component, truncated toward
+     - If Sdd[31:8] is at or below ``FLOOR`` or mean is 0, H = 0. Else
+       H = sat16(trunc((Sxd <<< 3) / mean)) per component, truncated toward
        zero by a sign-magnitude restoring division. A quotient of magnitude
        32768 or more gives 32767 or -32768.
    * - Change
@@ -360,15 +417,17 @@ Divide and check, two cycles a bin:
      - PREV(k) = H(k). H(k) also goes into the capture banks for the
        inverse transform.
 
-The gain steps once, at the end of the check. A mute sets the mute state
-and G = ``GAIN_MIN``. Otherwise a failing check sets G = G - ``GAIN_BACKOFF``,
+G in the check is the gain in use when the divide phase starts. The gain
+steps once, when the check ends. A mute sets the mute state and
+G = ``GAIN_MIN``. Otherwise a failing check sets G = G - ``GAIN_BACKOFF``,
 or mutes with G = ``GAIN_MIN`` where that would fall below ``GAIN_MIN``. A
 passing check sets G = min(G + ``GAIN_STEP``, ``GAIN_TARGET``), computed
-without overflow. A check made while already muted records ``PREV`` but
-changes neither the gain nor the mute state. New taps are loaded after
-every check that runs, passing or not.
+without overflow. A warm-up block's check, and a check that ends while a
+memory test waits to start, change neither the gain nor the mute state. A
+normal block loads its taps after its check, passing or not, unless a memory
+test request drops the block.
 
-Window and load:
+Window and load, for a normal block:
 
 .. list-table::
    :header-rows: 1
@@ -378,20 +437,21 @@ Window and load:
      - Rule
    * - Window
      - T(k) = sat16((h(k) x w(k)) >>> 15) per component, for k = 0 to
-       13N - 1. w(k) = 32767, except the last four taps, which get 28672,
-       20480, 12288 and 4096.
+       13N - 1. w(k) = 32767, except the last four taps (22 to 25 at
+       N = 2), which get 28672, 20480, 12288 and 4096.
    * - Load
      - Lane i gets taps 13i to 13i + 12 in its shadow page, at tap address
        {000, page, k[3:0]}. The page swap follows at the next slot start,
        and ``taps_valid`` is set there.
    * - Peak
-     - ``TAP_PEAK`` takes the index of the largest abs(TI) + abs(TQ) and
-       bits 14 to 7 of that sum, saturated to 8 bits
+     - ``TAP_PEAK`` takes the index of the largest abs(TI) + abs(TQ), the
+       lowest index on a tie, and bits 14 to 7 of that sum, saturated to 8
+       bits
 
 With these scalings the estimate needs no further gain. The correlation sum
 is 4 times the per-sample cross-correlation, and the scaled forward transform
-divides the output spectrum by 512, so the quotient (Sxd <<< 3) / Sdd equals
-the coupling in Q1.15.
+divides the output spectrum by 512, so for a flat output spectrum the
+quotient (Sxd <<< 3) / mean equals the coupling in Q1.15.
 
 
 Sequencer
@@ -399,12 +459,13 @@ Sequencer
 
 ``seq`` runs the memory clear after ``rst_n``, after a core reset and after
 every memory test, then one estimation block after another while
-``CTRL.track_en`` is 1 and the transmitter is not muted. Cycle counts are
-for N_LANES = 3 at the ADC's 9.14 Msps.
+``CTRL.track_en`` is 1 and the transmitter is not muted. The cycle counts
+below were measured in simulations of the units at N_LANES = 2, with the ADC
+at 9.14 Msps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 18 56 18
+   :widths: 8 18 52 22
 
    * - Code
      - Phase
@@ -413,43 +474,166 @@ for N_LANES = 3 at the ADC's 9.14 Msps.
    * - 1
      - Clear
      - zero ``XSPEC``, ``ASPEC``, ``PREV`` and both pages of every tap bank,
-       all in parallel. The next block is the first.
-     - 512
+       all in parallel. The block count since the clear restarts at 0.
+     - 518, of which 512 clear
    * - 2
      - Capture
      - 512 slots of correlation and output capture, then the correlator
        readout
-     - about 6,760
+     - about 6,820
    * - 3
      - Forward transform
      - R and Ds, interleaved, 9 stages of 256 butterflies each
-     - about 4,700
+     - 4,647
    * - 4
      - Average
-     - ``XSPEC`` and ``ASPEC``, two cycles a bin
-     - about 1,050
+     - ``XSPEC`` and ``ASPEC``, two cycles a bin, then the mean divisor
+     - 1,033, and 16 for the mean, which overlap the start of the divide
    * - 5
      - Divide and check
      - H, check against ``PREV``, two cycles a bin
-     - about 1,060
+     - about 1,070 to the end of the check
    * - 6
      - Inverse transform
      - IDFT of H in split form
-     - about 2,450
+     - 2,345
    * - 7
      - Window and load
      - shadow pages, then the swap at the next slot start
-     - about 60
+     - 34, then at most 13 to the slot start
 
-A block lasts about 16,000 core cycles (134 us). The mute, standby and
-memory-test rules that involve the sequencer (a block past its averaging
-phase finishes its load after a mute, a block not yet past it is abandoned,
-no block starts while muted, the lanes keep running until zeros fill the
-delay line) are given in the guide to ports and registers, sections Mute and
-standby and Requests that meet.
+A normal block lasts about 16,000 core cycles (133 us, about 1,220 sample
+periods). A warm-up block ends after its divide phase, in about 13,600 core
+cycles (113 us). A capture starts at the first slot after its phase begins.
+
+A block whose averaging phase has ended runs its divide, inverse transform
+and load even if the transmitter is muted meanwhile, so ``PREV``, the
+averages and the loaded taps always describe the same estimate. A mute that
+finds the block in its capture, forward transform or averaging phase lets
+that phase end and then drops the block, with no averaging write. No block
+starts while muted. A memory test request mutes at once and drops the block
+in progress when its current phase ends, whatever the phase. The testbench
+rules for these cases are in the guide to ports and registers, sections Mute
+and standby and Requests that meet.
 
 ``seq`` also measures ``UPDATE_CYCLES`` and ``SLOT_MIN``, and drives every
-root clock-gate enable from a flop, computed one cycle early.
+root clock-gate enable from a flop, computed one cycle early from its next
+state.
+
+
+Reset settings
+--------------
+
+The estimator's registers reset to values that let the chip converge from a
+reset and an unmute, without any other write, on a white source of -12 dBFS
+with one coupling path. ``AVG_SHIFT`` resets to 4, because the gain ramp
+needs at least that memory at the margin 0x2000. ``FLOOR`` resets to 0x0002,
+an absolute floor low enough that the occupied band stays above it at
+``GAIN_MIN`` (a floor of 0x40 would hide the whole band at the minimum
+gain). ``MARGIN`` (0x2000, a loop gain of 0.25) and ``MUTE_TH`` (0x6000,
+0.75) were kept after the closed-loop runs below. In those runs the largest
+check statistic was 0.13, about half the margin, while a failure would still
+mute (at the gains 8 and 12), and 0.36 at any gain, far from the mute
+threshold. The gain starts at 8 (one quarter) and climbs by 4 per
+passing check to 32 (unity), and a failing check backs off by 8. Every reset
+value is listed in the guide to ports and registers, section Registers.
+
+
+Closed-loop behaviour
+---------------------
+
+The figures below come from the bit-accurate reference model run in closed
+loop, with an air path that adds the coupling of the DAC output to the ADC
+input. Every register is at its reset value, the chip is unmuted and
+tracking from the first slot, and the source is white multicarrier noise. A
+block is counted from the unmute, so blocks 0 to 14 are warm-up blocks and
+the first check and load come with block 15. Cancellation is the power of
+the coupled signal at the input over the power of the coupling that remains
+in the output, referred to the input, over the 512 samples after a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 20 30
+
+   * - Case (runs)
+     - Mutes
+     - Gain 32 at block
+     - Cancellation in blocks 40 to 44
+   * - one path 0.25 + 0.125j at tap 9, -12 dBFS (18)
+     - none
+     - 20 to 26
+     - 15.0 to 17.1 dB, worst single block 12.7 dB
+   * - three paths at taps 2, 9 and 24, -12 dBFS (18)
+     - none
+     - 20 to 26
+     - 17.0 to 18.7 dB
+   * - one path 0.5 + 0.25j, -12 dBFS (6)
+     - none
+     - 23 to 26
+     - 20.0 to 20.9 dB
+   * - one path 0.25 + 0.125j, -6 dBFS (6)
+     - none
+     - 20 to 26
+     - 15.1 to 15.8 dB
+   * - one path, gaps after the capture of 560 or 760 slots (12)
+     - none
+     - 20 to 23
+     - 13.5 to 16.6 dB
+
+With a steady gain ramp the gain reaches 32 at block 20, about 2.5 ms after
+the unmute, and the first load comes about 1.8 ms after it. In about half of
+the runs the ramp backs off once or twice, because each new block's weight
+grows as the gain rises and exposes the noise of the blocks taken at the
+lower gains. In steady state at the gain 32 the check statistic stays
+between 0.06 and 0.17 of unity, against the margin of 0.25, and no check
+fails. Runs of 90 blocks give 16.6 to 17.7 dB in blocks 85 to 89.
+
+The check sees a change of the coupling only through the average, with a
+weight of 2^-AVG_SHIFT per block. At the reset values, turning the sign of a
+path of magnitude 0.28, or adding a path of 0.5, gave a check statistic of
+0.17 to 0.19 and no failure. The loop stayed stable and converged again in
+about 25 blocks. A step of the coupling that makes the loop unstable is
+therefore not caught by the check within one block.
+
+The input level and the averaging memory set the range in which the chip
+converges from reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Result in the reference model
+   * - white source, -6 to -21 dBFS rms
+     - converges at the reset values
+   * - white source, -24 dBFS rms
+     - mutes at the reset values in all 4 runs, because only 20 to 130 of
+       the 512 bins lie above ``FLOOR`` = 2 at ``GAIN_MIN``. With ``FLOOR``
+       at 0 it converges in 6 of 7 runs, to 13 to 14 dB.
+   * - white source, -27 dBFS rms
+     - mutes even with ``FLOOR`` at 0, where the 12-bit output at
+       ``GAIN_MIN`` sets the limit
+   * - ``AVG_SHIFT`` 2, gain ramp from 8
+     - mutes in every run, since the check statistic at the gain 12 is
+       0.31 to 0.47 and a back-off from 12 falls below ``GAIN_MIN``
+   * - ``AVG_SHIFT`` 3, gain ramp from 8
+     - never mutes, but backs off 2 to 4 times per run and reaches 11 to
+       14 dB
+   * - source band-limited to 80% of the channel, gain fixed at 32
+     - the guard bins must lie under ``FLOOR``. At -12 dBFS a ``FLOOR`` of
+       0x40 floors exactly the 101 guard bins and gives 7 to 9 dB. With
+       ``FLOOR`` at 0 the guard bins enter the mean, H comes out 25% high
+       and the cancellation drops to 3 to 6 dB.
+
+An input below about -24 dBFS rms at ``GAIN_MIN`` = 8 with ``FLOOR`` = 2 can
+therefore mute the chip. For a band-limited source you raise ``FLOOR`` so
+that the empty bins fall under it. A band-limited source also correlates with
+itself at lags D to D + 25, which biases the estimate. For a source occupying
+85% of the channel the model gave about 11 dB at D = 6 and about 16 dB at
+D = 17, before the mean divisor was introduced, so a cancellation figure must
+name its source. Short testbench runs either raise ``MARGIN`` or fix the gain
+(``GAIN_MIN`` = ``GAIN_TARGET``), since the ramp needs ``AVG_SHIFT`` of 4 or
+more and so at least 16 blocks.
 
 
 Budgets
@@ -466,7 +650,7 @@ Latency from ADC pin to DAC pin, in sample periods (Ts = 109.4 ns):
    * - ADC pins to ADC FIFO write (I at the rising edge, Q at the falling
        edge)
      - 1
-   * - ADC FIFO write to DAC FIFO read, fixed offset L
+   * - ADC FIFO write to DAC FIFO read, fixed offset
      - 4
    * - DAC FIFO read to DAC pins (I, then Q half a period later)
      - 1
@@ -475,10 +659,11 @@ Latency from ADC pin to DAC pin, in sample periods (Ts = 109.4 ns):
 
 The read at W + 4 Ts is qualified by the pointer that the synchronizer
 sampled at W + 2 Ts, so the core must write entry n within 2 Ts (26 core
-cycles) of the ADC write W. Its path is the Gray-pointer synchronizer (at
-most 4 cycles), the wait for the slot (at most 2 cycles in steady state, 13
-after a stall), the pipeline (8) and the write (1). That is 15 cycles in
-steady state and 26 at worst, so the offset holds after a stall.
+cycles) of the ADC write W. Its path takes at most 3 cycles through the
+Gray-pointer synchronizer to the slot start, and 9 more through the slot's
+cycles 0 to 8 to the write. That is 12 cycles in steady state, where the slot
+timer waits for the pair, and 24 when a slot has just begun, so the offset
+holds. After a longer stall the core skips to the newest pair.
 
 Tap update, from the last averaging write to new taps in use:
 
@@ -488,16 +673,22 @@ Tap update, from the last averaging write to new taps in use:
 
    * - Step
      - Core cycles
-   * - Divide and check
-     - about 1,060
+   * - End of the averaging pass
+     - 2
+   * - Divide and check, with the mean divisor overlapped
+     - about 1,070
    * - Inverse transform
-     - about 2,450
+     - 2,345
    * - Window and load
-     - about 60
+     - 34
    * - Wait for the slot start
      - 13 at most
    * - Total, against the specification's limit of 5,400
-     - about 3,600
+     - about 3,470
+
+``UPDATE_CYCLES`` counts from the end of the averaging pass, two cycles
+after its last write, so the specification's figure is two cycles more than
+the register shows.
 
 Cancellation depth is bounded by the wanted signal, which is noise to the
 estimator. With a white wanted signal of power Ps at the input and an output
@@ -511,11 +702,12 @@ residual coupling therefore lies about
    10 \log_{10} \left( g^2 P_c N_{eff} / (13 N_{LANES}) \right) \; \mathrm{dB}
 
 below the coupled power, where Pc is the energy of the coupling path (the
-sum of abs(c)^2 over its taps). For Pc = 0.125, g = 1, A = 2 and N_LANES = 3
-that is 10.6 dB, and each step of A adds up to 3 dB at the cost of slower
-tracking. This is the limit of an ideal estimator, so a run's cancellation
-figure is the one that the reference model reaches on the same case, and the
-RTL must reach it too.
+sum of abs(c)^2 over its taps). For one path of 0.25 + 0.125j (Pc = 0.078),
+g = 1, A = 4 and N_LANES = 2 that is 16.8 dB, close to the 15.0 to 17.1 dB
+that the reference model reaches (section Closed-loop behaviour). Each step of A adds up to 3 dB at
+the cost of slower tracking. This is the limit of an ideal estimator, so a
+run's cancellation figure is the one that the reference model reaches on the
+same case, and the RTL must reach it too.
 
 The testbench prints these measured figures, which the sign-off limits hold
 as goals.
@@ -529,13 +721,13 @@ as goals.
      - Limit
    * - ``cycles_per_sample``
      - core cycles per cancelled sample over back-to-back slots, while the
-       ADC FIFO is never empty
+       ADC FIFO is never empty (``SLOT_MIN`` after a stall)
      - 13 at most
    * - ``latency_samples``
      - ADC pin to DAC pin in sample periods, measured with an impulse
      - 7 at most
    * - ``tap_update_cycles``
-     - core cycles from the last averaging write to new taps in use
+     - ``UPDATE_CYCLES`` of a normal block
      - 5,400 at most
 
 
@@ -566,7 +758,7 @@ Memories
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 512 x 32
      - previous estimate, 16-bit I and Q
-   * - ``TAP0`` to ``TAP<N_LANES-1>``
+   * - ``TAP0``, ``TAP1``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 256 x 32
      - taps, two pages. Port A reads, port B writes.
@@ -586,6 +778,8 @@ The memory BIST runs March C- at 120 MHz through the macros' own BIST ports.
 and each wrapper expands the background and compares its own read data, so
 no wide bus runs to the controller. The memories are tested in three groups
 (capture, spectral, taps), which keeps BIST power below the functional peak.
+March C- takes ten operations per word, so a test lasts about 10,260 core
+cycles (86 us).
 
 
 Clocks and crossings
@@ -633,23 +827,28 @@ the schemes below.
      - Gray core write pointer through a two-stage synchronizer, which
        enables the DAC output register (qualified read at a fixed offset)
    * - Register write, SPI to core
-     - one toggle per write through a two-stage synchronizer. The data
-       stays stable in the SPI register, and the core copies it when the
-       toggle arrives.
+     - one toggle per write through a two-stage synchronizer, with no
+       acknowledge. Address and data stay stable in the SPI domain until the
+       next write, at least 24 SPI clocks later, and the core copies them
+       when the toggle arrives.
    * - Snapshot, core to SPI
      - a request toggle at the last address bit. The core captures the
-       register in one cycle, holds it and returns an acknowledge toggle,
-       which the SPI side synchronizes before it loads the value at the
-       launch of the first data bit, eight SPI periods after the request.
+       addressed register in one cycle, holds it and returns an acknowledge
+       toggle, which the SPI side synchronizes before it loads the value at
+       the launch of the first data bit, eight SPI periods after the
+       request.
    * - Single-bit status
      - two-stage synchronizers (mute and interrupt into the sample domain,
-       underrun into the core)
+       underrun into the core, the underrun clear toggle into the sample
+       domain)
    * - Resets
      - asserted asynchronously, released through a two-stage synchronizer in
        each domain
 
-In the scan shift mode every domain runs on ``clk`` through the test muxes,
-and the test modes get crossing entries of their own.
+The mute crosses as its inverse, the unmuted state, so that every register
+on its way that is in reset means muted. In the scan shift mode every domain
+runs on ``clk`` through the test muxes, and the test modes get crossing
+entries of their own.
 
 
 Resets
@@ -675,21 +874,20 @@ feed the asynchronous assert of the synchronizers below.
    * - ``rst_core_n``
      - core
      - ``rst_n``, ``core_reset``
-     - core datapath, ``seq``, ``xform``, ``spec``, ``lgm`` (mute and gain),
-       lanes, ``mbist``
+     - core datapath (high-pass, bulk delay, level detect), ``seq``,
+       ``xform``, ``spec``, ``lgm`` (mute and gain), lanes, ``mbist``
    * - ``rst_fifo_core_n``
      - core
      - ``rst_n``, ``core_reset``, ``conv_reset``
-     - core sides of both FIFOs
+     - core sides of both FIFOs and the slot timer
    * - ``rst_sample_n``
      - sample
      - ``rst_n``, ``conv_reset``
-     - ADC capture, DAC drive, ``mute`` and ``irq`` registers, the underrun
-       flag
+     - ``mute`` and ``irq`` registers, the underrun flag
    * - ``rst_fifo_sample_n``
      - sample
      - ``rst_n``, ``core_reset``, ``conv_reset``
-     - converter sides of both FIFOs, the DAC output register, ``mute``
+     - converter sides of both FIFOs, the DAC output registers, ``mute``
    * - ``rst_spi_n``
      - SPI
      - ``rst_n``
@@ -728,11 +926,11 @@ Modes
 
 With ``test_mode`` at 1 every domain's reset comes straight from ``rst_n``,
 bypassing its synchronizer, and ``core_reset`` and ``conv_reset`` are
-blocked, so shifting never resets a chain. Scan uses four chains of equal
-length, within one flop, from ``scan_in[3:0]`` to ``scan_out[3:0]``.
-Falling-edge flops lead each chain, and no chain ends on the first stage of
-a synchronizer. The clock gates are ``sg13g2_slgcp_1``, with their test
-enable on ``scan_en``.
+blocked, so shifting never resets a chain. ``spi_cs_n`` then no longer
+clears the SPI frame state. Scan uses four chains of equal length, within one
+flop, from ``scan_in[3:0]`` to ``scan_out[3:0]``. Falling-edge flops lead
+each chain, and no chain ends on the first stage of a synchronizer. The clock
+gates are ``sg13g2_slgcp_1``, with their test enable on ``scan_en``.
 
 
 Clock gating and standby
@@ -740,7 +938,7 @@ Clock gating and standby
 
 Clock gating sits at the root of each unit's branch, with one gate per lane,
 one each for ``xform``, ``spec``, ``lgm`` and ``mbist``, and one per SRAM
-clock.
+clock, 15 gates in all.
 This follows the clock gating of idle arithmetic units in the paper on the
 low-power DSP block of a three-phase integrated power meter IC (section 4,
 gate level techniques), where a latch-based gate stops the clock of each
@@ -748,11 +946,17 @@ unit while it is unused. Here the clock tree dominates the idle power, so the
 gate must sit near the root of the branch to stop the tree as well as the
 flops. A root gate's clock pin sees little insertion delay, which the enable
 path loses, so every enable comes straight from a flop in ``seq``, computed
-one cycle early.
+one cycle early from the sequencer's next state. Within a block, each unit
+and memory is clocked only in the phases that use it.
 
-In muted standby only ``conv_adc``, ``conv_dac``, the level detect,
-``seq``'s state and the SPI block are clocked. Standard-cell power in
-standby must be at most 15% of the cell power of the peak workload.
+Once muted, the lanes stay clocked for D + 13 x N_LANES + 2 slots (34 at the
+reset value of D), so zeros fill the bulk delay and the delay line, and until
+a block in progress has ended and a loaded page has been swapped in. Then
+``seq`` stops the lanes, transform engine, estimator, monitor and every SRAM,
+and standby begins. In standby only ``conv_adc``, ``conv_dac``, the level
+detect, ``seq``'s state and the SPI block are clocked. An unmute restores
+the enables one cycle ahead of the first slot after it. Standard-cell power
+in standby must be at most 15% of the cell power of the peak workload.
 
 
 Floorplan
@@ -784,38 +988,43 @@ from the kit's abstracts.
      - 0.159
    * - 2P 256x32
      - 702.83 x 136.97
-     - 3
-     - 0.289
+     - 2
+     - 0.193
    * - All SRAMs
      -
-     - 10
-     - 0.796
+     - 9
+     - 0.700
 
-With about 0.70 mm2 of standard cells (the plan's estimate, replaced by the
-first synthesis) the core area is (0.70 + 0.796) / 0.53 = 2.82 mm2, so the
-core is about 1,680 um on a side, rounded up to whole rows. The kit's pad
-frame places the pads' inner edge 320 um inside the die edge (a 70 um
-seal-ring offset, a 70 um bond pad and the 180 um pad), and the core ring
-and the pad-to-core channel add about 50 um on each side. So the die is the
-core plus 2 x 370 um, about 2,420 um on a side. Between the 180 um corner
-cells each side has 2,420 - 640 = 1,780 um for its pads, against at most 18
-pads of 80 um (1,440 um) on the south side.
+The floorplan step derives every size from the synthesized netlist. It sums
+the standard-cell area, counting each flop at the size of its scan twin since
+the flops are swapped before placement, adds the SRAM area, divides by 0.53
+and takes the square root as the core side. The side is rounded up to whole
+sites (0.48 um) across and whole rows (3.78 um) up. The kit's pad frame
+places the pads' inner edge 320 um inside the die edge (a 140 um offset for
+the seal ring and the bond pad, and the 180 um pad), and the core ring and
+the pad-to-core channel take 50 um more, so the core sits 370 um in from the
+die edge on every side, rounded to the same grid. With the first synthesis at
+N_LANES = 2 (about 0.9 mm2 of cells) this gives a core of about 1.75 to
+1.8 mm and a die of about 2.5 mm. These figures are estimates, and the sizes
+that the floorplan step prints are the ones in force. Between the 180 um
+corner cells each side then has about 1,850 um for its pads, against at most
+18 pads of 80 um (1,440 um) on the south side.
 
 .. code-block:: text
 
-                           north: clk, rst_n, SPI
-     +------------------------------------------------------------+
-     | XSPEC (R0)           |gap| ASPEC (R0) |  north signal gap  |
-     |        spec, lgm, spi_regs (estimator channel)             |
-     |        | TAP0 (R0, pins down)  | TAP2 (R0, pins down) |  c  |
-   W | conv_  | lane 0                | lane 2               |  o  | E
-     | adc    | lane 1                | seq, conv_dac        |  r  |
-     |        | TAP1 (MX, pins up)    | PREV (MX, pins up)   |  r. |
-     | CAP_TX_E (R0) | CAP_TX_O (R0)                              |
-     |        xform, mbist (transform channel)                    |
-     | CAP_RX_E (MX) | CAP_RX_O (MX)      scan, mute, irq logic   |
-     +------------------------------------------------------------+
-                           south: scan, mute, irq
+                            north: clk, rst_n, SPI
+      +---------------------------------------------------------------+
+      | XSPEC (R0)          |gap| ASPEC (R0) |  north gap  | PREV (R0)  |
+      |          spec, lgm, spi_regs (estimator channel)              |
+      |        | TAP0 (R0, pins down)   |                             |
+    W | conv_  | lane 0                 | corridor, seq, conv_dac     | E
+      | adc    | lane 1                 |                             |
+      |        | TAP1 (MX, pins up)     | (PREV here in a narrow core)|
+      | CAP_TX_E (R0) | CAP_TX_O (R0)                                 |
+      |          xform, mbist (transform channel)                     |
+      | CAP_RX_E (MX) | CAP_RX_O (MX)        scan, mute, irq logic    |
+      +---------------------------------------------------------------+
+                            south: scan, mute, irq
 
 The cancellation datapath lies on one horizontal spine across the middle of
 the core. The tap banks face the spine from above and below, and each lane
@@ -829,57 +1038,36 @@ buses between the estimator and the transform engine (the host ports of both
 pairs, about 150 wires) run north to south through a corridor east of the
 tap banks, never over a macro. Every SRAM stays in R0 or MX, so its pin edge
 faces a logic channel and its Metal4 supply pins run upright under Metal5
-straps.
+straps. In R0 a macro's pins face down.
 
 Every macro has a 10 um halo, so two neighbouring macros are 20 um apart and
 no standard-cell row is cut to a sliver beside a macro, where it would get no
 tap cells. Two macros that turn their backs to each other (the output capture
 pair and the lower tap row) are 20 um apart with no channel between them.
 
-The north row cannot hold all three spectral memories at the planned size.
-Their widths add up to 1,617.8 um, and with two 40 um gaps for the north
-pads' signals and the halos beside each gap they need 1,738 um against a
-1,680 um core. So ``PREV`` sits in the lower tap row east of ``TAP1``,
-below ``TAP2``, facing the spine. At
-N_LANES = 4 ``TAP3`` takes that place, and ``PREV`` returns to the east end
-of the north row, which the larger core then holds.
+The north row holds ``XSPEC``, then a 40 um gap for the north pads' signals,
+then ``ASPEC``, each gap with the halos beside it. ``PREV`` joins the east
+end of that row when the core is at least 1,738 um wide (the three spectral
+memories' 1,617.8 um, two 40 um gaps and their halos). In a narrower core it
+sits in the lower tap row east of ``TAP1``, facing the spine. The first
+synthesis puts the core near that width, so the floorplan step makes the
+choice from the core width it computes.
 
-The tap banks leave 1,680 - 2 x 702.8 - 20 = 254 um of the core's width.
-Two fifths of it (102 um) lie west of the banks for ``conv_adc`` and three
-fifths (153 um) east of them for the corridor, ``seq`` and ``conv_dac``.
+The tap banks are placed in columns for up to four lanes. The core's width
+less two bank widths and one 20 um gap is shared two fifths west of the banks
+for ``conv_adc`` and three fifths east of them. At N_LANES = 2 only the west
+column holds banks (``TAP0`` above the spine, ``TAP1`` below), and the east
+column's place takes the corridor, ``seq``, ``conv_dac`` and, in a narrow
+core, ``PREV``. The corridor needs about 150 tracks, which two vertical
+layers at a 0.48 um pitch give in 36 um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 24 30
-
-   * - Row at N_LANES = 3, west to east
-     - Used (um)
-     - Left of 1,680 um
-   * - North, ``XSPEC`` and ``ASPEC``
-     - 1,261
-     - 419, the north signal gap
-   * - Upper tap row, ``TAP0`` and ``TAP2`` from 102 um
-     - 1,527
-     - 153, the corridor
-   * - Lower tap row, ``TAP1`` and ``PREV`` from 102 um
-     - 1,241
-     - 439
-   * - Each capture row, two 256x32 banks
-     - 853
-     - 827, scan and status logic
-
-The corridor needs about 150 tracks, which two vertical layers at a 0.48 um
-pitch give in 36 um. At N_LANES = 2 the same arrangement holds without
-``TAP2``.
-
-Vertically the macro rows take 191.3 (north), 137.0 (upper taps), 191.3
-(lower taps with ``PREV``) and 118.8 twice (capture) um, and the two backs
-that face each other 20 um, 777 um in all. The remaining 903 um go to the
-transform channel, the spine and the estimator channel, shared out in
-proportion to the cell area that synthesis reports for the units placed in
-each (``xform`` and ``mbist``, the lanes with the converters, ``seq`` and
-``clk_rst``, and ``spec``, ``lgm`` and ``spi_regs``). The spine takes about
-half.
+Vertically the macro rows take 191.3 (north), 137.0 (upper tap row), 137.0
+or, with ``PREV``, 191.3 (lower tap row) and 118.8 twice (capture) um, and
+the two backs that face each other 20 um. The rest of the core's height goes
+to the transform channel, the spine and the estimator channel, shared out in
+proportion to the cell area of the units placed in each (``xform`` and
+``mbist``, the lanes with the converters, ``seq`` and ``clk_rst``, and
+``spec``, ``lgm`` and ``spi_regs``). The spine takes about 60% of it.
 
 
 Power grid
@@ -890,9 +1078,7 @@ core ring on both layers. The standard-cell rows get their supply on Metal1
 rails, which reach TopMetal1 through via stacks at every crossing with a
 TopMetal1 strap. Over each SRAM, Metal5 straps run across its upright Metal4
 supply pins and join the TopMetal1 mesh above. Metal5 straps are laid only
-over macros, since signals route on Metal1 to Metal5 everywhere else. Each
-of the six VDD and six VSS pads feeds the ring through its own spoke, as
-wide as the pad's 70 um supply pin.
+over macros, since signals route on Metal1 to Metal5 everywhere else.
 
 .. list-table::
    :header-rows: 1
@@ -904,15 +1090,22 @@ wide as the pad's 70 um supply pin.
      - VDD and VSS, 10 um each with 4 um spacing, 6 um from the core, on
        TopMetal1 and TopMetal2
    * - TopMetal1 straps
-     - 6 um wide, one VDD and one VSS every 60 um
+     - 6 um wide, one VDD and one VSS every 60 um, from 20 um
    * - TopMetal2 straps
-     - 6 um wide, one VDD and one VSS every 60 um
+     - 6 um wide, one VDD and one VSS every 60 um, from 20 um
    * - Metal1 rails
      - 0.44 um, along every cell row
    * - Metal5 straps over SRAMs
-     - 2 um wide, one VDD and one VSS every 12 um
-   * - Spokes
-     - 70 um wide, one per supply pad
+     - 2 um wide, one VDD and one VSS every 12 um, within a 2 um halo
+   * - VDD spokes, north and south
+     - TopMetal2, 65 um wide (the 80 um pad less 7.5 um on each side), from
+       the pad's pin straight onto the VDD ring, which runs outside
+   * - VSS spokes, north and south
+     - TopMetal1, 40 um wide, centred on the nearest VSS strap of the mesh,
+       under the VDD ring, joined to the VSS ring by an array of TopVia2
+       cuts at 1.96 um pitch
+   * - East and west pads
+     - joined by the ring's own connections to the pads
 
 The grid is sized for an estimated peak of 100 mW at 1.2 V (83 mA), to be
 replaced by the peak-workload power once it is measured. At 1.25 times that,
@@ -922,9 +1115,11 @@ Metal5, 10 mA per TopVia2 cut and 1.4 mA per TopVia1 cut. At 70% of those,
 even twice a pad's share (35 mA) needs only 3.1 um of TopMetal2 and 5 TopVia2
 cuts, and the largest SRAM (about 8 mA at one access per cycle) needs 6 um of
 Metal5 against the 32 um that its straps give. The static drop must stay
-under 2% (24 mV) per rail at 1.25 times the peak. A uniform sheet fed from
-its edges drops 0.074 x I x Rs at its centre, which for this mesh (about
+under 2% (24 mV) per rail at 1.25 times the peak, which the sign-off limit
+holds as 1.6% at the peak workload's power. A uniform sheet fed from its
+edges drops 0.074 x I x Rs at its centre, which for this mesh (about
 0.17 ohm per square) is about 1.3 mV, so most of the budget is left for the
 via stacks and the local rails. These figures are estimates. The project's
-own IR and electromigration script measures the grid at 1.25 times the peak,
-with every SRAM at one access per cycle as the upper bound.
+own IR and electromigration script is to measure the grid at 1.25 times the
+peak, with every SRAM at one access per cycle as the upper bound. It has not
+been run yet.
