@@ -1,0 +1,17 @@
+# Functional mode
+
+# Hold test clocking and scan shift off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/clocks.sdc
+source constraints/margins.sdc
+source constraints/board.sdc
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+source constraints/converter.sdc
+source constraints/spi.sdc
+source constraints/test_pins.sdc
+source constraints/crossings.sdc
