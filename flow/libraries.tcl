@@ -1,0 +1,5 @@
+# Timing views
+
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
