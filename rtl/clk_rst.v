@@ -116,13 +116,49 @@ module clk_rst #(
         .q(spi_sync_n)
     );
 
-    // Take every reset straight from the pin in test mode
-    assign rst_cfg_n = test_mode ? rst_n : cfg_sync_n;
-    assign rst_core_n = test_mode ? rst_n : core_sync_n;
-    assign rst_fifo_core_n = test_mode ? rst_n : fifo_core_sync_n;
-    assign rst_sample_n = test_mode ? rst_n : sample_sync_n;
-    assign rst_fifo_sample_n = test_mode ? rst_n : fifo_sample_sync_n;
-    assign rst_spi_n = test_mode ? rst_n : spi_sync_n;
+    // Take every reset straight from the pin in test mode. A kit mux keeps synthesis from merging
+    // rst_n into the functional reset trees, which must see only the synchronized release.
+    cell_clkmux u_bypass_cfg (
+        .A0(cfg_sync_n),
+        .A1(rst_n),
+        .S(test_mode),
+        .X(rst_cfg_n)
+    );
+
+    cell_clkmux u_bypass_core (
+        .A0(core_sync_n),
+        .A1(rst_n),
+        .S(test_mode),
+        .X(rst_core_n)
+    );
+
+    cell_clkmux u_bypass_fifo_core (
+        .A0(fifo_core_sync_n),
+        .A1(rst_n),
+        .S(test_mode),
+        .X(rst_fifo_core_n)
+    );
+
+    cell_clkmux u_bypass_sample (
+        .A0(sample_sync_n),
+        .A1(rst_n),
+        .S(test_mode),
+        .X(rst_sample_n)
+    );
+
+    cell_clkmux u_bypass_fifo_sample (
+        .A0(fifo_sample_sync_n),
+        .A1(rst_n),
+        .S(test_mode),
+        .X(rst_fifo_sample_n)
+    );
+
+    cell_clkmux u_bypass_spi (
+        .A0(spi_sync_n),
+        .A1(rst_n),
+        .S(test_mode),
+        .X(rst_spi_n)
+    );
 
     // Root clock gates
     genvar index;
