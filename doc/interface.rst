@@ -217,15 +217,19 @@ so the taps stay valid across resets. The limit is seven.
 The core processes one pair every 13 core cycles (9.23 Msps), which is
 faster than the ADC, so in steady state it waits for each pair. The ADC FIFO
 holds eight pairs. After a stall of the core, for example because ``clk``
-stopped, the core skips to the newest pair whenever four or more pairs wait,
-and the pairs in between are dropped. With one to three pairs waiting it
-processes them in order, back to back. The high-pass sees only the pairs
-that the core processes.
+stopped, the core looks at the FIFO at every slot start. With two or more
+pairs waiting it takes the newest pair and drops the others, because a pair
+processed later than that would miss its DAC read. A stall of k sample periods
+therefore costs k or k + 1 zero pairs at the DAC (up to k + 3 after a stop of
+seven periods or more), and the output then resumes at the six-period
+latency. The high-pass sees only the pairs that the core processes.
 
 The DAC side reads each pair four sample periods after the ADC side wrote it.
 It sends the pair only when the core's write pointer, as the sample domain
 sees it through its synchronizer, is one to three entries past that pair and
-has moved within the last two sample periods. Otherwise it sends zero for
+has passed it since the pointer last stood still for two sample periods. After
+the pointer stood still for seven periods or more, the first two entries that
+it passes on restarting also go out as zero. Otherwise it sends zero for
 that pair and sets ``STATUS.underrun``. So every pair that the core dropped
 or wrote too late leaves the DAC as zero, and a stopped ``clk`` gives zeros
 from the first missed pair on. The first four reads after a reset of either
@@ -544,7 +548,7 @@ Status
    * - 6
      - ``underrun``
      - 1 after the DAC side missed a pair, until ``CMD.clear_underrun``,
-       ``rst_n`` or ``conv_reset``. A ``core_reset`` leaves it as it is.
+       ``rst_n``, ``core_reset`` or ``conv_reset``.
    * - 7
      - ``standby``
      - 1 while the lanes, transform engine, estimator, monitor and their
@@ -559,7 +563,7 @@ Status
      - 1 while the memory clear writes its 512 words, inside ``phase`` 1
 
 The memory clear (``phase`` 1) lasts 518 core cycles. During a core reset
-``STATUS`` reads 0x0001, or 0x0041 with an underrun kept from before. After
+``STATUS`` reads 0x0001. After
 the release it reads 0x0101 for the first 2 and the last 4 cycles of the
 clear and 0x0901 in between, then 0x0001, and 0x0081 once standby is
 reached, at the earliest D + 28 slots after the release.
@@ -780,8 +784,9 @@ that port accepts nothing.
        sides of both FIFOs are in reset. ``mute`` is 1 and ``dac_data`` is
        0. ADC pairs are dropped. The SPI port works fully. Writes reach the
        core's copies and are applied. Commands are dropped. Snapshots return
-       the reset values of the core's status. ``IRQ_STATUS``, ``irq`` and
-       ``STATUS.underrun`` keep their values and keep working.
+       the reset values of the core's status. ``IRQ_STATUS`` and ``irq``
+       keep their values and keep working. ``STATUS.underrun`` is cleared,
+       because the reset covers both sides of both FIFOs.
      - As after ``rst_n`` for the core. ``GAIN_CUR`` reads ``GAIN_MIN``,
        ``BLOCKS``, ``BIST_FAIL``, ``TAP_PEAK``, ``UPDATE_CYCLES`` and
        ``LEVEL`` read 0, ``SLOT_MIN`` reads 255. Register values written
@@ -917,8 +922,9 @@ outcomes.
      - The block waits and then goes on with the pairs after the release.
    * - A stall of ``clk`` and ADC traffic
      - Pairs that the DAC side reads before the core has written them go out
-       as zero and set ``STATUS.underrun``. When ``clk`` returns with four
-       or more pairs waiting, the core skips to the newest pair.
+       as zero and set ``STATUS.underrun``. When ``clk`` returns with two or
+       more pairs waiting, the core takes the newest pair and drops the
+       others.
    * - A read of ``SLOT_MIN`` and a slot start in its snapshot cycle
      - The interval ending at that slot start is counted in the next period,
        not in the value read.

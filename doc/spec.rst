@@ -168,14 +168,22 @@ zero.
 The DAC FIFO is read in the sample domain four entries behind the ADC FIFO's
 write pointer. The DAC output register loads an entry only when the
 two-stage synchronized copy of the core's write pointer is one to three
-entries past it and has moved within the last two sample periods, which makes
-the crossing a qualified one. A missed entry sends zero and sets the sticky
+entries past it and has passed it since the pointer last stood still for two
+sample periods, which makes the crossing a qualified one. After the pointer
+stood still for seven periods or more, the first two entries it passes on
+restarting also count as missed, because a 4-bit pointer can alias after a
+long stop. A missed entry sends zero and sets the sticky
 underrun flag. Both pointers live in the sample domain, so the latency is the
 same number of sample periods after every reset.
 
-After a stall of the core clock, the core skips to the newest pair when four
-or more pairs wait in the ADC FIFO. The pairs in between are dropped, because
-their DAC slots have passed anyway. The ADC FIFO holds eight pairs.
+After a stall of the core clock, the core takes the newest pair at a slot
+start whenever two or more pairs wait in the ADC FIFO, and drops the others.
+With two pairs waiting the older one would be written about 22 cycles after
+its deadline and the core would catch up by only 0.13 cycles a sample, so the
+DAC would miss dozens of pairs. Skipping costs k or k + 1 zero pairs for a
+stall of k sample periods. The skipped entries of the DAC FIFO are written as
+not stored, one a cycle, so the qualified read never takes a word from an
+earlier lap. The ADC FIFO holds eight pairs.
 
 
 Estimation
@@ -663,7 +671,9 @@ cycles) of the ADC write W. Its path takes at most 3 cycles through the
 Gray-pointer synchronizer to the slot start, and 9 more through the slot's
 cycles 0 to 8 to the write. That is 12 cycles in steady state, where the slot
 timer waits for the pair, and 24 when a slot has just begun, so the offset
-holds. After a longer stall the core skips to the newest pair.
+holds. After a stall the core takes the newest pair, so the newest pair
+waits at most one period and the synchronizer for its slot and is written
+within 25 of the 26 cycles.
 
 Tap update, from the last averaging write to new taps in use:
 
@@ -883,11 +893,12 @@ feed the asynchronous assert of the synchronizers below.
    * - ``rst_sample_n``
      - sample
      - ``rst_n``, ``conv_reset``
-     - ``mute`` and ``irq`` registers, the underrun flag
+     - the underrun clear receiver and the ``irq`` synchronizer
    * - ``rst_fifo_sample_n``
      - sample
      - ``rst_n``, ``core_reset``, ``conv_reset``
-     - converter sides of both FIFOs, the DAC output registers, ``mute``
+     - converter sides of both FIFOs, the DAC output registers, the underrun
+       flag and the ``mute`` synchronizer
    * - ``rst_spi_n``
      - SPI
      - ``rst_n``

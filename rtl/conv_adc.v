@@ -164,10 +164,14 @@ module conv_adc #(
     assign pending = write_core - read_pointer;
     assign start_now = (pending != 4'd0) && (slot_cycle >= 4'd12);
 
-    // Jump to the newest sample after a stall, because older ones would miss the DAC anyway
-    assign lagging = pending[3] | pending[2];
+    // Jump to the newest sample when more than one waits, because the older ones
+    // would reach the DAC FIFO after their read
+    assign lagging = pending[3] | pending[2] | pending[1];
     assign read_index = lagging ? write_core - 4'd1 : read_pointer;
 
+    // Choose the sample in the cycle that starts its slot
+    // For two cycles after the core clock restarts, the synchronizer still shows the pointer
+    // from before the stop, so a second look one cycle later could name another entry.
     always @(posedge clk or negedge rst_fifo_n) begin
         if (!rst_fifo_n) begin
             slot_start <= 1'b0;
@@ -177,23 +181,29 @@ module conv_adc #(
             slot_start <= start_now;
             if (start_now) begin
                 slot_cycle <= 4'd0;
+                read_pointer <= read_index + 4'd1;
             end else if (slot_cycle != IDLE_CYCLE) begin
                 slot_cycle <= slot_cycle + 4'd1;
-            end
-            if (slot_start) begin
-                read_pointer <= read_index + 4'd1;
             end
         end
     end
 
-    // Read the sample in the first cycle of its slot
+    // Take the sample as its slot starts
     reg [23:0] sample_word;
-    reg [3:0]  sample_index;
 
     always @(posedge clk) begin
-        if (slot_start) begin
+        if (start_now) begin
             sample_word <= fifo_words[read_index[2:0]*24 +: 24];
-            sample_index <= read_index;
+        end
+    end
+
+    // Name the DAC FIFO entry of this slot from its first cycle, so that the DAC side
+    // can pass over skipped entries before the write
+    always @(posedge clk or negedge rst_fifo_n) begin
+        if (!rst_fifo_n) begin
+            dac_widx <= 4'd0;
+        end else if (start_now) begin
+            dac_widx <= read_index;
         end
     end
 
@@ -344,12 +354,6 @@ module conv_adc #(
             dac_we <= 1'b0;
         end else begin
             dac_we <= (slot_cycle == 4'd7);
-        end
-    end
-
-    always @(posedge clk) begin
-        if (slot_cycle == 4'd7) begin
-            dac_widx <= sample_index;
         end
     end
 

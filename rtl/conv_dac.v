@@ -15,8 +15,8 @@ module conv_dac (
     input  wire        underrun_clear_tgl,
     output wire        dac_clk,
     output wire [11:0] dac_data,
-    output reg         mute_out,
-    output reg         irq_out,
+    output wire        mute_out,
+    output wire        irq_out,
     output reg         underrun_s
 );
 
@@ -31,34 +31,56 @@ module conv_dac (
     endfunction
 
     // DAC FIFO write side
-    wire [3:0] write_next;
+    // The pointer moves by one entry a cycle, so the sample domain never sees a multi-bit
+    // change. Entries that the core skipped are passed over from the slot's first cycle,
+    // each written as zero and marked as not stored. Up to eight of them are passed before
+    // the slot's own write at the end of cycle 8.
     reg  [3:0] write_gray;
+    wire [3:0] write_count;
+    wire [3:0] write_next;
+    wire [3:0] write_ahead;
+    wire       store;
+    wire       pass_over;
+    wire       advance;
 
-    assign write_next = dac_widx + 4'd1;
+    assign write_count = gray_to_binary(write_gray);
+    assign write_next = write_count + 4'd1;
+    assign write_ahead = dac_widx - write_count;
+
+    // Store the slot's word at its entry, or pass over an entry short of it
+    // A distance of 15 means that the slot's entry has just been written. A word that
+    // arrives before the pointer has reached its entry is lost and passed over later.
+    assign store = dac_we && (write_ahead == 4'd0);
+    assign pass_over = (write_ahead != 4'd0) && (write_ahead != 4'd15);
+    assign advance = store | pass_over;
 
     always @(posedge clk or negedge rst_fifo_n) begin
         if (!rst_fifo_n) begin
             write_gray <= 4'd0;
-        end else if (dac_we) begin
+        end else if (advance) begin
             write_gray <= write_next ^ (write_next >> 1);
         end
     end
 
     wire [8*24-1:0] fifo_words;
+    wire [7:0]      fifo_stored;
 
     genvar entry;
 
     generate
         for (entry = 0; entry < 8; entry = entry + 1) begin : g_fifo
             reg [23:0] word;
+            reg        stored;
 
             always @(posedge clk) begin
-                if (dac_we && (dac_widx[2:0] == entry)) begin
-                    word <= dac_wdata;
+                if (advance && (write_count[2:0] == entry)) begin
+                    word <= store ? dac_wdata : 24'd0;
+                    stored <= store;
                 end
             end
 
             assign fifo_words[entry*24 +: 24] = word;
+            assign fifo_stored[entry] = stored;
         end
     endgenerate
 
@@ -84,41 +106,84 @@ module conv_dac (
     // Read four entries behind the ADC write pointer
     wire [3:0] adc_written;
     wire [3:0] read_index;
-    wire [3:0] distance;
+    wire [3:0] lead;
     wire       in_window;
+    wire [3:0] moved_by;
     wire       moved;
+    reg  [2:0] still_now;
     wire       alive;
+    wire [4:0] passed_sum;
+    reg  [2:0] passed_now;
+    wire       fresh;
     wire       epoch;
     wire       entry_ready;
     reg  [3:0] written_last;
-    reg        moved_last;
+    reg  [2:0] still_count;
+    reg  [2:0] passed;
     reg        primed;
 
     assign adc_written = gray_to_binary(adc_wptr_gray_s);
     assign read_index = adc_written - 4'd4;
 
     // Accept the entry when the core pointer is one to three entries past it
-    assign distance = written - adc_written;
-    assign in_window = distance[3] & distance[2] & (distance[1] | distance[0]);
+    assign lead = written - read_index;
+    assign in_window = (lead != 4'd0) && (lead[3:2] == 2'd0);
+
+    // Count the samples in a row in which the core pointer stood still, up to seven
+    assign moved_by = written - written_last;
+    assign moved = (moved_by != 4'd0);
+
+    always @(*) begin
+        if (moved) begin
+            still_now = 3'd0;
+        end else if (still_count == 3'd7) begin
+            still_now = 3'd7;
+        end else begin
+            still_now = still_count + 3'd1;
+        end
+    end
 
     // Ignore a pointer that has stood still for two samples, because a stopped core clock
     // would otherwise look up to date again each time the ADC pointer wraps around
-    assign moved = (written != written_last);
-    assign alive = moved | moved_last;
+    assign alive = (still_now[2:1] == 2'd0);
+
+    // Trust only the entries passed since the pointer moved again
+    // The count holds those entries plus two, up to five. After seven still samples it
+    // restarts from zero instead, which also leaves out the first two entries passed: the
+    // slot that was under way when the core clock stopped, or one started from the
+    // synchronizer's value from before the stop, may finish under an index that the
+    // pointer reuses every 16 samples.
+    assign passed_sum = {2'd0, passed} + {1'b0, moved_by};
+
+    always @(*) begin
+        if (!epoch) begin
+            passed_now = 3'd5;
+        end else if (!alive) begin
+            passed_now = (still_now == 3'd7) ? 3'd0 : 3'd2;
+        end else if (passed_sum > 5'd5) begin
+            passed_now = 3'd5;
+        end else begin
+            passed_now = passed_sum[2:0];
+        end
+    end
+
+    assign fresh = ({1'b0, lead[1:0]} + 3'd2) <= passed_now;
 
     // Skip the four entries that precede the first write after a reset
     assign epoch = primed | adc_written[2];
 
-    assign entry_ready = epoch & in_window & alive;
+    assign entry_ready = epoch & in_window & fresh;
 
     always @(posedge clk_s or negedge rst_fifo_sample_n) begin
         if (!rst_fifo_sample_n) begin
             written_last <= 4'd0;
-            moved_last <= 1'b0;
+            still_count <= 3'd0;
+            passed <= 3'd5;
             primed <= 1'b0;
         end else begin
             written_last <= written;
-            moved_last <= moved;
+            still_count <= still_now;
+            passed <= passed_now;
             primed <= epoch;
         end
     end
@@ -136,10 +201,16 @@ module conv_dac (
         end
     end
 
-    // Underrun flag, cleared by a toggle from the core
+    // Underrun flag, set by a miss or a skipped entry and cleared by a toggle from the core
+    // Every reset of either FIFO side clears the flag. The clear receiver restarts from 0
+    // with conv_reset and may then see one clear while the sender holds 1, which finds the
+    // flag still clear, because no read counts before the fifth sample.
+    wire missed;
     wire clear_sync;
     wire clear_pulse;
     reg  clear_last;
+
+    assign missed = epoch & ~(entry_ready & fifo_stored[read_index[2:0]]);
 
     cell_sync u_sync_clear (
         .clk(clk_s),
@@ -153,14 +224,18 @@ module conv_dac (
     always @(posedge clk_s or negedge rst_sample_n) begin
         if (!rst_sample_n) begin
             clear_last <= 1'b0;
-            underrun_s <= 1'b0;
         end else begin
             clear_last <= clear_sync;
-            if (epoch && !entry_ready) begin
-                underrun_s <= 1'b1;
-            end else if (clear_pulse) begin
-                underrun_s <= 1'b0;
-            end
+        end
+    end
+
+    always @(posedge clk_s or negedge rst_fifo_sample_n) begin
+        if (!rst_fifo_sample_n) begin
+            underrun_s <= 1'b0;
+        end else if (missed) begin
+            underrun_s <= 1'b1;
+        end else if (clear_pulse) begin
+            underrun_s <= 1'b0;
         end
     end
 
@@ -213,6 +288,8 @@ module conv_dac (
     end
 
     // Mute and interrupt pins
+    // Each pin comes straight from the last stage of its synchronizer, so that a change
+    // in the core shows within three rising edges of the sample clock.
     wire mute_reset_n;
     wire unmuted_sync;
     wire irq_sync;
@@ -226,13 +303,7 @@ module conv_dac (
         .q(unmuted_sync)
     );
 
-    always @(posedge clk_s or negedge mute_reset_n) begin
-        if (!mute_reset_n) begin
-            mute_out <= 1'b1;
-        end else begin
-            mute_out <= ~unmuted_sync;
-        end
-    end
+    assign mute_out = ~unmuted_sync;
 
     cell_sync u_sync_irq (
         .clk(clk_s),
@@ -241,12 +312,6 @@ module conv_dac (
         .q(irq_sync)
     );
 
-    always @(posedge clk_s or negedge rst_sample_n) begin
-        if (!rst_sample_n) begin
-            irq_out <= 1'b0;
-        end else begin
-            irq_out <= irq_sync;
-        end
-    end
+    assign irq_out = irq_sync;
 
 endmodule
