@@ -44,6 +44,7 @@ module petunia_tb;
     localparam int ST_BIST_FAIL = 'h020;
     localparam int ST_UNDERRUN = 'h040;
     localparam int ST_STANDBY = 'h080;
+    localparam int ST_PHASE = 'h700;
     localparam int ST_CLEAR_BUSY = 'h800;
     localparam int IRQ_CHECK_FAIL = 1;
     localparam int IRQ_MUTE_EVENT = 2;
@@ -63,8 +64,20 @@ module petunia_tb;
     localparam int LATENCY_LIMIT = 7;
     localparam int SLOT_CYCLES = 13;
     localparam int UPDATE_LIMIT = 5400;
+    localparam int UPDATE_ABOUT = 3470;
+    localparam int BIST_CYCLES = 10260;
+    localparam int CHECK_CYCLES = 1070;
     localparam int CHIP_ID = 'h5049;
     localparam int HISTORY = 65536;
+
+    // Pin budgets in ns and the reaction of the pins in rising edges of adc_clk
+    localparam real DAC_BUDGET = 25.0;
+    localparam real STATUS_PIN_BUDGET = 50.0;
+    localparam real MISO_BUDGET = 45.0;
+    localparam int PIN_EDGES = 3;
+    localparam int RESET_EDGES = 3;
+    localparam int WRITE_CYCLES = 4;
+    localparam int COMMAND_CYCLES = 6;
 
     // A load is seen through BLOCKS up to two SPI frames and a pause late
     localparam int POLL_PAIRS = 80;
@@ -114,7 +127,7 @@ module petunia_tb;
     // Run settings
     string test_name = "workload";
     int seed = 1;
-    int lanes = 3;
+    int lanes = 2;
     real core_period = 8.333;
     real sample_period = 109.409;
     real spi_half = 50.0;
@@ -125,7 +138,7 @@ module petunia_tb;
     bit configured = 1'b0;
     bit core_running = 1'b1;
     int errors = 0;
-    real watchdog_us = 3000.0;
+    real watchdog_us = 4000.0;
     int checks = 0;
 
     // Error reporting
@@ -147,6 +160,13 @@ module petunia_tb;
         checks++;
         if (!condition) begin
             fail(what);
+        end
+    endtask
+
+    task automatic expect_range(input string what, input int got, input int low, input int high);
+        checks++;
+        if (got < low || got > high) begin
+            fail($sformatf("%s is %0d, expected %0d to %0d", what, got, low, high));
         end
     endtask
 
@@ -226,6 +246,7 @@ module petunia_tb;
 
     // ADC history by rising edge index
     int adc_edges = 0;
+    int last_prepared = -1;
     real adc_edge_time [HISTORY];
     int adc_word_i [HISTORY];
     int adc_word_q [HISTORY];
@@ -234,11 +255,12 @@ module petunia_tb;
     int coupling_word_i [HISTORY];
     int coupling_word_q [HISTORY];
 
-    // High-pass replica of the ADC words
+    // High-pass replica of the ADC words, with its state ahead of every pair
     longint acc_x_i = 0;
     longint acc_x_q = 0;
+    longint acc_before_i [HISTORY];
+    longint acc_before_q [HISTORY];
     int replica_shift = 10;
-    bit replica_hold = 1'b0;
     int hp_x_i [HISTORY];
     int hp_x_q [HISTORY];
 
@@ -257,6 +279,8 @@ module petunia_tb;
             dac_stamp[i] = -1;
             dac_word_i[i] = 0;
             dac_word_q[i] = 0;
+            adc_word_i[i] = 0;
+            adc_word_q[i] = 0;
         end
     end
 
@@ -290,6 +314,16 @@ module petunia_tb;
 
     function automatic int magnitude(input int value);
         return (value < 0) ? -value : value;
+    endfunction
+
+    // Level of one ADC pair, with -2048 read as 2047
+    function automatic int pair_level(input int k);
+        int level;
+        level = magnitude(adc_word_i[k % HISTORY]);
+        if (magnitude(adc_word_q[k % HISTORY]) > level) begin
+            level = magnitude(adc_word_q[k % HISTORY]);
+        end
+        return (level > 2047) ? 2047 : level;
     endfunction
 
     // One step of the DC-removal high-pass, per component
@@ -353,8 +387,6 @@ module petunia_tb;
         int slot;
         int d_i;
         int d_q;
-        longint held_i;
-        longint held_q;
         source_word(k, s_i, s_q);
         sum_i = 0;
         sum_q = 0;
@@ -379,16 +411,11 @@ module petunia_tb;
         coupling_word_q[slot] = int'(sum_q >>> 15);
         adc_word_i[slot] = saturate(longint'(s_i) + coupling_word_i[slot], 12);
         adc_word_q[slot] = saturate(longint'(s_q) + coupling_word_q[slot], 12);
-        held_i = acc_x_i;
-        held_q = acc_x_q;
+        acc_before_i[slot] = acc_x_i;
+        acc_before_q[slot] = acc_x_q;
         hp_x_i[slot] = high_pass(acc_x_i, adc_word_i[slot] * 16, replica_shift);
         hp_x_q[slot] = high_pass(acc_x_q, adc_word_q[slot] * 16, replica_shift);
-
-        // Pairs that a reset drops leave the high-pass alone
-        if (replica_hold) begin
-            acc_x_i = held_i;
-            acc_x_q = held_q;
-        end
+        last_prepared = k;
     endtask
 
     // ADC drive: I for the next rising edge after each falling edge, Q after each rising edge
@@ -431,16 +458,30 @@ module petunia_tb;
         return estimate;
     endfunction
 
+    // Rising edges of adc_clk since a time
+    function automatic int rises_since(input real when);
+        int count;
+        count = 0;
+        for (int i = adc_edges - 1; i >= 0 && i >= adc_edges - 32; i--) begin
+            if (adc_edge_time[i % HISTORY] > when) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
     // Checks on every DAC pair
     bit expect_zero_output = 1'b0;
     bit open_loop_check = 1'b0;
     int open_loop_from = 0;
     int open_loop_gain = 8;
     int open_loop_tolerance = 0;
-    int zero_allowed_from = -1;
-    int zero_allowed_to = -1;
-    int zero_pairs_seen = 0;
     int open_loop_errors = 0;
+    int gain_before = 8;
+    int gain_switch_from = -1;
+    int gain_switch_to = -1;
+    bit holding = 1'b0;
+    int hold_from = 0;
     int probe_edge = -1;
     int probe_threshold = 64;
     int probe_found = -1;
@@ -453,14 +494,28 @@ module petunia_tb;
     real case_power_r = 0.0;
     int case_pairs = 0;
 
+    // Gains a pair may have used while GAIN_MIN changes under it
+    task automatic pair_gains(input int k, output int first, output int second);
+        first = open_loop_gain;
+        second = open_loop_gain;
+        if (gain_switch_from >= 0 && k < gain_switch_from) begin
+            first = gain_before;
+            second = gain_before;
+        end else if (gain_switch_from >= 0 && k <= gain_switch_to) begin
+            first = gain_before;
+        end
+    endtask
+
     task automatic check_dac_pair(input int e, input int d_i, input int d_q);
         int k;
         int slot;
         int want_i;
         int want_q;
-        bit exact_i;
-        bit exact_q;
-        bit zero_allowed;
+        int other_i;
+        int other_q;
+        int gain_a;
+        int gain_b;
+        bit exact;
         real r_i;
         real r_q;
         k = e - LATENCY;
@@ -475,20 +530,18 @@ module petunia_tb;
         end
 
         // Open loop: output is the high-passed input times G/32
-        if (open_loop_check && k >= open_loop_from && k >= 0) begin
-            want_i = open_loop_word(hp_x_i[slot], open_loop_gain);
-            want_q = open_loop_word(hp_x_q[slot], open_loop_gain);
-            exact_i = magnitude(d_i - want_i) <= open_loop_tolerance;
-            exact_q = magnitude(d_q - want_q) <= open_loop_tolerance;
-            zero_allowed = k >= zero_allowed_from && k <= zero_allowed_to;
-
-            // A reset may cut a pair between its I and Q, so each half may be zero on its own
-            if (!(exact_i && exact_q) && zero_allowed && (exact_i || d_i == 0) && (exact_q || d_q == 0)) begin
-                zero_pairs_seen++;
-            end else if (!(exact_i && exact_q)) begin
+        if (open_loop_check && k >= open_loop_from && k >= 0 && !(holding && k >= hold_from)) begin
+            pair_gains(k, gain_a, gain_b);
+            want_i = open_loop_word(hp_x_i[slot], gain_a);
+            want_q = open_loop_word(hp_x_q[slot], gain_a);
+            other_i = open_loop_word(hp_x_i[slot], gain_b);
+            other_q = open_loop_word(hp_x_q[slot], gain_b);
+            exact = (magnitude(d_i - want_i) <= open_loop_tolerance && magnitude(d_q - want_q) <= open_loop_tolerance)
+                    || (d_i == other_i && d_q == other_q);
+            if (!exact) begin
                 open_loop_errors++;
                 fail($sformatf("DAC pair %0d for ADC pair %0d is (%0d, %0d), expected (%0d, %0d) at gain %0d",
-                               e, k, d_i, d_q, want_i, want_q, open_loop_gain));
+                               e, k, d_i, d_q, other_i, other_q, gain_b));
             end
         end
 
@@ -556,10 +609,241 @@ module petunia_tb;
         end
     end
 
+    // Replay the high-pass over pairs first to last with a run of pairs dropped,
+    // and count the DAC pairs that disagree up to compare_to
+    function automatic int replay_pairs(input int first, input int last, input int compare_to, input int zero_from,
+                                        input int zero_to, input int drop_from, input int drop_count, input bit commit,
+                                        output int zeros);
+        longint acc_i;
+        longint acc_q;
+        int hp_i;
+        int hp_q;
+        int want_i;
+        int want_q;
+        int d_i;
+        int d_q;
+        int slot;
+        int e;
+        int mismatches;
+        bit dropped;
+        acc_i = acc_before_i[first % HISTORY];
+        acc_q = acc_before_q[first % HISTORY];
+        mismatches = 0;
+        zeros = 0;
+        for (int k = first; k <= last; k++) begin
+            slot = k % HISTORY;
+            if (commit) begin
+                acc_before_i[slot] = acc_i;
+                acc_before_q[slot] = acc_q;
+            end
+            dropped = k >= drop_from && k < drop_from + drop_count;
+            want_i = 0;
+            want_q = 0;
+            if (!dropped) begin
+                hp_i = high_pass(acc_i, adc_word_i[slot] * 16, replica_shift);
+                hp_q = high_pass(acc_q, adc_word_q[slot] * 16, replica_shift);
+                want_i = open_loop_word(hp_i, open_loop_gain);
+                want_q = open_loop_word(hp_q, open_loop_gain);
+                if (commit) begin
+                    hp_x_i[slot] = hp_i;
+                    hp_x_q[slot] = hp_q;
+                end
+            end
+            if (k <= compare_to) begin
+                e = k + LATENCY;
+                d_i = dac_word_i[e % HISTORY];
+                d_q = dac_word_q[e % HISTORY];
+                if (dac_stamp[e % HISTORY] != e) begin
+                    mismatches++;
+                end else if (dropped) begin
+                    if (d_i != 0 || d_q != 0) begin
+                        mismatches++;
+                    end
+                    zeros++;
+                end else if (d_i == want_i && d_q == want_q) begin
+                end else if (k >= zero_from && k <= zero_to && (d_i == want_i || d_i == 0) && (d_q == want_q || d_q == 0)) begin
+                    zeros++;
+                end else begin
+                    mismatches++;
+                end
+            end
+        end
+        if (commit) begin
+            acc_x_i = acc_i;
+            acc_x_q = acc_q;
+        end
+        return mismatches;
+    endfunction
+
+    // Find the run of dropped pairs that explains the DAC pairs since hold_from,
+    // then take the replica on from there and resume the pair by pair check
+    task automatic resolve_drops(input string what, input int zero_from, input int zero_to, input int from_low,
+                                 input int from_high, input int count_low, input int count_high,
+                                 output int drop_from, output int drop_count, output int zeros);
+        int compare_to;
+        int mismatches;
+        int best;
+        int best_from;
+        int best_count;
+        int found_zeros;
+        bit found;
+        compare_to = dac_last_edge - LATENCY;
+        found = 1'b0;
+        best = 1 << 30;
+        best_from = from_low;
+        best_count = count_low;
+        drop_from = from_low;
+        drop_count = count_low;
+        zeros = 0;
+        for (int count = count_low; count <= count_high && !found; count++) begin
+            for (int start = from_low; start <= from_high && !found; start++) begin
+                mismatches = replay_pairs(hold_from, last_prepared, compare_to, zero_from, zero_to, start, count, 1'b0,
+                                          found_zeros);
+                if (mismatches == 0) begin
+                    found = 1'b1;
+                    drop_from = start;
+                    drop_count = count;
+                    zeros = found_zeros;
+                end else if (mismatches < best) begin
+                    best = mismatches;
+                    best_from = start;
+                    best_count = count;
+                end
+                if (count == 0) begin
+                    break;
+                end
+            end
+        end
+        checks++;
+        if (!found) begin
+            drop_from = best_from;
+            drop_count = best_count;
+            fail($sformatf("%s: no run of dropped pairs explains the DAC pairs %0d to %0d; best is %0d pairs from %0d with %0d pairs wrong",
+                           what, hold_from + LATENCY, compare_to + LATENCY, best_count, best_from, best));
+        end
+        mismatches = replay_pairs(hold_from, last_prepared, compare_to, zero_from, zero_to, drop_from, drop_count, 1'b1,
+                                  found_zeros);
+        $display("INFO %t: %s: pairs %0d to %0d dropped, %0d zero pairs at the DAC", $time, what, drop_from,
+                 drop_from + drop_count - 1, zeros);
+        open_loop_from = compare_to + 1;
+        holding = 1'b0;
+    endtask
+
+    // Pin timing against the clock edges of the interface
+    real adc_any_edge_time = -1.0e9;
+    real adc_rise_time = -1.0e9;
+    real sclk_rise_time = -1.0e9;
+    real cs_rise_time = -1.0e9;
+    real spi_edge8_time = -1.0e9;
+    real spi_edge24_time = -1.0e9;
+    bit mute_must_hold = 1'b0;
+    int pin_errors = 0;
+
+    always @(adc_clk) begin
+        adc_any_edge_time = $realtime;
+        if (adc_clk) begin
+            adc_rise_time = $realtime;
+        end
+        #(1.0);
+        if (configured && adc_edges > 2 && dac_clk !== adc_clk) begin
+            pin_fail($sformatf("dac_clk is %b 1 ns after adc_clk went %b", dac_clk, adc_clk));
+        end
+    end
+
+    always @(posedge spi_sclk) begin
+        sclk_rise_time = $realtime;
+    end
+
+    always @(posedge spi_cs_n) begin
+        cs_rise_time = $realtime;
+    end
+
+    task automatic pin_fail(input string message);
+        pin_errors++;
+        if (pin_errors <= 10) begin
+            fail(message);
+        end
+    endtask
+
+    // A reset asserted now may move the pins without a clock edge
+    function automatic bit reset_now();
+        return rst_n !== 1'b1 || ($realtime - spi_edge24_time) < 1.0;
+    endfunction
+
+    always @(mute) begin
+        if (configured && adc_edges > 2 && !reset_now() && $realtime - adc_rise_time > STATUS_PIN_BUDGET) begin
+            pin_fail($sformatf("mute went %b %.1f ns after a rising edge of adc_clk", mute, $realtime - adc_rise_time));
+        end
+        if (mute_must_hold && mute !== 1'b1) begin
+            fail("mute pin fell while an unmute must be ignored");
+        end
+    end
+
+    always @(irq) begin
+        if (configured && adc_edges > 2 && !reset_now() && $realtime - adc_rise_time > STATUS_PIN_BUDGET) begin
+            pin_fail($sformatf("irq went %b %.1f ns after a rising edge of adc_clk", irq, $realtime - adc_rise_time));
+        end
+    end
+
+    always @(dac_data) begin
+        if (configured && adc_edges > 2 && !reset_now() && $realtime - adc_any_edge_time > DAC_BUDGET) begin
+            pin_fail($sformatf("dac_data changed %.1f ns after an edge of adc_clk", $realtime - adc_any_edge_time));
+        end
+    end
+
+    always @(spi_miso) begin
+        if (configured && rst_n === 1'b1 && $realtime - sclk_rise_time > MISO_BUDGET && $realtime - cs_rise_time > MISO_BUDGET) begin
+            pin_fail($sformatf("spi_miso went %b %.1f ns after a rising edge of spi_sclk", spi_miso, $realtime - sclk_rise_time));
+        end
+    end
+
+    // A status pin reaches a level within some rising edges of adc_clk after a time
+    task automatic expect_pin_after(input bit is_irq, input bit level, input real when, input int edges, input string what);
+        logic value;
+        int late;
+        real first_rise;
+        while (rises_since(when) < edges) begin
+            @(posedge adc_clk);
+            #(0.5);
+        end
+        #(0.5);
+        value = is_irq ? irq : mute;
+        checks++;
+        if (value !== level) begin
+
+            // Report how late the pin is, against the first rising edge after the request
+            first_rise = $realtime;
+            for (int i = adc_edges - 1; i >= 0 && i >= adc_edges - 32; i--) begin
+                if (adc_edge_time[i % HISTORY] > when) begin
+                    first_rise = adc_edge_time[i % HISTORY];
+                end
+            end
+            late = 0;
+            while (late < 32 && (is_irq ? irq : mute) !== level) begin
+                @(posedge adc_clk);
+                #(1.0);
+                late++;
+            end
+            fail($sformatf("%s: %s pin is %b at the rising edge %0d of adc_clk after the request, expected %b (%0d edges later; %s %.1f ns)",
+                           what, is_irq ? "irq" : "mute", value, edges, level, late, "first edge after the request at",
+                           first_rise - when));
+        end
+    endtask
+
+    // Pins after the last register write reached the core
+    task automatic expect_irq_after_write(input bit level, input string what);
+        expect_pin_after(1'b1, level, spi_edge24_time + WRITE_CYCLES * core_period, PIN_EDGES, what);
+    endtask
+
+    task automatic expect_mute_after_command(input bit level, input string what);
+        expect_pin_after(1'b0, level, spi_edge24_time + COMMAND_CYCLES * core_period, PIN_EDGES, what);
+    endtask
+
     // SPI master, mode 0, 10 MHz
-    real spi_edge8_time = 0.0;
-    real spi_edge24_time = 0.0;
     bit spi_busy = 1'b0;
+    logic mute_at_edge24 = 1'b0;
+    logic irq_at_edge24 = 1'b0;
+    logic [11:0] dac_at_edge24 = 12'd0;
 
     task automatic spi_transfer(input int bits, input logic [31:0] word, output logic [31:0] received);
         received = 32'd0;
@@ -574,16 +858,28 @@ module petunia_tb;
             if (b == 7) begin
                 spi_edge8_time = $realtime;
             end
+
+            // Sample the pins that a reset written at this edge moves at once
             if (b == 23) begin
                 spi_edge24_time = $realtime;
+                #(1.0);
+                mute_at_edge24 = mute;
+                irq_at_edge24 = irq;
+                dac_at_edge24 = dac_data;
+                #(spi_half - 1.0);
+            end else begin
+                #(spi_half);
             end
-            #(spi_half);
             spi_sclk = 1'b0;
         end
         #(spi_half);
         spi_cs_n = 1'b1;
         spi_mosi = 1'b0;
         #(120.0 + $urandom_range(0, 80));
+        checks++;
+        if (rst_n === 1'b1 && spi_miso !== 1'b0) begin
+            fail("spi_miso not 0 between frames");
+        end
         spi_busy = 1'b0;
     endtask
 
@@ -603,6 +899,17 @@ module petunia_tb;
         checks++;
         if (received[31:16] != 0) begin
             fail($sformatf("spi_miso not 0 ahead of the data bits of a read of 0x%02h: 0x%04h", address, received[31:16]));
+        end
+    endtask
+
+    // Read frame cut after the upper data byte, for fast polling
+    task automatic reg_read_upper(input int address, output int value);
+        logic [31:0] received;
+        spi_transfer(24, {8'h00, 1'b1, 7'(address), 16'h0000}, received);
+        value = int'(received[7:0]) << 8;
+        checks++;
+        if (received[23:8] != 0) begin
+            fail($sformatf("spi_miso not 0 ahead of the data bits of a read of 0x%02h: 0x%04h", address, received[23:8]));
         end
     endtask
 
@@ -660,12 +967,29 @@ module petunia_tb;
         limit = $realtime + timeout_us * 1000.0;
         reg_read(REG_BLOCKS, blocks);
         while (blocks < count && $realtime < limit) begin
-            #(5000.0);
+            #(3000.0);
             reg_read(REG_BLOCKS, blocks);
         end
         checks++;
         if (blocks < count) begin
             fail($sformatf("BLOCKS reached only %0d of %0d in %.0f us", blocks, count, timeout_us));
+        end
+    endtask
+
+    // Wait until BLOCKS moves on by one
+    task automatic wait_next_block(output int blocks);
+        int start;
+        real limit;
+        limit = $realtime + 1.2e6;
+        reg_read(REG_BLOCKS, start);
+        blocks = start;
+        while (blocks == start && $realtime < limit) begin
+            #(3000.0);
+            reg_read(REG_BLOCKS, blocks);
+        end
+        checks++;
+        if (blocks != start + 1) begin
+            fail($sformatf("BLOCKS went from %0d to %0d within 1.2 ms, expected one tap load", start, blocks));
         end
     endtask
 
@@ -726,6 +1050,15 @@ module petunia_tb;
                || address == REG_SCRATCH;
     endfunction
 
+    // Every read-write register against the shadow
+    task automatic expect_registers(input string what);
+        for (int a = 0; a < 24; a++) begin
+            if (is_rw(a)) begin
+                reg_expect(a, shadow[a], what);
+            end
+        end
+    endtask
+
     // Pins while rst_n is low
     task automatic check_pins_in_reset(input string what);
         checks++;
@@ -733,6 +1066,25 @@ module petunia_tb;
             fail($sformatf("%s: pins in rst_n are mute=%b irq=%b dac_data=%h spi_miso=%b, expected 1 0 000 0",
                            what, mute, irq, dac_data, spi_miso));
         end
+    endtask
+
+    // Pins right after the edge that asserts core_reset or conv_reset
+    task automatic check_pins_at_reset(input string what);
+        checks++;
+        if (mute_at_edge24 !== 1'b1 || dac_at_edge24 !== 12'd0) begin
+            fail($sformatf("%s: 1 ns after the write, mute=%b dac_data=%h, expected 1 and 000",
+                           what, mute_at_edge24, dac_at_edge24));
+        end
+    endtask
+
+    // Snapshot registers that a core reset clears
+    task automatic expect_core_reset_values(input string what);
+        reg_expect(REG_GAIN_CUR, shadow[REG_GAIN_MIN], {"GAIN_CUR ", what});
+        reg_expect(REG_BLOCKS, 0, {"BLOCKS ", what});
+        reg_expect(REG_TAP_PEAK, 0, {"TAP_PEAK ", what});
+        reg_expect(REG_UPDATE_CYCLES, 0, {"UPDATE_CYCLES ", what});
+        reg_expect(REG_BIST_FAIL, 0, {"BIST_FAIL ", what});
+        reg_expect(REG_LEVEL, 0, {"LEVEL ", what});
     endtask
 
     // Chip reset, dummy byte, identity and the memory clear
@@ -760,7 +1112,7 @@ module petunia_tb;
     // Unmute and read the gain the core took
     task automatic unmute(output int gain);
         reg_write(REG_CMD, CMD_UNMUTE);
-        wait_mute_pin(1'b0, 8, "unmute");
+        expect_mute_after_command(1'b0, "unmute");
         reg_read(REG_GAIN_CUR, gain);
         expect_equal("GAIN_CUR after unmute", gain, shadow[REG_GAIN_MIN]);
     endtask
@@ -791,6 +1143,7 @@ module petunia_tb;
         open_loop_gain = gain;
         open_loop_tolerance = tolerance;
         open_loop_from = adc_edges + 1;
+        gain_switch_from = -1;
         open_loop_check = 1'b1;
     endtask
 
@@ -814,18 +1167,40 @@ module petunia_tb;
     endtask
 
     // Stop clk for some sample periods at a random phase
+    real stall_stop_time = 0.0;
+    real stall_start_time = 0.0;
+
     task automatic stall_core(input int pairs);
         #($urandom_range(0, 1000) / 10.0);
         core_running = 1'b0;
+        stall_stop_time = $realtime;
         $display("INFO %t: clk stopped for %0d sample periods", $time, pairs);
-        wait_pairs(pairs);
-        #($urandom_range(0, 1000) / 10.0);
+        #(pairs * sample_period + $urandom_range(0, 400) / 10.0);
         core_running = 1'b1;
+        stall_start_time = $realtime;
         $display("INFO %t: clk running again", $time);
     endtask
 
-    // Air path of one reflector
+    // Pairs whose Q edge fell in a time window
+    function automatic int pairs_completed(input real from_time, input real to_time);
+        int count;
+        real q_time;
+        count = 0;
+        for (int k = adc_edges - 1; k >= 0 && k >= adc_edges - 400; k--) begin
+            q_time = adc_edge_time[k % HISTORY] + sample_period / 2.0;
+            if (q_time >= from_time && q_time <= to_time) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // Air path of one reflector. The ADC pair is formed half a period ahead of its edge, when
+    // the DAC pair of the edge before is not complete yet, so the shortest lag is LATENCY + 2.
     task automatic set_path(input int index, input int lag, input int gain_i, input int gain_q);
+        if (lag < LATENCY + 2) begin
+            fail($sformatf("air path lag %0d is shorter than the bench can form", lag));
+        end
         path_lag[index] = lag;
         path_gain_i[index] = gain_i;
         path_gain_q[index] = gain_q;
@@ -834,42 +1209,158 @@ module petunia_tb;
         end
     endtask
 
-    // Phase polling for the power window
+    // One interrupt bit against each enable, the clear by writing 1 and the pin timing
+    task automatic irq_matrix(input int event_bit, input string what);
+        int enables [4];
+        int saved;
+        saved = shadow[REG_IRQ_ENABLE];
+        enables[0] = 0;
+        enables[1] = event_bit;
+        enables[2] = 'hF & ~event_bit;
+        enables[3] = 'hF;
+        reg_expect(REG_IRQ_STATUS, event_bit, {"IRQ_STATUS with ", what, " set"});
+        for (int i = 0; i < 4; i++) begin
+            set_reg(REG_IRQ_ENABLE, enables[i]);
+            expect_irq_after_write((enables[i] & event_bit) != 0, $sformatf("%s with IRQ_ENABLE 0x%0h", what, enables[i]));
+        end
+
+        // Writes of 0, and of 1 to the other bits, leave the bit set
+        reg_write(REG_IRQ_STATUS, 'hF & ~event_bit);
+        reg_expect(REG_IRQ_STATUS, event_bit, {"IRQ_STATUS after writing 1 to the bits other than ", what});
+        reg_write(REG_IRQ_STATUS, 0);
+        reg_expect(REG_IRQ_STATUS, event_bit, {"IRQ_STATUS after writing 0 to ", what});
+        expect_true({"irq pin fell before ", what, " was cleared"}, irq === 1'b1);
+
+        // Write 1 to clear it
+        reg_write(REG_IRQ_STATUS, event_bit);
+        expect_irq_after_write(1'b0, {what, " cleared"});
+        reg_expect(REG_IRQ_STATUS, 0, {"IRQ_STATUS after writing 1 to ", what});
+        set_reg(REG_IRQ_ENABLE, saved);
+    endtask
+
+    // LEVEL against the peaks of the groups of 1024 pairs that may have ended last
+    task automatic expect_level_of_groups(input string what);
+        int value;
+        int newest;
+        int peak;
+        bit matched;
+        reg_read(REG_LEVEL, value);
+        newest = edge_of(spi_edge8_time);
+        matched = 1'b0;
+        for (int last = newest; last >= newest - 1300 && last >= 1023 && !matched; last--) begin
+            peak = 0;
+            for (int k = last - 1023; k <= last; k++) begin
+                if (pair_level(k) > peak) begin
+                    peak = pair_level(k);
+                end
+            end
+            matched = peak == value;
+        end
+        $display("INFO %t: LEVEL %0d %s", $time, value, what);
+        expect_true($sformatf("LEVEL %0d %s is the peak of no group of 1024 pairs that may have ended last", value, what),
+                    matched && value != 0);
+    endtask
+
+    task automatic wait_level(input int want, input real timeout_us);
+        int value;
+        real limit;
+        limit = $realtime + timeout_us * 1000.0;
+        reg_read(REG_LEVEL, value);
+        while (value != want && $realtime < limit) begin
+            #(10000.0);
+            reg_read(REG_LEVEL, value);
+        end
+        expect_equal("LEVEL", value, want);
+    endtask
+
+    // Impulse whose level stands out of its group
+    task automatic level_impulse(input int level_i, input int level_q);
+        int edge_index;
+        edge_index = adc_edges + 3;
+        impulse_i = level_i;
+        impulse_q = level_q;
+        impulse_edge = edge_index;
+        wait_pairs(6);
+        $display("INFO %t: impulse of level %0d at ADC pair %0d", $time, pair_level(edge_index), edge_index);
+        wait_level(pair_level(edge_index), 300.0);
+    endtask
+
+    // UPDATE_CYCLES of the last load against the tap update budget
+    task automatic expect_update_cycles(output int value);
+        reg_read(REG_UPDATE_CYCLES, value);
+        expect_range("UPDATE_CYCLES, about 3,470 less two by the tap update budget", value,
+                     UPDATE_ABOUT * 98 / 100, UPDATE_ABOUT * 102 / 100);
+        expect_true($sformatf("UPDATE_CYCLES %0d beyond the limit %0d", value, UPDATE_LIMIT), value <= UPDATE_LIMIT);
+    endtask
+
+    // TAP_PEAK of a load against one dominant path
+    task automatic expect_tap_peak(input string what, input int index, input int low, input int high);
+        int peak;
+        reg_read(REG_TAP_PEAK, peak);
+        $display("INFO %t: TAP_PEAK index %0d magnitude %0d %s", $time, peak & 'h3F, peak >> 8, what);
+        expect_equal({"TAP_PEAK index ", what}, peak & 'h3F, index);
+        expect_range({"TAP_PEAK magnitude ", what}, peak >> 8, low, high);
+        expect_equal({"TAP_PEAK unused bits ", what}, peak & 'hC0, 0);
+    endtask
+
+    // Phases of one block and the power window
     real power_start = -1.0;
     real power_end = -1.0;
 
-    task automatic poll_power_window(input real timeout_us);
+    function automatic bit phase_follows(input int previous, input int phase);
+        return phase == previous + 1 || (previous == PHASE_LOAD && phase == PHASE_CAPTURE)
+               || (previous == PHASE_INV && phase == PHASE_CAPTURE);
+    endfunction
+
+    // STATUS while tracking unmuted with taps loaded
+    task automatic expect_tracking_status(input int value, input string what);
+        int phase;
+        phase = (value >> 8) & 7;
+        expect_equal({"STATUS bits other than tracking and phase ", what}, value & ~(ST_TRACKING | ST_PHASE), ST_TAPS_VALID);
+        expect_equal({"STATUS.tracking against the phase ", what}, (value & ST_TRACKING) != 0, phase >= PHASE_CAPTURE);
+    endtask
+
+    // Poll STATUS through one whole block: phase order, and the window over FWD to DIV
+    task automatic poll_block_phases(input real timeout_us);
         int value;
         int phase;
-        bit seen_forward;
-        bit seen_divide;
+        int previous;
+        bit seen [8];
         real limit;
         real snapshot_time;
         real last_divide;
-        seen_forward = 1'b0;
-        seen_divide = 1'b0;
+        for (int p = 0; p < 8; p++) begin
+            seen[p] = 1'b0;
+        end
+        previous = -1;
         last_divide = -1.0;
         limit = $realtime + timeout_us * 1000.0;
         while ($realtime < limit) begin
             reg_read(REG_STATUS, value);
             snapshot_time = spi_edge8_time;
             phase = (value >> 8) & 7;
-            if (!seen_forward && phase == PHASE_FWD) begin
-                seen_forward = 1'b1;
+            expect_tracking_status(value, "in a block");
+            if (previous >= 0 && phase != previous) begin
+                expect_true($sformatf("phase %0d follows phase %0d", phase, previous), phase_follows(previous, phase));
+            end
+            if (phase == PHASE_FWD && !seen[PHASE_FWD]) begin
                 power_start = snapshot_time;
             end
-            if (seen_forward && phase == PHASE_DIV) begin
-                seen_divide = 1'b1;
+            if (phase == PHASE_DIV && seen[PHASE_FWD]) begin
                 last_divide = snapshot_time;
             end
-            if (seen_divide && phase != PHASE_DIV) begin
+            if (phase == PHASE_INV && last_divide > 0.0 && power_end < 0.0) begin
                 power_end = last_divide;
+            end
+            seen[phase] = 1'b1;
+            if (phase == PHASE_CAPTURE && seen[PHASE_INV]) begin
                 break;
             end
+            previous = phase;
         end
         checks++;
-        if (power_start < 0.0 || power_end < 0.0) begin
-            fail("power window: FWD to DIV not seen through STATUS.phase");
+        if (power_start < 0.0 || power_end < 0.0 || !seen[PHASE_AVG] || !seen[PHASE_CAPTURE]) begin
+            fail("phases of a block: CAPTURE, FWD, AVG, DIV and INV not all seen through STATUS.phase");
         end
     endtask
 
@@ -889,13 +1380,15 @@ module petunia_tb;
                  $time, what, status, blocks, gain, peak & 'h3F, peak >> 8, flags);
     endtask
 
-    // Sustained tracking with full-scale noise and three reflectors
+    // Sustained tracking with full-scale noise and reflectors in both lanes
     task automatic test_workload();
         int gain;
         int latency;
         int value;
         int blocks;
         real db;
+        real track_time;
+        real first_load_us;
         chip_start();
         unmute(gain);
         open_loop_start(gain, 0);
@@ -903,37 +1396,49 @@ module petunia_tb;
         open_loop_stop();
         $display("FIGURE latency_samples %0d", latency);
 
-        // Reflectors in the first, second and third lane, checks of the monitor off
+        // Paths at taps 2, 9 and 24, checks of the monitor off
         reflector_registers();
-        set_path(0, 9, 9830, 3277);
-        set_path(1, 22, -2621, 3932);
-        set_path(2, 38, 1638, -1311);
+        set_path(0, shadow[REG_DELAY] + 2, 9830, 3277);
+        set_path(1, shadow[REG_DELAY] + 9, -2621, 3932);
+        set_path(2, shadow[REG_DELAY] + 24, 1638, -1311);
         noise_rms = 363.0;
         source_kind = SOURCE_NOISE;
         set_reg(REG_CTRL, CTRL_TRACK);
+        track_time = spi_edge24_time;
+
+        // First load after three warm-up blocks of about 113 us and a normal block of about 133 us
+        wait_blocks(1, 1200.0, blocks);
+        expect_equal("BLOCKS at the first load", blocks, 1);
+        first_load_us = (spi_edge8_time - track_time) / 1000.0;
+        $display("INFO %t: first load seen %.1f us after track_en", $time, first_load_us);
+        expect_true($sformatf("first load seen %.1f us after track_en, three warm-up blocks and one block take about 472 us",
+                              first_load_us), first_load_us > 472.0 * 0.92 && first_load_us < 472.0 * 1.08 + 7.0);
+        report_state("first load");
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR with GAIN_MIN 32");
+        expect_tap_peak("of paths 0.3 + 0.1j, 0.12j - 0.08 and 0.05 - 0.04j at taps 2, 9 and 24", 2, 85, 120);
 
         // Window over the transform, averaging and divide of the second block
-        wait_blocks(1, 1200.0, blocks);
-        report_state("first block");
-        poll_power_window(300.0);
+        poll_block_phases(300.0);
         $display("FIGURE power_start_ns %.0f", power_start);
         $display("FIGURE power_end_ns %.0f", power_end);
         expect_true("power window is empty", power_end > power_start);
 
         // Tap update time of a full block
         wait_blocks(2, 1200.0, blocks);
-        report_state("second block");
+        report_state("second load");
         wait_blocks(3, 1200.0, blocks);
-        report_state("third block");
-        reg_read(REG_UPDATE_CYCLES, value);
+        report_state("third load");
+        expect_update_cycles(value);
         $display("FIGURE tap_update_cycles %0d", value);
-        expect_true($sformatf("UPDATE_CYCLES %0d not within 1 to %0d", value, UPDATE_LIMIT), value > 0 && value <= UPDATE_LIMIT);
+        expect_tap_peak("at the third load", 2, 85, 120);
+        expect_level_of_groups("with the paths closed");
         measure_cancellation(db);
-        $display("INFO %t: cancellation %.1f dB at GAIN_CUR %0d", $time, db, case_gain);
+        $display("INFO %t: cancellation %.1f dB at GAIN_CUR %0d after the third load", $time, db, case_gain);
 
-        // Back-to-back slots after a stall has filled the ADC FIFO
+        // Back-to-back slots after a stall has left two or three pairs waiting
         reg_read(REG_SLOT_MIN, value);
-        stall_core(3);
+        expect_range("SLOT_MIN in steady state", value, SLOT_CYCLES, SLOT_CYCLES + 1);
+        stall_core(2);
         wait_pairs(20);
         reg_read(REG_SLOT_MIN, value);
         $display("FIGURE cycles_per_sample %0d", value);
@@ -943,6 +1448,17 @@ module petunia_tb;
         wait_blocks(4, 1200.0, blocks);
         reg_read(REG_STATUS, value);
         expect_equal("STATUS muted and taps_valid at the end of the workload", value & (ST_MUTED | ST_TAPS_VALID), ST_TAPS_VALID);
+
+        // Tracking off lets the block in progress end and starts no new one
+        reg_read(REG_BLOCKS, blocks);
+        set_reg(REG_CTRL, 0);
+        wait_status(ST_TRACKING | ST_PHASE, PHASE_IDLE << 8, 200.0, "block end after track_en cleared", value);
+        reg_read(REG_BLOCKS, value);
+        expect_range("BLOCKS after track_en cleared", value, blocks, blocks + 1);
+        blocks = value;
+        wait_pairs(300);
+        reg_expect(REG_BLOCKS, blocks, "BLOCKS with track_en 0");
+        reg_expect(REG_STATUS, ST_TAPS_VALID, "STATUS with track_en 0");
     endtask
 
     // Gain ramp from reset through unmute to converged cancellation
@@ -977,8 +1493,13 @@ module petunia_tb;
         // Warm-up blocks load nothing and keep the gain
         reg_write(REG_CMD, CMD_UNMUTE);
         start_edge = edge_after(spi_edge24_time);
-        wait_mute_pin(1'b0, 8, "unmute");
+        expect_mute_after_command(1'b0, "unmute");
         reg_expect(REG_GAIN_CUR, STARTUP_GAIN_MIN, "GAIN_CUR after unmute");
+        wait_pairs(3000);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS in a warm-up block (taps_valid 0, tracking 1)", value & ~ST_PHASE, ST_TRACKING);
+        reg_expect(REG_GAIN_CUR, STARTUP_GAIN_MIN, "GAIN_CUR in the warm-up blocks");
+        reg_expect(REG_BLOCKS, 0, "BLOCKS in the warm-up blocks");
         last_blocks = 0;
         wait_next_block(blocks);
         load_edge = adc_edges;
@@ -1019,57 +1540,94 @@ module petunia_tb;
         end
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after the settled blocks");
         expect_true("muted after the ramp", mute === 1'b0);
+
+        // An unmute while not muted leaves the gain as it is
+        reg_write(REG_CMD, CMD_UNMUTE);
+        reg_expect(REG_GAIN_CUR, STARTUP_GAIN_TARGET, "GAIN_CUR after an unmute while not muted");
+        expect_true("mute pin after an unmute while not muted", mute === 1'b0);
+
+        // A passing check takes the gain to min(G + GAIN_STEP, GAIN_TARGET), also downwards and past 255
+        set_reg(REG_GAIN_TARGET, 20);
+        wait_next_block(blocks);
+        reg_expect(REG_GAIN_CUR, 20, "GAIN_CUR after a passing check with GAIN_TARGET lowered to 20");
+        set_reg(REG_GAIN_STEP, 250);
+        set_reg(REG_GAIN_TARGET, 40);
+        wait_next_block(blocks);
+        reg_expect(REG_GAIN_CUR, 40, "GAIN_CUR after a passing check at 20 with GAIN_STEP 250 and GAIN_TARGET 40");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after the gain steps");
     endtask
 
-    // Clock stall in mid-traffic: zeros for missed pairs, sticky underrun and its interrupt
+    // One stall of clk: the core takes the newest waiting pair and the DAC sends zero for the rest
+    task automatic stall_and_resolve(input int pairs);
+        int stall_edge;
+        int restart_edge;
+        int drop_from;
+        int drop_count;
+        int zeros;
+        int most;
+        int least;
+        stall_edge = adc_edges;
+        hold_from = stall_edge - 4;
+        holding = 1'b1;
+        stall_core(pairs);
+        restart_edge = adc_edges;
+        wait_pairs(200);
+        resolve_drops($sformatf("stall of %0d sample periods", pairs), hold_from, restart_edge + 6, stall_edge - 4,
+                      stall_edge + 2, 0, pairs + 3, drop_from, drop_count, zeros);
+        expect_range($sformatf("zero pairs at the DAC after a stall of %0d sample periods", pairs), zeros, pairs,
+                     (pairs >= 7) ? pairs + 3 : pairs + 1);
+
+        // Pairs waiting when clk returns: complete by the first slot after it, and not taken by a slot before the stop
+        most = pairs_completed(stall_stop_time - 120.0, stall_start_time + 60.0);
+        least = pairs_completed(stall_stop_time, stall_start_time - 80.0);
+        $display("INFO %t: %0d to %0d pairs waiting after the stall, %0d dropped", $time, least, most, drop_count);
+        expect_range($sformatf("pairs dropped with %0d to %0d pairs waiting (all but the newest)", least, most), drop_count,
+                     (least > 1) ? least - 1 : 0, (most > 1) ? most - 1 : 0);
+    endtask
+
+    // Clock stalls in mid-traffic: zeros for missed pairs, sticky underrun and its interrupt
     task automatic test_stall();
         int gain;
         int latency;
-        int value;
-        int stall_edge;
+        int lengths [3];
         chip_start();
+
+        // A fast high-pass tells apart every count of dropped pairs
+        set_reg(REG_DC_SHIFT, 4);
+        replica_shift = 4;
         unmute(gain);
         open_loop_start(gain, 0);
         measure_latency("after rst_n", gain, latency);
         $display("FIGURE latency_samples %0d", latency);
-        set_reg(REG_IRQ_ENABLE, IRQ_UNDERRUN);
         noise_rms = 120.0;
         source_kind = SOURCE_NOISE;
         wait_pairs(60);
         reg_expect(REG_STATUS, 0, "STATUS before the stall");
         expect_true("irq pin high before the stall", irq === 1'b0);
 
-        // Stalls of four, three and two sample periods
-        for (int pairs = 4; pairs >= 2; pairs--) begin
-            zero_pairs_seen = 0;
-            stall_edge = adc_edges;
-            zero_allowed_from = stall_edge - LATENCY;
-            zero_allowed_to = stall_edge + 40;
-            stall_core(pairs);
-
-            // The core may skip pairs that the DAC has already missed, and a
-            // skipped pair leaves the high-pass state up to one LSB apart.
-            open_loop_tolerance = 1;
-            wait_irq_pin(1'b1, 8, "underrun interrupt");
-            wait_pairs(50);
-            $display("INFO %t: %0d zero pairs at the DAC after a stall of %0d sample periods", $time, zero_pairs_seen, pairs);
-            expect_true($sformatf("%0d zero pairs at the DAC after a stall of %0d sample periods, expected 1 to %0d",
-                                  zero_pairs_seen, pairs, pairs + 3),
-                        zero_pairs_seen >= 1 && zero_pairs_seen <= pairs + 3);
+        // Short stalls, and one of seven periods after which the DAC side also drops two entries
+        lengths[0] = 2;
+        lengths[1] = 4;
+        lengths[2] = 7;
+        for (int s = 0; s < 3; s++) begin
+            stall_and_resolve(lengths[s]);
             reg_expect(REG_STATUS, ST_UNDERRUN, "STATUS after the stall");
-            reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after the stall");
+            if (s == 0) begin
+                irq_matrix(IRQ_UNDERRUN, "underrun");
+            end else begin
+                reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after the stall");
+                reg_write(REG_IRQ_STATUS, IRQ_UNDERRUN);
+            end
 
-            // Clear the flag, then the interrupt
+            // Clear the flag; a cleared interrupt stays clear
             reg_write(REG_CMD, CMD_CLEAR_UNDERRUN);
             reg_expect(REG_STATUS, 0, "STATUS after clear_underrun");
-            reg_write(REG_IRQ_STATUS, 0);
-            reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after writing 0");
-            expect_true("irq pin fell before the interrupt was cleared", irq === 1'b1);
-            reg_write(REG_IRQ_STATUS, IRQ_UNDERRUN);
-            wait_irq_pin(1'b0, 4, "interrupt cleared");
-            reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after write 1 to clear");
+            reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after clear_underrun");
             wait_pairs(20);
         end
+
+        // Level of an impulse in the noise
+        level_impulse(37, -1700);
         expect_true("open-loop output errors around the stalls", open_loop_errors == 0);
         open_loop_stop();
     endtask
@@ -1079,12 +1637,14 @@ module petunia_tb;
         int gain;
         int latency;
         int value;
+        int switch_edge;
         chip_start();
 
-        // Raise IRQ_STATUS.underrun with its enable off
+        // Raise STATUS.underrun and IRQ_STATUS.underrun with the enable off
         stall_core(3);
         wait_pairs(10);
         reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after a stall");
+        reg_expect(REG_STATUS, ST_MUTED | ST_UNDERRUN | ST_STANDBY, "STATUS after a stall while muted");
         expect_true("irq pin high with IRQ_ENABLE 0", irq === 1'b0);
 
         // One register written once, another twice
@@ -1094,24 +1654,35 @@ module petunia_tb;
 
         // Core reset with a write and a command inside it
         set_reg(REG_CTRL, CTRL_CORE_RESET);
-        expect_true("mute pin low in core_reset", mute === 1'b1);
+        check_pins_at_reset("core_reset");
         set_reg(REG_IRQ_ENABLE, IRQ_UNDERRUN);
-        wait_irq_pin(1'b1, 8, "IRQ_ENABLE written in core_reset");
+        expect_irq_after_write(1'b1, "IRQ_ENABLE written in core_reset");
         reg_write(REG_CMD, CMD_UNMUTE);
-        reg_expect(REG_STATUS, ST_MUTED, "STATUS in core_reset");
-        reg_expect(REG_GAIN_CUR, 8, "GAIN_CUR in core_reset");
+        reg_write(REG_CMD, CMD_CLEAR_UNDERRUN);
+        reg_write(REG_CMD, CMD_BIST_START);
+        reg_expect(REG_STATUS, ST_MUTED, "STATUS in core_reset, which clears the underrun (commands dropped)");
+        expect_core_reset_values("in core_reset");
         reg_expect(REG_SLOT_MIN, 255, "SLOT_MIN in core_reset");
+        reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS in core_reset");
         set_reg(REG_CTRL, 0);
 
-        // First frame after the release
+        // An unmute in the memory clear is ignored
+        reg_write(REG_CMD, CMD_UNMUTE);
+        reg_expect(REG_STATUS, ST_CLEAR_BUSY | (PHASE_CLEAR << 8) | ST_MUTED, "STATUS in the memory clear");
         set_reg(REG_IRQ_ENABLE, 0);
-        wait_irq_pin(1'b0, 8, "IRQ_ENABLE written after core_reset");
+        expect_irq_after_write(1'b0, "IRQ_ENABLE written after core_reset");
         reg_expect(REG_DC_SHIFT, 12, "DC_SHIFT written once");
         reg_expect(REG_GAIN_MIN, 12, "GAIN_MIN written twice");
         reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS kept through core_reset");
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
-        expect_equal("STATUS after core_reset (unmute in the reset dropped)", value & ~ST_STANDBY, ST_MUTED);
-        expect_true("mute pin low after a dropped unmute", mute === 1'b1);
+        expect_equal("STATUS after core_reset (commands in the reset and an unmute in the clear ignored)",
+                     value & ~ST_STANDBY, ST_MUTED);
+        expect_true("mute pin low after ignored unmutes", mute === 1'b1);
+        reg_expect(REG_GAIN_CUR, 12, "GAIN_CUR after core_reset with GAIN_MIN 12");
+
+        // Clear the interrupt that the core reset kept
+        reg_write(REG_IRQ_STATUS, IRQ_UNDERRUN);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after write 1 to clear");
 
         // Both values act in the datapath
         replica_clear();
@@ -1122,8 +1693,18 @@ module petunia_tb;
         $display("FIGURE latency_samples %0d", latency);
         noise_rms = 300.0;
         source_kind = SOURCE_NOISE;
-        wait_pairs(300);
-        expect_true("open-loop output errors with DC_SHIFT 12 and GAIN_MIN 12", open_loop_errors == 0);
+        wait_pairs(200);
+
+        // A write of GAIN_MIN at the minimum gain moves the gain in use at once
+        gain_before = 12;
+        set_reg(REG_GAIN_MIN, 20);
+        switch_edge = edge_after(spi_edge24_time);
+        gain_switch_from = switch_edge - 2;
+        gain_switch_to = switch_edge + 1;
+        open_loop_gain = 20;
+        reg_expect(REG_GAIN_CUR, 20, "GAIN_CUR after GAIN_MIN written at the minimum gain");
+        wait_pairs(150);
+        expect_true("open-loop output errors with DC_SHIFT 12 and GAIN_MIN 12, then 20", open_loop_errors == 0);
         open_loop_stop();
     endtask
 
@@ -1132,7 +1713,11 @@ module petunia_tb;
         int gain;
         int latency;
         int value;
+        int assert_edge;
         int release_edge;
+        int drop_from;
+        int drop_count;
+        int zeros;
         real release_time;
         chip_start();
         unmute(gain);
@@ -1146,26 +1731,28 @@ module petunia_tb;
         set_path(0, 12, 8192, 0);
         source_kind = SOURCE_NOISE;
         set_reg(REG_CTRL, CTRL_TRACK);
-        wait_status('h700, PHASE_CAPTURE << 8, 20.0, "capture under way", value);
+        wait_status(ST_PHASE, PHASE_CAPTURE << 8, 20.0, "capture under way", value);
         wait_pairs(100);
         set_reg(REG_CTRL, CTRL_TRACK | CTRL_CORE_RESET);
         $display("INFO %t: core_reset asserted", $time);
-        expect_true("mute pin not 1 at once in core_reset", mute === 1'b1);
+        check_pins_at_reset("core_reset");
         source_kind = SOURCE_ZERO;
         path_count = 0;
         wait_pairs(3);
         expect_zero_output = 1'b1;
         reg_expect(REG_SCRATCH, 'hA5A5, "SCRATCH in core_reset");
         reg_expect(REG_STATUS, ST_MUTED, "STATUS in core_reset");
-        reg_expect(REG_GAIN_CUR, 8, "GAIN_CUR in core_reset");
-        reg_expect(REG_BLOCKS, 0, "BLOCKS in core_reset");
-        reg_expect(REG_TAP_PEAK, 0, "TAP_PEAK in core_reset");
-        reg_expect(REG_UPDATE_CYCLES, 0, "UPDATE_CYCLES in core_reset");
+        expect_core_reset_values("in core_reset");
         reg_expect(REG_SLOT_MIN, 255, "SLOT_MIN in core_reset");
         set_reg(REG_CTRL, 0);
         set_reg(REG_GAIN_MIN, 16);
+
+        // A fast high-pass tells apart every count of pairs that the conversion reset drops
+        set_reg(REG_DC_SHIFT, 4);
+        replica_shift = 4;
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
         expect_equal("STATUS after core_reset", value & ~ST_STANDBY, ST_MUTED);
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after GAIN_MIN written in the first frame after core_reset");
         replica_clear();
         expect_zero_output = 1'b0;
         unmute(gain);
@@ -1176,44 +1763,44 @@ module petunia_tb;
         // Conversion reset with the output running
         source_kind = SOURCE_NOISE;
         noise_rms = 200.0;
-        open_loop_tolerance = 1;
         wait_pairs(50);
-        zero_allowed_from = adc_edges - LATENCY - 2;
-        zero_allowed_to = 1 << 30;
-
-        // The replica holds while the reset drops pairs, and is at most four pairs off after it
+        hold_from = adc_edges - 2;
+        holding = 1'b1;
         set_reg(REG_CTRL, CTRL_CONV_RESET);
-        replica_hold = 1'b1;
-        $display("INFO %t: conv_reset asserted", $time);
-        checks++;
-        if (mute !== 1'b1 || irq !== 1'b0 || dac_data !== 12'd0) begin
-            fail($sformatf("pins in conv_reset are mute=%b irq=%b dac_data=%h", mute, irq, dac_data));
-        end
+        assert_edge = edge_after(spi_edge24_time);
+        $display("INFO %t: conv_reset asserted before ADC edge %0d", $time, assert_edge);
+        check_pins_at_reset("conv_reset");
+        expect_true("irq pin not 0 at once in conv_reset", irq_at_edge24 === 1'b0);
         wait_pairs(1);
         expect_zero_output = 1'b1;
         reg_read(REG_STATUS, value);
         expect_equal("STATUS.muted in conv_reset", value & ST_MUTED, 0);
         reg_expect(REG_SCRATCH, 'hA5A5, "SCRATCH in conv_reset");
+
+        // No slot runs, so the first read leaves SLOT_MIN at 255 for the second
+        reg_read(REG_SLOT_MIN, value);
+        reg_expect(REG_SLOT_MIN, 255, "SLOT_MIN read twice in conv_reset");
         wait_pairs(10);
         set_reg(REG_CTRL, 0);
         release_time = spi_edge24_time;
         release_edge = edge_after(release_time);
-        replica_hold = 1'b0;
         expect_zero_output = 1'b0;
-        zero_allowed_to = release_edge + 3;
         $display("INFO %t: conv_reset released before ADC edge %0d", $time, release_edge);
-        wait_mute_pin(1'b0, 8, "mute after conv_reset");
-        wait_pairs(40);
+        expect_pin_after(1'b0, 1'b0, release_time, PIN_EDGES + RESET_EDGES, "mute after conv_reset");
+        wait_pairs(100);
+        resolve_drops("conv_reset", assert_edge - LATENCY - 2, release_edge + 4, assert_edge - 3, assert_edge + 1,
+                      release_edge - assert_edge - 2, release_edge - assert_edge + 7, drop_from, drop_count, zeros);
+        expect_true($sformatf("pairs %0d to %0d dropped around a conv_reset from edge %0d to edge %0d", drop_from,
+                              drop_from + drop_count - 1, assert_edge, release_edge),
+                    drop_from + drop_count - 1 <= release_edge + 4);
         reg_read(REG_STATUS, value);
         expect_equal("STATUS.underrun after conv_reset", value & ST_UNDERRUN, 0);
         source_kind = SOURCE_ZERO;
-        wait_pairs(10);
+        wait_pairs(80);
         measure_latency("after conv_reset", gain, latency);
         $display("FIGURE latency_samples %0d", latency);
         expect_true("open-loop output errors around conv_reset", open_loop_errors == 0);
         open_loop_stop();
-        zero_allowed_from = -1;
-        zero_allowed_to = -1;
 
         // Chip reset in the middle of an SPI write and of traffic
         source_kind = SOURCE_NOISE;
@@ -1234,17 +1821,16 @@ module petunia_tb;
         #($urandom_range(0, 1000) / 10.0);
         rst_n = 1'b1;
         replica_clear();
+        replica_shift = 10;
         shadow_reset();
         $display("INFO %t: rst_n released", $time);
         wait_pairs(2);
         spi_dummy_byte();
-        for (int a = 0; a < 24; a++) begin
-            if (is_rw(a)) begin
-                reg_expect(a, shadow[a], "register after rst_n in traffic");
-            end
-        end
+        expect_registers("register after rst_n in traffic");
         reg_expect(REG_ID, CHIP_ID, "ID after rst_n in traffic");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after rst_n in traffic");
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after rst_n", value);
+        expect_equal("STATUS after rst_n in traffic", value & ~ST_STANDBY, ST_MUTED);
         unmute(gain);
         open_loop_start(gain, 0);
         measure_latency("after rst_n in traffic", gain, latency);
@@ -1260,7 +1846,6 @@ module petunia_tb;
     // Register file, snapshots, unknown addresses and cut frames
     task automatic test_spi();
         int value;
-        int want;
         int patterns [4];
         chip_start();
         patterns[0] = 'hFFFF;
@@ -1270,19 +1855,11 @@ module petunia_tb;
 
         // Reset values
         reg_expect(REG_CMD, 0, "CMD reads 0");
-        for (int a = 0; a < 24; a++) begin
-            if (is_rw(a)) begin
-                reg_expect(a, shadow[a], "reset value");
-            end
-        end
+        expect_registers("reset value");
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS reset value");
-        reg_expect(REG_GAIN_CUR, 8, "GAIN_CUR reset value");
-        reg_expect(REG_TAP_PEAK, 0, "TAP_PEAK reset value");
-        reg_expect(REG_BLOCKS, 0, "BLOCKS reset value");
-        reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL reset value");
-        reg_expect(REG_UPDATE_CYCLES, 0, "UPDATE_CYCLES reset value");
+        expect_core_reset_values("after rst_n");
         reg_read(REG_SLOT_MIN, value);
-        expect_true($sformatf("SLOT_MIN %0d with slots running", value), value == 13 || value == 14);
+        expect_range("SLOT_MIN with slots running", value, SLOT_CYCLES, SLOT_CYCLES + 1);
         wait_status(ST_STANDBY, ST_STANDBY, 30.0, "standby after rst_n", value);
         expect_equal("STATUS in standby", value, ST_MUTED | ST_STANDBY);
 
@@ -1315,17 +1892,15 @@ module petunia_tb;
         reg_expect(REG_GAIN_CUR, 8, "GAIN_CUR after a write");
         reg_write(REG_BLOCKS, 'hFFFF);
         reg_expect(REG_BLOCKS, 0, "BLOCKS after a write");
+        reg_write(REG_STATUS, 'hFFFF);
+        reg_expect(REG_STATUS, ST_MUTED | ST_STANDBY, "STATUS after a write");
         for (int a = 'h18; a < 'h80; a += 'h17) begin
             reg_write(a, 'hFFFF);
             reg_expect(a, 0, "unknown address");
         end
         reg_write('h7F, 'hFFFF);
         reg_expect('h7F, 0, "unknown address");
-        for (int a = 0; a < 24; a++) begin
-            if (is_rw(a)) begin
-                reg_expect(a, shadow[a], "register after writes to unknown addresses");
-            end
-        end
+        expect_registers("register after writes to read-only and unknown addresses");
 
         // Cut frames must not misalign the next one
         spi_cut(32, {1'b1, 7'(REG_ID), 24'h000000}, 5);
@@ -1344,28 +1919,42 @@ module petunia_tb;
         set_reg(REG_SCRATCH, 'h2468);
         reg_expect(REG_SCRATCH, 'h2468, "SCRATCH written after a cut command byte");
 
-        // Level detect over a completed group of 1024 pairs
-        impulse_i = -2048;
-        impulse_q = 100;
-        impulse_edge = adc_edges + 3;
-        wait_level(2047, 250.0);
+        // Level detect over a completed group of 1024 pairs, muted
+        level_impulse(-2048, 100);
         wait_level(0, 250.0);
 
         // Underrun sets STATUS and IRQ_STATUS, each cleared by its own write
-        stall_core(3);
-        wait_pairs(8);
+        stall_core(2);
+        wait_pairs(30);
         reg_read(REG_STATUS, value);
         expect_equal("STATUS.underrun after a stall", value & ST_UNDERRUN, ST_UNDERRUN);
         reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after a stall");
         reg_write(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT | IRQ_BIST_DONE);
         reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after writing 1 to other bits");
-        reg_write(REG_CMD, CMD_CLEAR_UNDERRUN);
         reg_write(REG_IRQ_STATUS, IRQ_UNDERRUN);
-        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after write 1 to clear");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after write 1 to clear, with STATUS.underrun still set");
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS.underrun kept after IRQ_STATUS cleared", value & ST_UNDERRUN, ST_UNDERRUN);
+        reg_write(REG_CMD, CMD_CLEAR_UNDERRUN);
         reg_read(REG_STATUS, value);
         expect_equal("STATUS.underrun after clear_underrun", value & ST_UNDERRUN, 0);
         reg_read(REG_SLOT_MIN, value);
-        expect_true($sformatf("SLOT_MIN %0d after a stall", value), value == SLOT_CYCLES);
+        expect_equal("SLOT_MIN after a stall", value, SLOT_CYCLES);
+
+        // A path of 0.7 + 0.7j at half gain saturates the magnitude byte of TAP_PEAK
+        set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_GAIN_TARGET, 16);
+        set_reg(REG_GAIN_MIN, 16);
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_MUTE_TH, 'hFFFF);
+        set_path(0, shadow[REG_DELAY] + 5, 23000, 23000);
+        noise_rms = 250.0;
+        source_kind = SOURCE_NOISE;
+        set_reg(REG_CTRL, CTRL_TRACK);
+        reg_write(REG_CMD, CMD_UNMUTE);
+        wait_blocks(1, 400.0, value);
+        expect_tap_peak("of a path 0.7 + 0.7j, saturated in most runs", 5, 215, 255);
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR with GAIN_TARGET at GAIN_MIN");
     endtask
 
     // Value a read returns after a write
@@ -1380,30 +1969,30 @@ module petunia_tb;
         endcase
     endfunction
 
-    task automatic wait_level(input int want, input real timeout_us);
-        int value;
-        real limit;
-        limit = $realtime + timeout_us * 1000.0;
-        reg_read(REG_LEVEL, value);
-        while (value != want && $realtime < limit) begin
-            #(10000.0);
-            reg_read(REG_LEVEL, value);
-        end
-        expect_equal("LEVEL", value, want);
-    endtask
-
     // One memory test, with a stuck bit in one macro of a kind or none
-    task automatic run_bist(input string kind);
+    task automatic run_bist(input string kind, input int command, input bit second_start);
         int value;
         int first_bit;
         int last_bit;
+        real start_time;
+        real took;
         sram_fault::kind = kind;
         sram_fault::claimed = 1'b0;
-        reg_write(REG_CMD, CMD_BIST_START);
+        reg_write(REG_CMD, command);
+        start_time = spi_edge24_time;
         reg_read(REG_STATUS, value);
-        expect_equal("STATUS.bist_busy after bist_start", value & (ST_BIST_BUSY | ST_BIST_DONE), ST_BIST_BUSY);
+        expect_equal("STATUS.bist_busy and bist_done after bist_start", value & (ST_BIST_BUSY | ST_BIST_DONE), ST_BIST_BUSY);
+
+        // A second request while the test runs is ignored
+        if (second_start) begin
+            #(30000.0);
+            reg_write(REG_CMD, CMD_BIST_START);
+        end
         wait_status(ST_BIST_DONE, ST_BIST_DONE, 800.0, "memory test end", value);
-        wait_irq_pin(1'b1, 8, "bist_done interrupt");
+        took = (spi_edge8_time - start_time) / core_period;
+        $display("INFO %t: memory test done after at most %.0f core cycles", $time, took);
+        expect_true($sformatf("memory test done %.0f core cycles after bist_start, about %0d expected", took, BIST_CYCLES),
+                    took > BIST_CYCLES * 0.95 && took < BIST_CYCLES * 1.05 + 600.0);
         reg_read(REG_BIST_FAIL, value);
         $display("INFO %t: BIST_FAIL 0x%04h with a fault in '%s'", $time, value, kind);
         if (kind == "") begin
@@ -1416,50 +2005,143 @@ module petunia_tb;
         end
         reg_read(REG_STATUS, value);
         expect_equal("STATUS.bist_fail", (value & ST_BIST_FAIL) != 0, kind != "");
-        reg_expect(REG_IRQ_STATUS, IRQ_BIST_DONE, "IRQ_STATUS after the memory test");
-        reg_write(REG_IRQ_STATUS, IRQ_BIST_DONE);
-        wait_irq_pin(1'b0, 8, "bist_done interrupt cleared");
+        wait_irq_pin(1'b1, 8, "bist_done interrupt");
+        if (kind == "" && !second_start) begin
+            irq_matrix(IRQ_BIST_DONE, "bist_done");
+        end else begin
+            reg_expect(REG_IRQ_STATUS, IRQ_BIST_DONE, "IRQ_STATUS after the memory test");
+            reg_write(REG_IRQ_STATUS, IRQ_BIST_DONE);
+            expect_irq_after_write(1'b0, "bist_done interrupt cleared");
+        end
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after the test", value);
         expect_equal("STATUS after the test", value & ~(ST_STANDBY | ST_BIST_FAIL), ST_MUTED | ST_BIST_DONE);
         sram_fault::kind = "";
     endtask
 
-    // Memory test on a clean chip, with one stuck bit of each macro kind, and during tracking
+    // Wait for a divide phase and request a memory test in it
+    task automatic bist_in_divide(output real latest_us);
+        int value;
+        int phase;
+        int previous;
+        real averaging_seen;
+        real limit;
+        previous = -1;
+        averaging_seen = -1.0;
+        limit = $realtime + 400000.0;
+        while ($realtime < limit) begin
+            reg_read_upper(REG_STATUS, value);
+            phase = (value >> 8) & 7;
+            if (previous == PHASE_AVG && phase == PHASE_DIV) begin
+                break;
+            end
+            if (phase == PHASE_AVG) begin
+                averaging_seen = spi_edge8_time;
+            end
+            previous = phase;
+        end
+        reg_write(REG_CMD, CMD_BIST_START);
+
+        // The phase began after the last snapshot in AVG, the check ends about 1,070 cycles later
+        latest_us = (spi_edge24_time - averaging_seen) / 1000.0;
+        $display("INFO %t: bist_start at most %.1f us into the divide phase", $time, latest_us);
+        checks++;
+        if (phase != PHASE_DIV || latest_us * 1000.0 > CHECK_CYCLES * core_period * 0.9) begin
+            fail("no divide phase seen early enough for bist_start");
+        end
+    endtask
+
+    // Memory tests on a clean chip, with stuck bits, while tracking and across a core reset
     task automatic test_bist();
         int value;
         int gain;
         int blocks;
+        real latest;
         chip_start();
         set_reg(REG_IRQ_ENABLE, IRQ_BIST_DONE);
-        run_bist("");
-        run_bist("cap");
-        run_bist("xspec");
-        run_bist("spectrum");
-        run_bist("tap");
-        run_bist("");
 
-        // Memory test started while tracking and unmuted
+        // A memory test requested with an unmute in the same write keeps the mute
+        mute_must_hold = 1'b1;
+        run_bist("", CMD_BIST_START | CMD_UNMUTE, 1'b0);
+        run_bist("cap", CMD_BIST_START, 1'b0);
+        run_bist("xspec", CMD_BIST_START, 1'b0);
+        run_bist("spectrum", CMD_BIST_START, 1'b0);
+        run_bist("tap", CMD_BIST_START, 1'b0);
+        run_bist("", CMD_BIST_START, 1'b1);
+        mute_must_hold = 1'b0;
+
+        // Tracking unmuted, gain stepped up by the first check
         reflector_registers();
+        set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_GAIN_STEP, 16);
+        set_reg(REG_GAIN_MIN, 16);
         unmute(gain);
         set_path(0, 10, 8192, 0);
+        noise_rms = 363.0;
         source_kind = SOURCE_NOISE;
         set_reg(REG_CTRL, CTRL_TRACK);
-        wait_blocks(1, 1200.0, blocks);
+        wait_blocks(1, 400.0, blocks);
+        expect_equal("BLOCKS at the first load with AVG_SHIFT 0", blocks, 1);
         reg_read(REG_STATUS, value);
-        expect_equal("STATUS.taps_valid after a block", value & (ST_TAPS_VALID | ST_MUTED), ST_TAPS_VALID);
-        reg_write(REG_CMD, CMD_BIST_START);
-        wait_mute_pin(1'b1, 6, "mute at bist_start while tracking");
-        reg_expect(REG_GAIN_CUR, shadow[REG_GAIN_MIN], "GAIN_CUR after bist_start");
+        expect_equal("STATUS.taps_valid after a load", value & (ST_TAPS_VALID | ST_MUTED), ST_TAPS_VALID);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after a passing check");
+        expect_level_of_groups("while tracking");
+
+        // A memory test requested in a divide phase: the check decides nothing but still flags its failure
+        set_reg(REG_MARGIN, 0);
+        set_reg(REG_MUTE_TH, 0);
+        reg_write(REG_IRQ_STATUS, 'hF);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS before the test in a divide phase");
+        bist_in_divide(latest);
+        expect_mute_after_command(1'b1, "mute at bist_start while tracking");
+        mute_must_hold = 1'b1;
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after bist_start");
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS.muted and taps_valid at once after bist_start", value & (ST_MUTED | ST_TAPS_VALID), ST_MUTED);
         reg_write(REG_CMD, CMD_UNMUTE);
-        wait_status(ST_BIST_BUSY, ST_BIST_BUSY, 200.0, "memory test start while tracking", value);
-        expect_equal("STATUS.taps_valid in the memory test", value & ST_TAPS_VALID, 0);
-        wait_status(ST_BIST_DONE | ST_CLEAR_BUSY, ST_BIST_DONE, 800.0, "memory test and clear while tracking", value);
+        wait_status(ST_BIST_BUSY, ST_BIST_BUSY, 100.0, "memory test start while tracking", value);
+        reg_write(REG_CMD, CMD_UNMUTE);
+        wait_status(ST_BIST_DONE | ST_CLEAR_BUSY, ST_BIST_DONE, 200.0, "memory test and clear while tracking", value);
         expect_equal("STATUS after the test while tracking", value & (ST_MUTED | ST_TAPS_VALID | ST_BIST_FAIL), ST_MUTED);
-        expect_true("mute pin fell after an unmute sent during the test", mute === 1'b1);
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_BIST_DONE, "IRQ_STATUS after a check under bist_start (no mute_event)");
+        reg_expect(REG_BLOCKS, blocks, "BLOCKS after a block dropped by bist_start");
+        mute_must_hold = 1'b0;
+        expect_true("mute pin fell after unmutes sent during the test", mute === 1'b1);
+        reg_write(REG_IRQ_STATUS, 'hF);
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_MUTE_TH, 'hFFFF);
+
+        // A core reset stops a running test, which then raises nothing
+        sram_fault::kind = "cap";
+        sram_fault::claimed = 1'b0;
+        reg_write(REG_CMD, CMD_BIST_START);
+        wait_status(ST_BIST_BUSY, ST_BIST_BUSY, 20.0, "memory test start", value);
+        #(20000.0);
+        set_reg(REG_CTRL, CTRL_CORE_RESET);
+        check_pins_at_reset("core_reset in the memory test");
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
+        reg_expect(REG_STATUS, ST_MUTED, "STATUS in core_reset during the memory test");
+        expect_core_reset_values("in core_reset during the memory test");
+        sram_fault::kind = "";
+        set_reg(REG_CTRL, 0);
+        replica_clear();
+
+        // A test requested in the memory clear runs after it
+        reg_write(REG_CMD, CMD_BIST_START);
+        #(60000.0);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS in the test requested in the memory clear", value & (ST_BIST_BUSY | ST_BIST_DONE | ST_PHASE),
+                     ST_BIST_BUSY);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after the stopped test would have ended");
+        wait_status(ST_BIST_DONE | ST_CLEAR_BUSY, ST_BIST_DONE, 100.0, "memory test requested in the memory clear", value);
+        expect_equal("STATUS after the test requested in the clear", value & ~ST_STANDBY, ST_MUTED | ST_BIST_DONE);
+        reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL after the test requested in the clear");
+        reg_expect(REG_IRQ_STATUS, IRQ_BIST_DONE, "IRQ_STATUS after the test requested in the clear");
 
         // Unmute gives the open-loop output again
         unmute(gain);
         open_loop_start(gain, 0);
+        source_kind = SOURCE_NOISE;
         wait_pairs(100);
         expect_true("open-loop output errors after the test", open_loop_errors == 0);
         open_loop_stop();
@@ -1490,57 +2172,132 @@ module petunia_tb;
         endcase
     endtask
 
-    // Mute by a check during tracking, then unmute without a stale estimate
+    // Checks of the monitor, mutes by a check, and the tap index against DELAY
     task automatic test_mute();
         int gain;
         int latency;
         int value;
         int blocks;
         int blocks_at_mute;
-        int peak;
+        real unmute_time;
+        real load_us;
         chip_start();
         unmute(gain);
         open_loop_start(gain, 0);
         measure_latency("after rst_n", gain, latency);
         open_loop_stop();
         $display("FIGURE latency_samples %0d", latency);
-        set_reg(REG_IRQ_ENABLE, IRQ_MUTE_EVENT);
+
+        // No averaging memory, gain from 16 to 32 in one passing check
         reflector_registers();
         set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_GAIN_STEP, 16);
+        set_reg(REG_GAIN_BACKOFF, 8);
+        set_reg(REG_GAIN_MIN, 16);
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after GAIN_MIN written at the minimum gain");
         set_path(0, 10, 9830, 0);
         source_kind = SOURCE_NOISE;
         set_reg(REG_CTRL, CTRL_TRACK);
-        wait_blocks(2, 1200.0, blocks);
-        reg_read(REG_TAP_PEAK, peak);
-        $display("INFO %t: TAP_PEAK 0x%04h before the mute", $time, peak);
-        expect_equal("TAP_PEAK index of a reflector at lag 10", peak & 'h3F, 10 - shadow[REG_DELAY]);
+        wait_blocks(1, 400.0, blocks);
+        expect_equal("BLOCKS at the first load with AVG_SHIFT 0", blocks, 1);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after the first passing check");
+        wait_next_block(blocks);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after a passing check at the target");
+        expect_tap_peak("of a path 0.3 at lag 10 with DELAY 6", 10 - 6, 45, 120);
 
-        // A large step of the coupling makes the next check mute
-        set_reg(REG_MUTE_TH, 'h0800);
-        set_path(0, 10, 19661, 0);
-        wait_mute_pin(1'b1, 4000, "mute by a check");
-        reg_read(REG_BLOCKS, blocks_at_mute);
-        wait_irq_pin(1'b1, 8, "mute_event interrupt");
-        reg_expect(REG_IRQ_STATUS, IRQ_MUTE_EVENT | IRQ_CHECK_FAIL, "IRQ_STATUS after a mute by a check");
-        wait_pairs(2000);
-        reg_read(REG_BLOCKS, blocks);
-        expect_equal("BLOCKS after a mute by the check (the block past averaging must still load its taps)", blocks, blocks_at_mute + 1);
-        reg_read(REG_TAP_PEAK, peak);
-        $display("INFO %t: TAP_PEAK 0x%04h after the mute", $time, peak);
-        expect_true($sformatf("TAP_PEAK magnitude %0d does not show the load of the muting block", peak >> 8), (peak >> 8) >= 110);
+        // Tracking off lets the block in progress end and starts no new one
+        set_reg(REG_CTRL, 0);
+        wait_status(ST_TRACKING | ST_PHASE, PHASE_IDLE << 8, 200.0, "block end after track_en cleared", value);
+        reg_read(REG_BLOCKS, value);
+        expect_range("BLOCKS after track_en cleared", value, blocks, blocks + 1);
+        wait_pairs(200);
+        reg_expect(REG_BLOCKS, value, "BLOCKS with track_en 0");
+
+        // A path at lag D + 4 peaks at tap 4 for another D too. Move the path with D, so that the
+        // loaded taps still match it while the next block is estimated.
+        set_reg(REG_DELAY, 4);
+        set_path(0, 4 + 4, 9830, 0);
+        set_reg(REG_CTRL, CTRL_TRACK);
+        wait_next_block(blocks);
+        expect_tap_peak("of a path 0.3 at lag 8 with DELAY 4", 8 - 4, 45, 120);
+
+        // A failing check backs the gain off once and raises check_fail
+        set_reg(REG_IRQ_ENABLE, 'hF & ~IRQ_CHECK_FAIL);
+        set_reg(REG_MARGIN, 0);
+        wait_next_block(blocks);
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL, "IRQ_STATUS after a failing check");
+        reg_expect(REG_GAIN_CUR, 24, "GAIN_CUR after a failing check at 32 with GAIN_BACKOFF 8");
         reg_read(REG_STATUS, value);
-        expect_equal("STATUS muted with the last taps kept, in standby", value, ST_MUTED | ST_TAPS_VALID | ST_STANDBY);
+        expect_equal("STATUS.muted after a failing check above the minimum", value & ST_MUTED, 0);
+        expect_true("irq pin with check_fail not enabled", irq === 1'b0);
+        set_reg(REG_MARGIN, 'hFFFF);
+        irq_matrix(IRQ_CHECK_FAIL, "check_fail");
+        wait_next_block(blocks);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after a passing check at 24 (step 16, target 32)");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a passing check");
+
+        // A failing check whose back-off falls below GAIN_MIN mutes
+        set_reg(REG_GAIN_BACKOFF, 20);
+        set_reg(REG_IRQ_ENABLE, IRQ_BIST_DONE | IRQ_UNDERRUN);
+        set_reg(REG_MARGIN, 0);
+        wait_mute_pin(1'b1, 2000, "mute by a failing check at the back-off limit");
+        reg_read(REG_BLOCKS, blocks_at_mute);
+
+        // The block past averaging goes on to its inverse transform and load
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS right after a mute by a check (muted, in the inverse transform, not in standby)",
+                     value & ~ST_PHASE, ST_MUTED | ST_TAPS_VALID | ST_TRACKING);
+        expect_range("STATUS.phase right after a mute by a check", (value >> 8) & 7, PHASE_INV, PHASE_LOAD);
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a mute by a failing check");
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute");
+        wait_pairs(1500);
+        reg_expect(REG_BLOCKS, blocks_at_mute + 1, "BLOCKS after a mute by a check (the block past averaging loads its taps)");
+        expect_tap_peak("of the muting block", 8 - 4, 45, 120);
+        reg_expect(REG_STATUS, ST_MUTED | ST_TAPS_VALID | ST_STANDBY, "STATUS muted with the last taps kept, in standby");
+        reg_write(REG_IRQ_STATUS, IRQ_CHECK_FAIL);
+        irq_matrix(IRQ_MUTE_EVENT, "mute_event");
 
         // First outputs after unmute carry no estimate from before the mute
-        set_reg(REG_MUTE_TH, 'h6000);
-        reg_write(REG_IRQ_STATUS, 'hF);
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_GAIN_BACKOFF, 8);
         fresh_gain = shadow[REG_GAIN_MIN];
         fresh_compared = 0;
         fresh_pairs = shadow[REG_DELAY] - 1;
         unmute(gain);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS after an unmute from standby", value & (ST_MUTED | ST_TAPS_VALID | ST_STANDBY), ST_TAPS_VALID);
         wait_pairs(20);
         expect_equal("pairs compared after the unmute", fresh_compared, shadow[REG_DELAY] - 1);
         fresh_pairs = 0;
+
+        // A check above MUTE_TH mutes, and counts as a failing check
+        set_reg(REG_IRQ_ENABLE, IRQ_MUTE_EVENT);
+        set_reg(REG_MUTE_TH, 0);
+        wait_mute_pin(1'b1, 2000, "mute by a check above MUTE_TH");
+        wait_irq_pin(1'b1, 8, "mute_event interrupt");
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a mute above MUTE_TH");
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute above MUTE_TH");
+
+        // A larger AVG_SHIFT makes warm-up blocks of the next ones, until 15 blocks since the clear
+        wait_pairs(1500);
+        reg_read(REG_BLOCKS, blocks);
+        set_reg(REG_MUTE_TH, 'hFFFF);
+        set_reg(REG_AVG_SHIFT, 4);
+        reg_write(REG_IRQ_STATUS, 'hF);
+        unmute(gain);
+        unmute_time = spi_edge24_time;
+        wait_pairs(1000);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS in a warm-up block after AVG_SHIFT raised (taps kept)", value & ~ST_PHASE,
+                     ST_TAPS_VALID | ST_TRACKING);
+        reg_expect(REG_BLOCKS, blocks, "BLOCKS in warm-up blocks after AVG_SHIFT raised");
+        wait_next_block(value);
+        load_us = (spi_edge8_time - unmute_time) / 1000.0;
+        $display("INFO %t: load %.1f us after the unmute, %0d warm-up blocks expected", $time, load_us, 15 - blocks);
+        expect_true($sformatf("load %.1f us after the unmute with AVG_SHIFT 4 and %0d blocks since the clear", load_us, blocks),
+                    load_us > ((15 - blocks) * 113.3 + 133.3) * 0.92 && load_us < ((15 - blocks) * 113.3 + 133.3) * 1.08 + 7.0);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after warm-up blocks and one passing check");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after warm-up blocks");
     endtask
 
     // Register writes that a case asks for before the unmute
@@ -1600,23 +2357,6 @@ module petunia_tb;
         end
     endtask
 
-    // Wait until BLOCKS moves on, for at most eight blocks
-    task automatic wait_next_block(output int blocks);
-        int start;
-        real limit;
-        limit = $realtime + 1.2e6;
-        reg_read(REG_BLOCKS, start);
-        blocks = start;
-        while (blocks == start && $realtime < limit) begin
-            #(3000.0);
-            reg_read(REG_BLOCKS, blocks);
-        end
-        checks++;
-        if (blocks == start) begin
-            fail($sformatf("no tap load within 1.2 ms after BLOCKS %0d", start));
-        end
-    endtask
-
     // Follow the loads until BLOCKS reaches a count, printing each
     task automatic run_to_block(input int target);
         int blocks;
@@ -1634,12 +2374,12 @@ module petunia_tb;
     endtask
 
     // One reflector at a known lag: tap peak and cancellation
-
     task automatic test_reflector();
         int gain;
         int latency;
         int peak;
         int blocks;
+        int value;
         real db;
         chip_start();
         unmute(gain);
@@ -1671,6 +2411,7 @@ module petunia_tb;
                         db >= REFLECTOR_CANCEL_MIN_DB);
             expect_equal($sformatf("GAIN_CUR at BLOCKS %0d", blocks), case_gain, REFLECTOR_GAIN_TARGET);
             expect_true($sformatf("muted at BLOCKS %0d", blocks), mute === 1'b0);
+            expect_update_cycles(value);
         end
     endtask
 
