@@ -40,3 +40,17 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+# The board's 5 pF lies above the output pad's own Liberty limit (2.1 pF at the slow corner)
+# but inside its delay tables, which reach 15 pF
+[[timing.macro_pin]]
+name = ["u_pad_dac_clk/pad", "u_pad_dac_data_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad",
+        "u_pad_mute/pad", "u_pad_irq/pad"]
+reason = "each output pad drives the 5 pF board load, inside the pad's delay tables"
+
+# Scan is stitched in layout, and the functional comparison holds it off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
