@@ -36,7 +36,7 @@ module lane (
     // Delay line
     // Outputs are multiples of 16, so an entry keeps the 12 upper bits of each component.
     reg  [13*24-1:0] line;
-    wire [13*24-1:0] entries;
+    wire [16*24-1:0] entries;
     wire [23:0]      line_tail;
 
     always @(posedge clk or negedge rst_n) begin
@@ -47,7 +47,7 @@ module lane (
         end
     end
 
-    assign entries = {line[12*24-1:0], d_base[31:20], d_base[15:4]};
+    assign entries = {72'd0, line[12*24-1:0], d_base[31:20], d_base[15:4]};
     assign line_tail = line[13*24-1:12*24];
     assign d_tail = {line_tail[23:12], 4'd0, line_tail[11:0], 4'd0};
 
@@ -281,7 +281,8 @@ module lane (
 
     // Correlator accumulators, one per lag
     // The read port serves the accumulation while a lag is being added and the readout otherwise.
-    wire [13*68-1:0] corr_words;
+    wire [16*68-1:0] corr_words;
+    assign corr_words[16*68-1:13*68] = 204'd0;
     wire [3:0]       corr_select;
     wire [67:0]      corr_word;
     wire [33:0]      corr_next_i;
