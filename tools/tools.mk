@@ -2,7 +2,7 @@
 
 SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
-EQUIV_THREADS ?= 8
+EQUIV_THREADS ?= 6
 
 # Synthesize SYNTH_TOP into the netlist $@, with its log and reports beside it
 define run_synthesis
@@ -23,10 +23,16 @@ define run_layout
 	@! grep -E "STA-0(363|364|366|367|471)" $(2)
 endef
 
-# Prove the placed netlist equal to the RTL in two steps: the synthesized netlist against the RTL,
-# guided by the synthesis stages, then the placed netlist against the synthesized one, register by
-# register. The checker refuses paths through links and inputs in its own folder, so it runs in
-# the real folder $(1) with its inputs one folder below.
+# Prove the placed netlist $(2) equal to the RTL in two jobs of tools/equivalence: the synthesized
+# netlist against the RTL, guided by the synthesis stages, then the placed netlist against the
+# synthesized one, register by register, on copies whose scan enable is held low. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the real folder $(1)
+# with its inputs one folder below. A job that can't decide in its budget fails.
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIV_LIBERTY = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIB_FILES),'$(lib)')))]
+
 define run_equivalence
 	@echo "Equivalence of the placed netlist against the RTL"
 	@rm -rf $(1) && mkdir -p $(1)/in
@@ -35,42 +41,39 @@ define run_equivalence
 	  > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
 	@cp $(NETLIST) $(1)/in/synth.v
 	@cp -r $(EQUIV_HINTS) $(1)/in/stages
-	EQUIV_NETLIST=$(1)/in/placed.v laypnr -exit -no_init -no_splash -log $(1)/placed.log \
-	  tools/equivalence_netlist.tcl > /dev/null || (tail -20 $(1)/placed.log; false)
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(DESIGN)'"; \
-	  echo "verilog_design2_top: '$(DESIGN)'"; \
-	  echo "liberty_files: [$(LIB_FILES:%='%',)]" | sed 's/,]/]/; s/,'"'"'/, '"'"'/g'; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [clk, adc_clk, spi_sclk]"; \
-	  echo "control_rule: off"; \
-	  echo "reset: {rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "report_json: 'synthesis.json'"; \
-	  echo "log_file: 'synthesis.log'"; } > $(1)/synthesis.yaml
-	@{ echo "input_paths: [in/synth.v, in/placed.v]"; \
-	  echo "verilog_design1_top: '$(DESIGN)'"; \
-	  echo "verilog_design2_top: '$(DESIGN)'"; \
-	  echo "liberty_files: [$(LIB_FILES:%='%',)]" | sed 's/,]/]/; s/,'"'"'/, '"'"'/g'; \
-	  echo "registers: paired"; \
-	  echo "clock: [clk, adc_clk, spi_sclk]"; \
-	  echo "control_rule: off"; \
-	  echo "logic_that_cancels: allow"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: 'layout.json'"; \
-	  echo "log_file: 'layout.log'"; } > $(1)/layout.yaml
-	cd $(1) && eqcheck --config layout.yaml
-	cd $(1) && eqcheck --config synthesis.yaml
+	EQUIV_SOURCE=$(NETLIST) EQUIV_NETLIST=$(1)/in/synth_functional.v \
+	  laypnr -exit -no_init -no_splash -log $(1)/synth_functional.log \
+	  tools/equivalence_netlist.tcl > /dev/null || (tail -20 $(1)/synth_functional.log; false)
+	EQUIV_SOURCE=$(2) EQUIV_NETLIST=$(1)/in/placed_functional.v \
+	  laypnr -exit -no_init -no_splash -log $(1)/placed_functional.log \
+	  tools/equivalence_netlist.tcl > /dev/null || (tail -20 $(1)/placed_functional.log; false)
+	@for job in synthesis layout; do \
+	  sed -e "s|@TOP@|$(DESIGN)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	    tools/equivalence/$$job.yaml > $(1)/$$job.yaml; \
+	done
+	cd $(1) && eqcheck --config synthesis.yaml > synthesis.out 2>&1 || (grep -v "search is at work" synthesis.out | tail -20; false)
+	@grep -h "Verdict" $(1)/synthesis.out
+	cd $(1) && eqcheck --config layout.yaml > layout.out 2>&1 || (grep -v "search is at work" layout.out | tail -20; false)
+	@grep -h "Verdict" $(1)/layout.out
 endef
 
-# Simulator command for testbench runs
-SIMULATE = poppy sim
+# Run every testbench run of design.json in the simulator, four-state, with the kit's cell
+# models, $(SIM_JOBS) at a time, into the folder $(1); any run without BENCH PASS fails
+SIM_JOBS ?= 4
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_PADS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+
+define run_simulation
+	@echo "Testbench runs in the simulator into $(1)"
+	@rm -rf $(1) && mkdir -p $(1)
+	@{ $(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"; \
+	   ls tb/models/*.v; echo "-v $(KIT_CELLS)/sg13g2_udp.v"; echo "-v $(KIT_CELLS)/sg13g2_stdcell.v"; echo "-v $(KIT_PADS)"; \
+	 } > $(1)/files.f
+	@$(PYTHON) -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" > $(1)/runs.txt
+	@cat $(1)/runs.txt | xargs -P $(SIM_JOBS) -I RUN sh -c \
+	  'log=$(1)/$$(echo "RUN" | tr -c "a-z0-9\n" _).log; \
+	   timeout 600 poppy sim -f $(1)/files.f --top petunia_tb RUN +period_ns=8.333 > $$log 2>&1; \
+	   if tail -1 $$log | grep -qx "BENCH PASS"; then echo "pass RUN"; else echo "FAIL RUN ($$log)"; fi' \
+	  | tee $(1)/summary.txt
+	@! grep -q "^FAIL" $(1)/summary.txt
+endef
