@@ -54,3 +54,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# The own floorplan check must fail on a memory whose pins face away from its channel
+[[fault]]
+patch = "tests/faults/memory_rotated.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "FAIL memory orientation"
