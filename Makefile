@@ -125,9 +125,13 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code -- tests/cases
 
-# Continuous integration: sources and testbench, then the flow through placement with its checks
-ci: check-floorplan early equivalence
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/ci
+# Continuous integration: sources, testbench and mutants, the simulator's runs, the model and
+# its cases, then the flow through placement with its floorplan check, early sign-off and
+# equivalence
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) sim cases
+	$(MAKE) check-floorplan early equivalence
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci

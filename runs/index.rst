@@ -1,0 +1,70 @@
+Runs
+====
+
+One line per run that decided something. Slack is setup at the slow corner (1.08 V, 125 C)
+with 5% derates and the specified uncertainty; hold, DRC and routed figures come with the
+routing stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Closed-loop estimator, reference model
+     - 1d8307f
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``estimator-closed-loop.rst``
+   * - Cell count for 2, 3 and 4 lanes
+     - caa66fa
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,580,118 with SRAMs at 2 lanes
+     - ``n-lanes.rst``
+   * - Three-lane placement
+     - before 69b0dc9
+     - detailed placement
+     - +0.461
+     - 0
+     - not run
+     - 59 edges
+     - not run
+     - 1,271,359 and memories
+     - ``first-placement.rst``
+   * - First placement, two lanes
+     - b7f0500
+     - detailed placement, global route in scratch
+     - +0.374
+     - 0
+     - not run
+     - 13 edges
+     - not run
+     - 995,545 and 700,029 of memories
+     - ``first-placement.rst``
+   * - Bench and stall recovery
+     - d7640d8
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``stall-recovery.rst``
