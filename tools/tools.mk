@@ -77,3 +77,25 @@ define run_simulation
 	  | tee $(1)/summary.txt
 	@! grep -q "^FAIL" $(1)/summary.txt
 endef
+
+# Run the testbench top $(2) in the simulator, four-state, with the kit's cell models and the
+# testbench's SRAM models, on the design files $(3) (RTL or a netlist) and the bench files $(4),
+# with the plusargs $(5), into the folder $(1), which is also the include folder. The run shows
+# its progress and passes when its last line is $(6).
+define run_check_simulation
+	@echo "Simulation of $(2) into $(1)"
+	@mkdir -p $(1)
+	@{ echo tb/sram_fault_pkg.sv; for file in $(3) $(4); do echo $$file; done; ls tb/models/*.v; \
+	   echo "-v $(KIT_CELLS)/sg13g2_udp.v"; echo "-v $(KIT_CELLS)/sg13g2_stdcell.v"; echo "-v $(KIT_PADS)"; \
+	   echo "-I $(1)"; \
+	 } > $(1)/files.f
+	timeout 1800 poppy sim -f $(1)/files.f --top $(2) $(5) 2>&1 | tee $(1)/$(2).log | grep -v "warning" || true
+	@grep -v "^poppy: warning" $(1)/$(2).log | tail -1 | grep -qx "$(6)"
+endef
+
+# Run the layout check script $(1) on the placed database, logging to $(2), with its results
+# shown as it runs. The script stops with an error when a check fails.
+define run_layout_check
+	@echo "Layout check $(1)"
+	laypnr -exit -no_init -no_splash -threads 1 -log $(2) $(1)
+endef
