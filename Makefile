@@ -125,15 +125,40 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code -- tests/cases
 
-# Continuous integration: sources, testbench and mutants, the simulator's runs, the model and
+# Continuous integration: sources, testbench, coverage and mutants, the simulator's runs, the model and
 # its cases, then the flow through placement with its floorplan check, early sign-off and
 # equivalence
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) sim cases
-	$(MAKE) check-floorplan early equivalence
+	$(MAKE) check-floorplan pad-order scan-shift-sim bist-netlist-sim xcheck early equivalence
+
+# Own checks outside the sign-off command: scan shift through every chain and memory BIST on the
+# last netlist of the flow, the pad order of the placed layout against the pin table (after the
+# floorplan check, which holds pad sides and utilization), and a four-state run of the RTL in
+# which no output is unknown after reset
+FINAL_NETLIST := $(PLACE_DIR)/$(DESIGN).v
+NETLIST_MODELS := tests/netlist/bondpad_70x70.v
+
+.PHONY: scan-shift-sim bist-netlist-sim xcheck pad-order
+
+scan-shift-sim: $(FINAL_NETLIST)
+	@mkdir -p $(BUILD)/scan_shift
+	$(PYTHON) tests/scan/scan_chains.py $< $(BUILD)/scan_shift/scan_chains.vh
+	$(call run_check_simulation,$(BUILD)/scan_shift,scan_shift_tb,$< $(NETLIST_MODELS),tests/scan/scan_shift_tb.sv,+seed=1,SCAN SHIFT PASS)
+
+bist-netlist-sim: $(FINAL_NETLIST)
+	$(call run_check_simulation,$(BUILD)/bist_netlist,petunia_tb,$< $(NETLIST_MODELS),tb/petunia_tb.sv,+test=bist +seed=9 +period_ns=8.333,BENCH PASS)
+
+xcheck:
+	$(call run_check_simulation,$(BUILD)/xcheck,xcheck_tb,$(RTL_FILES),tests/xcheck/xcheck_tb.sv,+seed=1,XCHECK PASS)
+
+pad-order: check-floorplan
+	@grep -E "^(PASS|FAIL) (utilization|pad sides)" $(PLACE_DIR)/check_floorplan.log
+	$(call run_layout_check,tests/pads/pad_order.tcl,$(PLACE_DIR)/pad_order.log)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
+	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck
 
 FORCE:

@@ -61,3 +61,30 @@ patch = "tests/faults/memory_rotated.patch"
 build = "make place"
 command = "make check-floorplan"
 says = "FAIL memory orientation"
+
+# The own scan shift simulation must fail when a 1 shifted through a soft-reset bit resets a domain
+[[fault]]
+patch = "tests/faults/scan_resets_core.patch"
+build = "make place"
+command = "make scan-shift-sim"
+says = "during the shift"
+
+# The memory BIST run on the netlist must fail when a wrapper's compare misses half a word
+[[fault]]
+patch = "tests/faults/bist_compare_half.patch"
+build = "make place"
+command = "make bist-netlist-sim"
+says = "does not flag exactly one memory"
+
+# The four-state run must fail when an output register has no reset
+[[fault]]
+patch = "tests/faults/miso_without_reset.patch"
+command = "make xcheck"
+says = "spi_miso x"
+
+# The pad order check must fail on two pads swapped within their side
+[[fault]]
+patch = "tests/faults/pads_swapped.patch"
+build = "make place"
+command = "make pad-order"
+says = "FAIL north pad order"
