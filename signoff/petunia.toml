@@ -41,6 +41,12 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
+# The pad ring's bond pads, from the platform beside the kit's pads
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
 # The board's 5 pF lies above the output pad's own Liberty limit (2.1 pF at the slow corner)
 # but inside its delay tables, which reach 15 pF
 [[timing.macro_pin]]
@@ -88,3 +94,44 @@ patch = "tests/faults/pads_swapped.patch"
 build = "make place"
 command = "make pad-order"
 says = "FAIL north pad order"
+
+# Clock-domain crossings: Gray pointers, toggles and levels through two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_conv_adc.adc_wptr_gray_s", "u_core.u_conv_dac.write_gray", "u_core.u_conv_dac.irq_hold",
+        "u_core.u_conv_dac.underrun_s", "u_core.u_conv_dac.unmuted_core", "u_core.u_spi_regs.snapshot_req",
+        "u_core.u_spi_regs.snapshot_ack", "u_core.u_spi_regs.underrun_clear_tgl", "u_core.u_spi_regs.write_req"]
+reason = "ADC and DAC FIFO pointers in Gray code, single-bit levels and handshake toggles, each into a two-stage synchronizer"
+
+# The chip reset and the two soft resets are released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_spi_regs.conv_reset", "u_core.u_spi_regs.core_reset"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through a two-stage synchronizer in each domain"
+
+# Words held in one domain and taken in the other once a synchronized pointer or toggle says so
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_conv_adc.g_fifo[*].word"]
+reason = "ADC FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_conv_dac.g_fifo[*].word", "u_core.u_conv_dac.g_fifo[*].stored"]
+reason = "DAC FIFO words and their stored marks, read only once the synchronized Gray write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.write_addr", "u_core.u_spi_regs.write_data"]
+reason = "a register write's address and data, held in the SPI domain and copied by the core on the synchronized write toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_addr"]
+reason = "the read address, held in the SPI domain and used by the core on the synchronized snapshot request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.snapshot"]
+reason = "the status snapshot, held in the core and shifted out by the SPI domain after the synchronized acknowledge"
