@@ -194,7 +194,7 @@ module petunia_tb;
         // Drop rst_n after time 0, so that every asynchronous reset sees an edge
         #(1.0);
         rst_n = 1'b0;
-        if (test_name == "reflector" || test_name == "guard" || test_name == "startup") begin
+        if (test_name == "reflector" || test_name == "guard" || test_name == "startup" || test_name == "mute") begin
             watchdog_us = 6000.0;
         end
         configured = 1'b1;
@@ -1435,6 +1435,13 @@ module petunia_tb;
         measure_cancellation(db);
         $display("INFO %t: cancellation %.1f dB at GAIN_CUR %0d after the third load", $time, db, case_gain);
 
+        // The reference model on this configuration (these three paths, a Gaussian source of the same
+        // level, the reflector case's registers) gives 7.0 to 10.1 dB over the 512 pairs after the
+        // third load, for 8 source seeds and block gaps of 600, 706 and 800 slots. The bound is 2 dB
+        // under the worst.
+        expect_true($sformatf("cancellation %.1f dB after the third load, the reference model gives at least 7.0 dB, bound 5 dB", db),
+                    db >= 5.0);
+
         // Back-to-back slots after a stall has left two or three pairs waiting
         reg_read(REG_SLOT_MIN, value);
         expect_range("SLOT_MIN in steady state", value, SLOT_CYCLES, SLOT_CYCLES + 1);
@@ -1669,6 +1676,17 @@ module petunia_tb;
         // An unmute in the memory clear is ignored
         reg_write(REG_CMD, CMD_UNMUTE);
         reg_expect(REG_STATUS, ST_CLEAR_BUSY | (PHASE_CLEAR << 8) | ST_MUTED, "STATUS in the memory clear");
+
+        // A conversion reset holds irq at 0 while the enabled underrun stays pending
+        expect_true("irq pin low with an enabled interrupt pending", irq === 1'b1);
+        set_reg(REG_CTRL, CTRL_CONV_RESET);
+        expect_true("irq pin not 0 at once in conv_reset with an enabled interrupt pending", irq_at_edge24 === 1'b0);
+        check_pins_at_reset("conv_reset with an interrupt pending");
+        wait_pairs(6);
+        expect_true("irq pin not 0 in conv_reset with an enabled interrupt pending", irq === 1'b0);
+        reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS in conv_reset");
+        set_reg(REG_CTRL, 0);
+        expect_pin_after(1'b1, 1'b1, spi_edge24_time, PIN_EDGES + RESET_EDGES, "irq after conv_reset");
         set_reg(REG_IRQ_ENABLE, 0);
         expect_irq_after_write(1'b0, "IRQ_ENABLE written after core_reset");
         reg_expect(REG_DC_SHIFT, 12, "DC_SHIFT written once");
@@ -1955,6 +1973,9 @@ module petunia_tb;
         wait_blocks(1, 400.0, value);
         expect_tap_peak("of a path 0.7 + 0.7j, saturated in most runs", 5, 215, 255);
         reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR with GAIN_TARGET at GAIN_MIN");
+
+        // A saturated estimate against two neighbouring mute thresholds
+        saturated_estimate();
     endtask
 
     // Value a read returns after a write
@@ -2298,6 +2319,197 @@ module petunia_tb;
                     load_us > ((15 - blocks) * 113.3 + 133.3) * 0.92 && load_us < ((15 - blocks) * 113.3 + 133.3) * 1.08 + 7.0);
         reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after warm-up blocks and one passing check");
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after warm-up blocks");
+
+        // Limits of the monitor on an exact estimate
+        monitor_limits();
+    endtask
+
+    // Round half away from zero, so that a chirp keeps s(n + 256) = -s(n) in whole words
+    function automatic int round_half_away(input real value);
+        return (value >= 0.0) ? int'($floor(value + 0.5)) : -int'($floor(-value + 0.5));
+    endfunction
+
+    // Chirp of period 512 as the case source. With odd_bins its spectrum holds only the odd bins,
+    // s(n + 256) = -s(n), so it has no DC and no autocorrelation at the lags of the taps. Without,
+    // it is a chirp over every bin with its mean taken out.
+    task automatic chirp_source(input bit odd_bins, input real amplitude);
+        int phase;
+        int sum_i;
+        int sum_q;
+        int mean_i;
+        int mean_q;
+        case_source_i.delete();
+        case_source_q.delete();
+        sum_i = 0;
+        sum_q = 0;
+        for (int n = 0; n < 512; n++) begin
+            phase = odd_bins ? (n * (n - 1)) % 512 : (n * n) % 1024;
+            case_source_i.push_back(round_half_away(amplitude * $cos(3.141592653589793 * phase / (odd_bins ? 256.0 : 512.0))));
+            case_source_q.push_back(round_half_away(-amplitude * $sin(3.141592653589793 * phase / (odd_bins ? 256.0 : 512.0))));
+            sum_i += case_source_i[n];
+            sum_q += case_source_q[n];
+        end
+        mean_i = int'($floor(sum_i / 512.0 + 0.5));
+        mean_q = int'($floor(sum_q / 512.0 + 0.5));
+        for (int n = 0; n < 512; n++) begin
+            case_source_i[n] -= mean_i;
+            case_source_q[n] -= mean_q;
+        end
+        case_repeat = 1'b1;
+        source_kind = SOURCE_CASE;
+    endtask
+
+    // Poll STATUS.phase until it reads a phase, and give the last snapshot times before and at it
+    task automatic wait_phase(input int want, input real timeout_us, input string what, output real earlier, output real seen);
+        int value;
+        real limit;
+        limit = $realtime + timeout_us * 1000.0;
+        earlier = $realtime;
+        seen = -1.0;
+        while ($realtime < limit) begin
+            reg_read_upper(REG_STATUS, value);
+            if (((value >> 8) & 7) == want) begin
+                seen = spi_edge8_time;
+                break;
+            end
+            earlier = spi_edge8_time;
+        end
+        checks++;
+        if (seen < 0.0) begin
+            fail($sformatf("%s: STATUS.phase never read %0d in %.0f us", what, want, timeout_us));
+        end
+    endtask
+
+    // Limits of the monitor and the averaging shift, on periodic chirps whose estimate is exact.
+    // The reference model, run on these steps at the gain 16 and at capture phases over a whole
+    // period, gives:
+    //   block 0, odd-bin chirp of amplitude 1500, path 537 + 537j at tap 5: check statistic
+    //     |G dH| / 32 of 197.7 to 199.7 (Q1.15), TAP_PEAK index 5 magnitude 2
+    //   block 1, FLOOR 0xFFFF: H = 0, so the statistic is that of block 0 again, TAP_PEAK 0
+    //   block 2, full chirp, path 0.3 at tap 12 after -0.3 in block 1: TAP_PEAK index 12 magnitude 75
+    // MUTE_TH 0x0100 lies above the statistic and 0x0080 below it. An AVG_SHIFT written after the
+    // start of block 2's averaging must leave that block a load, so its tap keeps the full
+    // magnitude of the new path.
+    task automatic monitor_limits();
+        int value;
+        int blocks;
+        real earlier;
+        real seen;
+        real late_us;
+
+        // Memory clear, so that PREV is zero for the first check
+        set_reg(REG_CTRL, CTRL_CORE_RESET);
+        set_reg(REG_CTRL, 0);
+        wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
+        set_reg(REG_DELAY, 6);
+        set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_FLOOR, 2);
+        set_reg(REG_GAIN_MIN, 16);
+        set_reg(REG_GAIN_TARGET, 16);
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_MUTE_TH, 'h0100);
+        set_reg(REG_IRQ_ENABLE, IRQ_MUTE_EVENT);
+        reg_write(REG_IRQ_STATUS, 'hF);
+
+        // Let the loop settle on the odd-bin chirp before the first capture
+        chirp_source(1'b1, 1500.0);
+        path_count = 0;
+        set_path(0, 6 + 5, 537, 537);
+        unmute(value);
+        wait_pairs(600);
+        set_reg(REG_CTRL, CTRL_TRACK);
+
+        // Block 0 passes MUTE_TH 0x0100. In its inverse transform the path changes, before block 1 captures.
+        wait_phase(PHASE_INV, 300.0, "inverse transform of block 0", earlier, seen);
+        chirp_source(1'b0, 1500.0);
+        set_path(0, 6 + 12, -9830, 0);
+        set_reg(REG_FLOOR, 'hFFFF);
+        set_reg(REG_MUTE_TH, 'h0080);
+        wait_blocks(1, 100.0, blocks);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS.muted after a check under MUTE_TH 0x0100", value & ST_MUTED, 0);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a check under MUTE_TH 0x0100");
+        expect_tap_peak("of a path 537 + 537j at tap 5 on the odd-bin chirp", 5, 1, 3);
+
+        // Block 1 estimates zero, so its check sees the whole of block 0's estimate against MUTE_TH 0x0080
+        wait_mute_pin(1'b1, 2000, "mute by a check above MUTE_TH 0x0080");
+        wait_irq_pin(1'b1, 8, "mute_event interrupt of a check above MUTE_TH 0x0080");
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a check above MUTE_TH 0x0080");
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute with GAIN_MIN 16");
+        wait_blocks(2, 100.0, blocks);
+        reg_expect(REG_TAP_PEAK, 0, "TAP_PEAK of a block whose every bin lies under FLOOR 0xFFFF");
+
+        // Block 2 on the opposite path, with AVG_SHIFT raised in its averaging phase
+        set_reg(REG_CTRL, 0);
+        set_reg(REG_FLOOR, 2);
+        set_reg(REG_MUTE_TH, 'hFFFF);
+        reg_write(REG_IRQ_STATUS, 'hF);
+        set_reg(REG_IRQ_ENABLE, 0);
+        set_path(0, 6 + 12, 9830, 0);
+        unmute(value);
+        wait_pairs(300);
+        set_reg(REG_CTRL, CTRL_TRACK);
+        wait_phase(PHASE_AVG, 200.0, "averaging of block 2", earlier, seen);
+        set_reg(REG_AVG_SHIFT, 7);
+
+        // The write reached the core after the phase began and before its 1,033 cycles ended
+        late_us = (spi_edge24_time + WRITE_CYCLES * core_period - earlier) / 1000.0;
+        $display("INFO %t: AVG_SHIFT written at most %.1f us into the averaging phase", $time, late_us);
+        expect_true($sformatf("AVG_SHIFT written %.1f us after the last snapshot before the averaging phase", late_us),
+                    late_us * 1000.0 < 1033 * core_period);
+        wait_blocks(3, 200.0, blocks);
+        expect_tap_peak("of a path 0.3 at tap 12, AVG_SHIFT written in the averaging", 12, 72, 78);
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after block 2");
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
+    endtask
+
+    // Saturated estimate. The reference model, on the full chirp of amplitude 800 through a path of
+    // -1.5 - 1.5j at tap 2 at the gain 8, drives both components of about 54 bins to -32768 in the
+    // first block at every capture phase, so its largest change against the cleared PREV is exactly
+    // |(-32768, -32768)| x 8/32 = 11585.2. MUTE_TH 11586 lies above it and 11585 below.
+    task automatic saturated_estimate();
+        int value;
+        int blocks;
+        real earlier;
+        real seen;
+
+        // Memory clear, so that PREV is zero for the first check
+        set_reg(REG_CTRL, CTRL_CORE_RESET);
+        set_reg(REG_CTRL, 0);
+        wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
+        set_reg(REG_DELAY, 6);
+        set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_FLOOR, 2);
+        set_reg(REG_GAIN_MIN, 8);
+        set_reg(REG_GAIN_TARGET, 8);
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_MUTE_TH, 11586);
+        reg_write(REG_IRQ_STATUS, 'hF);
+
+        // Let the loop settle before the first capture. The loop gain is 0.53 with no taps loaded.
+        chirp_source(1'b0, 800.0);
+        path_count = 0;
+        set_path(0, 6 + 2, -49152, -49152);
+        unmute(value);
+        wait_pairs(600);
+        set_reg(REG_CTRL, CTRL_TRACK);
+
+        // Block 0 passes MUTE_TH 11586. Block 1 estimates zero and meets 11585 with the same change.
+        wait_phase(PHASE_INV, 300.0, "inverse transform of the saturated block", earlier, seen);
+        set_reg(REG_FLOOR, 'hFFFF);
+        set_reg(REG_MUTE_TH, 11585);
+        wait_blocks(1, 100.0, blocks);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS.muted after a saturated estimate checked against MUTE_TH 11586", value & ST_MUTED, 0);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a saturated estimate checked against MUTE_TH 11586");
+        expect_tap_peak("of a path -1.5 - 1.5j at tap 2, saturated", 2, 255, 255);
+        wait_mute_pin(1'b1, 2000, "mute by the saturated estimate against MUTE_TH 11585");
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after the saturated estimate against MUTE_TH 11585");
+        wait_blocks(2, 100.0, blocks);
+        reg_expect(REG_TAP_PEAK, 0, "TAP_PEAK of a block whose every bin lies under FLOOR 0xFFFF");
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
     endtask
 
     // Register writes that a case asks for before the unmute
