@@ -10,15 +10,24 @@ Every finding below was fixed in the plan before the RTL was written, and
 the fixes are part of the design specification. The rows describe the design
 as built, with two cancellation lanes.
 
-A test is named as you run it. Testbench runs are named by their plusargs
-(``+test=workload``, ``reflector``, ``startup``, ``stall``, ``spi_reset``,
-``resets``, ``spi``, ``guard``, ``bist``, ``dcgain`` and ``mute``, with
-``+bist_fault=cap``, ``xspec``, ``spectrum`` or ``tap`` for the memory test
-with one stuck bit), sign-off checks by the check names of the sign-off
-command, and the project's own scripts by their make targets. A test marked
-"not yet run" exists but has no recorded result yet. One marked "planned,
-not yet run" does not exist yet. The reference model's self-test
-(``python3 -m model.selftest``) has been run and passes all 14 of its checks.
+The last column gives the test or run that covers each row and what it gave
+at commit cdee4e8. Testbench runs are named by their ``+test`` plusarg
+(``workload``, ``reflector``, ``startup``, ``stall``, ``spi_reset``,
+``resets`` at two seeds, ``spi``, ``guard``, ``bist``, ``dcgain`` and
+``mute``). All 12 runs pass on the RTL, both in the sign-off's ``bench`` check (17 of 17) and
+four-state in the simulator (``make sim``). The mutation check catches 28 of
+30 mutants and 18 of 20 in control logic, and the runs cover 99.7% of the
+lines and 98.7% of the branches. Sign-off checks are named as the sign-off
+command names them, and the project's own checks by their make targets. The
+own checks that need a netlist ran on the placed netlist, since no routed
+layout exists yet. The reference model's self-test
+(``python3 -m model.selftest``) passes all 14 of its checks.
+
+A check marked "not yet run" exists but has no result yet. Clock trees,
+routing and the GDS have not been built, so the sign-off's ``gatesim``,
+``slack`` (setup and hold), ``electrical``, ``routing``, ``power``, ``ir``,
+``drc`` and ``lvs`` checks have not run. The full sign-off run on the routed
+layout will run them. A check marked "not yet written" does not exist yet.
 
 
 First review
@@ -26,7 +35,7 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 35 8 29 22
+   :widths: 6 33 8 27 26
 
    * - Item
      - Failing case
@@ -43,9 +52,10 @@ First review
      - One convention throughout. Tap k multiplies d(n - D - k), the capture
        and the correlator pair x(n) with d(n - D - j), D is 2 to 17, and
        e(n + 1) is computed during the slot of x(n).
-     - testbench runs ``reflector`` (path at lag D + 9, ``TAP_PEAK`` index 9,
-       cancellation figure met) and ``mute`` (path at lag 10, index
-       10 - D). Not yet run.
+     - ``reflector`` passes. Its path at lag D + 9 gives ``TAP_PEAK`` index
+       9, with the magnitude and the cancellation inside the case's bounds.
+       ``mute`` passes with a path at lag 10 for D = 6 and at lag 8 for
+       D = 4, both read at index 4.
    * - 2
      - Startup and mute. The spectral memories, ``PREV`` and the tap banks
        hold power-up or BIST contents, so the first taps are random and
@@ -59,8 +69,10 @@ First review
        nothing (second review, cases 1b and 1c). Averaging and new blocks
        stop while muted, and an unmute starts at the minimum gain and climbs
        one step per passing check.
-     - testbench run ``startup`` (reset, unmute, warm-up, exact gain ramp,
-       convergence). Sign-off ``gatesim`` from random starts. Not yet run.
+     - ``startup`` passes (reset, unmute, warm-up, the exact gain ramp and
+       convergence). ``make xcheck`` passes, with no control output unknown
+       after reset over 90,537 samples. The sign-off's ``gatesim`` from
+       random starts is not yet run.
    * - 3
      - DAC FIFO. With an offset of 3 the core path, once its own slot is
        counted, takes 38 to 39 core cycles against 39.4. An underrun check
@@ -73,11 +85,12 @@ First review
        pointer (one to three entries ahead and moving), zero and a sticky
        flag on a miss, one entry written every slot, muted or not. The core
        path is 12 core cycles in steady state against 26.
-     - testbench runs ``workload`` (``latency_samples``), ``stall`` (stalls
-       of 2 to 4 sample periods, zero output and the sticky flag), and
-       ``resets`` and ``spi_reset`` (latency after each reset). Every run
-       starts at a random phase of the three clocks. Sign-off
-       ``crossings``. Not yet run.
+     - The runs give ``latency_samples`` 6 against the limit of 7, each from
+       a random phase of the core and sample clocks. ``resets`` measures it
+       again after ``rst_n``, ``core_reset`` and ``conv_reset``. ``stall``
+       passes with stalls of 2, 4 and 7 sample periods (zero output and the
+       sticky flag). The sign-off's ``crossings`` check passes 11 of 11 in
+       ``func`` and ``bist`` on the placed layout.
    * - 4
      - Scan shift resets domains. The reset synchronizers and the soft-reset
        bits are scan flops, so a 0 shifted through a synchronizer's last
@@ -87,9 +100,11 @@ First review
      - With ``test_mode`` at 1 each domain's reset comes from ``rst_n``
        directly and the soft resets are blocked. The test modes get crossing
        entries of their own.
-     - scan shift simulation of the final netlist through every chain, with
-       0s and 1s at every synchronizer and soft-reset flop. Planned, not yet
-       run.
+     - ``make scan-shift-sim`` passes on the placed netlist. It shifts the
+       four chains (1,997, 1,997, 1,996 and 1,996 flops) with 0s and 1s held
+       at the 44 synchronizer and soft-reset flops, compares 16,012 outputs
+       and sees no reset during the shift. A planted soft-reset fault makes
+       it fail.
    * - 5
      - Register handshake under ``core_reset``. The core's receiver toggle
        reset with the core while the SPI side kept its own, so after the
@@ -99,10 +114,10 @@ First review
      - The core's configuration copies and both handshake receivers are
        reset by ``rst_n`` alone, and a write during ``core_reset`` is
        applied.
-     - testbench runs ``spi_reset`` (one register written once and another
-       twice, ``core_reset`` with a write and a command inside it, both
-       values checked in the datapath) and ``resets`` (a write right after
-       each release). Not yet run.
+     - ``spi_reset`` passes (one register written once and another twice,
+       ``core_reset`` with a write and a command inside it, both values
+       checked in the datapath), and so does ``resets`` (a write right after
+       each release).
    * - 6
      - Peak power. Capture stops the transforms 45% of the time and the
        spectral memories are idle most of a block, so a whole-block workload
@@ -114,9 +129,10 @@ First review
        where every memory is accessed. The own IR and EM script works at
        1.25 times that power, with every SRAM at one access per cycle as
        the upper bound.
-     - testbench run ``workload`` prints the window. Sign-off ``power`` and
-       ``ir`` on it, not yet run. The own IR, EM and idle-power scripts,
-       planned, not yet run.
+     - ``workload`` passes and prints the window. The sign-off's ``power``
+       and ``ir`` checks on it are not yet run. The own IR, EM and
+       idle-power scripts are not yet written. One surviving mutant clocks
+       the transform engine in standby, which only the power checks can see.
    * - 7
      - Floorplan fit. Two macro columns (703 and 860 um) left 117 um at
        N_LANES = 3 for four halos, the cell strips and the signal gap,
@@ -129,9 +145,11 @@ First review
        spine's ends, and the buses between estimator and capture banks run
        in a corridor east of the tap banks. At N_LANES = 2 one column of
        tap banks is used.
-     - ``make check-floorplan`` in CI (positions, orientation, pin sides,
-       utilization). Sign-off ``routing`` after the first full route. Not
-       yet run.
+     - ``make check-floorplan`` passes on the placed layout (orientation,
+       pin sides, keep-outs, pad sides and routing layers). A global route
+       of that placement outside the flow left 13 gcell edges over
+       capacity, so a route with no overflow is not yet reached. The
+       sign-off's ``routing`` check is not yet run.
    * - 8
      - Die size. The kit's pad frame puts the pads' inner edge 320 um inside
        the die edge, so a 1.68 mm core needs about 2.41 mm of die, not
@@ -140,8 +158,9 @@ First review
      - The die is derived from the core, which is derived from the
        synthesized cell and SRAM area at 53%. The die is the core plus
        370 um on each side.
-     - ``make check-floorplan`` (53% utilization at the first placement,
-       square core). Not yet run.
+     - ``make check-floorplan`` passes with 54.2% utilization at the first
+       placement. ``make pad-order`` passes, with every pad on its side and
+       in the order of the pin table.
    * - 9
      - SPI edges. MISO launched only on rising edges cannot present read bit
        0 on the edge that samples the last address bit. In mode 0 MOSI
@@ -150,9 +169,10 @@ First review
      - serious
      - A turnaround byte on reads. ``spi_mosi`` and ``spi_cs_n`` are
        constrained from the falling edge.
-     - testbench run ``spi`` (every field, clamps, unknown addresses and
-       snapshots at 10 MHz). Sign-off ``slack`` on the SPI ports. Not yet
-       run.
+     - ``spi`` passes (every field, clamps, unknown addresses and snapshots
+       at 10 MHz). The sign-off's early run passes its ``sdc``,
+       ``constrained`` and ``exceptions`` checks on the placed layout. Its
+       ``slack`` check on the SPI ports is not yet run.
    * - 10
      - Inverse transform overflow. Only the forward pass scaled, and a
        reflector with h(5) = 0.25 overflows the 16-bit words by the third
@@ -160,9 +180,11 @@ First review
      - serious
      - Every stage of the inverse and of the output spectrum scales by one
        half. Data, H and the taps are 16-bit fractions.
-     - reference model self-test (both scaled transforms within 4.5 LSB of
-       the exact transform), passed. Testbench run ``reflector``, with the
-       taps' peak against the model's range, not yet run.
+     - The reference model's self-test passes, with the scaled forward and
+       inverse transforms within 4.01 and 4.51 LSB of the exact ones (limit
+       6). On periodic chirps whose estimate the model predicts exactly,
+       ``mute`` reads ``TAP_PEAK`` 12/75 and ``spi`` reads 2/255 for a
+       saturated estimate, both as the model gives, at every seed tried.
    * - 11
      - Bank conflicts in the first inverse stage. That stage reads and writes
        both pairs, and in natural order half of its cycles read and write
@@ -170,9 +192,10 @@ First review
      - minor
      - A butterfly order whose bank parity alternates every cycle, and an
        odd pipeline depth.
-     - the assertion in every single-port SRAM wrapper, active in every
-       testbench run, not yet run. Reference model self-test (operands of
-       every first-stage butterfly in different banks), passed.
+     - The assertion in every single-port SRAM wrapper is active in the
+       four-state runs of ``make sim``, and all 12 runs pass there without
+       it firing. The reference model's self-test finds the operands of
+       every first-stage butterfly in different banks.
    * - 12
      - Floor rule. The plan gave both H = Sxd / max(Sdd, floor) and H = 0
        under the floor, and no reset value, so a floor of 0 with Sdd = 0
@@ -180,32 +203,38 @@ First review
      - minor
      - H = 0 where Sdd is at or under the floor, or where no bin lies above
        it, with a reset value of 0x0002 (second review, case 1a).
-     - reference model self-test (divide), passed. Testbench run ``guard``
-       (band-limited output, empty guard bins), not yet run.
+     - The reference model's self-test passes its divide check. ``guard``
+       passes (band-limited output, empty guard bins). In ``mute`` and
+       ``spi`` a block with ``FLOOR`` at 0xFFFF gives H = 0 and
+       ``TAP_PEAK`` 0, and both runs pass.
    * - 13
      - Output pad load. The 5 pF board load is above the output pad's
        Liberty limit of 2.1 pF at the slow corner.
      - minor
      - Each output pad's outside pin is listed as a macro pin. Its delay
        tables reach 15 pF.
-     - sign-off ``electrical``. Not yet run.
+     - The sign-off's ``electrical`` check is not yet run. Its early
+       ``sdc`` check, which holds the loads to the specification's, passes.
    * - 14
      - SRAM enable setup. The plan called all SRAM input setup negative, but
        the enables need 0.3 to 1.0 ns at the slow corner.
      - minor
      - Stated in the specification's memory section, and paid out of the
        early macro clock.
-     - sign-off ``slack`` at the slow corner. Not yet run.
+     - The sign-off's ``slack`` check at the slow corner is not yet run. The
+       placed layout meets setup at the slow corner with ideal clocks
+       (WNS +0.374 ns, TNS 0).
    * - 15
      - Sizing parameter. Choosing N_LANES by cell count also sets the tap
        span (2.8, 4.3 or 5.7 us) and the SRAM count (9, 10 or 11).
      - minor
-     - None, since the requirements set the rule. The first synthesis gave
-       65,346, 79,628 and 94,691 cells at 2, 3 and 4 lanes, so N_LANES is
-       2, with 26 taps, 2.8 us of span and nine SRAMs. The specification
-       states the span and why the chip is about twice the planned count.
-     - synthesis of the core at each lane count. Its record in the table of
-       runs is planned, not yet written.
+     - None, since the requirements set the rule. The count at 2 lanes lies
+       nearest the plan, so N_LANES is 2, with 26 taps, 2.8 us of span and
+       nine SRAMs. The specification states the span and why the chip is
+       about twice the planned count.
+     - Synthesis at 2, 3 and 4 lanes, kept in the table of runs as the
+       record "First synthesis and the number of lanes". The sign-off's
+       ``size`` check passes with 60,548 synthesized cells.
 
 
 Second review
@@ -220,7 +249,7 @@ the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 35 8 29 22
+   :widths: 6 33 8 27 26
 
    * - Item
      - Failing case
@@ -242,12 +271,14 @@ the RTL.
        samples, so at lags of D and more the wanted signal is uncorrelated
        with the outputs. In that window the cross-correlation is the
        coupling convolved with the output's autocorrelation, whatever taps
-       are loaded. The transform R of the correlation replaces the cross-spectrum, so the
-       taps converge to the coupling. It costs about 40% of each lane's
-       cells.
-     - reference model self-test (closed-loop convergence from the reset
-       values to ``TAP_PEAK`` index 9 and 15.5 dB at block 33), passed.
-       Testbench runs ``reflector``, ``guard`` and ``startup``, not yet run.
+       are loaded. The transform R of the correlation replaces the
+       cross-spectrum, so the taps converge to the coupling. It costs about
+       40% of each lane's cells.
+     - The reference model's self-test converges from the reset values to
+       ``TAP_PEAK`` 9/97 and 15.5 dB at block 33. ``reflector``, ``guard``
+       and ``startup`` pass with the tap peak at index 9. ``workload``
+       (three paths) measures 7.5 dB after the third load against its bound
+       of 5 dB, where the model gives 7.0 to 10.1 dB.
    * - 1a
      - Per-bin divisor. The correlator's spectrum is smooth, but a single
        block's output periodogram is noisy, and dividing by it per bin blows
@@ -258,8 +289,9 @@ the RTL.
        bins above ``FLOOR``, one per block, and a bin at or under the floor
        gives 0. ``FLOOR`` resets to 0x0002, low enough that the band stays
        above it at the minimum gain.
-     - reference model self-test (mean divisor, floor and saturation),
-       passed. Testbench run ``guard``, not yet run.
+     - The reference model's self-test passes its check of the mean
+       divisor, the floor and saturation. ``guard`` passes. With no bin
+       above the floor, ``mute`` and ``spi`` read ``TAP_PEAK`` 0 and pass.
    * - 1b
      - First block loads. With a fixed averaging weight the first block after
        a clear dominates the averages for about 2^AVG_SHIFT blocks, and its
@@ -268,8 +300,10 @@ the RTL.
      - A growing memory. Block b since the clear averages with the shift
        min(``AVG_SHIFT``, floor(log2(b + 1))), so block 0 loads and every
        later block has about the same weight until the memory is full.
-     - reference model self-test (shifts of blocks 0 to 15), passed.
-       Testbench run ``startup``, not yet run.
+     - The reference model's self-test gives the planned shifts of blocks 0
+       to 19. ``startup`` passes with its load times. In ``mute`` an
+       ``AVG_SHIFT`` written during a loading block's averaging leaves that
+       block a load (``TAP_PEAK`` 12/75).
    * - 1c
      - Gain ramp from reset. In the first blocks the estimate's noise falls
        as 1/G, so the check statistic G x max abs(dH) sits near the margin
@@ -283,9 +317,11 @@ the RTL.
        they load no taps. ``AVG_SHIFT`` resets to 4, ``MARGIN`` and
        ``MUTE_TH`` keep 0x2000 and 0x6000. In 63 model runs from the reset
        values none muted.
-     - reference model self-test (15 quiet warm-up blocks, then the gain
-       8 to 32 in six checks, no mute), passed. Testbench run ``startup``,
-       not yet run.
+     - The reference model's self-test gives 15 quiet warm-up blocks from
+       the reset values, then the gain from 8 to 32 in six checks and no
+       mute. ``startup`` passes with 7 warm-up blocks at ``AVG_SHIFT`` 3
+       and the exact gain steps from 8 to 32. ``mute`` passes with warm-up
+       blocks after ``AVG_SHIFT`` is raised to 4.
    * - 1d
      - Warm-up that never ends. A block count that stopped at 15 gives a
        shift of at most 4, so with ``AVG_SHIFT`` of 5 to 7 no block would
@@ -293,7 +329,8 @@ the RTL.
      - minor
      - The block count has 7 bits and stops at 127, so warm-up ends for
        every ``AVG_SHIFT`` up to 7.
-     - planned, not yet run
+     - Not yet covered. No testbench run or model check reaches the end of
+       warm-up with ``AVG_SHIFT`` above 4.
    * - 2
      - Frame abort. A frame cut short by the master left the bit counter in
        the middle of a frame, so every later frame was shifted and its
@@ -302,9 +339,9 @@ the RTL.
      - ``spi_cs_n`` high clears the frame state asynchronously, without a
        clock edge, except in ``test_mode``, where a scan shift must not
        reset it.
-     - testbench runs ``spi`` (frames cut after 3, 5, 20 and 23 edges, and
-       ``spi_cs_n`` toggled without a clock, each followed by a full frame)
-       and ``resets`` (a write cut at edge 20). Not yet run.
+     - ``spi`` passes (frames cut after 3, 5, 20 and 23 edges, and
+       ``spi_cs_n`` toggled without a clock, each followed by a full
+       frame), and so does ``resets`` (a write cut at edge 20).
    * - 3
      - Memory test in operation. A BIST start during tracking overwrote the
        memories while the taps were in use at full gain, and an unmute
@@ -314,10 +351,11 @@ the RTL.
        ``taps_valid`` at once, and the block in progress is dropped when
        its phase ends. The mute is held, and every unmute ignored, until the
        clear after the test has ended.
-     - testbench run ``bist`` (test started while tracking and unmuted, an
-       unmute sent during the test ignored, ``taps_valid`` 0 in the test),
-       and ``bist`` with ``+bist_fault`` for each kind of memory. Not yet
-       run.
+     - ``bist`` passes (a test started while tracking unmuted, unmutes sent
+       during the test ignored, ``taps_valid`` 0 in the test, and tests
+       clean and with one stuck bit in each kind of memory).
+       ``make bist-netlist-sim`` passes the same run on the placed netlist,
+       clean and with faults.
    * - 4
      - Mute inside a block. A check that mutes during the divide phase froze
        the tap load, so ``PREV`` and the averaged spectra held an estimate
@@ -327,9 +365,9 @@ the RTL.
      - A block past its averaging phase finishes its divide, inverse and
        load after a mute. A block not yet past it is dropped with no
        averaging write.
-     - testbench run ``mute`` (a step of the coupling makes a check mute,
-       and ``BLOCKS`` and ``TAP_PEAK`` show the muting block's load). Not
-       yet run.
+     - ``mute`` passes. A failing check mutes the chip, and the muting
+       block still loads (``BLOCKS`` one higher, its ``TAP_PEAK`` read
+       back).
    * - 5
      - Standby too early. Stopping the lanes' clock at the mute froze the
        last outputs in the delay line, so after the unmute the first
@@ -338,6 +376,5 @@ the RTL.
      - The lanes stay clocked after the mute until zeros have filled the
        bulk delay and the delay line (D + 13 x N_LANES + 2 slots) and a
        loaded page has been swapped in, and only then enter standby.
-     - testbench run ``mute`` (standby with the taps kept, then the first
-       outputs after the unmute against an estimate from zeros). Not yet
-       run.
+     - ``mute`` passes. It sees standby with the taps kept, then compares
+       the first outputs after the unmute with an estimate from zeros.

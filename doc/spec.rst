@@ -78,9 +78,10 @@ Sizing
 
 The sizing parameter ``N_LANES`` (2 to 4) sets the number of lanes. A lane
 serves 13 taps, one per core cycle of a sample slot, so the filter has
-13 x N_LANES taps. The requirements set ``N_LANES`` to the value whose cell
+13 x N_LANES taps. The sizing rule sets ``N_LANES`` to the value whose cell
 count after the first synthesis lies nearest 32,000. That synthesis of the
-whole core at the slow corner gave the counts below.
+whole core at the slow corner gave the counts below (runs record "First synthesis
+and the number of lanes").
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +94,19 @@ whole core at the slow corner gave the counts below.
      - SRAMs
      - SRAM area
    * - **2**
-     - **65,346**
+     - **60,613**
      - **26**
      - **2.8 us**
      - **9**
      - **0.700 mm2**
    * - 3
-     - 79,628
+     - 74,799
      - 39
      - 4.3 us
      - 10
      - 0.796 mm2
    * - 4
-     - 94,691
+     - 89,190
      - 52
      - 5.7 us
      - 11
@@ -119,7 +120,7 @@ given for 2.
 The chip is about twice the planned cell count. The plan's estimate of 32,000
 cells predates the correlator in each lane, which the second design review
 added to make the estimate converge in the closed loop (design review,
-section Second review, case 1). A lane is about 13,300 cells, or 9,900 where synthesis
+section Second review, case 1). A lane is about 14,200 cells, or about 9,900 where synthesis
 infers its clock gates, and the correlator with its 13 complex accumulators
 of 34 bits and its own complex multiplier is about 40% of that. The estimator, the
 transform engine and the converter interface take most of the rest (about
@@ -967,7 +968,9 @@ a block in progress has ended and a loaded page has been swapped in. Then
 and standby begins. In standby only ``conv_adc``, ``conv_dac``, the level
 detect, ``seq``'s state and the SPI block are clocked. An unmute restores
 the enables one cycle ahead of the first slot after it. Standard-cell power
-in standby must be at most 15% of the cell power of the peak workload.
+in standby must be at most 15% of the cell power of the peak workload. The
+project's own idle-power script will measure that ratio, and it has not been
+written yet.
 
 
 Floorplan
@@ -1131,6 +1134,7 @@ holds as 1.6% at the peak workload's power. A uniform sheet fed from its
 edges drops 0.074 x I x Rs at its centre, which for this mesh (about
 0.17 ohm per square) is about 1.3 mV, so most of the budget is left for the
 via stacks and the local rails. These figures are estimates. The project's
-own IR and electromigration script is to measure the grid at 1.25 times the
-peak, with every SRAM at one access per cycle as the upper bound. It has not
-been run yet.
+own IR and electromigration script will measure the grid at 1.25 times the
+peak, with every SRAM at one access per cycle as the upper bound. That script
+has not been written yet, and the sign-off's IR drop check has not run
+either, so no figure in this section is measured yet.

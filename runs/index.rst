@@ -68,3 +68,13 @@ routing stage.
      - 
      - 
      - ``stall-recovery.rst``
+   * - Mutation check, before and after better tests
+     - caa66fa, cdee4e8
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``

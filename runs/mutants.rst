@@ -1,0 +1,49 @@
+Mutation check
+==============
+
+Run: ``signoff run signoff/petunia.toml --only mutants`` at commit caa66fa, the first run
+once every testbench run passed, and again at commit cdee4e8.
+
+First run
+---------
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 280 s
+          fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+
+The survivors of the draw over all modules were an operand bit of the monitor's gain square
+(``MUTE_TH`` was tested only at its extremes), ``bist_value`` and ``multiply_load`` without
+reset, ``conv_reset`` no longer resetting the sample domain's own synchronizers, a borrow bit
+and the overflow of the estimator's divider, the capture's end detection, and the averaging
+shift latched at the wrong time. In the control draw, ``en_xform`` held on survived.
+
+Better tests
+------------
+
+A repeating 512-sample chirp as the ADC source makes the estimate the same at every clock
+phase, so the reference model gives exact values for one block. The ``mute`` run then holds
+``MUTE_TH`` on either side of a known check statistic and checks ``TAP_PEAK`` after an
+``AVG_SHIFT`` write in the middle of averaging; the ``spi`` run saturates the estimate and
+checks the statistic to one step; the ``spi_reset`` run checks that ``irq`` drops during
+``conv_reset`` with an enabled interrupt pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - All modules
+     - 24 of 30
+     - 28 of 30
+   * - Control logic
+     - 17 of 20
+     - 18 of 20
+
+Survivors left, and why no test at the pins reaches them: ``bist_value`` is reloaded on every
+BIST clock before any memory sees it; ``multiply_load`` at 1 after reset only runs the
+squaring jobs once during the memory clear, and every divide recomputes them; the capture's
+end flag set a slot early changes nothing unless slot 511 starts 18 or more cycles late, and
+its own readout then rewrites every word (read from the RTL, not simulated); ``en_xform`` held
+on only adds power, which the power and idle checks will see.
