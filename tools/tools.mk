@@ -99,3 +99,48 @@ define run_layout_check
 	@echo "Layout check $(1)"
 	laypnr -exit -no_init -no_splash -threads 1 -log $(2) $(1)
 endef
+
+# Run the simulator on the testbench top $(2) with the design files $(3) and the bench files $(4),
+# the plusargs $(5) and the further options $(6), into the folder $(1), logging to $(1)/$(2).log
+# with its progress shown. Given $(7), the run passes when its last line is $(7).
+define run_power_simulation
+	@echo "Simulation of $(2) into $(1)"
+	@mkdir -p $(1)
+	@{ echo tb/sram_fault_pkg.sv; for file in $(3) $(4); do echo $$file; done; ls tb/models/*.v; \
+	   echo "-v $(KIT_CELLS)/sg13g2_udp.v"; echo "-v $(KIT_CELLS)/sg13g2_stdcell.v"; echo "-v $(KIT_PADS)"; \
+	 } > $(1)/$(2).f
+	timeout 1800 poppy sim -f $(1)/$(2).f --top $(2) $(5) $(6) 2>&1 | tee $(1)/$(2).log | grep -v "warning" || true
+	$(if $(7),@grep -v "^poppy: warning" $(1)/$(2).log | tail -1 | grep -qx "$(7)")
+endef
+
+# Activity of the nets under the scope $(2) into the SAIF file $(1), from $(3) ns to the end of
+# the run, or to $(4) ns where the run is cut. The testbench's time step is 1 ps.
+power_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)000 $(if $(4),-timeout $(4)000)
+
+# Activity of the peak workload's window on the netlist files $(2), into the SAIF file $(1), with the
+# testbench's plusargs $(3). A run of the RTL gives the window that the testbench prints. The
+# netlist run is cut at the window's end, and its lines up to there must equal the RTL run's.
+define run_peak_activity
+	$(call run_power_simulation,$(dir $(1))rtl,petunia_tb,$(RTL_FILES),tb/petunia_tb.sv,$(3),,BENCH PASS)
+	@sed -n 's/^FIGURE power_\(start\|end\)_ns \([0-9]*\)$$/\2/p' $(dir $(1))rtl/petunia_tb.log | paste -s -d ' ' \
+	  > $(dir $(1))window.txt
+	@echo "Peak window $$(cat $(dir $(1))window.txt) ns"
+	@test "$$(wc -w < $(dir $(1))window.txt)" = 2
+	$(call run_power_simulation,$(dir $(1))netlist,petunia_tb,$(2),tb/petunia_tb.sv,$(3),\
+	  $(call power_activity,$(1),petunia_tb.dut,$$(cut -d ' ' -f 1 $(dir $(1))window.txt),$$(cut -d ' ' -f 2 $(dir $(1))window.txt)))
+	@grep -E "^(INFO|FIGURE|ERROR)" $(dir $(1))netlist/petunia_tb.log > $(dir $(1))netlist/lines.txt
+	@grep -E "^(INFO|FIGURE|ERROR)" $(dir $(1))rtl/petunia_tb.log | head -n $$(wc -l < $(dir $(1))netlist/lines.txt) \
+	  | cmp -s - $(dir $(1))netlist/lines.txt || (echo "FAIL the netlist run differs from the RTL run ahead of the window's end"; false)
+	@test -s $(1)
+endef
+
+# Run the power script $(1) with the environment settings $(3), logging to $(2), with its
+# progress shown
+POWER_THREADS ?= 4
+define run_power_script
+	@echo "Power script $(1)"
+	@mkdir -p $(dir $(2))
+	@rm -f $(2).status
+	@{ $(3) laypnr -exit -no_init -no_splash -threads $(POWER_THREADS) -log $(2) $(1) 2>&1; echo $$? > $(2).status; } \
+	  | grep --line-buffered -v -E "^\[(INFO|WARNING) (ODB|STA-1212|EST)"; test "$$(cat $(2).status)" = 0
+endef
