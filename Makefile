@@ -21,6 +21,17 @@ export LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                     $(MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
 
+# Fast corner views, for hold from the clock tree on
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                         $(MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
+
+# Layouts of the cells, pads and memories, and the kit's seal ring
+export GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+                    $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
 # Design sources and constraints
 export RTL_FILES := $(sort $(wildcard rtl/*.v))
 export SDC_FILE := constraints/func.sdc
@@ -35,17 +46,23 @@ export SYNTH_SDC := $(SDC_FILE)
 export SYNTH_DIR := $(BUILD)/synth
 export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
+export CTS_DIR := $(BUILD)/cts
+export ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 export NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/pad_nets.tcl
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place check-floorplan early equivalence sim cases ci clean FORCE
+.PHONY: synth floorplan place cts route gds check-floorplan early equivalence sim cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DIR)/3_grid.odb $(FLOORPLAN_DIR)/$(DESIGN).png
 place: $(PLACE_DIR)/4_place.odb $(PLACE_DIR)/$(DESIGN).png
+cts: $(CTS_DIR)/5_cts.odb $(CTS_DIR)/report_slow.txt $(CTS_DIR)/report_fast.txt
+route: $(ROUTE_DIR)/6_route.odb $(ROUTE_DIR)/report_slow.txt $(ROUTE_DIR)/report_fast.txt $(ROUTE_DIR)/$(DESIGN).png
+gds: $(FINAL_DIR)/$(DESIGN).gds
 
 # Stamp the content of a stage's inputs, so that a stage runs again only when they change
 define stamp
@@ -93,9 +110,67 @@ $(PLACE_DIR)/4_place.odb: $(PLACE_DIR)/4_place.sha
 
 $(PLACE_DIR)/$(DESIGN).def $(PLACE_DIR)/$(DESIGN).v: $(PLACE_DIR)/4_place.odb
 
-# Pictures of the floorplan with its grid and of the placed cells
+# Clock trees, then timing repair against port budgets that follow the trees
+$(CTS_DIR)/5_cts.sha: $(PLACE_DIR)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FAST_LIB_FILES) FORCE
+	$(call stamp)
+
+$(CTS_DIR)/5_cts.odb: $(CTS_DIR)/5_cts.sha
+	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/5_cts.log)
+
+$(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/5_cts.odb
+
+# Global and detailed routing, antenna repair, decoupling capacitors and fill
+$(ROUTE_DIR)/6_route.sha: $(CTS_DIR)/5_cts.odb $(SDC_FILES) flow/route.tcl flow/corners.tcl $(FLOW_SETTINGS) FORCE
+	$(call stamp)
+
+$(ROUTE_DIR)/6_route.odb: $(ROUTE_DIR)/6_route.sha
+	$(call run_layout,flow/route.tcl,$(ROUTE_DIR)/6_route.log)
+
+$(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v: $(ROUTE_DIR)/6_route.odb
+
+# Timing, cells and utilization of a stage at each corner, one corner to a session
+$(CTS_DIR)/report_%.txt: export REPORT_DB = $(CTS_DIR)/5_cts.odb
+$(CTS_DIR)/report_%.txt: export REPORT_ROUTED = 0
+$(ROUTE_DIR)/report_%.txt: export REPORT_DB = $(ROUTE_DIR)/6_route.odb
+$(ROUTE_DIR)/report_%.txt: export REPORT_ROUTED = 1
+$(BUILD)/%/report_slow.txt: export REPORT_CORNER = slow
+$(BUILD)/%/report_fast.txt: export REPORT_CORNER = fast
+$(BUILD)/%/report_slow.txt $(BUILD)/%/report_fast.txt: export REPORT_FILE = $@
+$(CTS_DIR)/report_%.txt: $(CTS_DIR)/5_cts.odb flow/report.tcl
+	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
+	@cat $@
+$(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl
+	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
+	@cat $@
+
+# GDS: the routed layout streamed with the kit's layouts, the kit's seal ring around the die
+# (its width runs along y) and fill inside it
+$(FINAL_DIR)/merged.gds: $(ROUTE_DIR)/$(DESIGN).def flow/gds.py
+	@echo "Stream $< into $@"
+	@mkdir -p $(@D)
+	@rm -f $@
+	klayout -b -rd step=merge -rd def_file=$< -rd output=$@ -r flow/gds.py > $(@D)/merge.log 2>&1
+	@test -f $@ || (tail -20 $(@D)/merge.log; false)
+
+$(FINAL_DIR)/sealed.gds: $(FINAL_DIR)/merged.gds $(ROUTE_DIR)/$(DESIGN).def
+	@echo "Seal ring around $<"
+	@rm -f $@
+	width=$$(awk '/^DIEAREA/ {print ($$8 - $$4) / 1000; exit}' $(ROUTE_DIR)/$(DESIGN).def); \
+	height=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(ROUTE_DIR)/$(DESIGN).def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$width -rd height=$$height -rd input=$< -rd output=$@ > $(@D)/sealring.log 2>&1
+	@test -f $@ || (tail -20 $(@D)/sealring.log; false)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/sealed.gds flow/gds.py
+	@echo "Fill $< into $@"
+	@rm -f $@
+	klayout -b -rd step=fill -rd source=$< -rd output=$@ -r flow/gds.py > $(@D)/fill.log 2>&1
+	@test -f $@ || (tail -20 $(@D)/fill.log; false)
+
+# Pictures of the floorplan with its grid, and of the placed and the routed cells
 $(FLOORPLAN_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 1
 $(PLACE_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 0
+$(ROUTE_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 0
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	@echo "Picture $@"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_SUPPLIES=$(PICTURE_SUPPLIES) \
@@ -137,7 +212,7 @@ ci:
 # last netlist of the flow, the pad order of the placed layout against the pin table (after the
 # floorplan check, which holds pad sides and utilization), and a four-state run of the RTL in
 # which no output is unknown after reset
-FINAL_NETLIST := $(PLACE_DIR)/$(DESIGN).v
+FINAL_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 NETLIST_MODELS := tests/netlist/bondpad_70x70.v
 
 .PHONY: scan-shift-sim bist-netlist-sim xcheck pad-order
@@ -158,7 +233,65 @@ pad-order: check-floorplan
 	$(call run_layout_check,tests/pads/pad_order.tcl,$(PLACE_DIR)/pad_order.log)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
 	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck
 
 FORCE:
+
+# Power at the typical corner, on the layout and netlist of POWER_STAGE: standard-cell power in
+# muted standby against the peak workload's window, and static IR drop and current density of the
+# core supplies at 1.25 times the peak with every memory at one access per cycle, fed at the
+# supply pads alone. POWER_STAGE=place works before the routed layout exists, without the clock
+# tree, whose power then is missing.
+POWER_STAGE ?= route
+POWER_LAYOUT = $(BUILD)/$(POWER_STAGE)
+POWER_OUT = $(BUILD)/power/$(POWER_STAGE)
+POWER_NETLIST = $(POWER_LAYOUT)/$(DESIGN).v tests/netlist/bondpad_70x70.v
+export TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                        $(MACROS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
+CORE_PERIOD_NS := 8.333
+POWER_WORKLOAD := +test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS)
+IDLE_START_NS := 200000
+IDLE_END_NS := 250000
+IDLE_LIMIT_PCT := 15
+IR_DROP_LIMIT_PCT := 2.0
+DENSITY_SHARE := 0.70
+PEAK_SCALE := 1.25
+SUPPLY_V := 1.20
+STAGE_ENV = POWER_DEF=$(POWER_LAYOUT)/$(DESIGN).def POWER_SPEF=$(POWER_OUT)/$(DESIGN).spef
+PEAK_ENV = $(STAGE_ENV) POWER_SAIF=$(POWER_OUT)/peak/peak.saif POWER_SCOPE=petunia_tb/dut \
+           POWER_WINDOW_NS=$$(awk '{print $$2 - $$1}' $(POWER_OUT)/peak/window.txt)
+IDLE_ENV = $(STAGE_ENV) POWER_SAIF=$(POWER_OUT)/idle/idle.saif POWER_SCOPE=idle_tb/dut \
+           POWER_WINDOW_NS=$$(($(IDLE_END_NS) - $(IDLE_START_NS)))
+
+.PHONY: ir-em idle-power
+
+# Activity of the peak workload's window and of the standby window on the stage's netlist
+$(POWER_OUT)/peak/peak.saif: $(POWER_LAYOUT)/$(DESIGN).v $(RTL_FILES) tb/petunia_tb.sv
+	$(call run_peak_activity,$@,$(POWER_NETLIST),$(POWER_WORKLOAD))
+
+$(POWER_OUT)/idle/idle.saif: $(POWER_LAYOUT)/$(DESIGN).v tests/power/idle_tb.sv
+	$(call run_power_simulation,$(@D),idle_tb,$(POWER_NETLIST),tests/power/idle_tb.sv,\
+	  +period_ns=$(CORE_PERIOD_NS) +idle_start_ns=$(IDLE_START_NS) +idle_end_ns=$(IDLE_END_NS),\
+	  $(call power_activity,$@,idle_tb.dut,$(IDLE_START_NS)),IDLE PASS)
+
+ir-em: $(POWER_OUT)/peak/peak.saif $(POWER_LAYOUT)/$(DESIGN).def
+	$(call run_power_script,tests/power/ir_em.tcl,$(POWER_OUT)/ir_em/ir_em.log,$(PEAK_ENV) \
+	  IR_EM_DIR=$(POWER_OUT)/ir_em IR_EM_SCALE=$(PEAK_SCALE) IR_EM_SUPPLY_V=$(SUPPLY_V) IR_EM_PERIOD_NS=$(CORE_PERIOD_NS))
+	$(PYTHON) tests/power/ir_em_check.py $(POWER_OUT)/ir_em $(TECH_LEF) $(POWER_OUT)/ir_em.rpt \
+	  --drop-pct $(IR_DROP_LIMIT_PCT) --density-share $(DENSITY_SHARE)
+
+idle-power: $(POWER_OUT)/peak/peak.saif $(POWER_OUT)/idle/idle.saif $(POWER_LAYOUT)/$(DESIGN).def
+	$(call run_power_script,tests/power/cell_power.tcl,$(POWER_OUT)/peak/cell_power.log,$(PEAK_ENV) \
+	  POWER_FIGURES=$(POWER_OUT)/peak/cells.txt)
+	$(call run_power_script,tests/power/cell_power.tcl,$(POWER_OUT)/idle/cell_power.log,$(IDLE_ENV) \
+	  POWER_FIGURES=$(POWER_OUT)/idle/cells.txt)
+	$(PYTHON) tests/power/idle_ratio.py $(POWER_OUT)/peak/cells.txt $(POWER_OUT)/idle/cells.txt \
+	  $(POWER_OUT)/idle_power.rpt --limit-pct $(IDLE_LIMIT_PCT)
+
+# Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
+.PHONY: signoff
+signoff: gds route
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v

@@ -19,8 +19,8 @@ source /opt/signoff/sdc.tcl
 source constraints/test_pins.sdc
 
 # Give the tester 40% of the scan period at every other pin
-set_input_delay {*}$core -max $tester [get_ports {adc_data* rst_n spi_mosi spi_cs_n}]
-set_input_delay {*}$core -min 0.0 [get_ports {adc_data* rst_n spi_mosi spi_cs_n}]
+set_input_delay {*}$core -max $tester [get_ports {scan_in* adc_data* rst_n spi_mosi spi_cs_n}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in* adc_data* rst_n spi_mosi spi_cs_n}]
 set_output_delay {*}$core -max $tester [get_ports {spi_miso mute irq}]
 set_output_delay {*}$core -min 0.0 [get_ports {spi_miso mute irq}]
 set_output_delay -clock clk_dac -max $tester [get_ports dac_data*]

@@ -78,3 +78,13 @@ routing stage.
      - 
      - 
      - ``mutants.rst``
+   * - First clock trees, route and GDS
+     - flow stages before their commit, on the b7f0500 placement
+     - GDS, sign-off slack, electrical and clocks
+     - +0.599 routed
+     - 0
+     - +0.004 fast
+     - 14 edges
+     - 0 router, 0 antenna
+     - 55% utilization
+     - ``first-route.rst``

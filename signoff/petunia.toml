@@ -1,9 +1,14 @@
 include = "signoff/petunia.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC rules run on one core for over an hour at this size; they are left out
+# here as at a release, and the run prints that
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/petunia.v"
-def = "build/place/petunia.def"
+def = "build/route/petunia.def"
 gds = "build/final/petunia.gds"
 
 # pads' own Liberty beside the kit's cells
@@ -46,6 +51,12 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+# The pad cells' abstracts, from the platform, so that the routed DEF can be read
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 
 # The board's 5 pF lies above the output pad's own Liberty limit (2.1 pF at the slow corner)
 # but inside its delay tables, which reach 15 pF
@@ -135,3 +146,17 @@ reason = "the read address, held in the SPI domain and used by the core on the s
 scheme = "qualified"
 from = ["u_core.u_spi_regs.snapshot"]
 reason = "the status snapshot, held in the core and shifted out by the SPI domain after the synchronized acknowledge"
+
+# The own IR drop and current density check must fail when four of the six VDD pads feed no spoke
+[[fault]]
+patch = "tests/faults/vdd_pads_without_spokes.patch"
+build = "make place"
+command = "make ir-em POWER_STAGE=place"
+says = "FAIL supply pad"
+
+# The own idle-power check must fail when the lanes keep their clock in standby
+[[fault]]
+patch = "tests/faults/lanes_clocked_in_standby.patch"
+build = "make place"
+command = "make idle-power POWER_STAGE=place"
+says = "FAIL idle power"

@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""Static IR drop and current density of the core supplies against their limits."""
+
+import argparse
+import csv
+import re
+import sys
+from collections import defaultdict
+
+BIN = 20.0
+TOLERANCE = 0.002
+
+
+def read_limits(tech_lef):
+    """Layers in order with their type and DC current density limit."""
+    layers = []
+    text = open(tech_lef).read()
+    for match in re.finditer(r"^LAYER (\S+)\s*$(.*?)^END \1\b", text, re.M | re.S):
+        body = match.group(2)
+        kind = re.search(r"^\s*TYPE\s+(\w+)", body, re.M)
+        limit = re.search(r"^\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)", body, re.M)
+        layers.append((match.group(1), kind.group(1) if kind else None, float(limit.group(1)) if limit else None))
+    return layers
+
+
+def cut_between(layers):
+    """Cut layer between each pair of adjacent routing layers."""
+    between = {}
+    routing = None
+    cut = None
+    for name, kind, _ in layers:
+        if kind == "ROUTING":
+            if routing and cut:
+                between[(routing, name)] = cut
+            routing = name
+            cut = None
+        elif kind == "CUT" and routing:
+            cut = name
+    return between
+
+
+class Boxes:
+    """Boxes on a grid of bins, found by a point."""
+
+    def __init__(self):
+        self.items = []
+        self.bins = defaultdict(list)
+
+    def add(self, box, data):
+        index = len(self.items)
+        self.items.append((box, data))
+        x1, y1, x2, y2 = box
+        for i in range(int(x1 // BIN), int(x2 // BIN) + 1):
+            for j in range(int(y1 // BIN), int(y2 // BIN) + 1):
+                self.bins[(i, j)].append(index)
+
+    def holding(self, x, y):
+        found = []
+        for index in self.bins.get((int(x // BIN), int(y // BIN)), ()):
+            (x1, y1, x2, y2), _ = self.items[index]
+            if x1 - TOLERANCE <= x <= x2 + TOLERANCE and y1 - TOLERANCE <= y <= y2 + TOLERANCE:
+                found.append(index)
+        return found
+
+
+def check_net(net, folder, layers, share, report):
+    """Judge every wire piece and via array of one net. Returns the failures."""
+    limit = {name: value for name, _, value in layers if value is not None}
+    between = cut_between(layers)
+
+    # Grid shapes and the landings that stand in for the pads' rails
+    wires = defaultdict(Boxes)
+    vias = defaultdict(Boxes)
+    landings = defaultdict(Boxes)
+    with open(f"{folder}/shapes.csv") as handle:
+        for row in csv.DictReader(handle):
+            if row["net"] != net:
+                continue
+            box = tuple(float(row[key]) for key in ("x1", "y1", "x2", "y2"))
+            if row["kind"] == "via":
+                vias[row["layer"]].add(box, int(row["cuts"]))
+            else:
+                wires[row["layer"]].add(box, row["kind"])
+    pads = []
+    with open(f"{folder}/landings.csv") as handle:
+        for row in csv.DictReader(handle):
+            if row["net"] == net:
+                box = tuple(float(row[key]) for key in ("x1", "y1", "x2", "y2"))
+                if row["layer"] == "pad":
+                    pads.append((row["pad"], box))
+                else:
+                    landings[row["layer"]].add(box, None)
+    pad_current = defaultdict(float)
+
+    def inside(box, x, y):
+        return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
+
+    # Sort the solver's pieces into wire pieces on a grid shape and via pieces in an array
+    pieces = []
+    via_current = defaultdict(float)
+    skipped = defaultdict(int)
+    with open(f"{folder}/{net.lower()}.current.csv") as handle:
+        reader = csv.reader(handle)
+        next(reader)
+        for layer0, x0, y0, layer1, x1, y1, current in reader:
+            x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
+            current = abs(float(current))
+
+            # A pad's current leaves the pad and its bar through the pieces that cross their outline
+            for pad, box in pads:
+                if inside(box, x0, y0) != inside(box, x1, y1):
+                    pad_current[pad] += current
+            if layer0 != layer1:
+                pair = (layer0, layer1) if (layer0, layer1) in between else (layer1, layer0)
+                cut = between.get(pair)
+                if cut is None:
+                    skipped["via between layers that are not adjacent"] += 1
+                    continue
+                if landings[cut].holding(x0, y0) or landings[cut].holding(x1, y1):
+                    skipped["landing"] += 1
+                    continue
+                found = vias[cut].holding(x0, y0) or vias[cut].holding(x1, y1)
+                if not found:
+                    skipped["via piece outside the grid (cell or memory pin)"] += 1
+                    continue
+                via_current[(cut, found[0])] += current
+                continue
+            if landings[layer0].holding(x0, y0) and landings[layer0].holding(x1, y1):
+                skipped["landing"] += 1
+                continue
+            if abs(y0 - y1) < TOLERANCE:
+                along = "x"
+            elif abs(x0 - x1) < TOLERANCE:
+                along = "y"
+            else:
+                skipped["slanted piece"] += 1
+                continue
+            held = set(wires[layer0].holding(x0, y0)) & set(wires[layer0].holding(x1, y1))
+            if not held:
+                skipped["wire piece outside the grid (cell or memory pin)"] += 1
+                continue
+
+            # Of overlapping shapes, the widest across the current carries it
+            def across(index):
+                x_low, y_low, x_high, y_high = wires[layer0].items[index][0]
+                return (y_high - y_low) if along == "x" else (x_high - x_low)
+
+            shape = max(held, key=across)
+            line = y0 if along == "x" else x0
+            pieces.append((layer0, shape, along, line, current, (x0 + x1) / 2, (y0 + y1) / 2))
+
+    # A wide shape is solved as parallel lines; each line carries the width up to its neighbours
+    lines = defaultdict(set)
+    for layer, shape, along, line, _, _, _ in pieces:
+        lines[(layer, shape, along)].add(line)
+    widths = {}
+    for (layer, shape, along), values in lines.items():
+        x_low, y_low, x_high, y_high = wires[layer].items[shape][0]
+        low, high = (y_low, y_high) if along == "x" else (x_low, x_high)
+        ordered = sorted(values)
+        for index, value in enumerate(ordered):
+            start = low if index == 0 else (ordered[index - 1] + value) / 2
+            end = high if index == len(ordered) - 1 else (value + ordered[index + 1]) / 2
+            widths[(layer, shape, along, value)] = max(end - start, TOLERANCE)
+
+    # Worst piece of each layer, in mA per um of width or mA per cut, against its share of the limit
+    worst = {}
+    counted = defaultdict(int)
+    over = defaultdict(int)
+    for layer, shape, along, line, current, x, y in pieces:
+        width = widths[(layer, shape, along, line)]
+        density = 1000.0 * current / width
+        allowed = share * limit[layer]
+        counted[layer] += 1
+        if density > allowed:
+            over[layer] += 1
+        if layer not in worst or density / allowed > worst[layer][0]:
+            worst[layer] = (density / allowed, density, allowed, f"{current * 1000.0:.3f} mA over {width:.2f} um", x, y)
+    for (cut, index), current in via_current.items():
+        box, cuts = vias[cut].items[index]
+        density = 1000.0 * current / cuts
+        allowed = share * limit[cut]
+        counted[cut] += 1
+        if density > allowed:
+            over[cut] += 1
+        if cut not in worst or density / allowed > worst[cut][0]:
+            worst[cut] = (density / allowed, density, allowed, f"{current * 1000.0:.3f} mA over {cuts} cuts",
+                          (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    failures = 0
+    order = [name for name, _, _ in layers]
+    report.append(f"Pad currents of {net}: " + ", ".join(f"{pad} {1000.0 * current:.1f} mA"
+                                                      for pad, current in sorted(pad_current.items())))
+    report.append(f"Current density of {net}, {share * 100:.0f}% of the technology's DC limit")
+    report.append(f"  {'layer':<10} {'pieces':>8} {'worst':>9} {'allowed':>9} {'use':>6}  {'where (um)':<20} carried")
+    for layer in sorted(worst, key=order.index):
+        use, density, allowed, carried, x, y = worst[layer]
+        unit = "mA/cut" if layer in vias else "mA/um"
+        verdict = "FAIL" if over[layer] else "pass"
+        report.append(f"  {layer:<10} {counted[layer]:>8} {density:>9.3f} {allowed:>9.3f} {use * 100:>5.0f}%  "
+                      f"({x:.1f}, {y:.1f}){'':<4} {carried} {unit} {verdict}")
+        if over[layer]:
+            failures += 1
+            report.append(f"FAIL current density {net} {layer}: {over[layer]} of {counted[layer]} pieces over "
+                          f"{allowed:.3f} {unit}, worst {density:.3f} at ({x:.1f}, {y:.1f})")
+    for reason, count in sorted(skipped.items()):
+        report.append(f"  not judged: {count} pieces, {reason}")
+    if not pieces or not via_current:
+        failures += 1
+        report.append(f"FAIL current density {net}: no wire or via piece was matched to the grid")
+    return failures
+
+
+def check_drop(net, folder, supply, limit_pct, report):
+    """Worst static drop of one net at the cells' pins."""
+    worst = None
+    with open(f"{folder}/{net.lower()}.voltage.csv") as handle:
+        for row in csv.DictReader(handle):
+            voltage = float(row["Voltage"])
+            drop = supply - voltage if net == "VDD" else voltage
+            if worst is None or drop > worst[0]:
+                worst = (drop, row["Instance"], float(row["X location"]), float(row["Y location"]))
+    if worst is None:
+        report.append(f"FAIL IR drop {net}: no pin voltage")
+        return 1
+    drop, instance, x, y = worst
+    percent = 100.0 * drop / supply
+    verdict = "FAIL" if percent > limit_pct else "PASS"
+    report.append(f"{verdict} IR drop {net}: {drop * 1000.0:.2f} mV, {percent:.2f}% of {supply:.2f} V "
+                  f"(limit {limit_pct:.2f}%), at {instance} ({x:.1f}, {y:.1f})")
+    return 1 if verdict == "FAIL" else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="folder of the grid solution")
+    parser.add_argument("tech_lef", help="technology LEF with DCCURRENTDENSITY")
+    parser.add_argument("report", help="report file to write")
+    parser.add_argument("--drop-pct", type=float, required=True, help="IR drop limit in percent of the supply")
+    parser.add_argument("--density-share", type=float, required=True, help="share of the DC current limit")
+    arguments = parser.parse_args()
+
+    figures = {}
+    memories = []
+    with open(f"{arguments.folder}/power.txt") as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "memory_mw":
+                memories.append((words[1], float(words[2])))
+            else:
+                figures[words[0]] = float(words[1])
+    supply = figures["supply_v"]
+
+    report = [
+        f"Power grid at {figures['scale']:.2f} times the peak workload, typical corner",
+        f"  standard cells, workload window of {figures['window_ns']:.0f} ns: {figures['cells_mw']:.2f} mW",
+        f"  memories at one access per cycle: {figures['memories_mw']:.2f} mW",
+    ]
+    for name, power in memories:
+        report.append(f"    {name:<34} {power:6.2f} mW")
+    report.append(f"  analysed: {figures['analysed_mw']:.2f} mW, {figures['analysed_mw'] / supply:.1f} mA")
+    if figures["tree_buffers"] == 0:
+        report.append("  note: the layout has no clock tree, so each clock gate drives its whole branch alone")
+
+    failures = 0
+    for net in ("VDD", "VSS"):
+        print(f"Check {net}", flush=True)
+        failures += check_drop(net, arguments.folder, supply, arguments.drop_pct, report)
+    for net in ("VDD", "VSS"):
+        failures += check_net(net, arguments.folder, read_limits(arguments.tech_lef), arguments.density_share, report)
+    report.append("IR EM PASS" if failures == 0 else f"IR EM FAIL ({failures} checks)")
+
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    return 0 if failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
