@@ -62,7 +62,7 @@ floorplan: $(FLOORPLAN_DIR)/3_grid.odb $(FLOORPLAN_DIR)/$(DESIGN).png
 place: $(PLACE_DIR)/4_place.odb $(PLACE_DIR)/$(DESIGN).png
 cts: $(CTS_DIR)/5_cts.odb $(CTS_DIR)/report_slow.txt $(CTS_DIR)/report_fast.txt
 route: $(ROUTE_DIR)/6_route.odb $(ROUTE_DIR)/report_slow.txt $(ROUTE_DIR)/report_fast.txt $(ROUTE_DIR)/$(DESIGN).png
-gds: $(FINAL_DIR)/$(DESIGN).gds
+gds: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).odb
 
 # Stamp the content of a stage's inputs, so that a stage runs again only when they change
 define stamp
@@ -166,6 +166,13 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/sealed.gds flow/gds.py
 	@rm -f $@
 	klayout -b -rd step=fill -rd source=$< -rd output=$@ -r flow/gds.py > $(@D)/fill.log 2>&1
 	@test -f $@ || (tail -20 $(@D)/fill.log; false)
+
+# The routed database as OpenROAD writes it, with every abstract inside, for the sign-off
+$(FINAL_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).def flow/export.tcl
+	@echo "Database $@"
+	@mkdir -p $(@D)
+	EXPORT_DEF=$< EXPORT_DB=$@ openroad -no_init -no_splash -exit flow/export.tcl > $(@D)/export.log 2>&1 \
+	  || (tail -20 $(@D)/export.log; false)
 
 # Pictures of the floorplan with its grid, and of the placed and the routed cells
 $(FLOORPLAN_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 1

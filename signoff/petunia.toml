@@ -8,7 +8,7 @@ extra_rules = false
 
 [files]
 synth = "build/synth/petunia.v"
-def = "build/route/petunia.def"
+odb = "build/final/petunia.odb"
 gds = "build/final/petunia.gds"
 
 # pads' own Liberty beside the kit's cells
@@ -51,12 +51,6 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-
-# The pad cells' abstracts, from the platform, so that the routed DEF can be read
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 
 # The board's 5 pF lies above the output pad's own Liberty limit (2.1 pF at the slow corner)
 # but inside its delay tables, which reach 15 pF
