@@ -46,11 +46,14 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
-# The pad ring's bond pads, from the platform beside the kit's pads
+# The pad ring's bond pads, from the platform beside the kit's pads, with a view of our own
+# that gives their one pin and no timing
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["tests/netlist/bondpad_70x70.v"]
 
 # The board's 5 pF lies above the output pad's own Liberty limit (2.1 pF at the slow corner)
 # but inside its delay tables, which reach 15 pF
