@@ -88,3 +88,13 @@ routing stage.
      - 0 router, 0 antenna
      - 55% utilization
      - ``first-route.rst``
+   * - First full sign-off
+     - 7bf09e3
+     - filled GDS, full sign-off
+     - +0.288
+     - 0
+     - -0.060 shift, +0.078 func
+     - 14 edges
+     - see record
+     - 1,067,404 with clock tree, decap aside
+     - ``first-signoff.rst``
