@@ -19,15 +19,14 @@ four-state in the simulator (``make sim``). The mutation check catches 28 of
 30 mutants and 18 of 20 in control logic, and the runs cover 99.7% of the
 lines and 98.7% of the branches. Sign-off checks are named as the sign-off
 command names them, and the project's own checks by their make targets. The
-own checks that need a netlist ran on the placed netlist, since no routed
-layout exists yet. The reference model's self-test
+own checks that need a netlist ran on the placed netlist and again on the
+routed one (run record "First full sign-off", commit 7bf09e3). The reference
+model's self-test
 (``python3 -m model.selftest``) passes all 14 of its checks.
 
-A check marked "not yet run" exists but has no result yet. Clock trees,
-routing and the GDS have not been built, so the sign-off's ``gatesim``,
-``slack`` (setup and hold), ``electrical``, ``routing``, ``power``, ``ir``,
-``drc`` and ``lvs`` checks have not run. The full sign-off run on the routed
-layout will run them. A check marked "not yet written" does not exist yet.
+A check marked "not yet run" exists but has no result yet. The first full
+sign-off on the routed and filled GDS ran every check of the sign-off
+command, and its record gives the DRC, LVS and routing results.
 
 
 First review
@@ -71,8 +70,8 @@ First review
        one step per passing check.
      - ``startup`` passes (reset, unmute, warm-up, the exact gain ramp and
        convergence). ``make xcheck`` passes, with no control output unknown
-       after reset over 90,537 samples. The sign-off's ``gatesim`` from
-       random starts is not yet run.
+       after reset over 90,537 samples. The sign-off's ``gatesim`` passes
+       (24 of 24, both netlists, three random starts and all ones).
    * - 3
      - DAC FIFO. With an offset of 3 the core path, once its own slot is
        counted, takes 38 to 39 core cycles against 39.4. An underrun check
@@ -130,9 +129,11 @@ First review
        1.25 times that power, with every SRAM at one access per cycle as
        the upper bound.
      - ``workload`` passes and prints the window. The sign-off's ``power``
-       and ``ir`` checks on it are not yet run. The own IR, EM and
-       idle-power scripts are not yet written. One surviving mutant clocks
-       the transform engine in standby, which only the power checks can see.
+       and ``ir`` checks pass on it. ``make ir-em`` passes (0.48% on VDD and
+       0.49% on VSS at 1.25 times the peak, 11% of the allowed current
+       density at worst). ``make idle-power`` fails at 17.2% against 15%,
+       listed as pending. One surviving mutant clocks the transform engine
+       in standby, which only the power checks can see.
    * - 7
      - Floorplan fit. Two macro columns (703 and 860 um) left 117 um at
        N_LANES = 3 for four halos, the cell strips and the signal gap,
@@ -148,8 +149,8 @@ First review
      - ``make check-floorplan`` passes on the placed layout (orientation,
        pin sides, keep-outs, pad sides and routing layers). A global route
        of that placement outside the flow left 13 gcell edges over
-       capacity, so a route with no overflow is not yet reached. The
-       sign-off's ``routing`` check is not yet run.
+       capacity. The routed layout has no router or antenna violation
+       (run record "First clock trees, route and GDS").
    * - 8
      - Die size. The kit's pad frame puts the pads' inner edge 320 um inside
        the die edge, so a 1.68 mm core needs about 2.41 mm of die, not
@@ -171,8 +172,10 @@ First review
        constrained from the falling edge.
      - ``spi`` passes (every field, clamps, unknown addresses and snapshots
        at 10 MHz). The sign-off's early run passes its ``sdc``,
-       ``constrained`` and ``exceptions`` checks on the placed layout. Its
-       ``slack`` check on the SPI ports is not yet run.
+       ``constrained`` and ``exceptions`` checks on the placed layout. The
+       full run's ``slack`` passes in func and bist, and its ``sdc`` check
+       finds the pad ports' delays counted from the mean clock arrival
+       instead of the pin edge, listed as pending.
    * - 10
      - Inverse transform overflow. Only the forward pass scaled, and a
        reflector with h(5) = 0.25 overflows the 16-bit words by the third
@@ -213,17 +216,17 @@ First review
      - minor
      - Each output pad's outside pin is listed as a macro pin. Its delay
        tables reach 15 pF.
-     - The sign-off's ``electrical`` check is not yet run. Its early
-       ``sdc`` check, which holds the loads to the specification's, passes.
+     - The sign-off's ``electrical`` check passes (28 of 28), with the 20
+       listed pad pins held to their delay tables' range.
    * - 14
      - SRAM enable setup. The plan called all SRAM input setup negative, but
        the enables need 0.3 to 1.0 ns at the slow corner.
      - minor
      - Stated in the specification's memory section, and paid out of the
        early macro clock.
-     - The sign-off's ``slack`` check at the slow corner is not yet run. The
-       placed layout meets setup at the slow corner with ideal clocks
-       (WNS +0.374 ns, TNS 0).
+     - The sign-off's ``slack`` check passes setup at the slow corner in
+       func and bist (WNS +0.288 ns after extraction), with each SRAM hung
+       on its clock gate's first buffer so that its address hold is met.
    * - 15
      - Sizing parameter. Choosing N_LANES by cell count also sets the tap
        span (2.8, 4.3 or 5.7 us) and the SRAM count (9, 10 or 11).
