@@ -26,8 +26,20 @@ Sign-off checks
    * - macros
      - error on the bond pad's missing Liberty view and model; passes since commit 0356c78
        (``--only macros``, 23 of 23)
-   * - routing, drc, lvs, goals, faults, record
-     - see below
+   * - lvs
+     - pass, 27 of 27, the kit's pads and the SRAMs as black boxes
+   * - routing
+     - fail, 5 of 6: the 44 signal ports lie on the bond pads' TopMetal2 shapes, above the
+       specification's top signal layer
+   * - drc
+     - fail, 3 of 8: only density rules, GatPoly global density under 15% and Metal2 to
+       Metal5 coverage under 25% in eight 800 um windows; 822 markers where a bond pad meets
+       its I/O cell are the kit's and not counted
+   * - goals
+     - pass, 3 of 3 (13 cycles a sample, 6 sample periods of latency, 3,470 cycles of tap
+       update)
+   * - faults, record
+     - not finished in this run (see below)
 
 Worst slack after extraction, in ns:
 
@@ -60,6 +72,12 @@ The misses::
 
 Diagnosis
 ---------
+
+* The port pins of the pad ring are drawn on the bond pads' top metal, so the routing check
+  counts 44 signal nets above Metal5. Each bond pad also has a Metal5 shape, which the ports
+  can use instead.
+* The tiled fill draws Metal1 to Metal5 and Activ but no GatPoly, and it leaves some
+  800 um windows of the core under a quarter of metal coverage.
 
 * At the pads the sign-off counts port budgets from the clock pin's edge, its default there,
   while the constraints count them from the mean clock arrival at the registers. Every port
