@@ -38,8 +38,14 @@ Sign-off checks
    * - goals
      - pass, 3 of 3 (13 cycles a sample, 6 sample periods of latency, 3,470 cycles of tap
        update)
-   * - faults, record
-     - not finished in this run (see below)
+   * - faults
+     - pass, 7 of 7: each planted fault fails its own check
+   * - record
+     - error: ``runs/signoff.csv`` has no row yet
+
+The verdict was ``SIGNOFF FAIL``, 25 checks passed, with macros, routing, drc, slack, sdc and
+record failed. The run took 52 minutes. Its figures include 66.8 mW of power in the
+workload's window at the typical corner, 3.55 m of signal wire and a die of 6.41 mm2.
 
 Worst slack after extraction, in ns:
 
