@@ -111,7 +111,7 @@ $(PLACE_DIR)/4_place.odb: $(PLACE_DIR)/4_place.sha
 $(PLACE_DIR)/$(DESIGN).def $(PLACE_DIR)/$(DESIGN).v: $(PLACE_DIR)/4_place.odb
 
 # Clock trees, then timing repair against port budgets that follow the trees
-$(CTS_DIR)/5_cts.sha: $(PLACE_DIR)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FAST_LIB_FILES) FORCE
+$(CTS_DIR)/5_cts.sha: $(PLACE_DIR)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FAST_LIB_FILES) FORCE
 	$(call stamp)
 
 $(CTS_DIR)/5_cts.odb: $(CTS_DIR)/5_cts.sha
@@ -120,7 +120,7 @@ $(CTS_DIR)/5_cts.odb: $(CTS_DIR)/5_cts.sha
 $(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/5_cts.odb
 
 # Global and detailed routing, antenna repair, decoupling capacitors and fill
-$(ROUTE_DIR)/6_route.sha: $(CTS_DIR)/5_cts.odb $(SDC_FILES) flow/route.tcl flow/corners.tcl $(FLOW_SETTINGS) FORCE
+$(ROUTE_DIR)/6_route.sha: $(CTS_DIR)/5_cts.odb $(SDC_FILES) flow/route.tcl flow/modes.tcl $(FLOW_SETTINGS) FORCE
 	$(call stamp)
 
 $(ROUTE_DIR)/6_route.odb: $(ROUTE_DIR)/6_route.sha
@@ -136,10 +136,10 @@ $(ROUTE_DIR)/report_%.txt: export REPORT_ROUTED = 1
 $(BUILD)/%/report_slow.txt: export REPORT_CORNER = slow
 $(BUILD)/%/report_fast.txt: export REPORT_CORNER = fast
 $(BUILD)/%/report_slow.txt $(BUILD)/%/report_fast.txt: export REPORT_FILE = $@
-$(CTS_DIR)/report_%.txt: $(CTS_DIR)/5_cts.odb flow/report.tcl
+$(CTS_DIR)/report_%.txt: $(CTS_DIR)/5_cts.odb flow/report.tcl flow/modes.tcl $(SDC_FILES)
 	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
 	@cat $@
-$(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl
+$(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl flow/modes.tcl $(SDC_FILES)
 	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
 	@cat $@
 

@@ -8,9 +8,6 @@ source constraints/clocks.sdc
 source constraints/margins.sdc
 source constraints/board.sdc
 
-# Count port budgets from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-
 source constraints/converter.sdc
 source constraints/spi.sdc
 source constraints/test_pins.sdc
@@ -18,6 +15,6 @@ source constraints/test_pins.sdc
 # The chains begin on the falling-edge sample flops, so the tester's 40% at scan_in counts from
 # the sample clock in this mode
 set sample_tester [expr {0.4 * [get_property [get_clocks clk_sample] period]}]
-set_input_delay {*}$sample -max $sample_tester [get_ports scan_in*]
-set_input_delay {*}$sample -min 0.0 [get_ports scan_in*]
+set_input_delay -clock clk_sample -max $sample_tester [get_ports scan_in*]
+set_input_delay -clock clk_sample -min 0.0 [get_ports scan_in*]
 source constraints/crossings.sdc

@@ -13,15 +13,12 @@ create_generated_clock -name clk_dac -source [get_ports clk] -master_clock clk_c
 source constraints/margins.sdc
 source constraints/board.sdc
 
-# Count port budgets from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-
 source constraints/test_pins.sdc
 
 # Give the tester 40% of the scan period at every other pin
-set_input_delay {*}$core -max $tester [get_ports {scan_in* adc_data* rst_n spi_mosi spi_cs_n}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in* adc_data* rst_n spi_mosi spi_cs_n}]
-set_output_delay {*}$core -max $tester [get_ports {spi_miso mute irq}]
-set_output_delay {*}$core -min 0.0 [get_ports {spi_miso mute irq}]
+set_input_delay -clock clk_core -max $tester [get_ports {scan_in* adc_data* rst_n spi_mosi spi_cs_n}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in* adc_data* rst_n spi_mosi spi_cs_n}]
+set_output_delay -clock clk_core -max $tester [get_ports {spi_miso mute irq}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {spi_miso mute irq}]
 set_output_delay -clock clk_dac -max $tester [get_ports dac_data*]
 set_output_delay -clock clk_dac -min 0.0 [get_ports dac_data*]

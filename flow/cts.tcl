@@ -1,9 +1,10 @@
 # Clock trees
 
 source flow/config.tcl
-source flow/corners.tcl
+source flow/modes.tcl
+read_corner_views
 read_db $::env(PLACE_DIR)/4_place.odb
-read_sdc $::env(SDC_FILE)
+read_modes 0
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/pad_nets.tcl
 
@@ -216,17 +217,12 @@ foreach inst $clock_roots {
     }
 }
 
-# Time ports against the tree's mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# Time every mode on the built trees. Port budgets count from the clock pins, so the repairs
+# below see the trees' latency at the ports.
+propagate_clocks
 
-# Keep the DAC pins out of the repairs' hold. The forwarded DAC clock's latency mixes both
-# corners in one session, which shows hold misses there that one corner at a time does not. The
-# stage reports judge those pins one corner at a time.
-set_false_path -hold -to [get_ports dac_data*]
-
-# Repair setup at the slow corner and hold at both, with 0.1 ns of hold in hand, which the
-# memories' inputs need
+# Repair setup at the slow corner and hold at both, in every mode, with 0.1 ns of hold in hand,
+# which the memories' inputs need
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

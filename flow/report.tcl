@@ -1,15 +1,25 @@
 # Stage report at one corner
 
-# Load one corner alone: in a session with both, a forwarded clock's latency mixes them
+# Load one corner alone: in a session with both, a forwarded clock's latency mixes them. Each mode
+# gets a scene of its own at that corner.
 source flow/config.tcl
+source flow/modes.tcl
 set corner $::env(REPORT_CORNER)
-foreach lib [expr {$corner eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}] {
+set libs [expr {$corner eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}]
+foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(REPORT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach mode $timing_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+foreach mode $timing_modes {
+    define_scene $mode -mode $mode -liberty $libs
+}
+set_mode func
 
 # Extract a routed layout with the kit's rules, estimate a placed one
 if {$::env(REPORT_ROUTED)} {
@@ -21,9 +31,12 @@ if {$::env(REPORT_ROUTED)} {
 set report $::env(REPORT_FILE)
 set out [open $report w]
 puts $out "Corner $corner"
-foreach {side word} {max setup min hold} {
-    puts $out [format "%-6s WNS %8.3f ns  TNS %9.3f ns" $word [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+foreach mode $timing_modes {
+    foreach {side word} {max setup min hold} {
+        set path [lindex [find_timing_paths -path_delay $side -scenes $mode -sort_by_slack] 0]
+        set slack [expr {$path eq "" ? "none" : [format %8.3f [sta::time_sta_ui [$path slack]]]}]
+        puts $out [format "%-6s %-6s WNS %8s ns" $mode $word $slack]
+    }
 }
 
 # Count cells by kind
@@ -70,8 +83,11 @@ close $out
 
 report_design_area
 report_clock_skew -digits 3
-report_checks -path_delay max -group_path_count 10 -digits 3 -format end
-report_checks -path_delay min -group_path_count 10 -digits 3 -format end
-report_checks -path_delay max -digits 3 -format full_clock_expanded
-report_checks -path_delay min -digits 3 -format full_clock_expanded
+foreach mode $timing_modes {
+    puts "Mode $mode"
+    report_checks -scenes $mode -path_delay max -group_path_count 10 -digits 3 -format end
+    report_checks -scenes $mode -path_delay min -group_path_count 10 -digits 3 -format end
+    report_checks -scenes $mode -path_delay max -digits 3 -format full_clock_expanded
+    report_checks -scenes $mode -path_delay min -digits 3 -format full_clock_expanded
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators

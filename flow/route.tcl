@@ -1,16 +1,11 @@
 # Routing
 
 source flow/config.tcl
-source flow/corners.tcl
+source flow/modes.tcl
+read_corner_views
 read_db $::env(CTS_DIR)/5_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_modes 1
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Keep the DAC pins out of the repairs' hold. The forwarded DAC clock's latency mixes both
-# corners in one session, which shows hold misses there that one corner at a time does not. The
-# stage reports judge those pins one corner at a time.
-set_false_path -hold -to [get_ports dac_data*]
 
 set block [ord::get_db_block]
 

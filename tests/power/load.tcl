@@ -30,8 +30,10 @@ foreach net [$block getNets] {
     }
 }
 puts "Clock tree buffers: $tree_buffers"
-set ::clock_tree_built [expr {$tree_buffers > 0}]
 read_sdc $::env(SDC_FILE)
+if {$tree_buffers > 0} {
+    set_propagated_clock [all_clocks]
+}
 
 # Extract a routed layout with the kit's rules, estimate a placed one
 set routed 0
