@@ -114,6 +114,8 @@ proc flop_output {inst} {
     return [$pin getNet]
 }
 
+set test_mode_net [core_net test_mode]
+set core [$block getCoreArea]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set flops [lmap entry [dict get $order $chain] {lindex $entry 2}]
 
@@ -128,11 +130,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [flop_output $inst]
     }
 
-    # Drive the scan output pad from the last flop, in place of its tie cell
+    # Drive the scan output pad from the last flop through a gate that test mode opens, in place
+    # of its tie cell, so that the pad stays low and quiet in functional and BIST modes
     set out_pin [core_pin "scan_out\[$chain\]"]
     set tie_net [$out_pin getNet]
     $out_pin disconnect
-    $out_pin connect $net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    $out_pin connect $gated
+    set box [[$out_pin getInst] getBBox]
+    $gate setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}] \
+        [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+    $gate setPlacementStatus PLACED
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbInst_destroy $tie
