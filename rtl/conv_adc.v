@@ -9,6 +9,7 @@ module conv_adc #(
     input  wire                  clk,
     input  wire                  rst_n,
     input  wire                  rst_fifo_n,
+    input  wire                  scan_en,
     input  wire [3:0]            dc_shift,
     input  wire [4:0]            delay,
     input  wire [7:0]            gain,
@@ -188,21 +189,46 @@ module conv_adc #(
         end
     end
 
+    // Slot clocks
+    // Each stage of the slot's pipeline loads once a slot, in its own cycle, so it runs on a
+    // clock gate that passes that cycle's edge alone: gclk_start as a slot starts, gclk_stage[N]
+    // at the end of cycle N. Scan opens every gate.
+    wire       gclk_start;
+    wire [7:0] gclk_stage;
+
+    cell_icg u_icg_start (
+        .CLK(clk),
+        .EN(start_now),
+        .SE(scan_en),
+        .GCLK(gclk_start)
+    );
+
+    genvar stage_index;
+
+    generate
+        for (stage_index = 0; stage_index < 8; stage_index = stage_index + 1) begin : g_stage
+            cell_icg u_icg (
+                .CLK(clk),
+                .EN(stage_index == 0 ? slot_start : (slot_cycle == stage_index)),
+                .SE(scan_en),
+                .GCLK(gclk_stage[stage_index])
+            );
+        end
+    endgenerate
+
     // Take the sample as its slot starts
     reg [23:0] sample_word;
 
-    always @(posedge clk) begin
-        if (start_now) begin
-            sample_word <= fifo_words[read_index[2:0]*24 +: 24];
-        end
+    always @(posedge gclk_start) begin
+        sample_word <= fifo_words[read_index[2:0]*24 +: 24];
     end
 
     // Name the DAC FIFO entry of this slot from its first cycle, so that the DAC side
     // can pass over skipped entries before the write
-    always @(posedge clk or negedge rst_fifo_n) begin
+    always @(posedge gclk_start or negedge rst_fifo_n) begin
         if (!rst_fifo_n) begin
             dac_widx <= 4'd0;
-        end else if (start_now) begin
+        end else begin
             dac_widx <= read_index;
         end
     end
@@ -224,11 +250,11 @@ module conv_adc #(
     assign x_i = {sample_word[23:12], 4'd0};
     assign x_q = {sample_word[11:0], 4'd0};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk_stage[1] or negedge rst_n) begin
         if (!rst_n) begin
             hp_i <= 16'd0;
             hp_q <= 16'd0;
-        end else if (slot_cycle == 4'd1) begin
+        end else begin
             hp_i <= saturate17({x_i[15], x_i} - {dc_acc_i[31], dc_acc_i[31:16]});
             hp_q <= saturate17({x_q[15], x_q} - {dc_acc_q[31], dc_acc_q[31:16]});
         end
@@ -240,23 +266,22 @@ module conv_adc #(
     assign dc_shifted_i = $signed(dc_diff_i) >>> dc_shift;
     assign dc_shifted_q = $signed(dc_diff_q) >>> dc_shift;
 
-    always @(posedge clk) begin
-        if (slot_cycle == 4'd1) begin
-            dc_diff_i <= {x_i[15], x_i, 16'd0} - {dc_acc_i[31], dc_acc_i};
-            dc_diff_q <= {x_q[15], x_q, 16'd0} - {dc_acc_q[31], dc_acc_q};
-        end
-        if (slot_cycle == 4'd2) begin
-            dc_step_i <= dc_shifted_i[28:0];
-            dc_step_q <= dc_shifted_q[28:0];
-        end
+    always @(posedge gclk_stage[1]) begin
+        dc_diff_i <= {x_i[15], x_i, 16'd0} - {dc_acc_i[31], dc_acc_i};
+        dc_diff_q <= {x_q[15], x_q, 16'd0} - {dc_acc_q[31], dc_acc_q};
+    end
+
+    always @(posedge gclk_stage[2]) begin
+        dc_step_i <= dc_shifted_i[28:0];
+        dc_step_q <= dc_shifted_q[28:0];
     end
 
     // Update the accumulator, which stays between the old value and the new sample
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk_stage[3] or negedge rst_n) begin
         if (!rst_n) begin
             dc_acc_i <= 32'd0;
             dc_acc_q <= 32'd0;
-        end else if (slot_cycle == 4'd3) begin
+        end else begin
             dc_acc_i <= dc_acc_i + {{3{dc_step_i[28]}}, dc_step_i};
             dc_acc_q <= dc_acc_q + {{3{dc_step_q[28]}}, dc_step_q};
         end
@@ -275,12 +300,12 @@ module conv_adc #(
     assign sample_peak = (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
     assign block_peak = (sample_peak > running_peak) ? sample_peak : running_peak;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk_stage[1] or negedge rst_n) begin
         if (!rst_n) begin
             running_peak <= 11'd0;
             level_count <= 10'd0;
             level <= 11'd0;
-        end else if (slot_cycle == 4'd1) begin
+        end else begin
             level_count <= level_count + 10'd1;
             if (level_count == 10'd1023) begin
                 level <= block_peak;
@@ -309,11 +334,9 @@ module conv_adc #(
     end
 
     // Take the lane sums in cycle 4, before the lanes load the first term of the next estimate
-    always @(posedge clk) begin
-        if (slot_cycle == 4'd4) begin
-            estimate_i <= lane_total_i;
-            estimate_q <= lane_total_q;
-        end
+    always @(posedge gclk_stage[4]) begin
+        estimate_i <= lane_total_i;
+        estimate_q <= lane_total_q;
     end
 
     // Subtraction of the estimate
@@ -325,11 +348,9 @@ module conv_adc #(
     assign e16_i = taps_valid ? saturate_estimate(estimate_i) : 16'd0;
     assign e16_q = taps_valid ? saturate_estimate(estimate_q) : 16'd0;
 
-    always @(posedge clk) begin
-        if (slot_cycle == 4'd5) begin
-            residual_i <= saturate17({hp_i[15], hp_i} - {e16_i[15], e16_i});
-            residual_q <= saturate17({hp_q[15], hp_q} - {e16_q[15], e16_q});
-        end
+    always @(posedge gclk_stage[5]) begin
+        residual_i <= saturate17({hp_i[15], hp_i} - {e16_i[15], e16_i});
+        residual_q <= saturate17({hp_q[15], hp_q} - {e16_q[15], e16_q});
     end
 
     // Output gain
@@ -338,11 +359,9 @@ module conv_adc #(
     wire [15:0] y_i;
     wire [15:0] y_q;
 
-    always @(posedge clk) begin
-        if (slot_cycle == 4'd6) begin
-            product_i <= $signed(residual_i) * $signed({1'b0, gain});
-            product_q <= $signed(residual_q) * $signed({1'b0, gain});
-        end
+    always @(posedge gclk_stage[6]) begin
+        product_i <= $signed(residual_i) * $signed({1'b0, gain});
+        product_q <= $signed(residual_q) * $signed({1'b0, gain});
     end
 
     assign y_i = saturate_output(product_i);
@@ -361,11 +380,11 @@ module conv_adc #(
     reg  [15*24-1:0] history;
     wire [16*24-1:0] history_all;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk_stage[7] or negedge rst_n) begin
         if (!rst_n) begin
             dac_wdata <= 24'd0;
             history <= {15*24{1'b0}};
-        end else if (slot_cycle == 4'd7) begin
+        end else begin
             if (muted) begin
                 dac_wdata <= 24'd0;
             end else begin
@@ -385,17 +404,19 @@ module conv_adc #(
     assign base_select = delay[3:0] - 4'd2;
 
     // Hand the lanes d(n+1-D) from the second cycle of slot n, when entry n-1 is the newest
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk_stage[0] or negedge rst_n) begin
         if (!rst_n) begin
             base_word <= 24'd0;
+        end else begin
+            base_word <= history_all[base_select*24 +: 24];
+        end
+    end
+
+    always @(posedge gclk_start or negedge rst_n) begin
+        if (!rst_n) begin
             lag_word <= 24'd0;
         end else begin
-            if (slot_start) begin
-                base_word <= history_all[base_select*24 +: 24];
-            end
-            if (start_now) begin
-                lag_word <= base_word;
-            end
+            lag_word <= base_word;
         end
     end
 

@@ -3,6 +3,7 @@
 module conv_dac (
     input  wire        clk,
     input  wire        rst_fifo_n,
+    input  wire        scan_en,
     input  wire        dac_we,
     input  wire [3:0]  dac_widx,
     input  wire [23:0] dac_wdata,
@@ -65,6 +66,17 @@ module conv_dac (
     wire [8*24-1:0] fifo_words;
     wire [7:0]      fifo_stored;
 
+    // The entries load about once a slot, on a clock gate that passes only the edges that
+    // advance the write pointer; scan opens it
+    wire gclk_write;
+
+    cell_icg u_icg_write (
+        .CLK(clk),
+        .EN(advance),
+        .SE(scan_en),
+        .GCLK(gclk_write)
+    );
+
     genvar entry;
 
     generate
@@ -72,8 +84,8 @@ module conv_dac (
             reg [23:0] word;
             reg        stored;
 
-            always @(posedge clk) begin
-                if (advance && (write_count[2:0] == entry)) begin
+            always @(posedge gclk_write) begin
+                if (write_count[2:0] == entry) begin
                     word <= store ? dac_wdata : 24'd0;
                     stored <= store;
                 end

@@ -245,6 +245,7 @@ module petunia_core #(
         .clk(clk_core),
         .rst_n(rst_core_n),
         .rst_fifo_n(rst_fifo_core_n),
+        .scan_en(scan_en),
         .dc_shift(cfg_dc_shift),
         .delay(cfg_delay),
         .gain(gain),
@@ -267,6 +268,7 @@ module petunia_core #(
     conv_dac u_conv_dac (
         .clk(clk_core),
         .rst_fifo_n(rst_fifo_core_n),
+        .scan_en(scan_en),
         .dac_we(dac_we),
         .dac_widx(dac_widx),
         .dac_wdata(dac_wdata),
