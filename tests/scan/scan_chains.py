@@ -9,6 +9,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+AND_GATE = re.compile(r"^sg13g2_and2_\d+$")
 
 # Flops that a shift must not turn into a reset
 SYNCHRONIZER = re.compile(r"/u_stage[12]$")
@@ -70,8 +71,21 @@ class Netlist:
                 return name
         sys.exit(f"FAIL no pad on port {port}")
 
-    # Find the scan data pins and the chain's output pad that a net reaches through buffers and
-    # inverters, with the polarity at each
+    # Tell whether a net comes from the test mode pad through buffers alone, so that it stands
+    # at 1 while the chains shift
+    def from_test_mode(self, net):
+        while net in self.drivers:
+            driver, _ = self.drivers[net]
+            cell = self.cells[driver]
+            if cell.startswith("sg13g2_IOPadIn"):
+                return driver == self.test_mode_pad
+            if not PASS_THROUGH.match(cell):
+                return False
+            net = self.pins[driver]["A"]
+        return False
+
+    # Find the scan data pins and the chain's output pad that a net reaches through buffers,
+    # inverters and the output gates that test mode opens, with the polarity at each
     def scan_loads(self, net, out_pad, inverted, seen):
         if net in seen:
             return []
@@ -83,6 +97,8 @@ class Netlist:
                 found.append((name, inverted))
             elif name == out_pad and pin == "c2p":
                 found.append((name, inverted))
+            elif AND_GATE.match(cell) and pin == "A" and self.from_test_mode(self.pins[name].get("B")):
+                found += self.scan_loads(self.pins[name]["X"], out_pad, inverted, seen)
             elif PASS_THROUGH.match(cell) or INVERTER.match(cell):
                 out = self.pins[name].get("X") or self.pins[name].get("Y")
                 if out:
@@ -112,6 +128,7 @@ def main():
 
     print(f"Reading {arguments.netlist}")
     netlist = Netlist(arguments.netlist)
+    netlist.test_mode_pad = netlist.pad("test_mode")
     flops = sorted(name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell))
     chain_count = sum(1 for net in netlist.loads if re.match(r"^scan_in\[\d+\]$", net))
     print(f"{len(netlist.cells)} instances, {len(flops)} scan flops, {chain_count} scan inputs")
