@@ -152,6 +152,37 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 remove_io_rows
 
+# Draw each signal port's pin on its bond pad's Metal5, the top signal layer, in place of the
+# bond pad's top metal where the wire lands. Supply ports keep their pins on the top metal.
+set block [ord::get_db_block]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "Metal5"} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[llength $boxes] == 0} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin $metal5 {*}$box
+        }
+        $bpin setPlacementStatus $status
+        incr moved_pins
+    }
+}
+puts "Moved $moved_pins port pins onto the bond pads' Metal5"
+
 # Find the memories whose instance names match, in lane order
 proc memory {pattern} {
     set names {}
