@@ -231,14 +231,36 @@ proc scan_sink {net} {
     return ""
 }
 
-# Follow a net through repair buffers, inverters and delay cells to the given net, if it gets there
+# Tell whether a net comes from the test mode pad through buffers alone
+proc from_test_mode {net} {
+    set pad_net [[core_pin test_mode] getNet]
+    while {$net ne "NULL" && $net ne $pad_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    expr {$net eq $pad_net}
+}
+
+# Follow a net through repair buffers, inverters, delay cells and the output gate that test mode
+# opens to the given net, if it gets there
 proc buffered_end {net target} {
     if {$net eq "NULL" || $net eq $target} {
         return $net
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        set test_gate [expr {[string match sg13g2_and2_* $master] && [[$iterm getMTerm] getName] eq "A"
+                             && [from_test_mode [[$inst findITerm B] getNet]]}]
+        if {[$iterm isInputSignal] && ($test_gate || [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master])} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [buffered_end [$out getNet] $target] eq $target} {
                     return $target
