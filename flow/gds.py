@@ -49,14 +49,16 @@ def fill_cell(layout, name, layer, width, height):
     return cell
 
 
-def place_fill(top, region, cell, width, height, space):
-    """Fill a region with a grid of one fill shape, and return what stays unfilled."""
+def place_fill(top, region, cell, width, height, space, origin=(0.0, 0.0)):
+    """Fill a region with a grid of one fill shape from an origin, and return what stays
+    unfilled, held off the placed shapes by the spacing."""
     box = pya.Box(0, 0, int(width * 1000), int(height * 1000))
     step_x = pya.Vector(int((width + space) * 1000), 0)
     step_y = pya.Vector(0, int((height + space) * 1000))
     left = pya.Region()
-    top.fill_region(region, cell.cell_index(), box, step_x, step_y, pya.Point(0, 0), left,
-                    pya.Vector(int(space * 500), int(space * 500)), None)
+    top.fill_region(region, cell.cell_index(), box, step_x, step_y,
+                    pya.Point(int(origin[0] * 1000), int(origin[1] * 1000)), left,
+                    pya.Vector(int(space * 1000), int(space * 1000)), None)
     return left
 
 
@@ -79,16 +81,51 @@ def fill(input_file, output):
         if layout.cell(instance.cell_index).name != "sealring":
             outlines.insert(instance.bbox())
 
-    # Metal1 to Metal5: large squares first, then small ones in what stays
-    for layer, name, space in ((8, "Metal1", 1.5), (10, "Metal2", 1.5), (30, "Metal3", 2.0),
-                               (50, "Metal4", 2.0), (67, "Metal5", 2.0)):
+    # Metal1: large squares first, then small ones in what stays
+    blocked = shapes(layout, 8, 0).sized(420) + shapes(layout, 8, 23) + keep_out
+    large = fill_cell(layout, "Metal1_fill_large", 8, 3.5, 3.5)
+    small = fill_cell(layout, "Metal1_fill_small", 8, 1.0, 1.0)
+    left = place_fill(top, inside - blocked, large, 3.5, 3.5, 1.5)
+    place_fill(top, left, small, 1.0, 1.0, 1.5)
+    print("Filled Metal1")
+
+    # Metal2 to Metal5: the free area cut by a grid of 2 um squares, keeping each piece at least
+    # 1 um wide. Where the routes of the core leave only narrow gaps, parts of squares fill them,
+    # which whole squares could not. Over the rows, where the routes take much of each layer, the
+    # squares stand 0.6 um apart (59% of a free area); outside the rows they stand 1.2 um apart
+    # (39%), which keeps each layer's global density, fill and drawn metal together, well under
+    # its limit of 60%.
+    rows_area = pya.Region()
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if name.startswith("sg13g2_") and not re.match(r"sg13g2_(IOPad|Filler|Corner)", name):
+            rows_area.insert(instance.bbox())
+    rows_area = pya.Region(rows_area.bbox())
+    size = 2000
+    box = inside.bbox()
+
+    def grid(gap):
+        columns = pya.Region()
+        rows = pya.Region()
+        for x in range(box.left, box.right, size + gap):
+            columns.insert(pya.Box(x, box.bottom, x + size, box.top))
+        for y in range(box.bottom, box.top, size + gap):
+            rows.insert(pya.Box(box.left, y, box.right, y + size))
+        return columns, rows
+
+    dense = grid(600)
+    sparse = grid(1200)
+    for layer, name in ((10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
         blocked = shapes(layout, layer, 0).sized(420) + shapes(layout, layer, 23) + keep_out
-        region = inside - blocked
-        large = fill_cell(layout, f"{name}_fill_large", layer, 2.0 + space, 2.0 + space)
-        small = fill_cell(layout, f"{name}_fill_small", layer, 1.0, 1.0)
-        left = place_fill(top, region, large, 2.0 + space, 2.0 + space, space)
-        place_fill(top, left, small, 1.0, 1.0, space)
-        print(f"Filled {name}")
+        free = (inside - blocked).sized(-500).sized(500)
+
+        # A piece of either grid keeps the grids' gap from the other's, across the rows' edge
+        free_dense = free & rows_area
+        free_sparse = free - rows_area.sized(600)
+        pieces = ((free_dense & dense[0]) & dense[1]) + ((free_sparse & sparse[0]) & sparse[1])
+        pieces = pieces.sized(-500).sized(500)
+        top.shapes(layout.layer(layer, 22)).insert(pieces)
+        print(f"Filled {name}: {pieces.count()} pieces, {pieces.area() / 1e6:.0f} um2")
 
     # TopMetal1 and TopMetal2
     for layer, name in ((126, "TopMetal1"), (134, "TopMetal2")):
@@ -96,10 +133,17 @@ def fill(input_file, output):
         place_fill(top, inside - blocked, fill_cell(layout, f"{name}_fill", layer, 5.0, 10.0), 5.0, 10.0, 3.05)
         print(f"Filled {name}")
 
-    # Activ outside every cell, memory and pad, since their outlines hold wells and devices
+    # Activ outside every cell, memory and pad, since their outlines hold wells and devices. Each
+    # Activ square lies under a GatPoly square 0.2 um wider on every side (the fill's end cap is
+    # 0.18 um), which brings GatPoly over its global minimum of 15%. The GatPoly square keeps
+    # 1.1 um from the outlines, the fill's distance to a transistor.
     blocked = outlines.sized(1100) + shapes(layout, 1, 0).sized(420) + shapes(layout, 31, 0).sized(1000) + keep_out
-    place_fill(top, inside - blocked, fill_cell(layout, "Activ_fill", 1, 3.4, 3.4), 3.4, 3.4, 1.6)
-    print("Filled Activ")
+    blocked += shapes(layout, 5, 0).sized(800)
+    cell = layout.create_cell("Activ_GatPoly_fill")
+    cell.shapes(layout.layer(5, 22)).insert(pya.Box(0, 0, 3800, 3800))
+    cell.shapes(layout.layer(1, 22)).insert(pya.Box(200, 200, 3600, 3600))
+    place_fill(top, inside - blocked, cell, 3.8, 3.8, 1.2)
+    print("Filled Activ and GatPoly")
 
     # Stop on a fill layer that got no shape, which would stand as a second top cell
     unused = [cell.name for cell in layout.top_cells() if cell.name != top.name]
