@@ -117,7 +117,14 @@ def fill(input_file, output):
     sparse = grid(1200)
     for layer, name in ((10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
         blocked = shapes(layout, layer, 0).sized(420) + shapes(layout, layer, 23) + keep_out
-        free = (inside - blocked).sized(-500).sized(500)
+        free = inside - blocked
+
+        # Keep off every slanted edge, such as the seal ring's corners, by the edge's box and
+        # 1.5 um: a piece cut there would leave the 5 nm grid, and its corners could come
+        # nearer the drawn metal than the fill's 0.42 um
+        edges = free.edges()
+        slanted = edges - edges.with_angle(0, False) - edges.with_angle(90, False)
+        free = (free - slanted.extents(1500)).sized(-500).sized(500)
 
         # A piece of either grid keeps the grids' gap from the other's, across the rows' edge
         free_dense = free & rows_area
@@ -136,9 +143,18 @@ def fill(input_file, output):
     # Activ outside every cell, memory and pad, since their outlines hold wells and devices. Each
     # Activ square lies under a GatPoly square 0.2 um wider on every side (the fill's end cap is
     # 0.18 um), which brings GatPoly over its global minimum of 15%. The GatPoly square keeps
-    # 1.1 um from the outlines, the fill's distance to a transistor.
+    # 1.1 um from the outlines, the fill's distance to a transistor, and from the seal ring's
+    # Activ, GatPoly, Cont, pSD, nSD block and SalBlock (the cells' lie inside their outlines).
     blocked = outlines.sized(1100) + shapes(layout, 1, 0).sized(420) + shapes(layout, 31, 0).sized(1000) + keep_out
-    blocked += shapes(layout, 5, 0).sized(800)
+    seal_cells = [layout.cell(instance.cell_index).cell_index() for instance in top.each_inst()
+                  if layout.cell(instance.cell_index).name == "sealring"]
+    for layer, datatype in ((1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (28, 0)):
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            seal_shapes = top.begin_shapes_rec(index)
+            seal_shapes.unselect_all_cells()
+            seal_shapes.select_cells(seal_cells)
+            blocked += pya.Region(seal_shapes).sized(1100)
     cell = layout.create_cell("Activ_GatPoly_fill")
     cell.shapes(layout.layer(5, 22)).insert(pya.Box(0, 0, 3800, 3800))
     cell.shapes(layout.layer(1, 22)).insert(pya.Box(200, 200, 3600, 3600))
