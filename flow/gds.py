@@ -120,11 +120,16 @@ def fill(input_file, output):
         free = inside - blocked
 
         # Keep off every slanted edge, such as the seal ring's corners, by the edge's box and
-        # 1.5 um: a piece cut there would leave the 5 nm grid, and its corners could come
-        # nearer the drawn metal than the fill's 0.42 um
+        # 1.5 um, rounded out to the 5 nm grid: a piece cut there would leave the grid, and its
+        # corners could come nearer the drawn metal than the fill's 0.42 um
         edges = free.edges()
         slanted = edges - edges.with_angle(0, False) - edges.with_angle(90, False)
-        free = (free - slanted.extents(1500)).sized(-500).sized(500)
+        boxes = pya.Region()
+        for edge in slanted.each():
+            box = edge.bbox().enlarged(1500, 1500)
+            boxes.insert(pya.Box(box.left // 5 * 5, box.bottom // 5 * 5, -(-box.right // 5) * 5,
+                                 -(-box.top // 5) * 5))
+        free = (free - boxes).sized(-500).sized(500)
 
         # A piece of either grid keeps the grids' gap from the other's, across the rows' edge
         free_dense = free & rows_area
