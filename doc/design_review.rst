@@ -131,9 +131,11 @@ First review
      - ``workload`` passes and prints the window. The sign-off's ``power``
        and ``ir`` checks pass on it. ``make ir-em`` passes (0.48% on VDD and
        0.49% on VSS at 1.25 times the peak, 11% of the allowed current
-       density at worst). ``make idle-power`` fails at 17.2% against 15%,
-       listed as pending. One surviving mutant clocks the transform engine
-       in standby, which only the power checks can see.
+       density at worst). ``make idle-power`` failed at 17.2% against 15%
+       until the converter's slot pipeline and DAC FIFO words got clock
+       gates (commit 1f42b47); on the routed netlist it then passed at 9.1%.
+       One surviving mutant clocks the transform engine in standby, which
+       only the power checks can see.
    * - 7
      - Floorplan fit. Two macro columns (703 and 860 um) left 117 um at
        N_LANES = 3 for four halos, the cell strips and the signal gap,
@@ -173,9 +175,11 @@ First review
      - ``spi`` passes (every field, clamps, unknown addresses and snapshots
        at 10 MHz). The sign-off's early run passes its ``sdc``,
        ``constrained`` and ``exceptions`` checks on the placed layout. The
-       full run's ``slack`` passes in func and bist, and its ``sdc`` check
-       finds the pad ports' delays counted from the mean clock arrival
-       instead of the pin edge, listed as pending.
+       first full run's ``sdc`` check found the pad ports' delays counted
+       from the mean clock arrival instead of the pin edge; since commit
+       1d29084 they count from the clock pins, every mode is repaired in
+       the layout, and the second full run's ``slack`` and ``sdc`` checks
+       pass (SPI setup at MOSI +0.133 ns, the worst path of the chip).
    * - 10
      - Inverse transform overflow. Only the forward pass scaled, and a
        reflector with h(5) = 0.25 overflows the 16-bit words by the third

@@ -18,6 +18,14 @@ level, ``petunia``, which holds the pad ring and one ``petunia_core``. The
 pins, registers and the outcome of colliding requests are given in the guide
 to ports and registers. This document gives the design behind them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1f42b47, the last change that the first full
+pass called for (clock gates on the converter's slot pipeline, for the idle
+power bar). From there on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
+
 
 Units
 -----
@@ -950,7 +958,13 @@ Clock gating and standby
 
 Clock gating sits at the root of each unit's branch, with one gate per lane,
 one each for ``xform``, ``spec``, ``lgm`` and ``mbist``, and one per SRAM
-clock, 15 gates in all.
+clock, 15 gates in all. Inside the converter interface, which stays clocked,
+ten more gates pass one edge a slot: each stage of ``conv_adc``'s slot
+pipeline (sample and lag word, base word, DC removal and level detect, step,
+accumulator, estimate, residual, gain product, DAC word and bulk-delay
+history) runs on a gate enabled in the cycle in which it loads, and
+``conv_dac``'s FIFO entries on a gate enabled when its write pointer
+advances.
 This follows the clock gating of idle arithmetic units in the paper on the
 low-power DSP block of a three-phase integrated power meter IC (section 4,
 gate level techniques), where a latch-based gate stops the clock of each
@@ -968,9 +982,9 @@ a block in progress has ended and a loaded page has been swapped in. Then
 and standby begins. In standby only ``conv_adc``, ``conv_dac``, the level
 detect, ``seq``'s state and the SPI block are clocked. An unmute restores
 the enables one cycle ahead of the first slot after it. Standard-cell power
-in standby must be at most 15% of the cell power of the peak workload. The
-project's own idle-power script will measure that ratio, and it has not been
-written yet.
+in standby must be at most 15% of the cell power of the peak workload;
+``make idle-power`` measures the ratio on the routed netlist (see the README
+for its latest figure).
 
 
 Floorplan

@@ -47,3 +47,21 @@ squaring jobs once during the memory clear, and every divide recomputes them; th
 end flag set a slot early changes nothing unless slot 511 starts 18 or more cycles late, and
 its own readout then rewrites every word (read from the RTL, not simulated); ``en_xform`` held
 on only adds power, which the power and idle checks will see.
+
+Draw after the converter's clock gates
+--------------------------------------
+
+The sign-off's mutants check ran again in the second full sign-off at commit 6eebe92, after
+the converter's slot pipeline and DAC FIFO got clock gates (commit 1f42b47). It caught 27 of
+30 in the draw over all modules (four more proved equivalent) and 17 of 20 in the control draw
+(one more equivalent), both above the bars of 85% and 70%. The survivors:
+
+* ``bist_value`` without reset, and ``last_slot`` set a slot early, as above.
+* ``en_xform`` held on (control draw), as above.
+* New: the scan enable of the DAC FIFO's clock gate stuck at 1, so the gate passes every core
+  edge. Each edge between two advances of the write pointer then reloads the entry at the
+  pointer with zero and clears its stored mark. That entry is the next to be written, and the
+  DAC side reads only entries behind the synchronized write pointer, so nothing changes at the
+  pins; the mutant only adds power. The bench may not reach inside the design, so no bench
+  test can see it; it stays listed, like ``en_xform`` held on, as a weakness that only the
+  power and idle checks cover. These checks were not run on the mutant.
