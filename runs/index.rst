@@ -98,3 +98,23 @@ routing stage.
      - see record
      - 1,067,404 with clock tree, decap aside
      - ``first-signoff.rst``
+   * - Second full sign-off: pin-timed ports, all modes repaired, converter clock gates
+     - 6eebe92
+     - filled GDS, full sign-off
+     - +0.133
+     - 0
+     - +0.050 fast, every mode
+     - 26 edges, all with free tracks
+     - 0 router; sign-off drc: fill at the seal ring's corners
+     - 1,077,385 with clock tree, decap aside
+     - ``second-signoff.rst``
+   * - Rerun after the fill's repair
+     - 54d199f
+     - filled GDS, full sign-off
+     - +0.133
+     - 0
+     - +0.050 fast, every mode
+     - 26 edges, all with free tracks
+     - 0 router; sign-off drc and lvs pass (SIGNOFF PASS)
+     - 1,077,385 with clock tree, decap aside
+     - ``second-signoff.rst``

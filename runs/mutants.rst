@@ -57,11 +57,16 @@ the converter's slot pipeline and DAC FIFO got clock gates (commit 1f42b47). It 
 (one more equivalent), both above the bars of 85% and 70%. The survivors:
 
 * ``bist_value`` without reset, and ``last_slot`` set a slot early, as above.
-* ``en_xform`` held on (control draw), as above.
+* ``en_xform`` held on and ``multiply_load`` without reset (control draw), as above.
+* New: ``divide_waiting`` in the estimator without reset (control draw). At 1 after reset it
+  would start one divide pass as soon as the mean is free. Its effect at the pins has not
+  been traced and no test for it exists yet; it stays open.
 * New: the scan enable of the DAC FIFO's clock gate stuck at 1, so the gate passes every core
   edge. Each edge between two advances of the write pointer then reloads the entry at the
   pointer with zero and clears its stored mark. That entry is the next to be written, and the
   DAC side reads only entries behind the synchronized write pointer, so nothing changes at the
-  pins; the mutant only adds power. The bench may not reach inside the design, so no bench
+  pins (read from the RTL, not simulated); the mutant only adds power. The bench may not reach inside the design, so no bench
   test can see it; it stays listed, like ``en_xform`` held on, as a weakness that only the
   power and idle checks cover. These checks were not run on the mutant.
+
+The rerun at commit 54d199f drew the same mutants in both draws, with the same survivors.
