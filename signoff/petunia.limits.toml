@@ -115,3 +115,9 @@ max = 7.0
 [[goal]]
 figure = "bench_max_tap_update_cycles"
 max = 5400.0
+
+# outline at RTL freeze: a square core at 53% utilization of the frozen design's cells and
+# memories (3.20 mm2), framed by the pad ring, seal ring and core supply ring (6.40 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 6410000.0
