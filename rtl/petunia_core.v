@@ -55,7 +55,7 @@ module petunia_core #(
     wire [4:0] cfg_delay;
     wire [3:0] cfg_dc_shift;
     wire [2:0] cfg_avg_shift;
-    wire [15:0] cfg_floor;
+    wire [3:0] cfg_floor;
     wire [7:0] cfg_gain_target;
     wire [7:0] cfg_gain_min;
     wire [7:0] cfg_gain_step;
@@ -109,6 +109,7 @@ module petunia_core #(
     wire avg_done;
     wire div_start;
     wire div_done;
+    wire div_counted;
     wire load_start;
     wire load_done;
     wire xf_start;
@@ -470,6 +471,7 @@ module petunia_core #(
         .avg_done(avg_done),
         .div_done(div_done),
         .load_done(load_done),
+        .div_counted(div_counted),
         .corr_run(corr_run),
         .corr_first(corr_first),
         .corr_idx(corr_idx),
@@ -613,6 +615,7 @@ module petunia_core #(
         .avg_done(avg_done),
         .div_start(div_start),
         .div_done(div_done),
+        .div_counted(div_counted),
         .check_done(check_done),
         .load_start(load_start),
         .load_done(load_done),

@@ -21,6 +21,7 @@ module seq #(
     input wire avg_done,
     output reg div_start,
     input wire div_done,
+    input wire div_counted,
     input wire check_done,
     output reg load_start,
     input wire load_done,
@@ -74,6 +75,7 @@ module seq #(
     reg [7:0] slot_interval;
     reg [6:0] mute_slots;
     reg block_warm;
+    reg block_empty;
     wire warmup;
 
     reg [2:0] phase_next;
@@ -91,9 +93,9 @@ module seq #(
 
     assign block_ready = track_en && !muted && !bist_pending && !bist_req;
 
-    // Warm-up blocks average but neither check nor load
+    // Warm-up blocks, and blocks in which no bin counts, average but neither check nor load
     assign warmup = ({1'b0, avg_block} + 8'd1) < (8'd1 << avg_shift);
-    assign check_en = !block_warm;
+    assign check_en = !block_warm && !block_empty;
 
     // Decide when the running phase ends
     always @(*) begin
@@ -135,7 +137,7 @@ module seq #(
                 phase_next = PHASE_CAPTURE;
             end
         end else if (phase_end) begin
-            if (phase == PHASE_CLEAR || phase == PHASE_LOAD || block_abort || (phase == PHASE_DIV && block_warm)) begin
+            if (phase == PHASE_CLEAR || phase == PHASE_LOAD || block_abort || (phase == PHASE_DIV && !check_en)) begin
                 phase_next = PHASE_IDLE;
             end else begin
                 phase_next = phase + 3'd1;
@@ -197,6 +199,7 @@ module seq #(
             clear_addr <= 9'd0;
             avg_block <= 7'd0;
             block_warm <= 1'b1;
+            block_empty <= 1'b0;
         end else begin
             if (phase_next == PHASE_CLEAR) begin
                 clear_pending <= 1'b0;
@@ -223,6 +226,14 @@ module seq #(
                 block_warm <= 1'b1;
             end else if (phase == PHASE_AVG && entered) begin
                 block_warm <= warmup;
+            end
+
+            // Take the divide's bin count at its end. The monitor's check needs the last
+            // estimate and a 16-cycle product after that, so it always ends later.
+            if (phase == PHASE_AVG && entered) begin
+                block_empty <= 1'b0;
+            end else if (phase == PHASE_DIV && div_done) begin
+                block_empty <= !div_counted;
             end
         end
     end

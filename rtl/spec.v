@@ -8,7 +8,7 @@ module spec #(
     input wire slot_start,
     input wire [31:0] d_lag,
     input wire [2:0] avg_shift,
-    input wire [15:0] floor,
+    input wire [3:0] floor,
     input wire mem_clear,
     input wire [8:0] clear_addr,
     input wire cap_start,
@@ -20,6 +20,7 @@ module spec #(
     output reg avg_done,
     output reg div_done,
     output reg load_done,
+    output reg div_counted,
     output reg corr_run,
     output reg corr_first,
     output reg [3:0] corr_idx,
@@ -134,25 +135,6 @@ module spec #(
                 restoring_step = {1'b0, trial[31:0]};
             end else begin
                 restoring_step = {1'b1, difference[31:0]};
-            end
-        end
-    endfunction
-
-    // One restoring step of the mean, {quotient bit, remainder}. The remainder stays below
-    // the bin count, which is at most 512.
-    function [9:0] mean_step;
-        input [8:0] remainder;
-        input next_bit;
-        input [9:0] divisor;
-        reg [9:0] trial;
-        reg [10:0] difference;
-        begin
-            trial = {remainder, next_bit};
-            difference = {1'b0, trial} - {1'b0, divisor};
-            if (difference[10]) begin
-                mean_step = {1'b0, trial[8:0]};
-            end else begin
-                mean_step = {1'b1, difference[8:0]};
             end
         end
     endfunction
@@ -295,27 +277,22 @@ module spec #(
     // Bin sequencing for averaging and divide
 
     reg average_busy;
-    reg mean_busy;
-    reg divide_waiting;
     reg bin_reading;
     reg bin_odd;
     reg [8:0] bin;
     reg average_mode;
     reg [6:0] bin_pipe;
     reg [2:0] shift;
-    reg [15:0] floor_level;
+    reg [3:0] floor_level;
+    reg cross_read_request;
+    reg cross_write_request;
+    reg [8:0] cross_address;
+    reg auto_read_request;
+    reg auto_write_request;
+    reg [8:0] auto_address;
 
     wire bin_read = bin_reading & ~bin_odd;
-    wire divide_go = (div_start | divide_waiting) & ~mean_busy;
-
-    // Hold the divide until the mean is ready
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            divide_waiting <= 1'b0;
-        end else begin
-            divide_waiting <= (div_start | divide_waiting) & mean_busy;
-        end
-    end
+    wire window_read = bin_reading & bin_odd & ~average_mode;
 
     // Request one bin every two cycles
     always @(posedge clk or negedge rst_n) begin
@@ -323,7 +300,7 @@ module spec #(
             bin_reading <= 1'b0;
             bin_odd <= 1'b0;
             bin <= 9'd0;
-        end else if (avg_start | divide_go) begin
+        end else if (avg_start | div_start) begin
             bin_reading <= 1'b1;
             bin_odd <= 1'b0;
             bin <= 9'd0;
@@ -352,9 +329,9 @@ module spec #(
         if (!rst_n) begin
             average_mode <= 1'b0;
             shift <= 3'd0;
-            floor_level <= 16'd0;
+            floor_level <= 4'd0;
         end else begin
-            // The mean and the divide of a block use one floor, taken as the averaging starts.
+            // The level and the divide of a block use one floor, taken as the averaging starts.
             if (avg_start) begin
                 average_mode <= 1'b1;
                 shift <= block_shift(avg_block, avg_shift);
@@ -436,17 +413,88 @@ module spec #(
         end
     end
 
-    // Divide by the mean, I and Q through one restoring array on alternate cycles
+    // Sum of the new auto-spectrum
 
-    reg [31:0] mean;
+    reg term_valid;
+    reg term_edge;
+    reg [31:0] term;
+    reg [40:0] auto_sum;
+
+    // Take each new Sdd as it is written
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_valid <= 1'b0;
+        end else begin
+            term_valid <= auto_write_request;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (auto_write_request) begin
+            term <= auto_new;
+            term_edge <= (auto_address[8:4] == 5'd0) | (auto_address[8:4] == 5'd31);
+        end
+    end
+
+    // Sum over the pass, complete when avg_done rises
+    always @(posedge clk) begin
+        if (avg_start) begin
+            auto_sum <= 41'd0;
+        end else if (term_valid) begin
+            auto_sum <= auto_sum + {9'd0, term};
+        end
+    end
+
+    // Smoothed auto-spectrum and level
+
+    // The window sum of bin 0 takes bins 496 to 511 and 0 to 15 as the averaging writes them.
+    // In the divide it then slides one bin per bin, adding Sdd(k + 16) and taking off
+    // Sdd(k - 16), so it reads W(k) in the cycle that it adds Sdd(k + 16). Every W fits
+    // 37 bits, so the sum between the add and the subtract may wrap.
+    reg [36:0] window_sum;
+    reg [31:0] bin_mean;
+    reg [31:0] level;
+
+    wire [31:0] window_operand = average_mode ? term : as_rdata;
+    wire window_add = average_mode ? (term_valid & term_edge) : bin_pipe[2];
+    wire window_subtract = ~average_mode & bin_pipe[3];
+    wire [31:0] mean_all = auto_sum[40:9];
+
+    always @(posedge clk) begin
+        if (avg_start) begin
+            window_sum <= 37'd0;
+        end else if (window_add) begin
+            window_sum <= window_sum + {5'd0, window_operand};
+        end else if (window_subtract) begin
+            window_sum <= window_sum - {5'd0, window_operand};
+        end
+    end
+
+    // M(k) = W(k) >>> 5, held for the I and Q entries of the bin
+    always @(posedge clk) begin
+        if (~average_mode & bin_pipe[2]) begin
+            bin_mean <= window_sum[36:5];
+        end
+    end
+
+    // L = total >>> (9 + FLOOR), complete when avg_done rises
+    always @(posedge clk) begin
+        if (avg_done) begin
+            level <= mean_all >> floor_level;
+        end
+    end
+
+    // Divide by the smoothed auto-spectrum, I and Q through one restoring array on
+    // alternate cycles, each entry with its bin's divisor
+
     reg entry_marker;
     reg entry_negative;
     reg entry_zero;
     reg [31:0] entry_magnitude;
+    reg [31:0] entry_divisor;
 
     wire [31:0] dividend = bin_pipe[4] ? cross_read[31:0] : cross_read[63:32];
     wire [31:0] dividend_negated = -dividend;
-    wire mean_zero = mean == 32'd0;
 
     // Mark the I entry of each bin
     always @(posedge clk or negedge rst_n) begin
@@ -457,40 +505,55 @@ module spec #(
         end
     end
 
-    // Magnitude and floor test
+    // Magnitude and level test. M(k) > L also makes the divisor at least 1.
     always @(posedge clk) begin
         entry_negative <= dividend[31];
         entry_magnitude <= dividend[31] ? dividend_negated : dividend;
-        entry_zero <= ((auto_read[31:24] == 8'd0) & (auto_read[23:8] <= floor_level)) | mean_zero;
+        entry_zero <= bin_mean <= level;
+        entry_divisor <= bin_mean;
     end
 
-    // Step chains, stage 0 holds the overflow test and quotient bit 14. The mean holds still
-    // from its division to the next averaging pass, so every stage reads it directly.
+    // Note whether any bin of the divide counts
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            div_counted <= 1'b0;
+        end else if (div_start) begin
+            div_counted <= 1'b0;
+        end else if (entry_marker & ~entry_zero) begin
+            div_counted <= 1'b1;
+        end
+    end
+
+    // Step chains, stage 0 holds the overflow test and quotient bit 14
     reg [7:0] step_marker;
     wire [7*32-1:0] remainder_chain;
+    wire [7*32-1:0] divisor_chain;
     wire [8*15-1:0] numerator_chain;
     wire [7:0] negative_chain;
     wire [7:0] zero_chain;
     wire [7:0] overflow_chain;
 
-    // Overflow when |Sxd| * 8 >= mean * 32768
+    // Overflow when |Sxd| * 8 >= M(k) * 32768
     reg [31:0] start_remainder;
+    reg [31:0] start_divisor;
     reg [14:0] start_numerator;
     reg start_negative;
     reg start_zero;
     reg start_overflow;
 
-    wire [32:0] start_step = restoring_step({12'd0, entry_magnitude[31:12]}, entry_magnitude[11], mean);
+    wire [32:0] start_step = restoring_step({12'd0, entry_magnitude[31:12]}, entry_magnitude[11], entry_divisor);
 
     always @(posedge clk) begin
         start_remainder <= start_step[31:0];
+        start_divisor <= entry_divisor;
         start_numerator <= {entry_magnitude[10:0], 3'd0, start_step[32]};
         start_negative <= entry_negative;
         start_zero <= entry_zero;
-        start_overflow <= {12'd0, entry_magnitude[31:12]} >= mean;
+        start_overflow <= {12'd0, entry_magnitude[31:12]} >= entry_divisor;
     end
 
     assign remainder_chain[31:0] = start_remainder;
+    assign divisor_chain[31:0] = start_divisor;
     assign numerator_chain[14:0] = start_numerator;
     assign negative_chain[0] = start_negative;
     assign zero_chain[0] = start_zero;
@@ -506,9 +569,10 @@ module spec #(
             reg overflow;
 
             wire [31:0] remainder_in = remainder_chain[(stage-1)*32 +: 32];
+            wire [31:0] divisor_in = divisor_chain[(stage-1)*32 +: 32];
             wire [14:0] numerator_in = numerator_chain[(stage-1)*15 +: 15];
-            wire [32:0] first_step = restoring_step(remainder_in, numerator_in[14], mean);
-            wire [32:0] second_step = restoring_step(first_step[31:0], numerator_in[13], mean);
+            wire [32:0] first_step = restoring_step(remainder_in, numerator_in[14], divisor_in);
+            wire [32:0] second_step = restoring_step(first_step[31:0], numerator_in[13], divisor_in);
 
             always @(posedge clk) begin
                 numerator <= {numerator_in[12:0], first_step[32], second_step[32]};
@@ -524,12 +588,15 @@ module spec #(
 
             if (stage < 7) begin : carry
                 reg [31:0] remainder;
+                reg [31:0] divisor;
 
                 always @(posedge clk) begin
                     remainder <= second_step[31:0];
+                    divisor <= divisor_in;
                 end
 
                 assign remainder_chain[stage*32 +: 32] = remainder;
+                assign divisor_chain[stage*32 +: 32] = divisor;
             end
         end
     endgenerate
@@ -542,7 +609,7 @@ module spec #(
         end
     end
 
-    // Sign, saturation and floor
+    // Sign, saturation and uncounted bins
     reg [15:0] quotient_out;
     reg quotient_marker;
     reg quotient_second;
@@ -840,32 +907,32 @@ module spec #(
 
     // Spectrum memories
 
-    reg spectrum_read_request;
-    reg cross_write_request;
-    reg [8:0] cross_address;
-    reg auto_write_request;
-    reg [8:0] auto_address;
-
     wire cross_write = average_mode & bin_pipe[4];
     wire auto_write = average_mode & bin_pipe[6];
 
-    // Reads on even cycles, writes on odd cycles of a bin
+    // Reads on even cycles and writes on odd cycles of an averaged bin. The divide reads
+    // Sxd(k) and Sdd(k + 16) on the even cycle and Sdd(k - 16) on the odd one.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            spectrum_read_request <= 1'b0;
+            cross_read_request <= 1'b0;
             cross_write_request <= 1'b0;
             cross_address <= 9'd0;
+            auto_read_request <= 1'b0;
             auto_write_request <= 1'b0;
             auto_address <= 9'd0;
             cross_write_bin <= 9'd0;
             auto_write_bin <= 9'd0;
         end else begin
-            spectrum_read_request <= bin_read;
+            cross_read_request <= bin_read;
             cross_write_request <= cross_write;
+            auto_read_request <= bin_read | window_read;
             auto_write_request <= auto_write;
             if (bin_read) begin
                 cross_address <= bin;
-                auto_address <= bin;
+                auto_address <= average_mode ? bin : bin + 9'd16;
+            end
+            if (window_read) begin
+                auto_address <= bin - 9'd16;
             end
             if (cross_write) begin
                 cross_address <= cross_write_bin;
@@ -888,11 +955,11 @@ module spec #(
     end
 
     // Memory clear overrides the phase logic
-    assign xs_rd_en = spectrum_read_request & ~mem_clear;
+    assign xs_rd_en = cross_read_request & ~mem_clear;
     assign xs_wr_en = cross_write_request | mem_clear;
     assign xs_addr = mem_clear ? clear_addr : cross_address;
     assign xs_wdata = mem_clear ? 64'd0 : cross_new;
-    assign as_rd_en = spectrum_read_request & ~mem_clear;
+    assign as_rd_en = auto_read_request & ~mem_clear;
     assign as_wr_en = auto_write_request | mem_clear;
     assign as_addr = mem_clear ? clear_addr : auto_address;
     assign as_wdata = mem_clear ? 32'd0 : auto_new;
@@ -919,80 +986,6 @@ module spec #(
                 average_busy <= 1'b0;
             end else if (bin_quiet & average_mode) begin
                 average_busy <= 1'b0;
-            end
-        end
-    end
-
-    // Mean auto-spectrum
-
-    reg term_valid;
-    reg term_above;
-    reg [31:0] term;
-    reg [40:0] auto_sum;
-    reg [9:0] auto_count;
-    reg [3:0] mean_cycle;
-    reg [8:0] mean_remainder;
-
-    wire auto_above_floor = (auto_new[31:24] != 8'd0) | (auto_new[23:8] > floor_level);
-    wire mean_last = mean_cycle == 4'd15;
-    wire [9:0] mean_first = mean_step(mean_remainder, mean[31], auto_count);
-    wire [9:0] mean_second = mean_step(mean_first[8:0], mean[30], auto_count);
-
-    // Take each new Sdd above the floor as it is written
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            term_valid <= 1'b0;
-        end else begin
-            term_valid <= auto_write_request;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (auto_write_request) begin
-            term_above <= auto_above_floor;
-            term <= auto_above_floor ? auto_new : 32'd0;
-        end
-    end
-
-    // Sum and count over the pass, complete when avg_done rises
-    always @(posedge clk) begin
-        if (avg_start) begin
-            auto_sum <= 41'd0;
-            auto_count <= 10'd0;
-        end else if (term_valid) begin
-            auto_sum <= auto_sum + {9'd0, term};
-            auto_count <= auto_count + {9'd0, term_above};
-        end
-    end
-
-    // Divide the sum by the count, two quotient bits a cycle, while the sequencer moves to
-    // the divide phase. Every term is below 2^32, so the sum's top nine bits are already a
-    // remainder below the count and only 32 quotient bits remain.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            mean_busy <= 1'b0;
-            mean_cycle <= 4'd0;
-        end else if (avg_done) begin
-            mean_busy <= 1'b1;
-            mean_cycle <= 4'd0;
-        end else if (mean_busy) begin
-            mean_cycle <= mean_cycle + 4'd1;
-            if (mean_last) begin
-                mean_busy <= 1'b0;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (avg_done) begin
-            mean_remainder <= auto_sum[40:32];
-            mean <= auto_sum[31:0];
-        end else if (mean_busy) begin
-            mean_remainder <= mean_second[8:0];
-            if (mean_last & (auto_count == 10'd0)) begin
-                mean <= 32'd0;
-            end else begin
-                mean <= {mean[29:0], mean_first[9], mean_second[9]};
             end
         end
     end

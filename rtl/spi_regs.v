@@ -18,7 +18,7 @@ module spi_regs #(
     output reg [4:0] delay,
     output reg [3:0] dc_shift,
     output reg [2:0] avg_shift,
-    output reg [15:0] floor,
+    output reg [3:0] floor,
     output reg [7:0] gain_target,
     output reg [7:0] gain_min,
     output reg [7:0] gain_step,
@@ -99,7 +99,7 @@ module spi_regs #(
     reg [4:0] spi_delay;
     reg [3:0] spi_dc_shift;
     reg [2:0] spi_avg_shift;
-    reg [15:0] spi_floor;
+    reg [3:0] spi_floor;
     reg [7:0] spi_gain_target;
     reg [7:0] spi_gain_min;
     reg [7:0] spi_gain_step;
@@ -216,7 +216,7 @@ module spi_regs #(
             spi_delay <= 5'd6;
             spi_dc_shift <= 4'd10;
             spi_avg_shift <= 3'd4;
-            spi_floor <= 16'h0002;
+            spi_floor <= 4'd4;
             spi_gain_target <= 8'd32;
             spi_gain_min <= 8'd8;
             spi_gain_step <= 8'd4;
@@ -238,7 +238,7 @@ module spi_regs #(
                 ADDR_DELAY: spi_delay <= delay_clamped;
                 ADDR_DC_SHIFT: spi_dc_shift <= dc_shift_clamped;
                 ADDR_AVG_SHIFT: spi_avg_shift <= data_next[2:0];
-                ADDR_FLOOR: spi_floor <= data_next;
+                ADDR_FLOOR: spi_floor <= data_next[3:0];
                 ADDR_GAIN_TARGET: spi_gain_target <= data_next[7:0];
                 ADDR_GAIN_MIN: spi_gain_min <= data_next[7:0];
                 ADDR_GAIN_STEP: spi_gain_step <= data_next[7:0];
@@ -276,7 +276,7 @@ module spi_regs #(
             ADDR_DELAY: read_value = {11'd0, spi_delay};
             ADDR_DC_SHIFT: read_value = {12'd0, spi_dc_shift};
             ADDR_AVG_SHIFT: read_value = {13'd0, spi_avg_shift};
-            ADDR_FLOOR: read_value = spi_floor;
+            ADDR_FLOOR: read_value = {12'd0, spi_floor};
             ADDR_GAIN_TARGET: read_value = {8'd0, spi_gain_target};
             ADDR_GAIN_MIN: read_value = {8'd0, spi_gain_min};
             ADDR_GAIN_STEP: read_value = {8'd0, spi_gain_step};
@@ -323,7 +323,7 @@ module spi_regs #(
             delay <= 5'd6;
             dc_shift <= 4'd10;
             avg_shift <= 3'd4;
-            floor <= 16'h0002;
+            floor <= 4'd4;
             gain_target <= 8'd32;
             gain_min <= 8'd8;
             gain_step <= 8'd4;
@@ -337,7 +337,7 @@ module spi_regs #(
                 ADDR_DELAY: delay <= write_data[4:0];
                 ADDR_DC_SHIFT: dc_shift <= write_data[3:0];
                 ADDR_AVG_SHIFT: avg_shift <= write_data[2:0];
-                ADDR_FLOOR: floor <= write_data;
+                ADDR_FLOOR: floor <= write_data[3:0];
                 ADDR_GAIN_TARGET: gain_target <= write_data[7:0];
                 ADDR_GAIN_MIN: gain_min <= write_data[7:0];
                 ADDR_GAIN_STEP: gain_step <= write_data[7:0];
