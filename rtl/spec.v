@@ -102,25 +102,6 @@ module spec #(
         end
     endfunction
 
-    // Window product of one component, (h * w) >>> 15. No window value reaches 32768, so the
-    // product always fits 16 bits and needs no saturation.
-    function [15:0] window_product;
-        input [15:0] sample;
-        input fade;
-        input [3:0] fade_factor;
-        reg [31:0] full_product;
-        reg [18:0] fade_product;
-        begin
-            full_product = {sample[15], sample, 15'd0} - {{16{sample[15]}}, sample};
-            fade_product = $signed(sample) * $signed(fade_factor);
-            if (fade) begin
-                window_product = fade_product[18:3];
-            end else begin
-                window_product = full_product[30:15];
-            end
-        end
-    endfunction
-
     // One restoring division step, {quotient bit, remainder}
     function [32:0] restoring_step;
         input [31:0] remainder;
@@ -139,16 +120,16 @@ module spec #(
         end
     endfunction
 
-    // Magnitude of a component that is never -32768
-    function [14:0] component_magnitude;
+    // Magnitude of a component, 32768 for -32768
+    function [15:0] component_magnitude;
         input [15:0] value;
         reg [15:0] negated;
         begin
             negated = -value;
             if (value[15]) begin
-                component_magnitude = negated[14:0];
+                component_magnitude = negated;
             end else begin
-                component_magnitude = value[14:0];
+                component_magnitude = value;
             end
         end
     endfunction
@@ -675,7 +656,7 @@ module spec #(
         end
     end
 
-    // Window and load
+    // Tap load
 
     reg load_busy;
     reg load_reading;
@@ -687,29 +668,15 @@ module spec #(
     reg [7:0] tap_address;
     reg [31:0] tap_value;
     reg [5:0] tap_value_index;
-    reg [15:0] peak_candidate;
+    reg [16:0] peak_candidate;
     reg [5:0] peak_candidate_index;
     reg peak_valid;
-    reg [15:0] peak_magnitude;
+    reg [16:0] peak_magnitude;
     reg [5:0] peak_index;
 
     wire [8:0] load_position = bit_reverse({3'd0, load_index});
     wire [31:0] tap_sample = write_index[0] ? tx_read : rx_read;
-    wire fade = (write_lane == LAST_LANE) & (write_tap >= 4'd9);
-    reg [3:0] fade_factor;
-    wire [15:0] tap_i = window_product(tap_sample[31:16], fade, fade_factor);
-    wire [15:0] tap_q = window_product(tap_sample[15:0], fade, fade_factor);
     wire load_quiet = ~load_reading & (load_pipe == 5'd0) & ~peak_valid;
-
-    // Last four taps, w = 28672, 20480, 12288, 4096 as multiples of 4096
-    always @(*) begin
-        case (write_tap)
-            4'd9: fade_factor = 4'd7;
-            4'd10: fade_factor = 4'd5;
-            4'd11: fade_factor = 4'd3;
-            default: fade_factor = 4'd1;
-        endcase
-    end
 
     // Read h(k) at its bit-reversed position, one tap a cycle
     always @(posedge clk or negedge rst_n) begin
@@ -735,7 +702,7 @@ module spec #(
         end
     end
 
-    // Tap position of the sample in the window stage
+    // Tap position of the sample in the write stage
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_lane <= 2'd0;
@@ -756,7 +723,7 @@ module spec #(
         end
     end
 
-    // Window into the shadow page of the tap's lane
+    // Write into the shadow page of the tap's lane
     wire [N_LANES-1:0] lane_select;
 
     genvar lane_number;
@@ -780,7 +747,7 @@ module spec #(
 
     always @(posedge clk) begin
         if (load_pipe[3]) begin
-            tap_value <= {tap_i, tap_q};
+            tap_value <= tap_sample;
             tap_value_index <= write_index;
         end
     end
@@ -803,10 +770,10 @@ module spec #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            peak_magnitude <= 16'd0;
+            peak_magnitude <= 17'd0;
             peak_index <= 6'd0;
         end else if (load_start) begin
-            peak_magnitude <= 16'd0;
+            peak_magnitude <= 17'd0;
             peak_index <= 6'd0;
         end else if (peak_valid & (peak_candidate > peak_magnitude)) begin
             peak_magnitude <= peak_candidate;
@@ -830,7 +797,7 @@ module spec #(
                 load_busy <= 1'b0;
             end
             if (load_busy & load_quiet & ~load_start) begin
-                tap_peak[15:8] <= peak_magnitude[15] ? 8'hff : peak_magnitude[14:7];
+                tap_peak[15:8] <= (peak_magnitude[16:15] != 2'd0) ? 8'hff : peak_magnitude[14:7];
                 tap_peak[7:6] <= 2'b00;
                 tap_peak[5:0] <= peak_index;
             end
