@@ -93,8 +93,9 @@ module seq #(
 
     assign block_ready = track_en && !muted && !bist_pending && !bist_req;
 
-    // Warm-up blocks, and blocks in which no bin counts, average but neither check nor load
-    assign warmup = ({1'b0, avg_block} + 8'd1) < (8'd1 << avg_shift);
+    // Warm-up blocks, and blocks in which no bin counts, average but neither check nor load.
+    // Only blocks without valid taps warm up, so a later raise of AVG_SHIFT stops no load.
+    assign warmup = (({1'b0, avg_block} + 8'd1) < (8'd1 << avg_shift)) && !taps_valid;
     assign check_en = !block_warm && !block_empty;
 
     // Decide when the running phase ends
