@@ -64,6 +64,7 @@ module petunia_core #(
     wire [15:0] cfg_mute_th;
     wire cmd_unmute;
     wire cmd_bist;
+    wire delay_req;
     wire underrun_clear_tgl;
     wire irq_level;
 
@@ -602,6 +603,7 @@ module petunia_core #(
         .slot_start(slot_start),
         .track_en(cfg_track_en),
         .bist_req(cmd_bist),
+        .delay_req(delay_req),
         .muted(muted),
         .delay(cfg_delay),
         .avg_shift(cfg_avg_shift),
@@ -689,6 +691,7 @@ module petunia_core #(
         .mute_th(cfg_mute_th),
         .unmute(cmd_unmute),
         .bist_req(cmd_bist),
+        .delay_req(delay_req),
         .underrun_clear_tgl(underrun_clear_tgl),
         .irq_level(irq_level),
         .underrun_s(underrun_s),

@@ -8,6 +8,7 @@ module seq #(
     input wire slot_start,
     input wire track_en,
     input wire bist_req,
+    input wire delay_req,
     input wire muted,
     input wire [4:0] delay,
     input wire [2:0] avg_shift,
@@ -91,7 +92,7 @@ module seq #(
     assign flush_slots = {2'b00, delay} + TAPS + 7'd2;
     assign flush_slots_reached = mute_slots >= flush_slots;
 
-    assign block_ready = track_en && !muted && !bist_pending && !bist_req;
+    assign block_ready = track_en && !muted && !bist_pending && !bist_req && !delay_req;
 
     // Warm-up blocks, and blocks in which no bin counts, average but neither check nor load.
     // Only blocks without valid taps warm up, so a later raise of AVG_SHIFT stops no load.
@@ -112,9 +113,10 @@ module seq #(
         endcase
     end
 
-    // End the block after the running phase on a BIST request, or when muted before the divide
+    // End the block after the running phase on a BIST request or a DELAY write, or when muted
+    // before the divide
     always @(*) begin
-        block_abort = bist_pending || bist_req;
+        block_abort = bist_pending || bist_req || clear_pending || delay_req;
         if (phase == PHASE_CAPTURE || phase == PHASE_FWD || phase == PHASE_AVG) begin
             block_abort = block_abort || muted;
         end
@@ -148,7 +150,7 @@ module seq #(
 
     // Stand by once muted and the delay line holds zeros
     always @(*) begin
-        standby_next = muted && flush_slots_reached && !bist_pending && !bist_req && !clear_pending;
+        standby_next = muted && flush_slots_reached && !bist_pending && !bist_req && !clear_pending && !delay_req;
         standby_next = standby_next && !bist_next && phase_next == PHASE_IDLE;
 
         // Keep the lanes clocked until a loaded page has been swapped in
@@ -202,7 +204,11 @@ module seq #(
             block_warm <= 1'b1;
             block_empty <= 1'b0;
         end else begin
-            if (phase_next == PHASE_CLEAR) begin
+            // A DELAY write asks for a clear, also during one, and a clear takes the request
+            // as it starts
+            if (delay_req) begin
+                clear_pending <= 1'b1;
+            end else if (phase_next == PHASE_CLEAR && phase != PHASE_CLEAR) begin
                 clear_pending <= 1'b0;
             end
 
@@ -253,7 +259,7 @@ module seq #(
         end
     end
 
-    // BIST request, mute and tap validity
+    // BIST and clear requests, mute and tap validity
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_pending <= 1'b0;
@@ -267,10 +273,11 @@ module seq #(
                 bist_pending <= 1'b0;
             end
 
-            // Hold mute as a level through BIST and every clear, so that no unmute can take
-            force_mute <= bist_req || bist_pending || bist_next || phase_next == PHASE_CLEAR;
+            // Hold mute as a level through BIST and every clear, and from a DELAY write to its
+            // clear, so that no unmute can take
+            force_mute <= bist_req || bist_pending || bist_next || delay_req || clear_pending || phase_next == PHASE_CLEAR;
 
-            if (bist_req || bist_pending || bist_run) begin
+            if (bist_req || bist_pending || bist_run || delay_req || clear_pending) begin
                 swap_pending <= 1'b0;
             end else if (tap_swap) begin
                 swap_pending <= 1'b1;
@@ -278,7 +285,7 @@ module seq #(
                 swap_pending <= 1'b0;
             end
 
-            if (bist_req) begin
+            if (bist_req || delay_req) begin
                 taps_valid <= 1'b0;
             end else if (swap_pending && slot_start) begin
                 taps_valid <= 1'b1;

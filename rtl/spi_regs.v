@@ -27,6 +27,7 @@ module spi_regs #(
     output reg [15:0] mute_th,
     output reg unmute,
     output reg bist_req,
+    output reg delay_req,
     output reg underrun_clear_tgl,
     output reg irq_level,
     input wire underrun_s,
@@ -348,18 +349,21 @@ module spi_regs #(
         end
     end
 
-    // Commands, dropped while the core is in reset
+    // Commands and the clear request of a DELAY write, dropped while the core is in reset,
+    // which clears the memories anyway
     assign command_write = write_pulse && write_addr == ADDR_CMD[3:0] && rst_core_n;
 
     always @(posedge clk or negedge rst_cfg_n) begin
         if (!rst_cfg_n) begin
             unmute <= 1'b0;
             bist_req <= 1'b0;
+            delay_req <= 1'b0;
             underrun_clear_tgl <= 1'b0;
         end else begin
             // Unmute is ignored during BIST and the memory clear, and loses to bist_start
             unmute <= command_write && write_data[0] && !write_data[1] && !bist_busy && !clear_busy;
             bist_req <= command_write && write_data[1];
+            delay_req <= write_pulse && write_addr == ADDR_DELAY[3:0] && rst_core_n;
             if (command_write && write_data[2]) begin
                 underrun_clear_tgl <= ~underrun_clear_tgl;
             end
