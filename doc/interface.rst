@@ -365,7 +365,8 @@ Registers
      - ``DELAY``
      - RW
      - 6
-     - [4:0] bulk delay D in samples, 2 to 17
+     - [4:0] bulk delay D in samples, 2 to 17. A write mutes and clears the
+       memories (section Bulk delay change).
    * - 0x07
      - ``DC_SHIFT``
      - RW
@@ -379,8 +380,9 @@ Registers
    * - 0x09
      - ``FLOOR``
      - RW
-     - 0x0002
-     - [15:0] auto-spectrum floor
+     - 4
+     - [3:0] floor F of the divide. A bin counts when its smoothed
+       auto-spectrum lies above the all-bin mean shifted right by F.
    * - 0x0A
      - ``GAIN_TARGET``
      - RW
@@ -459,10 +461,10 @@ fraction bits, so 0x2000 is 0.25 and 0x6000 is 0.75. How the core uses
 in the design specification, section Arithmetic. Why the estimator's fields
 reset to these values is given there in section Reset settings.
 
-Only the listed bits of a register are written. A ``DELAY`` field value
-below 2 stores 2 and one above 17 stores 17, and a ``DC_SHIFT`` field value
-below 4 stores 4. Reads return the stored value, and the core uses the
-stored value.
+Only the listed bits of a register are written, so a ``FLOOR`` write of
+0xFFFF stores 15. A ``DELAY`` field value below 2 stores 2 and one above 17
+stores 17, and a ``DC_SHIFT`` field value below 4 stores 4. Reads return the
+stored value, and the core uses the stored value.
 
 
 Control and commands
@@ -492,8 +494,9 @@ Control and commands
        is unmuted from the next DAC FIFO write, and ``mute`` falls within
        three rising edges of ``adc_clk``. Ignored while not muted (the gain
        stays as it is), from ``bist_start`` until the memory clear after the
-       test has ended, during every memory clear, while the core is in
-       reset, and when the same write sets ``bist_start``.
+       test has ended, from a ``DELAY`` write until the memory clear after
+       it has ended, during every memory clear, while the core is in reset,
+       and when the same write sets ``bist_start``.
    * - ``CMD[1]``
      - ``bist_start``
      - mutes the transmitter, sets the gain to ``GAIN_MIN`` and clears
@@ -521,16 +524,17 @@ Status
      - Meaning
    * - 0
      - ``muted``
-     - the core's mute state. 1 after every core reset and ``bist_start``,
-       and after a check that mutes, until an accepted unmute. It stays 1
-       through the memory test and the memory clear. A ``conv_reset`` does
-       not change it, though the ``mute`` pin is 1 during that reset.
+     - the core's mute state. 1 after every core reset, ``bist_start`` and
+       ``DELAY`` write, and after a check that mutes, until an accepted
+       unmute. It stays 1 through the memory test and the memory clear. A
+       ``conv_reset`` does not change it, though the ``mute`` pin is 1
+       during that reset.
    * - 1
      - ``taps_valid``
      - 1 from the slot start at which the first loaded taps come into use
        after a memory clear. While 0 the estimate is zero and the output is
        the input after the high-pass and gain. Cleared by a core reset and
-       at once by ``bist_start``.
+       at once by ``bist_start`` and by a ``DELAY`` write.
    * - 2
      - ``tracking``
      - 1 while an estimation block is in progress (``phase`` 2 to 7),
@@ -556,7 +560,7 @@ Status
    * - 10:8
      - ``phase``
      - sequencer phase: 0 idle, 1 clear, 2 capture, 3 forward transform,
-       4 average, 5 divide and check, 6 inverse transform, 7 window and load.
+       4 average, 5 divide and check, 6 inverse transform, 7 tap load.
        The memory test shows as 0 with ``bist_busy`` at 1.
    * - 11
      - ``clear_busy``
@@ -616,24 +620,35 @@ The other snapshot registers hold the following.
 Tracking
 ~~~~~~~~
 
-Every memory clear (after ``rst_n``, a core reset and every memory test)
-starts the averaging memory afresh. Block b after the clear (b = 0, 1, 2 and
-so on, counting completed averaging phases up to 127) averages with the
-shift min(``AVG_SHIFT``, floor(log2(b + 1))). The blocks with b below
-2^AVG_SHIFT - 1 are warm-up blocks, 15 of them at the reset value 4. A
-warm-up block captures, transforms, averages and divides, and writes
-``PREV``, but its check changes neither the gain nor the mute and raises no
-interrupt, and it loads no taps. It ends after its divide phase. So after a
-memory clear ``BLOCKS`` and ``GAIN_CUR`` stand still and ``taps_valid`` stays
-0 for the first 2^AVG_SHIFT - 1 blocks, and the next block is the first that
-checks and loads. ``AVG_SHIFT`` at 0 gives no warm-up. An unmute does not
-clear the memories, so it starts no warm-up.
+Every memory clear (after ``rst_n``, a core reset, every memory test and
+every ``DELAY`` write) starts the averaging memory afresh, and
+``taps_valid`` is 0 after it. Block b after the clear (b = 0, 1, 2 and so
+on, counting completed averaging phases up to 127) averages with the shift
+min(``AVG_SHIFT``, floor(log2(b + 1))). While ``taps_valid`` is 0, the
+blocks with b below 2^AVG_SHIFT - 1 are warm-up blocks, 15 of them at the
+reset value 4. A warm-up block captures, transforms, averages and divides,
+and writes ``PREV``, but its check changes neither the gain nor the mute and
+raises no interrupt, and it loads no taps. It ends after its divide phase.
+So after a memory clear ``BLOCKS`` and ``GAIN_CUR`` stand still and
+``taps_valid`` stays 0 for the first 2^AVG_SHIFT - 1 blocks, and the next
+block is the first that checks and loads. ``AVG_SHIFT`` at 0 gives no
+warm-up. An unmute does not clear the memories, so it starts no warm-up.
+
+The divide uses a bin only when its auto-spectrum, smoothed over the 32 bins
+around it, lies above the mean auto-spectrum of all 512 bins shifted right
+by ``FLOOR``. Every other bin gives an estimate of zero. A block in which no
+bin counts is handled like a warm-up block. It writes its zero estimate to
+``PREV``, its check takes no decision, and it ends after its divide phase
+without a load, so ``BLOCKS``, ``GAIN_CUR`` and ``taps_valid`` stay as they
+are. An estimate of all zeros therefore never loads.
 
 ``AVG_SHIFT`` and ``FLOOR`` are taken in the first cycles of each averaging
-phase and hold for that block's averaging, warm-up decision, mean divisor
-and divide. A larger ``AVG_SHIFT`` puts the following blocks back into
-warm-up until the block count since the clear reaches 2^AVG_SHIFT - 1, and
-the taps in use stay.
+phase and hold for that block's averaging, warm-up decision, level and
+divide. Whether a block warms up is decided at the same time. Once
+``taps_valid`` is 1 every block checks and loads, so a larger ``AVG_SHIFT``
+written then only lets the averaging memory grow. Written while
+``taps_valid`` is still 0, it extends the warm-up until the block count since
+the clear reaches the new 2^AVG_SHIFT - 1.
 
 In a normal block the check compares the block's largest change of estimate,
 weighed with the square of the gain in use at the start of the divide
@@ -649,8 +664,8 @@ check that mutes also sets ``IRQ_STATUS.mute_event`` and sets the gain to
 ``GAIN_MIN``. The block's taps come into use about 2,400 core cycles after
 the check, passing or not.
 
-A normal block lasts about 16,000 core cycles (133 us) and a warm-up block
-about 13,600 (113 us). From an unmute after a memory clear, at the reset
+A normal block lasts about 15,900 core cycles (132 us) and a warm-up block
+about 13,500 (113 us). From an unmute after a memory clear, at the reset
 values, the first load comes after about 1.8 ms and the gain can reach 32
 after about 2.5 ms. Short testbench runs raise ``MARGIN`` or set
 ``GAIN_MIN`` equal to ``GAIN_TARGET``, and lower ``AVG_SHIFT``, as the cases
@@ -676,11 +691,13 @@ change within three rising edges of ``adc_clk``. ``IRQ_STATUS`` is reset by
    * - 0
      - ``check_fail``
      - the check of a normal block fails (its block maximum exceeds the
-       margin or the mute threshold). Never set by a warm-up block.
+       margin or the mute threshold). Never set by a warm-up block or a
+       block in which no bin counts.
    * - 1
      - ``mute_event``
-     - a check mutes the transmitter. A mute by reset or by ``bist_start``
-       does not set it, nor does a check that finds the transmitter muted.
+     - a check mutes the transmitter. A mute by reset, by ``bist_start`` or
+       by a ``DELAY`` write does not set it, nor does a check that finds the
+       transmitter muted.
    * - 2
      - ``underrun``
      - ``STATUS.underrun`` rises, as the core sees it, so only while
@@ -709,6 +726,7 @@ The mute state is decided in this order of priority:
      - Outcome
    * - 1
      - hold from ``bist_start`` until the memory clear after the test has
+       ended, from a ``DELAY`` write until the memory clear after it has
        ended, and through every memory clear
      - muted at the gain ``GAIN_MIN``. A check that ends meanwhile takes no
        decision and sets no ``mute_event``.
@@ -755,6 +773,31 @@ groups (``bist_busy`` at 1, about 10,260 core cycles), sets ``BIST_FAIL``,
 ``bist_done`` and ``IRQ_STATUS.bist_done``, and the memory clear follows.
 The transmitter stays muted until you unmute it after the clear, and the
 averaging starts afresh with warm-up blocks.
+
+
+Bulk delay change
+~~~~~~~~~~~~~~~~~
+
+Averages and taps estimated at one bulk delay do not fit another, so every
+write of ``DELAY``, also of the value that it holds, starts the estimation
+afresh. The new D is in use from the first slot that starts after the write
+reaches the core. Like ``bist_start``, the write mutes at once, sets the gain
+to ``GAIN_MIN``, clears ``taps_valid`` and makes every unmute ignored, but it
+raises no interrupt. The sequencer lets its current phase end and drops the
+block in progress, so no block that captured at two delays averages or
+loads. A capture waits for its slots, so with ``adc_clk`` stopped or
+``conv_reset`` set in a capture the clear waits too. The memory clear then
+runs (``phase`` 1, 518 core cycles). The transmitter stays muted until you
+unmute it after the clear, and the averaging starts afresh with warm-up
+blocks at the new delay.
+
+Write ``DELAY`` while the sequencer is idle (``phase`` 0, for example in
+standby or with ``track_en`` at 0 after the last block has ended), and the
+clear ends within 530 core cycles (4.4 us) of edge 24 of the write frame. Send the unmute no sooner than
+4.5 us after that edge, because an unmute in the next frame can still fall
+into the clear. While a block runs, the rest of its current phase comes
+first, at most a capture of about 6,800 core cycles. An unmute that came too
+early is ignored and leaves ``STATUS.muted`` at 1, so read it back.
 
 
 Resets
@@ -818,10 +861,11 @@ frame that follows the dummy byte is accepted. After ``core_reset`` the
 core's copies were never reset, so a write arriving in the first core cycle
 after the release is applied, and a ``bist_start`` arriving then is accepted
 (the test runs once the memory clear has ended, and a full clear follows
-it). An ``unmute`` in the first 518 core cycles after the release falls in
-the memory clear and is ignored. After ``conv_reset``, ``core_reset`` or
-``rst_n``, pairs sampled at the first four rising edges of ``adc_clk`` after
-the release may be dropped. Every pair from the fifth rising edge on is
+it). A ``DELAY`` write arriving then is applied and asks for its own clear,
+so a second full clear follows the first. An ``unmute`` in the first 518
+core cycles after the release falls in the memory clear and is ignored.
+After ``conv_reset``, ``core_reset`` or ``rst_n``, pairs sampled at the
+first four rising edges of ``adc_clk`` after the release may be dropped. Every pair from the fifth rising edge on is
 captured and leaves the DAC at the six-period latency, and until the first
 captured pair's output is due the DAC sends zero.
 
@@ -871,16 +915,35 @@ outcomes.
        the next.
    * - A write of ``DELAY`` and a slot
      - The new value is used from the first slot that starts after the
-       write reaches the core. Taps estimated with the old D stay in use
-       until the next load, so change ``DELAY`` with ``track_en`` at 0 or
-       while muted.
+       write reaches the core.
+   * - A write of ``DELAY`` while tracking
+     - The mute, the minimum gain and ``taps_valid`` at 0 take effect at
+       once. The block in progress is dropped when its current phase ends,
+       whatever the phase, and the memory clear follows. If the write finds
+       the load phase running, the load ends, ``BLOCKS`` counts it and
+       ``TAP_PEAK`` shows its peak, but ``taps_valid`` stays 0, so its taps
+       are never used, and the clear zeroes them.
+   * - A write of ``DELAY`` during a divide phase
+     - The check that ends before the phase ends takes no decision. If it
+       fails, ``IRQ_STATUS.check_fail`` is still set.
+   * - A write of ``DELAY`` during the memory clear
+     - Applied at once, and a full clear follows the one in progress.
+   * - A write of ``DELAY`` while a test runs or waits to start
+     - Applied at once. The clear after the test serves it, so one clear
+       follows the test.
+   * - ``bist_start`` after a write of ``DELAY``, before its clear has
+       started
+     - Accepted. The test runs when the current phase has ended, and one
+       clear follows it.
    * - A write of ``DC_SHIFT`` and a slot
      - The slot in progress or the next one takes the new value first
        (either).
    * - Two writes to one register
      - The later one wins, in the SPI register and in the core's copy.
    * - A write while ``core_reset`` is asserted
-     - Applied, and in use when the core leaves reset.
+     - Applied, and in use when the core leaves reset. A ``DELAY`` write
+       asks for no clear of its own, because the core clears its memories
+       as it leaves reset.
    * - A command while ``core_reset`` is asserted
      - Dropped. It is not held until the release.
    * - A tap load and the page swap
@@ -906,15 +969,17 @@ outcomes.
    * - ``bist_start`` and ``unmute`` in one write
      - The test starts and the unmute is ignored.
    * - ``unmute`` from ``bist_start`` to the end of the memory clear after
-       the test, or during any memory clear
+       the test, from a ``DELAY`` write to the end of the clear after it, or
+       during any memory clear
      - Ignored. It is not held until they end.
    * - ``unmute`` while not muted
      - Ignored. The gain stays as it is.
    * - ``unmute`` and a check that mutes, in the same core cycle
      - The transmitter is muted, and ``mute_event`` is set.
    * - ``track_en`` cleared during a block
-     - The block finishes, a normal block with its load and a warm-up block
-       after its divide. No new block starts.
+     - The block finishes, a normal block with its load, and a warm-up
+       block or one in which no bin counts after its divide. No new block
+       starts.
    * - ``core_reset`` during the memory test
      - The test stops, ``BIST_FAIL`` and ``bist_done`` read 0, and no
        ``bist_done`` interrupt is raised.
