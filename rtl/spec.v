@@ -435,6 +435,7 @@ module spec #(
     reg [36:0] window_sum;
     reg [31:0] bin_mean;
     reg [31:0] level;
+    reg [31:0] level_divisor;
 
     wire [31:0] window_operand = average_mode ? term : as_rdata;
     wire window_add = average_mode ? (term_valid & term_edge) : bin_pipe[2];
@@ -458,19 +459,22 @@ module spec #(
         end
     end
 
-    // L = total >>> (9 + FLOOR), complete when avg_done rises
+    // L = total >>> (9 + FLOOR), complete when avg_done rises, and max(L, 1)
+    wire [31:0] level_next = mean_all >> floor_level;
+
     always @(posedge clk) begin
         if (avg_done) begin
-            level <= mean_all >> floor_level;
+            level <= level_next;
+            level_divisor <= (level_next == 32'd0) ? 32'd1 : level_next;
         end
     end
 
-    // Divide by the smoothed auto-spectrum, I and Q through one restoring array on
-    // alternate cycles, each entry with its bin's divisor
+    // Divide by the smoothed auto-spectrum held at the level, I and Q through one restoring
+    // array on alternate cycles, each entry with its bin's divisor
 
     reg entry_marker;
     reg entry_negative;
-    reg entry_zero;
+    reg entry_counts;
     reg [31:0] entry_magnitude;
     reg [31:0] entry_divisor;
 
@@ -486,12 +490,14 @@ module spec #(
         end
     end
 
-    // Magnitude and level test. M(k) > L also makes the divisor at least 1.
+    // Magnitude, and the divisor max(M(k), L, 1). A bin counts where M(k) > L.
+    wire bin_counts = bin_mean > level;
+
     always @(posedge clk) begin
         entry_negative <= dividend[31];
         entry_magnitude <= dividend[31] ? dividend_negated : dividend;
-        entry_zero <= bin_mean <= level;
-        entry_divisor <= bin_mean;
+        entry_counts <= bin_counts;
+        entry_divisor <= bin_counts ? bin_mean : level_divisor;
     end
 
     // Note whether any bin of the divide counts
@@ -500,7 +506,7 @@ module spec #(
             div_counted <= 1'b0;
         end else if (div_start) begin
             div_counted <= 1'b0;
-        end else if (entry_marker & ~entry_zero) begin
+        end else if (entry_marker & entry_counts) begin
             div_counted <= 1'b1;
         end
     end
@@ -511,15 +517,13 @@ module spec #(
     wire [7*32-1:0] divisor_chain;
     wire [8*15-1:0] numerator_chain;
     wire [7:0] negative_chain;
-    wire [7:0] zero_chain;
     wire [7:0] overflow_chain;
 
-    // Overflow when |Sxd| * 8 >= M(k) * 32768
+    // Overflow when |Sxd| * 8 >= divisor * 32768
     reg [31:0] start_remainder;
     reg [31:0] start_divisor;
     reg [14:0] start_numerator;
     reg start_negative;
-    reg start_zero;
     reg start_overflow;
 
     wire [32:0] start_step = restoring_step({12'd0, entry_magnitude[31:12]}, entry_magnitude[11], entry_divisor);
@@ -529,7 +533,6 @@ module spec #(
         start_divisor <= entry_divisor;
         start_numerator <= {entry_magnitude[10:0], 3'd0, start_step[32]};
         start_negative <= entry_negative;
-        start_zero <= entry_zero;
         start_overflow <= {12'd0, entry_magnitude[31:12]} >= entry_divisor;
     end
 
@@ -537,7 +540,6 @@ module spec #(
     assign divisor_chain[31:0] = start_divisor;
     assign numerator_chain[14:0] = start_numerator;
     assign negative_chain[0] = start_negative;
-    assign zero_chain[0] = start_zero;
     assign overflow_chain[0] = start_overflow;
 
     // Two quotient bits per stage, the last stage keeps only the quotient
@@ -546,7 +548,6 @@ module spec #(
         for (stage = 1; stage < 8; stage = stage + 1) begin : division
             reg [14:0] numerator;
             reg negative;
-            reg zero;
             reg overflow;
 
             wire [31:0] remainder_in = remainder_chain[(stage-1)*32 +: 32];
@@ -558,13 +559,11 @@ module spec #(
             always @(posedge clk) begin
                 numerator <= {numerator_in[12:0], first_step[32], second_step[32]};
                 negative <= negative_chain[stage-1];
-                zero <= zero_chain[stage-1];
                 overflow <= overflow_chain[stage-1];
             end
 
             assign numerator_chain[stage*15 +: 15] = numerator;
             assign negative_chain[stage] = negative;
-            assign zero_chain[stage] = zero;
             assign overflow_chain[stage] = overflow;
 
             if (stage < 7) begin : carry
@@ -590,7 +589,7 @@ module spec #(
         end
     end
 
-    // Sign, saturation and uncounted bins
+    // Sign and saturation
     reg [15:0] quotient_out;
     reg quotient_marker;
     reg quotient_second;
@@ -600,9 +599,7 @@ module spec #(
     wire [15:0] quotient_negated = -quotient;
 
     always @(posedge clk) begin
-        if (zero_chain[7]) begin
-            quotient_out <= 16'd0;
-        end else if (overflow_chain[7]) begin
+        if (overflow_chain[7]) begin
             quotient_out <= negative_chain[7] ? 16'h8000 : 16'h7fff;
         end else begin
             quotient_out <= negative_chain[7] ? quotient_negated : quotient;

@@ -217,7 +217,7 @@ module spi_regs #(
             spi_delay <= 5'd6;
             spi_dc_shift <= 4'd10;
             spi_avg_shift <= 3'd4;
-            spi_floor <= 4'd4;
+            spi_floor <= 4'd0;
             spi_gain_target <= 8'd32;
             spi_gain_min <= 8'd8;
             spi_gain_step <= 8'd4;
@@ -324,7 +324,7 @@ module spi_regs #(
             delay <= 5'd6;
             dc_shift <= 4'd10;
             avg_shift <= 3'd4;
-            floor <= 4'd4;
+            floor <= 4'd0;
             gain_target <= 8'd32;
             gain_min <= 8'd8;
             gain_step <= 8'd4;
