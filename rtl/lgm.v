@@ -9,6 +9,7 @@ module lgm (
     input wire [31:0] h_data,
     input wire div_start,
     input wire check_en,
+    input wire power_fail,
     input wire mem_clear,
     input wire [8:0] clear_addr,
     output wire pv_rd_en,
@@ -244,7 +245,7 @@ module lgm (
             mute_level <= 1'b0;
         end else if (multiply_finish & (job == JOB_CHECK)) begin
             check_toggle <= ~check_toggle;
-            fail_level <= product > {7'd0, margin_square, 10'd0};
+            fail_level <= (product > {7'd0, margin_square, 10'd0}) | power_fail;
             mute_level <= product > {7'd0, mute_square, 10'd0};
         end
     end

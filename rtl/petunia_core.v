@@ -111,6 +111,7 @@ module petunia_core #(
     wire div_start;
     wire div_done;
     wire div_counted;
+    wire power_fail;
     wire load_start;
     wire load_done;
     wire xf_start;
@@ -473,6 +474,7 @@ module petunia_core #(
         .div_done(div_done),
         .load_done(load_done),
         .div_counted(div_counted),
+        .power_fail(power_fail),
         .corr_run(corr_run),
         .corr_first(corr_first),
         .corr_idx(corr_idx),
@@ -554,6 +556,7 @@ module petunia_core #(
         .h_data(h_data),
         .div_start(div_start),
         .check_en(check_en),
+        .power_fail(power_fail),
         .mem_clear(mem_clear),
         .clear_addr(clear_addr),
         .pv_rd_en(pv_rd_en),

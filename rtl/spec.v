@@ -21,6 +21,7 @@ module spec #(
     output reg div_done,
     output reg load_done,
     output reg div_counted,
+    output reg power_fail,
     output reg corr_run,
     output reg corr_first,
     output reg [3:0] corr_idx,
@@ -423,6 +424,37 @@ module spec #(
             auto_sum <= 41'd0;
         end else if (term_valid) begin
             auto_sum <= auto_sum + {9'd0, term};
+        end
+    end
+
+    // Output power of the block against the previous block's
+
+    reg [40:0] power_sum;
+    reg [40:0] power_prev;
+
+    wire [30:0] power_term = bin_pipe[4] ? square_i : square_q;
+
+    // Sum the block's own Pdd, one square a cycle
+    always @(posedge clk) begin
+        if (avg_start) begin
+            power_sum <= 41'd0;
+        end else if (average_mode & (bin_pipe[4] | bin_pipe[5])) begin
+            power_sum <= power_sum + {10'd0, power_term};
+        end
+    end
+
+    // Compare with four times the previous power as the pass ends, then keep this power.
+    // Every memory clear zeroes the previous power.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_prev <= 41'd0;
+            power_fail <= 1'b0;
+        end else if (mem_clear) begin
+            power_prev <= 41'd0;
+            power_fail <= 1'b0;
+        end else if (avg_done) begin
+            power_prev <= power_sum;
+            power_fail <= (power_prev != 41'd0) & ({2'd0, power_sum} > {power_prev, 2'd0});
         end
     end
 
