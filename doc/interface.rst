@@ -380,9 +380,9 @@ Registers
    * - 0x09
      - ``FLOOR``
      - RW
-     - 4
-     - [3:0] floor F of the divide. A bin counts when its smoothed
-       auto-spectrum lies above the all-bin mean shifted right by F.
+     - 0
+     - [3:0] floor F of the divide, the all-bin mean of the auto-spectrum
+       shifted right by F
    * - 0x0A
      - ``GAIN_TARGET``
      - RW
@@ -634,34 +634,37 @@ So after a memory clear ``BLOCKS`` and ``GAIN_CUR`` stand still and
 block is the first that checks and loads. ``AVG_SHIFT`` at 0 gives no
 warm-up. An unmute does not clear the memories, so it starts no warm-up.
 
-The divide uses a bin only when its auto-spectrum, smoothed over the 32 bins
-around it, lies above the mean auto-spectrum of all 512 bins shifted right
-by ``FLOOR``. Every other bin gives an estimate of zero. A block in which no
-bin counts is handled like a warm-up block. It writes its zero estimate to
-``PREV``, its check takes no decision, and it ends after its divide phase
-without a load, so ``BLOCKS``, ``GAIN_CUR`` and ``taps_valid`` stay as they
-are. An estimate of all zeros therefore never loads.
+The divide smooths each bin's auto-spectrum over the 32 bins around it and
+divides by that, or by the level where the level is larger. The level is
+the mean auto-spectrum of all 512 bins shifted right by ``FLOOR``. A bin
+counts when its smoothed auto-spectrum lies above the level. A block in which no bin counts is handled like a
+warm-up block. It writes its estimate to ``PREV``, its check takes no
+decision, and it ends after its divide phase without a load, so ``BLOCKS``,
+``GAIN_CUR`` and ``taps_valid`` stay as they are.
 
 ``AVG_SHIFT`` and ``FLOOR`` are taken in the first cycles of each averaging
 phase and hold for that block's averaging, warm-up decision, level and
-divide. Whether a block warms up is decided at the same time. Once
-``taps_valid`` is 1 every block checks and loads, so a larger ``AVG_SHIFT``
-written then only lets the averaging memory grow. Written while
-``taps_valid`` is still 0, it extends the warm-up until the block count since
-the clear reaches the new 2^AVG_SHIFT - 1.
+divide. Once ``taps_valid`` is 1 every block checks and loads, so a larger
+``AVG_SHIFT`` written then only lets the averaging memory grow. Written
+while ``taps_valid`` is still 0, it extends the warm-up until the block
+count since the clear reaches the new 2^AVG_SHIFT - 1.
 
 In a normal block the check compares the block's largest change of estimate,
 weighed with the square of the gain in use at the start of the divide
 phase, against ``MARGIN`` and ``MUTE_TH``, which the monitor takes in the
-first 40 core cycles of that phase. The check ends about 1,070 core cycles
-after the phase starts, and the gain steps then, with the values of
+first 40 core cycles of that phase. The check also fails when the block's
+output power exceeds four times that of the block averaged before it. The
+previous power is zero after every memory clear, and a zero previous power
+never fails the check. Every block whose averaging pass runs, a warm-up
+block too, passes its power on to the next. The check ends about 1,070 core
+cycles after the phase starts, and the gain steps then, with the values of
 ``GAIN_STEP``, ``GAIN_BACKOFF``, ``GAIN_MIN`` and ``GAIN_TARGET`` at that
 moment. A passing check sets the gain to min(G + ``GAIN_STEP``,
 ``GAIN_TARGET``), also where that lowers it. A failing check sets
-``IRQ_STATUS.check_fail`` and lowers the gain by ``GAIN_BACKOFF``, or mutes
-where that would fall below ``GAIN_MIN``. A check above ``MUTE_TH`` mutes. A
-check that mutes also sets ``IRQ_STATUS.mute_event`` and sets the gain to
-``GAIN_MIN``. The block's taps come into use about 2,400 core cycles after
+``IRQ_STATUS.check_fail`` and lowers the gain by ``GAIN_BACKOFF`` once,
+whichever of its two tests failed, or mutes where that would fall below
+``GAIN_MIN``. A check above ``MUTE_TH`` mutes. A check that mutes also sets
+``IRQ_STATUS.mute_event`` and sets the gain to ``GAIN_MIN``. The block's taps come into use about 2,400 core cycles after
 the check, passing or not.
 
 A normal block lasts about 15,900 core cycles (132 us) and a warm-up block
@@ -691,8 +694,9 @@ change within three rising edges of ``adc_clk``. ``IRQ_STATUS`` is reset by
    * - 0
      - ``check_fail``
      - the check of a normal block fails (its block maximum exceeds the
-       margin or the mute threshold). Never set by a warm-up block or a
-       block in which no bin counts.
+       margin or the mute threshold, or its output power four times the
+       previous block's). Never set by a warm-up block or a block in which
+       no bin counts.
    * - 1
      - ``mute_event``
      - a check mutes the transmitter. A mute by reset, by ``bist_start`` or
