@@ -28,14 +28,20 @@ set core_height [microns [$core dy]]
 set die [$block getDieArea]
 
 # Flow settings against the floorplan and scan targets
-result "settings" [expr {$core_utilization == 0.53 && $memory_halo >= 10.0 && $scan_chains == 4}] \
-    "utilization $core_utilization, memory halo $memory_halo um, $scan_chains scan chains"
+result "settings" [expr {$memory_halo >= 10.0 && $scan_chains == 4}] \
+    "memory halo $memory_halo um, $scan_chains scan chains"
+
+# Frozen outline: core and die as at the RTL freeze, die area within the specification's goal
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+result "outline" [expr {abs($core_width - 1788.48) < 0.01 && abs($core_height - 1791.72) < 0.01 && $die_area <= 6410000.0}] \
+    [format "core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2)" $core_width $core_height \
+        [microns [$die dx]] [microns [$die dy]] $die_area]
 
 # Square core, within one row
 result "square core" [expr {abs($core_width - $core_height) <= 3.78}] \
     [format "%.2f x %.2f um" $core_width $core_height]
 
-# Utilization of cells and memories over the core, 53% at the first placement and what repair adds
+# Utilization of cells and memories over the frozen core, 53% at the freeze and what later changes add
 set cell_area 0.0
 set macro_area 0.0
 set macros {}

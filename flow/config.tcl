@@ -1,7 +1,8 @@
 # Flow settings
 
-# Floorplan
-set core_utilization 0.53
+# Floorplan: the outline frozen with the RTL, a square core sized at 53% utilization
+set core_width 1788.48
+set core_height 1791.72
 set memory_halo 10.0
 
 # Placement and routing

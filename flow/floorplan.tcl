@@ -26,13 +26,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a square core for the utilization of cells and memories, on the site grid
+# Report the utilization of the frozen core, on the site grid
 set site_width 0.48
 set row_height 3.78
-set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-puts [format "Cells %.0f um2, memories %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Cells %.0f um2, memories %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $utilization]
 
 # Frame the core: seal ring 70, bond pad 70 and pad 180 make the pads' inner edge 320 um in from
 # the die edge, and the supply ring with its channel to the pads takes 50 um more
