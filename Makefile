@@ -217,10 +217,11 @@ ci:
 
 # Own checks outside the sign-off command: scan shift through every chain and memory BIST on the
 # last netlist of the flow, the pad order of the placed layout against the pin table (after the
-# floorplan check, which holds pad sides and utilization), and a four-state run of the RTL in
-# which no output is unknown after reset
+# floorplan check, which holds pad sides and utilization) and against the committed pad table, and a
+# four-state run of the RTL in which no output is unknown after reset
 FINAL_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 NETLIST_MODELS := tests/netlist/bondpad_70x70.v
+PAD_TABLE := doc/pad_table.rst
 
 .PHONY: scan-shift-sim bist-netlist-sim xcheck pad-order
 
@@ -235,9 +236,20 @@ bist-netlist-sim: $(FINAL_NETLIST)
 xcheck:
 	$(call run_check_simulation,$(BUILD)/xcheck,xcheck_tb,$(RTL_FILES),tests/xcheck/xcheck_tb.sv,+seed=1,XCHECK PASS)
 
+pad-order: export PAD_TABLE_DB = $(PLACE_DIR)/4_place.odb
+pad-order: export PAD_TABLE_FILE = $(PLACE_DIR)/pad_table.rst
+pad-order: export PAD_TABLE_REFERENCE = $(PAD_TABLE)
 pad-order: check-floorplan
 	@grep -E "^(PASS|FAIL) (utilization|pad sides)" $(PLACE_DIR)/check_floorplan.log
 	$(call run_layout_check,tests/pads/pad_order.tcl,$(PLACE_DIR)/pad_order.log)
+	$(call run_layout_check,tests/pads/pad_table.tcl,$(PLACE_DIR)/pad_table.log)
+
+# Pad table of the placed layout for the integration notes, which make pad-order holds the layout to
+.PHONY: pad-table
+pad-table: export PAD_TABLE_DB = $(PLACE_DIR)/4_place.odb
+pad-table: export PAD_TABLE_FILE = $(PAD_TABLE)
+pad-table: $(PLACE_DIR)/4_place.odb
+	$(call run_layout_check,tests/pads/pad_table.tcl,$(PLACE_DIR)/pad_table.log)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
