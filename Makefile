@@ -309,6 +309,17 @@ idle-power: $(POWER_OUT)/peak/peak.saif $(POWER_OUT)/idle/idle.saif $(POWER_LAYO
 	$(PYTHON) tests/power/idle_ratio.py $(POWER_OUT)/peak/cells.txt $(POWER_OUT)/idle/cells.txt \
 	  $(POWER_OUT)/idle_power.rpt --limit-pct $(IDLE_LIMIT_PCT)
 
+# Figures for the power record from the outputs of make ir-em: the currents of the supply pads and
+# of the TopMetal vias beside them, a picture of each rail's drop, and the capacitance of the decap
+# cells from the kit's transistor models
+.PHONY: power-figures
+power-figures: $(POWER_OUT)/ir_em.rpt
+	$(PYTHON) tests/power/pad_currents.py $(POWER_OUT)/ir_em $(TECH_LEF) $(POWER_OUT)/pad_currents.rpt \
+	  --density-share $(DENSITY_SHARE)
+	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/ir_em runs/ir_drop
+	$(PYTHON) tests/power/decaps.py $(POWER_LAYOUT)/$(DESIGN).def $(POWER_OUT)/decaps.rpt --pdk-root $(PDK_ROOT) \
+	  --supply-v $(SUPPLY_V)
+
 # Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
 .PHONY: signoff
 signoff: gds route
