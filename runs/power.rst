@@ -1,0 +1,278 @@
+Power, IR drop and current density
+==================================
+
+This record gives the chip's power in its peak workload and in muted standby, the static drop
+of the core supplies and the current density of their grid at 1.25 times the peak, and the
+current of each core supply pad. Every figure comes from the routed layout that the second full
+sign-off judged (``runs/second-signoff.rst``, routed at commit 6eebe92, signed off at commit
+54d199f), at the typical corner (1.20 V, 25 C) with the extracted wires. The runs were
+``make ir-em idle-power`` on that layout's routed netlist and ``make power-figures`` on their
+outputs. Where a figure comes from another run, its row names it.
+
+Workloads
+---------
+
+The peak workload is the testbench run ``workload`` (``+test=workload +seed=1``) on the
+routed netlist, with ``clk`` at 8.333 ns. After a reset and an unmute it sets three coupling
+paths (taps 2, 9 and 24), feeds Gaussian noise of 363 LSB rms (-15 dBFS) on both ADC words
+and tracks at unity gain with both lanes cancelling every sample. The power window is the
+second block's forward transform, averaging and divide, in which every memory is accessed:
+from 574,759 to 625,670 ns of the run, 50,908 ns of activity. The run first goes through the
+RTL to find the window, then through the netlist, whose printed lines must equal the RTL
+run's up to the window's end.
+
+The muted-standby workload is ``tests/power/idle_tb.sv`` on the same netlist. It resets the
+chip, sends the dummy byte, waits for the memory clear, sets ``AVG_SHIFT`` to 0 and ``MUTE_TH``
+to 0, unmutes and turns tracking on, so the first block's check mutes the chip. Standby
+follows at 158.8 us. The window runs from 200,000 to 250,000 ns with random full-scale ADC
+words at every edge of ``adc_clk``, the forwarded ``dac_clk`` running and no SPI frame, and
+``mute``, ``irq`` and ``spi_miso`` must hold still in it.
+
+Power at the typical corner
+---------------------------
+
+The groups are those of ``report_power``. The clock group is the clock tree (1,567 buffers
+counted on the clock nets), the root clock gates and the test clock muxes, whose outputs are
+clock nets. Each flop's own clock-pin power counts as sequential.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Peak window (mW)
+     - Standby window (mW)
+     - Source
+   * - Sequential cells
+     - 18.277
+     - 1.236
+     - ``make idle-power``
+   * - Combinational cells
+     - 10.860
+     - 0.358
+     - ``make idle-power``
+   * - Clock tree
+     - 12.803
+     - 2.236
+     - ``make idle-power``
+   * - Standard cells, all
+     - 41.940
+     - 3.830
+     - ``make idle-power``
+   * - SRAMs (estimate)
+     - 14.055
+     - 0.005
+     - ``make idle-power``
+   * - Pads
+     - 5.761
+     - 0.838
+     - ``make idle-power``
+   * - Total
+     - 61.756
+     - 4.672
+     - ``make idle-power``
+
+Standard-cell power in standby is 9.1% of the peak's (3.830 of 41.940 mW), against the
+specification's limit of 15%. The clock tree takes 58% of the standby cell power, because
+the converter interface, the sequencer's state and the SPI block stay clocked and the root
+gates stop only the other branches. The pads' standby power is mostly ``dac_clk`` driving its
+5 pF at 3.3 V.
+
+The sign-off's own ``power`` check gives 62.13 mW for the whole ``workload`` run (1,092,561
+ns, 67,879 nJ, mode func, typical corner), which includes its reset, warm-up and stall phases.
+The window above is the peak that the IR and EM run scales.
+
+Static IR drop and current density
+----------------------------------
+
+``make ir-em`` loads the grid with 1.25 times the peak: the standard cells at the peak
+window's activity and every SRAM at one access per cycle (the larger of a write and a read on
+a single port, a read with a write on the two ports of a tap bank). The pads' own current is
+left out. Each rail is fed at its six supply pads and solved with ``analyze_power_grid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Standard cells, peak window
+     - 41.94 mW
+     -
+   * - SRAMs at one access per cycle (estimate)
+     - 54.90 mW (XSPEC 10.90, each tap bank 7.83, ASPEC and PREV 5.42 each, each capture
+       bank 4.37 to 4.38)
+     -
+   * - Load analysed, 1.25 times their sum
+     - 121.05 mW, 100.9 mA at 1.20 V
+     -
+   * - Worst drop, VDD
+     - 5.84 mV, 0.49%, at ``clkbuf_9_1_0__026_`` (1233.4, 1448.2) um
+     - 2% (24 mV)
+   * - Worst drop, VSS
+     - 7.07 mV, 0.59%, at ``DECAP_14420`` (1234.5, 642.2) um
+     - 2% (24 mV)
+   * - Worst current density, VSS
+     - TopVia2, 3.614 mA a cut, 52% of the allowed, at (705.4, 360.4) um
+     - 70% of the DC limit (7.0 mA a cut)
+   * - Next worst, VSS
+     - Metal5 14%, TopVia1 13% (0.123 mA a cut at (690.1, 374.4) um)
+     - 70% of the DC limit
+   * - Worst current density, VDD
+     - Metal5 11% (0.149 mA/um at (595.5, 380.4) um), TopVia1 10%
+     - 70% of the DC limit
+
+The worst VSS cut lies in the TopVia2 array that joins the south spoke of ``u_pad_vss_south_0``
+to the VSS ring. The solver joins that array's single cuts into a few resistors, and the check
+charges each resistor's current to one cut, so 3.614 mA is an upper bound for one cut. Spread
+over the 128 TopVia2 cuts beside the pad it is 0.12 mA a cut. The sign-off's ``ir`` check, at
+the workload's own power (62.13 mW), found 2.13 mV (0.178%) on VDD and 1.81 mV (0.151%) on VSS
+against its limit of 1.6%.
+
+.. image:: ir_drop_vdd.png
+   :alt: static drop of VDD at 1.25 times the peak
+
+.. image:: ir_drop_vss.png
+   :alt: static drop of VSS at 1.25 times the peak
+
+Each picture shows the worst drop in every 10 um square of the die at the cells' and SRAMs'
+supply pins, the worst pin (x) and the current of each supply pad of the rail. Grey areas hold
+no supply pin in the solution (the SRAMs' inner area and the pad ring). ``tests/power/ir_map.py``
+draws them from the solution's pin voltages (``make power-figures``).
+
+Supply pads and their vias
+--------------------------
+
+``tests/power/pad_currents.py`` sums the solver's currents that cross each pad's outline, and
+those through the TopVia2 and TopVia1 arrays beside the pad (60 um either side of it and 80 um
+in from its inner edge, which takes in the spoke's join to the ring, the ring's crossings with
+the nearest straps and the straps' first vias down to Metal5). The worst array is the most
+loaded one, per cut, charged as in the check above. All figures are at the load of 121.05 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Current (mA)
+     - TopVia2 cuts, current (mA)
+     - TopVia2 worst (mA a cut, use)
+     - TopVia1 cuts, current (mA)
+     - TopVia1 worst (mA a cut, use)
+   * - ``u_pad_vdd_north_0``
+     - 17.58
+     - 72, 11.23
+     - 0.270, 4%
+     - 54, 1.99
+     - 0.069, 7%
+   * - ``u_pad_vdd_north_1``
+     - 16.66
+     - 72, 10.66
+     - 0.248, 4%
+     - 60, 1.12
+     - 0.055, 6%
+   * - ``u_pad_vdd_east``
+     - 12.78
+     - 70, 10.13
+     - 0.273, 4%
+     - 286, 0.08
+     - 0.001, 0%
+   * - ``u_pad_vdd_south_0``
+     - 22.09
+     - 45, 9.93
+     - 0.279, 4%
+     - 36, 2.22
+     - 0.095, 10%
+   * - ``u_pad_vdd_south_1``
+     - 15.76
+     - 60, 7.65
+     - 0.171, 2%
+     - 96, 0.01
+     - 0.000, 0%
+   * - ``u_pad_vdd_west``
+     - 16.05
+     - 70, 12.70
+     - 0.342, 5%
+     - 286, 0.10
+     - 0.001, 0%
+   * - ``u_pad_vss_north_0``
+     - 16.72
+     - 101, 10.47
+     - 2.889, 41%
+     - 36, 1.92
+     - 0.105, 11%
+   * - ``u_pad_vss_north_1``
+     - 13.29
+     - 101, 7.89
+     - 2.095, 30%
+     - 48, 1.06
+     - 0.075, 8%
+   * - ``u_pad_vss_east``
+     - 16.13
+     - 156, 16.29
+     - 0.177, 3%
+     - 459, 0.17
+     - 0.001, 0%
+   * - ``u_pad_vss_south_0``
+     - 20.54
+     - 128, 14.89
+     - 3.614, 52%
+     - 54, 2.38
+     - 0.123, 13%
+   * - ``u_pad_vss_south_1``
+     - 9.91
+     - 152, 8.81
+     - 1.555, 22%
+     - 96, 0.01
+     - 0.000, 0%
+   * - ``u_pad_vss_west``
+     - 22.44
+     - 156, 21.86
+     - 0.234, 3%
+     - 459, 0.25
+     - 0.001, 0%
+
+The six pads of a rail carry 12.8 to 22.1 mA (VDD) and 9.9 to 22.4 mA (VSS), against an even
+share of 16.8 mA. The pads nearest the capture banks, in the south-west of the core, carry the
+most. A via zone's current is not its pad's current, because the ring also carries current
+past the pad.
+
+Decoupling on the die
+---------------------
+
+``tests/power/decaps.py`` counts the decap cells of the routed layout and simulates each kind
+between VDD and VSS at 1.20 V and 1 MHz with the kit's typical transistor models at 27 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Capacitance each (fF)
+     - Total (nF)
+   * - ``sg13g2_decap_8``
+     - 90,196
+     - 35.46
+     - 3.199
+   * - ``sg13g2_decap_4``
+     - 13,052
+     - 17.92
+     - 0.234
+   * - All
+     - 103,248
+     -
+     - 3.432
+
+The count leaves out the intrinsic capacitance of the logic and the SRAMs.
+
+Estimates and what was not run
+------------------------------
+
+These figures rest on the SRAMs' typical Liberty models and are estimates: the SRAM power in
+both windows, the 54.90 mW of the IR and EM load and so every drop, density and pad current
+above, and the sign-off's macro power. The activity comes from zero-delay netlist
+simulations, so glitch power is left out. The IR and EM figures are static. No dynamic drop,
+package or bond-wire model, IOVDD and IOVSS grid, or pad-ring current was analysed.
+
+Each figure stands in the outputs named here and is refreshed by running the same targets on
+a new routed layout: ``make ir-em idle-power`` write ``build/power/route/ir_em.rpt`` and
+``build/power/route/idle_power.rpt``, and ``make power-figures`` writes
+``build/power/route/pad_currents.rpt``, ``build/power/route/decaps.rpt`` and the two pictures.
