@@ -1,0 +1,436 @@
+Integration notes
+=================
+
+Petunia-ICS is the feedback canceller of a DVB-T gap filler, built flat in IHP SG13G2 on a die
+of 2528.64 x 2532.60 um with a ring of 64 pads. It takes 12-bit I/Q pairs from the receive ADC,
+subtracts the estimated coupling from the transmit antenna and drives the transmit DAC six
+sample periods later. You configure it over SPI and watch it on ``mute`` and ``irq``. These
+notes are for the package, board and bring-up teams. The behaviour at the pins and the
+registers in full is given in the guide to ports and registers, and the design behind it in
+the design specification.
+
+Every measured figure below names its run. Unless a row says otherwise, it comes from the
+routed layout of the second full sign-off, routed at commit 6eebe92 and signed off at commit
+54d199f (``runs/second-signoff.rst``), and the power figures from ``runs/power.rst`` on that
+layout. That layout predates the register rules of section Register rules, which will be
+signed off in a later run.
+
+
+Pad ring
+--------
+
+The pads sit in one row on each side, with each bond pad (70 x 70 um) outside its pad cell.
+Bond-pad centres lie about 105 um in from the die edge, and coordinates count from the die's
+lower-left corner. The pad pitch is 151 um on the north side, 103 um on the south side and
+109 um on the east and west sides. Positions count from west to east on the north and south
+sides and from north to south on the east and west sides, as in the pin table of the guide to
+ports and registers.
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The four corners hold
+``sg13g2_Corner`` cells and the gaps are filled with the kit's pad fillers, so the ring's
+supply rails run unbroken around the die. The table is generated from the placed layout by
+``make pad-table``, and ``make pad-order`` fails when the layout's pads differ from it in any
+line. The routed layout gives the same table.
+
+.. include:: pad_table.rst
+
+
+Supplies
+--------
+
+The core runs from VDD at 1.20 V and the pad drivers from IOVDD at 3.3 V. The timing corners
+span 1.08 to 1.32 V on VDD and 3.0 to 3.6 V on IOVDD. Core supply enters through six VDD and six
+VSS pads, a pair at two places on the north and south sides and one pair at the middle of the
+east and west sides. The I/O supply has one IOVDD and one IOVSS pad on each side. Bond every
+supply pad. The grid's figures below assume all six pads of each core rail.
+
+On the die, VDD and VSS form a core ring and a mesh of 6 um straps every 60 um on TopMetal1
+and TopMetal2. The north and south VDD pads reach the ring by 65 um TopMetal2 spokes, and the
+north and south VSS pads by 40 um TopMetal1 spokes joined to the VSS ring by TopVia2 arrays.
+The design specification, section Power grid, gives the grid in full.
+
+The currents below are at the typical corner. The peak workload is the testbench's tracking
+run with every memory in use, and standby is the muted chip with only the converter
+interface, level detect and SPI logic clocked (``runs/power.rst``, section Workloads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Peak workload
+     - Standby
+     - Source
+   * - VDD and VSS, whole rail
+     - 46.7 mA (56.0 mW of cells and SRAMs)
+     - 3.2 mA (3.84 mW)
+     - ``make idle-power``, 54d199f
+   * - VDD and VSS, each pad
+     - 7.8 mA on average, 4.6 to 10.4 mA by the IR solution's shares (estimate)
+     - 0.5 mA on average (estimate)
+     - the rail's current over six pads
+   * - IOVDD and IOVSS, whole rail
+     - at most 1.8 mA (5.76 mW of pad power, estimate)
+     - at most 0.26 mA (0.84 mW, estimate)
+     - ``make idle-power``, 54d199f
+   * - VDD and VSS at 1.25 times the peak, every SRAM at one access per cycle
+     - 100.9 mA a rail (121.05 mW), 9.9 to 22.4 mA a pad
+     -
+     - ``make ir-em``, 54d199f
+
+The IOVDD figures charge all of the pad cells' power to IOVDD at 3.3 V, so they are upper
+bounds. Most of it is the 5 pF board loads on the outputs, and in standby ``dac_clk`` alone.
+The pad cells' own draw on VDD is left out of the core figures.
+The current of each core supply pad and of the TopMetal vias beside it is listed in
+``runs/power.rst``, section Supply pads and their vias.
+
+The grid holds the specification's limits at 1.25 times the peak, with every SRAM at one
+access per cycle as an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+     - Source
+   * - Static drop, VDD
+     - 5.84 mV (0.49%)
+     - 2% of 1.20 V
+     - ``make ir-em``, 54d199f
+   * - Static drop, VSS
+     - 7.07 mV (0.59%)
+     - 2% of 1.20 V
+     - ``make ir-em``, 54d199f
+   * - Current density, worst
+     - 52% of the allowed, on one TopVia2 cut of the spoke of ``u_pad_vss_south_0``
+       (an upper bound), 14% at worst on every other layer
+     - 70% of the kit's DC limit
+     - ``make ir-em``, 54d199f
+   * - Static drop at the workload's own power
+     - 0.178% on VDD, 0.151% on VSS
+     - 1.6%
+     - sign-off ``ir``, 54d199f
+
+The die holds 103,248 decap cells (90,196 ``sg13g2_decap_8`` and 13,052 ``sg13g2_decap_4``)
+with 3.43 nF between VDD and VSS at 1.20 V, from the kit's typical transistor models
+(``make power-figures``, on the routed layout of 54d199f). The logic's and the SRAMs' own
+capacitance comes on top. No dynamic drop was analysed, so plan the package's and the board's
+decoupling from the rail currents above.
+
+
+Clocks and timing at the pins
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Notes
+   * - core
+     - ``clk``
+     - 120 MHz (8.333 ns), 20 MHz in scan shift
+     - clocks every domain in scan shift
+   * - sample
+     - ``adc_clk``
+     - 9.14 MHz (109.409 ns)
+     - forwarded by the ADC, data on both edges, timed with a 50% duty cycle
+   * - DAC
+     - ``dac_clk`` (output)
+     - that of ``adc_clk``
+     - ``adc_clk`` passed through, 2.1 ns (fast corner) to 4.8 ns (slow corner) after it at
+       the pins
+   * - SPI
+     - ``spi_sclk``
+     - 10 MHz at most (100 ns), gapped
+     - low while ``spi_cs_n`` is high
+
+``clk``, ``adc_clk`` and ``spi_sclk`` are mutually asynchronous. You may run them from
+unrelated oscillators, and every crossing inside the chip is synchronized. Keep ``clk``
+running whenever the chip must work. With ``clk`` stopped, the DAC sends zero and snapshot
+reads return 0x0000.
+
+Every input is timed with a board edge of 1.0 ns and no driving cell, and every output with a
+board load of 5 pF. Each budget below counts from the named clock edge at its pin. The slack
+is the worst of the three corners (slow 1.08 V 125 C, typical, fast 1.32 V -40 C) in
+functional mode, from the sign-off's timing reports (second sign-off, 54d199f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+     - What it means at the board
+     - Setup slack
+     - Hold slack
+   * - ``adc_data[11:0]``
+     - input 2 ns min, 24 ns max after each edge of ``adc_clk``
+     - The chip takes the word at a rising edge as I and at a falling edge as Q. Each word
+       must be stable from 24 ns after the edge before its sampling edge until 2 ns after
+       it, a window of 32.7 ns in every half period.
+     - +24.28 ns
+     - +0.99 ns
+   * - ``dac_data[11:0]``
+     - output 25 ns max, 0 ns min against each edge of ``dac_clk``
+     - I leaves after a rising edge of ``dac_clk`` and Q after a falling edge. Sample I at
+       the falling edge that follows and Q at the next rising edge. The budget gives the
+       DAC 25 ns of setup and 0 ns of hold.
+     - +26.12 ns
+     - +0.050 ns
+   * - ``spi_cs_n``, ``spi_mosi``
+     - input 45 ns max after the falling edge of ``spi_sclk``
+     - mode 0. The master changes them after a falling edge and the chip samples them at
+       the next rising edge.
+     - +0.133 ns (``spi_mosi``), +3.10 ns (``spi_cs_n`` into the frame reset)
+     - at least +0.050 ns, the design's worst hold
+   * - ``spi_miso``
+     - output 45 ns max, 0 ns min after the rising edge of ``spi_sclk``
+     - The master samples it at the next rising edge.
+     - +48.38 ns
+     - +1.90 ns
+   * - ``mute``, ``irq``
+     - output 50 ns max, 0 ns min after the rising edge of ``adc_clk``
+     - Status pins. Read them as asynchronous, or at the next rising edge of ``adc_clk``.
+     - +52.01 ns
+     - +2.19 ns
+   * - ``rst_n``
+     - asynchronous, at most one core period from the pin to every reset synchronizer
+     - No timing against any clock. It asserts at once and is released through each
+       domain's synchronizer.
+     - +1.42 ns (the bound of one core period), +2.05 ns (recovery)
+     - none required
+
+The SPI input has little margin. The chip needs ``spi_mosi`` about 5 ns before the rising
+edge of ``spi_sclk`` at the slow corner. At 10 MHz that is the budget's 45 ns after the
+falling edge, and a slower ``spi_sclk`` adds its extra half period to the margin. The DAC
+words settle at the pins about 3.5 ns after their ``dac_clk`` edge at the slow corner.
+
+The outputs switch at IOVDD. The kit's Liberty gives ``sg13g2_IOPadOut16mA`` a 16 mA drive, and
+at 5 pF a delay of 3.40 ns (rise) and 3.25 ns (fall) with edges of about 2.1 ns at the slow
+corner, 2.04 and 1.75 ns with edges of about 1.3 ns at the typical corner, and 1.44 and 1.13 ns
+with edges of about 1.0 ns at the fast corner. Its delay tables cover 1 to 15 pF, but its
+``max_capacitance`` is 2.10 pF at the slow corner, 4.21 pF at the typical and 6.50 pF at the
+fast corner, so the 5 pF load lies above that bound at the slow and typical corners. The
+sign-off holds these pins to the tables' range and does not judge their edges. If your board
+load is above 5 pF, the DAC setup margin shrinks by the added pad delay. Each input pad
+``sg13g2_IOPadIn`` presents 0.22 pF at its pad and accepts edges up to 3.5 ns.
+
+
+Reset and start-up
+------------------
+
+The chip sets no supply sequence of its own. Hold ``rst_n`` low until VDD and IOVDD are up and
+``clk`` and ``adc_clk`` run. The testbenches hold it low for two to four periods of
+``adc_clk``.
+``rst_n`` resets every domain at once, and while it is low ``mute`` is 1 and ``irq``,
+``dac_data`` and ``spi_miso`` are 0. After its release each domain leaves reset two or three
+of its own clock edges later. The core then clears its memories (518 core cycles), stays muted
+and enters standby. The SPI logic needs two edges of ``spi_sclk``, hence the dummy byte.
+
+A write frame is 24 bits: a 0, the 7-bit address and 16 data bits. A read frame is 32 bits: a
+1, the address, a turnaround byte and 16 data bits that the chip returns. Bring the chip from
+reset to tracking as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Frame or action
+     - What you see
+   * - 1
+     - Release ``rst_n`` with ``clk`` and ``adc_clk`` running.
+     - ``mute`` at 1, ``dac_data`` at 0
+   * - 2
+     - Send the dummy byte: ``spi_cs_n`` low, eight edges with ``spi_mosi`` at 0, then
+       ``spi_cs_n`` high.
+     - nothing
+   * - 3
+     - Read ``ID`` (0x00).
+     - 0x5049
+   * - 4
+     - Read ``STATUS`` (0x03) until ``clear_busy`` (bit 11) is 0.
+     - ``muted``, and ``standby`` once the clear has ended
+   * - 5
+     - If you need a bulk delay other than 6, write ``DELAY`` (0x06) and read ``STATUS``
+       again until ``clear_busy`` is 0.
+     - the new delay in use
+   * - 6
+     - Write the other settings you need: ``DC_SHIFT``, ``AVG_SHIFT``, ``FLOOR``, the gains,
+       ``MARGIN``, ``MUTE_TH`` and ``IRQ_ENABLE``.
+     - each reads back as stored
+   * - 7
+     - Write ``CMD`` (0x02) = 0x0001, the unmute.
+     - ``STATUS.muted`` and ``standby`` at 0, ``mute`` low within three rising edges of
+       ``adc_clk``, the output at the gain ``GAIN_MIN``
+   * - 8
+     - Write ``CTRL`` (0x01) = 0x0001, tracking on.
+     - ``STATUS.tracking`` at 1. After the warm-up blocks ``taps_valid`` rises, ``BLOCKS``
+       counts the loads and the gain climbs to ``GAIN_TARGET``.
+
+The block times and the gain ramp at the reset values are given in the guide to ports and
+registers, section Tracking. Set ``IRQ_ENABLE`` for ``mute_event`` (bit 1) to learn of a mute
+by the loop-gain monitor without polling.
+
+The chip mutes by itself when the monitor's check fails below ``GAIN_MIN`` or exceeds
+``MUTE_TH``. It also mutes after every core reset, at ``bist_start`` and at a ``DELAY`` write.
+There is no mute command, so to stop the output from the host set ``CTRL.core_reset`` and
+clear it again, which keeps every register value and clears the estimate. Once muted, the chip
+keeps its lanes running until zeros fill the bulk delay and the lanes' delay line (D + 28 sample
+periods) and the block in progress has ended. It then stops the clocks of the lanes, transform
+engine, estimator, monitor and every SRAM and sets ``STATUS.standby``, which is the standby of
+section Supplies. The converters keep running in standby, so ``LEVEL`` still follows the input.
+Write ``CMD.unmute`` to leave standby. After a mute by the monitor, the last loaded taps come
+back at ``GAIN_MIN``.
+
+Register rules
+~~~~~~~~~~~~~~
+
+These rules hold for the chip as now designed. They differ from the layout signed off at
+54d199f, whose figures this guide quotes.
+
+* A write to ``DELAY``, even of the value it holds, mutes the chip at once at ``GAIN_MIN``,
+  clears ``taps_valid`` and drops the block in progress when its current phase ends. The new
+  delay applies at once, and a memory clear follows that empties the estimate and sets the
+  block count to 0. No interrupt is raised. An unmute is ignored until the clear has ended, so
+  read ``STATUS`` until ``clear_busy`` is 0 and unmute again. Tracking then starts with
+  warm-up blocks at the new lags.
+* ``FLOOR`` is a 4-bit shift in bits 3 to 0, reset value 4, and bits 15 to 4 read 0. A bin
+  counts in the estimate only when its auto-spectrum, smoothed over 32 neighbouring bins,
+  exceeds the mean over all 512 bins shifted right by ``FLOOR``. At 4 that is one sixteenth of
+  the mean. A bin that does not count estimates zero, and a block in which no bin counts
+  changes neither the gain nor the mute and loads no taps.
+* A block is a warm-up block only while ``taps_valid`` is 0 after a memory clear, and only
+  for the first 2^AVG_SHIFT - 1 blocks. Raising ``AVG_SHIFT`` later lets the averaging memory
+  grow without a new warm-up, and every later block checks and loads.
+
+
+Test
+----
+
+Scan shift
+~~~~~~~~~~
+
+Four scan chains run from ``scan_in[n]`` to ``scan_out[n]`` on the south side. In scan shift
+every domain runs on ``clk`` through the test clock muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - In scan shift
+   * - ``test_mode``
+     - 1 for the whole test. It selects ``clk`` for every domain, takes every domain's reset
+       straight from ``rst_n`` and stops ``spi_cs_n`` from clearing the SPI frame state.
+   * - ``scan_en``
+     - 1 while shifting. It is also the test enable of every clock gate.
+   * - ``clk``
+     - the shift clock, 20 MHz (50 ns)
+   * - ``rst_n``
+     - held high, so that no chain is reset while it shifts
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - chain data. The tester's inputs may change up to 20 ns (40% of the period) after the
+       rising edge of ``clk``, and the outputs are valid 20 ns before the next rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Source
+   * - 0, from ``scan_in[0]`` to ``scan_out[0]``
+     - 1,997
+     - ``make scan-shift-sim``, routed netlist of 6eebe92
+   * - 1
+     - 1,997
+     - same run
+   * - 2
+     - 1,996
+     - same run
+   * - 3
+     - 1,996
+     - same run
+
+Falling-edge flops lead each chain, no chain ends on the first stage of a synchronizer, and each
+scan output carries its chain's last flop uninverted. Each ``scan_out`` pad is driven through a gate that ``test_mode``
+opens, so the scan outputs stay at 0 in functional use. The sign-off timed shift mode at
+every corner: setup slack +5.46 ns at ``scan_in`` and +21.04 ns at ``scan_out``, hold slack
++21.36 ns and +2.65 ns (second sign-off, 54d199f). Only shift is defined. No capture mode is
+constrained, and no test patterns were generated.
+
+Memory test
+~~~~~~~~~~~
+
+The memory BIST runs March C- at speed on ``clk`` through the SRAMs' own test ports, in three
+groups, and takes about 10,260 core cycles (86 us at 120 MHz). Start it over SPI in functional
+mode, with ``test_mode`` and ``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Frame
+     - What you see
+   * - 1
+     - Write ``CMD`` (0x02) = 0x0002, ``bist_start``.
+     - The chip mutes at once at ``GAIN_MIN`` and ``taps_valid`` falls. The test starts when
+       the sequencer's current phase has ended.
+   * - 2
+     - Read ``STATUS`` (0x03) until ``bist_done`` (bit 4) is 1, or wait for ``irq`` with
+       ``IRQ_ENABLE`` bit 3 set.
+     - ``bist_busy`` (bit 3) at 1 while the test runs. ``bist_fail`` (bit 5) is the OR of
+       the fail flags.
+   * - 3
+     - Read ``BIST_FAIL`` (0x14).
+     - One flag per memory, bits 0 to 8 in the order ``CAP_RX_E``, ``CAP_RX_O``,
+       ``CAP_TX_E``, ``CAP_TX_O``, ``XSPEC``, ``ASPEC``, ``PREV``, ``TAP0``, ``TAP1``
+   * - 4
+     - Write 1 to ``IRQ_STATUS`` bit 3, read ``STATUS`` until ``clear_busy`` is 0, then
+       unmute.
+     - Tracking starts afresh with warm-up blocks.
+
+Unmutes are ignored from ``bist_start`` until the memory clear after the test has ended, and
+a core reset during the test stops it with ``BIST_FAIL`` and ``bist_done`` at 0. The sign-off
+timed the bist mode at every corner with the functional clocks, and ``make bist-netlist-sim``
+ran the test on the routed netlist of 6eebe92, clean and with a fault in each kind of memory,
+and passed.
+
+
+What was run and what was not
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Sign-off of the routed, filled GDS in modes func, shift and bist at the slow, typical
+       and fast corners (54d199f)
+     - ``SIGNOFF PASS``, 30 checks passed, among them setup, hold, port budgets (34 of 34),
+       slew, capacitance and fanout, IR drop, DRC and LVS
+   * - ``make pad-order`` on the placed layout, with the pad table of this guide
+     - pass, and it fails on a table that differs from the layout
+   * - ``make scan-shift-sim``, ``make bist-netlist-sim``, ``make xcheck`` on the routed
+       netlist of 6eebe92
+     - pass
+   * - ``make ir-em`` and ``make idle-power`` on the routed netlist of 6eebe92
+     - pass, figures in section Supplies and ``runs/power.rst``
+   * - ``make power-figures`` on those outputs
+     - pad and via currents, drop maps and decap capacitance in ``runs/power.rst``
+
+The following was not run or is not covered, as the records say.
+
+* The register rules of section Register rules are not in the signed-off layout. Every figure
+  here is to be refreshed from the sign-off that includes them.
+* The kit's extra DRC rules were not run. DRC and LVS take the SRAMs, pads, bond pads and pad
+  fillers as the kit's black boxes, and 822 markers where a bond pad meets its I/O cell, inside
+  those boxes, are not counted.
+* No dynamic IR drop, no package or bond-wire model, and no IR analysis of IOVDD and IOVSS.
+  The SRAM power rests on the kit's typical Liberty and is an estimate, and so is every IR,
+  current density and pad current figure that includes it. Glitch power is left out.
+* Only scan shift is defined and simulated. There is no capture mode, no test pattern and no
+  fault coverage figure.
+* The output pads' 5 pF load lies above their Liberty ``max_capacitance`` at the slow and
+  typical corners (section Clocks and timing at the pins).
+* Setup slack on the SPI input is +0.133 ns at the slow corner, the design's worst.
+* No silicon has been measured. Every figure is from simulation and static analysis.
