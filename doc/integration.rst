@@ -10,8 +10,8 @@ registers in full is given in the guide to ports and registers, and the design b
 the design specification.
 
 Every measured figure below names its run. Unless a row says otherwise, it comes from the
-routed layout of the second full sign-off, routed at commit 6eebe92 and signed off at commit
-54d199f (``runs/second-signoff.rst``), and the power figures from ``runs/power.rst`` on that
+routed layout of the second full sign-off, judged at commit 6eebe92 and, after the fill's
+repair, signed off at commit 54d199f (``runs/second-signoff.rst``), and the power figures from ``runs/power.rst`` on that
 layout. That layout predates the register rules of section Register rules, which will be
 signed off in a later run.
 

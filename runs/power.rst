@@ -3,11 +3,12 @@ Power, IR drop and current density
 
 This record gives the chip's power in its peak workload and in muted standby, the static drop
 of the core supplies and the current density of their grid at 1.25 times the peak, and the
-current of each core supply pad. Every figure comes from the routed layout that the second full
-sign-off judged (``runs/second-signoff.rst``, routed at commit 6eebe92, signed off at commit
-54d199f), at the typical corner (1.20 V, 25 C) with the extracted wires. The runs were
-``make ir-em idle-power`` on that layout's routed netlist and ``make power-figures`` on their
-outputs. Where a figure comes from another run, its row names it.
+current of each core supply pad. Every figure comes from the routed layout of the second full
+sign-off (``runs/second-signoff.rst``), judged at commit 6eebe92 and, after the fill's repair,
+signed off at commit 54d199f. All are at the typical corner (1.20 V, 25 C) with the extracted
+wires. The runs were ``make ir-em idle-power`` on that layout's routed netlist and
+``make power-figures`` on their outputs. Where a figure comes from another run, its row names
+it.
 
 Workloads
 ---------
