@@ -10,10 +10,10 @@ registers in full is given in the guide to ports and registers, and the design b
 the design specification.
 
 Every measured figure below names its run. Unless a row says otherwise, it comes from the
-routed layout of the second full sign-off, judged at commit 6eebe92 and, after the fill's
-repair, signed off at commit 54d199f (``runs/second-signoff.rst``), and the power figures from ``runs/power.rst`` on that
-layout. That layout predates the register rules of section Register rules, which will be
-signed off in a later run.
+routed layout of the second full sign-off (``runs/second-signoff.rst``), judged at commit
+6eebe92 and, after the fill's repair, signed off at commit 54d199f. The power figures come from
+``runs/power.rst`` on that layout. That layout predates the register rules of section Register
+rules, which will be signed off in a later run.
 
 
 Pad ring
@@ -65,7 +65,8 @@ interface, level detect and SPI logic clocked (``runs/power.rst``, section Workl
      - 3.2 mA (3.84 mW)
      - ``make idle-power``, 54d199f
    * - VDD and VSS, each pad
-     - 7.8 mA on average, 4.6 to 10.4 mA by the IR solution's shares (estimate)
+     - 7.8 mA on average, 4.6 to 10.4 mA with each pad's share of the IR solution below
+       (estimate)
      - 0.5 mA on average (estimate)
      - the rail's current over six pads
    * - IOVDD and IOVSS, whole rail
@@ -79,9 +80,9 @@ interface, level detect and SPI logic clocked (``runs/power.rst``, section Workl
 
 The IOVDD figures charge all of the pad cells' power to IOVDD at 3.3 V, so they are upper
 bounds. Most of it is the 5 pF board loads on the outputs, and in standby ``dac_clk`` alone.
-The pad cells' own draw on VDD is left out of the core figures.
-The current of each core supply pad and of the TopMetal vias beside it is listed in
-``runs/power.rst``, section Supply pads and their vias.
+The pad cells' own draw on VDD is left out of the core figures. The current of each core
+supply pad and of the TopMetal vias beside it is listed in ``runs/power.rst``, section Supply
+pads and their vias.
 
 The grid holds the specification's limits at 1.25 times the peak, with every SRAM at one
 access per cycle as an upper bound.
@@ -180,7 +181,7 @@ functional mode, from the sign-off's timing reports (second sign-off, 54d199f).
      - +0.050 ns
    * - ``spi_cs_n``, ``spi_mosi``
      - input 45 ns max after the falling edge of ``spi_sclk``
-     - mode 0. The master changes them after a falling edge and the chip samples them at
+     - Mode 0. The master changes them after a falling edge and the chip samples them at
        the next rising edge.
      - +0.133 ns (``spi_mosi``), +3.10 ns (``spi_cs_n`` into the frame reset)
      - at least +0.050 ns, the design's worst hold
@@ -222,10 +223,9 @@ Reset and start-up
 
 The chip sets no supply sequence of its own. Hold ``rst_n`` low until VDD and IOVDD are up and
 ``clk`` and ``adc_clk`` run. The testbenches hold it low for two to four periods of
-``adc_clk``.
-``rst_n`` resets every domain at once, and while it is low ``mute`` is 1 and ``irq``,
-``dac_data`` and ``spi_miso`` are 0. After its release each domain leaves reset two or three
-of its own clock edges later. The core then clears its memories (518 core cycles), stays muted
+``adc_clk``. ``rst_n`` resets every domain at once, and while it is low ``mute`` is 1 and
+``irq``, ``dac_data`` and ``spi_miso`` are 0. After its release each domain leaves reset two or
+three of its own clock edges later. The core then clears its memories (518 core cycles), stays muted
 and enters standby. The SPI logic needs two edges of ``spi_sclk``, hence the dummy byte.
 
 A write frame is 24 bits: a 0, the 7-bit address and 16 data bits. A read frame is 32 bits: a
@@ -272,8 +272,8 @@ The block times and the gain ramp at the reset values are given in the guide to 
 registers, section Tracking. Set ``IRQ_ENABLE`` for ``mute_event`` (bit 1) to learn of a mute
 by the loop-gain monitor without polling.
 
-The chip mutes by itself when the monitor's check fails below ``GAIN_MIN`` or exceeds
-``MUTE_TH``. It also mutes after every core reset, at ``bist_start`` and at a ``DELAY`` write.
+The chip mutes by itself when a check exceeds ``MUTE_TH``, or fails where the back-off would
+take the gain below ``GAIN_MIN``. It also mutes after every core reset, at ``bist_start`` and at a ``DELAY`` write.
 There is no mute command, so to stop the output from the host set ``CTRL.core_reset`` and
 clear it again, which keeps every register value and clears the estimate. Once muted, the chip
 keeps its lanes running until zeros fill the bulk delay and the lanes' delay line (D + 28 sample
