@@ -143,6 +143,30 @@ $(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl flow/modes.t
 	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
 	@cat $@
 
+# Clock latency, skew and tree depth of the routed layout at each corner, on the sign-off's
+# extracted parasitics, in the functional and the scan shift mode, one session each
+CLOCK_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+CLOCK_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+CLOCK_MODES := func shift
+
+.PHONY: clock-report
+clock-report: $(ROUTE_DIR)/clock_report_slow.txt $(ROUTE_DIR)/clock_report_fast.txt
+
+$(ROUTE_DIR)/clock_report_slow.txt: $(CLOCK_PARASITICS)/slow_1p08V_125C.spef
+$(ROUTE_DIR)/clock_report_fast.txt: $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
+$(ROUTE_DIR)/clock_report_%.txt: $(CLOCK_DB) flow/clock_report.tcl $(SDC_FILES)
+	@echo "Clock report at the $* corner into $@"
+	@mkdir -p $(@D)
+	@for mode in $(CLOCK_MODES); do \
+	  echo "Clock report, $* corner, $$mode mode"; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(filter %.spef,$^) CLOCK_CORNER=$* CLOCK_MODE=$$mode \
+	    CLOCK_REPORT=$(@:.txt=_$$mode.txt) openroad -no_init -no_splash -threads 1 -exit flow/clock_report.tcl \
+	    > $(@:.txt=_$$mode.log) 2>&1 || { tail -20 $(@:.txt=_$$mode.log); exit 1; }; \
+	done
+	cat $(foreach mode,$(CLOCK_MODES),$(@:.txt=_$(mode).txt)) > $@
+	@rm $(foreach mode,$(CLOCK_MODES),$(@:.txt=_$(mode).txt))
+	@sed -n '/^Clock trees/p; /^Clock clk/,/^$$/p' $@
+
 # GDS: the routed layout streamed with the kit's layouts, the kit's seal ring around the die
 # (its width runs along y) and fill inside it
 $(FINAL_DIR)/merged.gds: $(ROUTE_DIR)/$(DESIGN).def flow/gds.py
