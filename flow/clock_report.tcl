@@ -309,7 +309,8 @@ proc kind_totals {stages} {
         }
         dict incr totals "$kind count"
         dict incr totals "$kind single" [expr {$fanout == 1}]
-        dict set totals "$kind ns" [expr {([dict exists $totals "$kind ns"] ? [dict get $totals "$kind ns"] : 0.0) + $delay}]
+        set sum [expr {[dict exists $totals "$kind ns"] ? [dict get $totals "$kind ns"] : 0.0}]
+        dict set totals "$kind ns" [expr {$sum + $delay}]
     }
     set line ""
     foreach kind {pad "trunk buffer" "trunk inverter" mux gate "branch buffer" "branch inverter" delay logic} {
@@ -394,7 +395,8 @@ foreach clock [lsort -unique [lmap record $records { lindex $record 0 }]] {
         foreach branch $branches {
             set record [lindex [lsearch -all -inline -exact -index 5 $registers $branch] end]
             lassign $record name sink memory latency depth branch path edge
-            puts $out [format "%-28s %6.3f %3d  %s" $branch $latency $depth [kind_totals [path_stages $path [get_clocks $name] $edge]]]
+            set totals [kind_totals [path_stages $path [get_clocks $name] $edge]]
+            puts $out [format "%-28s %6.3f %3d  %s" $branch $latency $depth $totals]
         }
     }
 }
