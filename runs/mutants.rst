@@ -59,14 +59,99 @@ the converter's slot pipeline and DAC FIFO got clock gates (commit 1f42b47). It 
 * ``bist_value`` without reset, and ``last_slot`` set a slot early, as above.
 * ``en_xform`` held on and ``multiply_load`` without reset (control draw), as above.
 * New: ``divide_waiting`` in the estimator without reset (control draw). At 1 after reset it
-  would start one divide pass as soon as the mean is free. Its effect at the pins has not
-  been traced and no test for it exists yet; it stays open.
+  starts one divide pass as soon as the mean is free (traced below).
 * New: the scan enable of the DAC FIFO's clock gate stuck at 1, so the gate passes every core
   edge. Each edge between two advances of the write pointer then reloads the entry at the
   pointer with zero and clears its stored mark. That entry is the next to be written, and the
   DAC side reads only entries behind the synchronized write pointer, so nothing changes at the
-  pins (read from the RTL, not simulated); the mutant only adds power. The bench may not reach inside the design, so no bench
-  test can see it; it stays listed, like ``en_xform`` held on, as a weakness that only the
-  power and idle checks cover. These checks were not run on the mutant.
+  pins (simulated below) and the mutant only adds power. The bench may not reach inside the
+  design, so no bench test can see it. It stays listed, like ``en_xform`` held on, as a
+  weakness that only the power and idle checks cover. These checks were not run on the
+  mutant.
 
 The rerun at commit 54d199f drew the same mutants in both draws, with the same survivors.
+
+Survivors traced in simulation
+------------------------------
+
+Each survivor of that draw was traced at the pins. The mutation was applied by hand to a copy
+of the frozen RTL (commit 1f42b47, unchanged at 28ed375), and every testbench run ran
+four-state in the simulator on the original and on the mutant. A recorder outside the
+repository wrote every output pin (``dac_clk``, ``dac_data``, ``spi_miso``, ``scan_out``,
+``mute`` and ``irq``) at each change, and the two records were compared change by change over
+the whole run. The 12 runs give 239,193 pin changes over 12.9 ms of simulated time. A register
+without reset was started at 1, and ``bist_value`` and ``multiply_load`` also at unknown.
+Counters and traces inside the design, kept outside the bench, showed each mutation at work,
+for example 152,270 edges of the DAC FIFO's gated clock against 11,346 in the ``bist`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Runs compared
+     - Pins
+   * - 17
+     - Scan enable of the DAC FIFO's clock gate at 1
+     - 12 runs, and ``stall``, ``resets`` and ``spi_reset`` at 30 more seeds each
+     - equal in all 102 runs
+   * - 31
+     - ``last_slot`` set a slot early and held
+     - 12 runs, the same 90 runs, and ``reflector`` and ``workload`` with a sample-clock gap
+       before the last slot of every capture
+     - equal in all runs
+   * - 110
+     - ``divide_waiting`` never reset, at 1 from power-up
+     - 12 runs, and ``workload``, ``reflector``, ``spi`` and ``guard`` at 10 more seeds
+     - ``workload`` differs at every seed, the others are equal
+   * - 8
+     - ``bist_value`` never reset
+     - 12 runs, starting at 1 and at unknown
+     - equal
+   * - 92
+     - ``en_xform`` held on outside BIST
+     - 12 runs
+     - equal
+   * - 96
+     - ``multiply_load`` never reset
+     - 12 runs, starting at 1 and at unknown
+     - equal
+
+The DAC FIFO mutant zeroes the entry at the write pointer on every core edge between two
+advances. The extra seeds cover stalls of 2, 4 and 7 sample periods at 31 clock phases, so
+the pointer passes over skipped entries one a cycle while the synchronized copy lags. The
+pins stayed equal. By the RTL, the output register reads only entries that the pointer passed
+since it last moved, and the entry eight behind the pointer is never among them.
+
+The early ``last_slot`` matters only when the last slot of a capture starts 18 or more cycles
+after the one before. A gap in ``adc_clk`` of 80 to 600 ns, made by the recorder as each
+capture reached its last slot, gave that case in all 11 blocks of ``reflector``. The mutant
+then read the correlators out once early, but the read port serves the accumulation first
+and the readout of the last slot rewrote all 26 words, so the pins stayed equal.
+
+``divide_waiting`` at 1 starts a divide pass in the first memory clear after power-up. The
+pass stops with the estimator's clock when the clear ends, about half way, and resumes in the
+first capture. Its estimate for bin 256 then overwrites output word 0 of the capture banks,
+11 cycles after the capture phase begins. In ``workload`` the capture wrote that word 2 cycles
+earlier, so the first block is estimated with one output word at zero. From 517.25 us, after
+the first load, to the end of the run 2,018 of the 20,458 pin states differ, all in
+``dac_data`` and by one or two steps (first 0xed7 against 0xed6). In ``mute`` the first slot
+writes the word at cycle 21, after the stray write. In ``guard`` and ``startup`` the first
+capture begins at an unmute, so the word is zero anyway, and in ``reflector`` a core reset
+ends the stray pass before the first capture. These runs are equal. The stray estimates also
+reach ``PREV`` bins 248 to 250 after the clear's own writes, but the simulator gives them as
+zero, the cleared value.
+
+No test was added for it. One missing output word out of 512 changes the first block's
+output power by about 0.2%, less than the spread over capture phases that the exact checks
+must allow (the reference model gives 197.7 to 199.7 for the ``mute`` run's statistic). A
+check that separates it would need the capture's first sample placed to the slot and the
+first slot started within about four cycles of the capture phase, which depends on
+synchronizer timing that no pin shows. It stays a survivor. The fix of the estimator review's
+case 20 rewrites the divide without the mean divisor, and this register goes with it. These
+results are for the frozen RTL.
+
+``bist_value``, ``multiply_load`` and ``en_xform`` behave as argued from the RTL above:
+``bist_value`` is reloaded before any memory sees it, ``multiply_load`` only repeats the
+squaring jobs during the clear, and ``en_xform`` held on clocks the transform engine in idle
+and clear without a start.
