@@ -259,9 +259,49 @@ in trunk buffers, so fewer and faster trunk stages shorten it, while the memorie
 1.0 ns of hold on address and enables at the slow corner. The call builds the sample and SPI
 trees too, so the DAC pins' timing against the forwarded clock changes as well.
 
+Trial of the shallower trunk
+----------------------------
+
+The change above was run once, through the clock tree stage with its timing repair, on the same
+placed netlist and frozen outline (``make cts``, four threads, placement of the RTL at 1f42b47).
+The clock tree stage's own figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Signed-off tree (54d199f)
+     - Shallower trunk
+   * - ``clk_core`` latency, tree builder's estimate
+     - 3.04 to 4.03 ns
+     - 2.06 to 3.06 ns
+   * - ``clk_core`` registers' spread by the timer
+     - 580 ps
+     - 390 ps
+   * - Clock buffers created
+     - 1,549
+     - 1,335
+   * - Worst hold at the start of hold repair
+     - -2.698 ns (``spi_track_en``)
+     - -3.110 ns (``capture_i[7]`` in ``conv_adc``)
+   * - Hold delay buffers inserted
+     - 274, then 14
+     - 612
+   * - Hold left after repair, fast corner
+     - +0.100 ns
+     - -0.311 ns (``spi_mute_th[0]``), repair stopped (RSZ-0064)
+
+The trunk lost about 1 ns of latency and 200 buffers, as the stage delays predicted. The earlier
+core clock, though, moves the port registers' clocks against their pins: the ADC capture and the
+SPI registers, whose budgets follow the tree, need more than twice the hold delays, and the
+repair ended 0.311 ns short at the fast corner where the signed-off tree had 0.1 ns to spare.
+The same call also rebuilds the sample and SPI trees. The trunk was therefore not adopted, and
+the design keeps the signed-off tree call. The trial was not taken to global routing.
+
 What was not run
 ----------------
 
-The flow was not run with the change, so the savings above are estimates from this layout's
-stage delays. The report covers the functional and shift modes at the slow and fast corners.
+The shallower trunk was run through the clock tree stage only, so its figures are the tree
+builder's and the placement-based timer's, not extracted. The report covers the functional and shift modes at the slow and fast corners.
 The BIST mode has the functional clocks and was not reported, nor was the typical corner.
