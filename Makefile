@@ -277,7 +277,7 @@ pad-table: $(PLACE_DIR)/4_place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
-	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck
+	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck $(VIEWS_DIR)
 
 FORCE:
 
@@ -343,6 +343,65 @@ power-figures: $(POWER_OUT)/ir_em.rpt
 	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/ir_em runs/ir_drop
 	$(PYTHON) tests/power/decaps.py $(POWER_LAYOUT)/$(DESIGN).def $(POWER_OUT)/decaps.rpt --pdk-root $(PDK_ROOT) \
 	  --supply-v $(SUPPLY_V)
+
+# Hand-off views of the signed-off layout: the GDS, an abstract of the chip, the netlist with and
+# without its physical-only cells, each corner's extraction, timing models of the functional and
+# scan shift modes at each corner, and each mode's constraints
+export VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift bist
+VIEW_MODEL_MODES := func shift
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS_slow_1p08V_125C = $(LIB_FILES)
+VIEW_LIBS_typ_1p20V_25C = $(TYP_LIB_FILES)
+VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+VIEW_SPEF_FILES := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
+VIEW_MODEL_FILES := $(foreach mode,$(VIEW_MODEL_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_$(mode)_%.lib))
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+              $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) \
+              $(VIEW_SPEF_FILES) $(VIEW_MODEL_FILES)
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+
+# Split a model's name, such as func_slow_1p08V_125C, into its mode and its corner
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+
+# Find the sign-off's extraction of a corner where it is newer than the database that it read
+signoff_spef = $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(FINAL_DIR)/$(DESIGN).odb && echo $(SIGNOFF_PARASITICS)/$(1).spef)
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+# GDS with seal ring and fill, as the sign-off judged it
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, both netlists and each mode's constraints, from the routed database
+$(VIEWS_DIR)/$(DESIGN).lef: $(ROUTE_DIR)/6_route.odb flow/views.tcl flow/modes.tcl $(SDC_FILES)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/views.log)
+
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/work/%.sdc): $(VIEWS_DIR)/$(DESIGN).lef
+
+# Each corner's extraction: a copy of the sign-off's, or else the kit's nominal extraction of the
+# routed database, the same at every corner
+$(VIEWS_DIR)/$(DESIGN)_%.spef: export VIEWS_SPEF = $@
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(ROUTE_DIR)/6_route.odb $(FINAL_DIR)/$(DESIGN).odb flow/views_extract.tcl
+	@mkdir -p $(@D)
+	@echo "$(if $(call signoff_spef,$*),Copy the sign-off's extraction of $*,Extract $* with the kit's rules)"
+	$(if $(call signoff_spef,$*),cp $(call signoff_spef,$*) $@,$(call run_layout,flow/views_extract.tcl,$(VIEWS_DIR)/work/extract_$*.log))
+
+# Timing model of one mode at one corner, in a session with that corner alone
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_LIBS = $(VIEW_LIBS_$(call view_corner,$*))
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_MODEL_SDC = $(VIEWS_DIR)/work/$(call view_mode,$*).sdc
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_SPEF = $(VIEWS_DIR)/$(DESIGN)_$(call view_corner,$*).spef
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_LIBRARY = $(DESIGN)_$*
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_LIBERTY = $@
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_READ_SDC = $(VIEWS_DIR)/work/$*.sdc
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_MODES:%=$(VIEWS_DIR)/work/%.sdc) $(VIEW_SPEF_FILES) flow/views_model.tcl \
+  views/bondpad_70x70.lib
+	$(call run_layout,flow/views_model.tcl,$(VIEWS_DIR)/work/$*.log)
 
 # Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
 .PHONY: signoff
