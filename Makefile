@@ -368,9 +368,9 @@ view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 # Find the sign-off's extraction of a corner where it is newer than the database that it read
 signoff_spef = $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(FINAL_DIR)/$(DESIGN).odb && echo $(SIGNOFF_PARASITICS)/$(1).spef)
 
-.PHONY: views
+.PHONY: views views-check
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) views-check
 
 # GDS with seal ring and fill, as the sign-off judged it
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -402,6 +402,14 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_READ_SDC = $(VIEWS_DIR)/work/$*.sdc
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_MODES:%=$(VIEWS_DIR)/work/%.sdc) $(VIEW_SPEF_FILES) flow/views_model.tcl \
   views/bondpad_70x70.lib
 	$(call run_layout,flow/views_model.tcl,$(VIEWS_DIR)/work/$*.log)
+
+# Read each view back: the abstract's pins against the pad table, the models' arcs against the
+# port budgets, the netlists' ports and cells, and the copies against their sources
+views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
+	$(PYTHON) tests/views/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --rtl rtl/$(DESIGN).v \
+	  --pad-table $(PAD_TABLE) --def $(ROUTE_DIR)/$(DESIGN).def --limits signoff/$(DESIGN).limits.toml \
+	  --gds $(FINAL_DIR)/$(DESIGN).gds --signoff-parasitics $(SIGNOFF_PARASITICS) --modes $(VIEW_MODES) \
+	  --model-modes $(VIEW_MODEL_MODES) --corners $(VIEW_CORNERS) --report $(VIEWS_DIR)/work/check.txt
 
 # Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
 .PHONY: signoff
