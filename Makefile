@@ -412,7 +412,9 @@ views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
 	  --model-modes $(VIEW_MODEL_MODES) --corners $(VIEW_CORNERS) --report $(VIEWS_DIR)/work/check.txt
 
 # Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
+# and the hand-off views
 .PHONY: signoff
 signoff: gds route
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
+	$(MAKE) views
