@@ -178,10 +178,12 @@ prune $leaf
 puts "DAC clock moved $levels buffers up the sample clock's tree"
 
 # Delay each DAC data pin by one delay cell as well, which the fast corner's hold at the pins
-# needs, and keep it through the repairs, which see hold there wrongly with both corners loaded
+# needs, and keep it through the repairs, which see hold there wrongly with both corners loaded.
+# The longest cell leaves about 0.2 ns of hold at the fast corner, so the chip's Liberty view,
+# which cannot credit the clock path shared with dac_clk, still meets hold.
 foreach port [get_ports dac_data*] {
     set pad_pin [core_pin [get_full_name $port]]
-    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 \
+    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
         -load_pins [get_pins "[[$pad_pin getInst] getName]/[[$pad_pin getMTerm] getName]"] \
         -buffer_name dac_data_delay -net_name dac_data_delay]
     set_dont_touch $delay
