@@ -13,7 +13,7 @@ RESET_REGISTERS = {
     "delay": 6,
     "dc_shift": 10,
     "avg_shift": 4,
-    "floor": 0x0002,
+    "floor": 4,
     "gain_target": 32,
     "gain_min": 8,
     "gain_step": 4,
@@ -31,6 +31,14 @@ REGISTER_CLAMPS = {
     "dc_shift": (4, 15),
     "avg_shift": (0, 7),
 }
+
+# Register fields narrower than 16 bits
+REGISTER_WIDTHS = {
+    "floor": 4,
+}
+
+# Bins summed on each side of the smoothed auto-spectrum
+SMOOTHING_BINS = 32
 
 
 # Saturation and word packing
@@ -306,9 +314,9 @@ def averaging_shift(block, avg_shift):
     return min(avg_shift, (block + 1).bit_length() - 1)
 
 
-def warming_up(block, avg_shift):
-    """True while the block's shift is below AVG_SHIFT: no check decision and no load."""
-    return averaging_shift(block, avg_shift) < avg_shift
+def warming_up(block, avg_shift, taps_valid=False):
+    """True for block b < 2^AVG_SHIFT - 1 while no taps are valid: no check decision and no load."""
+    return not taps_valid and averaging_shift(block, avg_shift) < avg_shift
 
 
 def average(sxd_re, sxd_im, sdd, r_re, r_im, d_re, d_im, shift):
@@ -327,34 +335,38 @@ def average(sxd_re, sxd_im, sdd, r_re, r_im, d_re, d_im, shift):
             sdd + ((power - sdd) >> shift))
 
 
-def mean_spectrum(sdd, floor):
-    """Mean of Sdd over the bins with Sdd[31:8] > floor; returns (mean, count, sum).
+def spectrum_level(sdd, floor):
+    """Level L = total >>> (9 + FLOOR), with total the 41-bit sum of Sdd over all bins; returns (L, total)."""
+    total = int(as_int64(sdd).sum())
+    assert 0 <= total < (1 << 41)
+    return total >> (9 + floor), total
 
-    The mean is floor(sum / count), and 0 where no bin is above the floor.
-    """
+
+def smoothed_spectrum(sdd):
+    """M(k) = W(k) >>> 5, W(k) the 37-bit sum of Sdd(j) for j = k - 16 .. k + 15, circular."""
     sdd = as_int64(sdd)
-    above = (sdd >> 8) > floor
-    count = int(np.count_nonzero(above))
-    total = int(sdd[above].sum())
-    assert total < (1 << 41)
-    if count == 0:
-        return 0, 0, total
-    return total // count, count, total
+    half = SMOOTHING_BINS // 2
+    wrapped = np.concatenate((sdd[-half:], sdd, sdd[:half]))
+    running = np.concatenate(([0], np.cumsum(wrapped)))
+    sums = running[SMOOTHING_BINS:SMOOTHING_BINS + FFT_POINTS] - running[:FFT_POINTS]
+    assert int(sums.max(initial=0)) < (1 << 37)
+    return sums >> 5
 
 
-def divide(sxd_re, sxd_im, sdd, floor, mean):
-    """Per-bin H = sat16(trunc(Sxd * 8 / mean)), or 0 where Sdd[31:8] <= floor or mean = 0."""
+def divide(sxd_re, sxd_im, divisor, level):
+    """Per-bin H = sat16(trunc(Sxd * 8 / M(k))) where M(k) > L, else 0; returns (H_re, H_im, count)."""
     sxd_re = as_int64(sxd_re)
     sxd_im = as_int64(sxd_im)
-    above = ((as_int64(sdd) >> 8) > floor) & (mean > 0)
-    divisor = max(int(mean), 1)
+    divisor = as_int64(divisor)
+    counting = divisor > level
+    safe = np.where(counting, divisor, 1)
     result = []
     for component in (sxd_re, sxd_im):
         numerator = component << 3
-        magnitude = np.abs(numerator) // divisor
+        magnitude = np.abs(numerator) // safe
         quotient = np.where(numerator < 0, -magnitude, magnitude)
-        result.append(np.where(above, sat16(quotient), 0))
-    return result[0], result[1]
+        result.append(np.where(counting, sat16(quotient), 0))
+    return result[0], result[1], int(np.count_nonzero(counting))
 
 
 # Loop-gain monitor
@@ -381,20 +393,11 @@ def gain_control(gain, fail, mute, registers):
     return min(gain + registers["gain_step"], registers["gain_target"]), False
 
 
-# Window and load
+# Taps and load
 
-def window(tap_count):
-    weights = np.full(tap_count, 32767, dtype=np.int64)
-    weights[-4:] = [28672, 20480, 12288, 4096]
-    return weights
-
-
-def window_taps(h_re, h_im, tap_count):
-    """Taps T_k = sat16((h(k) * w(k)) >>> 15) from the natural-order inverse result."""
-    weights = window(tap_count)
-    taps_re = sat16((as_int64(h_re[:tap_count]) * weights) >> 15)
-    taps_im = sat16((as_int64(h_im[:tap_count]) * weights) >> 15)
-    return taps_re, taps_im
+def taps_from_response(h_re, h_im, tap_count):
+    """Taps T(k) = h(k), k = 0 .. 13N - 1, from the natural-order inverse result."""
+    return as_int64(h_re[:tap_count]).copy(), as_int64(h_im[:tap_count]).copy()
 
 
 def tap_peak(taps_re, taps_im):
@@ -426,13 +429,14 @@ def new_spectra():
     }
 
 
-def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, registers):
-    """Transforms, averaging, divide, check, inverse and window of one block.
+def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, registers, taps_valid=False):
+    """Transforms, averaging, divide, check and inverse of one block.
 
     spectra holds XSPEC, ASPEC, PREV and the block count since the last
-    clear, and is updated in place. A warm-up block takes no check decision
-    and skips the inverse and the load, so its taps are None. Returns a
-    dictionary of the block's results.
+    clear, and is updated in place. A warm-up block, and a block in which no
+    bin counts, takes no check decision and skips the inverse and the load,
+    so its taps are None and its "loads" entry is False. taps_valid is the
+    flag as the averaging starts. Returns a dictionary of the block's results.
     """
     tap_count = rw_re.size
     padded_re = np.zeros(FFT_POINTS, dtype=np.int64)
@@ -447,38 +451,40 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
     # Average with the growing memory of the block count
     number = spectra["block"]
     shift = averaging_shift(number, registers["avg_shift"])
-    warmup = warming_up(number, registers["avg_shift"])
+    warmup = warming_up(number, registers["avg_shift"], taps_valid)
     spectra["sxd_re"], spectra["sxd_im"], spectra["sdd"] = average(
         spectra["sxd_re"], spectra["sxd_im"], spectra["sdd"], r_re, r_im, d_re, d_im, shift)
     spectra["block"] = min(number + 1, BLOCK_COUNT_LIMIT)
 
-    # Divide by the mean auto-spectrum
-    mean, count, total = mean_spectrum(spectra["sdd"], registers["floor"])
-    h_re, h_im = divide(spectra["sxd_re"], spectra["sxd_im"], spectra["sdd"], registers["floor"], mean)
+    # Divide by the smoothed auto-spectrum above the level
+    level, total = spectrum_level(spectra["sdd"], registers["floor"])
+    smoothed = smoothed_spectrum(spectra["sdd"])
+    h_re, h_im, count = divide(spectra["sxd_re"], spectra["sxd_im"], smoothed, level)
+    loads = not warmup and count > 0
 
     # Check against the previous estimate
     vmax, fail, mute = loop_check(h_re, h_im, spectra["previous_re"], spectra["previous_im"],
                                   gain, registers["margin"], registers["mute_th"])
-    if warmup:
+    if not loads:
         fail = False
         mute = False
     spectra["previous_re"] = h_re
     spectra["previous_im"] = h_im
 
-    # Inverse transform and window
+    # Inverse transform and taps
     time_re = time_im = taps_re = taps_im = None
     peak = None
-    if not warmup:
+    if loads:
         time_re, time_im = natural_order(*fft512(h_re, h_im, inverse=True, scaled=True))
-        taps_re, taps_im = window_taps(time_re, time_im, tap_count)
+        taps_re, taps_im = taps_from_response(time_re, time_im, tap_count)
         peak = tap_peak(taps_re, taps_im)
     return {
-        "number": number, "shift": shift, "warmup": warmup,
+        "number": number, "shift": shift, "warmup": warmup, "loads": loads,
         "rw_re": rw_re, "rw_im": rw_im,
         "r_re": r_re, "r_im": r_im, "d_re": d_re, "d_im": d_im,
         "sxd_re": spectra["sxd_re"].copy(), "sxd_im": spectra["sxd_im"].copy(),
-        "sdd": spectra["sdd"].copy(),
-        "mean": mean, "count": count, "sum": total,
+        "sdd": spectra["sdd"].copy(), "smoothed": smoothed,
+        "total": total, "level": level, "count": count,
         "h_re": h_re, "h_im": h_im, "time_re": time_re, "time_im": time_im,
         "taps_re": taps_re, "taps_im": taps_im, "peak": peak,
         "gain": gain, "vmax": vmax, "fail": fail, "mute": mute,
@@ -495,30 +501,61 @@ class Chip:
     estimator then works for gap_slots slots while the lanes run on with
     the old taps. The check's gain change is applied at check_slot of that
     gap, the new taps come into use at its end, and the next capture
-    starts in the same slot. A warm-up block ends after its check phase,
-    warmup_gap_slots after its capture. The estimator's own cycle timing
+    starts in the same slot. A warm-up block, and a block in which no bin
+    counts, ends after its check phase, warmup_gap_slots after its capture.
+    A write of DELAY mutes at once, drops the block in progress at the end
+    of its model phase (the capture or the whole gap) and then runs the
+    memory clear for clear_slots slots. The estimator's own cycle timing
     (and so the gaps) belongs to the RTL, so only converged figures compare.
     The registers start at their reset values.
     """
 
-    def __init__(self, lanes=2, registers=None, gap_slots=700, warmup_gap_slots=520, check_slot=500):
+    def __init__(self, lanes=2, registers=None, gap_slots=700, warmup_gap_slots=520, check_slot=500,
+                 clear_slots=40):
         self.registers = dict(RESET_REGISTERS)
         for name, value in (registers or {}).items():
-            self.write(name, value)
+            self.store(name, value)
         self.tap_count = TAPS_PER_LANE * lanes
         self.gap_slots = gap_slots
         self.warmup_gap_slots = warmup_gap_slots
         self.check_slot = min(check_slot, warmup_gap_slots)
+        self.clear_slots = clear_slots
         self.track = True
         self.line_length = 17 + self.tap_count
         self.reset()
 
-    def write(self, name, value):
-        """Register write, with the clamps of DELAY, DC_SHIFT and AVG_SHIFT."""
+    def store(self, name, value):
+        """Register value with the clamps of DELAY, DC_SHIFT and AVG_SHIFT and the width of FLOOR."""
         if name in REGISTER_CLAMPS:
             low, high = REGISTER_CLAMPS[name]
             value = min(max(value, low), high)
+        if name in REGISTER_WIDTHS:
+            value &= (1 << REGISTER_WIDTHS[name]) - 1
         self.registers[name] = value
+
+    def write(self, name, value):
+        """Host register write; a write of DELAY also mutes and clears the memories."""
+        self.store(name, value)
+        if name == "delay":
+            self.delay_write()
+
+    def delay_write(self):
+        """Mute at GAIN_MIN, drop the block in progress and clear the memories after it."""
+        self.muted = True
+        self.gain = self.registers["gain_min"]
+        self.taps_valid = False
+        self.estimate = (0, 0)
+        if self.phase == "capture":
+            remaining = BLOCK_SLOTS - self.phase_slot
+        elif self.phase == "estimate":
+            last = self.gap_slots if self.pending["loads"] else self.warmup_gap_slots
+            remaining = last - self.phase_slot
+            self.pending["dropped"] = True
+        else:
+            remaining = 0
+        self.phase = "clear"
+        self.phase_slot = 0
+        self.clear_end = remaining + self.clear_slots
 
     def reset(self):
         """Core reset followed by the memory clear: muted, no taps, first block next."""
@@ -539,12 +576,20 @@ class Chip:
         self.pending = None
         self.slot = 0
 
+    def clear_memories(self):
+        """Memory clear: XSPEC, ASPEC, PREV, both tap pages and the block count."""
+        self.spectra = new_spectra()
+        self.taps_re = np.zeros(self.tap_count, dtype=np.int64)
+        self.taps_im = np.zeros(self.tap_count, dtype=np.int64)
+        self.taps_valid = False
+
     def unmute(self):
-        """Unmute command; ignored while not muted."""
-        if not self.muted:
-            return
+        """Unmute command; ignored while not muted and while a memory clear waits or runs."""
+        if not self.muted or self.phase == "clear":
+            return False
         self.muted = False
         self.gain = self.registers["gain_min"]
+        return True
 
     def delayed(self, lag):
         """d16(n - lag), lag >= 1, for the slot n in progress."""
@@ -588,7 +633,14 @@ class Chip:
         return dac_i, dac_q
 
     def sequence(self, hp_i, hp_q, delay):
-        """Block phases counted in slots: capture, the estimator's gap, load."""
+        """Block phases counted in slots: capture, the estimator's gap, load, and the clear."""
+        if self.phase == "clear":
+            self.phase_slot += 1
+            if self.phase_slot >= self.clear_end:
+                self.clear_memories()
+                self.phase = "idle"
+            return
+
         if self.phase == "idle":
             if not self.track or self.muted:
                 return
@@ -619,13 +671,13 @@ class Chip:
         # Estimator gap
         self.phase_slot += 1
         block = self.pending
-        if self.phase_slot == self.check_slot and not block["warmup"]:
+        if self.phase_slot == self.check_slot and block["loads"]:
             self.gain, muted = gain_control(self.gain, block["fail"], block["mute"], self.registers)
             self.muted = self.muted or muted
         if self.phase_slot == self.check_slot:
             block["gain_after"] = self.gain
             block["muted_after"] = self.muted
-        if block["warmup"] and self.phase_slot == self.warmup_gap_slots:
+        if not block["loads"] and self.phase_slot == self.warmup_gap_slots:
             block["end_slot"] = self.slot + 1
             self.phase = "idle"
         elif self.phase_slot == self.gap_slots:
@@ -643,7 +695,7 @@ class Chip:
                                  self.capture_past[0], self.capture_past[1], tap_count)
         block = estimate_block(self.spectra, rw_re, rw_im,
                                self.capture_past[0, tap_count - 1:], self.capture_past[1, tap_count - 1:],
-                               self.gain, self.registers)
+                               self.gain, self.registers, self.taps_valid)
         block["capture_start"] = self.capture_start
         self.blocks.append(block)
         self.pending = block

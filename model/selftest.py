@@ -98,22 +98,44 @@ def check_split_inverse(generator):
 
 
 def check_divide():
-    sxd_re = np.array([10000, -10000, 1 << 30, -(1 << 30), 5 << 20], dtype=np.int64)
-    sxd_im = np.array([-3000, 3000, 0, 0, 1], dtype=np.int64)
-    sdd = np.array([30000, 30000, 256, 256, 16 << 8], dtype=np.int64)
-    mean, count, total = model.mean_spectrum(sdd, 16)
-    averaged = (mean, count, total) == (30000, 2, 60000)
-    h_re, h_im = model.divide(sxd_re, sxd_im, sdd, 16, mean)
-    first = list(h_re[:2]) == [2, -2] and list(h_im[:2]) == [0, 0]
-    floored = list(h_re[2:]) == [0, 0, 0] and list(h_im[2:]) == [0, 0, 0]
-    h_re, h_im = model.divide(np.array([1 << 30, -(1 << 30)]), np.array([0, 0]), np.array([1000, 1000]), 0, 1000)
-    saturated = list(h_re) == [32767, -32768]
-    empty = model.mean_spectrum(np.array([256, 300]), 1) == (0, 0, 0)
-    h_re, h_im = model.divide(np.array([5000, 6000]), np.array([0, 0]), np.array([256, 300]), 1, 0)
-    empty = empty and list(h_re) == [0, 0]
-    check("divide", averaged and first and floored and saturated and empty,
-          f"mean over bins above the floor {averaged}, truncation toward zero {first}, floor {floored},"
-          f" saturation {saturated}, no bin above the floor {empty}")
+    sdd = np.full(model.FFT_POINTS, 1000, dtype=np.int64)
+    level = model.spectrum_level(sdd, 4) == (62, 512000)
+    level = level and model.spectrum_level(np.full(model.FFT_POINTS, (1 << 32) - 1), 0)[1] == (1 << 41) - 512
+
+    # Spread one bin over 32 bins, across the wrap
+    single = np.zeros(model.FFT_POINTS, dtype=np.int64)
+    single[0] = 3200
+    smoothed = model.smoothed_spectrum(single)
+    spread = (list(np.flatnonzero(smoothed)) == list(range(17)) + list(range(497, 512))
+              and set(smoothed[smoothed > 0]) == {100})
+    flat = set(model.smoothed_spectrum(sdd)) == {1000}
+
+    divisor = np.array([30000, 30000, 100, 100, 62, 63], dtype=np.int64)
+    sxd_re = np.array([10000, -10000, 1 << 30, -(1 << 30), 5 << 20, 7], dtype=np.int64)
+    sxd_im = np.array([-3000, 3000, 0, 0, 1, -17], dtype=np.int64)
+    h_re, h_im, count = model.divide(sxd_re, sxd_im, divisor, 62)
+    truncated = list(h_re[:2]) == [2, -2] and list(h_im[:2]) == [0, 0]
+    saturated = list(h_re[2:4]) == [32767, -32768]
+    floored = (h_re[4], h_im[4]) == (0, 0) and (h_re[5], h_im[5]) == (0, -2) and count == 5
+    check("divide", level and spread and flat and truncated and saturated and floored,
+          f"level over all bins {level}, 32-bin circular smoothing {spread and flat}, truncation toward zero"
+          f" {truncated}, saturation {saturated}, bins at the level give 0 and count {count} of 6 {floored}")
+
+
+def check_empty_block():
+    """A block in which no bin counts takes no decision and loads nothing, even after warm-up."""
+    spectra = model.new_spectra()
+    spectra["block"] = 40
+    spectra["previous_re"][3] = 20000
+    zero = np.zeros(26, dtype=np.int64)
+    silent = np.zeros(model.FFT_POINTS, dtype=np.int64)
+    block = model.estimate_block(spectra, zero, zero, silent, silent, 32, model.RESET_REGISTERS, True)
+    passed = (block["count"] == 0 and not block["loads"] and not block["warmup"] and not block["fail"]
+              and not block["mute"] and block["taps_re"] is None and spectra["block"] == 41
+              and not spectra["previous_re"].any())
+    check("empty block", passed,
+          f"count {block['count']}, loads {block['loads']}, fail {block['fail']}, mute {block['mute']},"
+          f" PREV written with zeros {not spectra['previous_re'].any()}")
 
 
 def check_averaging():
@@ -121,16 +143,18 @@ def check_averaging():
     expected = [0, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4]
     warmup = [block for block in range(20) if model.warming_up(block, 4)]
     short = [block for block in range(6) if model.warming_up(block, 2)]
+    raised = [block for block in range(20) if model.warming_up(block, 7, taps_valid=True)]
     loads = model.average(np.array([5]), np.array([-5]), np.array([7]),
                           np.array([3]), np.array([-3]), np.array([2]), np.array([1]), 0)
     loaded = [int(loads[0][0]), int(loads[1][0]), int(loads[2][0])] == [3 << 16, -3 << 16, 5]
     step = model.average(np.array([0]), np.array([0]), np.array([100]),
                          np.array([1]), np.array([-1]), np.array([0]), np.array([0]), 2)
     floored = [int(step[0][0]), int(step[1][0]), int(step[2][0])] == [16384, -16384, 75]
-    passed = shifts == expected and warmup == list(range(15)) and short == [0, 1, 2] and loaded and floored
+    passed = (shifts == expected and warmup == list(range(15)) and short == [0, 1, 2] and not raised
+              and loaded and floored)
     check("averaging", passed,
           f"shifts {shifts[:16]}, warm-up blocks {warmup[0]}..{warmup[-1]} at AVG_SHIFT 4, "
-          f"{short} at 2, load {loaded}, floor of the difference {floored}")
+          f"{short} at 2, {raised} at 7 with taps valid, load {loaded}, floor of the difference {floored}")
 
 
 def check_converter():
@@ -215,9 +239,12 @@ def check_unmute():
     chip.gain = 20
     chip.unmute()
     ignored = chip.gain == 20 and not chip.muted
-    check("unmute", ignored and chip.registers["avg_shift"] == 4 and chip.registers["floor"] == 2,
+    chip.store("floor", 0x41)
+    stored = chip.registers["floor"]
+    chip.store("floor", model.RESET_REGISTERS["floor"])
+    check("unmute", ignored and stored == 1 and chip.registers["avg_shift"] == 4 and chip.registers["floor"] == 4,
           f"unmute while not muted leaves the gain at {chip.gain}; reset AVG_SHIFT "
-          f"{chip.registers['avg_shift']}, FLOOR {chip.registers['floor']}")
+          f"{chip.registers['avg_shift']}, FLOOR {chip.registers['floor']} (4 bits, a write of 0x41 stores {stored})")
 
 
 def main():
@@ -226,6 +253,7 @@ def main():
     check_transforms(generator)
     check_split_inverse(generator)
     check_divide()
+    check_empty_block()
     check_averaging()
     check_converter()
     check_correlator(generator)
