@@ -37,7 +37,7 @@ REFLECTOR_WRITES = {
     "margin": 0xFFFF,
     "mute_th": 0xFFFF,
 }
-GUARD_WRITES = dict(REFLECTOR_WRITES, floor=0x40)
+GUARD_WRITES = dict(REFLECTOR_WRITES, floor=1)
 STARTUP_WRITES = {
     "avg_shift": 3,
     "margin": 0x6000,
@@ -157,7 +157,7 @@ def closed_loop(s_i, s_q, writes, gaps, loads):
             break
         row = {
             "block": number,
-            "warmup": block["warmup"],
+            "warmup": not block["loads"],
             "gain": block["gain"],
             "gain_after": block["gain_after"],
             "muted": block["muted_after"],
@@ -166,7 +166,7 @@ def closed_loop(s_i, s_q, writes, gaps, loads):
             "floored": block["floored_bins"],
             "end_slot": block["end_slot"],
         }
-        if not block["warmup"]:
+        if block["loads"]:
             count += 1
             start = block["load_slot"]
             window_slice = slice(start, start + model.BLOCK_SLOTS)
@@ -341,17 +341,20 @@ def make_guard(generator):
 
     comments = [
         "Guard case: band-limited output, so the output auto-spectrum is nearly empty in the guard",
-        "  bins. The divide gives H = 0 in every bin whose Sdd[31:8] is at or under FLOOR and leaves",
-        "  those bins out of the mean divisor, so the taps stay finite and the output stays inside the",
-        "  band. Registers and air path as for the reflector case, with guard_stimulus.hex.",
+        "  bins. The divide gives H = 0 in every bin whose smoothed auto-spectrum M(k) is at or under",
+        "  the level L = (all-bin mean) >>> FLOOR, so the taps stay finite and the output stays inside",
+        "  the band. The case writes FLOOR = 1 (L is half the mean). At the reset value 4 about 14",
+        "  guard bins next to each band edge count, their H comes out 4 to 5 times the coupling and",
+        "  the loop oscillates in the guard within 10 loads. Registers and air path as for the",
+        "  reflector case, with guard_stimulus.hex.",
         "  Testbench checks from BLOCKS = GUARD_SETTLED_BLOCKS on, in the window after each load:",
         "  TAP_PEAK index and magnitude byte within MIN..MAX, no DAC word beyond +-GUARD_DAC_PEAK_MAX,",
         "  the chip unmuted, and over the 512 DAC words the mean power of the 512-point DFT bins from",
         "  GUARD_BAND_EDGE + 16 to 511 - GUARD_BAND_EDGE - 16 at most GUARD_OUT_OF_BAND_MAX_DB against",
         "  the bins 0 .. GUARD_BAND_EDGE - 1 and 512 - GUARD_BAND_EDGE .. 511. Cancellation as for the",
         "  reflector case, at least GUARD_CANCEL_MIN_DB. The source's own autocorrelation at lags",
-        "  D .. D + 38 limits the cancellation of a band-limited source.",
-        f"Model: {floored[0]} to {floored[-1]} bins floored per block, DAC peak {dac_peak}"
+        "  D .. D + 25 limits the cancellation of a band-limited source.",
+        f"Model: {floored[0]} to {floored[-1]} bins at or under the level per block, DAC peak {dac_peak}"
         f" (bound +64), out-of-band at most {guard_ratio:.1f} dB (bound +6 dB).",
     ] + register_comments(GUARD_WRITES) + air_path_comments(registers["delay"]) \
         + tolerance_comments(runs, GUARD_SETTLED_LOADS) + block_table(runs)
@@ -500,15 +503,15 @@ def make_estimator(generator):
     model.run_closed_loop(chip, s_i, s_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
     lines = []
     for block in chip.blocks[:blocks]:
-        tap_peak = "-" if block["warmup"] else f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}"
+        tap_peak = f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}" if block["loads"] else "-"
         lines.append(f"block {block['number']} shift {block['shift']} warmup {int(block['warmup'])}"
-                     f" gain {block['gain']} sum {block['sum']:x} count {block['count']} mean {block['mean']:x}"
+                     f" gain {block['gain']} total {block['total']:x} level {block['level']:x} count {block['count']}"
                      f" vmax {block['vmax']:x} fail {int(block['fail'])} mute {int(block['mute'])} tap_peak {tap_peak}")
         for bin_index in range(model.FFT_POINTS):
             fields = [bin_index]
             if bin_index < block["rw_re"].size:
                 fields.append(word32(block["rw_re"][bin_index], block["rw_im"][bin_index]))
-                if block["warmup"]:
+                if not block["loads"]:
                     fields.append("-")
                 else:
                     fields.append(word32(block["taps_re"][bin_index], block["taps_im"][bin_index]))
@@ -518,8 +521,9 @@ def make_estimator(generator):
             fields.append(word32(block["d_re"][bin_index], block["d_im"][bin_index]))
             fields.append(f"{block['sxd_re'][bin_index] & 0xFFFFFFFF:08x}{block['sxd_im'][bin_index] & 0xFFFFFFFF:08x}")
             fields.append(f"{block['sdd'][bin_index]:08x}")
+            fields.append(f"{block['smoothed'][bin_index]:08x}")
             fields.append(word32(block["h_re"][bin_index], block["h_im"][bin_index]))
-            if block["warmup"]:
+            if not block["loads"]:
                 fields.append("-")
             else:
                 fields.append(word32(block["time_re"][bin_index], block["time_im"][bin_index]))
@@ -528,13 +532,14 @@ def make_estimator(generator):
         f"Estimator vectors: the first {blocks} blocks after the memory clear of a closed-loop run",
         "  (85% band source, registers as in reflector.vh, so blocks 0 .. 2 are warm-up blocks with",
         "  averaging shifts 0, 1, 1 and block 3 is the first normal block with shift 2).",
-        "  Each block starts with a line 'block b shift s warmup w gain G sum S count C mean M vmax V",
-        "  fail F mute M tap_peak P' (S, M, V in hex; S and C over the bins with Sdd[31:8] > FLOOR,",
-        "  M = floor(S / C); a warm-up block takes no decision from vmax, runs no inverse and loads",
-        "  no taps, so its tap_peak, taps and h are '-'), then one line per bin k = 0 .. 511 in",
-        "  natural order: k in decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'),",
-        "  R(k), D(k), XSPEC word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, H(k), and the",
-        "  inverse result h(k) (natural order). Complex words are {I[15:0], Q[15:0]}.",
+        "  Each block starts with a line 'block b shift s warmup w gain G total S level L count C vmax V",
+        "  fail F mute M tap_peak P' (S, L, V in hex; S is the sum of the new Sdd over all 512 bins,",
+        "  L = S >>> (9 + FLOOR), C the number of bins with M(k) > L; a warm-up block takes no decision",
+        "  from vmax, runs no inverse and loads no taps, so its tap_peak, taps and h are '-'), then one",
+        "  line per bin k = 0 .. 511 in natural order: k in decimal, then in hex rw_k and tap T_k (only",
+        "  for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC word {Sxd_I, Sxd_Q} after averaging, ASPEC",
+        "  word Sdd, the smoothed auto-spectrum M(k) = (Sdd(k-16) + .. + Sdd(k+15)) >>> 5 (bins mod 512),",
+        "  H(k), and the inverse result h(k) (natural order). Complex words are {I[15:0], Q[15:0]}.",
     ]
     write_lines("estimator.txt", comments, lines)
 

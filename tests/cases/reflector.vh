@@ -26,18 +26,18 @@
 //   stays 0 for the first 2^AVG_SHIFT - 1 blocks after unmuting.
 // Tolerances come from 12 runs: this stimulus and seeds 7, 8, 9, each at gaps 480/600, 516/706, 560/800
 //   (warm-up/normal block, slots after the capture). Over BLOCKS >= the settled value the model
-//   gives magnitudes 91..104 (bounds widened by 6) and cancellation 9.2..13.7 dB
+//   gives magnitudes 91..104 (bounds widened by 6) and cancellation 8.8..13.4 dB
 //   (bound 2 dB under the worst).
 // Model, case stimulus, per BLOCKS value (gaps 480/600 | 516/706 | 560/800 slots): TAP_PEAK index/magnitude, cancellation dB
-//   BLOCKS  1: 9/94   9.2 | 9/94   8.0 | 9/93   7.7
-//   BLOCKS  2: 9/93   9.5 | 9/97   8.6 | 9/92   8.5
-//   BLOCKS  3: 9/91   9.2 | 9/100   7.8 | 9/95   9.1
-//   BLOCKS  4: 9/99   9.6 | 9/107   8.1 | 9/102   9.2
-//   BLOCKS  5: 9/97  11.4 | 9/103   9.4 | 9/100  10.4
-//   BLOCKS  6: 9/94  13.7 | 9/98  10.1 | 9/97   9.7
-//   BLOCKS  7: 9/92  11.0 | 9/100  10.4 | 9/99   9.8
-//   BLOCKS  8: 9/93  11.6 | 9/96  11.2 | 9/104  11.1
-//   BLOCKS  9: 9/94  11.3 | 9/97  10.5 | 9/102  10.8
+//   BLOCKS  1: 9/93   7.4 | 9/93   6.4 | 9/92   6.2
+//   BLOCKS  2: 9/92   7.8 | 9/96   7.3 | 9/91   6.8
+//   BLOCKS  3: 9/90   8.9 | 9/100   7.2 | 9/95   7.6
+//   BLOCKS  4: 9/99   8.9 | 9/107   7.4 | 9/101   8.7
+//   BLOCKS  5: 9/96  11.6 | 9/103   8.8 | 9/100   9.9
+//   BLOCKS  6: 9/94  13.4 | 9/98   9.7 | 9/97   9.4
+//   BLOCKS  7: 9/92  10.6 | 9/100   9.6 | 9/99   9.5
+//   BLOCKS  8: 9/93  11.0 | 9/97  10.5 | 9/104  11.1
+//   BLOCKS  9: 9/94  10.5 | 9/97  10.2 | 9/102  10.8
 localparam integer REFLECTOR_PERIOD = 16384;
 localparam integer REFLECTOR_LAG = 15;
 localparam integer REFLECTOR_C_I = 8192;
@@ -46,12 +46,12 @@ localparam integer REFLECTOR_SETTLED_BLOCKS = 5;
 localparam integer REFLECTOR_PEAK_INDEX = 9;
 localparam integer REFLECTOR_PEAK_MAGNITUDE_MIN = 85;
 localparam integer REFLECTOR_PEAK_MAGNITUDE_MAX = 110;
-localparam integer REFLECTOR_CANCEL_MIN_DB = 7;
-localparam integer REFLECTOR_CANCEL_MIN_RATIO = 5;
+localparam integer REFLECTOR_CANCEL_MIN_DB = 6;
+localparam integer REFLECTOR_CANCEL_MIN_RATIO = 3;
 localparam integer REFLECTOR_DELAY = 6;
 localparam integer REFLECTOR_DC_SHIFT = 10;
 localparam integer REFLECTOR_AVG_SHIFT = 2;
-localparam integer REFLECTOR_FLOOR = 2;
+localparam integer REFLECTOR_FLOOR = 4;
 localparam integer REFLECTOR_GAIN_TARGET = 32;
 localparam integer REFLECTOR_GAIN_MIN = 32;
 localparam integer REFLECTOR_GAIN_STEP = 4;
