@@ -247,6 +247,32 @@ def check_unmute():
           f"{chip.registers['avg_shift']}, FLOOR {chip.registers['floor']} (4 bits, a write of 0x41 stores {stored})")
 
 
+def check_delay_write():
+    """A DELAY write mutes, drops the block in progress and clears the memories before an unmute."""
+    chip = model.Chip(registers={"gain_min": 12})
+    chip.unmute()
+    chip.gain = 20
+    chip.taps_valid = True
+    chip.taps_re[3] = 1000
+    for slot in range(100):
+        chip.step(300, -200)
+    capturing = chip.phase == "capture"
+    chip.write("delay", 6)
+    muted = chip.muted and chip.gain == 12 and not chip.taps_valid and chip.registers["delay"] == 6
+    early = chip.unmute()
+    slots = 0
+    while chip.phase == "clear" and slots < 2000:
+        chip.step(300, -200)
+        slots += 1
+    cleared = not chip.taps_re.any() and chip.spectra["block"] == 0 and not chip.blocks
+    late = chip.unmute()
+    passed = capturing and muted and not early and cleared and late and slots == 412 + chip.clear_slots
+    check("delay write", passed,
+          f"muted at GAIN_MIN with taps_valid 0 {muted}, unmute during the clear ignored {not early}, "
+          f"clear after the dropped capture in {slots} slots with taps and block count at zero {cleared}, "
+          f"unmute then accepted {late}")
+
+
 def main():
     generator = np.random.default_rng(SEED)
     check_twiddles()
@@ -259,6 +285,7 @@ def main():
     check_correlator(generator)
     check_peak()
     check_unmute()
+    check_delay_write()
     check_convergence()
     if failures:
         print(f"FAILED: {', '.join(failures)}")
