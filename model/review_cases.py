@@ -25,6 +25,9 @@ NORMAL_BLOCK = model.BLOCK_SLOTS + GAP
 # Blocks after the unmute whose loads are measured, as in the closed-loop table
 MEASURED = range(40, 45)
 
+# Blocks run, one more than measured so that the last load has its window
+BLOCKS = 46
+
 
 def source(seed, occupied=1.0, rms_dbfs=-12.0, carrier=0.0):
     """Multicarrier source, with a carrier holding the power fraction `carrier`, as 12-bit words."""
@@ -149,7 +152,7 @@ def band_limited_run(setting):
     occupied = 0.8
     s_i, s_q = source(seed, occupied=occupied, rms_dbfs=rms_dbfs)
     chip = model.Chip()
-    slots = tracking_slots(45)
+    slots = tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + TAP_INDEX: COUPLING}, slots)
     chip.unmute()
     bench.run(slots)
@@ -201,7 +204,7 @@ def band_limited_run(setting):
 
 def case16():
     print("review case 16: source in 80% of the channel, gain ramp from GAIN_MIN at the reset values,"
-          f" path 0.25 + 0.125j at tap {TAP_INDEX}, 45 blocks, seeds {SEEDS}", flush=True)
+          f" path 0.25 + 0.125j at tap {TAP_INDEX}, {BLOCKS} blocks, seeds {SEEDS}", flush=True)
     settings = [(seed, level) for level in (-12.0, -20.0) for seed in SEEDS]
     results = run_parallel(band_limited_run, settings)
     passed = True
@@ -230,7 +233,7 @@ def case16():
 def delay_write_run(variant):
     s_i, s_q = source(SEEDS[0])
     chip = model.Chip()
-    capacity = tracking_slots(35) + 4 * NORMAL_BLOCK + tracking_slots(45)
+    capacity = tracking_slots(35) + 4 * NORMAL_BLOCK + tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + TAP_INDEX: COUPLING}, capacity)
     chip.unmute()
     bench.run(tracking_slots(35))
@@ -273,7 +276,7 @@ def delay_write_run(variant):
 
     # Converge at the new lags
     first = len(chip.blocks)
-    bench.run(tracking_slots(45))
+    bench.run(tracking_slots(BLOCKS))
     after = finished(chip, first)
     warmup_quiet = all("load_slot" not in block for block in after[:15])
     cancellation, worst = measured_figures(bench, after)
@@ -392,7 +395,7 @@ def end_taps_run(setting):
     second = (-4096, 6144)
     s_i, s_q = source(seed)
     chip = model.Chip()
-    slots = tracking_slots(45)
+    slots = tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + first_tap: COUPLING, 7 + first_tap: second}, slots)
     chip.unmute()
     bench.run(slots)
@@ -411,7 +414,7 @@ def end_taps_run(setting):
 
 def case19():
     print("review case 19: paths 0.25 + 0.125j and -0.125 + 0.1875j at taps 24 and 25, against the same"
-          f" paths at taps 8 and 9, reset values, 45 blocks, seeds {SEEDS}", flush=True)
+          f" paths at taps 8 and 9, reset values, {BLOCKS} blocks, seeds {SEEDS}", flush=True)
     results = run_parallel(end_taps_run, [(seed, tap) for tap in (24, 8) for seed in SEEDS])
     passed = True
     by_tap = {}
@@ -439,7 +442,7 @@ def carrier_run(setting):
     seed, fraction = setting
     s_i, s_q = source(seed, carrier=fraction)
     chip = model.Chip()
-    slots = tracking_slots(45)
+    slots = tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + TAP_INDEX: COUPLING}, slots)
     chip.unmute()
     bench.run(slots)
@@ -455,7 +458,7 @@ def carrier_run(setting):
 
 def case20():
     print("review case 20: white source with a carrier holding the fraction a of the output power,"
-          f" -12 dBFS, path at tap {TAP_INDEX}, reset values, 45 blocks, seeds {SEEDS}", flush=True)
+          f" -12 dBFS, path at tap {TAP_INDEX}, reset values, {BLOCKS} blocks, seeds {SEEDS}", flush=True)
     fractions = (0.0, 0.1, 0.25)
     results = run_parallel(carrier_run, [(seed, fraction) for fraction in fractions for seed in SEEDS])
     means = {}
