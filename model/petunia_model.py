@@ -13,7 +13,7 @@ RESET_REGISTERS = {
     "delay": 6,
     "dc_shift": 10,
     "avg_shift": 4,
-    "floor": 4,
+    "floor": 0,
     "gain_target": 32,
     "gain_min": 8,
     "gain_step": 4,
@@ -354,19 +354,29 @@ def smoothed_spectrum(sdd):
 
 
 def divide(sxd_re, sxd_im, divisor, level):
-    """Per-bin H = sat16(trunc(Sxd * 8 / M(k))) where M(k) > L, else 0; returns (H_re, H_im, count)."""
+    """Per-bin H = sat16(trunc(Sxd * 8 / max(M(k), L, 1))); returns (H_re, H_im, count).
+
+    count is the number of bins with M(k) > L.
+    """
     sxd_re = as_int64(sxd_re)
     sxd_im = as_int64(sxd_im)
     divisor = as_int64(divisor)
-    counting = divisor > level
-    safe = np.where(counting, divisor, 1)
+    count = int(np.count_nonzero(divisor > level))
+    regularized = np.maximum(np.maximum(divisor, level), 1)
     result = []
     for component in (sxd_re, sxd_im):
         numerator = component << 3
-        magnitude = np.abs(numerator) // safe
+        magnitude = np.abs(numerator) // regularized
         quotient = np.where(numerator < 0, -magnitude, magnitude)
-        result.append(np.where(counting, sat16(quotient), 0))
-    return result[0], result[1], int(np.count_nonzero(counting))
+        result.append(sat16(quotient))
+    return result[0], result[1], count
+
+
+def block_power(d_re, d_im):
+    """Sum over the 512 bins of the block's own Pdd, before averaging (41 bits)."""
+    power = int((as_int64(d_re) * as_int64(d_re) + as_int64(d_im) * as_int64(d_im)).sum())
+    assert 0 <= power < (1 << 41)
+    return power
 
 
 # Loop-gain monitor
@@ -380,6 +390,11 @@ def loop_check(h_re, h_im, previous_re, previous_im, gain, margin, mute_th):
     fail = vmax > ((margin * margin) << 10)
     mute = vmax > ((mute_th * mute_th) << 10)
     return vmax, fail, mute
+
+
+def power_check(power, total):
+    """True when the block's output power exceeds four times the averaged one (43-bit compare)."""
+    return power > (total << 2)
 
 
 def gain_control(gain, fail, mute, registers):
@@ -456,18 +471,22 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
         spectra["sxd_re"], spectra["sxd_im"], spectra["sdd"], r_re, r_im, d_re, d_im, shift)
     spectra["block"] = min(number + 1, BLOCK_COUNT_LIMIT)
 
-    # Divide by the smoothed auto-spectrum above the level
+    # Divide by the smoothed auto-spectrum, held at the level or above
     level, total = spectrum_level(spectra["sdd"], registers["floor"])
+    power = block_power(d_re, d_im)
     smoothed = smoothed_spectrum(spectra["sdd"])
     h_re, h_im, count = divide(spectra["sxd_re"], spectra["sxd_im"], smoothed, level)
     loads = not warmup and count > 0
 
-    # Check against the previous estimate
-    vmax, fail, mute = loop_check(h_re, h_im, spectra["previous_re"], spectra["previous_im"],
-                                  gain, registers["margin"], registers["mute_th"])
+    # Check against the previous estimate and the averaged output power
+    vmax, change_fail, mute = loop_check(h_re, h_im, spectra["previous_re"], spectra["previous_im"],
+                                         gain, registers["margin"], registers["mute_th"])
+    power_fail = power_check(power, total)
     if not loads:
-        fail = False
+        change_fail = False
+        power_fail = False
         mute = False
+    fail = change_fail or power_fail
     spectra["previous_re"] = h_re
     spectra["previous_im"] = h_im
 
@@ -484,10 +503,11 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
         "r_re": r_re, "r_im": r_im, "d_re": d_re, "d_im": d_im,
         "sxd_re": spectra["sxd_re"].copy(), "sxd_im": spectra["sxd_im"].copy(),
         "sdd": spectra["sdd"].copy(), "smoothed": smoothed,
-        "total": total, "level": level, "count": count,
+        "total": total, "power": power, "level": level, "count": count,
         "h_re": h_re, "h_im": h_im, "time_re": time_re, "time_im": time_im,
         "taps_re": taps_re, "taps_im": taps_im, "peak": peak,
         "gain": gain, "vmax": vmax, "fail": fail, "mute": mute,
+        "change_fail": change_fail, "power_fail": power_fail,
         "floored_bins": FFT_POINTS - count,
     }
 

@@ -110,16 +110,66 @@ def check_divide():
               and set(smoothed[smoothed > 0]) == {100})
     flat = set(model.smoothed_spectrum(sdd)) == {1000}
 
-    divisor = np.array([30000, 30000, 100, 100, 62, 63], dtype=np.int64)
-    sxd_re = np.array([10000, -10000, 1 << 30, -(1 << 30), 5 << 20, 7], dtype=np.int64)
-    sxd_im = np.array([-3000, 3000, 0, 0, 1, -17], dtype=np.int64)
-    h_re, h_im, count = model.divide(sxd_re, sxd_im, divisor, 62)
+    # Bins at or under the level divide by it, and by 1 when the level is 0
+    divisor = np.array([30000, 30000, 100, 100, 62, 63, 10, 0], dtype=np.int64)
+    sxd_re = np.array([10000, -10000, 1 << 30, -(1 << 30), 5 << 20, 7, 620, 3], dtype=np.int64)
+    sxd_im = np.array([-3000, 3000, 0, 0, 1, -17, -31, -5], dtype=np.int64)
+    h_re, h_im, counted = model.divide(sxd_re, sxd_im, divisor, 62)
     truncated = list(h_re[:2]) == [2, -2] and list(h_im[:2]) == [0, 0]
     saturated = list(h_re[2:4]) == [32767, -32768]
-    floored = (h_re[4], h_im[4]) == (0, 0) and (h_re[5], h_im[5]) == (0, -2) and count == 5
-    check("divide", level and spread and flat and truncated and saturated and floored,
+    regularized = ([(int(h_re[k]), int(h_im[k])) for k in range(4, 7)] == [(32767, 0), (0, -2), (80, -4)]
+                   and counted == 5)
+    h_re, h_im, count = model.divide(sxd_re[7:], sxd_im[7:], divisor[7:], 0)
+    unit = (int(h_re[0]), int(h_im[0]), count) == (24, -40, 0)
+    check("divide", level and spread and flat and truncated and saturated and regularized and unit,
           f"level over all bins {level}, 32-bin circular smoothing {spread and flat}, truncation toward zero"
-          f" {truncated}, saturation {saturated}, bins at the level give 0 and count {count} of 6 {floored}")
+          f" {truncated}, saturation {saturated}, bins at or under the level divide by it and count {counted}"
+          f" of 8 {regularized}, divisor 1 at M = L = 0 {unit}")
+
+
+def check_power(generator):
+    """The output power check fails a deciding block whose power exceeds four times the total."""
+    # Pdd 5000 on a flat Sdd of 1000 at shift 4 gives Sdd 1250, exactly a quarter
+    bins_re = np.full(model.FFT_POINTS, 50, dtype=np.int64)
+    bins_im = np.full(model.FFT_POINTS, 50, dtype=np.int64)
+    flat = np.full(model.FFT_POINTS, 1000, dtype=np.int64)
+    total = int(model.average(flat, flat, flat, flat, flat, bins_re, bins_im, 4)[2].sum())
+    power = model.block_power(bins_re, bins_im)
+    bins_re[0], bins_im[0] = 39, 59
+    above = model.block_power(bins_re, bins_im)
+    boundary = (total == 512 * 1250 and power == 512 * 5000 and above == power + 2
+                and not model.power_check(power, total) and model.power_check(above, total))
+
+    # Blocks after warm-up on a quiet and on a loud history
+    zero = np.zeros(26, dtype=np.int64)
+    registers = dict(model.RESET_REGISTERS, floor=1)
+    d_re, d_im = random_block(generator, 3000.0)
+    decided = []
+    for history, previous in ((1 << 20, 0), (1 << 10, 0), (1 << 10, 20000)):
+        spectra = model.new_spectra()
+        spectra["block"] = 40
+        spectra["sdd"][:] = history
+        spectra["previous_re"][:] = previous
+        block = model.estimate_block(spectra, zero, zero, d_re, d_im, 32, registers, True)
+        decided.append(block)
+    loud, quiet, both = decided
+    sums = all(block["power"] == model.block_power(block["d_re"], block["d_im"])
+               and block["total"] == int(block["sdd"].sum()) and block["loads"] for block in decided)
+    decides = (not loud["fail"] and quiet["power_fail"] and not quiet["change_fail"] and quiet["fail"]
+               and quiet["power"] > 4 * quiet["total"] and loud["power"] <= 4 * loud["total"])
+
+    # Both checks failing is one failing check, so one back-off
+    single = (both["change_fail"] and both["power_fail"] and not both["mute"]
+              and model.gain_control(32, both["fail"], both["mute"], registers) == (24, False))
+
+    # A warm-up block takes no decision
+    warm = model.estimate_block(model.new_spectra(), zero, zero, d_re, d_im, 32, registers, False)
+    silent = warm["warmup"] and not warm["fail"] and not warm["power_fail"]
+    check("power check", boundary and sums and decides and single and silent,
+          f"power at four times the total passes and 2 above fails {boundary}, power and total of a block"
+          f" {sums}, fails after a quiet history only {decides} (power/total {quiet['power'] / quiet['total']:.1f}"
+          f" and {loud['power'] / loud['total']:.2f}), both checks failing back off once {single}, warm-up"
+          f" block takes no decision {silent}")
 
 
 def check_empty_block():
@@ -239,12 +289,12 @@ def check_unmute():
     chip.gain = 20
     chip.unmute()
     ignored = chip.gain == 20 and not chip.muted
+    reset_floor = chip.registers["floor"]
     chip.store("floor", 0x41)
     stored = chip.registers["floor"]
-    chip.store("floor", model.RESET_REGISTERS["floor"])
-    check("unmute", ignored and stored == 1 and chip.registers["avg_shift"] == 4 and chip.registers["floor"] == 4,
+    check("unmute", ignored and stored == 1 and chip.registers["avg_shift"] == 4 and reset_floor == 0,
           f"unmute while not muted leaves the gain at {chip.gain}; reset AVG_SHIFT "
-          f"{chip.registers['avg_shift']}, FLOOR {chip.registers['floor']} (4 bits, a write of 0x41 stores {stored})")
+          f"{chip.registers['avg_shift']}, FLOOR {reset_floor} (4 bits, a write of 0x41 stores {stored})")
 
 
 def check_delay_write():
@@ -279,6 +329,7 @@ def main():
     check_transforms(generator)
     check_split_inverse(generator)
     check_divide()
+    check_power(np.random.default_rng(SEED))
     check_empty_block()
     check_averaging()
     check_converter()
