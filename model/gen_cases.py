@@ -37,7 +37,7 @@ REFLECTOR_WRITES = {
     "margin": 0xFFFF,
     "mute_th": 0xFFFF,
 }
-GUARD_WRITES = dict(REFLECTOR_WRITES, floor=1)
+GUARD_WRITES = dict(REFLECTOR_WRITES)
 STARTUP_WRITES = {
     "avg_shift": 3,
     "margin": 0x6000,
@@ -162,6 +162,8 @@ def closed_loop(s_i, s_q, writes, gaps, loads):
             "gain_after": block["gain_after"],
             "muted": block["muted_after"],
             "fail": block["fail"],
+            "power_fail": block["power_fail"],
+            "power_ratio": block["power"] / max(block["total"], 1),
             "check": math.sqrt(block["vmax"] / 1024.0) / 32768.0,
             "floored": block["floored_bins"],
             "end_slot": block["end_slot"],
@@ -195,7 +197,8 @@ def case_runs(name, case_source, occupied, writes, loads):
         for gaps in GAPS:
             rows, muted = closed_loop(s_i, s_q, writes, gaps, loads)
             loaded = [row for row in rows if not row["warmup"]]
-            print(f"{name} {label} gaps {gaps}: muted {muted}, "
+            fires = sum(1 for row in rows if row["power_fail"])
+            print(f"{name} {label} gaps {gaps}: muted {muted}, power check fails {fires}, "
                   + " ".join(f"{row['loads']}:{row['peak'][0]}/{row['peak'][1]}/{row['cancellation']:.1f}"
                              for row in loaded), flush=True)
             runs.append({"label": label, "gaps": gaps, "rows": rows, "muted": muted})
@@ -243,13 +246,16 @@ def tolerance_comments(runs, settled):
     rows = settled_rows(runs, settled)
     cancellations = [row["cancellation"] for row in rows]
     magnitudes = [row["peak"][1] for row in rows]
+    decided = [row for run in runs for row in run["rows"] if not row["warmup"]]
+    fires = sum(1 for row in decided if row["power_fail"])
     return [
         f"Tolerances come from {len(runs)} runs: this stimulus and seeds {', '.join(map(str, TOLERANCE_SEEDS))},"
         f" each at gaps {', '.join(f'{w}/{g}' for w, g in GAPS)}",
         "  (warm-up/normal block, slots after the capture). Over BLOCKS >= the settled value the model",
         f"  gives magnitudes {min(magnitudes)}..{max(magnitudes)} (bounds widened by {MAGNITUDE_MARGIN})"
         f" and cancellation {min(cancellations):.1f}..{max(cancellations):.1f} dB",
-        f"  (bound {CANCEL_MARGIN_DB:.0f} dB under the worst).",
+        f"  (bound {CANCEL_MARGIN_DB:.0f} dB under the worst). The output power check fails in {fires} of the",
+        f"  {len(decided)} blocks that decide in these runs.",
     ]
 
 
@@ -302,8 +308,9 @@ def make_reflector(generator):
         "  short averaging. Testbench runs reflector_stimulus.hex through the air path below and,",
         "  from BLOCKS = REFLECTOR_SETTLED_BLOCKS on, in the window after each tap load checks:",
         "  TAP_PEAK index REFLECTOR_PEAK_INDEX, magnitude byte within MIN..MAX, cancellation at least",
-        "  REFLECTOR_CANCEL_MIN_DB, the chip unmuted at GAIN_CUR = 32. The check is disabled",
-        "  (MARGIN = MUTE_TH = 0xFFFF, GAIN_BACKOFF = 0) because it is not under test here.",
+        "  REFLECTOR_CANCEL_MIN_DB, the chip unmuted at GAIN_CUR = 32. The check is not under test",
+        "  here, so MARGIN = MUTE_TH = 0xFFFF keep the change check from failing, and GAIN_BACKOFF = 0",
+        "  makes a failing output power check leave the gain at 32 (it may still raise check_fail).",
         f"  The first {(1 << registers['avg_shift']) - 1} blocks after unmuting are warm-up blocks.",
     ] + register_comments(REFLECTOR_WRITES) + air_path_comments(registers["delay"]) \
         + tolerance_comments(runs, REFLECTOR_SETTLED_LOADS) + block_table(runs)
@@ -341,12 +348,11 @@ def make_guard(generator):
 
     comments = [
         "Guard case: band-limited output, so the output auto-spectrum is nearly empty in the guard",
-        "  bins. The divide gives H = 0 in every bin whose smoothed auto-spectrum M(k) is at or under",
-        "  the level L = (all-bin mean) >>> FLOOR, so the taps stay finite and the output stays inside",
-        "  the band. The case writes FLOOR = 1 (L is half the mean). At the reset value 4 about 14",
-        "  guard bins next to each band edge count, their H comes out 4 to 5 times the coupling and",
-        "  the loop oscillates in the guard within 10 loads. Registers and air path as for the",
-        "  reflector case, with guard_stimulus.hex.",
+        "  bins. Every bin divides by max(M(k), L, 1), with M(k) the smoothed auto-spectrum and",
+        "  L = (all-bin mean) >>> FLOOR, so a guard bin, where M(k) lies under the level, divides by",
+        "  L. The taps stay finite and the output stays inside the band. FLOOR keeps its reset",
+        "  value 0 (L is the all-bin mean). Registers and air path as for the reflector case, with",
+        "  guard_stimulus.hex.",
         "  Testbench checks from BLOCKS = GUARD_SETTLED_BLOCKS on, in the window after each load:",
         "  TAP_PEAK index and magnitude byte within MIN..MAX, no DAC word beyond +-GUARD_DAC_PEAK_MAX,",
         "  the chip unmuted, and over the 512 DAC words the mean power of the 512-point DFT bins from",
@@ -354,7 +360,7 @@ def make_guard(generator):
         "  the bins 0 .. GUARD_BAND_EDGE - 1 and 512 - GUARD_BAND_EDGE .. 511. Cancellation as for the",
         "  reflector case, at least GUARD_CANCEL_MIN_DB. The source's own autocorrelation at lags",
         "  D .. D + 25 limits the cancellation of a band-limited source.",
-        f"Model: {floored[0]} to {floored[-1]} bins at or under the level per block, DAC peak {dac_peak}"
+        f"Model: {floored[0]} to {floored[-1]} bins divide by the level per block, DAC peak {dac_peak}"
         f" (bound +64), out-of-band at most {guard_ratio:.1f} dB (bound +6 dB).",
     ] + register_comments(GUARD_WRITES) + air_path_comments(registers["delay"]) \
         + tolerance_comments(runs, GUARD_SETTLED_LOADS) + block_table(runs)
@@ -414,6 +420,7 @@ def make_startup(s_i, s_q):
     magnitudes = [row["peak"][1] for row in late]
     cancellations = [row["cancellation"] for row in late]
     checks = [row["check"] for run in runs for row in run["rows"] if not row["warmup"]]
+    ratios = [row["power_ratio"] for run in runs for row in run["rows"] if not row["warmup"]]
     cancel_min = int(math.floor(min(cancellations) - CANCEL_MARGIN_DB))
 
     comments = [
@@ -433,7 +440,8 @@ def make_startup(s_i, s_q):
         "  starts (the first slot after the unmute), the load that reaches GAIN_TARGET",
         "  STARTUP_TARGET_LOAD_MIN .. MAX after it; the model's range over the gaps below is widened by 10%.",
         f"Model: worst check statistic |G dH| {max(checks):.2f} against MARGIN"
-        f" {registers['margin'] / 32768.0:.3f} (0x{registers['margin']:04X}),",
+        f" {registers['margin'] / 32768.0:.3f} (0x{registers['margin']:04X}), block power at most"
+        f" {max(ratios):.2f} times the averaged total (the power check fails above 4),",
         f"  first load at {min(first_load)}..{max(first_load)}, target load at"
         f" {min(target_load)}..{max(target_load)} sample periods,",
         f"  magnitudes {min(magnitudes)}..{max(magnitudes)}, cancellation {min(cancellations):.1f}.."
@@ -505,8 +513,9 @@ def make_estimator(generator):
     for block in chip.blocks[:blocks]:
         tap_peak = f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}" if block["loads"] else "-"
         lines.append(f"block {block['number']} shift {block['shift']} warmup {int(block['warmup'])}"
-                     f" gain {block['gain']} total {block['total']:x} level {block['level']:x} count {block['count']}"
-                     f" vmax {block['vmax']:x} fail {int(block['fail'])} mute {int(block['mute'])} tap_peak {tap_peak}")
+                     f" gain {block['gain']} total {block['total']:x} power {block['power']:x} level {block['level']:x}"
+                     f" count {block['count']} vmax {block['vmax']:x} power_fail {int(block['power_fail'])}"
+                     f" fail {int(block['fail'])} mute {int(block['mute'])} tap_peak {tap_peak}")
         for bin_index in range(model.FFT_POINTS):
             fields = [bin_index]
             if bin_index < block["rw_re"].size:
@@ -532,14 +541,18 @@ def make_estimator(generator):
         f"Estimator vectors: the first {blocks} blocks after the memory clear of a closed-loop run",
         "  (85% band source, registers as in reflector.vh, so blocks 0 .. 2 are warm-up blocks with",
         "  averaging shifts 0, 1, 1 and block 3 is the first normal block with shift 2).",
-        "  Each block starts with a line 'block b shift s warmup w gain G total S level L count C vmax V",
-        "  fail F mute M tap_peak P' (S, L, V in hex; S is the sum of the new Sdd over all 512 bins,",
-        "  L = S >>> (9 + FLOOR), C the number of bins with M(k) > L; a warm-up block takes no decision",
-        "  from vmax, runs no inverse and loads no taps, so its tap_peak, taps and h are '-'), then one",
-        "  line per bin k = 0 .. 511 in natural order: k in decimal, then in hex rw_k and tap T_k (only",
-        "  for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC word {Sxd_I, Sxd_Q} after averaging, ASPEC",
-        "  word Sdd, the smoothed auto-spectrum M(k) = (Sdd(k-16) + .. + Sdd(k+15)) >>> 5 (bins mod 512),",
-        "  H(k), and the inverse result h(k) (natural order). Complex words are {I[15:0], Q[15:0]}.",
+        "  Each block starts with a line 'block b shift s warmup w gain G total S power P level L",
+        "  count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, L, V in hex). S is the sum of",
+        "  the new Sdd over all 512 bins, P the sum over all 512 bins of the block's own |D(k)|^2",
+        "  before averaging, L = S >>> (9 + FLOOR) and C the number of bins with M(k) > L. In a block",
+        "  that decides, Q = 1 when P > 4 S, and F = 1 when the change check (vmax) or Q fails. A",
+        "  warm-up block, or one with C = 0, takes no decision, runs no inverse and loads no taps, so",
+        "  its tap_peak, taps and h are '-'. Then one line per bin k = 0 .. 511 in natural order: k in",
+        "  decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC",
+        "  word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, the smoothed auto-spectrum",
+        "  M(k) = (Sdd(k-16) + .. + Sdd(k+15)) >>> 5 (bins mod 512), H(k) = sat16(trunc(8 Sxd /",
+        "  max(M(k), L, 1))) per component, and the inverse result h(k) (natural order). Complex words",
+        "  are {I[15:0], Q[15:0]}.",
     ]
     write_lines("estimator.txt", comments, lines)
 

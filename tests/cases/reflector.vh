@@ -3,8 +3,9 @@
 //   short averaging. Testbench runs reflector_stimulus.hex through the air path below and,
 //   from BLOCKS = REFLECTOR_SETTLED_BLOCKS on, in the window after each tap load checks:
 //   TAP_PEAK index REFLECTOR_PEAK_INDEX, magnitude byte within MIN..MAX, cancellation at least
-//   REFLECTOR_CANCEL_MIN_DB, the chip unmuted at GAIN_CUR = 32. The check is disabled
-//   (MARGIN = MUTE_TH = 0xFFFF, GAIN_BACKOFF = 0) because it is not under test here.
+//   REFLECTOR_CANCEL_MIN_DB, the chip unmuted at GAIN_CUR = 32. The check is not under test
+//   here, so MARGIN = MUTE_TH = 0xFFFF keep the change check from failing, and GAIN_BACKOFF = 0
+//   makes a failing output power check leave the gain at 32 (it may still raise check_fail).
 //   The first 3 blocks after unmuting are warm-up blocks.
 // Register writes before unmuting (then CTRL.track_en = 1); every other register keeps its reset value:
 //   AVG_SHIFT (0x08) = 0x0002
@@ -26,32 +27,33 @@
 //   stays 0 for the first 2^AVG_SHIFT - 1 blocks after unmuting.
 // Tolerances come from 12 runs: this stimulus and seeds 7, 8, 9, each at gaps 480/600, 516/706, 560/800
 //   (warm-up/normal block, slots after the capture). Over BLOCKS >= the settled value the model
-//   gives magnitudes 91..104 (bounds widened by 6) and cancellation 8.8..13.4 dB
-//   (bound 2 dB under the worst).
+//   gives magnitudes 89..101 (bounds widened by 6) and cancellation 9.1..13.3 dB
+//   (bound 2 dB under the worst). The output power check fails in 0 of the
+//   108 blocks that decide in these runs.
 // Model, case stimulus, per BLOCKS value (gaps 480/600 | 516/706 | 560/800 slots): TAP_PEAK index/magnitude, cancellation dB
-//   BLOCKS  1: 9/93   7.4 | 9/93   6.4 | 9/92   6.2
-//   BLOCKS  2: 9/92   7.8 | 9/96   7.3 | 9/91   6.8
-//   BLOCKS  3: 9/90   8.9 | 9/100   7.2 | 9/95   7.6
-//   BLOCKS  4: 9/99   8.9 | 9/107   7.4 | 9/101   8.7
-//   BLOCKS  5: 9/96  11.6 | 9/103   8.8 | 9/100   9.9
-//   BLOCKS  6: 9/94  13.4 | 9/98   9.7 | 9/97   9.4
-//   BLOCKS  7: 9/92  10.6 | 9/100   9.6 | 9/99   9.5
-//   BLOCKS  8: 9/93  11.0 | 9/97  10.5 | 9/104  11.1
-//   BLOCKS  9: 9/94  10.5 | 9/97  10.2 | 9/102  10.8
+//   BLOCKS  1: 9/90   7.6 | 9/89   6.7 | 9/88   6.3
+//   BLOCKS  2: 9/90   7.9 | 9/93   7.5 | 9/88   6.9
+//   BLOCKS  3: 9/88   8.7 | 9/97   7.2 | 9/93   7.7
+//   BLOCKS  4: 9/97   8.9 | 9/104   7.6 | 9/99   8.7
+//   BLOCKS  5: 9/94  11.5 | 9/101   9.1 | 9/98   9.9
+//   BLOCKS  6: 9/92  13.3 | 9/96   9.9 | 9/94   9.6
+//   BLOCKS  7: 9/89  10.8 | 9/97   9.8 | 9/96   9.7
+//   BLOCKS  8: 9/92  11.1 | 9/94  10.7 | 9/101  11.3
+//   BLOCKS  9: 9/92  10.8 | 9/95  10.2 | 9/100  10.9
 localparam integer REFLECTOR_PERIOD = 16384;
 localparam integer REFLECTOR_LAG = 15;
 localparam integer REFLECTOR_C_I = 8192;
 localparam integer REFLECTOR_C_Q = 4096;
 localparam integer REFLECTOR_SETTLED_BLOCKS = 5;
 localparam integer REFLECTOR_PEAK_INDEX = 9;
-localparam integer REFLECTOR_PEAK_MAGNITUDE_MIN = 85;
-localparam integer REFLECTOR_PEAK_MAGNITUDE_MAX = 110;
-localparam integer REFLECTOR_CANCEL_MIN_DB = 6;
-localparam integer REFLECTOR_CANCEL_MIN_RATIO = 3;
+localparam integer REFLECTOR_PEAK_MAGNITUDE_MIN = 83;
+localparam integer REFLECTOR_PEAK_MAGNITUDE_MAX = 107;
+localparam integer REFLECTOR_CANCEL_MIN_DB = 7;
+localparam integer REFLECTOR_CANCEL_MIN_RATIO = 5;
 localparam integer REFLECTOR_DELAY = 6;
 localparam integer REFLECTOR_DC_SHIFT = 10;
 localparam integer REFLECTOR_AVG_SHIFT = 2;
-localparam integer REFLECTOR_FLOOR = 4;
+localparam integer REFLECTOR_FLOOR = 0;
 localparam integer REFLECTOR_GAIN_TARGET = 32;
 localparam integer REFLECTOR_GAIN_MIN = 32;
 localparam integer REFLECTOR_GAIN_STEP = 4;

@@ -13,22 +13,22 @@
 //   The first load comes STARTUP_FIRST_LOAD_MIN .. MAX sample periods after the first capture
 //   starts (the first slot after the unmute), the load that reaches GAIN_TARGET
 //   STARTUP_TARGET_LOAD_MIN .. MAX after it; the model's range over the gaps below is widened by 10%.
-// Model: worst check statistic |G dH| 0.32 against MARGIN 0.750 (0x6000),
+// Model: worst check statistic |G dH| 0.31 against MARGIN 0.750 (0x6000), block power at most 3.26 times the averaged total (the power check fails above 4),
 //   first load at 8056..8816, target load at 13616..15376 sample periods,
-//   magnitudes 85..109, cancellation 4.8..11.3 dB from BLOCKS = 6 on (bound 2 dB under the worst).
+//   magnitudes 82..104, cancellation 4.8..11.3 dB from BLOCKS = 6 on (bound 2 dB under the worst).
 // Runs: this stimulus and seeds 7, 8, 9, each at gaps 480/600, 516/706, 560/800 (warm-up/normal block).
 // Register writes before unmuting (then CTRL.track_en = 1); every other register keeps its reset value:
 //   AVG_SHIFT (0x08) = 0x0003
 //   MARGIN (0x0E) = 0x6000
 // Model, case stimulus, per BLOCKS value (gaps 480/600 | 516/706 | 560/800 slots): GAIN_CUR, check |G dH|, TAP_PEAK index/magnitude, cancellation dB
-//   BLOCKS  1: 12 0.07 9/81  -1.0 | 12 0.07 9/94  -0.9 | 12 0.07 9/127  -2.0
-//   BLOCKS  2: 16 0.11 9/77   1.2 | 16 0.17 9/92   0.8 | 16 0.14 9/119  -0.1
-//   BLOCKS  3: 20 0.17 9/74   2.7 | 20 0.22 9/86   1.1 | 20 0.21 9/112   2.3
-//   BLOCKS  4: 24 0.16 9/82   5.4 | 24 0.27 9/81   3.8 | 24 0.27 9/109   4.5
-//   BLOCKS  5: 28 0.21 9/91   6.4 | 28 0.23 9/88   4.3 | 28 0.23 9/113   4.7
-//   BLOCKS  6: 32 0.16 9/105   6.4 | 32 0.31 9/87   7.7 | 32 0.27 9/109   8.6
-//   BLOCKS  7: 32 0.21 9/103   7.1 | 32 0.20 9/85   9.3 | 32 0.21 9/106   7.9
-//   BLOCKS  8: 32 0.17 9/100   7.7 | 32 0.12 9/87   8.8 | 32 0.22 9/99   9.7
+//   BLOCKS  1: 12 0.06 9/80  -0.8 | 12 0.07 9/92  -0.7 | 12 0.07 9/126  -1.9
+//   BLOCKS  2: 16 0.11 9/75   1.3 | 16 0.17 9/90   0.9 | 16 0.14 9/118   0.1
+//   BLOCKS  3: 20 0.16 9/72   2.8 | 20 0.22 9/83   1.3 | 20 0.20 9/110   2.5
+//   BLOCKS  4: 24 0.15 9/79   5.6 | 24 0.27 9/79   4.1 | 24 0.27 9/106   4.8
+//   BLOCKS  5: 28 0.21 9/88   6.5 | 28 0.23 9/85   4.7 | 28 0.22 9/109   5.1
+//   BLOCKS  6: 32 0.16 9/102   6.7 | 32 0.29 9/84   7.8 | 32 0.25 9/104   8.8
+//   BLOCKS  7: 32 0.21 9/100   7.3 | 32 0.18 9/82   9.2 | 32 0.22 9/103   8.5
+//   BLOCKS  8: 32 0.13 9/97   7.9 | 32 0.12 9/84   8.9 | 32 0.18 9/96   9.7
 localparam integer STARTUP_WARMUP_BLOCKS = 7;
 localparam integer STARTUP_LOADS = 8;
 localparam integer STARTUP_GAIN [0:8] = '{8, 12, 16, 20, 24, 28, 32, 32, 32};
@@ -38,13 +38,13 @@ localparam integer STARTUP_FIRST_LOAD_MAX = 9698;
 localparam integer STARTUP_TARGET_LOAD_MIN = 12254;
 localparam integer STARTUP_TARGET_LOAD_MAX = 16914;
 localparam integer STARTUP_PEAK_INDEX = 9;
-localparam integer STARTUP_PEAK_MAGNITUDE_MIN = 79;
-localparam integer STARTUP_PEAK_MAGNITUDE_MAX = 115;
+localparam integer STARTUP_PEAK_MAGNITUDE_MIN = 76;
+localparam integer STARTUP_PEAK_MAGNITUDE_MAX = 110;
 localparam integer STARTUP_CANCEL_MIN_DB = 2;
 localparam integer STARTUP_DELAY = 6;
 localparam integer STARTUP_DC_SHIFT = 10;
 localparam integer STARTUP_AVG_SHIFT = 3;
-localparam integer STARTUP_FLOOR = 4;
+localparam integer STARTUP_FLOOR = 0;
 localparam integer STARTUP_GAIN_TARGET = 32;
 localparam integer STARTUP_GAIN_MIN = 8;
 localparam integer STARTUP_GAIN_STEP = 4;
