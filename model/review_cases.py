@@ -169,8 +169,9 @@ def band_limited_run(setting):
     # Output spectrum in the guard against the band over the last load's window
     half = int(round(occupied * model.FFT_POINTS / 2))
     guard_ratio = None
-    if loads and loads[-1]["load_slot"] + model.BLOCK_SLOTS <= bench.slot:
-        start = loads[-1]["load_slot"]
+    windowed = [block for block in loads if block["load_slot"] + model.BLOCK_SLOTS <= bench.slot]
+    if windowed:
+        start = windowed[-1]["load_slot"]
         dac = bench.record["dac_i"][start:start + 512] + 1j * bench.record["dac_q"][start:start + 512]
         spectrum = np.abs(np.fft.fft(dac)) ** 2
         guard = np.mean(spectrum[half + 16:model.FFT_POINTS - half - 16])
@@ -197,6 +198,7 @@ def band_limited_run(setting):
         "cancellation": cancellation, "worst": worst, "peaks": peaks, "guard_ratio": guard_ratio,
         "count_range": (min(counts), max(counts)),
         "fails": sum(1 for block in loads if block["fail"]),
+        "power_fails": [block["gain"] for block in loads if block["power_fail"]],
         "guard_estimate": guard_estimate,
         "fail_bin": None if fail_bin is None else (fail_bin, failing["gain"], round(float(fail_check), 2)),
     }
@@ -218,7 +220,7 @@ def case16():
         guard = "-" if result["guard_ratio"] is None else f"{result['guard_ratio']:.1f} dB"
         print(f"  {result['rms_dbfs']:.0f} dBFS seed {result['seed']}: muted {result['muted']}"
               f" (first mute after block {result['mute_block']}), loads {result['loads']}, failing checks"
-              f" {result['fails']}, gains {result['gains'][:10]}, all-zero loads {result['zero_loads']},"
+              f" {result['fails']} (power check at the gains {result['power_fails']}), gains {result['gains'][:10]}, all-zero loads {result['zero_loads']},"
               f" blocks with count 0 {result['empty_blocks']}, counting bins {result['count_range'][0]}.."
               f"{result['count_range'][1]}, TAP_PEAK index in blocks 40-44 {result['peaks']},"
               f" cancellation {cancellation} (worst block {lowest([result['worst']]):.1f}),"
@@ -351,6 +353,10 @@ def avg_shift_run(setting):
     bench.run(30 * NORMAL_BLOCK)
     stepped = finished(chip, first)
     first_fail = next((number for number, block in enumerate(stepped) if block["fail"] or block["mute"]), None)
+    failing = ("-" if first_fail is None else
+               "+".join(name for name, key in (("change", "change_fail"), ("power", "power_fail"), ("mute", "mute"))
+                        if stepped[first_fail][key]))
+    raised_power = sum(1 for block in raised if block["power_fail"])
     step_start = stepped[0]["capture_start"]
     full_scale = float(np.mean(np.maximum(np.abs(bench.record["dac_i"][step_start:bench.slot]),
                                           np.abs(bench.record["dac_q"][step_start:bench.slot])) >= 2047))
@@ -358,6 +364,8 @@ def avg_shift_run(setting):
         "seed": seed, "raised_shift": raised_shift, "blocks": len(raised), "loads": loads, "warmups": warmups,
         "shifts": shifts, "check_max": max(checks), "peak": moved, "muted_moving": muted_moving,
         "moved_cancellation": moved_cancellation, "gain_before": gain_before, "first_fail": first_fail,
+        "failing": failing, "raised_power": raised_power,
+        "step_ratios": [round(block["power"] / block["total"], 1) for block in stepped[:8]],
         "step_checks": [round(float(np.sqrt(block["vmax"] / 1024.0) / 32768.0), 2) for block in stepped[:8]],
         "step_gains": [block.get("gain_after") for block in stepped[:8]], "muted": chip.muted,
         "full_scale": full_scale,
@@ -380,8 +388,8 @@ def case18():
               f" blocks, {result['loads']} loads, {result['warmups']} warm-up blocks, shifts {result['shifts']},"
               f" largest check {result['check_max']:.2f}, muted {result['muted_moving']}, TAP_PEAK"
               f" {result['peak']}, {result['moved_cancellation']:.1f} dB; step at gain {result['gain_before']}:"
-              f" first failing check in block {result['first_fail']} after the step, checks"
-              f" {result['step_checks']}, gains {result['step_gains']}, DAC at full scale in"
+              f" first failing check in block {result['first_fail']} after the step ({result['failing']}), checks"
+              f" {result['step_checks']}, power/total {result['step_ratios']}, gains {result['step_gains']}, DAC at full scale in"
               f" {100 * result['full_scale']:.0f}% of the slots after the step, {result['final']:.1f} dB at the"
               f" end, muted at the end {result['muted']}", flush=True)
     return verdict(18, passed, "each run at AVG_SHIFT 7: every block after the raise checks and loads, TAP_PEAK"
@@ -453,6 +461,7 @@ def carrier_run(setting):
     settled = [np.sqrt(block["vmax"] / 1024.0) / 32768.0 for block in blocks[30:] if "load_slot" in block]
     return {"seed": seed, "fraction": fraction, "cancellation": cancellation, "worst": worst,
             "muted": chip.muted, "fails": sum(1 for block in loads if block["fail"]), "target": target,
+            "power_fails": [block["gain"] for block in loads if block["power_fail"]],
             "check_max": max(settled) if settled else float("nan")}
 
 
@@ -468,12 +477,15 @@ def case20():
         for result in rows:
             passed = passed and not result["muted"] and result["cancellation"] is not None
             print(f"  a = {fraction} seed {result['seed']}: muted {result['muted']}, failing checks"
-                  f" {result['fails']}, gain 32 at block {result['target']}, largest check from block 30"
+                  f" {result['fails']} (power check at the gains {result['power_fails']}), gain 32 at block {result['target']}, largest check from block 30"
                   f" {result['check_max']:.2f}, cancellation {lowest([result['cancellation']]):.1f} dB"
                   f" (worst block {lowest([result['worst']]):.1f})", flush=True)
         values = [result["cancellation"] for result in rows if result["cancellation"] is not None]
         means[fraction] = float(np.mean(values)) if values else float("nan")
         print(f"  a = {fraction}: mean {means[fraction]:.1f} dB", flush=True)
+    print(f"  the model reaches {means[0.1]:.1f} dB at a = 0.1 and {means[0.25]:.1f} dB at a = 0.25, that is"
+          f" {means[0.0] - means[0.1]:.1f} and {means[0.0] - means[0.25]:.1f} dB under the white source's"
+          f" {means[0.0]:.1f} dB", flush=True)
     passed = passed and means[0.1] >= means[0.0] - 4.0 and means[0.25] >= means[0.0] - 10.0
     return verdict(20, passed, "no mute, and the mean over the seeds at most 4 dB (a = 0.1) and 10 dB"
                                " (a = 0.25) under the white source's")
