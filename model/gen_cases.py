@@ -501,16 +501,26 @@ def make_transforms(generator):
         write_lines(name, title.split("\n") + common, lines)
 
 
-def make_estimator(generator):
-    s_i, s_q = model.multicarrier(generator, 4096, occupied=0.85)
-    registers = case_registers(REFLECTOR_WRITES)
-    blocks = (1 << registers["avg_shift"])
-    warmup_gap, gap = GAPS[1]
-    chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
-    slots = (blocks - 1) * (model.BLOCK_SLOTS + warmup_gap) + model.BLOCK_SLOTS + 1
-    model.run_closed_loop(chip, s_i, s_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
+ESTIMATOR_FORMAT = [
+    "  Each block starts with a line 'block b shift s warmup w gain G total S power P level L",
+    "  count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, L, V in hex). S is the sum of",
+    "  the new Sdd over all 512 bins, P the sum over all 512 bins of the block's own |D(k)|^2",
+    "  before averaging, L = S >>> (9 + FLOOR) and C the number of bins with M(k) > L. In a block",
+    "  that decides, Q = 1 when P > 4 S, and F = 1 when the change check (vmax) or Q fails. A",
+    "  warm-up block, or one with C = 0, takes no decision, runs no inverse and loads no taps, so",
+    "  its tap_peak, taps and h are '-'. Then one line per bin k = 0 .. 511 in natural order: k in",
+    "  decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC",
+    "  word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, the smoothed auto-spectrum",
+    "  M(k) = (Sdd(k-16) + .. + Sdd(k+15)) >>> 5 (bins mod 512), H(k) = sat16(trunc(8 Sxd /",
+    "  max(M(k), L, 1))) per component, and the inverse result h(k) (natural order). Complex words",
+    "  are {I[15:0], Q[15:0]}.",
+]
+
+
+def estimator_lines(blocks):
+    """Header and bin lines of each block, in the format of ESTIMATOR_FORMAT."""
     lines = []
-    for block in chip.blocks[:blocks]:
+    for block in blocks:
         tap_peak = f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}" if block["loads"] else "-"
         lines.append(f"block {block['number']} shift {block['shift']} warmup {int(block['warmup'])}"
                      f" gain {block['gain']} total {block['total']:x} power {block['power']:x} level {block['level']:x}"
@@ -537,24 +547,61 @@ def make_estimator(generator):
             else:
                 fields.append(word32(block["time_re"][bin_index], block["time_im"][bin_index]))
             lines.append(" ".join(str(field) for field in fields))
+    return lines
+
+
+def make_estimator(generator):
+    s_i, s_q = model.multicarrier(generator, 4096, occupied=0.85)
+    registers = case_registers(REFLECTOR_WRITES)
+    blocks = (1 << registers["avg_shift"])
+    warmup_gap, gap = GAPS[1]
+    chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
+    slots = (blocks - 1) * (model.BLOCK_SLOTS + warmup_gap) + model.BLOCK_SLOTS + 1
+    model.run_closed_loop(chip, s_i, s_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
     comments = [
         f"Estimator vectors: the first {blocks} blocks after the memory clear of a closed-loop run",
         "  (85% band source, registers as in reflector.vh, so blocks 0 .. 2 are warm-up blocks with",
         "  averaging shifts 0, 1, 1 and block 3 is the first normal block with shift 2).",
-        "  Each block starts with a line 'block b shift s warmup w gain G total S power P level L",
-        "  count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, L, V in hex). S is the sum of",
-        "  the new Sdd over all 512 bins, P the sum over all 512 bins of the block's own |D(k)|^2",
-        "  before averaging, L = S >>> (9 + FLOOR) and C the number of bins with M(k) > L. In a block",
-        "  that decides, Q = 1 when P > 4 S, and F = 1 when the change check (vmax) or Q fails. A",
-        "  warm-up block, or one with C = 0, takes no decision, runs no inverse and loads no taps, so",
-        "  its tap_peak, taps and h are '-'. Then one line per bin k = 0 .. 511 in natural order: k in",
-        "  decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC",
-        "  word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, the smoothed auto-spectrum",
-        "  M(k) = (Sdd(k-16) + .. + Sdd(k+15)) >>> 5 (bins mod 512), H(k) = sat16(trunc(8 Sxd /",
-        "  max(M(k), L, 1))) per component, and the inverse result h(k) (natural order). Complex words",
-        "  are {I[15:0], Q[15:0]}.",
-    ]
-    write_lines("estimator.txt", comments, lines)
+    ] + ESTIMATOR_FORMAT
+    write_lines("estimator.txt", comments, estimator_lines(chip.blocks[:blocks]))
+    return s_i, s_q
+
+
+def make_estimator_power(s_i, s_q):
+    """Blocks in which the output power check fails: the input starts after a silent warm-up."""
+    writes = dict(REFLECTOR_WRITES, avg_shift=3)
+    registers = case_registers(writes)
+    warmup_blocks = (1 << registers["avg_shift"]) - 1
+    listed = range(warmup_blocks, warmup_blocks + 3)
+    warmup_gap, gap = GAPS[1]
+    chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
+    silent = warmup_blocks * (model.BLOCK_SLOTS + warmup_gap)
+    slots = silent + (len(listed) - 1) * (model.BLOCK_SLOTS + gap) + model.BLOCK_SLOTS + 1
+    repeats = (slots - silent) // s_i.size + 1
+    source_i = np.concatenate((np.zeros(silent, dtype=np.int64), np.tile(s_i, repeats)))
+    source_q = np.concatenate((np.zeros(silent, dtype=np.int64), np.tile(s_q, repeats)))
+    model.run_closed_loop(chip, source_i, source_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
+    blocks = chip.blocks[listed.start:listed.stop]
+    assert not any(block["count"] or block["sdd"].any() for block in chip.blocks[:listed.start])
+    assert [block["power_fail"] for block in blocks] == [True, True, False], [block["power"] / block["total"]
+                                                                                for block in blocks]
+    ratios = ", ".join(f"{block['power'] / block['total']:.2f}" for block in blocks)
+    comments = [
+        f"Estimator vectors of the output power check: blocks {listed.start} to {listed.stop - 1} after the"
+        " memory clear of a",
+        "  closed-loop run with the registers of reflector.vh but AVG_SHIFT (0x08) = 0x0003. The ADC",
+        f"  words are zero until block {listed.start}'s capture starts (slot {silent} after the unmute,"
+        f" with {warmup_gap} slots",
+        "  after each warm-up capture), then the 85% band source of estimator.txt repeats from its",
+        f"  first word. Blocks 0 .. {listed.start - 1} are warm-up blocks with all-zero spectra and count 0,"
+        " and are not",
+        f"  listed. Block {listed.start} averages with shift 3 onto a zero ASPEC, so its power is about",
+        f"  eight times the total and the power check fails in blocks {listed.start} and {listed.start + 1}"
+        f" but not {listed.start + 2}",
+        f"  (P / S = {ratios}). GAIN_BACKOFF = 0 leaves the gain at 32.",
+        "  Bin lines and header as in estimator.txt:",
+    ] + ESTIMATOR_FORMAT
+    write_lines("estimator_power.txt", comments, estimator_lines(blocks))
 
 
 def main():
@@ -565,7 +612,8 @@ def main():
     make_guard(generator)
     make_startup(s_i, s_q)
     make_transforms(generator)
-    make_estimator(generator)
+    estimator_source = make_estimator(generator)
+    make_estimator_power(*estimator_source)
 
 
 if __name__ == "__main__":
