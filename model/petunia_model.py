@@ -392,9 +392,9 @@ def loop_check(h_re, h_im, previous_re, previous_im, gain, margin, mute_th):
     return vmax, fail, mute
 
 
-def power_check(power, total):
-    """True when the block's output power exceeds four times the averaged one (43-bit compare)."""
-    return power > (total << 2)
+def power_check(power, power_prev):
+    """True when the previous block's power is nonzero and this block's exceeds four times it (43-bit compare)."""
+    return power_prev > 0 and power > (power_prev << 2)
 
 
 def gain_control(gain, fail, mute, registers):
@@ -432,7 +432,7 @@ def tap_peak_register(taps_re, taps_im):
 # Block estimate
 
 def new_spectra():
-    """XSPEC, ASPEC, PREV and the block count as the memory clear leaves them."""
+    """XSPEC, ASPEC, PREV, the previous block's power and the block count as the memory clear leaves them."""
     zero = np.zeros(FFT_POINTS, dtype=np.int64)
     return {
         "sxd_re": zero.copy(),
@@ -440,6 +440,7 @@ def new_spectra():
         "sdd": zero.copy(),
         "previous_re": zero.copy(),
         "previous_im": zero.copy(),
+        "power_prev": 0,
         "block": 0,
     }
 
@@ -447,11 +448,13 @@ def new_spectra():
 def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, registers, taps_valid=False):
     """Transforms, averaging, divide, check and inverse of one block.
 
-    spectra holds XSPEC, ASPEC, PREV and the block count since the last
-    clear, and is updated in place. A warm-up block, and a block in which no
-    bin counts, takes no check decision and skips the inverse and the load,
-    so its taps are None and its "loads" entry is False. taps_valid is the
-    flag as the averaging starts. Returns a dictionary of the block's results.
+    spectra holds XSPEC, ASPEC, PREV, the power of the last averaged block
+    and the block count since the last clear, and is updated in place. A
+    warm-up block, and a block in which no bin counts, takes no check
+    decision and skips the inverse and the load, so its taps are None and
+    its "loads" entry is False. Every block passes its power on to the
+    next. taps_valid is the flag as the averaging starts. Returns a
+    dictionary of the block's results.
     """
     tap_count = rw_re.size
     padded_re = np.zeros(FFT_POINTS, dtype=np.int64)
@@ -471,17 +474,21 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
         spectra["sxd_re"], spectra["sxd_im"], spectra["sdd"], r_re, r_im, d_re, d_im, shift)
     spectra["block"] = min(number + 1, BLOCK_COUNT_LIMIT)
 
+    # Keep the previous block's power for the check, and take this block's
+    power = block_power(d_re, d_im)
+    power_prev = spectra["power_prev"]
+    spectra["power_prev"] = power
+
     # Divide by the smoothed auto-spectrum, held at the level or above
     level, total = spectrum_level(spectra["sdd"], registers["floor"])
-    power = block_power(d_re, d_im)
     smoothed = smoothed_spectrum(spectra["sdd"])
     h_re, h_im, count = divide(spectra["sxd_re"], spectra["sxd_im"], smoothed, level)
     loads = not warmup and count > 0
 
-    # Check against the previous estimate and the averaged output power
+    # Check against the previous estimate and the previous block's output power
     vmax, change_fail, mute = loop_check(h_re, h_im, spectra["previous_re"], spectra["previous_im"],
                                          gain, registers["margin"], registers["mute_th"])
-    power_fail = power_check(power, total)
+    power_fail = power_check(power, power_prev)
     if not loads:
         change_fail = False
         power_fail = False
@@ -503,7 +510,7 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
         "r_re": r_re, "r_im": r_im, "d_re": d_re, "d_im": d_im,
         "sxd_re": spectra["sxd_re"].copy(), "sxd_im": spectra["sxd_im"].copy(),
         "sdd": spectra["sdd"].copy(), "smoothed": smoothed,
-        "total": total, "power": power, "level": level, "count": count,
+        "total": total, "power": power, "power_prev": power_prev, "level": level, "count": count,
         "h_re": h_re, "h_im": h_im, "time_re": time_re, "time_im": time_im,
         "taps_re": taps_re, "taps_im": taps_im, "peak": peak,
         "gain": gain, "vmax": vmax, "fail": fail, "mute": mute,

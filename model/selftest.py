@@ -128,48 +128,53 @@ def check_divide():
 
 
 def check_power(generator):
-    """The output power check fails a deciding block whose power exceeds four times the total."""
-    # Pdd 5000 on a flat Sdd of 1000 at shift 4 gives Sdd 1250, exactly a quarter
+    """The output power check fails a deciding block whose power exceeds four times the previous block's."""
+    # Pdd 5000 against a previous block of Pdd 1250 in every bin is exactly four times
     bins_re = np.full(model.FFT_POINTS, 50, dtype=np.int64)
     bins_im = np.full(model.FFT_POINTS, 50, dtype=np.int64)
-    flat = np.full(model.FFT_POINTS, 1000, dtype=np.int64)
-    total = int(model.average(flat, flat, flat, flat, flat, bins_re, bins_im, 4)[2].sum())
+    previous = model.block_power(bins_re // 2, bins_im // 2)
     power = model.block_power(bins_re, bins_im)
     bins_re[0], bins_im[0] = 39, 59
     above = model.block_power(bins_re, bins_im)
-    boundary = (total == 512 * 1250 and power == 512 * 5000 and above == power + 2
-                and not model.power_check(power, total) and model.power_check(above, total))
+    boundary = (previous == 512 * 1250 and power == 512 * 5000 and above == power + 2
+                and not model.power_check(power, previous) and model.power_check(above, previous)
+                and not model.power_check((1 << 41) - 1, 0) and model.power_check(5, 1))
 
-    # Blocks after warm-up on a quiet and on a loud history
+    # Blocks after warm-up after a loud, a quiet and a cleared previous block
     zero = np.zeros(26, dtype=np.int64)
     registers = dict(model.RESET_REGISTERS, floor=1)
     d_re, d_im = random_block(generator, 3000.0)
+    own = model.block_power(*model.natural_order(*model.fft512(d_re, d_im)))
     decided = []
-    for history, previous in ((1 << 20, 0), (1 << 10, 0), (1 << 10, 20000)):
+    for power_prev, previous_re in ((own // 2, 0), (own // 8, 0), (0, 0), (own // 8, 20000)):
         spectra = model.new_spectra()
         spectra["block"] = 40
-        spectra["sdd"][:] = history
-        spectra["previous_re"][:] = previous
+        spectra["sdd"][:] = 1 << 20
+        spectra["power_prev"] = power_prev
+        spectra["previous_re"][:] = previous_re
         block = model.estimate_block(spectra, zero, zero, d_re, d_im, 32, registers, True)
-        decided.append(block)
-    loud, quiet, both = decided
-    sums = all(block["power"] == model.block_power(block["d_re"], block["d_im"])
-               and block["total"] == int(block["sdd"].sum()) and block["loads"] for block in decided)
+        decided.append((block, spectra["power_prev"]))
+    (loud, loud_next), (quiet, quiet_next), (cleared, _), (both, _) = decided
+    sums = all(block["power"] == own and following == own and block["loads"] for block, following in decided)
     decides = (not loud["fail"] and quiet["power_fail"] and not quiet["change_fail"] and quiet["fail"]
-               and quiet["power"] > 4 * quiet["total"] and loud["power"] <= 4 * loud["total"])
+               and quiet["power_prev"] == own // 8 and loud_next == own and quiet_next == own
+               and not cleared["power_fail"] and not cleared["fail"])
 
     # Both checks failing is one failing check, so one back-off
     single = (both["change_fail"] and both["power_fail"] and not both["mute"]
               and model.gain_control(32, both["fail"], both["mute"], registers) == (24, False))
 
-    # A warm-up block takes no decision
-    warm = model.estimate_block(model.new_spectra(), zero, zero, d_re, d_im, 32, registers, False)
-    silent = warm["warmup"] and not warm["fail"] and not warm["power_fail"]
+    # A warm-up block takes no decision but still passes its power on
+    spectra = model.new_spectra()
+    spectra["power_prev"] = 1
+    warm = model.estimate_block(spectra, zero, zero, d_re, d_im, 32, registers, False)
+    silent = warm["warmup"] and not warm["fail"] and not warm["power_fail"] and spectra["power_prev"] == own
     check("power check", boundary and sums and decides and single and silent,
-          f"power at four times the total passes and 2 above fails {boundary}, power and total of a block"
-          f" {sums}, fails after a quiet history only {decides} (power/total {quiet['power'] / quiet['total']:.1f}"
-          f" and {loud['power'] / loud['total']:.2f}), both checks failing back off once {single}, warm-up"
-          f" block takes no decision {silent}")
+          f"power at four times the previous block's passes, 2 above fails and a previous power of 0 never"
+          f" fails {boundary}, power taken for the next block {sums}, fails after a quiet block only and not"
+          f" after a clear {decides} (power/previous {own / quiet['power_prev']:.1f} and"
+          f" {own / loud['power_prev']:.1f}), both checks failing back off once {single}, warm-up block takes"
+          f" no decision and passes its power on {silent}")
 
 
 def check_empty_block():
@@ -177,15 +182,17 @@ def check_empty_block():
     spectra = model.new_spectra()
     spectra["block"] = 40
     spectra["previous_re"][3] = 20000
+    spectra["power_prev"] = 12345
     zero = np.zeros(26, dtype=np.int64)
     silent = np.zeros(model.FFT_POINTS, dtype=np.int64)
     block = model.estimate_block(spectra, zero, zero, silent, silent, 32, model.RESET_REGISTERS, True)
     passed = (block["count"] == 0 and not block["loads"] and not block["warmup"] and not block["fail"]
               and not block["mute"] and block["taps_re"] is None and spectra["block"] == 41
-              and not spectra["previous_re"].any())
+              and not spectra["previous_re"].any() and spectra["power_prev"] == 0)
     check("empty block", passed,
           f"count {block['count']}, loads {block['loads']}, fail {block['fail']}, mute {block['mute']},"
-          f" PREV written with zeros {not spectra['previous_re'].any()}")
+          f" PREV written with zeros {not spectra['previous_re'].any()}, previous power taken as"
+          f" {spectra['power_prev']}")
 
 
 def check_averaging():
@@ -304,6 +311,7 @@ def check_delay_write():
     chip.gain = 20
     chip.taps_valid = True
     chip.taps_re[3] = 1000
+    chip.spectra["power_prev"] = 1 << 30
     for slot in range(100):
         chip.step(300, -200)
     capturing = chip.phase == "capture"
@@ -314,12 +322,14 @@ def check_delay_write():
     while chip.phase == "clear" and slots < 2000:
         chip.step(300, -200)
         slots += 1
-    cleared = not chip.taps_re.any() and chip.spectra["block"] == 0 and not chip.blocks
+    cleared = (not chip.taps_re.any() and chip.spectra["block"] == 0 and chip.spectra["power_prev"] == 0
+               and not chip.blocks)
     late = chip.unmute()
     passed = capturing and muted and not early and cleared and late and slots == 412 + chip.clear_slots
     check("delay write", passed,
           f"muted at GAIN_MIN with taps_valid 0 {muted}, unmute during the clear ignored {not early}, "
-          f"clear after the dropped capture in {slots} slots with taps and block count at zero {cleared}, "
+          f"clear after the dropped capture in {slots} slots with taps, block count and previous power at zero"
+          f" {cleared}, "
           f"unmute then accepted {late}")
 
 
