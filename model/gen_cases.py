@@ -163,7 +163,7 @@ def closed_loop(s_i, s_q, writes, gaps, loads):
             "muted": block["muted_after"],
             "fail": block["fail"],
             "power_fail": block["power_fail"],
-            "power_ratio": block["power"] / max(block["total"], 1),
+            "power_ratio": block["power"] / block["power_prev"] if block["power_prev"] else 0.0,
             "check": math.sqrt(block["vmax"] / 1024.0) / 32768.0,
             "floored": block["floored_bins"],
             "end_slot": block["end_slot"],
@@ -441,7 +441,7 @@ def make_startup(s_i, s_q):
         "  STARTUP_TARGET_LOAD_MIN .. MAX after it; the model's range over the gaps below is widened by 10%.",
         f"Model: worst check statistic |G dH| {max(checks):.2f} against MARGIN"
         f" {registers['margin'] / 32768.0:.3f} (0x{registers['margin']:04X}), block power at most"
-        f" {max(ratios):.2f} times the averaged total (the power check fails above 4),",
+        f" {max(ratios):.2f} times the previous block's (the power check fails above 4),",
         f"  first load at {min(first_load)}..{max(first_load)}, target load at"
         f" {min(target_load)}..{max(target_load)} sample periods,",
         f"  magnitudes {min(magnitudes)}..{max(magnitudes)}, cancellation {min(cancellations):.1f}.."
@@ -502,12 +502,14 @@ def make_transforms(generator):
 
 
 ESTIMATOR_FORMAT = [
-    "  Each block starts with a line 'block b shift s warmup w gain G total S power P level L",
-    "  count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, L, V in hex). S is the sum of",
-    "  the new Sdd over all 512 bins, P the sum over all 512 bins of the block's own |D(k)|^2",
-    "  before averaging, L = S >>> (9 + FLOOR) and C the number of bins with M(k) > L. In a block",
-    "  that decides, Q = 1 when P > 4 S, and F = 1 when the change check (vmax) or Q fails. A",
-    "  warm-up block, or one with C = 0, takes no decision, runs no inverse and loads no taps, so",
+    "  Each block starts with a line 'block b shift s warmup w gain G total S power P power_prev R",
+    "  level L count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, R, L, V in hex). S is",
+    "  the sum of the new Sdd over all 512 bins, P the sum over all 512 bins of the block's own",
+    "  |D(k)|^2 before averaging, R the P of the block before (0 after the memory clear, before",
+    "  this block's averaging pass takes P), L = S >>> (9 + FLOOR) and C the number of bins with",
+    "  M(k) > L. In a block that decides, Q = 1 when R > 0 and P > 4 R, and F = 1 when the change",
+    "  check (vmax) or Q fails. A warm-up block, or one with C = 0, takes no decision (Q = F = M =",
+    "  0) but still passes its P on as the next block's R, runs no inverse and loads no taps, so",
     "  its tap_peak, taps and h are '-'. Then one line per bin k = 0 .. 511 in natural order: k in",
     "  decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC",
     "  word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, the smoothed auto-spectrum",
@@ -523,7 +525,8 @@ def estimator_lines(blocks):
     for block in blocks:
         tap_peak = f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}" if block["loads"] else "-"
         lines.append(f"block {block['number']} shift {block['shift']} warmup {int(block['warmup'])}"
-                     f" gain {block['gain']} total {block['total']:x} power {block['power']:x} level {block['level']:x}"
+                     f" gain {block['gain']} total {block['total']:x} power {block['power']:x}"
+                     f" power_prev {block['power_prev']:x} level {block['level']:x}"
                      f" count {block['count']} vmax {block['vmax']:x} power_fail {int(block['power_fail'])}"
                      f" fail {int(block['fail'])} mute {int(block['mute'])} tap_peak {tap_peak}")
         for bin_index in range(model.FFT_POINTS):
@@ -568,38 +571,53 @@ def make_estimator(generator):
 
 
 def make_estimator_power(s_i, s_q):
-    """Blocks in which the output power check fails: the input starts after a silent warm-up."""
+    """Blocks in which the output power check is disarmed, fails and passes: a silent warm-up, then a level step."""
     writes = dict(REFLECTOR_WRITES, avg_shift=3)
     registers = case_registers(writes)
     warmup_blocks = (1 << registers["avg_shift"]) - 1
     listed = range(warmup_blocks, warmup_blocks + 3)
     warmup_gap, gap = GAPS[1]
     chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
+
+    # Silent warm-up, one block at a quarter of the source, then the source
     silent = warmup_blocks * (model.BLOCK_SLOTS + warmup_gap)
+    step = silent + model.BLOCK_SLOTS + gap
     slots = silent + (len(listed) - 1) * (model.BLOCK_SLOTS + gap) + model.BLOCK_SLOTS + 1
     repeats = (slots - silent) // s_i.size + 1
-    source_i = np.concatenate((np.zeros(silent, dtype=np.int64), np.tile(s_i, repeats)))
-    source_q = np.concatenate((np.zeros(silent, dtype=np.int64), np.tile(s_q, repeats)))
+    source_i = np.tile(s_i, repeats)[:slots - silent]
+    source_q = np.tile(s_q, repeats)[:slots - silent]
+    quiet = np.arange(slots - silent) < step - silent
+    source_i = np.where(quiet, source_i >> 2, source_i)
+    source_q = np.where(quiet, source_q >> 2, source_q)
+    source_i = np.concatenate((np.zeros(silent, dtype=np.int64), source_i))
+    source_q = np.concatenate((np.zeros(silent, dtype=np.int64), source_q))
     model.run_closed_loop(chip, source_i, source_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
     blocks = chip.blocks[listed.start:listed.stop]
-    assert not any(block["count"] or block["sdd"].any() for block in chip.blocks[:listed.start])
-    assert [block["power_fail"] for block in blocks] == [True, True, False], [block["power"] / block["total"]
-                                                                                for block in blocks]
-    ratios = ", ".join(f"{block['power'] / block['total']:.2f}" for block in blocks)
+    assert not any(block["count"] or block["sdd"].any() or block["power"] for block in chip.blocks[:listed.start])
+    assert blocks[1]["capture_start"] == step, (blocks[1]["capture_start"], step)
+    assert [block["power_prev"] > 0 for block in blocks] == [False, True, True]
+    assert [block["power_fail"] for block in blocks] == [False, True, False], [
+        block["power"] / max(block["power_prev"], 1) for block in blocks]
+    assert all(block["loads"] and not block["change_fail"] for block in blocks)
     comments = [
         f"Estimator vectors of the output power check: blocks {listed.start} to {listed.stop - 1} after the"
         " memory clear of a",
         "  closed-loop run with the registers of reflector.vh but AVG_SHIFT (0x08) = 0x0003. The ADC",
         f"  words are zero until block {listed.start}'s capture starts (slot {silent} after the unmute,"
-        f" with {warmup_gap} slots",
-        "  after each warm-up capture), then the 85% band source of estimator.txt repeats from its",
-        f"  first word. Blocks 0 .. {listed.start - 1} are warm-up blocks with all-zero spectra and count 0,"
-        " and are not",
-        f"  listed. Block {listed.start} averages with shift 3 onto a zero ASPEC, so its power is about",
-        f"  eight times the total and the power check fails in blocks {listed.start} and {listed.start + 1}"
-        f" but not {listed.start + 2}",
-        f"  (P / S = {ratios}). GAIN_BACKOFF = 0 leaves the gain at 32.",
-        "  Bin lines and header as in estimator.txt:",
+        f" with {warmup_gap} slots after",
+        "  each warm-up capture). From there the 85% band source of estimator.txt repeats from its first",
+        f"  word, each word shifted right by 2 (s12 >>> 2, per component), until block {listed.start + 1}'s"
+        " capture",
+        f"  starts (slot {step}), and at its full level after that. Blocks 0 .. {listed.start - 1}"
+        " are warm-up blocks",
+        "  with all-zero spectra, power 0 and count 0, and are not listed.",
+        f"  Block {listed.start} is the first block that decides. Its power_prev is 0, so its power check"
+        " passes",
+        f"  however large its power. Block {listed.start + 1}'s power is {blocks[1]['power'] / blocks[1]['power_prev']:.2f}"
+        f" times block {listed.start}'s, so its power check fails, and",
+        f"  block {listed.start + 2}'s is {blocks[2]['power'] / blocks[2]['power_prev']:.2f} times block"
+        f" {listed.start + 1}'s, so it passes.",
+        "  GAIN_BACKOFF = 0 leaves the gain at 32. Bin lines and header as in estimator.txt:",
     ] + ESTIMATOR_FORMAT
     write_lines("estimator_power.txt", comments, estimator_lines(blocks))
 
