@@ -365,7 +365,7 @@ def avg_shift_run(setting):
         "shifts": shifts, "check_max": max(checks), "peak": moved, "muted_moving": muted_moving,
         "moved_cancellation": moved_cancellation, "gain_before": gain_before, "first_fail": first_fail,
         "failing": failing, "raised_power": raised_power,
-        "step_ratios": [round(block["power"] / block["total"], 1) for block in stepped[:8]],
+        "step_ratios": [round(block["power"] / max(block["power_prev"], 1), 1) for block in stepped[:8]],
         "step_checks": [round(float(np.sqrt(block["vmax"] / 1024.0) / 32768.0), 2) for block in stepped[:8]],
         "step_gains": [block.get("gain_after") for block in stepped[:8]], "muted": chip.muted,
         "full_scale": full_scale,
@@ -389,7 +389,7 @@ def case18():
               f" largest check {result['check_max']:.2f}, muted {result['muted_moving']}, TAP_PEAK"
               f" {result['peak']}, {result['moved_cancellation']:.1f} dB; step at gain {result['gain_before']}:"
               f" first failing check in block {result['first_fail']} after the step ({result['failing']}), checks"
-              f" {result['step_checks']}, power/total {result['step_ratios']}, gains {result['step_gains']}, DAC at full scale in"
+              f" {result['step_checks']}, power/previous {result['step_ratios']}, gains {result['step_gains']}, DAC at full scale in"
               f" {100 * result['full_scale']:.0f}% of the slots after the step, {result['final']:.1f} dB at the"
               f" end, muted at the end {result['muted']}", flush=True)
     return verdict(18, passed, "each run at AVG_SHIFT 7: every block after the raise checks and loads, TAP_PEAK"
