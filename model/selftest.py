@@ -98,22 +98,101 @@ def check_split_inverse(generator):
 
 
 def check_divide():
-    sxd_re = np.array([10000, -10000, 1 << 30, -(1 << 30), 5 << 20], dtype=np.int64)
-    sxd_im = np.array([-3000, 3000, 0, 0, 1], dtype=np.int64)
-    sdd = np.array([30000, 30000, 256, 256, 16 << 8], dtype=np.int64)
-    mean, count, total = model.mean_spectrum(sdd, 16)
-    averaged = (mean, count, total) == (30000, 2, 60000)
-    h_re, h_im = model.divide(sxd_re, sxd_im, sdd, 16, mean)
-    first = list(h_re[:2]) == [2, -2] and list(h_im[:2]) == [0, 0]
-    floored = list(h_re[2:]) == [0, 0, 0] and list(h_im[2:]) == [0, 0, 0]
-    h_re, h_im = model.divide(np.array([1 << 30, -(1 << 30)]), np.array([0, 0]), np.array([1000, 1000]), 0, 1000)
-    saturated = list(h_re) == [32767, -32768]
-    empty = model.mean_spectrum(np.array([256, 300]), 1) == (0, 0, 0)
-    h_re, h_im = model.divide(np.array([5000, 6000]), np.array([0, 0]), np.array([256, 300]), 1, 0)
-    empty = empty and list(h_re) == [0, 0]
-    check("divide", averaged and first and floored and saturated and empty,
-          f"mean over bins above the floor {averaged}, truncation toward zero {first}, floor {floored},"
-          f" saturation {saturated}, no bin above the floor {empty}")
+    sdd = np.full(model.FFT_POINTS, 1000, dtype=np.int64)
+    level = model.spectrum_level(sdd, 4) == (62, 512000)
+    level = level and model.spectrum_level(np.full(model.FFT_POINTS, (1 << 32) - 1), 0)[1] == (1 << 41) - 512
+
+    # Spread one bin over 32 bins, across the wrap
+    single = np.zeros(model.FFT_POINTS, dtype=np.int64)
+    single[0] = 3200
+    smoothed = model.smoothed_spectrum(single)
+    spread = (list(np.flatnonzero(smoothed)) == list(range(17)) + list(range(497, 512))
+              and set(smoothed[smoothed > 0]) == {100})
+    flat = set(model.smoothed_spectrum(sdd)) == {1000}
+
+    # Bins at or under the level divide by it, and by 1 when the level is 0
+    divisor = np.array([30000, 30000, 100, 100, 62, 63, 10, 0], dtype=np.int64)
+    sxd_re = np.array([10000, -10000, 1 << 30, -(1 << 30), 5 << 20, 7, 620, 3], dtype=np.int64)
+    sxd_im = np.array([-3000, 3000, 0, 0, 1, -17, -31, -5], dtype=np.int64)
+    h_re, h_im, counted = model.divide(sxd_re, sxd_im, divisor, 62)
+    truncated = list(h_re[:2]) == [2, -2] and list(h_im[:2]) == [0, 0]
+    saturated = list(h_re[2:4]) == [32767, -32768]
+    regularized = ([(int(h_re[k]), int(h_im[k])) for k in range(4, 7)] == [(32767, 0), (0, -2), (80, -4)]
+                   and counted == 5)
+    h_re, h_im, count = model.divide(sxd_re[7:], sxd_im[7:], divisor[7:], 0)
+    unit = (int(h_re[0]), int(h_im[0]), count) == (24, -40, 0)
+    check("divide", level and spread and flat and truncated and saturated and regularized and unit,
+          f"level over all bins {level}, 32-bin circular smoothing {spread and flat}, truncation toward zero"
+          f" {truncated}, saturation {saturated}, bins at or under the level divide by it and count {counted}"
+          f" of 8 {regularized}, divisor 1 at M = L = 0 {unit}")
+
+
+def check_power(generator):
+    """The output power check fails a deciding block whose power exceeds four times the previous block's."""
+    # Pdd 5000 against a previous block of Pdd 1250 in every bin is exactly four times
+    bins_re = np.full(model.FFT_POINTS, 50, dtype=np.int64)
+    bins_im = np.full(model.FFT_POINTS, 50, dtype=np.int64)
+    previous = model.block_power(bins_re // 2, bins_im // 2)
+    power = model.block_power(bins_re, bins_im)
+    bins_re[0], bins_im[0] = 39, 59
+    above = model.block_power(bins_re, bins_im)
+    boundary = (previous == 512 * 1250 and power == 512 * 5000 and above == power + 2
+                and not model.power_check(power, previous) and model.power_check(above, previous)
+                and not model.power_check((1 << 41) - 1, 0) and model.power_check(5, 1))
+
+    # Blocks after warm-up after a loud, a quiet and a cleared previous block
+    zero = np.zeros(26, dtype=np.int64)
+    registers = dict(model.RESET_REGISTERS, floor=1)
+    d_re, d_im = random_block(generator, 3000.0)
+    own = model.block_power(*model.natural_order(*model.fft512(d_re, d_im)))
+    decided = []
+    for power_prev, previous_re in ((own // 2, 0), (own // 8, 0), (0, 0), (own // 8, 20000)):
+        spectra = model.new_spectra()
+        spectra["block"] = 40
+        spectra["sdd"][:] = 1 << 20
+        spectra["power_prev"] = power_prev
+        spectra["previous_re"][:] = previous_re
+        block = model.estimate_block(spectra, zero, zero, d_re, d_im, 32, registers, True)
+        decided.append((block, spectra["power_prev"]))
+    (loud, loud_next), (quiet, quiet_next), (cleared, _), (both, _) = decided
+    sums = all(block["power"] == own and following == own and block["loads"] for block, following in decided)
+    decides = (not loud["fail"] and quiet["power_fail"] and not quiet["change_fail"] and quiet["fail"]
+               and quiet["power_prev"] == own // 8 and loud_next == own and quiet_next == own
+               and not cleared["power_fail"] and not cleared["fail"])
+
+    # Both checks failing is one failing check, so one back-off
+    single = (both["change_fail"] and both["power_fail"] and not both["mute"]
+              and model.gain_control(32, both["fail"], both["mute"], registers) == (24, False))
+
+    # A warm-up block takes no decision but still passes its power on
+    spectra = model.new_spectra()
+    spectra["power_prev"] = 1
+    warm = model.estimate_block(spectra, zero, zero, d_re, d_im, 32, registers, False)
+    silent = warm["warmup"] and not warm["fail"] and not warm["power_fail"] and spectra["power_prev"] == own
+    check("power check", boundary and sums and decides and single and silent,
+          f"power at four times the previous block's passes, 2 above fails and a previous power of 0 never"
+          f" fails {boundary}, power taken for the next block {sums}, fails after a quiet block only and not"
+          f" after a clear {decides} (power/previous {own / quiet['power_prev']:.1f} and"
+          f" {own / loud['power_prev']:.1f}), both checks failing back off once {single}, warm-up block takes"
+          f" no decision and passes its power on {silent}")
+
+
+def check_empty_block():
+    """A block in which no bin counts takes no decision and loads nothing, even after warm-up."""
+    spectra = model.new_spectra()
+    spectra["block"] = 40
+    spectra["previous_re"][3] = 20000
+    spectra["power_prev"] = 12345
+    zero = np.zeros(26, dtype=np.int64)
+    silent = np.zeros(model.FFT_POINTS, dtype=np.int64)
+    block = model.estimate_block(spectra, zero, zero, silent, silent, 32, model.RESET_REGISTERS, True)
+    passed = (block["count"] == 0 and not block["loads"] and not block["warmup"] and not block["fail"]
+              and not block["mute"] and block["taps_re"] is None and spectra["block"] == 41
+              and not spectra["previous_re"].any() and spectra["power_prev"] == 0)
+    check("empty block", passed,
+          f"count {block['count']}, loads {block['loads']}, fail {block['fail']}, mute {block['mute']},"
+          f" PREV written with zeros {not spectra['previous_re'].any()}, previous power taken as"
+          f" {spectra['power_prev']}")
 
 
 def check_averaging():
@@ -121,16 +200,18 @@ def check_averaging():
     expected = [0, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4]
     warmup = [block for block in range(20) if model.warming_up(block, 4)]
     short = [block for block in range(6) if model.warming_up(block, 2)]
+    raised = [block for block in range(20) if model.warming_up(block, 7, taps_valid=True)]
     loads = model.average(np.array([5]), np.array([-5]), np.array([7]),
                           np.array([3]), np.array([-3]), np.array([2]), np.array([1]), 0)
     loaded = [int(loads[0][0]), int(loads[1][0]), int(loads[2][0])] == [3 << 16, -3 << 16, 5]
     step = model.average(np.array([0]), np.array([0]), np.array([100]),
                          np.array([1]), np.array([-1]), np.array([0]), np.array([0]), 2)
     floored = [int(step[0][0]), int(step[1][0]), int(step[2][0])] == [16384, -16384, 75]
-    passed = shifts == expected and warmup == list(range(15)) and short == [0, 1, 2] and loaded and floored
+    passed = (shifts == expected and warmup == list(range(15)) and short == [0, 1, 2] and not raised
+              and loaded and floored)
     check("averaging", passed,
           f"shifts {shifts[:16]}, warm-up blocks {warmup[0]}..{warmup[-1]} at AVG_SHIFT 4, "
-          f"{short} at 2, load {loaded}, floor of the difference {floored}")
+          f"{short} at 2, {raised} at 7 with taps valid, load {loaded}, floor of the difference {floored}")
 
 
 def check_converter():
@@ -215,9 +296,41 @@ def check_unmute():
     chip.gain = 20
     chip.unmute()
     ignored = chip.gain == 20 and not chip.muted
-    check("unmute", ignored and chip.registers["avg_shift"] == 4 and chip.registers["floor"] == 2,
+    reset_floor = chip.registers["floor"]
+    chip.store("floor", 0x41)
+    stored = chip.registers["floor"]
+    check("unmute", ignored and stored == 1 and chip.registers["avg_shift"] == 4 and reset_floor == 0,
           f"unmute while not muted leaves the gain at {chip.gain}; reset AVG_SHIFT "
-          f"{chip.registers['avg_shift']}, FLOOR {chip.registers['floor']}")
+          f"{chip.registers['avg_shift']}, FLOOR {reset_floor} (4 bits, a write of 0x41 stores {stored})")
+
+
+def check_delay_write():
+    """A DELAY write mutes, drops the block in progress and clears the memories before an unmute."""
+    chip = model.Chip(registers={"gain_min": 12})
+    chip.unmute()
+    chip.gain = 20
+    chip.taps_valid = True
+    chip.taps_re[3] = 1000
+    chip.spectra["power_prev"] = 1 << 30
+    for slot in range(100):
+        chip.step(300, -200)
+    capturing = chip.phase == "capture"
+    chip.write("delay", 6)
+    muted = chip.muted and chip.gain == 12 and not chip.taps_valid and chip.registers["delay"] == 6
+    early = chip.unmute()
+    slots = 0
+    while chip.phase == "clear" and slots < 2000:
+        chip.step(300, -200)
+        slots += 1
+    cleared = (not chip.taps_re.any() and chip.spectra["block"] == 0 and chip.spectra["power_prev"] == 0
+               and not chip.blocks)
+    late = chip.unmute()
+    passed = capturing and muted and not early and cleared and late and slots == 412 + chip.clear_slots
+    check("delay write", passed,
+          f"muted at GAIN_MIN with taps_valid 0 {muted}, unmute during the clear ignored {not early}, "
+          f"clear after the dropped capture in {slots} slots with taps, block count and previous power at zero"
+          f" {cleared}, "
+          f"unmute then accepted {late}")
 
 
 def main():
@@ -226,11 +339,14 @@ def main():
     check_transforms(generator)
     check_split_inverse(generator)
     check_divide()
+    check_power(np.random.default_rng(SEED))
+    check_empty_block()
     check_averaging()
     check_converter()
     check_correlator(generator)
     check_peak()
     check_unmute()
+    check_delay_write()
     check_convergence()
     if failures:
         print(f"FAILED: {', '.join(failures)}")
