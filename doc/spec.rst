@@ -57,7 +57,7 @@ Units
    * - Spectral estimator
      - ``spec``
      - capture control, averaging of the spectra with a growing memory,
-       mean divisor, per-bin divide, window and tap load
+       smoothed divisor, per-bin divide and tap load
      - ``XSPEC``, ``ASPEC``
    * - Loop-gain monitor
      - ``lgm``
@@ -169,6 +169,14 @@ reset value 6 places tap 0 at the shortest loop the chip can see, since an
 output leaves the DAC six sample periods after its input reached the ADC. A
 longer path outside the chip calls for a larger D.
 
+Writing ``DELAY`` mutes the chip at ``GAIN_MIN``, clears ``taps_valid``, drops
+the block in progress when its phase ends and runs the memory clear. The
+taps and the averaged spectra describe the coupling at the old lags, so after
+a change of D they would apply every path one or more samples late, and a
+block captured across the write would mix both lags. The new value applies at
+once, and after the clear you unmute to start again with warm-up at the new
+lags. Any write counts, also one of the same value.
+
 The core writes one entry into the DAC FIFO in every slot, muted or not
 (zero when muted), so the DAC side never runs dry in standby. Until the first
 taps are loaded after a memory clear, ``taps_valid`` holds the estimate at
@@ -223,23 +231,50 @@ autocorrelation, whatever taps are loaded, and the estimate converges to the
 coupling and not to the loaded taps.
 
 The correlator already assumes that the coupling lies inside the 26 lags, so
-its spectrum R is smooth. Dividing it bin by bin by the output's periodogram
-would blow up in the periodogram's dips. The divisor is therefore one number
-per block, the mean output auto-spectrum over the occupied bins, which takes
-the output spectrum as flat. A bin counts as occupied when its averaged
-auto-spectrum lies above ``FLOOR``, and a bin at or under the floor gives an
-estimate of zero.
+its spectrum R is the coupling's spectrum times the output spectrum smoothed
+over about 512/26 = 20 bins. Dividing R bin by bin by the output's raw
+periodogram would blow up in the periodogram's dips, and one mean divisor per
+block takes the output spectrum as flat, so that a narrowband component
+holding a fraction a of the output power scales every other bin's estimate by
+1 - a. The divisor of bin k is therefore the averaged auto-spectrum smoothed
+over the 32 bins k - 16 to k + 15, which has no deep dips after warm-up and
+follows a coloured output spectrum.
+
+The divisor never falls below a level, the block's mean auto-spectrum over
+all 512 bins shifted right by ``FLOOR`` (0 at reset, so the level is the
+mean). A band-limited source correlates with itself at the correlator's lags,
+and the 26-lag window spreads that correlation about 20 bins past each band
+edge, where the output spectrum has already fallen. Dividing there by the
+smoothed auto-spectrum alone gave saturated estimates that changed from block
+to block, and the check then muted the chip. Because the level follows the
+output power, the same holds at every gain and input level. A bin counts
+when its smoothed auto-spectrum lies above the level, and a block in which no
+bin counts takes no decision and loads nothing, so a silent output never
+loads an estimate.
+
+The estimator relies on a source that is white over the 26 lags. A source
+that is not, such as one with a strong carrier, correlates with its own
+earlier outputs inside the window, and the estimate at its bins then holds
+about 1/g besides the coupling. Its bins lie above the mean and divide by
+their own smoothed auto-spectrum, the white bins under the mean divide by
+the mean, and neither divisor removes that bias. A carrier that holds 10% of
+the output power limits the cancellation to 1 to 2 dB (section Closed-loop
+behaviour).
 
 One block runs as follows. During capture, the lanes correlate and
 ``spec`` writes d(n - D) into the output pair of capture banks. After the
 block the correlator results are written into the received pair. The
 transform engine forms R and the spectrum of the output block. ``spec``
-averages R and the output auto-spectrum into ``XSPEC`` and ``ASPEC``, forms
-the mean divisor, divides per bin, and sends every bin H to the loop-gain
+averages R and the output auto-spectrum into ``XSPEC`` and ``ASPEC``, sums
+the new auto-spectrum over all bins, divides each bin by its smoothed
+auto-spectrum, and sends every bin H to the loop-gain
 monitor and back into the capture banks. The inverse transform gives the
 impulse response h, whose tap j is the coupling at lag D + j, the same lag
-that lane tap j applies. ``spec`` windows the first 26 values, writes them
-into every lane's shadow page and requests the page swap.
+that lane tap j applies. ``spec`` writes the first 26 values unchanged into
+every lane's shadow page and requests the page swap. No window is applied,
+since the estimate is formed afresh in every block and a taper on the last
+taps would never be made up, so a path at tap 25 would be cancelled by about
+1 dB only.
 
 The averaging uses a single-pole filter with a power-of-two weight,
 S = S + ((P - S) >>> s), and the DC removal uses the same shift-only form.
@@ -256,13 +291,15 @@ block since the clear then has about the same weight. With a fixed weight
 from the start, the first block would dominate the averages for about
 2^AVG_SHIFT blocks, and its taps would make the coupling worse.
 
-The blocks with s(b) below ``AVG_SHIFT`` (b below 2^AVG_SHIFT - 1, so 15
-blocks at the reset value 4) are warm-up blocks. They capture, transform,
-average and divide, and ``PREV`` is written, but the check takes no decision
-and no inverse transform or load follows, so ``taps_valid`` stays 0. One
-block at the minimum gain estimates the coupling with an error of about 16
-times its power. Loading it would make the loop worse, and the first checks
-would mute the chip.
+After a memory clear, the blocks with s(b) below ``AVG_SHIFT`` (b below
+2^AVG_SHIFT - 1, so 15 blocks at the reset value 4) are warm-up blocks, as
+long as ``taps_valid`` is 0. They capture, transform, average and divide, and
+``PREV`` is written, but the check takes no decision and no inverse transform
+or load follows. One block at the minimum gain estimates the coupling with an
+error of about 16 times its power. Loading it would make the loop worse, and
+the first checks would mute the chip. Once taps are loaded, no block is a
+warm-up block until the next clear. Raising ``AVG_SHIFT`` later only lets
+s(b) grow, and every block still checks and loads.
 
 
 Arithmetic
@@ -402,14 +439,18 @@ block (section Estimation):
    * - Storage
      - ``XSPEC`` word k = {Sxd I in [63:32], Sxd Q in [31:0]}, ``ASPEC``
        word k = Sdd
-   * - Mean divisor
-     - sum is the 41-bit sum of the new Sdd over the bins with
-       Sdd[31:8] > ``FLOOR`` (zero-extended), and count is the number of
-       such bins. After the pass, mean = floor(sum / count) in 32 bits, or
-       0 when count is 0. A 16-cycle division forms it.
+   * - Level
+     - total is the 41-bit sum of the new Sdd over all 512 bins. The level
+       is L = total >>> (9 + F), the all-bin mean shifted right by
+       F = ``FLOOR`` (0 to 15).
+   * - Block power
+     - power is the 41-bit sum of Pdd over all 512 bins. power_prev holds
+       the power of the last block whose averaging pass ran. It is 0 after
+       every memory clear and takes power at the end of every pass, warm-up
+       blocks included.
 
 ``AVG_SHIFT`` and ``FLOOR`` are taken as the averaging phase starts and hold
-for the averaging, the mean and the divide of that block.
+for the averaging and the divide of that block.
 
 Divide and check, two cycles a bin:
 
@@ -419,17 +460,22 @@ Divide and check, two cycles a bin:
 
    * - Step
      - Rule
+   * - Smoothing
+     - W(k) is the 37-bit sum of Sdd(j) over j = k - 16 to k + 15, modulo
+       512, and M(k) = W(k) >>> 5 (32 bits)
    * - Divide
-     - If Sdd[31:8] is at or below ``FLOOR`` or mean is 0, H = 0. Else
-       H = sat16(trunc((Sxd <<< 3) / mean)) per component, truncated toward
-       zero by a sign-magnitude restoring division. A quotient of magnitude
-       32768 or more gives 32767 or -32768.
+     - H = sat16(trunc((Sxd <<< 3) / Dv(k))) per component, with
+       Dv(k) = max(M(k), L, 1), truncated toward zero by a sign-magnitude
+       restoring division. A quotient of magnitude 32768 or more gives
+       32767 or -32768. Bin k counts if M(k) > L, and count is the number
+       of bins that count.
    * - Change
      - dH = H - PREV(k) per component (17 bits), m2 = dHi^2 + dHq^2
        (35 bits), v = m2 x G^2, and vmax is the largest v of the block
    * - Decision
-     - The check fails if vmax > MARGIN^2 <<< 10 and mutes if
-       vmax > MUTE_TH^2 <<< 10
+     - The check fails if vmax > MARGIN^2 <<< 10, or if power_prev > 0
+       and power > power_prev <<< 2 (43 bits, with power_prev as it was
+       before this block's pass), and mutes if vmax > MUTE_TH^2 <<< 10
    * - Record
      - PREV(k) = H(k). H(k) also goes into the capture banks for the
        inverse transform.
@@ -439,12 +485,23 @@ steps once, when the check ends. A mute sets the mute state and
 G = ``GAIN_MIN``. Otherwise a failing check sets G = G - ``GAIN_BACKOFF``,
 or mutes with G = ``GAIN_MIN`` where that would fall below ``GAIN_MIN``. A
 passing check sets G = min(G + ``GAIN_STEP``, ``GAIN_TARGET``), computed
-without overflow. A warm-up block's check, and a check that ends while a
-memory test waits to start, change neither the gain nor the mute state. A
-normal block loads its taps after its check, passing or not, unless a memory
-test request drops the block.
+without overflow. A warm-up block's check, a check whose count is 0, and a
+check that ends while a memory test or a ``DELAY`` write waits to run the
+clear change neither the gain nor the mute state. A normal block with a count
+above 0 loads its taps after its check, passing or not, unless a memory test
+request or a ``DELAY`` write drops the block. A block with a count of 0 ends
+after its divide phase, like a warm-up block.
 
-Window and load, for a normal block:
+The change check sees the estimate through the averages, which weigh a block
+by 2^-s. A step of the coupling that makes the loop unstable therefore moves
+vmax only a little at a long averaging memory, and at an ``AVG_SHIFT`` of 7
+it was not caught for many blocks. An unstable loop raises the output power,
+so a block whose own output power exceeds four times the previous block's
+(6 dB) fails the check as well. The gain ramp raises it by at most 2.25 per
+block. An input that steps up by 6 dB or more fails one check in the same
+way and costs one back-off.
+
+Load, for a normal block whose count is above 0:
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +509,8 @@ Window and load, for a normal block:
 
    * - Step
      - Rule
-   * - Window
-     - T(k) = sat16((h(k) x w(k)) >>> 15) per component, for k = 0 to
-       13N - 1. w(k) = 32767, except the last four taps (22 to 25 at
-       N = 2), which get 28672, 20480, 12288 and 4096.
+   * - Taps
+     - T(k) = h(k) per component, for k = 0 to 13N - 1
    * - Load
      - Lane i gets taps 13i to 13i + 12 in its shadow page, at tap address
        {000, page, k[3:0]}. The page swap follows at the next slot start,
@@ -468,14 +523,14 @@ Window and load, for a normal block:
 With these scalings the estimate needs no further gain. The correlation sum
 is 4 times the per-sample cross-correlation, and the scaled forward transform
 divides the output spectrum by 512, so for a flat output spectrum the
-quotient (Sxd <<< 3) / mean equals the coupling in Q1.15.
+quotient (Sxd <<< 3) / Dv(k) equals the coupling in Q1.15.
 
 
 Sequencer
 ---------
 
-``seq`` runs the memory clear after ``rst_n``, after a core reset and after
-every memory test, then one estimation block after another while
+``seq`` runs the memory clear after ``rst_n``, after a core reset, after
+every memory test and after every ``DELAY`` write, then one estimation block after another while
 ``CTRL.track_en`` is 1 and the transmitter is not muted. The cycle counts
 below were measured in simulations of the units at N_LANES = 2, with the ADC
 at 9.14 Msps.
@@ -544,10 +599,10 @@ Reset settings
 The estimator's registers reset to values that let the chip converge from a
 reset and an unmute, without any other write, on a white source of -12 dBFS
 with one coupling path. ``AVG_SHIFT`` resets to 4, because the gain ramp
-needs at least that memory at the margin 0x2000. ``FLOOR`` resets to 0x0002,
-an absolute floor low enough that the occupied band stays above it at
-``GAIN_MIN`` (a floor of 0x40 would hide the whole band at the minimum
-gain). ``MARGIN`` (0x2000, a loop gain of 0.25) and ``MUTE_TH`` (0x6000,
+needs at least that memory at the margin 0x2000. ``FLOOR`` resets to 0, so no bin
+is divided by less than the all-bin mean. The bins of a source's occupied
+band lie above the mean and are divided by their own smoothed auto-spectrum,
+and the guard bins of a band-limited source stay bounded. ``MARGIN`` (0x2000, a loop gain of 0.25) and ``MUTE_TH`` (0x6000,
 0.75) were kept after the closed-loop runs below. In those runs the largest
 check statistic was 0.13, about half the margin, while a failure would still
 mute (at the gains 8 and 12), and 0.36 at any gain, far from the mute
@@ -559,14 +614,16 @@ value is listed in the guide to ports and registers, section Registers.
 Closed-loop behaviour
 ---------------------
 
-The figures below come from the bit-accurate reference model run in closed
-loop, with an air path that adds the coupling of the DAC output to the ADC
-input. Every register is at its reset value, the chip is unmuted and
-tracking from the first slot, and the source is white multicarrier noise. A
-block is counted from the unmute, so blocks 0 to 14 are warm-up blocks and
-the first check and load come with block 15. Cancellation is the power of
-the coupled signal at the input over the power of the coupling that remains
-in the output, referred to the input, over the 512 samples after a load.
+The figures below come from the bit-accurate reference model at commit
+03609b4, run in closed loop with an air path that adds the coupling of the
+DAC output to the ADC input. Every register is at its reset value (``FLOOR``
+is 0, so the level is the all-bin mean), the chip is unmuted and tracking from
+the first slot, and the source is white multicarrier noise. The model leaves
+520 slots after a warm-up capture and 700 after a normal one. A block is
+counted from the unmute, so blocks 0 to 14 are warm-up blocks and the first
+check and load come with block 15. Cancellation is the power of the coupled
+signal at the input over the power of the coupling that remains in the
+output, referred to the input, over the 512 samples after a load.
 
 .. list-table::
    :header-rows: 1
@@ -578,79 +635,166 @@ in the output, referred to the input, over the 512 samples after a load.
      - Cancellation in blocks 40 to 44
    * - one path 0.25 + 0.125j at tap 9, -12 dBFS (18)
      - none
-     - 20 to 26
-     - 15.0 to 17.1 dB, worst single block 12.7 dB
+     - 20
+     - 15.9 to 17.9 dB, worst single block 13.9 dB
    * - three paths at taps 2, 9 and 24, -12 dBFS (18)
      - none
-     - 20 to 26
-     - 17.0 to 18.7 dB
+     - 20 or 23
+     - 17.8 to 20.1 dB, worst single block 15.5 dB
    * - one path 0.5 + 0.25j, -12 dBFS (6)
      - none
-     - 23 to 26
-     - 20.0 to 20.9 dB
+     - 20
+     - 21.0 to 22.9 dB
    * - one path 0.25 + 0.125j, -6 dBFS (6)
      - none
-     - 20 to 26
-     - 15.1 to 15.8 dB
+     - 20
+     - 15.7 to 17.1 dB
    * - one path, gaps after the capture of 560 or 760 slots (12)
      - none
-     - 20 to 23
-     - 13.5 to 16.6 dB
+     - 20
+     - 13.9 to 16.5 dB
 
-With a steady gain ramp the gain reaches 32 at block 20, about 2.5 ms after
-the unmute, and the first load comes about 1.8 ms after it. In about half of
-the runs the ramp backs off once or twice, because each new block's weight
-grows as the gain rises and exposes the noise of the blocks taken at the
-lower gains. In steady state at the gain 32 the check statistic stays
-between 0.06 and 0.17 of unity, against the margin of 0.25, and no check
-fails. Runs of 90 blocks give 16.6 to 17.7 dB in blocks 85 to 89.
+The first load comes 1.8 ms after the unmute. The gain then rises by
+``GAIN_STEP`` with every check and reaches 32 at block 20 (2.5 ms after the
+unmute) in 35 of the 36 runs with one or three paths. In the other run the
+change check failed once at the gain 28, and the gain reached 32 at block 23
+(2.9 ms). The check statistic stays at 0.05 to 0.10 of unity at the gains 8
+and 12 and reaches at most 0.25 during the ramp, or 0.26 in the run that
+backed off. In steady state at the gain 32 it stays between 0.03 and 0.24
+against the margin of 0.25, in every run with one, three or the strong path.
+Runs of 90 blocks (6) give 16.5 to 18.8 dB in blocks 85 to 89.
 
-The check sees a change of the coupling only through the average, with a
-weight of 2^-AVG_SHIFT per block. At the reset values, turning the sign of a
-path of magnitude 0.28, or adding a path of 0.5, gave a check statistic of
-0.17 to 0.19 and no failure. The loop stayed stable and converged again in
-about 25 blocks. A step of the coupling that makes the loop unstable is
-therefore not caught by the check within one block.
+The output power check compares the power of the block's own output with
+four times the power of the block before. Warm-up blocks pass their power
+on, so the first block that decides already has a previous power to compare
+with. A step of the gain ramp from G to G + 4 raises the output power by at
+most (G + 4)^2 / G^2, which is 2.25 for the step from 8 to 12, and the
+loop adds a little to that. In the 120 runs with a white source and the gain
+ramp (the rows above, the runs of 90 blocks, the steps below and every level
+in the second table) the largest ratio of a run was 2.09 to 2.67 at -6 to
+-27 dBFS and 2.48 to 4.10 at -30 dBFS. The check failed once in these runs,
+at -30 dBFS in block 18 at the gain 20 (4.10 times the previous block). The
+change statistic exceeded ``MUTE_TH`` in the same block, so the chip muted
+whatever the power check gave. Once the gain has reached 32 the ratio stays
+at 1.6 or less. With ``AVG_SHIFT`` 2, 3, 5, 6 or 7 the ramp never fails the
+power check either.
 
-The input level and the averaging memory set the range in which the chip
-converges from reset.
+The change check sees a change of the coupling only through the average,
+with a weight of 2^-s(b) per block. At the reset values, turning the sign of
+the path after block 44 (6 runs) gave a check statistic of 0.11 to 0.14 and
+no failure of either check. The cancellation fell to -5 dB and came back to
+10 dB in the 28th to 30th block after the change. Adding a path of 0.5 at
+tap 20 (6 runs) gave 0.09 to 0.18 and no failure, and 10 dB against the new
+coupling in the 14th or 15th block.
+
+A path of 0.75 + 0.75j added at tap 4 makes the loop unstable at the gain
+32. At ``AVG_SHIFT`` 4 the first check after that step failed in 3 of 3
+runs (change statistic 0.33 to 0.35, block power 11.0 to 13.8 times the
+previous block's). The gain fell to 24 and was back at 32 two blocks later.
+In two runs the cancellation then recovered to 7.8 and 9.0 dB within 29
+blocks. In the third the loop settled at the ADC's full scale (63% of the
+input samples clipped) at 2.2 to 2.4 dB, and no check failed again. With
+``AVG_SHIFT`` raised to 7 after convergence the change statistic stays at
+0.12 to 0.14, but the output power check fails in the first block after the
+step in 3 of 3 runs (11.4 to 13.7 times the previous block's power). The
+gain falls to 24 and is back at 32 two blocks later. In one run the power
+check fails once more at the gain 28 (4.55 times) and the gain falls to 20
+before it climbs again. The output power then grows by 2.1 to 3.9 times per
+block, under the check's limit, until the input reaches full scale. From
+then on the gain stays at 32 with 71 to 74% of the ADC samples clipped, the
+output about 12 dB above its level before the step and the cancellation at
+2.3 to 2.5 dB, and neither check fails for the rest of the 30 blocks.
+
+The input level, its changes and the averaging memory set the range in
+which the chip converges from reset. The level follows the mean of the
+output's own auto-spectrum, so every input level below gives the same
+divisors relative to the signal.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Condition
+   * - Condition (runs)
      - Result in the reference model
-   * - white source, -6 to -21 dBFS rms
-     - converges at the reset values
-   * - white source, -24 dBFS rms
-     - mutes at the reset values in all 4 runs, because only 20 to 130 of
-       the 512 bins lie above ``FLOOR`` = 2 at ``GAIN_MIN``. With ``FLOOR``
-       at 0 it converges in 6 of 7 runs, to 13 to 14 dB.
-   * - white source, -27 dBFS rms
-     - mutes even with ``FLOOR`` at 0, where the 12-bit output at
-       ``GAIN_MIN`` sets the limit
-   * - ``AVG_SHIFT`` 2, gain ramp from 8
-     - mutes in every run, since the check statistic at the gain 12 is
-       0.31 to 0.47 and a back-off from 12 falls below ``GAIN_MIN``
-   * - ``AVG_SHIFT`` 3, gain ramp from 8
-     - never mutes, but backs off 2 to 4 times per run and reaches 11 to
-       14 dB
-   * - source band-limited to 80% of the channel, gain fixed at 32
-     - the guard bins must lie under ``FLOOR``. At -12 dBFS a ``FLOOR`` of
-       0x40 floors exactly the 101 guard bins and gives 7 to 9 dB. With
-       ``FLOOR`` at 0 the guard bins enter the mean, H comes out 25% high
-       and the cancellation drops to 3 to 6 dB.
+   * - white source, -6 to -21 dBFS rms (30, six each at -6, -9, -15, -18
+       and -21, besides the 18 at -12 above)
+     - converges at the reset values to 15.5 to 17.9 dB. The change check
+       backs the ramp off once in 1 run at -21 dBFS. The output power check
+       never fails.
+   * - white source, -24 dBFS rms (6)
+     - converges to 14.6 to 16.4 dB, with one back-off by the change check in
+       4 runs
+   * - white source, -27 dBFS rms (6)
+     - converges to 12.5 to 14.1 dB, with one back-off by the change check in
+       every run (check statistic up to 0.61 during the ramp)
+   * - white source, -30 dBFS rms (6)
+     - mutes in 1 run, where the change statistic exceeds ``MUTE_TH`` at the
+       gain 20. The others back off once (1 run) or twice (4 runs) by the
+       change check and reach 9.8 to 10.5 dB.
+   * - ``AVG_SHIFT`` 2, gain ramp from 8 (6)
+     - mutes in 2 runs, since the check statistic at the gain 12 reaches
+       0.21 to 0.27 and a back-off from 12 falls below ``GAIN_MIN``. The
+       others back off 1 to 3 times and reach 10.5 to 11.9 dB in blocks 29
+       to 33. The output power check never fails.
+   * - ``AVG_SHIFT`` 3, gain ramp from 8 (6)
+     - never mutes, backs off once in 4 runs (change check), reaches the
+       gain 32 at block 12 to 15 and 14.0 to 15.8 dB in blocks 33 to 37.
+       The output power check never fails.
+   * - ``AVG_SHIFT`` 5, 6 or 7, gain ramp from 8 (2 each)
+     - never mutes and no check fails. The gain reaches 32 with the sixth
+       check, and the block power rises by at most 2.42 times per block.
+   * - received level raised within one block at the gain 32, after
+       convergence (2 each at +3, +6, +7, +10 and +20 dB)
+     - +3 dB passes. From +6 dB on the output power check fails in the first
+       block (4.0 to 4.1 times the previous block at +6 dB, 5.0 to 5.1 at
+       +7 dB, 8.5 to 8.6 at +10 dB and 18.2 to 18.4 at +20 dB) and backs off
+       once. The gain is back at 32 two blocks later, without a mute. A
+       step of +6 dB raises the source power by 3.98 times, so it lies at
+       the check's limit.
+   * - source band-limited to 80% of the channel, gain ramp from 8, -12
+       and -20 dBFS (3 each)
+     - at the reset value 0 of ``FLOOR`` never mutes and no check fails. The
+       gain reaches 32 at block 20 and the cancellation 8.1 to 8.6 dB.
+   * - same source, gain ramp from 8, ``FLOOR`` raised (3 each at 1 and 2
+       at -12 dBFS, 6 at 4 at -12 and -20 dBFS)
+     - mutes in 2 of 3 runs at ``FLOOR`` 1 and in every run at 2 and 4
+   * - same source, gain fixed at 32, ``MARGIN`` and ``MUTE_TH`` at their
+       reset values (6 each at ``FLOOR`` 0, 1, 2 and 4)
+     - 9.3 to 9.9 dB at ``FLOOR`` 0, 6.5 to 7.1 dB at 1, 2.2 to 5.0 dB at
+       2 (single loads down to -0.1 dB), and a mute in every run at 4
+   * - same source, gain fixed at 32, ``AVG_SHIFT`` 2, ``MARGIN`` and
+       ``MUTE_TH`` at 0xFFFF, ``GAIN_BACKOFF`` 0 (12 each at ``FLOOR`` 0,
+       1 and 4)
+     - at ``FLOOR`` 0, 125 to 231 bins divide by the level, the guard stays
+       20.3 dB or more under the band and the cancellation from the fifth
+       load is 5.9 to 9.1 dB. At ``FLOOR`` 1 the guard stays 20.5 dB under
+       the band and the cancellation is 3.9 to 7.1 dB. At ``FLOOR`` 4 the
+       loop oscillates in the guard bins, the guard rises up to 20.6 dB
+       above the band, DAC words reach full scale, and 10 of 12 runs mute
+       because H swings between saturated values.
+   * - white source with a carrier holding 10% of the output power (3)
+     - never mutes, backs off once by the change check, 1.1 to 1.7 dB
+   * - white source with a carrier holding 25% of the output power (3)
+     - never mutes, backs off 3 or 4 times by the change check, -3.3 to
+       -3.1 dB
 
-An input below about -24 dBFS rms at ``GAIN_MIN`` = 8 with ``FLOOR`` = 2 can
-therefore mute the chip. For a band-limited source you raise ``FLOOR`` so
-that the empty bins fall under it. A band-limited source also correlates with
-itself at lags D to D + 25, which biases the estimate. For a source occupying
-85% of the channel the model gave about 11 dB at D = 6 and about 16 dB at
-D = 17, before the mean divisor was introduced, so a cancellation figure must
-name its source. Short testbench runs either raise ``MARGIN`` or fix the gain
-(``GAIN_MIN`` = ``GAIN_TARGET``), since the ramp needs ``AVG_SHIFT`` of 4 or
-more and so at least 16 blocks.
+A band-limited source correlates with itself at lags D to D + 25, and the
+lanes' 26-lag window spreads that correlation about 20 bins past each band
+edge, weighed by 1/g (4 at ``GAIN_MIN``). Every bin divides by its smoothed
+auto-spectrum held at the level or above. With ``FLOOR`` at 0 the level is
+the all-bin mean, so a guard bin next to the band edge divides by at least
+the mean, its estimate stays small, and its divisor changes smoothly between
+blocks. A higher ``FLOOR`` lowers the level to a fraction of the mean, so
+the guard bins just above the level get a large estimate and the loop
+oscillates in the guard. At a carrier the output is predictable from its own
+past, so the lanes' window does not break the identity x = d/g + e there,
+and the estimate at the carrier bins is off by about 1/g whatever taps are
+loaded. The divisor does not change this.
+
+A cancellation figure must name its source, since a band-limited source
+biases the estimate through its own correlation. Short testbench runs either
+raise ``MARGIN`` or fix the gain (``GAIN_MIN`` = ``GAIN_TARGET``), since the
+ramp needs ``AVG_SHIFT`` of 4 or more and so at least 16 blocks.
 
 
 Budgets
