@@ -143,6 +143,30 @@ $(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl flow/modes.t
 	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
 	@cat $@
 
+# Clock latency, skew and tree depth of the routed layout at each corner, on the sign-off's
+# extracted parasitics, in the functional and the scan shift mode, one session each
+CLOCK_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+CLOCK_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+CLOCK_MODES := func shift
+
+.PHONY: clock-report
+clock-report: $(ROUTE_DIR)/clock_report_slow.txt $(ROUTE_DIR)/clock_report_fast.txt
+
+$(ROUTE_DIR)/clock_report_slow.txt: $(CLOCK_PARASITICS)/slow_1p08V_125C.spef
+$(ROUTE_DIR)/clock_report_fast.txt: $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
+$(ROUTE_DIR)/clock_report_%.txt: $(CLOCK_DB) flow/clock_report.tcl $(SDC_FILES)
+	@echo "Clock report at the $* corner into $@"
+	@mkdir -p $(@D)
+	@for mode in $(CLOCK_MODES); do \
+	  echo "Clock report, $* corner, $$mode mode"; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(filter %.spef,$^) CLOCK_CORNER=$* CLOCK_MODE=$$mode \
+	    CLOCK_REPORT=$(@:.txt=_$$mode.txt) openroad -no_init -no_splash -threads 1 -exit flow/clock_report.tcl \
+	    > $(@:.txt=_$$mode.log) 2>&1 || { tail -20 $(@:.txt=_$$mode.log); exit 1; }; \
+	done
+	cat $(foreach mode,$(CLOCK_MODES),$(@:.txt=_$(mode).txt)) > $@
+	@rm $(foreach mode,$(CLOCK_MODES),$(@:.txt=_$(mode).txt))
+	@sed -n '/^Clock trees/p; /^Clock clk/,/^$$/p' $@
+
 # GDS: the routed layout streamed with the kit's layouts, the kit's seal ring around the die
 # (its width runs along y) and fill inside it
 $(FINAL_DIR)/merged.gds: $(ROUTE_DIR)/$(DESIGN).def flow/gds.py
@@ -217,10 +241,11 @@ ci:
 
 # Own checks outside the sign-off command: scan shift through every chain and memory BIST on the
 # last netlist of the flow, the pad order of the placed layout against the pin table (after the
-# floorplan check, which holds pad sides and utilization), and a four-state run of the RTL in
-# which no output is unknown after reset
+# floorplan check, which holds pad sides and utilization) and against the committed pad table, and a
+# four-state run of the RTL in which no output is unknown after reset
 FINAL_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 NETLIST_MODELS := tests/netlist/bondpad_70x70.v
+PAD_TABLE := doc/pad_table.rst
 
 .PHONY: scan-shift-sim bist-netlist-sim xcheck pad-order
 
@@ -235,13 +260,24 @@ bist-netlist-sim: $(FINAL_NETLIST)
 xcheck:
 	$(call run_check_simulation,$(BUILD)/xcheck,xcheck_tb,$(RTL_FILES),tests/xcheck/xcheck_tb.sv,+seed=1,XCHECK PASS)
 
+pad-order: export PAD_TABLE_DB = $(PLACE_DIR)/4_place.odb
+pad-order: export PAD_TABLE_FILE = $(PLACE_DIR)/pad_table.rst
+pad-order: export PAD_TABLE_REFERENCE = $(PAD_TABLE)
 pad-order: check-floorplan
 	@grep -E "^(PASS|FAIL) (utilization|pad sides)" $(PLACE_DIR)/check_floorplan.log
 	$(call run_layout_check,tests/pads/pad_order.tcl,$(PLACE_DIR)/pad_order.log)
+	$(call run_layout_check,tests/pads/pad_table.tcl,$(PLACE_DIR)/pad_table.log)
+
+# Pad table of the placed layout for the integration notes, which make pad-order holds the layout to
+.PHONY: pad-table
+pad-table: export PAD_TABLE_DB = $(PLACE_DIR)/4_place.odb
+pad-table: export PAD_TABLE_FILE = $(PAD_TABLE)
+pad-table: $(PLACE_DIR)/4_place.odb
+	$(call run_layout_check,tests/pads/pad_table.tcl,$(PLACE_DIR)/pad_table.log)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
-	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck
+	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck $(VIEWS_DIR)
 
 FORCE:
 
@@ -297,8 +333,88 @@ idle-power: $(POWER_OUT)/peak/peak.saif $(POWER_OUT)/idle/idle.saif $(POWER_LAYO
 	$(PYTHON) tests/power/idle_ratio.py $(POWER_OUT)/peak/cells.txt $(POWER_OUT)/idle/cells.txt \
 	  $(POWER_OUT)/idle_power.rpt --limit-pct $(IDLE_LIMIT_PCT)
 
+# Figures for the power record from the outputs of make ir-em: the currents of the supply pads and
+# of the TopMetal vias beside them, a picture of each rail's drop, and the capacitance of the decap
+# cells from the kit's transistor models
+.PHONY: power-figures
+power-figures: $(POWER_OUT)/ir_em.rpt
+	$(PYTHON) tests/power/pad_currents.py $(POWER_OUT)/ir_em $(TECH_LEF) $(POWER_OUT)/pad_currents.rpt \
+	  --density-share $(DENSITY_SHARE)
+	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/ir_em runs/ir_drop
+	$(PYTHON) tests/power/decaps.py $(POWER_LAYOUT)/$(DESIGN).def $(POWER_OUT)/decaps.rpt --pdk-root $(PDK_ROOT) \
+	  --supply-v $(SUPPLY_V)
+
+# Hand-off views of the signed-off layout: the GDS, an abstract of the chip, the netlist with and
+# without its physical-only cells, each corner's extraction, timing models of the functional and
+# scan shift modes at each corner, and each mode's constraints
+export VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift bist
+VIEW_MODEL_MODES := func shift
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS_slow_1p08V_125C = $(LIB_FILES)
+VIEW_LIBS_typ_1p20V_25C = $(TYP_LIB_FILES)
+VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+VIEW_SPEF_FILES := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
+VIEW_MODEL_FILES := $(foreach mode,$(VIEW_MODEL_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_$(mode)_%.lib))
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+              $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) \
+              $(VIEW_SPEF_FILES) $(VIEW_MODEL_FILES)
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+
+# Split a model's name, such as func_slow_1p08V_125C, into its mode and its corner
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+
+# Find the sign-off's extraction of a corner where it is newer than the database that it read
+signoff_spef = $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(FINAL_DIR)/$(DESIGN).odb && echo $(SIGNOFF_PARASITICS)/$(1).spef)
+
+.PHONY: views views-check
+
+views: $(VIEW_FILES) views-check
+
+# GDS with seal ring and fill, as the sign-off judged it
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, both netlists and each mode's constraints, from the routed database
+$(VIEWS_DIR)/$(DESIGN).lef: $(ROUTE_DIR)/6_route.odb flow/views.tcl flow/modes.tcl $(SDC_FILES)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/views.log)
+
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/work/%.sdc): $(VIEWS_DIR)/$(DESIGN).lef
+
+# Each corner's extraction: a copy of the sign-off's, or else the kit's nominal extraction of the
+# routed database, the same at every corner
+$(VIEWS_DIR)/$(DESIGN)_%.spef: export VIEWS_SPEF = $@
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(ROUTE_DIR)/6_route.odb $(FINAL_DIR)/$(DESIGN).odb flow/views_extract.tcl
+	@mkdir -p $(@D)
+	@echo "$(if $(call signoff_spef,$*),Copy the sign-off's extraction of $*,Extract $* with the kit's rules)"
+	$(if $(call signoff_spef,$*),cp $(call signoff_spef,$*) $@,$(call run_layout,flow/views_extract.tcl,$(VIEWS_DIR)/work/extract_$*.log))
+
+# Timing model of one mode at one corner, in a session with that corner alone
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_LIBS = $(VIEW_LIBS_$(call view_corner,$*))
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_MODEL_SDC = $(VIEWS_DIR)/work/$(call view_mode,$*).sdc
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_SPEF = $(VIEWS_DIR)/$(DESIGN)_$(call view_corner,$*).spef
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_LIBRARY = $(DESIGN)_$*
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_LIBERTY = $@
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEWS_READ_SDC = $(VIEWS_DIR)/work/$*.sdc
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_MODES:%=$(VIEWS_DIR)/work/%.sdc) $(VIEW_SPEF_FILES) flow/views_model.tcl \
+  views/bondpad_70x70.lib
+	$(call run_layout,flow/views_model.tcl,$(VIEWS_DIR)/work/$*.log)
+
+# Read each view back: the abstract's pins against the pad table, the models' arcs against the
+# port budgets, the netlists' ports and cells, and the copies against their sources
+views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
+	$(PYTHON) tests/views/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --rtl rtl/$(DESIGN).v \
+	  --pad-table $(PAD_TABLE) --def $(ROUTE_DIR)/$(DESIGN).def --limits signoff/$(DESIGN).limits.toml \
+	  --gds $(FINAL_DIR)/$(DESIGN).gds --signoff-parasitics $(SIGNOFF_PARASITICS) --modes $(VIEW_MODES) \
+	  --model-modes $(VIEW_MODEL_MODES) --corners $(VIEW_CORNERS) --report $(VIEWS_DIR)/work/check.txt
+
 # Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
+# and the hand-off views
 .PHONY: signoff
 signoff: gds route
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
+	$(MAKE) views

@@ -37,7 +37,7 @@ REFLECTOR_WRITES = {
     "margin": 0xFFFF,
     "mute_th": 0xFFFF,
 }
-GUARD_WRITES = dict(REFLECTOR_WRITES, floor=0x40)
+GUARD_WRITES = dict(REFLECTOR_WRITES)
 STARTUP_WRITES = {
     "avg_shift": 3,
     "margin": 0x6000,
@@ -157,16 +157,18 @@ def closed_loop(s_i, s_q, writes, gaps, loads):
             break
         row = {
             "block": number,
-            "warmup": block["warmup"],
+            "warmup": not block["loads"],
             "gain": block["gain"],
             "gain_after": block["gain_after"],
             "muted": block["muted_after"],
             "fail": block["fail"],
+            "power_fail": block["power_fail"],
+            "power_ratio": block["power"] / block["power_prev"] if block["power_prev"] else 0.0,
             "check": math.sqrt(block["vmax"] / 1024.0) / 32768.0,
             "floored": block["floored_bins"],
             "end_slot": block["end_slot"],
         }
-        if not block["warmup"]:
+        if block["loads"]:
             count += 1
             start = block["load_slot"]
             window_slice = slice(start, start + model.BLOCK_SLOTS)
@@ -195,7 +197,8 @@ def case_runs(name, case_source, occupied, writes, loads):
         for gaps in GAPS:
             rows, muted = closed_loop(s_i, s_q, writes, gaps, loads)
             loaded = [row for row in rows if not row["warmup"]]
-            print(f"{name} {label} gaps {gaps}: muted {muted}, "
+            fires = sum(1 for row in rows if row["power_fail"])
+            print(f"{name} {label} gaps {gaps}: muted {muted}, power check fails {fires}, "
                   + " ".join(f"{row['loads']}:{row['peak'][0]}/{row['peak'][1]}/{row['cancellation']:.1f}"
                              for row in loaded), flush=True)
             runs.append({"label": label, "gaps": gaps, "rows": rows, "muted": muted})
@@ -243,13 +246,16 @@ def tolerance_comments(runs, settled):
     rows = settled_rows(runs, settled)
     cancellations = [row["cancellation"] for row in rows]
     magnitudes = [row["peak"][1] for row in rows]
+    decided = [row for run in runs for row in run["rows"] if not row["warmup"]]
+    fires = sum(1 for row in decided if row["power_fail"])
     return [
         f"Tolerances come from {len(runs)} runs: this stimulus and seeds {', '.join(map(str, TOLERANCE_SEEDS))},"
         f" each at gaps {', '.join(f'{w}/{g}' for w, g in GAPS)}",
         "  (warm-up/normal block, slots after the capture). Over BLOCKS >= the settled value the model",
         f"  gives magnitudes {min(magnitudes)}..{max(magnitudes)} (bounds widened by {MAGNITUDE_MARGIN})"
         f" and cancellation {min(cancellations):.1f}..{max(cancellations):.1f} dB",
-        f"  (bound {CANCEL_MARGIN_DB:.0f} dB under the worst).",
+        f"  (bound {CANCEL_MARGIN_DB:.0f} dB under the worst). The output power check fails in {fires} of the",
+        f"  {len(decided)} blocks that decide in these runs.",
     ]
 
 
@@ -302,8 +308,9 @@ def make_reflector(generator):
         "  short averaging. Testbench runs reflector_stimulus.hex through the air path below and,",
         "  from BLOCKS = REFLECTOR_SETTLED_BLOCKS on, in the window after each tap load checks:",
         "  TAP_PEAK index REFLECTOR_PEAK_INDEX, magnitude byte within MIN..MAX, cancellation at least",
-        "  REFLECTOR_CANCEL_MIN_DB, the chip unmuted at GAIN_CUR = 32. The check is disabled",
-        "  (MARGIN = MUTE_TH = 0xFFFF, GAIN_BACKOFF = 0) because it is not under test here.",
+        "  REFLECTOR_CANCEL_MIN_DB, the chip unmuted at GAIN_CUR = 32. The check is not under test",
+        "  here, so MARGIN = MUTE_TH = 0xFFFF keep the change check from failing, and GAIN_BACKOFF = 0",
+        "  makes a failing output power check leave the gain at 32 (it may still raise check_fail).",
         f"  The first {(1 << registers['avg_shift']) - 1} blocks after unmuting are warm-up blocks.",
     ] + register_comments(REFLECTOR_WRITES) + air_path_comments(registers["delay"]) \
         + tolerance_comments(runs, REFLECTOR_SETTLED_LOADS) + block_table(runs)
@@ -341,17 +348,19 @@ def make_guard(generator):
 
     comments = [
         "Guard case: band-limited output, so the output auto-spectrum is nearly empty in the guard",
-        "  bins. The divide gives H = 0 in every bin whose Sdd[31:8] is at or under FLOOR and leaves",
-        "  those bins out of the mean divisor, so the taps stay finite and the output stays inside the",
-        "  band. Registers and air path as for the reflector case, with guard_stimulus.hex.",
+        "  bins. Every bin divides by max(M(k), L, 1), with M(k) the smoothed auto-spectrum and",
+        "  L = (all-bin mean) >>> FLOOR, so a guard bin, where M(k) lies under the level, divides by",
+        "  L. The taps stay finite and the output stays inside the band. FLOOR keeps its reset",
+        "  value 0 (L is the all-bin mean). Registers and air path as for the reflector case, with",
+        "  guard_stimulus.hex.",
         "  Testbench checks from BLOCKS = GUARD_SETTLED_BLOCKS on, in the window after each load:",
         "  TAP_PEAK index and magnitude byte within MIN..MAX, no DAC word beyond +-GUARD_DAC_PEAK_MAX,",
         "  the chip unmuted, and over the 512 DAC words the mean power of the 512-point DFT bins from",
         "  GUARD_BAND_EDGE + 16 to 511 - GUARD_BAND_EDGE - 16 at most GUARD_OUT_OF_BAND_MAX_DB against",
         "  the bins 0 .. GUARD_BAND_EDGE - 1 and 512 - GUARD_BAND_EDGE .. 511. Cancellation as for the",
         "  reflector case, at least GUARD_CANCEL_MIN_DB. The source's own autocorrelation at lags",
-        "  D .. D + 38 limits the cancellation of a band-limited source.",
-        f"Model: {floored[0]} to {floored[-1]} bins floored per block, DAC peak {dac_peak}"
+        "  D .. D + 25 limits the cancellation of a band-limited source.",
+        f"Model: {floored[0]} to {floored[-1]} bins divide by the level per block, DAC peak {dac_peak}"
         f" (bound +64), out-of-band at most {guard_ratio:.1f} dB (bound +6 dB).",
     ] + register_comments(GUARD_WRITES) + air_path_comments(registers["delay"]) \
         + tolerance_comments(runs, GUARD_SETTLED_LOADS) + block_table(runs)
@@ -411,6 +420,7 @@ def make_startup(s_i, s_q):
     magnitudes = [row["peak"][1] for row in late]
     cancellations = [row["cancellation"] for row in late]
     checks = [row["check"] for run in runs for row in run["rows"] if not row["warmup"]]
+    ratios = [row["power_ratio"] for run in runs for row in run["rows"] if not row["warmup"]]
     cancel_min = int(math.floor(min(cancellations) - CANCEL_MARGIN_DB))
 
     comments = [
@@ -430,7 +440,8 @@ def make_startup(s_i, s_q):
         "  starts (the first slot after the unmute), the load that reaches GAIN_TARGET",
         "  STARTUP_TARGET_LOAD_MIN .. MAX after it; the model's range over the gaps below is widened by 10%.",
         f"Model: worst check statistic |G dH| {max(checks):.2f} against MARGIN"
-        f" {registers['margin'] / 32768.0:.3f} (0x{registers['margin']:04X}),",
+        f" {registers['margin'] / 32768.0:.3f} (0x{registers['margin']:04X}), block power at most"
+        f" {max(ratios):.2f} times the previous block's (the power check fails above 4),",
         f"  first load at {min(first_load)}..{max(first_load)}, target load at"
         f" {min(target_load)}..{max(target_load)} sample periods,",
         f"  magnitudes {min(magnitudes)}..{max(magnitudes)}, cancellation {min(cancellations):.1f}.."
@@ -490,25 +501,39 @@ def make_transforms(generator):
         write_lines(name, title.split("\n") + common, lines)
 
 
-def make_estimator(generator):
-    s_i, s_q = model.multicarrier(generator, 4096, occupied=0.85)
-    registers = case_registers(REFLECTOR_WRITES)
-    blocks = (1 << registers["avg_shift"])
-    warmup_gap, gap = GAPS[1]
-    chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
-    slots = (blocks - 1) * (model.BLOCK_SLOTS + warmup_gap) + model.BLOCK_SLOTS + 1
-    model.run_closed_loop(chip, s_i, s_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
+ESTIMATOR_FORMAT = [
+    "  Each block starts with a line 'block b shift s warmup w gain G total S power P power_prev R",
+    "  level L count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, R, L, V in hex). S is",
+    "  the sum of the new Sdd over all 512 bins, P the sum over all 512 bins of the block's own",
+    "  |D(k)|^2 before averaging, R the P of the block before (0 after the memory clear, before",
+    "  this block's averaging pass takes P), L = S >>> (9 + FLOOR) and C the number of bins with",
+    "  M(k) > L. In a block that decides, Q = 1 when R > 0 and P > 4 R, and F = 1 when the change",
+    "  check (vmax) or Q fails. A warm-up block, or one with C = 0, takes no decision (Q = F = M =",
+    "  0) but still passes its P on as the next block's R, runs no inverse and loads no taps, so",
+    "  its tap_peak, taps and h are '-'. Then one line per bin k = 0 .. 511 in natural order: k in",
+    "  decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC",
+    "  word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, the smoothed auto-spectrum",
+    "  M(k) = (Sdd(k-16) + .. + Sdd(k+15)) >>> 5 (bins mod 512), H(k) = sat16(trunc(8 Sxd /",
+    "  max(M(k), L, 1))) per component, and the inverse result h(k) (natural order). Complex words",
+    "  are {I[15:0], Q[15:0]}.",
+]
+
+
+def estimator_lines(blocks):
+    """Header and bin lines of each block, in the format of ESTIMATOR_FORMAT."""
     lines = []
-    for block in chip.blocks[:blocks]:
-        tap_peak = "-" if block["warmup"] else f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}"
+    for block in blocks:
+        tap_peak = f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}" if block["loads"] else "-"
         lines.append(f"block {block['number']} shift {block['shift']} warmup {int(block['warmup'])}"
-                     f" gain {block['gain']} sum {block['sum']:x} count {block['count']} mean {block['mean']:x}"
-                     f" vmax {block['vmax']:x} fail {int(block['fail'])} mute {int(block['mute'])} tap_peak {tap_peak}")
+                     f" gain {block['gain']} total {block['total']:x} power {block['power']:x}"
+                     f" power_prev {block['power_prev']:x} level {block['level']:x}"
+                     f" count {block['count']} vmax {block['vmax']:x} power_fail {int(block['power_fail'])}"
+                     f" fail {int(block['fail'])} mute {int(block['mute'])} tap_peak {tap_peak}")
         for bin_index in range(model.FFT_POINTS):
             fields = [bin_index]
             if bin_index < block["rw_re"].size:
                 fields.append(word32(block["rw_re"][bin_index], block["rw_im"][bin_index]))
-                if block["warmup"]:
+                if not block["loads"]:
                     fields.append("-")
                 else:
                     fields.append(word32(block["taps_re"][bin_index], block["taps_im"][bin_index]))
@@ -518,25 +543,83 @@ def make_estimator(generator):
             fields.append(word32(block["d_re"][bin_index], block["d_im"][bin_index]))
             fields.append(f"{block['sxd_re'][bin_index] & 0xFFFFFFFF:08x}{block['sxd_im'][bin_index] & 0xFFFFFFFF:08x}")
             fields.append(f"{block['sdd'][bin_index]:08x}")
+            fields.append(f"{block['smoothed'][bin_index]:08x}")
             fields.append(word32(block["h_re"][bin_index], block["h_im"][bin_index]))
-            if block["warmup"]:
+            if not block["loads"]:
                 fields.append("-")
             else:
                 fields.append(word32(block["time_re"][bin_index], block["time_im"][bin_index]))
             lines.append(" ".join(str(field) for field in fields))
+    return lines
+
+
+def make_estimator(generator):
+    s_i, s_q = model.multicarrier(generator, 4096, occupied=0.85)
+    registers = case_registers(REFLECTOR_WRITES)
+    blocks = (1 << registers["avg_shift"])
+    warmup_gap, gap = GAPS[1]
+    chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
+    slots = (blocks - 1) * (model.BLOCK_SLOTS + warmup_gap) + model.BLOCK_SLOTS + 1
+    model.run_closed_loop(chip, s_i, s_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
     comments = [
         f"Estimator vectors: the first {blocks} blocks after the memory clear of a closed-loop run",
         "  (85% band source, registers as in reflector.vh, so blocks 0 .. 2 are warm-up blocks with",
         "  averaging shifts 0, 1, 1 and block 3 is the first normal block with shift 2).",
-        "  Each block starts with a line 'block b shift s warmup w gain G sum S count C mean M vmax V",
-        "  fail F mute M tap_peak P' (S, M, V in hex; S and C over the bins with Sdd[31:8] > FLOOR,",
-        "  M = floor(S / C); a warm-up block takes no decision from vmax, runs no inverse and loads",
-        "  no taps, so its tap_peak, taps and h are '-'), then one line per bin k = 0 .. 511 in",
-        "  natural order: k in decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'),",
-        "  R(k), D(k), XSPEC word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, H(k), and the",
-        "  inverse result h(k) (natural order). Complex words are {I[15:0], Q[15:0]}.",
-    ]
-    write_lines("estimator.txt", comments, lines)
+    ] + ESTIMATOR_FORMAT
+    write_lines("estimator.txt", comments, estimator_lines(chip.blocks[:blocks]))
+    return s_i, s_q
+
+
+def make_estimator_power(s_i, s_q):
+    """Blocks in which the output power check is disarmed, fails and passes: a silent warm-up, then a level step."""
+    writes = dict(REFLECTOR_WRITES, avg_shift=3)
+    registers = case_registers(writes)
+    warmup_blocks = (1 << registers["avg_shift"]) - 1
+    listed = range(warmup_blocks, warmup_blocks + 3)
+    warmup_gap, gap = GAPS[1]
+    chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
+
+    # Silent warm-up, one block at a quarter of the source, then the source
+    silent = warmup_blocks * (model.BLOCK_SLOTS + warmup_gap)
+    step = silent + model.BLOCK_SLOTS + gap
+    slots = silent + (len(listed) - 1) * (model.BLOCK_SLOTS + gap) + model.BLOCK_SLOTS + 1
+    repeats = (slots - silent) // s_i.size + 1
+    source_i = np.tile(s_i, repeats)[:slots - silent]
+    source_q = np.tile(s_q, repeats)[:slots - silent]
+    quiet = np.arange(slots - silent) < step - silent
+    source_i = np.where(quiet, source_i >> 2, source_i)
+    source_q = np.where(quiet, source_q >> 2, source_q)
+    source_i = np.concatenate((np.zeros(silent, dtype=np.int64), source_i))
+    source_q = np.concatenate((np.zeros(silent, dtype=np.int64), source_q))
+    model.run_closed_loop(chip, source_i, source_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
+    blocks = chip.blocks[listed.start:listed.stop]
+    assert not any(block["count"] or block["sdd"].any() or block["power"] for block in chip.blocks[:listed.start])
+    assert blocks[1]["capture_start"] == step, (blocks[1]["capture_start"], step)
+    assert [block["power_prev"] > 0 for block in blocks] == [False, True, True]
+    assert [block["power_fail"] for block in blocks] == [False, True, False], [
+        block["power"] / max(block["power_prev"], 1) for block in blocks]
+    assert all(block["loads"] and not block["change_fail"] for block in blocks)
+    comments = [
+        f"Estimator vectors of the output power check: blocks {listed.start} to {listed.stop - 1} after the"
+        " memory clear of a",
+        "  closed-loop run with the registers of reflector.vh but AVG_SHIFT (0x08) = 0x0003. The ADC",
+        f"  words are zero until block {listed.start}'s capture starts (slot {silent} after the unmute,"
+        f" with {warmup_gap} slots after",
+        "  each warm-up capture). From there the 85% band source of estimator.txt repeats from its first",
+        f"  word, each word shifted right by 2 (s12 >>> 2, per component), until block {listed.start + 1}'s"
+        " capture",
+        f"  starts (slot {step}), and at its full level after that. Blocks 0 .. {listed.start - 1}"
+        " are warm-up blocks",
+        "  with all-zero spectra, power 0 and count 0, and are not listed.",
+        f"  Block {listed.start} is the first block that decides. Its power_prev is 0, so its power check"
+        " passes",
+        f"  however large its power. Block {listed.start + 1}'s power is {blocks[1]['power'] / blocks[1]['power_prev']:.2f}"
+        f" times block {listed.start}'s, so its power check fails, and",
+        f"  block {listed.start + 2}'s is {blocks[2]['power'] / blocks[2]['power_prev']:.2f} times block"
+        f" {listed.start + 1}'s, so it passes.",
+        "  GAIN_BACKOFF = 0 leaves the gain at 32. Bin lines and header as in estimator.txt:",
+    ] + ESTIMATOR_FORMAT
+    write_lines("estimator_power.txt", comments, estimator_lines(blocks))
 
 
 def main():
@@ -547,7 +630,8 @@ def main():
     make_guard(generator)
     make_startup(s_i, s_q)
     make_transforms(generator)
-    make_estimator(generator)
+    estimator_source = make_estimator(generator)
+    make_estimator_power(*estimator_source)
 
 
 if __name__ == "__main__":
