@@ -462,6 +462,7 @@ module petunia_core #(
         .d_lag(d_lag),
         .avg_shift(cfg_avg_shift),
         .floor(cfg_floor),
+        .gain(gain),
         .mem_clear(mem_clear),
         .clear_addr(clear_addr),
         .cap_start(cap_start),

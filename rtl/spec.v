@@ -9,6 +9,7 @@ module spec #(
     input wire [31:0] d_lag,
     input wire [2:0] avg_shift,
     input wire [3:0] floor,
+    input wire [7:0] gain,
     input wire mem_clear,
     input wire [8:0] clear_addr,
     input wire cap_start,
@@ -443,18 +444,27 @@ module spec #(
         end
     end
 
-    // Compare with four times the previous power as the pass ends, then keep this power.
-    // Every memory clear zeroes the previous power.
+    reg [7:0] gain_prev;
+
+    wire gain_same = gain_prev == gain;
+    wire power_rise = {2'd0, power_sum} > {power_prev, 2'd0};
+
+    // Compare with four times the previous power as the pass ends, then keep this power
+    // and its gain. A gain step alone can raise the power more than four times, so only
+    // blocks at the same gain compare. Every memory clear zeroes both.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             power_prev <= 41'd0;
+            gain_prev <= 8'd0;
             power_fail <= 1'b0;
         end else if (mem_clear) begin
             power_prev <= 41'd0;
+            gain_prev <= 8'd0;
             power_fail <= 1'b0;
         end else if (avg_done) begin
             power_prev <= power_sum;
-            power_fail <= (power_prev != 41'd0) & ({2'd0, power_sum} > {power_prev, 2'd0});
+            gain_prev <= gain;
+            power_fail <= (power_prev != 41'd0) & gain_same & power_rise;
         end
     end
 
