@@ -653,10 +653,14 @@ In a normal block the check compares the block's largest change of estimate,
 weighed with the square of the gain in use at the start of the divide
 phase, against ``MARGIN`` and ``MUTE_TH``, which the monitor takes in the
 first 40 core cycles of that phase. The check also fails when the block's
-output power exceeds four times that of the block averaged before it. The
-previous power is zero after every memory clear, and a zero previous power
-never fails the check. Every block whose averaging pass runs, a warm-up
-block too, passes its power on to the next. The check ends about 1,070 core
+output power exceeds four times that of the block averaged before it, but
+only where both blocks ended their averaging pass at the same gain
+(``GAIN_CUR`` as the pass ends). A gain step by itself can raise the power
+more than four times, so the power test is idle while the gain ramps and
+active once the gain stands still, at ``GAIN_TARGET`` or with ``GAIN_STEP``
+at 0. Every block whose averaging pass runs, a warm-up block too, passes its
+power and gain on to the next. Both are zero after every memory clear, and
+a zero previous power never fails the check. The check ends about 1,070 core
 cycles after the phase starts, and the gain steps then, with the values of
 ``GAIN_STEP``, ``GAIN_BACKOFF``, ``GAIN_MIN`` and ``GAIN_TARGET`` at that
 moment. A passing check sets the gain to min(G + ``GAIN_STEP``,
@@ -695,8 +699,8 @@ change within three rising edges of ``adc_clk``. ``IRQ_STATUS`` is reset by
      - ``check_fail``
      - the check of a normal block fails (its block maximum exceeds the
        margin or the mute threshold, or its output power four times the
-       previous block's). Never set by a warm-up block or a block in which
-       no bin counts.
+       previous block's at the same gain). Never set by a warm-up block or
+       a block in which no bin counts.
    * - 1
      - ``mute_event``
      - a check mutes the transmitter. A mute by reset, by ``bist_start`` or
