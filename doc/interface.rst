@@ -62,8 +62,9 @@ the pin, measured from the named clock edge, and holds at every corner.
    * - ``rst_n``
      - North
      - in
-     - ``adc_clk``, rising
-     - input 50 ns
+     - none, asynchronous
+     - 8.333 ns from the pin to every domain's synchronizer, inside the
+       50 ns allowed on ``adc_clk``
      - chip reset, active low, asserted asynchronously
    * - ``spi_sclk``
      - North
@@ -199,8 +200,8 @@ Modes
 With ``test_mode`` at 1 every domain's reset comes straight from ``rst_n``,
 ``CTRL.core_reset`` and ``CTRL.conv_reset`` have no effect, and ``spi_cs_n``
 no longer clears the frame state, so shifting never resets a chain. In
-functional mode ``scan_out`` carries the last flop of each chain and has no
-defined value.
+functional mode ``scan_out`` is held at 0, since each output is gated by
+``test_mode``.
 
 
 Converter ports
@@ -753,8 +754,10 @@ A block whose averaging phase has ended finishes its divide, inverse
 transform and load after a mute, so the taps that the muting check measured
 are loaded and ``BLOCKS`` counts them. A block that is still in its capture,
 forward transform or averaging phase when the mute comes runs that phase to
-its end and is then dropped, with no averaging write. No block starts while
-muted. The taps and ``taps_valid`` are kept through a mute, so an unmute
+its end and is then dropped. A block dropped in its capture or forward
+transform writes no averages, and one dropped in its averaging phase has
+written its averages but takes no divide, check or load. No block starts
+while muted. The taps and ``taps_valid`` are kept through a mute, so an unmute
 brings the last loaded taps back at ``GAIN_MIN``.
 
 Once muted, the core keeps its lanes running for D + 13 x N_LANES + 2

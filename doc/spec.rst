@@ -445,9 +445,10 @@ block (section Estimation):
        F = ``FLOOR`` (0 to 15).
    * - Block power
      - power is the 41-bit sum of Pdd over all 512 bins. power_prev holds
-       the power of the last block whose averaging pass ran. It is 0 after
-       every memory clear and takes power at the end of every pass, warm-up
-       blocks included.
+       the power of the last block whose averaging pass ran, and gain_prev
+       the gain in use at the end of that pass. Both are 0 after every
+       memory clear and take power and the gain at the end of every pass,
+       warm-up blocks included.
 
 ``AVG_SHIFT`` and ``FLOOR`` are taken as the averaging phase starts and hold
 for the averaging and the divide of that block.
@@ -473,9 +474,10 @@ Divide and check, two cycles a bin:
      - dH = H - PREV(k) per component (17 bits), m2 = dHi^2 + dHq^2
        (35 bits), v = m2 x G^2, and vmax is the largest v of the block
    * - Decision
-     - The check fails if vmax > MARGIN^2 <<< 10, or if power_prev > 0
-       and power > power_prev <<< 2 (43 bits, with power_prev as it was
-       before this block's pass), and mutes if vmax > MUTE_TH^2 <<< 10
+     - The check fails if vmax > MARGIN^2 <<< 10, or if power_prev > 0,
+       gain_prev equals G and power > power_prev <<< 2 (43 bits, with
+       power_prev and gain_prev as they were before this block's pass),
+       and mutes if vmax > MUTE_TH^2 <<< 10
    * - Record
      - PREV(k) = H(k). H(k) also goes into the capture banks for the
        inverse transform.
@@ -497,9 +499,12 @@ by 2^-s. A step of the coupling that makes the loop unstable therefore moves
 vmax only a little at a long averaging memory, and at an ``AVG_SHIFT`` of 7
 it was not caught for many blocks. An unstable loop raises the output power,
 so a block whose own output power exceeds four times the previous block's
-(6 dB) fails the check as well. The gain ramp raises it by at most 2.25 per
-block. An input that steps up by 6 dB or more fails one check in the same
-way and costs one back-off.
+(6 dB) fails the check as well. The powers are compared only between two
+blocks captured at the same gain, since a gain step of ``GAIN_STEP`` 16 from
+16 raises the power by four times without any instability. The check is
+therefore idle during a gain ramp and active at a steady gain. An input
+that steps up by 6 dB or more fails one check in the same way and costs one
+back-off.
 
 Load, for a normal block whose count is above 0:
 
@@ -559,32 +564,36 @@ at 9.14 Msps.
      - 4,647
    * - 4
      - Average
-     - ``XSPEC`` and ``ASPEC``, two cycles a bin, then the mean divisor
-     - 1,033, and 16 for the mean, which overlap the start of the divide
+     - ``XSPEC`` and ``ASPEC``, two cycles a bin, with the sums for the
+       level, the block power and the first smoothed bin
+     - 1,033
    * - 5
      - Divide and check
-     - H, check against ``PREV``, two cycles a bin
-     - about 1,070 to the end of the check
+     - smoothed divisor, H, check against ``PREV``, two cycles a bin
+     - about 1,070 to the end of the check (1,068 at the reset values)
    * - 6
      - Inverse transform
      - IDFT of H in split form
      - 2,345
    * - 7
-     - Window and load
+     - Load
      - shadow pages, then the swap at the next slot start
      - 34, then at most 13 to the slot start
 
-A normal block lasts about 16,000 core cycles (133 us, about 1,220 sample
-periods). A warm-up block ends after its divide phase, in about 13,600 core
-cycles (113 us). A capture starts at the first slot after its phase begins.
+A normal block lasts about 15,900 core cycles (133 us, about 1,210 sample
+periods). A warm-up block, and a block in which no bin lies above the level,
+ends after its divide phase, in about 13,500 core cycles (113 us). A capture starts at the first slot after its phase begins.
 
 A block whose averaging phase has ended runs its divide, inverse transform
 and load even if the transmitter is muted meanwhile, so ``PREV``, the
 averages and the loaded taps always describe the same estimate. A mute that
 finds the block in its capture, forward transform or averaging phase lets
-that phase end and then drops the block, with no averaging write. No block
-starts while muted. A memory test request mutes at once and drops the block
-in progress when its current phase ends, whatever the phase. The testbench
+that phase end and then drops the block. A block dropped in its capture or
+forward transform writes no averages, and one dropped in its averaging
+phase has written its averages and its block power but takes no divide,
+check or load. No block starts while muted. A memory test request or a
+``DELAY`` write mutes at once and drops the block in progress when its
+current phase ends, whatever the phase. The testbench
 rules for these cases are in the guide to ports and registers, sections Mute
 and standby and Requests that meet.
 
@@ -838,16 +847,16 @@ Tap update, from the last averaging write to new taps in use:
      - Core cycles
    * - End of the averaging pass
      - 2
-   * - Divide and check, with the mean divisor overlapped
-     - about 1,070
+   * - Divide and check
+     - 1,068
    * - Inverse transform
      - 2,345
-   * - Window and load
+   * - Load
      - 34
    * - Wait for the slot start
      - 13 at most
    * - Total, against the specification's limit of 5,400
-     - about 3,470
+     - about 3,460 (``UPDATE_CYCLES`` 3,458 in ``workload``)
 
 ``UPDATE_CYCLES`` counts from the end of the averaging pass, two cycles
 after its last write, so the specification's figure is two cycles more than
