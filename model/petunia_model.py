@@ -392,9 +392,12 @@ def loop_check(h_re, h_im, previous_re, previous_im, gain, margin, mute_th):
     return vmax, fail, mute
 
 
-def power_check(power, power_prev):
-    """True when the previous block's power is nonzero and this block's exceeds four times it (43-bit compare)."""
-    return power_prev > 0 and power > (power_prev << 2)
+def power_check(power, power_prev, gain, gain_prev):
+    """True when the previous block ran at the same gain with nonzero power and this block's power exceeds four times it.
+
+    The power comparison is 43 bits wide. A gain change between the two blocks disarms the check.
+    """
+    return power_prev > 0 and gain_prev == gain and power > (power_prev << 2)
 
 
 def gain_control(gain, fail, mute, registers):
@@ -432,7 +435,7 @@ def tap_peak_register(taps_re, taps_im):
 # Block estimate
 
 def new_spectra():
-    """XSPEC, ASPEC, PREV, the previous block's power and the block count as the memory clear leaves them."""
+    """XSPEC, ASPEC, PREV, the previous block's power and gain and the block count as the memory clear leaves them."""
     zero = np.zeros(FFT_POINTS, dtype=np.int64)
     return {
         "sxd_re": zero.copy(),
@@ -441,6 +444,7 @@ def new_spectra():
         "previous_re": zero.copy(),
         "previous_im": zero.copy(),
         "power_prev": 0,
+        "gain_prev": 0,
         "block": 0,
     }
 
@@ -449,12 +453,14 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
     """Transforms, averaging, divide, check and inverse of one block.
 
     spectra holds XSPEC, ASPEC, PREV, the power of the last averaged block
-    and the block count since the last clear, and is updated in place. A
-    warm-up block, and a block in which no bin counts, takes no check
-    decision and skips the inverse and the load, so its taps are None and
-    its "loads" entry is False. Every block passes its power on to the
-    next. taps_valid is the flag as the averaging starts. Returns a
-    dictionary of the block's results.
+    and the gain it ran at, and the block count since the last clear, and
+    is updated in place. A warm-up block, and a block in which no bin
+    counts, takes no check decision and skips the inverse and the load, so
+    its taps are None and its "loads" entry is False. Every block passes
+    its power and gain on to the next. gain is the gain in use as the
+    averaging pass ends (the gain its capture ran at), and taps_valid the
+    flag as the averaging starts. Returns a dictionary of the block's
+    results.
     """
     tap_count = rw_re.size
     padded_re = np.zeros(FFT_POINTS, dtype=np.int64)
@@ -474,10 +480,12 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
         spectra["sxd_re"], spectra["sxd_im"], spectra["sdd"], r_re, r_im, d_re, d_im, shift)
     spectra["block"] = min(number + 1, BLOCK_COUNT_LIMIT)
 
-    # Keep the previous block's power for the check, and take this block's
+    # Keep the previous block's power and gain for the check, and take this block's
     power = block_power(d_re, d_im)
     power_prev = spectra["power_prev"]
+    gain_prev = spectra["gain_prev"]
     spectra["power_prev"] = power
+    spectra["gain_prev"] = gain
 
     # Divide by the smoothed auto-spectrum, held at the level or above
     level, total = spectrum_level(spectra["sdd"], registers["floor"])
@@ -488,7 +496,7 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
     # Check against the previous estimate and the previous block's output power
     vmax, change_fail, mute = loop_check(h_re, h_im, spectra["previous_re"], spectra["previous_im"],
                                          gain, registers["margin"], registers["mute_th"])
-    power_fail = power_check(power, power_prev)
+    power_fail = power_check(power, power_prev, gain, gain_prev)
     if not loads:
         change_fail = False
         power_fail = False
@@ -510,7 +518,8 @@ def estimate_block(spectra, rw_re, rw_im, d_block_re, d_block_im, gain, register
         "r_re": r_re, "r_im": r_im, "d_re": d_re, "d_im": d_im,
         "sxd_re": spectra["sxd_re"].copy(), "sxd_im": spectra["sxd_im"].copy(),
         "sdd": spectra["sdd"].copy(), "smoothed": smoothed,
-        "total": total, "power": power, "power_prev": power_prev, "level": level, "count": count,
+        "total": total, "power": power, "power_prev": power_prev,
+        "gain_prev": gain_prev, "level": level, "count": count,
         "h_re": h_re, "h_im": h_im, "time_re": time_re, "time_im": time_im,
         "taps_re": taps_re, "taps_im": taps_im, "peak": peak,
         "gain": gain, "vmax": vmax, "fail": fail, "mute": mute,

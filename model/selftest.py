@@ -128,7 +128,7 @@ def check_divide():
 
 
 def check_power(generator):
-    """The output power check fails a deciding block whose power exceeds four times the previous block's."""
+    """The output power check fails a deciding block whose power exceeds four times the previous block's at the same gain."""
     # Pdd 5000 against a previous block of Pdd 1250 in every bin is exactly four times
     bins_re = np.full(model.FFT_POINTS, 50, dtype=np.int64)
     bins_im = np.full(model.FFT_POINTS, 50, dtype=np.int64)
@@ -137,44 +137,53 @@ def check_power(generator):
     bins_re[0], bins_im[0] = 39, 59
     above = model.block_power(bins_re, bins_im)
     boundary = (previous == 512 * 1250 and power == 512 * 5000 and above == power + 2
-                and not model.power_check(power, previous) and model.power_check(above, previous)
-                and not model.power_check((1 << 41) - 1, 0) and model.power_check(5, 1))
+                and not model.power_check(power, previous, 32, 32) and model.power_check(above, previous, 32, 32)
+                and not model.power_check((1 << 41) - 1, 0, 32, 32) and model.power_check(5, 1, 32, 32)
+                and not model.power_check(above, previous, 32, 16) and not model.power_check(5, 1, 16, 0))
 
-    # Blocks after warm-up after a loud, a quiet and a cleared previous block
+    # Blocks after warm-up after a loud, a quiet, a cleared and a quiet block at another gain
     zero = np.zeros(26, dtype=np.int64)
     registers = dict(model.RESET_REGISTERS, floor=1)
     d_re, d_im = random_block(generator, 3000.0)
     own = model.block_power(*model.natural_order(*model.fft512(d_re, d_im)))
     decided = []
-    for power_prev, previous_re in ((own // 2, 0), (own // 8, 0), (0, 0), (own // 8, 20000)):
+    for power_prev, gain_prev, previous_re in ((own // 2, 32, 0), (own // 8, 32, 0), (0, 0, 0),
+                                               (own // 8, 32, 20000), (own // 8, 16, 0)):
         spectra = model.new_spectra()
         spectra["block"] = 40
         spectra["sdd"][:] = 1 << 20
         spectra["power_prev"] = power_prev
+        spectra["gain_prev"] = gain_prev
         spectra["previous_re"][:] = previous_re
         block = model.estimate_block(spectra, zero, zero, d_re, d_im, 32, registers, True)
-        decided.append((block, spectra["power_prev"]))
-    (loud, loud_next), (quiet, quiet_next), (cleared, _), (both, _) = decided
-    sums = all(block["power"] == own and following == own and block["loads"] for block, following in decided)
+        decided.append((block, (spectra["power_prev"], spectra["gain_prev"])))
+    (loud, loud_next), (quiet, quiet_next), (cleared, _), (both, _), (stepped, _) = decided
+    sums = all(block["power"] == own and following == (own, 32) and block["loads"] for block, following in decided)
     decides = (not loud["fail"] and quiet["power_fail"] and not quiet["change_fail"] and quiet["fail"]
-               and quiet["power_prev"] == own // 8 and loud_next == own and quiet_next == own
+               and quiet["power_prev"] == own // 8 and quiet["gain_prev"] == 32
                and not cleared["power_fail"] and not cleared["fail"])
+
+    # A gain change since the previous block disarms the power check
+    disarmed = stepped["gain_prev"] == 16 and not stepped["power_fail"] and not stepped["fail"]
 
     # Both checks failing is one failing check, so one back-off
     single = (both["change_fail"] and both["power_fail"] and not both["mute"]
               and model.gain_control(32, both["fail"], both["mute"], registers) == (24, False))
 
-    # A warm-up block takes no decision but still passes its power on
+    # A warm-up block takes no decision but still passes its power and gain on
     spectra = model.new_spectra()
     spectra["power_prev"] = 1
+    spectra["gain_prev"] = 32
     warm = model.estimate_block(spectra, zero, zero, d_re, d_im, 32, registers, False)
-    silent = warm["warmup"] and not warm["fail"] and not warm["power_fail"] and spectra["power_prev"] == own
-    check("power check", boundary and sums and decides and single and silent,
-          f"power at four times the previous block's passes, 2 above fails and a previous power of 0 never"
-          f" fails {boundary}, power taken for the next block {sums}, fails after a quiet block only and not"
-          f" after a clear {decides} (power/previous {own / quiet['power_prev']:.1f} and"
-          f" {own / loud['power_prev']:.1f}), both checks failing back off once {single}, warm-up block takes"
-          f" no decision and passes its power on {silent}")
+    silent = (warm["warmup"] and not warm["fail"] and not warm["power_fail"] and spectra["power_prev"] == own
+              and spectra["gain_prev"] == 32)
+    check("power check", boundary and sums and decides and disarmed and single and silent,
+          f"power at four times the previous block's passes, 2 above fails, a previous power of 0 or another"
+          f" gain never fails {boundary}, power and gain taken for the next block {sums}, fails after a quiet"
+          f" block only and not after a clear {decides} (power/previous {own / quiet['power_prev']:.1f} and"
+          f" {own / loud['power_prev']:.1f}), not after a quiet block at gain 16 {disarmed}, both checks"
+          f" failing back off once {single}, warm-up block takes no decision and passes its power and gain"
+          f" on {silent}")
 
 
 def check_empty_block():
@@ -183,16 +192,17 @@ def check_empty_block():
     spectra["block"] = 40
     spectra["previous_re"][3] = 20000
     spectra["power_prev"] = 12345
+    spectra["gain_prev"] = 24
     zero = np.zeros(26, dtype=np.int64)
     silent = np.zeros(model.FFT_POINTS, dtype=np.int64)
     block = model.estimate_block(spectra, zero, zero, silent, silent, 32, model.RESET_REGISTERS, True)
     passed = (block["count"] == 0 and not block["loads"] and not block["warmup"] and not block["fail"]
               and not block["mute"] and block["taps_re"] is None and spectra["block"] == 41
-              and not spectra["previous_re"].any() and spectra["power_prev"] == 0)
+              and not spectra["previous_re"].any() and spectra["power_prev"] == 0 and spectra["gain_prev"] == 32)
     check("empty block", passed,
           f"count {block['count']}, loads {block['loads']}, fail {block['fail']}, mute {block['mute']},"
-          f" PREV written with zeros {not spectra['previous_re'].any()}, previous power taken as"
-          f" {spectra['power_prev']}")
+          f" PREV written with zeros {not spectra['previous_re'].any()}, previous power and gain taken as"
+          f" {spectra['power_prev']} and {spectra['gain_prev']}")
 
 
 def check_averaging():
@@ -312,6 +322,7 @@ def check_delay_write():
     chip.taps_valid = True
     chip.taps_re[3] = 1000
     chip.spectra["power_prev"] = 1 << 30
+    chip.spectra["gain_prev"] = 20
     for slot in range(100):
         chip.step(300, -200)
     capturing = chip.phase == "capture"
@@ -323,12 +334,12 @@ def check_delay_write():
         chip.step(300, -200)
         slots += 1
     cleared = (not chip.taps_re.any() and chip.spectra["block"] == 0 and chip.spectra["power_prev"] == 0
-               and not chip.blocks)
+               and chip.spectra["gain_prev"] == 0 and not chip.blocks)
     late = chip.unmute()
     passed = capturing and muted and not early and cleared and late and slots == 412 + chip.clear_slots
     check("delay write", passed,
           f"muted at GAIN_MIN with taps_valid 0 {muted}, unmute during the clear ignored {not early}, "
-          f"clear after the dropped capture in {slots} slots with taps, block count and previous power at zero"
+          f"clear after the dropped capture in {slots} slots with taps, block count, previous power and gain at zero"
           f" {cleared}, "
           f"unmute then accepted {late}")
 
