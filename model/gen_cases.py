@@ -164,6 +164,7 @@ def closed_loop(s_i, s_q, writes, gaps, loads):
             "fail": block["fail"],
             "power_fail": block["power_fail"],
             "power_ratio": block["power"] / block["power_prev"] if block["power_prev"] else 0.0,
+            "same_gain": block["gain_prev"] == block["gain"],
             "check": math.sqrt(block["vmax"] / 1024.0) / 32768.0,
             "floored": block["floored_bins"],
             "end_slot": block["end_slot"],
@@ -420,7 +421,9 @@ def make_startup(s_i, s_q):
     magnitudes = [row["peak"][1] for row in late]
     cancellations = [row["cancellation"] for row in late]
     checks = [row["check"] for run in runs for row in run["rows"] if not row["warmup"]]
-    ratios = [row["power_ratio"] for run in runs for row in run["rows"] if not row["warmup"]]
+    decided = [row for run in runs for row in run["rows"] if not row["warmup"]]
+    ramp_ratios = [row["power_ratio"] for row in decided if not row["same_gain"]]
+    steady_ratios = [row["power_ratio"] for row in decided if row["same_gain"]]
     cancel_min = int(math.floor(min(cancellations) - CANCEL_MARGIN_DB))
 
     comments = [
@@ -441,7 +444,9 @@ def make_startup(s_i, s_q):
         "  STARTUP_TARGET_LOAD_MIN .. MAX after it; the model's range over the gaps below is widened by 10%.",
         f"Model: worst check statistic |G dH| {max(checks):.2f} against MARGIN"
         f" {registers['margin'] / 32768.0:.3f} (0x{registers['margin']:04X}), block power at most"
-        f" {max(ratios):.2f} times the previous block's (the power check fails above 4),",
+        f" {max(ramp_ratios):.2f} times the previous block's",
+        f"  after a gain step (the power check is disarmed) and {max(steady_ratios):.2f} times at the same gain"
+        " (it fails above 4),",
         f"  first load at {min(first_load)}..{max(first_load)}, target load at"
         f" {min(target_load)}..{max(target_load)} sample periods,",
         f"  magnitudes {min(magnitudes)}..{max(magnitudes)}, cancellation {min(cancellations):.1f}.."
@@ -502,15 +507,17 @@ def make_transforms(generator):
 
 
 ESTIMATOR_FORMAT = [
-    "  Each block starts with a line 'block b shift s warmup w gain G total S power P power_prev R",
-    "  level L count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, R, L, V in hex). S is",
-    "  the sum of the new Sdd over all 512 bins, P the sum over all 512 bins of the block's own",
-    "  |D(k)|^2 before averaging, R the P of the block before (0 after the memory clear, before",
-    "  this block's averaging pass takes P), L = S >>> (9 + FLOOR) and C the number of bins with",
-    "  M(k) > L. In a block that decides, Q = 1 when R > 0 and P > 4 R, and F = 1 when the change",
-    "  check (vmax) or Q fails. A warm-up block, or one with C = 0, takes no decision (Q = F = M =",
-    "  0) but still passes its P on as the next block's R, runs no inverse and loads no taps, so",
-    "  its tap_peak, taps and h are '-'. Then one line per bin k = 0 .. 511 in natural order: k in",
+    "  Each block starts with a line 'block b shift s warmup w gain G gain_prev E total S power P",
+    "  power_prev R level L count C vmax V power_fail Q fail F mute M tap_peak T' (S, P, R, L, V in",
+    "  hex). G is GAIN_CUR as the block's averaging pass ends (the gain its capture ran at), E the G",
+    "  of the block before (0 after the memory clear). S is the sum of the new Sdd over all 512",
+    "  bins, P the sum over all 512 bins of the block's own |D(k)|^2 before averaging, R the P of",
+    "  the block before (0 after the memory clear). The averaging pass takes P and G as the next",
+    "  block's R and E. L = S >>> (9 + FLOOR) and C is the number of bins with M(k) > L. In a block",
+    "  that decides, Q = 1 when R > 0, E = G and P > 4 R, and F = 1 when the change check (vmax)",
+    "  or Q fails. A warm-up block, or one with C = 0, takes no decision (Q = F = M = 0) but still",
+    "  passes its P and G on, runs no inverse and loads no taps, so its tap_peak, taps and h are",
+    "  '-'. Then one line per bin k = 0 .. 511 in natural order: k in",
     "  decimal, then in hex rw_k and tap T_k (only for k < 13 N_LANES, else '-'), R(k), D(k), XSPEC",
     "  word {Sxd_I, Sxd_Q} after averaging, ASPEC word Sdd, the smoothed auto-spectrum",
     "  M(k) = (Sdd(k-16) + .. + Sdd(k+15)) >>> 5 (bins mod 512), H(k) = sat16(trunc(8 Sxd /",
@@ -525,7 +532,8 @@ def estimator_lines(blocks):
     for block in blocks:
         tap_peak = f"{model.tap_peak_register(block['taps_re'], block['taps_im']):04x}" if block["loads"] else "-"
         lines.append(f"block {block['number']} shift {block['shift']} warmup {int(block['warmup'])}"
-                     f" gain {block['gain']} total {block['total']:x} power {block['power']:x}"
+                     f" gain {block['gain']} gain_prev {block['gain_prev']} total {block['total']:x}"
+                     f" power {block['power']:x}"
                      f" power_prev {block['power_prev']:x} level {block['level']:x}"
                      f" count {block['count']} vmax {block['vmax']:x} power_fail {int(block['power_fail'])}"
                      f" fail {int(block['fail'])} mute {int(block['mute'])} tap_peak {tap_peak}")
@@ -571,53 +579,61 @@ def make_estimator(generator):
 
 
 def make_estimator_power(s_i, s_q):
-    """Blocks in which the output power check is disarmed, fails and passes: a silent warm-up, then a level step."""
-    writes = dict(REFLECTOR_WRITES, avg_shift=3)
+    """Blocks in which the output power check is disarmed, idle after a gain step, fails and passes."""
+    writes = dict(REFLECTOR_WRITES, avg_shift=3, gain_min=16, gain_step=16)
     registers = case_registers(writes)
     warmup_blocks = (1 << registers["avg_shift"]) - 1
-    listed = range(warmup_blocks, warmup_blocks + 3)
+    listed = range(warmup_blocks, warmup_blocks + 4)
     warmup_gap, gap = GAPS[1]
     chip = model.Chip(lanes=LANES, registers=registers, gap_slots=gap, warmup_gap_slots=warmup_gap, check_slot=warmup_gap)
 
-    # Silent warm-up, one block at a quarter of the source, then the source
+    # Silent warm-up, then the source at 1/8, at 1/4 and at its full level, one step a block
     silent = warmup_blocks * (model.BLOCK_SLOTS + warmup_gap)
-    step = silent + model.BLOCK_SLOTS + gap
+    steps = [silent + number * (model.BLOCK_SLOTS + gap) for number in (1, 2)]
     slots = silent + (len(listed) - 1) * (model.BLOCK_SLOTS + gap) + model.BLOCK_SLOTS + 1
     repeats = (slots - silent) // s_i.size + 1
     source_i = np.tile(s_i, repeats)[:slots - silent]
     source_q = np.tile(s_q, repeats)[:slots - silent]
-    quiet = np.arange(slots - silent) < step - silent
-    source_i = np.where(quiet, source_i >> 2, source_i)
-    source_q = np.where(quiet, source_q >> 2, source_q)
-    source_i = np.concatenate((np.zeros(silent, dtype=np.int64), source_i))
-    source_q = np.concatenate((np.zeros(silent, dtype=np.int64), source_q))
+    index = np.arange(silent, slots)
+    shifts = np.where(index < steps[0], 3, np.where(index < steps[1], 2, 0))
+    source_i = np.concatenate((np.zeros(silent, dtype=np.int64), source_i >> shifts))
+    source_q = np.concatenate((np.zeros(silent, dtype=np.int64), source_q >> shifts))
     model.run_closed_loop(chip, source_i, source_q, {registers["delay"] + TAP_INDEX: COUPLING}, slots)
     blocks = chip.blocks[listed.start:listed.stop]
+    ratios = [block["power"] / max(block["power_prev"], 1) for block in blocks]
     assert not any(block["count"] or block["sdd"].any() or block["power"] for block in chip.blocks[:listed.start])
-    assert blocks[1]["capture_start"] == step, (blocks[1]["capture_start"], step)
-    assert [block["power_prev"] > 0 for block in blocks] == [False, True, True]
-    assert [block["power_fail"] for block in blocks] == [False, True, False], [
-        block["power"] / max(block["power_prev"], 1) for block in blocks]
+    assert [block["capture_start"] for block in blocks[1:3]] == steps, steps
+    assert [block["power_prev"] > 0 for block in blocks] == [False, True, True, True]
+    assert [block["gain"] for block in blocks] == [16, 32, 32, 32]
+    assert [block["gain_prev"] for block in blocks] == [16, 16, 32, 32]
+    assert ratios[1] > 4 and ratios[2] > 4 and ratios[3] <= 4, ratios
+    assert [block["power_fail"] for block in blocks] == [False, False, True, False], ratios
     assert all(block["loads"] and not block["change_fail"] for block in blocks)
+    first, stepped, failing, passing = listed
     comments = [
-        f"Estimator vectors of the output power check: blocks {listed.start} to {listed.stop - 1} after the"
-        " memory clear of a",
-        "  closed-loop run with the registers of reflector.vh but AVG_SHIFT (0x08) = 0x0003. The ADC",
-        f"  words are zero until block {listed.start}'s capture starts (slot {silent} after the unmute,"
-        f" with {warmup_gap} slots after",
-        "  each warm-up capture). From there the 85% band source of estimator.txt repeats from its first",
-        f"  word, each word shifted right by 2 (s12 >>> 2, per component), until block {listed.start + 1}'s"
-        " capture",
-        f"  starts (slot {step}), and at its full level after that. Blocks 0 .. {listed.start - 1}"
-        " are warm-up blocks",
-        "  with all-zero spectra, power 0 and count 0, and are not listed.",
-        f"  Block {listed.start} is the first block that decides. Its power_prev is 0, so its power check"
-        " passes",
-        f"  however large its power. Block {listed.start + 1}'s power is {blocks[1]['power'] / blocks[1]['power_prev']:.2f}"
-        f" times block {listed.start}'s, so its power check fails, and",
-        f"  block {listed.start + 2}'s is {blocks[2]['power'] / blocks[2]['power_prev']:.2f} times block"
-        f" {listed.start + 1}'s, so it passes.",
-        "  GAIN_BACKOFF = 0 leaves the gain at 32. Bin lines and header as in estimator.txt:",
+        f"Estimator vectors of the output power check: blocks {first} to {passing} after the memory clear"
+        " of a closed-loop",
+        "  run with the registers of reflector.vh but AVG_SHIFT (0x08) = 0x0003, GAIN_MIN (0x0B) = 0x0010",
+        f"  and GAIN_STEP (0x0C) = 0x0010. The ADC words are zero until block {first}'s capture starts"
+        f" (slot {silent} after",
+        f"  the unmute, with {warmup_gap} slots after each warm-up capture and {gap} after each normal one)."
+        " From there",
+        "  the 85% band source of estimator.txt repeats from its first word, each word shifted right by 3",
+        f"  (s12 >>> 3, per component) until block {stepped}'s capture starts (slot {steps[0]}), by 2 until"
+        f" block {failing}'s",
+        f"  starts (slot {steps[1]}), and at its full level after that. Blocks 0 .. {first - 1} are warm-up"
+        " blocks with",
+        "  all-zero spectra, power 0 and count 0 at the gain 16, and are not listed.",
+        f"  Block {first} is the first block that decides. Its power_prev is 0, so its power check passes"
+        " however",
+        f"  large its power. Its check passes and raises the gain to 32. Block {stepped}'s power is"
+        f" {ratios[1]:.2f} times block {first}'s,",
+        f"  but block {first} ran at the gain 16, so the power check does not apply and passes. Block"
+        f" {failing}'s power is",
+        f"  {ratios[2]:.2f} times block {stepped}'s at the same gain 32, so its power check fails, and"
+        f" block {passing}'s is {ratios[3]:.2f} times",
+        f"  block {failing}'s, so it passes. GAIN_BACKOFF = 0 leaves the gain at 32. Bin lines and header"
+        " as in estimator.txt:",
     ] + ESTIMATOR_FORMAT
     write_lines("estimator_power.txt", comments, estimator_lines(blocks))
 

@@ -13,7 +13,8 @@
 //   The first load comes STARTUP_FIRST_LOAD_MIN .. MAX sample periods after the first capture
 //   starts (the first slot after the unmute), the load that reaches GAIN_TARGET
 //   STARTUP_TARGET_LOAD_MIN .. MAX after it; the model's range over the gaps below is widened by 10%.
-// Model: worst check statistic |G dH| 0.31 against MARGIN 0.750 (0x6000), block power at most 2.52 times the previous block's (the power check fails above 4),
+// Model: worst check statistic |G dH| 0.31 against MARGIN 0.750 (0x6000), block power at most 2.52 times the previous block's
+//   after a gain step (the power check is disarmed) and 1.12 times at the same gain (it fails above 4),
 //   first load at 8056..8816, target load at 13616..15376 sample periods,
 //   magnitudes 82..104, cancellation 4.8..11.3 dB from BLOCKS = 6 on (bound 2 dB under the worst).
 // Runs: this stimulus and seeds 7, 8, 9, each at gaps 480/600, 516/706, 560/800 (warm-up/normal block).
