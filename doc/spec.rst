@@ -624,7 +624,7 @@ Closed-loop behaviour
 ---------------------
 
 The figures below come from the bit-accurate reference model at commit
-03609b4, run in closed loop with an air path that adds the coupling of the
+ea9c25d, run in closed loop with an air path that adds the coupling of the
 DAC output to the ADC input. Every register is at its reset value (``FLOOR``
 is 0, so the level is the all-bin mean), the chip is unmuted and tracking from
 the first slot, and the source is white multicarrier noise. The model leaves
@@ -662,6 +662,10 @@ output, referred to the input, over the 512 samples after a load.
      - none
      - 20
      - 13.9 to 16.5 dB
+   * - one path, ``GAIN_MIN`` 16 and ``GAIN_STEP`` 16, -12 dBFS (6)
+     - none
+     - 15
+     - 16.4 to 17.9 dB, worst single block 14.3 dB
 
 The first load comes 1.8 ms after the unmute. The gain then rises by
 ``GAIN_STEP`` with every check and reaches 32 at block 20 (2.5 ms after the
@@ -674,19 +678,30 @@ against the margin of 0.25, in every run with one, three or the strong path.
 Runs of 90 blocks (6) give 16.5 to 18.8 dB in blocks 85 to 89.
 
 The output power check compares the power of the block's own output with
-four times the power of the block before. Warm-up blocks pass their power
-on, so the first block that decides already has a previous power to compare
-with. A step of the gain ramp from G to G + 4 raises the output power by at
-most (G + 4)^2 / G^2, which is 2.25 for the step from 8 to 12, and the
-loop adds a little to that. In the 120 runs with a white source and the gain
-ramp (the rows above, the runs of 90 blocks, the steps below and every level
-in the second table) the largest ratio of a run was 2.09 to 2.67 at -6 to
--27 dBFS and 2.48 to 4.10 at -30 dBFS. The check failed once in these runs,
-at -30 dBFS in block 18 at the gain 20 (4.10 times the previous block). The
-change statistic exceeded ``MUTE_TH`` in the same block, so the chip muted
-whatever the power check gave. Once the gain has reached 32 the ratio stays
-at 1.6 or less. With ``AVG_SHIFT`` 2, 3, 5, 6 or 7 the ramp never fails the
-power check either.
+four times the power of the block before, and only when the two blocks ran
+at the same gain. Warm-up blocks pass their power and gain on, so the first
+block that decides already has a previous block at ``GAIN_MIN`` to compare
+with. During the gain ramp every block after that runs at a new gain, so
+the check does not apply until the gain stops changing. A step of the ramp
+from G to G + 4 raises the output power by about (G + 4)^2 / G^2, which is
+2.25 for the step from 8 to 12, and the loop adds a little to that. In the
+120 runs with a white source and the ramp at the reset ``GAIN_STEP`` of 4
+(the first five rows above, the runs of 90 blocks, the
+steps below and every level in the second table) the largest ratio across a
+gain step was 2.09 to 2.67 at -6 to -27 dBFS and 2.48 to 4.10 at -30 dBFS.
+With ``GAIN_STEP`` 16 the first check doubles the gain from 16 to 32, and
+the next block's power is 3.8 to 4.8 times the block before (above four in
+4 of 6 runs). The power check does not apply to these blocks, and it never
+fails in these 126 runs. Between blocks at the same gain the ratio stays at
+1.2 or less, and at 1.6 or less after the coupling steps below. With
+``AVG_SHIFT`` 2, 3, 5, 6 or 7 the ramp never fails the power check either.
+Besides the level steps and the large coupling step described below, the
+power check fails only where the loop is already unstable, with the
+band-limited source at ``FLOOR`` 4 and the gain fixed at 32. There it fails
+in 2 blocks in which the change statistic also mutes the chip. With
+``MARGIN`` and ``MUTE_TH`` at 0xFFFF it fails in 8 of 56 deciding blocks
+(4.9 to 16.9 times the previous block), each in the block that mutes or in
+the one before it.
 
 The change check sees a change of the coupling only through the average,
 with a weight of 2^-s(b) per block. At the reset values, turning the sign of
@@ -706,13 +721,14 @@ input samples clipped) at 2.2 to 2.4 dB, and no check failed again. With
 ``AVG_SHIFT`` raised to 7 after convergence the change statistic stays at
 0.12 to 0.14, but the output power check fails in the first block after the
 step in 3 of 3 runs (11.4 to 13.7 times the previous block's power). The
-gain falls to 24 and is back at 32 two blocks later. In one run the power
-check fails once more at the gain 28 (4.55 times) and the gain falls to 20
-before it climbs again. The output power then grows by 2.1 to 3.9 times per
-block, under the check's limit, until the input reaches full scale. From
-then on the gain stays at 32 with 71 to 74% of the ADC samples clipped, the
-output about 12 dB above its level before the step and the cancellation at
-2.3 to 2.5 dB, and neither check fails for the rest of the 30 blocks.
+gain falls to 24 and is back at 32 two blocks later. The power check does
+not apply to the next three blocks, which run at the new gains 24, 28 and
+32, and in the last two of them the output power grows by 1.6 to 4.6 times
+per block until the input nears full scale. From then on the gain stays at
+32, the power changes by at most 1.26 times per block, and neither check
+fails for the rest of the 30 blocks. The ADC clips 73 to 76% of its
+samples, the output is about 12 dB above its level before the step and the
+cancellation stays at 2.2 to 2.5 dB.
 
 The input level, its changes and the averaging memory set the range in
 which the chip converges from reset. The level follows the mean of the
@@ -751,7 +767,8 @@ divisors relative to the signal.
        The output power check never fails.
    * - ``AVG_SHIFT`` 5, 6 or 7, gain ramp from 8 (2 each)
      - never mutes and no check fails. The gain reaches 32 with the sixth
-       check, and the block power rises by at most 2.42 times per block.
+       check, and the block power rises by at most 2.42 times per block
+       during the ramp, where the power check does not apply.
    * - received level raised within one block at the gain 32, after
        convergence (2 each at +3, +6, +7, +10 and +20 dB)
      - +3 dB passes. From +6 dB on the output power check fails in the first
