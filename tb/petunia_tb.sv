@@ -1031,7 +1031,7 @@ module petunia_tb;
         shadow[REG_DELAY] = 6;
         shadow[REG_DC_SHIFT] = 10;
         shadow[REG_AVG_SHIFT] = 4;
-        shadow[REG_FLOOR] = 'h0002;
+        shadow[REG_FLOOR] = 4;
         shadow[REG_GAIN_TARGET] = 32;
         shadow[REG_GAIN_MIN] = 8;
         shadow[REG_GAIN_STEP] = 4;
@@ -1042,7 +1042,7 @@ module petunia_tb;
 
     task automatic set_reg(input int address, input int value);
         reg_write(address, value);
-        shadow[address] = value;
+        shadow[address] = stored_value(address, value);
     endtask
 
     function automatic bit is_rw(input int address);
@@ -1396,8 +1396,11 @@ module petunia_tb;
         open_loop_stop();
         $display("FIGURE latency_samples %0d", latency);
 
-        // Paths at taps 2, 9 and 24, checks of the monitor off
+        // Paths at taps 2, 9 and 24, checks of the monitor off. The DELAY write among the case's
+        // registers mutes, so unmute again after its memory clear.
         reflector_registers();
+        wait_clear_end("memory clear after the case's DELAY write");
+        unmute(gain);
         set_path(0, shadow[REG_DELAY] + 2, 9830, 3277);
         set_path(1, shadow[REG_DELAY] + 9, -2621, 3932);
         set_path(2, shadow[REG_DELAY] + 24, 1638, -1311);
@@ -1985,6 +1988,7 @@ module petunia_tb;
             REG_DELAY: return ((value & 'h1F) < 2) ? 2 : (((value & 'h1F) > 17) ? 17 : (value & 'h1F));
             REG_DC_SHIFT: return ((value & 'hF) < 4) ? 4 : (value & 'hF);
             REG_AVG_SHIFT: return value & 'h7;
+            REG_FLOOR: return value & 'hF;
             REG_GAIN_TARGET, REG_GAIN_MIN, REG_GAIN_STEP, REG_GAIN_BACKOFF: return value & 'hFF;
             default: return value & 'hFFFF;
         endcase
@@ -2095,6 +2099,7 @@ module petunia_tb;
         set_reg(REG_AVG_SHIFT, 0);
         set_reg(REG_GAIN_STEP, 16);
         set_reg(REG_GAIN_MIN, 16);
+        wait_clear_end("memory clear after the case's DELAY write");
         unmute(gain);
         set_path(0, 10, 8192, 0);
         noise_rms = 363.0;
@@ -2209,13 +2214,16 @@ module petunia_tb;
         open_loop_stop();
         $display("FIGURE latency_samples %0d", latency);
 
-        // No averaging memory, gain from 16 to 32 in one passing check
+        // No averaging memory, gain from 16 to 32 in one passing check. The DELAY write among the
+        // case's registers mutes, so unmute again after its memory clear.
         reflector_registers();
         set_reg(REG_AVG_SHIFT, 0);
         set_reg(REG_GAIN_STEP, 16);
         set_reg(REG_GAIN_BACKOFF, 8);
         set_reg(REG_GAIN_MIN, 16);
         reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after GAIN_MIN written at the minimum gain");
+        wait_clear_end("memory clear after the case's DELAY write");
+        unmute(gain);
         set_path(0, 10, 9830, 0);
         source_kind = SOURCE_NOISE;
         set_reg(REG_CTRL, CTRL_TRACK);
@@ -2234,13 +2242,28 @@ module petunia_tb;
         wait_pairs(200);
         reg_expect(REG_BLOCKS, value, "BLOCKS with track_en 0");
 
-        // A path at lag D + 4 peaks at tap 4 for another D too. Move the path with D, so that the
-        // loaded taps still match it while the next block is estimated.
-        set_reg(REG_DELAY, 4);
-        set_path(0, 4 + 4, 9830, 0);
-        set_reg(REG_CTRL, CTRL_TRACK);
+        // DELAY written in a capture: the block is dropped and the memory clear follows it
+        blocks = value;
+        delay_in_capture(4, blocks);
+
+        // After the clear the count starts afresh, so with AVG_SHIFT 1 one warm-up block comes
+        // first. The path at lag 10 now peaks at tap 6, since the new DELAY applies at once.
+        set_reg(REG_AVG_SHIFT, 1);
+        unmute(gain);
+        unmute_time = spi_edge24_time;
+        wait_pairs(500);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS in the warm-up block after a DELAY write (taps_valid 0, tracking 1)", value & ~ST_PHASE,
+                     ST_TRACKING);
+        reg_expect(REG_BLOCKS, blocks, "BLOCKS in the warm-up block after a DELAY write");
         wait_next_block(blocks);
-        expect_tap_peak("of a path 0.3 at lag 8 with DELAY 4", 8 - 4, 45, 120);
+        load_us = (spi_edge8_time - unmute_time) / 1000.0;
+        $display("INFO %t: first load %.1f us after the unmute that followed a DELAY write", $time, load_us);
+        expect_true($sformatf("first load %.1f us after the unmute that followed a DELAY write, one warm-up block and one block take about 246.6 us",
+                              load_us), load_us > 246.6 * 0.92 && load_us < 246.6 * 1.08 + 7.0);
+        expect_tap_peak("of a path 0.3 at lag 10 with DELAY 4", 10 - 4, 45, 120);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after the first check since the DELAY write");
+        set_reg(REG_AVG_SHIFT, 0);
 
         // A failing check backs the gain off once and raises check_fail
         set_reg(REG_IRQ_ENABLE, 'hF & ~IRQ_CHECK_FAIL);
@@ -2273,7 +2296,7 @@ module petunia_tb;
         reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute");
         wait_pairs(1500);
         reg_expect(REG_BLOCKS, blocks_at_mute + 1, "BLOCKS after a mute by a check (the block past averaging loads its taps)");
-        expect_tap_peak("of the muting block", 8 - 4, 45, 120);
+        expect_tap_peak("of the muting block", 10 - 4, 45, 120);
         reg_expect(REG_STATUS, ST_MUTED | ST_TAPS_VALID | ST_STANDBY, "STATUS muted with the last taps kept, in standby");
         reg_write(REG_IRQ_STATUS, IRQ_CHECK_FAIL);
         irq_matrix(IRQ_MUTE_EVENT, "mute_event");
@@ -2299,7 +2322,7 @@ module petunia_tb;
         reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a mute above MUTE_TH");
         reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute above MUTE_TH");
 
-        // A larger AVG_SHIFT makes warm-up blocks of the next ones, until 15 blocks since the clear
+        // With taps_valid at 1 a larger AVG_SHIFT brings no warm-up back, so every block checks and loads
         wait_pairs(1500);
         reg_read(REG_BLOCKS, blocks);
         set_reg(REG_MUTE_TH, 'hFFFF);
@@ -2307,21 +2330,92 @@ module petunia_tb;
         reg_write(REG_IRQ_STATUS, 'hF);
         unmute(gain);
         unmute_time = spi_edge24_time;
-        wait_pairs(1000);
+        wait_pairs(500);
         reg_read(REG_STATUS, value);
-        expect_equal("STATUS in a warm-up block after AVG_SHIFT raised (taps kept)", value & ~ST_PHASE,
+        expect_equal("STATUS in the first block after AVG_SHIFT raised (taps kept)", value & ~ST_PHASE,
                      ST_TAPS_VALID | ST_TRACKING);
-        reg_expect(REG_BLOCKS, blocks, "BLOCKS in warm-up blocks after AVG_SHIFT raised");
         wait_next_block(value);
         load_us = (spi_edge8_time - unmute_time) / 1000.0;
-        $display("INFO %t: load %.1f us after the unmute, %0d warm-up blocks expected", $time, load_us, 15 - blocks);
-        expect_true($sformatf("load %.1f us after the unmute with AVG_SHIFT 4 and %0d blocks since the clear", load_us, blocks),
-                    load_us > ((15 - blocks) * 113.3 + 133.3) * 0.92 && load_us < ((15 - blocks) * 113.3 + 133.3) * 1.08 + 7.0);
-        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after warm-up blocks and one passing check");
-        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after warm-up blocks");
+        $display("INFO %t: load %.1f us after the unmute with AVG_SHIFT raised to 4 after %0d loads", $time, load_us, blocks);
+        expect_true($sformatf("load %.1f us after the unmute with AVG_SHIFT raised to 4 and taps valid, one block takes about 133.3 us",
+                              load_us), load_us > 133.3 * 0.92 && load_us < 133.3 * 1.08 + 7.0);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after one passing check with AVG_SHIFT raised");
+        wait_next_block(value);
+        expect_equal("BLOCKS after two blocks with AVG_SHIFT raised", value, blocks + 2);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after two passing checks with AVG_SHIFT raised");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after two blocks with AVG_SHIFT raised");
 
         // Limits of the monitor on an exact estimate
         monitor_limits();
+    endtask
+
+    // Wait until the memory clear has ended and the sequencer is idle
+    task automatic wait_clear_end(input string what);
+        int value;
+        wait_status(ST_CLEAR_BUSY | ST_PHASE, PHASE_IDLE << 8, 100.0, what, value);
+    endtask
+
+    // Write DELAY while no block runs. The write mutes and starts the memory clear at once, so an
+    // unmute sent in the next frame reaches the core inside the 518 cycles of the clear.
+    task automatic delay_clear(input int delay, input string what);
+        int value;
+        set_reg(REG_DELAY, delay);
+        mute_must_hold = 1'b1;
+        reg_write(REG_CMD, CMD_UNMUTE);
+        reg_read(REG_STATUS, value);
+        $display("INFO %t: STATUS 0x%03h after DELAY written %s and an unmute", $time, value, what);
+        expect_equal({"STATUS.muted, taps_valid and clear_busy after DELAY written ", what, " and an unmute"},
+                     value & (ST_MUTED | ST_TAPS_VALID | ST_CLEAR_BUSY), ST_MUTED | ST_CLEAR_BUSY);
+        wait_clear_end({"memory clear after DELAY written ", what});
+        mute_must_hold = 1'b0;
+        expect_true({"mute pin low after DELAY written ", what, " and an unmute in the clear"}, mute === 1'b1);
+    endtask
+
+    // Write DELAY early in a capture while tracking unmuted, and follow the block to its drop and
+    // the memory clear. An unmute sent before the clear is ignored.
+    task automatic delay_in_capture(input int delay, input int blocks);
+        int value;
+        bit clear_seen;
+        real earlier;
+        real seen;
+        real limit;
+        reg_write(REG_IRQ_STATUS, 'hF);
+        set_reg(REG_CTRL, CTRL_TRACK);
+        wait_phase(PHASE_CAPTURE, 50.0, "capture before the DELAY write", earlier, seen);
+        set_reg(REG_DELAY, delay);
+        expect_mute_after_command(1'b1, "mute at a DELAY write in a capture");
+        mute_must_hold = 1'b1;
+        reg_read(REG_STATUS, value);
+        $display("INFO %t: STATUS 0x%03h after DELAY written in a capture", $time, value);
+        expect_equal("STATUS.muted and taps_valid right after a DELAY write in a capture", value & (ST_MUTED | ST_TAPS_VALID),
+                     ST_MUTED);
+        reg_expect(REG_GAIN_CUR, shadow[REG_GAIN_MIN], "GAIN_CUR right after a DELAY write in a capture");
+        reg_write(REG_CMD, CMD_UNMUTE);
+
+        // Poll for the clear, whose clear_busy lasts longer than one poll
+        clear_seen = 1'b0;
+        limit = $realtime + 100000.0;
+        while (!clear_seen && $realtime < limit) begin
+            reg_read_upper(REG_STATUS, value);
+            clear_seen = (value & ST_CLEAR_BUSY) != 0;
+        end
+        $display("INFO %t: memory clear seen %.1f us after the capture was seen", $time, (spi_edge8_time - seen) / 1000.0);
+        expect_true("STATUS.clear_busy not seen within 100 us of a DELAY write in a capture", clear_seen);
+        wait_clear_end("memory clear after a DELAY write in a capture");
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS after the memory clear of a DELAY write (standby left out)", value & ~ST_STANDBY, ST_MUTED);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a DELAY write in a capture");
+        mute_must_hold = 1'b0;
+        expect_true("mute pin low after an unmute sent before the memory clear", mute === 1'b1);
+
+        // Read BLOCKS after the time at which the block would have loaded
+        while ($realtime < seen + 150000.0) begin
+            wait_pairs(20);
+        end
+        reg_expect(REG_BLOCKS, blocks, "BLOCKS after the block in its capture was dropped by a DELAY write");
+
+        // A second write of the same value clears again
+        delay_clear(delay, "again with the same value");
     endtask
 
     // Round half away from zero, so that a chirp keeps s(n + 256) = -s(n) in whole words
@@ -2380,16 +2474,60 @@ module petunia_tb;
         end
     endtask
 
+    // Start one block and clear track_en once its capture runs, so that it is the only one
+    task automatic start_block(input string what);
+        real earlier;
+        real seen;
+        set_reg(REG_CTRL, CTRL_TRACK);
+        wait_phase(PHASE_CAPTURE, 50.0, what, earlier, seen);
+        set_reg(REG_CTRL, 0);
+    endtask
+
+    // Run one block to its end, the load included
+    task automatic one_block(input string what);
+        int value;
+        start_block(what);
+        wait_status(ST_TRACKING | ST_PHASE, PHASE_IDLE << 8, 300.0, {what, " ended"}, value);
+    endtask
+
+    // Poll STATUS.phase until some blocks have ended, counting a capture that follows a later
+    // phase, and note every phase seen
+    task automatic watch_blocks(input int count, input real timeout_us, input string what, output logic [7:0] seen);
+        int value;
+        int phase;
+        int previous;
+        int ends;
+        real limit;
+        seen = 8'd0;
+        previous = -1;
+        ends = 0;
+        limit = $realtime + timeout_us * 1000.0;
+        while (ends < count && $realtime < limit) begin
+            reg_read_upper(REG_STATUS, value);
+            phase = (value >> 8) & 7;
+            seen[phase] = 1'b1;
+            if (phase == PHASE_CAPTURE && previous > PHASE_CAPTURE) begin
+                ends++;
+            end
+            previous = phase;
+        end
+        $display("INFO %t: %s: %0d blocks ended, phases seen 0b%08b", $time, what, ends, seen);
+        checks++;
+        if (ends < count) begin
+            fail($sformatf("%s: %0d of %0d blocks ended within %.0f us", what, ends, count, timeout_us));
+        end
+    endtask
+
     // Limits of the monitor and the averaging shift, on periodic chirps whose estimate is exact.
-    // The reference model, run on these steps at the gain 16 and at capture phases over a whole
-    // period, gives:
-    //   block 0, odd-bin chirp of amplitude 1500, path 537 + 537j at tap 5: check statistic
-    //     |G dH| / 32 of 197.7 to 199.7 (Q1.15), TAP_PEAK index 5 magnitude 2
-    //   block 1, FLOOR 0xFFFF: H = 0, so the statistic is that of block 0 again, TAP_PEAK 0
-    //   block 2, full chirp, path 0.3 at tap 12 after -0.3 in block 1: TAP_PEAK index 12 magnitude 75
-    // MUTE_TH 0x0100 lies above the statistic and 0x0080 below it. An AVG_SHIFT written after the
-    // start of block 2's averaging must leave that block a load, so its tap keeps the full
-    // magnitude of the new path.
+    // The odd-bin chirp fills every other bin evenly, so M(k), the mean of 32 neighbouring bins, is
+    // half an occupied bin's level in every bin. Every bin then counts and H(k) = C(k) in every
+    // bin, so the first check after a memory clear sees |G C| / 32 = 16 x 759.4 / 32 = 380 (Q1.15)
+    // for the path 537 + 537j at tap 5 at the gain 16, plus the few percent of the loop. MUTE_TH
+    // 0x0200 lies above that and 0x0100 below it, and each is met by the first block after a clear.
+    // The taps are the path itself, so TAP_PEAK reads index 5 and magnitude (537 + 537) >> 7 = 8.
+    // On the full chirp the spectrum is flat, and the reference model gave TAP_PEAK 12/75 for a
+    // path 0.3 at tap 12. An AVG_SHIFT of 7 written after the start of that block's averaging must
+    // leave it a load, where the block would otherwise be a warm-up block.
     task automatic monitor_limits();
         int value;
         int blocks;
@@ -2401,55 +2539,54 @@ module petunia_tb;
         set_reg(REG_CTRL, CTRL_CORE_RESET);
         set_reg(REG_CTRL, 0);
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
-        set_reg(REG_DELAY, 6);
         set_reg(REG_AVG_SHIFT, 0);
-        set_reg(REG_FLOOR, 2);
+        set_reg(REG_FLOOR, 4);
         set_reg(REG_GAIN_MIN, 16);
         set_reg(REG_GAIN_TARGET, 16);
         set_reg(REG_MARGIN, 'hFFFF);
-        set_reg(REG_MUTE_TH, 'h0100);
+        set_reg(REG_MUTE_TH, 'h0200);
         set_reg(REG_IRQ_ENABLE, IRQ_MUTE_EVENT);
         reg_write(REG_IRQ_STATUS, 'hF);
+        delay_clear(6, "after core_reset");
 
-        // Let the loop settle on the odd-bin chirp before the first capture
+        // Let the loop settle on the odd-bin chirp before the capture
         chirp_source(1'b1, 1500.0);
         path_count = 0;
         set_path(0, 6 + 5, 537, 537);
         unmute(value);
         wait_pairs(600);
-        set_reg(REG_CTRL, CTRL_TRACK);
-
-        // Block 0 passes MUTE_TH 0x0100. In its inverse transform the path changes, before block 1 captures.
-        wait_phase(PHASE_INV, 300.0, "inverse transform of block 0", earlier, seen);
-        chirp_source(1'b0, 1500.0);
-        set_path(0, 6 + 12, -9830, 0);
-        set_reg(REG_FLOOR, 'hFFFF);
-        set_reg(REG_MUTE_TH, 'h0080);
-        wait_blocks(1, 100.0, blocks);
+        one_block("block on the odd-bin chirp");
         reg_read(REG_STATUS, value);
-        expect_equal("STATUS.muted after a check under MUTE_TH 0x0100", value & ST_MUTED, 0);
-        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a check under MUTE_TH 0x0100");
-        expect_tap_peak("of a path 537 + 537j at tap 5 on the odd-bin chirp", 5, 1, 3);
+        expect_equal("STATUS.muted after a check under MUTE_TH 0x0200", value & ST_MUTED, 0);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a check under MUTE_TH 0x0200");
+        reg_expect(REG_BLOCKS, 1, "BLOCKS after the block on the odd-bin chirp");
+        expect_tap_peak("of a path 537 + 537j at tap 5 on the odd-bin chirp", 5, 7, 9);
 
-        // Block 1 estimates zero, so its check sees the whole of block 0's estimate against MUTE_TH 0x0080
-        wait_mute_pin(1'b1, 2000, "mute by a check above MUTE_TH 0x0080");
-        wait_irq_pin(1'b1, 8, "mute_event interrupt of a check above MUTE_TH 0x0080");
-        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a check above MUTE_TH 0x0080");
+        // The same block after a memory clear meets MUTE_TH 0x0100 with the same change
+        set_reg(REG_MUTE_TH, 'h0100);
+        delay_clear(6, "between two blocks on the odd-bin chirp");
+        unmute(value);
+        wait_pairs(600);
+        start_block("second block on the odd-bin chirp");
+        wait_mute_pin(1'b1, 2000, "mute by a check above MUTE_TH 0x0100");
+        wait_irq_pin(1'b1, 8, "mute_event interrupt of a check above MUTE_TH 0x0100");
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a check above MUTE_TH 0x0100");
         reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute with GAIN_MIN 16");
-        wait_blocks(2, 100.0, blocks);
-        reg_expect(REG_TAP_PEAK, 0, "TAP_PEAK of a block whose every bin lies under FLOOR 0xFFFF");
+        wait_status(ST_TRACKING | ST_PHASE, PHASE_IDLE << 8, 100.0, "end of the muting block", value);
+        reg_expect(REG_BLOCKS, 2, "BLOCKS after the muting block");
+        expect_tap_peak("of the muting block on the odd-bin chirp", 5, 7, 9);
 
-        // Block 2 on the opposite path, with AVG_SHIFT raised in its averaging phase
-        set_reg(REG_CTRL, 0);
-        set_reg(REG_FLOOR, 2);
+        // A path 0.3 at tap 12 on the full chirp, with AVG_SHIFT raised in the block's averaging
         set_reg(REG_MUTE_TH, 'hFFFF);
         reg_write(REG_IRQ_STATUS, 'hF);
         set_reg(REG_IRQ_ENABLE, 0);
+        chirp_source(1'b0, 1500.0);
         set_path(0, 6 + 12, 9830, 0);
+        delay_clear(6, "ahead of the block on the full chirp");
         unmute(value);
         wait_pairs(300);
         set_reg(REG_CTRL, CTRL_TRACK);
-        wait_phase(PHASE_AVG, 200.0, "averaging of block 2", earlier, seen);
+        wait_phase(PHASE_AVG, 200.0, "averaging of the block on the full chirp", earlier, seen);
         set_reg(REG_AVG_SHIFT, 7);
 
         // The write reached the core after the phase began and before its 1,033 cycles ended
@@ -2457,59 +2594,208 @@ module petunia_tb;
         $display("INFO %t: AVG_SHIFT written at most %.1f us into the averaging phase", $time, late_us);
         expect_true($sformatf("AVG_SHIFT written %.1f us after the last snapshot before the averaging phase", late_us),
                     late_us * 1000.0 < 1033 * core_period);
+        set_reg(REG_CTRL, 0);
         wait_blocks(3, 200.0, blocks);
         expect_tap_peak("of a path 0.3 at tap 12, AVG_SHIFT written in the averaging", 12, 72, 78);
-        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after block 2");
+        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after the block on the full chirp");
         source_kind = SOURCE_ZERO;
         path_count = 0;
     endtask
 
-    // Saturated estimate. The reference model, on the full chirp of amplitude 800 through a path of
-    // -1.5 - 1.5j at tap 2 at the gain 8, drives both components of about 54 bins to -32768 in the
-    // first block at every capture phase, so its largest change against the cleared PREV is exactly
-    // |(-32768, -32768)| x 8/32 = 11585.2. MUTE_TH 11586 lies above it and 11585 below.
+    // Saturated estimate. On the full chirp of amplitude 800 through a path of -1.5 - 1.5j at tap 2
+    // at the gain 8, the first block after a memory clear drives both components of some bins to
+    // -32768 (the reference model gave about 54 such bins at every capture phase), so its largest
+    // change against the cleared PREV is exactly |(-32768, -32768)| x 8/32 = 11585.2. MUTE_TH 11586
+    // lies above it and 11585 below, and each is met by the first block after a clear.
     task automatic saturated_estimate();
         int value;
-        int blocks;
-        real earlier;
-        real seen;
 
         // Memory clear, so that PREV is zero for the first check
         set_reg(REG_CTRL, CTRL_CORE_RESET);
         set_reg(REG_CTRL, 0);
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
-        set_reg(REG_DELAY, 6);
         set_reg(REG_AVG_SHIFT, 0);
-        set_reg(REG_FLOOR, 2);
+        set_reg(REG_FLOOR, 4);
         set_reg(REG_GAIN_MIN, 8);
         set_reg(REG_GAIN_TARGET, 8);
         set_reg(REG_MARGIN, 'hFFFF);
         set_reg(REG_MUTE_TH, 11586);
         reg_write(REG_IRQ_STATUS, 'hF);
 
-        // Let the loop settle before the first capture. The loop gain is 0.53 with no taps loaded.
+        // Let the loop settle before the capture. The loop gain is 0.53 with no taps loaded.
         chirp_source(1'b0, 800.0);
         path_count = 0;
-        set_path(0, 6 + 2, -49152, -49152);
+        set_path(0, shadow[REG_DELAY] + 2, -49152, -49152);
         unmute(value);
         wait_pairs(600);
-        set_reg(REG_CTRL, CTRL_TRACK);
-
-        // Block 0 passes MUTE_TH 11586. Block 1 estimates zero and meets 11585 with the same change.
-        wait_phase(PHASE_INV, 300.0, "inverse transform of the saturated block", earlier, seen);
-        set_reg(REG_FLOOR, 'hFFFF);
-        set_reg(REG_MUTE_TH, 11585);
-        wait_blocks(1, 100.0, blocks);
+        one_block("first block on the saturating path");
         reg_read(REG_STATUS, value);
         expect_equal("STATUS.muted after a saturated estimate checked against MUTE_TH 11586", value & ST_MUTED, 0);
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a saturated estimate checked against MUTE_TH 11586");
         expect_tap_peak("of a path -1.5 - 1.5j at tap 2, saturated", 2, 255, 255);
+
+        // The same block after a memory clear meets MUTE_TH 11585 with the same change
+        set_reg(REG_MUTE_TH, 11585);
+        delay_clear(shadow[REG_DELAY], "between two blocks on the saturating path");
+        unmute(value);
+        wait_pairs(600);
+        start_block("second block on the saturating path");
         wait_mute_pin(1'b1, 2000, "mute by the saturated estimate against MUTE_TH 11585");
         reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after the saturated estimate against MUTE_TH 11585");
-        wait_blocks(2, 100.0, blocks);
-        reg_expect(REG_TAP_PEAK, 0, "TAP_PEAK of a block whose every bin lies under FLOOR 0xFFFF");
+        wait_status(ST_TRACKING | ST_PHASE, PHASE_IDLE << 8, 100.0, "end of the muting block", value);
         source_kind = SOURCE_ZERO;
         path_count = 0;
+    endtask
+
+    // Coloured periodic source s(n) = z(n) + z(n - 1) / 2 from the full chirp z. Its spectrum
+    // 1.25 + cos(w) spans 9.5 dB, and its autocorrelation is 0.4 of its power at the lags +-1 and
+    // zero at every other lag, so the source itself adds nothing at the lags of the taps.
+    task automatic coloured_source(input real amplitude);
+        int chirp_i [512];
+        int chirp_q [512];
+        chirp_source(1'b0, amplitude);
+        for (int n = 0; n < 512; n++) begin
+            chirp_i[n] = case_source_i[n];
+            chirp_q[n] = case_source_q[n];
+        end
+        for (int n = 0; n < 512; n++) begin
+            case_source_i[n] = chirp_i[n] + round_half_away(chirp_i[(n + 511) % 512] / 2.0);
+            case_source_q[n] = chirp_q[n] + round_half_away(chirp_q[(n + 511) % 512] / 2.0);
+        end
+    endtask
+
+    // One block after a memory clear with a path 0.3 at a tap, then TAP_PEAK and the cancellation
+    // over 512 pairs once the taps are in use
+    task automatic chirp_block(input int tap, input string what, output int peak, output real db);
+        int value;
+        set_path(0, shadow[REG_DELAY] + tap, 9830, 0);
+        delay_clear(shadow[REG_DELAY], {"ahead of the block with a path ", what});
+        unmute(value);
+        wait_pairs(300);
+        one_block({"block with a path ", what});
+        reg_read(REG_TAP_PEAK, peak);
+        wait_pairs(40);
+        measure_cancellation(db);
+        $display("INFO %t: path 0.3 %s: TAP_PEAK index %0d magnitude %0d, cancellation %.1f dB", $time, what, peak & 'h3F,
+                 peak >> 8, db);
+        expect_equal({"TAP_PEAK index with a path 0.3 ", what}, peak & 'h3F, tap);
+    endtask
+
+    // Tap magnitudes at the end of the window, and the divisor on a coloured spectrum. Each block
+    // follows a memory clear, so the loop holds the path alone, with a loop gain of 0.15. A path
+    // 0.3 at tap 12 on the full chirp reads about 9830 >> 7 = 76 (the reference model gave 75 on
+    // the chirp of amplitude 1500 in monitor_limits).
+    // With no window a path at tap 24 or 25 loads the magnitude it loads at tap 12, where the
+    // taper 12288/32768 and 4096/32768 of the last taps would leave 0.375 and 0.125 of it.
+    // On the coloured source the correlation holds the path convolved with the autocorrelation,
+    // c at tap 12 and 0.4 c at taps 11 and 13. Dividing per bin by the smoothed auto-spectrum
+    // (within 2.5% of the spectrum at every bin) leaves the path alone, while one mean divisor
+    // for the block keeps the two side taps and leaves 10 log10(1 / (2 x 0.4^2)) = 4.9 dB of
+    // cancellation. The bound of 12 dB lies between the two, and the flat chirp shows the
+    // measurement itself reaches it.
+    task automatic tap_shapes();
+        int peak;
+        int reference;
+        int tolerance;
+        real flat_db;
+        real coloured_db;
+        real db;
+        int value;
+
+        // Core reset, which also empties the high-pass of the DC that went before
+        set_reg(REG_CTRL, CTRL_CORE_RESET);
+        source_kind = SOURCE_ZERO;
+        set_reg(REG_CTRL, 0);
+        wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
+        replica_clear();
+        set_reg(REG_DC_SHIFT, 10);
+        replica_shift = 10;
+        set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_FLOOR, 4);
+        set_reg(REG_GAIN_MIN, 16);
+        set_reg(REG_GAIN_TARGET, 16);
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_MUTE_TH, 'hFFFF);
+        chirp_source(1'b0, 1000.0);
+        path_count = 0;
+
+        // Reference at tap 12
+        chirp_block(12, "at tap 12 on the full chirp", peak, flat_db);
+        reference = peak >> 8;
+        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 12 on the full chirp", reference, 72, 78);
+        expect_true($sformatf("cancellation %.1f dB after one block on the full chirp, bound 12 dB", flat_db), flat_db >= 12.0);
+
+        // The same path at the last two taps
+        tolerance = (reference / 8 > 4) ? reference / 8 : 4;
+        chirp_block(24, "at tap 24 on the full chirp", peak, db);
+        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 24 against tap 12", peak >> 8, reference - tolerance,
+                     reference + tolerance);
+        chirp_block(25, "at tap 25 on the full chirp", peak, db);
+        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 25 against tap 12", peak >> 8, reference - tolerance,
+                     reference + tolerance);
+
+        // The same path on the coloured source
+        coloured_source(1000.0);
+        chirp_block(12, "at tap 12 on the coloured source", peak, coloured_db);
+        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 12 on the coloured source against the full chirp", peak >> 8,
+                     reference - tolerance, reference + tolerance);
+        expect_true($sformatf("cancellation %.1f dB after one block on the coloured source, bound 12 dB (%.1f dB on the full chirp)",
+                              coloured_db, flat_db), coloured_db >= 12.0);
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
+    endtask
+
+    // Relative floor. A silent output leaves no bin above the level, so its blocks take no decision
+    // and load nothing, even with MARGIN at 0. A band-limited output always has bins above the level,
+    // so with FLOOR at its highest every load still carries the path.
+    task automatic floor_blocks();
+        int gain;
+        int value;
+        int blocks;
+        logic [7:0] seen;
+        set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_MARGIN, 0);
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
+        set_reg(REG_CTRL, CTRL_TRACK);
+        unmute(gain);
+        watch_blocks(2, 400.0, "blocks on a silent input", seen);
+        expect_true("inverse transform or load seen in a block on a silent input", seen[PHASE_INV] == 1'b0 && seen[PHASE_LOAD] == 1'b0);
+        expect_true("divide phase not seen in the blocks on a silent input", seen[PHASE_DIV] == 1'b1);
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS.muted and taps_valid after blocks on a silent input", value & (ST_MUTED | ST_TAPS_VALID), 0);
+        reg_expect(REG_BLOCKS, 0, "BLOCKS after blocks on a silent input");
+        reg_expect(REG_GAIN_CUR, 8, "GAIN_CUR after blocks on a silent input, whose checks decide nothing");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after blocks on a silent input");
+
+        // The gain is still at its minimum, so it follows a GAIN_MIN write
+        set_reg(REG_GAIN_MIN, 32);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after GAIN_MIN written after blocks that decided nothing");
+
+        // The guard stimulus with FLOOR written as 0xFFFF
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_FLOOR, 'hFFFF);
+        reg_expect(REG_FLOOR, 'hF, "FLOOR written 0xFFFF");
+        load_stimulus("tests/cases/guard_stimulus.hex", GUARD_PERIOD);
+        case_start_edge = adc_edges + 2;
+        source_kind = SOURCE_CASE;
+        set_path(0, GUARD_LAG, GUARD_C_I, GUARD_C_Q);
+        for (int load = 0; load < 2; load++) begin
+            wait_next_block(blocks);
+            reg_read(REG_TAP_PEAK, value);
+            $display("INFO %t: BLOCKS %0d TAP_PEAK index %0d magnitude %0d with the band-limited source and FLOOR 15", $time,
+                     blocks, value & 'h3F, value >> 8);
+            expect_true($sformatf("TAP_PEAK 0x%04h at BLOCKS %0d with the band-limited source and FLOOR 15, an estimate of zero was loaded",
+                                  value, blocks), (value >> 8) != 0);
+        end
+
+        // Core reset, so that the guard case starts from a memory clear
+        set_reg(REG_CTRL, CTRL_CORE_RESET);
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
+        set_reg(REG_CTRL, 0);
+        wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", value);
+        replica_clear();
     endtask
 
     // Register writes that a case asks for before the unmute
@@ -2680,6 +2966,7 @@ module petunia_tb;
         real db;
         real band_db;
         chip_start();
+        floor_blocks();
         case_registers(GUARD_DELAY, GUARD_DC_SHIFT, GUARD_AVG_SHIFT, GUARD_FLOOR, GUARD_GAIN_TARGET,
                        GUARD_GAIN_MIN, GUARD_GAIN_STEP, GUARD_GAIN_BACKOFF, GUARD_MARGIN, GUARD_MUTE_TH);
         load_stimulus("tests/cases/guard_stimulus.hex", GUARD_PERIOD);
@@ -2769,6 +3056,7 @@ module petunia_tb;
         expect_equal("dcgain words that differ", mismatches, 0);
         expect_true("open-loop output errors in the dcgain case", open_loop_errors == 0);
         open_loop_stop();
+        tap_shapes();
     endtask
 
     // Watchdog
