@@ -2746,8 +2746,9 @@ module petunia_tb;
     endtask
 
     // Relative floor. A silent output leaves no bin above the level, so its blocks take no decision
-    // and load nothing, even with MARGIN at 0. A band-limited output always has bins above the level,
-    // so with FLOOR at its highest every load still carries the path.
+    // and load nothing, even with MARGIN at 0. A band-limited output always has bins above the
+    // level, so with FLOOR at its highest every load carries the path, where an absolute floor of
+    // 0xFFFF would hide the whole band. The gain 8 keeps the loop stable with the guard bins counted.
     task automatic floor_blocks();
         int gain;
         int value;
@@ -2768,11 +2769,13 @@ module petunia_tb;
         reg_expect(REG_GAIN_CUR, 8, "GAIN_CUR after blocks on a silent input, whose checks decide nothing");
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after blocks on a silent input");
 
-        // The gain is still at its minimum, so it follows a GAIN_MIN write
-        set_reg(REG_GAIN_MIN, 32);
-        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after GAIN_MIN written after blocks that decided nothing");
+        // The gain is still at its minimum, so it follows GAIN_MIN
+        set_reg(REG_GAIN_MIN, 12);
+        reg_expect(REG_GAIN_CUR, 12, "GAIN_CUR after GAIN_MIN written 12 after blocks that decided nothing");
+        set_reg(REG_GAIN_MIN, 8);
+        reg_expect(REG_GAIN_CUR, 8, "GAIN_CUR after GAIN_MIN written 8 again");
 
-        // The guard stimulus with FLOOR written as 0xFFFF
+        // The guard stimulus at the minimum gain
         set_reg(REG_MARGIN, 'hFFFF);
         set_reg(REG_FLOOR, 'hFFFF);
         reg_expect(REG_FLOOR, 'hF, "FLOOR written 0xFFFF");
