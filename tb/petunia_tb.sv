@@ -2525,9 +2525,9 @@ module petunia_tb;
     // for the path 537 + 537j at tap 5 at the gain 16, plus the few percent of the loop. MUTE_TH
     // 0x0200 lies above that and 0x0100 below it, and each is met by the first block after a clear.
     // The taps are the path itself, so TAP_PEAK reads index 5 and magnitude (537 + 537) >> 7 = 8.
-    // On the full chirp the spectrum is flat, and the reference model gave TAP_PEAK 12/75 for a
-    // path 0.3 at tap 12. An AVG_SHIFT of 7 written after the start of that block's averaging must
-    // leave it a load, where the block would otherwise be a warm-up block.
+    // On the full chirp the spectrum is flat, so a path 0.3 at tap 12 reads about 9830 >> 7 = 76,
+    // less the few percent of the loop. An AVG_SHIFT of 7 written after the start of that block's
+    // averaging must leave it a load, where the block would otherwise be a warm-up block.
     task automatic monitor_limits();
         int value;
         int blocks;
@@ -2604,9 +2604,9 @@ module petunia_tb;
 
     // Saturated estimate. On the full chirp of amplitude 800 through a path of -1.5 - 1.5j at tap 2
     // at the gain 8, the first block after a memory clear drives both components of some bins to
-    // -32768 (the reference model gave about 54 such bins at every capture phase), so its largest
-    // change against the cleared PREV is exactly |(-32768, -32768)| x 8/32 = 11585.2. MUTE_TH 11586
-    // lies above it and 11585 below, and each is met by the first block after a clear.
+    // -32768, so its largest change against the cleared PREV is exactly |(-32768, -32768)| x 8/32
+    // = 11585.2. MUTE_TH 11586 lies above it and 11585 below, and each is met by the first block
+    // after a clear.
     task automatic saturated_estimate();
         int value;
 
@@ -2683,8 +2683,7 @@ module petunia_tb;
 
     // Tap magnitudes at the end of the window, and the divisor on a coloured spectrum. Each block
     // follows a memory clear, so the loop holds the path alone, with a loop gain of 0.15. A path
-    // 0.3 at tap 12 on the full chirp reads about 9830 >> 7 = 76 (the reference model gave 75 on
-    // the chirp of amplitude 1500 in monitor_limits).
+    // 0.3 at tap 12 on the full chirp reads about 9830 >> 7 = 76, as in monitor_limits.
     // With no window a path at tap 24 or 25 loads the magnitude it loads at tap 12, where the
     // taper 12288/32768 and 4096/32768 of the last taps would leave 0.375 and 0.125 of it.
     // On the coloured source the correlation holds the path convolved with the autocorrelation,
