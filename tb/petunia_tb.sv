@@ -1031,7 +1031,7 @@ module petunia_tb;
         shadow[REG_DELAY] = 6;
         shadow[REG_DC_SHIFT] = 10;
         shadow[REG_AVG_SHIFT] = 4;
-        shadow[REG_FLOOR] = 4;
+        shadow[REG_FLOOR] = 0;
         shadow[REG_GAIN_TARGET] = 32;
         shadow[REG_GAIN_MIN] = 8;
         shadow[REG_GAIN_STEP] = 4;
@@ -2214,14 +2214,15 @@ module petunia_tb;
         open_loop_stop();
         $display("FIGURE latency_samples %0d", latency);
 
-        // No averaging memory, gain from 16 to 32 in one passing check. The DELAY write among the
-        // case's registers mutes, so unmute again after its memory clear.
+        // No averaging memory, gain from 20 to 32 in one passing check. The step keeps the output
+        // power of one block under four times that of the block before, so the power check passes.
+        // The DELAY write among the case's registers mutes, so unmute again after its memory clear.
         reflector_registers();
         set_reg(REG_AVG_SHIFT, 0);
-        set_reg(REG_GAIN_STEP, 16);
+        set_reg(REG_GAIN_STEP, 12);
         set_reg(REG_GAIN_BACKOFF, 8);
-        set_reg(REG_GAIN_MIN, 16);
-        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after GAIN_MIN written at the minimum gain");
+        set_reg(REG_GAIN_MIN, 20);
+        reg_expect(REG_GAIN_CUR, 20, "GAIN_CUR after GAIN_MIN written at the minimum gain");
         wait_clear_end("memory clear after the case's DELAY write");
         unmute(gain);
         set_path(0, 10, 9830, 0);
@@ -2277,7 +2278,7 @@ module petunia_tb;
         set_reg(REG_MARGIN, 'hFFFF);
         irq_matrix(IRQ_CHECK_FAIL, "check_fail");
         wait_next_block(blocks);
-        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after a passing check at 24 (step 16, target 32)");
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after a passing check at 24 (step 12, target 32)");
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a passing check");
 
         // A failing check whose back-off falls below GAIN_MIN mutes
@@ -2293,7 +2294,7 @@ module petunia_tb;
                      value & ~ST_PHASE, ST_MUTED | ST_TAPS_VALID | ST_TRACKING);
         expect_range("STATUS.phase right after a mute by a check", (value >> 8) & 7, PHASE_INV, PHASE_LOAD);
         reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a mute by a failing check");
-        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute");
+        reg_expect(REG_GAIN_CUR, 20, "GAIN_CUR after a mute");
         wait_pairs(1500);
         reg_expect(REG_BLOCKS, blocks_at_mute + 1, "BLOCKS after a mute by a check (the block past averaging loads its taps)");
         expect_tap_peak("of the muting block", 10 - 4, 45, 120);
@@ -2320,7 +2321,7 @@ module petunia_tb;
         wait_mute_pin(1'b1, 2000, "mute by a check above MUTE_TH");
         wait_irq_pin(1'b1, 8, "mute_event interrupt");
         reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL | IRQ_MUTE_EVENT, "IRQ_STATUS after a mute above MUTE_TH");
-        reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after a mute above MUTE_TH");
+        reg_expect(REG_GAIN_CUR, 20, "GAIN_CUR after a mute above MUTE_TH");
 
         // With taps_valid at 1 a larger AVG_SHIFT brings no warm-up back, so every block checks and loads
         wait_pairs(1500);
@@ -2344,6 +2345,24 @@ module petunia_tb;
         expect_equal("BLOCKS after two blocks with AVG_SHIFT raised", value, blocks + 2);
         reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after two passing checks with AVG_SHIFT raised");
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after two blocks with AVG_SHIFT raised");
+
+        // A block whose output power exceeds four times that of the block before fails its check. The
+        // source drops to 160 rms for a whole block and rises to 480 rms right after the next load, so
+        // the block that follows holds about 8 times the power of the one before.
+        noise_rms = 160.0;
+        wait_next_block(value);
+        wait_next_block(value);
+        noise_rms = 480.0;
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after a block at a fifth of the power of the block before");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a block at a fifth of the power of the block before");
+        wait_next_block(value);
+        reg_expect(REG_IRQ_STATUS, IRQ_CHECK_FAIL, "IRQ_STATUS after a block at 8 times the power of the block before");
+        reg_expect(REG_GAIN_CUR, 24, "GAIN_CUR after a power check failed at 32 with GAIN_BACKOFF 8");
+        reg_write(REG_IRQ_STATUS, IRQ_CHECK_FAIL);
+        wait_next_block(value);
+        reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR after a block at the same level as the block before");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a block at the same level as the block before");
+        noise_rms = 363.0;
 
         // Limits of the monitor on an exact estimate
         monitor_limits();
@@ -2528,6 +2547,8 @@ module petunia_tb;
     // On the full chirp the spectrum is flat, so a path 0.3 at tap 12 reads about 9830 >> 7 = 76,
     // less the few percent of the loop. An AVG_SHIFT of 7 written after the start of that block's
     // averaging must leave it a load, where the block would otherwise be a warm-up block.
+    // FLOOR 4 puts the level at a sixteenth of the mean, so that every bin of these even spectra
+    // counts. At FLOOR 0 a bin of an even spectrum may lie just under the mean.
     task automatic monitor_limits();
         int value;
         int blocks;
@@ -2717,6 +2738,9 @@ module petunia_tb;
         set_reg(REG_MUTE_TH, 'hFFFF);
         chirp_source(1'b0, 1000.0);
         path_count = 0;
+
+        // FLOOR 4 keeps the level under every bin of both sources, so each bin divides by its own
+        // M(k). The coloured source's lowest bins lie at a fifth of its mean.
 
         // Reference at tap 12
         chirp_block(12, "at tap 12 on the full chirp", peak, flat_db);
