@@ -414,7 +414,8 @@ views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
 # Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
 # and the hand-off views
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 signoff: gds route
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS)
 	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
 	$(MAKE) views
