@@ -385,3 +385,112 @@ the RTL.
        loaded page has been swapped in, and only then enter standby.
      - ``mute`` passes. It sees standby with the taps kept, then compares
        the first outputs after the unmute with an estimate from zeros.
+
+
+Review of the estimator change
+------------------------------
+
+The estimator's change after the first full sign-off was reviewed once more
+by a reader who had no part in it, working cases through the specification as
+built. Each case below has a closed-loop case in the reference model
+(``python3 -m model.review_cases``) and a check inside an existing testbench
+run. Both were run on the design as it stood (commit 28ed375), and the fixes
+then went into the specification, the model, the RTL and the cases together.
+The results are for commit e7595c3, where all twelve testbench runs pass
+(``make sim``) and the model's self-test passes its 17 checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 27 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - 16
+     - Absolute floor against the gain ramp. A source filling 80% of the
+       channel at -12 dBFS has a band near 40 at ``GAIN_MIN`` and near 645
+       at the gain 32. ``FLOOR`` 2 counts the guard bins at the target gain,
+       ``FLOOR`` 0x40 hides the whole band during warm-up, so all-zero taps
+       load with ``taps_valid`` at 1. No value serves every gain and level.
+     - serious
+     - The divisor of each bin is held at or above a level, the all-bin
+       mean shifted right by ``FLOOR`` (4 bits, reset 0), so it follows the
+       output power. No bin is zeroed by the level, and a block with no bin
+       above it takes no decision and loads nothing. A floor under the mean
+       made the guard bins next to the band give saturated estimates and
+       mute the chip, which the model showed before the level was set.
+     - Model case 16 passes: three runs each at -12 and -20 dBFS with the
+       gain ramp, no mute, no failing check, no all-zero load, 8.1 to
+       8.5 dB. ``guard`` passes: a silent input takes no decision and loads
+       nothing, and the band-limited source with ``FLOOR`` at 15 loads a
+       nonzero estimate. ``resets`` and ``spi`` check the field's width
+       and reset value. On the RTL of 28ed375 these checks failed.
+   * - 17
+     - ``DELAY`` change. After a write of ``DELAY``, every tap applies one
+       lag late, no block runs to back off, and the averages keep the old
+       lags, so the checks pass and the old estimate stays for tens of
+       blocks. A write during a capture mixes lags in a block that still
+       loads.
+     - serious
+     - Any ``DELAY`` write mutes at ``GAIN_MIN``, clears ``taps_valid``,
+       drops the block in progress at its phase end and runs the memory
+       clear. An unmute during the clear is ignored, and the next unmute
+       starts warm-up at the new lags.
+     - Model case 17 passes in three ways (tracking cleared first, a write
+       in a capture, a write between a check and its load), with 16.1 to
+       16.8 dB at the new lags. ``mute`` passes: a write in a capture mutes
+       at once with ``taps_valid`` 0, ignores an unmute, clears, drops the
+       block without a load or interrupt, and restarts with warm-up. The
+       check failed on the RTL of 28ed375.
+   * - 18
+     - ``AVG_SHIFT`` raised after start-up. Warm-up was b < 2^AVG_SHIFT - 1
+       on the live register, so raising it from 4 to 7 at block 20 made
+       blocks 20 to 126 warm-up blocks again, with no decision, mute or
+       load for about 12 ms.
+     - serious
+     - Warm-up only while ``taps_valid`` is 0 after a clear. A raise only
+       lets s(b) grow. The model then showed that a large coupling step at
+       ``AVG_SHIFT`` 7 moves the change check too little to be seen, so a
+       block whose output power exceeds four times the previous block's,
+       at the same gain, fails the check as well.
+     - Model case 18 passes: after the raise every block checks and loads,
+       and the step of 0.75 + 0.75j at tap 4 fails the power check in the
+       first block in 3 of 3 runs (11.4 to 13.7 times). ``mute`` passes
+       with checks and loads in the blocks after ``AVG_SHIFT`` is raised
+       with taps loaded, and with a block at about 8 times the power that
+       fails and backs off to 24.
+       Open: after the back-off the gain returns to 32 within two blocks
+       while the average still holds the old coupling, and the loop then
+       settles at the ADC's full scale with 2.2 to 2.5 dB, at ``AVG_SHIFT``
+       7 and in 1 of 3 runs at 4 (specification, section Closed-loop
+       behaviour).
+   * - 19
+     - Window taper. The taper of taps 22 to 25 was applied afresh at
+       every load and never made up, so a path at tap 24 loaded as 0.375 of
+       itself and one at tap 25 was cancelled by about 1 dB.
+     - minor
+     - No window. The taps are h(k) unchanged.
+     - Model case 19 passes: 18.6 dB with paths at taps 24 and 25 against
+       18.5 dB at taps 8 and 9. ``dcgain`` passes a path of 0.3 at taps
+       12, 24 and 25 with equal loaded magnitudes, where the RTL of 28ed375
+       loaded 28 and 9 against 75.
+   * - 20
+     - Mean divisor against a narrowband component. A component holding a
+       fraction a of the output power makes H = (1 - a) C in every other
+       bin, so the cancellation cannot pass 12 dB at a = 0.25, and the
+       check stays silent.
+     - serious
+     - Each bin divides by the auto-spectrum smoothed over 32 bins, the
+       resolution of the 26-lag window, held at the level. The model then
+       showed that the divisor was not the limit: a carrier in the source
+       correlates with its own earlier outputs inside the window, which
+       biases the estimate at its bins by about 1/g whatever the divisor.
+       No fix of the divisor removes that, and the specification states
+       the limit.
+     - ``dcgain`` passes: a coloured chirp cancels above 12 dB with the
+       per-bin divisor, where the mean divisor of 28ed375 gave 5.7 dB
+       against 21.2 dB on the flat chirp. Model case 20 fails and stays
+       listed: 1.4 dB at a = 0.1 and -3.2 dB at a = 0.25, against 16.4 dB
+       for the white source and the case's bounds of 4 and 10 dB.
