@@ -292,13 +292,14 @@ the RTL.
        up in its dips. With a band-limited output and a floor of 0 the
        cancellation ranged from -10.5 to 4.5 dB.
      - serious
-     - The divisor is the mean of the averaged output auto-spectrum over the
-       bins above ``FLOOR``, one per block, and a bin at or under the floor
-       gives 0. ``FLOOR`` resets to 0x0002, low enough that the band stays
-       above it at the minimum gain.
-     - The reference model's self-test passes its check of the mean
-       divisor, the floor and saturation. ``guard`` passes. With no bin
-       above the floor, ``mute`` and ``spi`` read ``TAP_PEAK`` 0 and pass.
+     - The divisor was the mean of the averaged output auto-spectrum over
+       the bins above an absolute ``FLOOR``, one per block. Items 16 and 20
+       below replaced it by the auto-spectrum smoothed over 32 bins and held
+       at a level relative to the all-bin mean.
+     - The reference model's self-test passes its check of the smoothed
+       divisor, the level and saturation. ``guard`` passes. The checks that
+       read ``TAP_PEAK`` 0 with no bin above the floor were replaced, since
+       such a block now loads nothing (item 16).
    * - 1b
      - First block loads. With a fixed averaging weight the first block after
        a clear dominates the averages for about 2^AVG_SHIFT blocks, and its
@@ -327,8 +328,9 @@ the RTL.
      - The reference model's self-test gives 15 quiet warm-up blocks from
        the reset values, then the gain from 8 to 32 in six checks and no
        mute. ``startup`` passes with 7 warm-up blocks at ``AVG_SHIFT`` 3
-       and the exact gain steps from 8 to 32. ``mute`` passes with warm-up
-       blocks after ``AVG_SHIFT`` is raised to 4.
+       and the exact gain steps from 8 to 32. Since item 18, raising
+       ``AVG_SHIFT`` with taps loaded brings no warm-up back, and ``mute``
+       passes with loads in the blocks after such a raise.
    * - 1d
      - Warm-up that never ends. A block count that stopped at 15 gives a
        shift of at most 4, so with ``AVG_SHIFT`` of 5 to 7 no block would
