@@ -118,3 +118,33 @@ routing stage.
      - 0 router; sign-off drc and lvs pass (SIGNOFF PASS)
      - 1,077,385 with clock tree, decap aside
      - ``second-signoff.rst``
+   * - Shallower clock trunk, trial
+     - 4d73b7a netlist, 238215c flow
+     - clock tree stage
+     - +0.024
+     - 0
+     - -0.311 fast after repair (not adopted)
+     - not run
+     - not run
+     - 1,066,267
+     - ``clock-trees.rst``
+   * - Longest delay cell at the DAC pins, frozen netlist
+     - 314258c
+     - routed, sign-off slack, sdc, clocks, electrical
+     - +0.198
+     - 0
+     - +0.074 fast (DAC pins +0.208)
+     - 26 edges, all with free tracks
+     - 0 router
+     - 1,071,964
+     - ``closure.rst``
+   * - Estimator after the review, power check without the gain condition
+     - a2d3bd6 (scratch merge)
+     - routed, sign-off slack, sdc, clocks, electrical
+     - +0.102
+     - 0
+     - +0.088 fast
+     - 22 edges, all with free tracks
+     - 0 router
+     - 1,097,008
+     - ``closure.rst``
