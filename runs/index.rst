@@ -134,7 +134,7 @@ routing stage.
      - +0.198
      - 0
      - +0.074 fast (DAC pins +0.208)
-     - 26 edges, all with free tracks
+     - 26 edges over the adjusted capacity
      - 0 router
      - 1,071,964
      - ``closure.rst``
@@ -144,7 +144,7 @@ routing stage.
      - +0.102
      - 0
      - +0.088 fast
-     - 22 edges, all with free tracks
+     - 22 edges over the adjusted capacity
      - 0 router
      - 1,097,008
      - ``closure.rst``
