@@ -223,10 +223,10 @@ foreach inst $clock_roots {
 # below see the trees' latency at the ports.
 propagate_clocks
 
-# Repair setup at the slow corner and hold at both, in every mode, with 0.1 ns of hold in hand,
-# which the memories' inputs need
+# Repair slew and load, the test pins' nets included, then setup at the slow corner and hold at
+# both, in every mode, with 0.1 ns of hold in hand, which the memories' inputs need
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_nets
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -45,3 +45,30 @@ proc propagate_clocks {} {
     }
     set_mode func
 }
+
+# Repair the nets of the test pins as well. Case analysis holds test_mode and scan_en constant in
+# every mode, so the timer gives their nets no slew, while the sign-off judges their slew all the
+# same (a memory clock gate's scan enable was seen at 2.64 ns against 2.51).
+proc repair_design_with_test_nets {} {
+    set pins [get_ports {test_mode scan_en}]
+    foreach mode $::timing_modes {
+        set_mode $mode
+        unset_case_analysis $pins
+    }
+    set_mode func
+    repair_design
+
+    # Restore each mode's case analysis from its constraints
+    foreach mode $::timing_modes {
+        set_mode $mode
+        set file [open constraints/$mode.sdc]
+        foreach line [split [read $file] "\n"] {
+            if {[string match "set_case_analysis *" $line]} {
+                eval $line
+            }
+        }
+        close $file
+    }
+    set_mode func
+}
+
