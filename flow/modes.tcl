@@ -56,6 +56,9 @@ proc repair_design_with_test_nets {} {
         unset_case_analysis $pins
     }
     set_mode func
+
+    # Estimate again: the nets that were constant have no parasitics until then
+    estimate_parasitics -placement
     repair_design
 
     # Restore each mode's case analysis from its constraints
