@@ -2619,8 +2619,56 @@ module petunia_tb;
         wait_blocks(3, 200.0, blocks);
         expect_tap_peak("of a path 0.3 at tap 12, AVG_SHIFT written in the averaging", 12, 72, 78);
         reg_expect(REG_GAIN_CUR, 16, "GAIN_CUR after the block on the full chirp");
+
+        // Half a path from a pass at the shift 1, with AVG_SHIFT 0 written in that pass
+        averaging_shift_held();
         source_kind = SOURCE_ZERO;
         path_count = 0;
+    endtask
+
+    // Averaging shift held for the pass. With AVG_SHIFT 1 after a memory clear, the warm-up block
+    // estimates a path 0.3 at tap 12 on the full chirp alone. The path is then taken away, and the
+    // next block averages at the shift 1, so it loads half the path, about 0.506 x 76 = 38 (the loop
+    // with the path raises the warm-up block's output power by 1 / (1 - 0.15^2)). AVG_SHIFT 0 written
+    // in that pass applies from the next block only. A shift taken up mid-pass would give the bins
+    // after the write the path-free estimate of zero and leave TAP_PEAK at about 38 times the part of
+    // the pass before the write. The write must therefore land within 864 of the pass's 1,033
+    // cycles, where that part is at most 0.84 and TAP_PEAK at most 32.
+    task automatic averaging_shift_held();
+        int value;
+        int blocks;
+        real earlier;
+        real seen;
+        real late_us;
+
+        // Warm-up block with the path
+        set_reg(REG_AVG_SHIFT, 1);
+        chirp_source(1'b0, 1500.0);
+        path_count = 0;
+        set_path(0, 6 + 12, 9830, 0);
+        delay_clear(6, "ahead of the warm-up block at AVG_SHIFT 1");
+        unmute(value);
+        reg_read(REG_BLOCKS, blocks);
+        wait_pairs(300);
+        one_block("warm-up block with a path 0.3 at tap 12");
+        reg_expect(REG_BLOCKS, blocks, "BLOCKS after the warm-up block at AVG_SHIFT 1");
+        reg_read(REG_STATUS, value);
+        expect_equal("STATUS.taps_valid after the warm-up block at AVG_SHIFT 1", value & ST_TAPS_VALID, 0);
+
+        // Block without the path, AVG_SHIFT 0 written in its averaging
+        path_count = 0;
+        wait_pairs(300);
+        set_reg(REG_CTRL, CTRL_TRACK);
+        wait_phase(PHASE_AVG, 200.0, "averaging of the block without the path", earlier, seen);
+        set_reg(REG_AVG_SHIFT, 0);
+        late_us = (spi_edge24_time + WRITE_CYCLES * core_period - earlier) / 1000.0;
+        $display("INFO %t: AVG_SHIFT 0 written at most %.1f us into the averaging phase at the shift 1", $time, late_us);
+        expect_true($sformatf("AVG_SHIFT 0 written %.1f us after the last snapshot before the averaging phase, within 864 of its 1,033 cycles",
+                              late_us), late_us * 1000.0 < 864 * core_period);
+        set_reg(REG_CTRL, 0);
+        wait_blocks(blocks + 1, 300.0, value);
+        expect_tap_peak("of half a path 0.3 at tap 12, averaged at the shift 1 with AVG_SHIFT 0 written in the pass", 12, 35, 41);
+        reg_expect(REG_BLOCKS, blocks + 1, "BLOCKS after the block averaged at the shift 1");
     endtask
 
     // Saturated estimate. On the full chirp of amplitude 800 through a path of -1.5 - 1.5j at tap 2
