@@ -155,3 +155,78 @@ results are for the frozen RTL.
 ``bist_value`` is reloaded before any memory sees it, ``multiply_load`` only repeats the
 squaring jobs during the clear, and ``en_xform`` held on clocks the transform engine in idle
 and clear without a start.
+
+Closure run at debca06
+----------------------
+
+The sign-off's mutants check ran on the final RTL at commit debca06, after the estimator
+review's cases 16 to 20. Both draws passed their bars. The numbering of this draw differs from
+the one above, so the older survivors carry new numbers: 8 (``bist_value`` without reset), 17
+(scan enable of the DAC FIFO's clock gate at 1), 32 (``last_slot`` set a slot early), 92
+(``en_xform`` held on) and 97 (``multiply_load`` without reset). Their changes are the same as
+before and stay as traced above. Three survivors were new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - 5
+     - The clear of ``block_empty`` at the start of the averaging stuck at 0
+     - equal at the pins in all 12 runs, no test can see it
+   * - 110
+     - The load condition of the averaging shift inverted, so the shift follows ``AVG_SHIFT``
+       and the block count during the pass
+     - caught by a new check in the ``mute`` run
+   * - 102
+     - ``cross_read_request`` in the estimator never reset
+     - equal at the pins in all 12 runs, starting at 1 and at unknown
+
+Each mutation was applied by hand to a copy of the RTL, and the runs were compared with the
+original as above, change by change on every output pin, with the bench of that commit. The
+12 runs give 276,610 pin changes, and for mutants 5 and 102 every record was equal.
+
+With mutant 5 a block in which no bin counts leaves ``block_empty`` at 1 through the averaging
+and divide of the next block, until the divide's end sets it again. The flag is read only
+through ``check_en``, by the monitor's decision and at the end of the divide phase. Both reads
+come after the divide's end, because the monitor's check needs the last estimate and a 16-cycle
+product after it. A trace kept outside the bench ran the mutant's flag beside the original's in
+all 12 runs. In the ``guard`` run the two silent blocks are followed, without a reset, by blocks
+on the band-limited source, and the flags differ for 4,152 cycles. None of the 152 reads of
+``check_en`` in the 12 runs saw a difference, and the check came 25 cycles after the divide's
+end in every block. This is the test that the closure run suggested, and it already stands in
+the ``guard`` run. The mutant cannot change an output, so no test was added.
+
+Mutant 110 loads the shift on every cycle except the start of the pass, so a write of
+``AVG_SHIFT`` during the averaging takes effect for the bins after it. The ``mute`` run's
+earlier check wrote ``AVG_SHIFT`` in the first block after a clear, where the shift is 0 at any
+setting. The new check sets ``AVG_SHIFT`` to 1 after a clear. A warm-up block estimates a path
+0.3 at tap 12 on the full chirp, the path is then taken away, and the next block averages at
+the shift 1 and loads half the path. ``AVG_SHIFT`` 0 is written at most 6.9 us into that pass.
+``TAP_PEAK`` must read tap 12 with a magnitude of 35 to 41.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``TAP_PEAK`` magnitude
+     - ``mute`` run
+   * - Original RTL
+     - 37
+     - BENCH PASS
+   * - Mutant 110
+     - 29
+     - BENCH FAIL
+
+Mutant 102 leaves ``cross_read_request`` at its power-up value until the first edge of the
+estimator's clock, in the first memory clear. A trace in all 24 runs (12 starting at 1, 12 at
+unknown) found exactly one clock edge of the cross-spectrum memory at which the request
+differed. At that edge the memory saw a read enable of 1 or unknown at address 0, with the
+clear not yet writing. The read data is taken only in an averaging or divide pass, and the
+clear then writes every word, so nothing reaches the pins. On a core reset the register keeps
+its value, but the next clear follows in the same way. In these runs no core reset came while
+the request was at 1. The mutant stays a survivor.
+
+After the new check every one of the 12 runs passes in the simulator
+(``make sim`` with 3 jobs, 44 s).
