@@ -229,4 +229,6 @@ its value, but the next clear follows in the same way. In these runs no core res
 the request was at 1. The mutant stays a survivor.
 
 After the new check every one of the 12 runs passes in the simulator
-(``make sim`` with 3 jobs, 44 s).
+(``make sim`` with 3 jobs, 44 s). The mutants check itself, which runs the bench in Verilator,
+has not been run again with the new check, so mutant 110 is shown caught only in the
+simulator so far.
