@@ -195,8 +195,9 @@ product after it. A trace kept outside the bench ran the mutant's flag beside th
 all 12 runs. In the ``guard`` run the two silent blocks are followed, without a reset, by blocks
 on the band-limited source, and the flags differ for 4,152 cycles. None of the 152 reads of
 ``check_en`` in the 12 runs saw a difference, and the check came 25 cycles after the divide's
-end in every block. This is the test that the closure run suggested, and it already stands in
-the ``guard`` run. The mutant cannot change an output, so no test was added.
+end in every block. So the case of an empty block followed by blocks with signal, with no
+reset between, already stands in the ``guard`` run and reaches the mutation. The mutant cannot
+change an output, so no test was added.
 
 Mutant 110 loads the shift on every cycle except the start of the pass, so a write of
 ``AVG_SHIFT`` during the averaging takes effect for the bins after it. The ``mute`` run's
