@@ -230,6 +230,7 @@ its value, but the next clear follows in the same way. In these runs no core res
 the request was at 1. The mutant stays a survivor.
 
 After the new check every one of the 12 runs passes in the simulator
-(``make sim`` with 3 jobs, 44 s). The mutants check itself, which runs the bench in Verilator,
-has not been run again with the new check, so mutant 110 is shown caught only in the
-simulator so far.
+(``make sim`` with 3 jobs, 44 s). The closure run at commit e84437d ran the mutants check
+again with the new check: it drew the same mutants, caught 110, and passed with 26 of 30 in the
+draw over all modules and 17 of 20 in control logic (bars 85% and 70%, three and one more
+proved equivalent). The survivors are 5, 8, 17, 32, 92, 97 and 102, each traced as above.
