@@ -3,12 +3,11 @@ Power, IR drop and current density
 
 This record gives the chip's power in its peak workload and in muted standby, the static drop
 of the core supplies and the current density of their grid at 1.25 times the peak, and the
-current of each core supply pad. Every figure comes from the routed layout of the second full
-sign-off (``runs/second-signoff.rst``), judged at commit 6eebe92 and, after the fill's repair,
-signed off at commit 54d199f. All are at the typical corner (1.20 V, 25 C) with the extracted
-wires. The runs were ``make ir-em idle-power`` on that layout's routed netlist and
-``make power-figures`` on their outputs. Where a figure comes from another run, its row names
-it.
+current of each core supply pad. Every figure comes from the routed layout of the closure
+run at commit e84437d (``runs/closure.rst``), which is not signed off. All are at the typical
+corner (1.20 V, 25 C) with the extracted wires. The runs were ``make ir-em idle-power`` on that
+layout's routed netlist and ``make power-figures`` on their outputs. Where a figure comes from
+another run, its row names it.
 
 Workloads
 ---------
@@ -18,7 +17,7 @@ routed netlist, with ``clk`` at 8.333 ns. After a reset and an unmute it sets th
 paths (taps 2, 9 and 24), feeds Gaussian noise of 363 LSB rms (-15 dBFS) on both ADC words
 and tracks at unity gain with both lanes cancelling every sample. The power window is the
 second block's forward transform, averaging and divide, in which every memory is accessed:
-from 574,759 to 625,670 ns of the run, 50,908 ns of activity. The run first goes through the
+from 584,281 to 635,153 ns of the run, 50,872 ns of activity. The run first goes through the
 RTL to find the window, then through the netlist, whose printed lines must equal the RTL
 run's up to the window's end.
 
@@ -32,7 +31,7 @@ words at every edge of ``adc_clk``, the forwarded ``dac_clk`` running and no SPI
 Power at the typical corner
 ---------------------------
 
-The groups are those of ``report_power``. The clock group is the clock tree (1,567 buffers
+The groups are those of ``report_power``. The clock group is the clock tree (1,659 buffers
 counted on the clock nets), the root clock gates and the test clock muxes, whose outputs are
 clock nets. Each flop's own clock-pin power counts as sequential.
 
@@ -44,42 +43,43 @@ clock nets. Each flop's own clock-pin power counts as sequential.
      - Standby window (mW)
      - Source
    * - Sequential cells
-     - 18.277
-     - 1.236
+     - 18.699
+     - 1.205
      - ``make idle-power``
    * - Combinational cells
-     - 10.860
-     - 0.358
+     - 10.364
+     - 0.362
      - ``make idle-power``
    * - Clock tree
-     - 12.803
-     - 2.236
+     - 12.753
+     - 1.965
      - ``make idle-power``
    * - Standard cells, all
-     - 41.940
-     - 3.830
+     - 41.816
+     - 3.532
      - ``make idle-power``
    * - SRAMs (estimate)
-     - 14.055
+     - 13.992
      - 0.005
      - ``make idle-power``
    * - Pads
-     - 5.761
-     - 0.838
+     - 5.714
+     - 0.839
      - ``make idle-power``
    * - Total
-     - 61.756
-     - 4.672
+     - 61.522
+     - 4.376
      - ``make idle-power``
 
-Standard-cell power in standby is 9.1% of the peak's (3.830 of 41.940 mW), against the
-specification's limit of 15%. The clock tree takes 58% of the standby cell power, because
+Standard-cell power in standby is 8.4% of the peak's (3.532 of 41.816 mW), against the
+specification's limit of 15%. The clock tree takes 56% of the standby cell power, because
 the converter interface, the sequencer's state and the SPI block stay clocked and the root
 gates stop only the other branches. The pads' standby power is mostly ``dac_clk`` driving its
 5 pF at 3.3 V.
 
-The sign-off's own ``power`` check gives 62.13 mW for the whole ``workload`` run (1,092,561
-ns, 67,879 nJ, mode func, typical corner), which includes its reset, warm-up and stall phases.
+The sign-off's own ``power`` check of the closure run gives 62.07 mW for the whole ``workload``
+run (1,102,007 ns, 68,401 nJ, mode func, typical corner), which includes its reset, warm-up and
+stall phases. This is the sum of the check's power table for each cell.
 The window above is the peak that the IR and EM run scales.
 
 Static IR drop and current density
@@ -97,37 +97,37 @@ left out. Each rail is fed at its six supply pads and solved with ``analyze_powe
      - Value
      - Limit
    * - Standard cells, peak window
-     - 41.94 mW
+     - 41.82 mW
      -
    * - SRAMs at one access per cycle (estimate)
-     - 54.90 mW (XSPEC 10.90, each tap bank 7.83, ASPEC and PREV 5.42 each, each capture
+     - 54.89 mW (XSPEC 10.91, each tap bank 7.82, ASPEC and PREV 5.42 each, each capture
        bank 4.37 to 4.38)
      -
    * - Load analysed, 1.25 times their sum
-     - 121.05 mW, 100.9 mA at 1.20 V
+     - 120.88 mW, 100.7 mA at 1.20 V
      -
    * - Worst drop, VDD
-     - 5.84 mV, 0.49%, at ``clkbuf_9_1_0__026_`` (1233.4, 1448.2) um
+     - 5.43 mV, 0.45%, at ``clkbuf_0_u_core__2336_`` (571.4, 585.4) um
      - 2% (24 mV)
    * - Worst drop, VSS
-     - 7.07 mV, 0.59%, at ``DECAP_14420`` (1234.5, 642.2) um
+     - 6.27 mV, 0.52%, at ``DECAP_16569`` (1235.3, 696.0) um
      - 2% (24 mV)
    * - Worst current density, VSS
-     - TopVia2, 3.614 mA a cut, 52% of the allowed, at (705.4, 360.4) um
+     - TopVia2, 3.657 mA a cut, 52% of the allowed, at (705.4, 360.4) um
      - 70% of the DC limit (7.0 mA a cut)
    * - Next worst, VSS
-     - Metal5 14%, TopVia1 13% (0.123 mA a cut at (690.1, 374.4) um)
+     - Metal5 14%, TopVia1 13% (0.125 mA a cut at (690.1, 374.4) um)
      - 70% of the DC limit
    * - Worst current density, VDD
-     - Metal5 11% (0.149 mA/um at (595.5, 380.4) um), TopVia1 10%
+     - Metal5 11% (0.151 mA/um at (595.5, 380.4) um), TopVia1 10%
      - 70% of the DC limit
 
 The worst VSS cut lies in the TopVia2 array that joins the south spoke of ``u_pad_vss_south_0``
 to the VSS ring. The solver joins that array's single cuts into a few resistors, and the check
-charges each resistor's current to one cut, so 3.614 mA is an upper bound for one cut. Spread
-over the 128 TopVia2 cuts beside the pad it is 0.12 mA a cut. The sign-off's ``ir`` check, at
-the workload's own power (62.13 mW), found 2.13 mV (0.178%) on VDD and 1.81 mV (0.151%) on VSS
-against its limit of 1.6%.
+charges each resistor's current to one cut, so 3.657 mA is an upper bound for one cut. Spread
+over the 128 TopVia2 cuts beside the pad it is 0.12 mA a cut. The sign-off's ``ir`` check of
+the closure run, at the workload's own power (62.07 mW), found 2.04 mV (0.17%) on VDD and
+1.80 mV (0.15%) on VSS against its limit of 1.6%.
 
 .. image:: ir_drop_vdd.png
    :alt: static drop of VDD at 1.25 times the peak
@@ -147,7 +147,7 @@ Supply pads and their vias
 those through the TopVia2 and TopVia1 arrays beside the pad (60 um either side of it and 80 um
 in from its inner edge, which takes in the spoke's join to the ring, the ring's crossings with
 the nearest straps and the straps' first vias down to Metal5). The worst array is the most
-loaded one, per cut, charged as in the check above. All figures are at the load of 121.05 mW.
+loaded one, per cut, charged as in the check above. All figures are at the load of 120.88 mW.
 
 .. list-table::
    :header-rows: 1
@@ -159,79 +159,79 @@ loaded one, per cut, charged as in the check above. All figures are at the load 
      - TopVia1 cuts, current (mA)
      - TopVia1 worst (mA a cut, use)
    * - ``u_pad_vdd_north_0``
-     - 17.58
-     - 72, 11.23
-     - 0.270, 4%
-     - 54, 1.99
-     - 0.069, 7%
+     - 17.72
+     - 72, 11.31
+     - 0.272, 4%
+     - 54, 2.00
+     - 0.070, 7%
    * - ``u_pad_vdd_north_1``
-     - 16.66
-     - 72, 10.66
-     - 0.248, 4%
-     - 60, 1.12
+     - 16.57
+     - 72, 10.61
+     - 0.247, 4%
+     - 60, 1.11
      - 0.055, 6%
    * - ``u_pad_vdd_east``
-     - 12.78
-     - 70, 10.13
-     - 0.273, 4%
+     - 12.49
+     - 70, 9.77
+     - 0.264, 4%
      - 286, 0.08
-     - 0.001, 0%
+     - 0.000, 0%
    * - ``u_pad_vdd_south_0``
-     - 22.09
-     - 45, 9.93
-     - 0.279, 4%
-     - 36, 2.22
-     - 0.095, 10%
+     - 22.33
+     - 45, 10.08
+     - 0.283, 4%
+     - 36, 2.25
+     - 0.096, 10%
    * - ``u_pad_vdd_south_1``
-     - 15.76
-     - 60, 7.65
-     - 0.171, 2%
+     - 15.39
+     - 60, 7.45
+     - 0.167, 2%
      - 96, 0.01
      - 0.000, 0%
    * - ``u_pad_vdd_west``
-     - 16.05
-     - 70, 12.70
-     - 0.342, 5%
-     - 286, 0.10
+     - 16.28
+     - 70, 13.04
+     - 0.350, 5%
+     - 286, 0.11
      - 0.001, 0%
    * - ``u_pad_vss_north_0``
-     - 16.72
-     - 101, 10.47
-     - 2.889, 41%
-     - 36, 1.92
-     - 0.105, 11%
+     - 16.89
+     - 101, 10.56
+     - 2.907, 42%
+     - 36, 1.94
+     - 0.106, 11%
    * - ``u_pad_vss_north_1``
-     - 13.29
-     - 101, 7.89
-     - 2.095, 30%
+     - 13.24
+     - 101, 7.86
+     - 2.084, 30%
      - 48, 1.06
      - 0.075, 8%
    * - ``u_pad_vss_east``
-     - 16.13
-     - 156, 16.29
-     - 0.177, 3%
-     - 459, 0.17
+     - 15.69
+     - 156, 15.64
+     - 0.169, 2%
+     - 459, 0.16
      - 0.001, 0%
    * - ``u_pad_vss_south_0``
-     - 20.54
-     - 128, 14.89
-     - 3.614, 52%
-     - 54, 2.38
-     - 0.123, 13%
+     - 20.81
+     - 128, 15.09
+     - 3.657, 52%
+     - 54, 2.42
+     - 0.125, 13%
    * - ``u_pad_vss_south_1``
-     - 9.91
-     - 152, 8.81
-     - 1.555, 22%
+     - 9.66
+     - 152, 8.57
+     - 1.520, 22%
      - 96, 0.01
      - 0.000, 0%
    * - ``u_pad_vss_west``
-     - 22.44
-     - 156, 21.86
-     - 0.234, 3%
-     - 459, 0.25
+     - 22.65
+     - 156, 22.00
+     - 0.237, 3%
+     - 459, 0.27
      - 0.001, 0%
 
-The six pads of a rail carry 12.8 to 22.1 mA (VDD) and 9.9 to 22.4 mA (VSS), against an even
+The six pads of a rail carry 12.5 to 22.3 mA (VDD) and 9.7 to 22.7 mA (VSS), against an even
 share of 16.8 mA. The pads nearest the capture banks, in the south-west of the core, carry the
 most. A via zone's current is not its pad's current, because the ring also carries current
 past the pad.
@@ -250,17 +250,17 @@ between VDD and VSS at 1.20 V and 1 MHz with the kit's typical transistor models
      - Capacitance each (fF)
      - Total (nF)
    * - ``sg13g2_decap_8``
-     - 90,196
+     - 89,168
      - 35.46
-     - 3.199
+     - 3.162
    * - ``sg13g2_decap_4``
-     - 13,052
+     - 13,355
      - 17.92
-     - 0.234
+     - 0.239
    * - All
-     - 103,248
+     - 102,523
      -
-     - 3.432
+     - 3.401
 
 The count leaves out the intrinsic capacitance of the logic and the SRAMs.
 
@@ -268,7 +268,7 @@ Estimates and what was not run
 ------------------------------
 
 These figures rest on the SRAMs' typical Liberty models and are estimates: the SRAM power in
-both windows, the 54.90 mW of the IR and EM load and so every drop, density and pad current
+both windows, the 54.89 mW of the IR and EM load and so every drop, density and pad current
 above, and the sign-off's macro power. The activity comes from zero-delay netlist
 simulations, so glitch power is left out. The IR and EM figures are static. No dynamic drop,
 package or bond-wire model, IOVDD and IOVSS grid, or pad-ring current was analysed.
