@@ -10,10 +10,9 @@ registers in full is given in the guide to ports and registers, and the design b
 the design specification.
 
 Every measured figure below names its run. Unless a row says otherwise, it comes from the
-routed layout of the second full sign-off (``runs/second-signoff.rst``), judged at commit
-6eebe92 and, after the fill's repair, signed off at commit 54d199f. The power figures come from
-``runs/power.rst`` on that layout. That layout predates the register rules of section Register
-rules, which will be signed off in a later run.
+routed layout of the closure run at commit e84437d (``runs/closure.rst``). The power figures
+come from ``runs/power.rst`` on that layout. That layout is not signed off, because the setup
+slack at ``spi_mosi`` is -0.012 ns (section Clocks and timing at the pins).
 
 
 Pad ring
@@ -61,22 +60,22 @@ interface, level detect and SPI logic clocked (``runs/power.rst``, section Workl
      - Standby
      - Source
    * - VDD and VSS, whole rail
-     - 46.7 mA (56.0 mW of cells and SRAMs)
-     - 3.2 mA (3.84 mW)
-     - ``make idle-power``, 54d199f
+     - 46.5 mA (55.8 mW of cells and SRAMs)
+     - 2.9 mA (3.54 mW)
+     - ``make idle-power``, e84437d
    * - VDD and VSS, each pad
-     - 7.8 mA on average, 4.6 to 10.4 mA with each pad's share of the IR solution below
+     - 7.8 mA on average, 4.5 to 10.5 mA with each pad's share of the IR solution below
        (estimate)
      - 0.5 mA on average (estimate)
      - the rail's current over six pads
    * - IOVDD and IOVSS, whole rail
-     - at most 1.8 mA (5.76 mW of pad power, estimate)
+     - at most 1.8 mA (5.71 mW of pad power, estimate)
      - at most 0.26 mA (0.84 mW, estimate)
-     - ``make idle-power``, 54d199f
+     - ``make idle-power``, e84437d
    * - VDD and VSS at 1.25 times the peak, every SRAM at one access per cycle
-     - 100.9 mA a rail (121.05 mW), 9.9 to 22.4 mA a pad
+     - 100.7 mA a rail (120.88 mW), 9.7 to 22.7 mA a pad
      -
-     - ``make ir-em``, 54d199f
+     - ``make ir-em``, e84437d
 
 The IOVDD figures charge all of the pad cells' power to IOVDD at 3.3 V, so they are upper
 bounds. Most of it is the 5 pF board loads on the outputs, and in standby ``dac_clk`` alone.
@@ -95,26 +94,26 @@ access per cycle as an upper bound.
      - Limit
      - Source
    * - Static drop, VDD
-     - 5.84 mV (0.49%)
+     - 5.43 mV (0.45%)
      - 2% of 1.20 V
-     - ``make ir-em``, 54d199f
+     - ``make ir-em``, e84437d
    * - Static drop, VSS
-     - 7.07 mV (0.59%)
+     - 6.27 mV (0.52%)
      - 2% of 1.20 V
-     - ``make ir-em``, 54d199f
+     - ``make ir-em``, e84437d
    * - Current density, worst
      - 52% of the allowed, on one TopVia2 cut of the spoke of ``u_pad_vss_south_0``
        (an upper bound), 14% at worst on every other layer
      - 70% of the kit's DC limit
-     - ``make ir-em``, 54d199f
+     - ``make ir-em``, e84437d
    * - Static drop at the workload's own power
-     - 0.178% on VDD, 0.151% on VSS
+     - 0.17% on VDD, 0.15% on VSS
      - 1.6%
-     - sign-off ``ir``, 54d199f
+     - sign-off ``ir``, e84437d
 
-The die holds 103,248 decap cells (90,196 ``sg13g2_decap_8`` and 13,052 ``sg13g2_decap_4``)
-with 3.43 nF between VDD and VSS at 1.20 V, from the kit's typical transistor models
-(``make power-figures``, on the routed layout of 54d199f). The logic's and the SRAMs' own
+The die holds 102,523 decap cells (89,168 ``sg13g2_decap_8`` and 13,355 ``sg13g2_decap_4``)
+with 3.40 nF between VDD and VSS at 1.20 V, from the kit's typical transistor models
+(``make power-figures``, on the routed layout of e84437d). The logic's and the SRAMs' own
 capacitance comes on top. No dynamic drop was analysed, so plan the package's and the board's
 decoupling from the rail currents above.
 
@@ -140,7 +139,7 @@ Clocks and timing at the pins
    * - DAC
      - ``dac_clk`` (output)
      - that of ``adc_clk``
-     - ``adc_clk`` passed through, 2.1 ns (fast corner) to 4.8 ns (slow corner) after it at
+     - ``adc_clk`` passed through, 2.0 ns (fast corner) to 4.7 ns (slow corner) after it at
        the pins
    * - SPI
      - ``spi_sclk``
@@ -155,7 +154,7 @@ reads return 0x0000.
 Every input is timed with a board edge of 1.0 ns and no driving cell, and every output with a
 board load of 5 pF. Each budget below counts from the named clock edge at its pin. The slack
 is the worst of the three corners (slow 1.08 V 125 C, typical, fast 1.32 V -40 C) in
-functional mode, from the sign-off's timing reports (second sign-off, 54d199f).
+functional mode, from the sign-off's timing reports (closure run, e84437d).
 
 .. list-table::
    :header-rows: 1
@@ -170,42 +169,44 @@ functional mode, from the sign-off's timing reports (second sign-off, 54d199f).
      - The chip takes the word at a rising edge as I and at a falling edge as Q. Each word
        must be stable from 24 ns after the edge before its sampling edge until 2 ns after
        it, a window of 32.7 ns in every half period.
-     - +24.28 ns
-     - +0.99 ns
+     - +23.73 ns
+     - +1.03 ns
    * - ``dac_data[11:0]``
      - output 25 ns max, 0 ns min against each edge of ``dac_clk``
      - I leaves after a rising edge of ``dac_clk`` and Q after a falling edge. Sample I at
        the falling edge that follows and Q at the next rising edge. The budget gives the
        DAC 25 ns of setup and 0 ns of hold.
-     - +26.12 ns
-     - +0.050 ns
+     - +25.49 ns
+     - +0.27 ns
    * - ``spi_cs_n``, ``spi_mosi``
      - input 45 ns max after the falling edge of ``spi_sclk``
      - Mode 0. The master changes them after a falling edge and the chip samples them at
        the next rising edge.
-     - +0.133 ns (``spi_mosi``), +3.10 ns (``spi_cs_n`` into the frame reset)
-     - at least +0.050 ns, the design's worst hold
+     - -0.012 ns (``spi_mosi``), +3.10 ns (``spi_cs_n`` into the frame reset)
+     - at least +0.093 ns, the design's worst hold
    * - ``spi_miso``
      - output 45 ns max, 0 ns min after the rising edge of ``spi_sclk``
      - The master samples it at the next rising edge.
-     - +48.38 ns
-     - +1.90 ns
+     - +48.57 ns
+     - +1.84 ns
    * - ``mute``, ``irq``
      - output 50 ns max, 0 ns min after the rising edge of ``adc_clk``
      - Status pins. Read them as asynchronous, or at the next rising edge of ``adc_clk``.
-     - +52.01 ns
-     - +2.19 ns
+     - +52.34 ns
+     - +2.11 ns
    * - ``rst_n``
      - asynchronous, at most one core period from the pin to every reset synchronizer
      - No timing against any clock. It asserts at once and is released through each
        domain's synchronizer.
-     - +1.42 ns (the bound of one core period), +2.05 ns (recovery)
+     - +1.02 ns (the bound of one core period), +1.76 ns (recovery)
      - none required
 
-The SPI input has little margin. The chip needs ``spi_mosi`` about 5 ns before the rising
-edge of ``spi_sclk`` at the slow corner. At 10 MHz that is the budget's 45 ns after the
-falling edge, and a slower ``spi_sclk`` adds its extra half period to the margin. The DAC
-words settle at the pins about 3.5 ns after their ``dac_clk`` edge at the slow corner.
+The SPI input misses its budget. The chip needs ``spi_mosi`` about 5 ns before the rising
+edge of ``spi_sclk`` at the slow corner, 0.012 ns more than the budget's 45 ns after the
+falling edge leaves at 10 MHz. This is why the closure run is not signed off. A slower
+``spi_sclk`` adds its extra half period to the margin, so at 9.9 MHz or below, or with
+``spi_mosi`` changing no later than 44.9 ns after the falling edge, the input is met. The DAC
+words settle at the pins about 4 ns after their ``dac_clk`` edge at the slow corner.
 
 The outputs switch at IOVDD. The kit's Liberty gives ``sg13g2_IOPadOut16mA`` a 16 mA drive, and
 at 5 pF a delay of 3.40 ns (rise) and 3.25 ns (fall) with edges of about 2.1 ns at the slow
@@ -286,23 +287,29 @@ back at ``GAIN_MIN``.
 Register rules
 ~~~~~~~~~~~~~~
 
-These rules hold for the chip as now designed. They differ from the layout signed off at
-54d199f, whose figures this guide quotes.
+These rules hold for the layout of the closure run, e84437d, whose figures this guide quotes.
+The guide to ports and registers gives them in full.
 
 * A write to ``DELAY``, even of the value it holds, mutes the chip at once at ``GAIN_MIN``,
   clears ``taps_valid`` and drops the block in progress when its current phase ends. The new
-  delay applies at once, and a memory clear follows that empties the estimate and sets the
-  block count to 0. No interrupt is raised. An unmute is ignored until the clear has ended, so
+  delay applies from the next slot, and a memory clear follows that empties the estimate and
+  starts the averaging afresh. No interrupt is raised. An unmute is ignored until the clear has ended, so
   read ``STATUS`` until ``clear_busy`` is 0 and unmute again. Tracking then starts with
   warm-up blocks at the new lags.
-* ``FLOOR`` is a 4-bit shift in bits 3 to 0, reset value 4, and bits 15 to 4 read 0. A bin
-  counts in the estimate only when its auto-spectrum, smoothed over 32 neighbouring bins,
-  exceeds the mean over all 512 bins shifted right by ``FLOOR``. At 4 that is one sixteenth of
-  the mean. A bin that does not count estimates zero, and a block in which no bin counts
-  changes neither the gain nor the mute and loads no taps.
+* ``FLOOR`` is a 4-bit shift in bits 3 to 0, reset value 0, and bits 15 to 4 read 0. It
+  sets the level, the mean auto-spectrum over all 512 bins shifted right by ``FLOOR``, so at
+  the reset value the level is the mean itself. Each bin divides by its auto-spectrum smoothed
+  over the 32 bins around it, or by the level where the level is larger. A bin counts when
+  its smoothed auto-spectrum lies above the level, and a block in which no bin counts changes
+  neither the gain nor the mute and loads no taps.
 * A block is a warm-up block only while ``taps_valid`` is 0 after a memory clear, and only
-  for the first 2^AVG_SHIFT - 1 blocks. Raising ``AVG_SHIFT`` later lets the averaging memory
-  grow without a new warm-up, and every later block checks and loads.
+  for the first 2^AVG_SHIFT - 1 blocks. Raising ``AVG_SHIFT`` once ``taps_valid`` is 1 lets
+  the averaging memory grow without a new warm-up, and every later block checks and loads.
+  Raised while ``taps_valid`` is still 0, it extends the warm-up to the new count.
+* A block's check also fails when its output power exceeds four times that of the block
+  averaged before it, where both ended their averaging at the same gain. So the power test
+  is idle while the gain ramps. After a memory clear the previous power is zero and never
+  fails the check.
 
 
 Test
@@ -339,23 +346,26 @@ every domain runs on ``clk`` through the test clock muxes.
      - Flops
      - Source
    * - 0, from ``scan_in[0]`` to ``scan_out[0]``
-     - 1,997
-     - ``make scan-shift-sim``, routed netlist of 6eebe92
+     - 2,093
+     - ``make scan-shift-sim``, routed netlist of e84437d
    * - 1
-     - 1,997
+     - 2,093
      - same run
    * - 2
-     - 1,996
+     - 2,093
      - same run
    * - 3
-     - 1,996
+     - 2,092
      - same run
+
+The four chains hold all 8,371 flops of the design, and the placed layout of e84437d has no
+flop outside them.
 
 Falling-edge flops lead each chain, no chain ends on the first stage of a synchronizer, and each
 scan output carries its chain's last flop uninverted. Each ``scan_out`` pad is driven through a gate that ``test_mode``
 opens, so the scan outputs stay at 0 in functional use. The sign-off timed shift mode at
-every corner: setup slack +5.46 ns at ``scan_in`` and +21.04 ns at ``scan_out``, hold slack
-+21.36 ns and +2.65 ns (second sign-off, 54d199f). Only shift is defined. No capture mode is
+every corner. Setup slack is +5.35 ns at ``scan_in`` and +21.35 ns at ``scan_out``, and hold
+slack +21.75 ns and +2.63 ns (closure run, e84437d). Only shift is defined. No capture mode is
 constrained, and no test patterns were generated.
 
 Memory test
@@ -391,9 +401,9 @@ mode, with ``test_mode`` and ``scan_en`` at 0.
 
 Unmutes are ignored from ``bist_start`` until the memory clear after the test has ended, and
 a core reset during the test stops it with ``BIST_FAIL`` and ``bist_done`` at 0. The sign-off
-timed the bist mode at every corner with the functional clocks, and ``make bist-netlist-sim``
-ran the test on the routed netlist of 6eebe92, clean and with a fault in each kind of memory,
-and passed.
+timed the bist mode at every corner with the functional clocks, with the same -0.012 ns setup
+slack at ``spi_mosi`` as in functional mode. ``make bist-netlist-sim`` ran the test on the
+routed netlist of e84437d, clean and with a fault in each kind of memory, and passed.
 
 
 What was run and what was not
@@ -405,26 +415,24 @@ What was run and what was not
    * - Run
      - Result
    * - Sign-off of the routed, filled GDS in modes func, shift and bist at the slow, typical
-       and fast corners (54d199f)
-     - ``SIGNOFF PASS``, 30 checks passed, among them setup, hold, port budgets (34 of 34),
-       slew, capacitance and fanout, IR drop, DRC and LVS
-   * - ``make pad-order`` on the placed layout, with the pad table of this guide
+       and fast corners (closure run, e84437d)
+     - not signed off. Setup misses by 0.012 ns at ``spi_mosi`` in modes func and bist at
+       the slow corner. ``runs/closure.rst`` gives every check's result.
+   * - ``make pad-order`` on the placed layout of e84437d, with the pad table of this guide
      - pass, and it fails on a table that differs from the layout
    * - ``make scan-shift-sim``, ``make bist-netlist-sim``, ``make xcheck`` on the routed
-       netlist of 6eebe92
+       netlist of e84437d
      - pass
-   * - ``make ir-em`` and ``make idle-power`` on the routed netlist of 6eebe92
+   * - ``make ir-em`` and ``make idle-power`` on the routed netlist of e84437d
      - pass, figures in section Supplies and ``runs/power.rst``
    * - ``make power-figures`` on those outputs
      - pad and via currents, drop maps and decap capacitance in ``runs/power.rst``
 
 The following was not run or is not covered, as the records say.
 
-* The register rules of section Register rules are not in the signed-off layout. Every figure
-  here is to be refreshed from the sign-off that includes them.
 * The kit's extra DRC rules were not run. DRC and LVS take the SRAMs, pads, bond pads and pad
   fillers as the kit's black boxes, and 822 markers where a bond pad meets its I/O cell, inside
-  those boxes, are not counted.
+  those boxes, are not counted (second sign-off, 54d199f).
 * No dynamic IR drop, no package or bond-wire model, and no IR analysis of IOVDD and IOVSS.
   The SRAM power rests on the kit's typical Liberty and is an estimate, and so is every IR,
   current density and pad current figure that includes it. Glitch power is left out.
@@ -432,5 +440,6 @@ The following was not run or is not covered, as the records say.
   fault coverage figure.
 * The output pads' 5 pF load lies above their Liberty ``max_capacitance`` at the slow and
   typical corners (section Clocks and timing at the pins).
-* Setup slack on the SPI input is +0.133 ns at the slow corner, the design's worst.
+* Setup slack on the SPI input is -0.012 ns at the slow corner in modes func and bist, the
+  design's worst, so the closure run is not signed off.
 * No silicon has been measured. Every figure is from simulation and static analysis.
