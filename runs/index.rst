@@ -148,3 +148,33 @@ routing stage.
      - 0 router
      - 1,097,008
      - ``closure.rst``
+   * - Closure, first run from an empty build folder
+     - e7595c3
+     - filled GDS, sign-off up to ir (electrical failed, stopped)
+     - +0.020
+     - 0
+     - +0.095
+     - 11 edges over the adjusted capacity
+     - 0 router
+     - 1,083,574
+     - ``closure.rst``
+   * - Closure, second run
+     - debca06
+     - filled GDS, sign-off up to ir (electrical failed, stopped)
+     - +0.004
+     - 0
+     - +0.092
+     - 17 edges over the adjusted capacity
+     - 0 router
+     - 1,085,873
+     - ``closure.rst``
+   * - Closure, final run from an empty build folder
+     - e84437d
+     - filled GDS, full sign-off (SIGNOFF FAIL on slack)
+     - -0.012
+     - -0.013
+     - +0.093 fast
+     - 14 edges over the adjusted capacity
+     - 0 router; sign-off drc and lvs pass
+     - 1,086,867
+     - ``closure.rst``
