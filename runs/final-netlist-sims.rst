@@ -1,0 +1,62 @@
+Final-netlist simulations
+=========================
+
+Run: ``make scan-shift-sim bist-netlist-sim FINAL_NETLIST=build/route/petunia.v`` on the routed
+netlist of the closure run at commit e84437d (``runs/closure.rst``), four-state in the team's
+simulator with the kit's cell and pad models and the bond pad's own model. The layout is the
+closure run's, which is not signed off (setup misses by 12 ps on ``spi_mosi``); both runs are
+functional and carry no delays from the layout.
+
+Scan shift
+----------
+
+``tests/scan/scan_chains.py`` traces the four chains through the netlist from each ``scan_in``
+pin to its ``scan_out`` pin, through the output's gate with ``test_mode``, and writes their
+order for the bench. ``tests/scan/scan_shift_tb.sv`` then holds ``test_mode`` and ``scan_en``
+at 1, shifts 6,287 cycles of 0s and 1s at 20 MHz on ``clk``, and compares every output bit with
+what the traced order predicts. Twice during the shift it stops the clock and checks that the 44
+synchronizer and soft-reset flops hold their value, and it watches all 1,456 reset nets, none of
+which may assert while shifting::
+
+    INFO chain 0: 2093 flops, 4194 outputs compared, 0 wrong
+    INFO chain 1: 2093 flops, 4194 outputs compared, 0 wrong
+    INFO chain 2: 2093 flops, 4194 outputs compared, 0 wrong
+    INFO chain 3: 2092 flops, 4195 outputs compared, 0 wrong
+    INFO 16953 checks, 0 errors
+    SCAN SHIFT PASS
+
+Memory BIST
+-----------
+
+The testbench's ``bist`` run (``+test=bist +seed=9``, core clock 8.333 ns) runs on the netlist.
+It starts the memory test over SPI six times, once clean, then with one stuck bit injected in
+each kind of memory in turn (a capture bank, ``XSPEC``, one of the 512x32 memories ``ASPEC``
+and ``PREV``, a tap bank), and once clean again, and reads ``BIST_FAIL`` after each (bits 0 to
+8 in the order ``CAP_RX_E``, ``CAP_RX_O``, ``CAP_TX_E``, ``CAP_TX_O``, ``XSPEC``, ``ASPEC``,
+``PREV``, ``TAP0``, ``TAP1``). It then tracks, and starts a test during a
+divide phase::
+
+    INFO  107679.0 ns: BIST_FAIL 0x0000 with a fault in ''
+    INFO  246144.0 ns: BIST_FAIL 0x0001 with a fault in 'cap'
+    INFO  355734.0 ns: BIST_FAIL 0x0010 with a fault in 'xspec'
+    INFO  465056.0 ns: BIST_FAIL 0x0020 with a fault in 'spectrum'
+    INFO  574571.0 ns: BIST_FAIL 0x0080 with a fault in 'tap'
+    INFO  681588.0 ns: BIST_FAIL 0x0000 with a fault in ''
+    INFO  981224.0 ns: bist_start at most 6.8 us into the divide phase
+    INFO 1272414.0 ns: 712 checks, 0 errors, 11626 DAC pairs
+    BENCH PASS
+
+Each test took at most 10,606 core cycles. Each fault sets the one flag of the memory that
+holds it (``CAP_RX_E``, ``XSPEC``, ``ASPEC``, ``TAP0``), and the clean test after the faults
+reads 0 again.
+
+What they do not cover
+----------------------
+
+* Neither run carries the layout's delays, so they show function, not timing; timing is the
+  sign-off's ``slack`` check.
+* Scan capture is not simulated, and no test patterns were generated; only shifting is.
+* Each kind of memory gets one stuck bit in one instance; the other instances of a kind, other
+  fault kinds (coupling, address faults) and the two-port tap bank's second port under a fault
+  are not injected.
+* The netlist is the closure run's, not a signed-off one.
