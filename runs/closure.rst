@@ -139,6 +139,50 @@ ir-em idle-power FINAL_NETLIST=build/route/petunia.v``) all pass::
 ``make views`` built every hand-off view; its read-back failed one item, the slow func
 Liberty view's ``spi_mosi`` setup (-0.011 ns), the same miss.
 
+Clock trees of the final layout
+-------------------------------
+
+``make clock-report`` on the routed database and the sign-off's parasitics, one corner to a
+session, func mode (``runs/clock-trees.rst`` explains the depth and what sets it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Count
+     - Slow: min, median, max (skew), ns
+     - Fast: min, median, max (skew), ns
+     - Depth
+   * - ``clk_core`` registers
+     - 7,893
+     - 3.029, 3.149, 3.553 (0.524)
+     - 1.329, 1.391, 1.528 (0.199)
+     - 15 to 18
+   * - ``clk_core`` memory clock pins
+     - 11
+     - 1.334, 2.026, 2.121 (0.787)
+     - 0.639, 0.902, 0.953 (0.314)
+     - 5 to 10
+   * - ``clk_sample`` registers, rising edge
+     - 287
+     - 1.675, 1.694, 1.751 (0.076)
+     - 0.735, 0.744, 0.771 (0.035)
+     - 10
+   * - ``clk_sample`` registers, falling edge
+     - 24
+     - 2.880, 2.887, 2.897 (0.017)
+     - 1.671, 1.673, 1.678 (0.008)
+     - 10
+   * - ``clk_spi`` registers
+     - 167
+     - 1.126, 1.168, 1.177 (0.051)
+     - 0.473, 0.490, 0.495 (0.022)
+     - 7
+
+Inside each unit's gated branch the skew is 0.123 ns or less at the slow corner. The core
+registers' spread of 0.524 ns comes from the registers behind the memory clock gates, which sit
+up to six buffers up the trunk and delay their registers back to the tree.
+
 Before and after
 ----------------
 
