@@ -188,6 +188,25 @@ foreach port [get_ports dac_data*] {
         -buffer_name dac_data_delay -net_name dac_data_delay]
     set_dont_touch $delay
 }
+
+# Delay the SPI clock pin's branch into the SPI clock mux by eight buffers, about 0.6 ns at the
+# slow corner. MOSI reaches the SPI registers behind the delay cells that its hold against the
+# scan clock needs in shift mode (about 3 ns at the slow corner), and its frame's last bit has
+# 5 ns of the SPI period left. The later functional SPI clock adds its delay to that setup,
+# while shift mode, clocked through the mux's other input, keeps its hold. Paths from the SPI
+# registers to MISO have about 50 ns in hand, and the crossings are bound without latency.
+set spi_mux [get_cells u_core/u_clk_rst/u_mux_spi/u_cell]
+set box [[$block findInst [get_full_name $spi_mux]] getBBox]
+set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+set load_pins [get_pins [get_full_name $spi_mux]/A0]
+unset_dont_touch $spi_mux
+for {set level 0} {$level < 8} {incr level} {
+    set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins -location $location \
+        -buffer_name spi_clock_delay -net_name spi_clock_delay]
+    set load_pins [get_pins "[get_full_name $delay]/A"]
+}
+set_dont_touch $spi_mux
+puts "SPI clock pin's branch delayed by 8 buffers ahead of its mux"
 detailed_placement
 
 # Give a buffer to each clock net that still drives registers straight from a pad, mux or gate,
