@@ -189,12 +189,13 @@ foreach port [get_ports dac_data*] {
     set_dont_touch $delay
 }
 
-# Delay the SPI clock pin's branch into the SPI clock mux by eight buffers, about 0.6 ns at the
-# slow corner. MOSI reaches the SPI registers behind the delay cells that its hold against the
-# scan clock needs in shift mode (about 3 ns at the slow corner), and its frame's last bit has
-# 5 ns of the SPI period left. The later functional SPI clock adds its delay to that setup,
-# while shift mode, clocked through the mux's other input, keeps its hold. Paths from the SPI
-# registers to MISO have about 50 ns in hand, and the crossings are bound without latency.
+# Delay the SPI clock pin's branch into the SPI clock mux by eight buffers, about 1.0 ns at the
+# slow corner and 0.4 ns at the fast. MOSI reaches the SPI registers behind the delay cells that
+# its hold against the scan clock needs in shift mode (about 3 ns at the slow corner), and its
+# frame's last bit has 5 ns of the SPI period left. The later functional SPI clock adds its delay
+# to that setup, while shift mode, clocked through the mux's other input, keeps its hold. Paths
+# from the SPI registers to MISO have about 50 ns in hand, and the crossings are bound without
+# latency.
 set spi_mux [get_cells u_core/u_clk_rst/u_mux_spi/u_cell]
 set box [[$block findInst [get_full_name $spi_mux]] getBBox]
 set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
