@@ -4,8 +4,10 @@
 Reads the figures of two sign-off runs (report.json) and writes an rst table of every figure
 that both carry, with the difference of the second from the first. A figure differs when it
 moves by more than the tolerance: 2% of its value, or for a slack, an arrival or a skew in ns,
-2% of the core clock period. Exits 1 when a figure differs, or when one run lacks a figure
-that the other has, and 2 when a report can't be read.
+2% of the core clock period. A run time in seconds (a name ending in _s, such as the RTL
+simulation's wall-clock time) depends on the machine's load, not on the design: it is listed as
+a run time and not judged. Exits 1 when a figure differs, or when one run lacks a figure that
+the other has, and 2 when a report can't be read.
 """
 
 import argparse
@@ -29,6 +31,10 @@ def load(path):
 
 def timed(name):
     return name.endswith("_ns") and any(word in name for word in ("slack", "arrival", "skew", "latency"))
+
+
+def run_time(name):
+    return name.endswith("_s")
 
 
 def main():
@@ -58,6 +64,9 @@ def main():
                 differing.append(name)
             continue
         delta = b - a
+        if run_time(name):
+            rows.append((name, f"{a:.6g}", f"{b:.6g}", f"{delta:+.4g}", "run time, not judged"))
+            continue
         bound = args.tolerance * (period if timed(name) else abs(a))
         ok = abs(delta) <= bound
         rows.append((name, f"{a:.6g}", f"{b:.6g}", f"{delta:+.4g}", "equal" if delta == 0 else ("within" if ok else "differs")))
@@ -69,6 +78,7 @@ def main():
         out.write(f"Verdicts: {first_verdict} (reference), {second_verdict} (compared).\n")
         out.write(f"Figures compared: {len(rows)}; equal: {sum(r[4] == 'equal' for r in rows)}; "
                   f"within the tolerance: {sum(r[4] == 'within' for r in rows)}; differing: {len(differing)}; "
+                  f"run times, not judged: {sum(r[4] == 'run time, not judged' for r in rows)}; "
                   f"in one run only: {len(missing)}.\n\n")
         out.write(".. list-table::\n   :header-rows: 1\n\n")
         for row in [("Figure", "Reference", "Compared", "Difference", "Result")] + rows:
