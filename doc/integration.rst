@@ -10,9 +10,9 @@ registers in full is given in the guide to ports and registers, and the design b
 the design specification.
 
 Every measured figure below names its run. Unless a row says otherwise, it comes from the
-routed layout of the closure run at commit e84437d (``runs/closure.rst``). The power figures
-come from ``runs/power.rst`` on that layout. That layout is not signed off, because the setup
-slack at ``spi_mosi`` is -0.012 ns (section Clocks and timing at the pins).
+routed layout of the closure run at commit 0f46863 (``runs/closure.rst``), which is signed
+off: its sign-off ended ``SIGNOFF PASS``. The power figures come from ``runs/power.rst``, which
+names the layout of each.
 
 
 Pad ring
@@ -60,22 +60,22 @@ interface, level detect and SPI logic clocked (``runs/power.rst``, section Workl
      - Standby
      - Source
    * - VDD and VSS, whole rail
-     - 46.5 mA (55.8 mW of cells and SRAMs)
-     - 2.9 mA (3.54 mW)
-     - ``make idle-power``, e84437d
+     - 46.4 mA (55.7 mW of cells and SRAMs)
+     - 3.0 mA (3.55 mW)
+     - ``make idle-power``, 0f46863
    * - VDD and VSS, each pad
-     - 7.8 mA on average, 4.5 to 10.5 mA with each pad's share of the IR solution below
+     - 7.7 mA on average, 4.5 to 10.5 mA with each pad's share of the IR solution below
        (estimate)
      - 0.5 mA on average (estimate)
      - the rail's current over six pads
    * - IOVDD and IOVSS, whole rail
      - at most 1.8 mA (5.71 mW of pad power, estimate)
      - at most 0.26 mA (0.84 mW, estimate)
-     - ``make idle-power``, e84437d
+     - ``make idle-power``, 0f46863
    * - VDD and VSS at 1.25 times the peak, every SRAM at one access per cycle
-     - 100.7 mA a rail (120.88 mW), 9.7 to 22.7 mA a pad
+     - 100.7 mA a rail (120.80 mW), 9.7 to 22.6 mA a pad
      -
-     - ``make ir-em``, e84437d
+     - ``make ir-em``, 0f46863
 
 The IOVDD figures charge all of the pad cells' power to IOVDD at 3.3 V, so they are upper
 bounds. Most of it is the 5 pF board loads on the outputs, and in standby ``dac_clk`` alone.
@@ -94,26 +94,26 @@ access per cycle as an upper bound.
      - Limit
      - Source
    * - Static drop, VDD
-     - 5.43 mV (0.45%)
+     - 5.48 mV (0.46%)
      - 2% of 1.20 V
-     - ``make ir-em``, e84437d
+     - ``make ir-em``, 0f46863
    * - Static drop, VSS
-     - 6.27 mV (0.52%)
+     - 6.29 mV (0.52%)
      - 2% of 1.20 V
-     - ``make ir-em``, e84437d
+     - ``make ir-em``, 0f46863
    * - Current density, worst
      - 52% of the allowed, on one TopVia2 cut of the spoke of ``u_pad_vss_south_0``
        (an upper bound), 14% at worst on every other layer
      - 70% of the kit's DC limit
-     - ``make ir-em``, e84437d
+     - ``make ir-em``, 0f46863
    * - Static drop at the workload's own power
      - 0.17% on VDD, 0.15% on VSS
      - 1.6%
-     - sign-off ``ir``, e84437d
+     - sign-off ``ir``, 0f46863
 
-The die holds 102,523 decap cells (89,168 ``sg13g2_decap_8`` and 13,355 ``sg13g2_decap_4``)
+The die holds 102,408 decap cells (89,125 ``sg13g2_decap_8`` and 13,283 ``sg13g2_decap_4``)
 with 3.40 nF between VDD and VSS at 1.20 V, from the kit's typical transistor models
-(``make power-figures``, on the routed layout of e84437d). The logic's and the SRAMs' own
+(``make power-figures``, on the routed layout of 0f46863). The logic's and the SRAMs' own
 capacitance comes on top. No dynamic drop was analysed, so plan the package's and the board's
 decoupling from the rail currents above.
 
@@ -154,7 +154,7 @@ reads return 0x0000.
 Every input is timed with a board edge of 1.0 ns and no driving cell, and every output with a
 board load of 5 pF. Each budget below counts from the named clock edge at its pin. The slack
 is the worst of the three corners (slow 1.08 V 125 C, typical, fast 1.32 V -40 C) in
-functional mode, from the sign-off's timing reports (closure run, e84437d).
+functional mode, from the sign-off's timing reports (closure run, 0f46863).
 
 .. list-table::
    :header-rows: 1
@@ -169,44 +169,42 @@ functional mode, from the sign-off's timing reports (closure run, e84437d).
      - The chip takes the word at a rising edge as I and at a falling edge as Q. Each word
        must be stable from 24 ns after the edge before its sampling edge until 2 ns after
        it, a window of 32.7 ns in every half period.
-     - +23.73 ns
-     - +1.03 ns
+     - +23.86 ns
+     - +1.01 ns
    * - ``dac_data[11:0]``
      - output 25 ns max, 0 ns min against each edge of ``dac_clk``
      - I leaves after a rising edge of ``dac_clk`` and Q after a falling edge. Sample I at
        the falling edge that follows and Q at the next rising edge. The budget gives the
        DAC 25 ns of setup and 0 ns of hold.
-     - +25.49 ns
+     - +25.55 ns
      - +0.27 ns
    * - ``spi_cs_n``, ``spi_mosi``
      - input 45 ns max after the falling edge of ``spi_sclk``
      - Mode 0. The master changes them after a falling edge and the chip samples them at
        the next rising edge.
-     - -0.012 ns (``spi_mosi``), +3.10 ns (``spi_cs_n`` into the frame reset)
-     - at least +0.093 ns, the design's worst hold
+     - +0.244 ns (``spi_mosi``), +4.07 ns (``spi_cs_n`` into the frame reset)
+     - at least +0.094 ns, the design's worst hold
    * - ``spi_miso``
      - output 45 ns max, 0 ns min after the rising edge of ``spi_sclk``
      - The master samples it at the next rising edge.
-     - +48.57 ns
-     - +1.84 ns
+     - +47.52 ns
+     - +2.24 ns
    * - ``mute``, ``irq``
      - output 50 ns max, 0 ns min after the rising edge of ``adc_clk``
      - Status pins. Read them as asynchronous, or at the next rising edge of ``adc_clk``.
-     - +52.34 ns
-     - +2.11 ns
+     - +52.38 ns
+     - +2.10 ns
    * - ``rst_n``
      - asynchronous, at most one core period from the pin to every reset synchronizer
      - No timing against any clock. It asserts at once and is released through each
        domain's synchronizer.
-     - +1.02 ns (the bound of one core period), +1.76 ns (recovery)
+     - +1.14 ns (the bound of one core period), +1.96 ns (recovery)
      - none required
 
-The SPI input misses its budget. The chip needs ``spi_mosi`` about 5 ns before the rising
-edge of ``spi_sclk`` at the slow corner, 0.012 ns more than the budget's 45 ns after the
-falling edge leaves at 10 MHz. This is why the closure run is not signed off. A slower
-``spi_sclk`` adds its extra half period to the margin, so at 9.9 MHz or below, or with
-``spi_mosi`` changing no later than 44.9 ns after the falling edge, the input is met. The DAC
-words settle at the pins about 4 ns after their ``dac_clk`` edge at the slow corner.
+The SPI input has the least margin. The chip needs ``spi_mosi`` about 4.76 ns before the
+rising edge of ``spi_sclk`` at the slow corner, 0.244 ns less than the budget's 45 ns after the
+falling edge leaves at 10 MHz. A slower ``spi_sclk`` adds its extra half period to the margin.
+The DAC words settle at the pins about 4 ns after their ``dac_clk`` edge at the slow corner.
 
 The outputs switch at IOVDD. The kit's Liberty gives ``sg13g2_IOPadOut16mA`` a 16 mA drive, and
 at 5 pF a delay of 3.40 ns (rise) and 3.25 ns (fall) with edges of about 2.1 ns at the slow
@@ -287,7 +285,7 @@ back at ``GAIN_MIN``.
 Register rules
 ~~~~~~~~~~~~~~
 
-These rules hold for the layout of the closure run, e84437d, whose figures this guide quotes.
+These rules hold for the RTL of the closure run, 0f46863, whose figures this guide quotes.
 The guide to ports and registers gives them in full.
 
 * A write to ``DELAY``, even of the value it holds, mutes the chip at once at ``GAIN_MIN``,
@@ -347,7 +345,7 @@ every domain runs on ``clk`` through the test clock muxes.
      - Source
    * - 0, from ``scan_in[0]`` to ``scan_out[0]``
      - 2,093
-     - ``make scan-shift-sim``, routed netlist of e84437d
+     - ``make scan-shift-sim``, routed netlist of 0f46863
    * - 1
      - 2,093
      - same run
@@ -358,14 +356,14 @@ every domain runs on ``clk`` through the test clock muxes.
      - 2,092
      - same run
 
-The four chains hold all 8,371 flops of the design, and the placed layout of e84437d has no
+The four chains hold all 8,371 flops of the design, and the placed layout of 0f46863 has no
 flop outside them.
 
 Falling-edge flops lead each chain, no chain ends on the first stage of a synchronizer, and each
 scan output carries its chain's last flop uninverted. Each ``scan_out`` pad is driven through a gate that ``test_mode``
 opens, so the scan outputs stay at 0 in functional use. The sign-off timed shift mode at
-every corner. Setup slack is +5.35 ns at ``scan_in`` and +21.35 ns at ``scan_out``, and hold
-slack +21.75 ns and +2.63 ns (closure run, e84437d). Only shift is defined. No capture mode is
+every corner. Setup slack is +5.42 ns at ``scan_in`` and +21.33 ns at ``scan_out``, and hold
+slack +21.75 ns and +2.62 ns (closure run, 0f46863). Only shift is defined. No capture mode is
 constrained, and no test patterns were generated.
 
 Memory test
@@ -401,9 +399,9 @@ mode, with ``test_mode`` and ``scan_en`` at 0.
 
 Unmutes are ignored from ``bist_start`` until the memory clear after the test has ended, and
 a core reset during the test stops it with ``BIST_FAIL`` and ``bist_done`` at 0. The sign-off
-timed the bist mode at every corner with the functional clocks, with the same -0.012 ns setup
+timed the bist mode at every corner with the functional clocks, with the same +0.244 ns setup
 slack at ``spi_mosi`` as in functional mode. ``make bist-netlist-sim`` ran the test on the
-routed netlist of e84437d, clean and with a fault in each kind of memory, and passed.
+routed netlist of 0f46863, clean and with a fault in each kind of memory, and passed.
 
 
 What was run and what was not
@@ -415,15 +413,18 @@ What was run and what was not
    * - Run
      - Result
    * - Sign-off of the routed, filled GDS in modes func, shift and bist at the slow, typical
-       and fast corners (closure run, e84437d)
-     - not signed off. Setup misses by 0.012 ns at ``spi_mosi`` in modes func and bist at
-       the slow corner. ``runs/closure.rst`` gives every check's result.
-   * - ``make pad-order`` on the placed layout of e84437d, with the pad table of this guide
+       and fast corners (closure run, 0f46863)
+     - ``SIGNOFF PASS``, 30 checks passed; setup +0.244 ns and hold +0.094 ns at worst.
+       ``runs/closure.rst`` gives every check's result.
+   * - ``signoff run --release`` on that layout, and ``make signoff`` from a fresh clone
+     - both ``SIGNOFF PASS`` at 6a08910, the routed layout equal to 0f46863's byte for byte,
+       and the fresh clone's figures within 2% of the record (``runs/release-1.0.rst``)
+   * - ``make pad-order`` on the placed layout of 0f46863, with the pad table of this guide
      - pass, and it fails on a table that differs from the layout
    * - ``make scan-shift-sim``, ``make bist-netlist-sim``, ``make xcheck`` on the routed
-       netlist of e84437d
+       netlist of 0f46863
      - pass
-   * - ``make ir-em`` and ``make idle-power`` on the routed netlist of e84437d
+   * - ``make ir-em`` and ``make idle-power`` on the routed netlist of 0f46863
      - pass, figures in section Supplies and ``runs/power.rst``
    * - ``make power-figures`` on those outputs
      - pad and via currents, drop maps and decap capacitance in ``runs/power.rst``
@@ -440,6 +441,4 @@ The following was not run or is not covered, as the records say.
   fault coverage figure.
 * The output pads' 5 pF load lies above their Liberty ``max_capacitance`` at the slow and
   typical corners (section Clocks and timing at the pins).
-* Setup slack on the SPI input is -0.012 ns at the slow corner in modes func and bist, the
-  design's worst, so the closure run is not signed off.
 * No silicon has been measured. Every figure is from simulation and static analysis.

@@ -299,6 +299,17 @@ repair ended 0.311 ns short at the fast corner where the signed-off tree had 0.1
 The same call also rebuilds the sample and SPI trees. The trunk was therefore not adopted, and
 the design keeps the signed-off tree call. The trial was not taken to global routing.
 
+A later functional SPI clock
+----------------------------
+
+The closure's third run (e84437d) missed setup at ``spi_mosi`` by 0.012 ns. The fix is in the
+tree, but not in the trunk: the clock tree stage now puts eight ``buf_4`` between the
+``spi_sclk`` pad's tree root and the SPI clock mux's functional input, so the SPI registers
+see the functional clock about 1.0 ns later at the slow corner (2.15 to 2.20 ns) and 0.43 ns
+later at the fast corner, while scan shift keeps the core clock's latency through the mux's
+other input. Their depth in func mode goes from 7 to 15. ``runs/closure.rst`` gives the
+figures of the final layout and what the change gained.
+
 What was not run
 ----------------
 

@@ -2,10 +2,11 @@ Final-netlist simulations
 =========================
 
 Run: ``make scan-shift-sim bist-netlist-sim FINAL_NETLIST=build/route/petunia.v`` on the routed
-netlist of the closure run at commit e84437d (``runs/closure.rst``), four-state in the team's
-simulator with the kit's cell and pad models and the bond pad's own model. The layout is the
-closure run's, which is not signed off (setup misses by 12 ps on ``spi_mosi``); both runs are
-functional and carry no delays from the layout.
+netlist of the signed-off layout, four-state in the team's simulator with the kit's cell and
+pad models and the bond pad's own model. ``make signoff`` runs both after the sign-off. The
+lines below are from the repeat of the final run at commit 6a08910 (``runs/release-1.0.rst``),
+whose routed database equals that of the final run at 0f46863 byte for byte; the final run
+gave the same results. Both runs are functional and carry no delays from the layout.
 
 Scan shift
 ----------
@@ -59,4 +60,3 @@ What they do not cover
 * Each kind of memory gets one stuck bit in one instance; the other instances of a kind, other
   fault kinds (coupling, address faults) and the two-port tap bank's second port under a fault
   are not injected.
-* The netlist is the closure run's, not a signed-off one.

@@ -168,7 +168,7 @@ routing stage.
      - 0 router
      - 1,085,873
      - ``closure.rst``
-   * - Closure, final run from an empty build folder
+   * - Closure, third run from an empty build folder
      - e84437d
      - filled GDS, full sign-off (SIGNOFF FAIL on slack)
      - -0.012
@@ -178,3 +178,54 @@ routing stage.
      - 0 router; sign-off drc and lvs pass
      - 1,086,867
      - ``closure.rst``
+   * - Five buffers before the SPI clock mux, trial
+     - e84437d placement, scratch clock tree stage
+     - routed, flow's timer only
+     - +0.137 (``spi_mosi`` +0.40)
+     - 0
+     - -0.013 fast (flow's extraction)
+     - not read
+     - not read
+     - not read
+     - ``closure.rst``
+   * - Closure, eight buffers before the SPI clock mux
+     - ab92cb4
+     - filled GDS, sign-off up to gatesim (slack failed only on the stale pending rows, stopped)
+     - +0.244
+     - 0
+     - +0.094 fast
+     - 13 edges over the adjusted capacity
+     - 0 router
+     - 1,086,216
+     - ``closure.rst``
+   * - Closure, final run from an empty build folder
+     - 0f46863
+     - filled GDS, full sign-off with ``--record``: SIGNOFF PASS, 30 checks passed
+     - +0.244
+     - 0
+     - +0.094 fast
+     - 13 edges over the adjusted capacity
+     - 0 router; sign-off drc and lvs pass
+     - 1,086,216
+     - ``closure.rst``
+   * - Repeat of the final run, then the release run on its layout
+     - 6a08910
+     - filled GDS, full sign-off (SIGNOFF PASS, 31 passed), then ``--release`` (SIGNOFF PASS,
+       31 passed)
+     - +0.244
+     - 0
+     - +0.094 fast
+     - 13 edges over the adjusted capacity
+     - 0 router; sign-off drc and lvs pass
+     - 1,086,216
+     - ``release-1.0.rst``
+   * - Fresh clone, empty build folder
+     - 6a08910
+     - filled GDS, full sign-off (SIGNOFF PASS, 30 passed, lock not applicable)
+     - +0.244
+     - 0
+     - +0.094 fast
+     - 13 edges over the adjusted capacity
+     - 0 router; sign-off drc and lvs pass
+     - 1,086,216
+     - ``release-1.0.rst``

@@ -3,11 +3,57 @@ Power, IR drop and current density
 
 This record gives the chip's power in its peak workload and in muted standby, the static drop
 of the core supplies and the current density of their grid at 1.25 times the peak, and the
-current of each core supply pad. Every figure comes from the routed layout of the closure
-run at commit e84437d (``runs/closure.rst``), which is not signed off. All are at the typical
-corner (1.20 V, 25 C) with the extracted wires. The runs were ``make ir-em idle-power`` on that
-layout's routed netlist and ``make power-figures`` on their outputs. Where a figure comes from
-another run, its row names it.
+current of each core supply pad. The detailed figures below come from the routed layout of
+the closure's third run at commit e84437d (``runs/closure.rst``). The signed-off layout of the
+final run at commit 0f46863 differs from it by eight clock buffers on the SPI clock's
+functional branch and by its own timing repair; the same commands on it gave the figures in
+section Final layout, within 1% of these, and the two drop maps are drawn from it. All are at
+the typical corner (1.20 V, 25 C) with the extracted wires. The runs were ``make ir-em
+idle-power`` on each layout's routed netlist and ``make power-figures`` on their outputs. Where
+a figure comes from another run, its row names it.
+
+Final layout
+------------
+
+``make ir-em idle-power`` and ``make power-figures`` on the routed netlist of the final run
+(0f46863), which ``make signoff`` runs after the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final run (0f46863)
+     - Third run (e84437d)
+   * - Standard cells, peak window
+     - 41.745 mW (sequential 18.693, combinational 10.292, clock tree 12.760)
+     - 41.816 mW
+   * - Standard cells, standby window
+     - 3.549 mW, 8.5% of the peak (limit 15%)
+     - 3.532 mW, 8.4%
+   * - SRAMs (estimate), peak and standby windows
+     - 13.993 and 0.005 mW
+     - 13.992 and 0.005 mW
+   * - Pads, peak and standby windows
+     - 5.713 and 0.839 mW
+     - 5.714 and 0.839 mW
+   * - Load of the IR and EM run, 1.25 times the peak with every SRAM at one access a cycle
+     - 120.80 mW, 100.7 mA at 1.20 V
+     - 120.88 mW
+   * - Worst drop, VDD and VSS
+     - 5.48 mV (0.46%) and 6.29 mV (0.52%)
+     - 5.43 mV (0.45%) and 6.27 mV (0.52%)
+   * - Worst current density
+     - TopVia2 beside ``u_pad_vss_south_0``, 3.655 mA a cut, 52% of the allowed
+     - 3.657 mA, 52%
+   * - Supply pads, largest current
+     - ``u_pad_vss_west`` 22.61 mA, ``u_pad_vdd_south_0`` 22.31 mA
+     - 22.65 and 22.33 mA
+   * - Decoupling cells
+     - 102,408 cells, 3.399 nF
+     - 102,523 cells, 3.401 nF
+   * - Sign-off ``power`` over the whole ``workload`` run
+     - 61.98 mW
+     - 62.07 mW
 
 Workloads
 ---------
@@ -138,7 +184,8 @@ the closure run, at the workload's own power (62.07 mW), found 2.04 mV (0.17%) o
 Each picture shows the worst drop in every 10 um square of the die at the cells' and SRAMs'
 supply pins, the worst pin (x) and the current of each supply pad of the rail. Grey areas hold
 no supply pin in the solution (the SRAMs' inner area and the pad ring). ``tests/power/ir_map.py``
-draws them from the solution's pin voltages (``make power-figures``).
+draws them from the solution's pin voltages (``make power-figures``); the pictures are those
+of the final run (0f46863).
 
 Supply pads and their vias
 --------------------------
