@@ -33,6 +33,9 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # Read the sources
+foreach define $::env(RTL_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top $::env(SYNTH_TOP) $::env(RTL_FILES)
 foreach parameter $::env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter

@@ -1,6 +1,9 @@
 # Tool commands and recipes
 
 SYNTH_THREADS ?= 8
+
+# The level's defines, as the tools take them
+TOOL_DEFINES := $(RTL_DEFINES:%=-D %)
 LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 6
 
@@ -37,7 +40,7 @@ define run_equivalence
 	@echo "Equivalence of the placed netlist against the RTL"
 	@rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --threads $(EQUIV_THREADS) \
-	  --all-boxes --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+	  --all-boxes $(TOOL_DEFINES) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
 	  > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
 	@cp $(NETLIST) $(1)/in/synth.v
 	@cp -r $(EQUIV_HINTS) $(1)/in/stages
@@ -57,7 +60,7 @@ define run_equivalence
 	@grep -h "Verdict" $(1)/layout.out
 endef
 
-# Run every testbench run of design.json in the simulator, four-state, with the kit's cell
+# Run every testbench run of the level's design file in the simulator, four-state, with the kit's cell
 # models, $(SIM_JOBS) at a time, into the folder $(1); any run without BENCH PASS fails
 SIM_JOBS ?= 4
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -66,13 +69,13 @@ KIT_PADS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 define run_simulation
 	@echo "Testbench runs in the simulator into $(1)"
 	@rm -rf $(1) && mkdir -p $(1)
-	@{ $(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"; \
+	@{ $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files'] + d['bench']['files']))"; \
 	   ls tb/models/*.v; echo "-v $(KIT_CELLS)/sg13g2_udp.v"; echo "-v $(KIT_CELLS)/sg13g2_stdcell.v"; echo "-v $(KIT_PADS)"; \
 	 } > $(1)/files.f
-	@$(PYTHON) -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" > $(1)/runs.txt
+	@$(PYTHON) -c "import json; [print(run) for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" > $(1)/runs.txt
 	@cat $(1)/runs.txt | xargs -P $(SIM_JOBS) -I RUN sh -c \
 	  'log=$(1)/$$(echo "RUN" | tr -c "a-z0-9\n" _).log; \
-	   timeout 600 poppy sim -f $(1)/files.f --top petunia_tb RUN +period_ns=8.333 > $$log 2>&1; \
+	   timeout 600 poppy sim -f $(1)/files.f $(TOOL_DEFINES) --top petunia_tb RUN +period_ns=8.333 > $$log 2>&1; \
 	   if tail -1 $$log | grep -qx "BENCH PASS"; then echo "pass RUN"; else echo "FAIL RUN ($$log)"; fi' \
 	  | tee $(1)/summary.txt
 	@! grep -q "^FAIL" $(1)/summary.txt
@@ -89,7 +92,7 @@ define run_check_simulation
 	   echo "-v $(KIT_CELLS)/sg13g2_udp.v"; echo "-v $(KIT_CELLS)/sg13g2_stdcell.v"; echo "-v $(KIT_PADS)"; \
 	   echo "-I $(1)"; \
 	 } > $(1)/files.f
-	timeout 1800 poppy sim -f $(1)/files.f --top $(2) $(5) 2>&1 | tee $(1)/$(2).log | grep -v "warning" || true
+	timeout 1800 poppy sim -f $(1)/files.f $(TOOL_DEFINES) --top $(2) $(5) 2>&1 | tee $(1)/$(2).log | grep -v "warning" || true
 	@grep -v "^poppy: warning" $(1)/$(2).log | tail -1 | grep -qx "$(6)"
 endef
 
@@ -109,7 +112,7 @@ define run_power_simulation
 	@{ echo tb/sram_fault_pkg.sv; for file in $(3) $(4); do echo $$file; done; ls tb/models/*.v; \
 	   echo "-v $(KIT_CELLS)/sg13g2_udp.v"; echo "-v $(KIT_CELLS)/sg13g2_stdcell.v"; echo "-v $(KIT_PADS)"; \
 	 } > $(1)/$(2).f
-	timeout 1800 poppy sim -f $(1)/$(2).f --top $(2) $(5) $(6) 2>&1 | tee $(1)/$(2).log | grep -v "warning" || true
+	timeout 1800 poppy sim -f $(1)/$(2).f $(TOOL_DEFINES) --top $(2) $(5) $(6) 2>&1 | tee $(1)/$(2).log | grep -v "warning" || true
 	$(if $(7),@grep -v "^poppy: warning" $(1)/$(2).log | tail -1 | grep -qx "$(7)")
 endef
 
