@@ -1,5 +1,10 @@
 // Petunia-ICS chip top
 
+// Lane count of the level, two unless the build defines another
+`ifndef PETUNIA_LANES
+`define PETUNIA_LANES 2
+`endif
+
 module petunia (
     input wire adc_clk,
     input wire [11:0] adc_data,
@@ -113,7 +118,9 @@ module petunia (
     (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west ();
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west ();
 
-    petunia_core u_core (
+    petunia_core #(
+        .N_LANES(`PETUNIA_LANES)
+    ) u_core (
         .adc_clk(core_adc_clk),
         .adc_data(core_adc_data),
         .dac_clk(core_dac_clk),

@@ -75,7 +75,8 @@ module spi_regs #(
     localparam ADDR_SLOT_MIN = 7'h16;
     localparam ADDR_SCRATCH = 7'h17;
 
-    localparam CHIP_ID = 16'h5049;
+    // Identity: the low nibble gives the number of lanes
+    localparam [15:0] CHIP_ID = 16'h5040 + N_LANES;
 
     // Frame bit positions, counted in rising edges from the start of a frame
     localparam BIT_ADDRESS_DONE = 6'd7;
