@@ -1,7 +1,24 @@
 # Petunia-ICS build
 
 export DESIGN := petunia
+
+# Levels from one RTL: the released two-lane chip, and the three-lane derivative in a build folder
+# of its own
+export LEVEL ?= petunia
+ifeq ($(LEVEL),petunia)
 BUILD := build
+DESIGN_JSON := design.json
+RTL_DEFINES :=
+PAD_TABLE := doc/pad_table.rst
+else ifeq ($(LEVEL),petunia3)
+BUILD := build/petunia3
+DESIGN_JSON := designs/petunia3.json
+RTL_DEFINES := PETUNIA_LANES=3
+PAD_TABLE := doc/pad_table_petunia3.rst
+else
+$(error LEVEL is petunia or petunia3, not $(LEVEL))
+endif
+export RTL_DEFINES
 PYTHON ?= /usr/bin/python3
 
 # Kit views, read in place
@@ -73,7 +90,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(LIB_FILES) FORCE
-	$(call stamp,$(SYNTH_TOP) $(SYNTH_PARAMETERS))
+	$(call stamp,$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(RTL_DEFINES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(run_synthesis)
@@ -146,7 +163,7 @@ $(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl flow/modes.t
 # Clock latency, skew and tree depth of the routed layout at each corner, on the sign-off's
 # extracted parasitics, in the functional and the scan shift mode, one session each
 CLOCK_DB ?= $(FINAL_DIR)/$(DESIGN).odb
-CLOCK_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CLOCK_MODES := func shift
 
 .PHONY: clock-report
@@ -214,7 +231,7 @@ check-floorplan: $(PLACE_DIR)/4_place.odb
 
 # Constraints and taps on the placed layout
 early: $(PLACE_DIR)/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Equivalence of the placed netlist against the RTL
 EQUIV_HINTS := $(SYNTH_DIR)/stages
@@ -235,7 +252,7 @@ cases:
 # its cases, then the flow through placement with its floorplan check, early sign-off and
 # equivalence
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) sim cases
 	$(MAKE) check-floorplan pad-order scan-shift-sim bist-netlist-sim xcheck early equivalence
 
@@ -245,7 +262,6 @@ ci:
 # four-state run of the RTL in which no output is unknown after reset
 FINAL_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 NETLIST_MODELS := tests/netlist/bondpad_70x70.v
-PAD_TABLE := doc/pad_table.rst
 
 .PHONY: scan-shift-sim bist-netlist-sim xcheck pad-order
 
@@ -359,7 +375,7 @@ VIEW_MODEL_FILES := $(foreach mode,$(VIEW_MODEL_MODES),$(VIEW_CORNERS:%=$(VIEWS_
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
               $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) \
               $(VIEW_SPEF_FILES) $(VIEW_MODEL_FILES)
-SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(LEVEL)/parasitics
 
 # Split a model's name, such as func_slow_1p08V_125C, into its mode and its corner
 view_mode = $(firstword $(subst _, ,$(1)))
@@ -407,7 +423,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_MODES:%=$(VIEWS_DIR)/work/%.sdc) $(VI
 # port budgets, the netlists' ports and cells, and the copies against their sources
 views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
 	$(PYTHON) tests/views/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --rtl rtl/$(DESIGN).v \
-	  --pad-table $(PAD_TABLE) --def $(ROUTE_DIR)/$(DESIGN).def --limits signoff/$(DESIGN).limits.toml \
+	  --pad-table $(PAD_TABLE) --def $(ROUTE_DIR)/$(DESIGN).def --limits signoff/$(LEVEL).limits.toml \
 	  --gds $(FINAL_DIR)/$(DESIGN).gds --signoff-parasitics $(SIGNOFF_PARASITICS) --modes $(VIEW_MODES) \
 	  --model-modes $(VIEW_MODEL_MODES) --corners $(VIEW_CORNERS) --report $(VIEWS_DIR)/work/check.txt
 
@@ -416,6 +432,6 @@ views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 signoff: gds route
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS)
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL) $(SIGNOFF_ARGS)
 	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
 	$(MAKE) views

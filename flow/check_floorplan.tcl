@@ -1,6 +1,7 @@
 # Floorplan and scan check of the placed design
 
 source flow/config.tcl
+lassign $outline($::env(LEVEL)) outline_width outline_height
 read_db $::env(PLACE_DIR)/4_place.odb
 source flow/pad_nets.tcl
 
@@ -31,9 +32,9 @@ set die [$block getDieArea]
 result "settings" [expr {$memory_halo >= 10.0 && $scan_chains == 4}] \
     "memory halo $memory_halo um, $scan_chains scan chains"
 
-# Frozen outline: core and die as at the RTL freeze, die area within the specification's goal
+# Frozen outline: the level's core and die as at its first floorplan, die area within its goal
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
-result "outline" [expr {abs($core_width - 1788.48) < 0.01 && abs($core_height - 1791.72) < 0.01 && $die_area <= 6410000.0}] \
+result "outline" [expr {abs($core_width - $outline_width) < 0.01 && abs($core_height - $outline_height) < 0.01 && $die_area <= $die_area_goal}] \
     [format "core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2)" $core_width $core_height \
         [microns [$die dx]] [microns [$die dy]] $die_area]
 

@@ -1,8 +1,10 @@
 # Flow settings
 
-# Floorplan: the outline frozen with the RTL, a square core sized at 53% utilization
-set core_width 1788.48
-set core_height 1791.72
+# Floorplan: each level's outline, frozen at its first floorplan, a square core sized at 53%
+# utilization of its cells and memories, and the die area that the outline gives
+set outline(petunia) {1788.48 1791.72 6410000.0}
+set outline(petunia3) {1961.28 1961.82 7310000.0}
+lassign $outline($::env(LEVEL)) core_width core_height die_area_goal
 set memory_halo 10.0
 
 # Placement and routing
