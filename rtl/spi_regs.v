@@ -78,6 +78,10 @@ module spi_regs #(
     // Identity: the low nibble gives the number of lanes
     localparam [15:0] CHIP_ID = 16'h5040 + N_LANES;
 
+    // The change check sums the noise of every lag, so more lanes need a wider margin to
+    // converge from reset
+    localparam [15:0] MARGIN_RESET = N_LANES > 2 ? 16'h3000 : 16'h2000;
+
     // Frame bit positions, counted in rising edges from the start of a frame
     localparam BIT_ADDRESS_DONE = 6'd7;
     localparam BIT_READ_LOAD = 6'd15;
@@ -223,7 +227,7 @@ module spi_regs #(
             spi_gain_min <= 8'd8;
             spi_gain_step <= 8'd4;
             spi_gain_backoff <= 8'd8;
-            spi_margin <= 16'h2000;
+            spi_margin <= MARGIN_RESET;
             spi_mute_th <= 16'h6000;
             scratch <= 16'd0;
             write_req <= 1'b0;
@@ -330,7 +334,7 @@ module spi_regs #(
             gain_min <= 8'd8;
             gain_step <= 8'd4;
             gain_backoff <= 8'd8;
-            margin <= 16'h2000;
+            margin <= MARGIN_RESET;
             mute_th <= 16'h6000;
         end else if (write_pulse) begin
             case ({3'd0, write_addr})
