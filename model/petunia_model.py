@@ -8,7 +8,7 @@ FFT_STAGES = 9
 TAPS_PER_LANE = 13
 BLOCK_SLOTS = 512
 
-# Register reset values
+# Register reset values at two lanes
 RESET_REGISTERS = {
     "delay": 6,
     "dc_shift": 10,
@@ -21,6 +21,9 @@ RESET_REGISTERS = {
     "margin": 0x2000,
     "mute_th": 0x6000,
 }
+
+# Reset values that change with the lane count
+LANE_RESET_REGISTERS = {}
 
 # Block count since a memory clear saturates here
 BLOCK_COUNT_LIMIT = 127
@@ -39,6 +42,13 @@ REGISTER_WIDTHS = {
 
 # Bins summed on each side of the smoothed auto-spectrum
 SMOOTHING_BINS = 32
+
+
+def reset_registers(lanes=2):
+    """Register reset values of a chip with `lanes` lanes."""
+    registers = dict(RESET_REGISTERS)
+    registers.update(LANE_RESET_REGISTERS.get(lanes, {}))
+    return registers
 
 
 # Saturation and word packing
@@ -548,7 +558,7 @@ class Chip:
 
     def __init__(self, lanes=2, registers=None, gap_slots=700, warmup_gap_slots=520, check_slot=500,
                  clear_slots=40):
-        self.registers = dict(RESET_REGISTERS)
+        self.registers = reset_registers(lanes)
         for name, value in (registers or {}).items():
             self.store(name, value)
         self.tap_count = TAPS_PER_LANE * lanes
