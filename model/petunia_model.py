@@ -22,8 +22,11 @@ RESET_REGISTERS = {
     "mute_th": 0x6000,
 }
 
-# Reset values that change with the lane count
-LANE_RESET_REGISTERS = {}
+# Reset values that change with the lane count. Each bin of the change that the monitor checks
+# sums the noise of every lag, so 39 lags need a wider margin than 26 to converge from reset.
+LANE_RESET_REGISTERS = {
+    3: {"margin": 0x3000},
+}
 
 # Block count since a memory clear saturates here
 BLOCK_COUNT_LIMIT = 127
