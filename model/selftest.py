@@ -1,5 +1,6 @@
 # Reference model self-checks
 
+import argparse
 import os
 import sys
 
@@ -9,6 +10,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import petunia_model as model
 
 SEED = 11
+
+# Reset values that differ between lane counts
+RESET_CHECKS = {
+    2: {"avg_shift": 4, "floor": 0, "margin": 0x2000},
+    3: {"avg_shift": 4, "floor": 0, "margin": 0x3000},
+}
 
 # Error limits of the fixed-point transforms against floating point
 SCALED_LIMIT = 6.0
@@ -127,7 +134,7 @@ def check_divide():
           f" of 8 {regularized}, divisor 1 at M = L = 0 {unit}")
 
 
-def check_power(generator):
+def check_power(generator, lanes):
     """The output power check fails a deciding block whose power exceeds four times the previous block's at the same gain."""
     # Pdd 5000 against a previous block of Pdd 1250 in every bin is exactly four times
     bins_re = np.full(model.FFT_POINTS, 50, dtype=np.int64)
@@ -142,8 +149,8 @@ def check_power(generator):
                 and not model.power_check(above, previous, 32, 16) and not model.power_check(5, 1, 16, 0))
 
     # Blocks after warm-up after a loud, a quiet, a cleared and a quiet block at another gain
-    zero = np.zeros(26, dtype=np.int64)
-    registers = dict(model.RESET_REGISTERS, floor=1)
+    zero = np.zeros(model.TAPS_PER_LANE * lanes, dtype=np.int64)
+    registers = dict(model.reset_registers(lanes), floor=1)
     d_re, d_im = random_block(generator, 3000.0)
     own = model.block_power(*model.natural_order(*model.fft512(d_re, d_im)))
     decided = []
@@ -186,16 +193,16 @@ def check_power(generator):
           f" on {silent}")
 
 
-def check_empty_block():
+def check_empty_block(lanes):
     """A block in which no bin counts takes no decision and loads nothing, even after warm-up."""
     spectra = model.new_spectra()
     spectra["block"] = 40
     spectra["previous_re"][3] = 20000
     spectra["power_prev"] = 12345
     spectra["gain_prev"] = 24
-    zero = np.zeros(26, dtype=np.int64)
+    zero = np.zeros(model.TAPS_PER_LANE * lanes, dtype=np.int64)
     silent = np.zeros(model.FFT_POINTS, dtype=np.int64)
-    block = model.estimate_block(spectra, zero, zero, silent, silent, 32, model.RESET_REGISTERS, True)
+    block = model.estimate_block(spectra, zero, zero, silent, silent, 32, model.reset_registers(lanes), True)
     passed = (block["count"] == 0 and not block["loads"] and not block["warmup"] and not block["fail"]
               and not block["mute"] and block["taps_re"] is None and spectra["block"] == 41
               and not spectra["previous_re"].any() and spectra["power_prev"] == 0 and spectra["gain_prev"] == 32)
@@ -237,15 +244,16 @@ def check_converter():
           f"DC settles {settled} (hp {hp}), saturation {full and negative}, mute {muted}, unity gain {unity}")
 
 
-def check_correlator(generator):
-    tap_count = 13
+def check_correlator(generator, lanes):
+    tap_count = model.TAPS_PER_LANE * lanes
     hp_re = generator.integers(-20000, 20000, 512)
     hp_im = generator.integers(-20000, 20000, 512)
     past_re = generator.integers(-20000, 20000, 512 + tap_count - 1)
     past_im = generator.integers(-20000, 20000, 512 + tap_count - 1)
     rw_re, rw_im = model.correlate(hp_re, hp_im, past_re, past_im, tap_count)
     mismatch = 0
-    for lag in (0, 5, 12):
+    lags = (0, 5, 12, tap_count - 2, tap_count - 1)
+    for lag in lags:
         sum_re = 0
         sum_im = 0
         for t in range(512):
@@ -254,10 +262,10 @@ def check_correlator(generator):
             sum_re += (int(hp_re[t]) * d_re + int(hp_im[t]) * d_im) >> 8
             sum_im += (int(hp_im[t]) * d_re - int(hp_re[t]) * d_im) >> 8
         mismatch += (model.sat16(sum_re >> 14) != rw_re[lag]) + (model.sat16(sum_im >> 14) != rw_im[lag])
-    check("correlator", mismatch == 0, f"{mismatch} words differ from a scalar evaluation")
+    check("correlator", mismatch == 0, f"{mismatch} words of the lags {lags} differ from a scalar evaluation")
 
 
-def check_peak():
+def check_peak(lanes):
     taps_re = np.zeros(39, dtype=np.int64)
     taps_im = np.zeros(39, dtype=np.int64)
     taps_re[9] = 8192
@@ -266,15 +274,23 @@ def check_peak():
     register = model.tap_peak_register(taps_re, taps_im)
     tie = model.tap_peak(np.array([100, -100]), np.array([0, 0]))
     big = model.tap_peak(np.array([32767]), np.array([32767]))
-    passed = register == ((96 << 8) | 9) and tie == (0, 0) and big == (0, 255)
-    check("tap peak", passed, f"register 0x{register:04x}, tie {tie}, saturated {big}")
+    # Find a peak at the last tap
+    last = model.TAPS_PER_LANE * lanes - 1
+    end_re = np.zeros(last + 1, dtype=np.int64)
+    end_im = np.zeros(last + 1, dtype=np.int64)
+    end_re[last - 1] = 4096
+    end_im[last] = -8192
+    end = model.tap_peak_register(end_re, end_im)
+    passed = (register == ((96 << 8) | 9) and tie == (0, 0) and big == (0, 255)
+              and end == ((64 << 8) | last))
+    check("tap peak", passed, f"register 0x{register:04x}, tie {tie}, saturated {big}, last tap {last}: 0x{end:04x}")
 
 
-def check_convergence():
+def check_convergence(lanes):
     """Closed loop from the register reset values: warm-up, gain ramp, converged taps."""
     generator = np.random.default_rng(SEED)
     s_i, s_q = model.multicarrier(generator, 16384)
-    chip = model.Chip()
+    chip = model.Chip(lanes=lanes)
     coupling = {chip.registers["delay"] + 9: (8192, 4096)}
     warmup = (1 << chip.registers["avg_shift"]) - 1
     blocks = warmup + 20
@@ -284,6 +300,10 @@ def check_convergence():
     quiet = all(block["gain_after"] == 8 and "load_slot" not in block for block in done[:warmup])
     gains = [block["gain_after"] for block in done[warmup:]]
     reached = 32 in gains
+
+    # Hold the target gain without a failing check once it is reached
+    held = reached and all(gain == 32 for gain in gains[gains.index(32):])
+
     # Measure after the last load that a whole window follows
     loaded = [number for number, block in enumerate(done) if block.get("load_slot", slots) + 512 <= slots]
     if not loaded:
@@ -292,31 +312,33 @@ def check_convergence():
     last = done[loaded[-1]]
     cancellation = model.cancellation_db(record, last["load_slot"], 512, last["gain_after"])
     peak = last["peak"]
-    passed = (quiet and reached and not chip.muted and peak[0] == 9 and abs(peak[1] - 96) <= 12
+    passed = (quiet and reached and held and not chip.muted and peak[0] == 9 and abs(peak[1] - 96) <= 12
               and cancellation >= 10.0)
     check("convergence", passed,
           f"reset values: {warmup} warm-up blocks quiet {quiet}, gains after them {gains}, "
           f"muted {chip.muted}; block {loaded[-1]}: TAP_PEAK {peak[0]}/{peak[1]}, "
-          f"cancellation {cancellation:.1f} dB (need no mute, gain 32, index 9, magnitude 96 +- 12, 10 dB)")
+          f"cancellation {cancellation:.1f} dB (need no mute, gain 32 reached and held, index 9, magnitude"
+          " 96 +- 12, 10 dB)")
 
 
-def check_unmute():
-    chip = model.Chip(registers={"gain_min": 12})
+def check_unmute(lanes):
+    chip = model.Chip(lanes=lanes, registers={"gain_min": 12})
     chip.unmute()
     chip.gain = 20
     chip.unmute()
     ignored = chip.gain == 20 and not chip.muted
-    reset_floor = chip.registers["floor"]
+    reset = {name: chip.registers[name] for name in RESET_CHECKS[lanes]}
     chip.store("floor", 0x41)
     stored = chip.registers["floor"]
-    check("unmute", ignored and stored == 1 and chip.registers["avg_shift"] == 4 and reset_floor == 0,
-          f"unmute while not muted leaves the gain at {chip.gain}; reset AVG_SHIFT "
-          f"{chip.registers['avg_shift']}, FLOOR {reset_floor} (4 bits, a write of 0x41 stores {stored})")
+    check("unmute", ignored and stored == 1 and reset == RESET_CHECKS[lanes],
+          f"unmute while not muted leaves the gain at {chip.gain}; reset AVG_SHIFT {reset['avg_shift']},"
+          f" FLOOR {reset['floor']} (4 bits, a write of 0x41 stores {stored}), MARGIN 0x{reset['margin']:04X}"
+          f" at {lanes} lanes")
 
 
-def check_delay_write():
+def check_delay_write(lanes):
     """A DELAY write mutes, drops the block in progress and clears the memories before an unmute."""
-    chip = model.Chip(registers={"gain_min": 12})
+    chip = model.Chip(lanes=lanes, registers={"gain_min": 12})
     chip.unmute()
     chip.gain = 20
     chip.taps_valid = True
@@ -345,24 +367,28 @@ def check_delay_write():
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Run the reference model's self-checks at one lane count.")
+    parser.add_argument("--lanes", type=int, default=2, choices=sorted(RESET_CHECKS))
+    lanes = parser.parse_args().lanes
+    print(f"model self-checks at {lanes} lanes ({model.TAPS_PER_LANE * lanes} taps)", flush=True)
     generator = np.random.default_rng(SEED)
     check_twiddles()
     check_transforms(generator)
     check_split_inverse(generator)
     check_divide()
-    check_power(np.random.default_rng(SEED))
-    check_empty_block()
+    check_power(np.random.default_rng(SEED), lanes)
+    check_empty_block(lanes)
     check_averaging()
     check_converter()
-    check_correlator(generator)
-    check_peak()
-    check_unmute()
-    check_delay_write()
-    check_convergence()
+    check_correlator(generator, lanes)
+    check_peak(lanes)
+    check_unmute(lanes)
+    check_delay_write(lanes)
+    check_convergence(lanes)
     if failures:
         print(f"FAILED: {', '.join(failures)}")
         sys.exit(1)
-    print("all model checks passed")
+    print(f"all model checks passed at {lanes} lanes")
 
 
 if __name__ == "__main__":
