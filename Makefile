@@ -242,11 +242,15 @@ equivalence: $(PLACE_DIR)/$(DESIGN).v
 sim:
 	$(call run_simulation,$(BUILD)/sim)
 
-# Testbench cases and the reference model's own checks
+# Testbench cases and the reference model's own checks at two and three lanes. A case file that
+# is not committed fails as a difference does.
 cases:
-	$(PYTHON) -m model.selftest
-	$(PYTHON) model/gen_cases.py
+	$(PYTHON) -m model.selftest --lanes 2
+	$(PYTHON) -m model.selftest --lanes 3
+	$(PYTHON) model/gen_cases.py --lanes 2
+	$(PYTHON) model/gen_cases.py --lanes 3
 	git diff --exit-code -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
 
 # Continuous integration: sources, testbench, coverage and mutants, the simulator's runs, the model and
 # its cases, then the flow through placement with its floorplan check, early sign-off and

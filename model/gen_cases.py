@@ -1,5 +1,6 @@
 # Testbench case generator
 
+import argparse
 import math
 import os
 import sys
@@ -21,7 +22,8 @@ TOLERANCE_SEEDS = (7, 8, 9)
 # that is 1,028 and 1,218 sample periods.
 GAPS = ((480, 600), (516, 706), (560, 800))
 
-# Lanes of petunia_core (N_LANES)
+# Lanes of petunia_core (N_LANES), set by --lanes. Other lane counts than 2 write a folder of
+# their own under tests/cases.
 LANES = 2
 
 # Air path
@@ -45,6 +47,13 @@ STARTUP_WRITES = {
 REGISTER_ADDRESSES = {
     "delay": 0x06, "dc_shift": 0x07, "avg_shift": 0x08, "floor": 0x09, "gain_target": 0x0A,
     "gain_min": 0x0B, "gain_step": 0x0C, "gain_backoff": 0x0D, "margin": 0x0E, "mute_th": 0x0F,
+}
+
+# Gains of the power check's estimator vectors. The case's first estimate comes from one block,
+# and at three lanes the one taken at the gain 16 leaves the loop unstable at 32, so it starts at 24.
+POWER_CASE_GAINS = {
+    2: {"gain_min": 16, "gain_step": 16},
+    3: {"gain_min": 24, "gain_step": 8},
 }
 
 # Loads (BLOCKS values) at which the checks of each case start, and loads run
@@ -74,7 +83,7 @@ def write_lines(name, comments, lines):
 
 
 def case_registers(writes):
-    registers = dict(model.RESET_REGISTERS)
+    registers = model.reset_registers(LANES)
     registers.update(writes)
     return registers
 
@@ -428,7 +437,7 @@ def make_startup(s_i, s_q):
 
     comments = [
         "Startup case: the gain ramp from reset. Registers at their reset values except the writes",
-        f"  below (a shorter averaging memory than the reset value {model.RESET_REGISTERS['avg_shift']},"
+        f"  below (a shorter averaging memory than the reset value {model.reset_registers(LANES)['avg_shift']},"
         " so that the run is short, and a",
         "  MARGIN wide enough that no check fails, so that the gain sequence is exact). Stimulus",
         "  reflector_stimulus.hex through the reflector case's air path. The testbench enables",
@@ -580,8 +589,10 @@ def make_estimator(generator):
 
 def make_estimator_power(s_i, s_q):
     """Blocks in which the output power check is disarmed, idle after a gain step, fails and passes."""
-    writes = dict(REFLECTOR_WRITES, avg_shift=3, gain_min=16, gain_step=16)
+    writes = dict(REFLECTOR_WRITES, avg_shift=3, **POWER_CASE_GAINS[LANES])
     registers = case_registers(writes)
+    low = registers["gain_min"]
+    high = registers["gain_target"]
     warmup_blocks = (1 << registers["avg_shift"]) - 1
     listed = range(warmup_blocks, warmup_blocks + 4)
     warmup_gap, gap = GAPS[1]
@@ -604,8 +615,8 @@ def make_estimator_power(s_i, s_q):
     assert not any(block["count"] or block["sdd"].any() or block["power"] for block in chip.blocks[:listed.start])
     assert [block["capture_start"] for block in blocks[1:3]] == steps, steps
     assert [block["power_prev"] > 0 for block in blocks] == [False, True, True, True]
-    assert [block["gain"] for block in blocks] == [16, 32, 32, 32]
-    assert [block["gain_prev"] for block in blocks] == [16, 16, 32, 32]
+    assert [block["gain"] for block in blocks] == [low, high, high, high]
+    assert [block["gain_prev"] for block in blocks] == [low, low, high, high]
     assert ratios[1] > 4 and ratios[2] > 4 and ratios[3] <= 4, ratios
     assert [block["power_fail"] for block in blocks] == [False, False, True, False], ratios
     assert all(block["loads"] and not block["change_fail"] for block in blocks)
@@ -613,8 +624,8 @@ def make_estimator_power(s_i, s_q):
     comments = [
         f"Estimator vectors of the output power check: blocks {first} to {passing} after the memory clear"
         " of a closed-loop",
-        "  run with the registers of reflector.vh but AVG_SHIFT (0x08) = 0x0003, GAIN_MIN (0x0B) = 0x0010",
-        f"  and GAIN_STEP (0x0C) = 0x0010. The ADC words are zero until block {first}'s capture starts"
+        f"  run with the registers of reflector.vh but AVG_SHIFT (0x08) = 0x0003, GAIN_MIN (0x0B) = 0x{low:04X}",
+        f"  and GAIN_STEP (0x0C) = 0x{registers['gain_step']:04X}. The ADC words are zero until block {first}'s capture starts"
         f" (slot {silent} after",
         f"  the unmute, with {warmup_gap} slots after each warm-up capture and {gap} after each normal one)."
         " From there",
@@ -623,22 +634,35 @@ def make_estimator_power(s_i, s_q):
         f" block {failing}'s",
         f"  starts (slot {steps[1]}), and at its full level after that. Blocks 0 .. {first - 1} are warm-up"
         " blocks with",
-        "  all-zero spectra, power 0 and count 0 at the gain 16, and are not listed.",
+        f"  all-zero spectra, power 0 and count 0 at the gain {low}, and are not listed.",
         f"  Block {first} is the first block that decides. Its power_prev is 0, so its power check passes"
         " however",
-        f"  large its power. Its check passes and raises the gain to 32. Block {stepped}'s power is"
+        f"  large its power. Its check passes and raises the gain to {high}. Block {stepped}'s power is"
         f" {ratios[1]:.2f} times block {first}'s,",
-        f"  but block {first} ran at the gain 16, so the power check does not apply and passes. Block"
+        f"  but block {first} ran at the gain {low}, so the power check does not apply and passes. Block"
         f" {failing}'s power is",
-        f"  {ratios[2]:.2f} times block {stepped}'s at the same gain 32, so its power check fails, and"
+        f"  {ratios[2]:.2f} times block {stepped}'s at the same gain {high}, so its power check fails, and"
         f" block {passing}'s is {ratios[3]:.2f} times",
-        f"  block {failing}'s, so it passes. GAIN_BACKOFF = 0 leaves the gain at 32. Bin lines and header"
+        f"  block {failing}'s, so it passes. GAIN_BACKOFF = 0 leaves the gain at {high}. Bin lines and header"
         " as in estimator.txt:",
     ] + ESTIMATOR_FORMAT
     write_lines("estimator_power.txt", comments, estimator_lines(blocks))
 
 
+def configure(lanes):
+    """Lane count, folder and header line of the cases."""
+    global LANES, CASES, HEADER
+    LANES = lanes
+    if lanes != 2:
+        CASES = os.path.join(CASES, f"lanes{lanes}")
+        HEADER = f"// generated by model/gen_cases.py --lanes {lanes} (seed {SEED})"
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases of one lane count.")
+    parser.add_argument("--lanes", type=int, default=2, choices=(2, 3))
+    configure(parser.parse_args().lanes)
+    print(f"cases at {LANES} lanes ({model.TAPS_PER_LANE * LANES} taps) into {CASES}", flush=True)
     os.makedirs(CASES, exist_ok=True)
     generator = np.random.default_rng(SEED)
     make_dcgain(generator)
