@@ -148,10 +148,10 @@ def verdict(case, passed, bound):
 # Case 16: band-limited source and the gain ramp
 
 def band_limited_run(setting):
-    seed, rms_dbfs = setting
+    seed, rms_dbfs, lanes = setting
     occupied = 0.8
     s_i, s_q = source(seed, occupied=occupied, rms_dbfs=rms_dbfs)
-    chip = model.Chip()
+    chip = model.Chip(lanes=lanes)
     slots = tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + TAP_INDEX: COUPLING}, slots)
     chip.unmute()
@@ -204,10 +204,10 @@ def band_limited_run(setting):
     }
 
 
-def case16():
+def case16(lanes):
     print("review case 16: source in 80% of the channel, gain ramp from GAIN_MIN at the reset values,"
           f" path 0.25 + 0.125j at tap {TAP_INDEX}, {BLOCKS} blocks, seeds {SEEDS}", flush=True)
-    settings = [(seed, level) for level in (-12.0, -20.0) for seed in SEEDS]
+    settings = [(seed, level, lanes) for level in (-12.0, -20.0) for seed in SEEDS]
     results = run_parallel(band_limited_run, settings)
     passed = True
     for result in results:
@@ -232,9 +232,10 @@ def case16():
 
 # Case 17: DELAY write
 
-def delay_write_run(variant):
+def delay_write_run(setting):
+    variant, lanes = setting
     s_i, s_q = source(SEEDS[0])
-    chip = model.Chip()
+    chip = model.Chip(lanes=lanes)
     capacity = tracking_slots(35) + 4 * NORMAL_BLOCK + tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + TAP_INDEX: COUPLING}, capacity)
     chip.unmute()
@@ -292,11 +293,11 @@ def delay_write_run(variant):
     }
 
 
-def case17():
+def case17(lanes):
     print(f"review case 17: converge at DELAY 6 with the path at lag 15 (tap {TAP_INDEX}), then write DELAY 7;"
           " the host retries the unmute every 100 slots", flush=True)
-    results = run_parallel(delay_write_run, ["track_en cleared first", "write in a capture",
-                                             "write after a check, before its load"])
+    variants = ["track_en cleared first", "write in a capture", "write after a check, before its load"]
+    results = run_parallel(delay_write_run, [(variant, lanes) for variant in variants])
     passed = True
     for result in results:
         muted, gain, taps_valid = result["state"]
@@ -324,9 +325,9 @@ def case17():
 # Case 18: AVG_SHIFT raised after convergence
 
 def avg_shift_run(setting):
-    seed, raised_shift = setting
+    seed, raised_shift, lanes = setting
     s_i, s_q = source(seed)
-    chip = model.Chip()
+    chip = model.Chip(lanes=lanes)
     capacity = tracking_slots(35) + 85 * NORMAL_BLOCK
     bench = Bench(chip, s_i, s_q, {6 + TAP_INDEX: COUPLING}, capacity)
     chip.unmute()
@@ -373,11 +374,11 @@ def avg_shift_run(setting):
     }
 
 
-def case18():
+def case18(lanes):
     print("review case 18: converge at the reset values (35 blocks), write AVG_SHIFT 7 (and 4, unchanged, for"
           " reference) and move the path from tap 9 to tap 12 (50 blocks), then add a path of 0.75 + 0.75j at"
           " tap 4, which makes the loop unstable at the gain 32 (30 blocks)", flush=True)
-    results = run_parallel(avg_shift_run, [(seed, shift) for shift in (7, 4) for seed in SEEDS])
+    results = run_parallel(avg_shift_run, [(seed, shift, lanes) for shift in (7, 4) for seed in SEEDS])
     passed = True
     for result in results:
         good = (result["warmups"] == 0 and result["loads"] == result["blocks"] and not result["muted_moving"]
@@ -399,10 +400,10 @@ def case18():
 # Case 19: path at the last taps
 
 def end_taps_run(setting):
-    seed, first_tap = setting
+    seed, first_tap, lanes = setting
     second = (-4096, 6144)
     s_i, s_q = source(seed)
-    chip = model.Chip()
+    chip = model.Chip(lanes=lanes)
     slots = tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + first_tap: COUPLING, 7 + first_tap: second}, slots)
     chip.unmute()
@@ -420,10 +421,11 @@ def end_taps_run(setting):
             "errors": errors, "muted": chip.muted}
 
 
-def case19():
-    print("review case 19: paths 0.25 + 0.125j and -0.125 + 0.1875j at taps 24 and 25, against the same"
-          f" paths at taps 8 and 9, reset values, {BLOCKS} blocks, seeds {SEEDS}", flush=True)
-    results = run_parallel(end_taps_run, [(seed, tap) for tap in (24, 8) for seed in SEEDS])
+def case19(lanes):
+    last = model.TAPS_PER_LANE * lanes - 2
+    print(f"review case 19: paths 0.25 + 0.125j and -0.125 + 0.1875j at the last taps {last} and {last + 1},"
+          f" against the same paths at taps 8 and 9, reset values, {BLOCKS} blocks, seeds {SEEDS}", flush=True)
+    results = run_parallel(end_taps_run, [(seed, tap, lanes) for tap in (last, 8) for seed in SEEDS])
     passed = True
     by_tap = {}
     for result in results:
@@ -435,21 +437,21 @@ def case19():
         print(f"  taps {result['first_tap']}/{result['first_tap'] + 1} seed {result['seed']}: {taps},"
               f" cancellation {lowest([result['cancellation']]):.1f} dB (worst block {lowest([result['worst']]):.1f}),"
               f" muted {result['muted']}", flush=True)
-    end = np.mean([result["cancellation"] for result in by_tap[24]])
+    end = np.mean([result["cancellation"] for result in by_tap[last]])
     middle = np.mean([result["cancellation"] for result in by_tap[8]])
-    print(f"  mean cancellation {end:.1f} dB at taps 24/25 against {middle:.1f} dB at taps 8/9"
-          " (the removed taper would have loaded 0.375 and 0.125 of the paths at taps 24 and 25)", flush=True)
+    print(f"  mean cancellation {end:.1f} dB at taps {last}/{last + 1} against {middle:.1f} dB at taps 8/9"
+          " (the removed taper would have loaded 0.375 and 0.125 of the paths at the last two taps)", flush=True)
     passed = passed and end >= middle - 2.0
     return verdict(19, passed, "mean loaded taps in blocks 40 to 44 within 10% of the paths, and the mean"
-                               " cancellation at taps 24/25 at most 2 dB under that at taps 8/9")
+                               f" cancellation at taps {last}/{last + 1} at most 2 dB under that at taps 8/9")
 
 
 # Case 20: white source with a strong carrier
 
 def carrier_run(setting):
-    seed, fraction = setting
+    seed, fraction, lanes = setting
     s_i, s_q = source(seed, carrier=fraction)
-    chip = model.Chip()
+    chip = model.Chip(lanes=lanes)
     slots = tracking_slots(BLOCKS)
     bench = Bench(chip, s_i, s_q, {6 + TAP_INDEX: COUPLING}, slots)
     chip.unmute()
@@ -465,11 +467,11 @@ def carrier_run(setting):
             "check_max": max(settled) if settled else float("nan")}
 
 
-def case20():
+def case20(lanes):
     print("review case 20: white source with a carrier holding the fraction a of the output power,"
           f" -12 dBFS, path at tap {TAP_INDEX}, reset values, {BLOCKS} blocks, seeds {SEEDS}", flush=True)
     fractions = (0.0, 0.1, 0.25)
-    results = run_parallel(carrier_run, [(seed, fraction) for fraction in fractions for seed in SEEDS])
+    results = run_parallel(carrier_run, [(seed, fraction, lanes) for fraction in fractions for seed in SEEDS])
     means = {}
     passed = True
     for fraction in fractions:
@@ -497,12 +499,14 @@ CASES = {16: case16, 17: case17, 18: case18, 19: case19, 20: case20}
 def main():
     parser = argparse.ArgumentParser(description="Run the estimator review cases on the reference model.")
     parser.add_argument("cases", nargs="*", type=int, default=sorted(CASES))
+    parser.add_argument("--lanes", type=int, default=2, choices=(2, 3))
     arguments = parser.parse_args()
-    failed = [case for case in arguments.cases if not CASES[case]()]
+    print(f"review cases at {arguments.lanes} lanes ({model.TAPS_PER_LANE * arguments.lanes} taps)", flush=True)
+    failed = [case for case in arguments.cases if not CASES[case](arguments.lanes)]
     if failed:
-        print(f"FAILED review cases: {', '.join(map(str, failed))}", flush=True)
+        print(f"FAILED review cases at {arguments.lanes} lanes: {', '.join(map(str, failed))}", flush=True)
         sys.exit(1)
-    print("all review cases passed", flush=True)
+    print(f"all review cases passed at {arguments.lanes} lanes", flush=True)
 
 
 if __name__ == "__main__":
