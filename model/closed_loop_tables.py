@@ -41,8 +41,8 @@ def case(name, runs, **options):
     return {"name": name, "runs": runs, "options": options}
 
 
-def seeds(count, **settings):
-    return [dict(settings, seed=seed) for seed in range(1, count + 1)]
+def seeds(count, first=1, **settings):
+    return [dict(settings, seed=seed) for seed in range(first, first + count)]
 
 
 def cases():
@@ -50,6 +50,8 @@ def cases():
     rows = [
         case("one path 0.25 + 0.125j at tap 9, -12 dBFS", seeds(18)),
         case("three paths at taps 2, 9 and 24, -12 dBFS", seeds(18, paths=THREE_PATHS)),
+        case("one path 0.25 + 0.125j at tap 9, -12 dBFS, seeds 19 to 54", seeds(36, first=19)),
+        case("three paths at taps 2, 9 and 24, -12 dBFS, seeds 19 to 54", seeds(36, first=19, paths=THREE_PATHS)),
         case("one path 0.5 + 0.25j, -12 dBFS", seeds(6, paths=STRONG_PATH)),
         case("one path, -6 dBFS", seeds(6, rms_dbfs=-6.0)),
         case("one path, gap after a normal capture of 560 or 760 slots",
