@@ -239,6 +239,7 @@ def run_figures(result, options):
         "mute_block": None if mute is None else mute["number"],
         "change_backoffs": sum(1 for row in decided if row["change_fail"] and not row["muted"]),
         "steady_backoffs": sum(1 for row in steady if row["fail"]),
+        "fail_gains": [row["gain"] for row in decided if row["fail"] and not row["muted"]],
         "power_fails": sum(1 for row in decided if row["power_fail"]),
         "reached": reached, "checks": None if reached is None else sum(1 for row in rows if row["decides"] and row["number"] <= reached),
         "cancellation": cancellation, "worst": worst,
@@ -331,14 +332,16 @@ def summary(row, results):
         f"  mutes {len(mutes)}{where}, change back-offs per run {tally(figure['change_backoffs'] for figure in figures)},"
         f" fails at the target gain {total(figures, 'steady_backoffs')} (in {steady_runs} runs), power check fails"
         f" {total(figures, 'power_fails')} in {total(figures, 'decided')} deciding blocks",
-        f"  gain at target at block {tally(figure['reached'] for figure in figures)},"
+        f"  back-offs at the gains {tally(gain for figure in figures for gain in figure['fail_gains']) or '-'},"
+        f" gain at target at block {tally(figure['reached'] for figure in figures)},"
         f" with check {tally(figure['checks'] for figure in figures)}",
         f"  cancellation {span([figure['cancellation'] for figure in figures], unit=' dB')},"
         f" worst single block {span([smallest(figures, 'worst')], unit=' dB')}",
         f"  check statistic at the first two gains {span([smallest(figures, 'low_check_min'), largest(figures, 'low_check')], 2)},"
         f" in the ramp at most {span([largest(figures, 'ramp_check')], 2)},"
         f" at the target gain {span([smallest(figures, 'steady_check_min'), largest(figures, 'steady_check')], 2)}",
-        f"  power ratio after a gain step at most {span([largest(figures, 'stepped_ratio')], 2)},"
+        f"  power ratio after a gain step {span([figure['stepped_ratio'] for figure in figures], 2)} (largest of"
+        f" each run, above 4 in {sum(1 for figure in figures if (figure['stepped_ratio'] or 0.0) > 4.0)} runs),"
         f" at the same gain at most {span([largest(figures, 'same_ratio')], 2)}",
     ]
 
