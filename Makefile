@@ -252,12 +252,18 @@ cases:
 	git diff --exit-code -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-# Continuous integration: sources, testbench, coverage and mutants, the simulator's runs, the model and
-# its cases, then the flow through placement with its floorplan check, early sign-off and
-# equivalence
+# Continuous integration: the model and its cases, then at each level the sources, testbench,
+# coverage and mutants, the simulator's runs, and the flow through placement with its floorplan
+# check, early sign-off and equivalence
+.PHONY: ci-level
 ci:
+	$(MAKE) cases
+	$(MAKE) ci-level LEVEL=petunia
+	$(MAKE) ci-level LEVEL=petunia3
+
+ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) sim cases
+	$(MAKE) sim
 	$(MAKE) check-floorplan pad-order scan-shift-sim bist-netlist-sim xcheck early equivalence
 
 # Own checks outside the sign-off command: scan shift through every chain and memory BIST on the

@@ -95,6 +95,40 @@ foreach inst $macros {
 }
 result "memory pin sides" [expr {[llength $bad] == 0}] $bad
 
+# Tap banks on the spine: even lanes above it and odd lanes below, lanes 0 and 1 in the west
+# column and lanes 2 and 3 in the east column
+set banks {}
+foreach inst $macros {
+    if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+        dict set banks $lane $inst
+    }
+}
+set bad {}
+dict for {lane inst} $banks {
+    set box [$inst getBBox]
+    set column [expr {$lane / 2}]
+    set above [expr {$lane % 2 == 0}]
+    dict for {other other_inst} $banks {
+        set other_box [$other_inst getBBox]
+        if {$other / 2 == $column && $other % 2 != $lane % 2} {
+            if {[$box xMin] != [$other_box xMin]} {
+                lappend bad "lane $lane and lane $other not in one column"
+            }
+            if {$above && [$box yMin] <= [$other_box yMax]} {
+                lappend bad "lane $lane not above lane $other"
+            }
+        }
+        if {$other / 2 > $column && [$other_box xMin] <= [$box xMax]} {
+            lappend bad "lane $other not east of lane $lane"
+        }
+        if {$other % 2 == $lane % 2 && [$box yMin] != [$other_box yMin]} {
+            lappend bad "lane $lane and lane $other not in one row"
+        }
+    }
+}
+result "tap banks" [expr {[dict size $banks] >= 2 && [llength $bad] == 0}] \
+    "[dict size $banks] banks [lsort -unique $bad]"
+
 # Keep-outs: no cell within the halo of a memory
 set halo [expr {int($memory_halo * $dbu) - 1}]
 set bad 0

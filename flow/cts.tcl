@@ -45,7 +45,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 
 # Clock each memory early. The memories sample address and enables late inside (hold 0.85 to
 # 1.0 ns at the slow corner, negative address setup), and their read data binds, so the memory's
-# clock gate takes its clock six buffers up the trunk, about 0.6 ns ahead of the registers, the
+# clock gate takes its clock some buffers up the trunk, about 0.7 ns ahead of the registers, the
 # memory hangs on the gate's first buffer, and as many buffers delay the registers behind the
 # gate back to the tree.
 proc clock_loads {net} {
@@ -111,7 +111,7 @@ proc trunk_net {net levels} {
     return [list $net $found]
 }
 
-set trunk_levels 6
+set trunk_levels $memory_trunk_levels($::env(LEVEL))
 foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
     set gate [$block findInst [get_full_name $cell]]
     set root [[$gate findITerm GCLK] getNet]
@@ -189,6 +189,24 @@ foreach port [get_ports dac_data*] {
     set_dont_touch $delay
 }
 
+# Take the SPI domain's scan clock some buffers up the core clock's trunk from the leaf that the
+# tree gave it. In shift mode MOSI's hold counts against that clock, and the delay cells that its
+# hold needs stand in the functional path as well, where MOSI has 5 ns of the SPI period. Each
+# buffer taken off the scan clock takes about two off MOSI's functional path at the slow corner.
+# The SPI registers stay within the port skew bound of shift mode, and the scan links out of the
+# SPI domain take the hold cells instead.
+set spi_mux [get_cells u_core/u_clk_rst/u_mux_spi/u_cell]
+set mux_inst [$block findInst [get_full_name $spi_mux]]
+set scan_pin [$mux_inst findITerm A1]
+set leaf [$scan_pin getNet]
+lassign [trunk_net $leaf $spi_scan_trunk_levels] net levels
+$mux_inst setDoNotTouch 0
+$scan_pin disconnect
+$scan_pin connect $net
+$mux_inst setDoNotTouch 1
+prune $leaf
+puts "SPI scan clock moved $levels buffers up the core clock's trunk"
+
 # Delay the SPI clock pin's branch into the SPI clock mux by eight buffers, about 1.0 ns at the
 # slow corner and 0.4 ns at the fast. MOSI reaches the SPI registers behind the delay cells that
 # its hold against the scan clock needs in shift mode (about 3 ns at the slow corner), and its
@@ -196,8 +214,7 @@ foreach port [get_ports dac_data*] {
 # to that setup, while shift mode, clocked through the mux's other input, keeps its hold. Paths
 # from the SPI registers to MISO have about 50 ns in hand, and the crossings are bound without
 # latency.
-set spi_mux [get_cells u_core/u_clk_rst/u_mux_spi/u_cell]
-set box [[$block findInst [get_full_name $spi_mux]] getBBox]
+set box [$mux_inst getBBox]
 set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 set load_pins [get_pins [get_full_name $spi_mux]/A0]
 unset_dont_touch $spi_mux

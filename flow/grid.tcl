@@ -117,13 +117,23 @@ foreach inst [$block getInsts] {
     set x2 [expr {$strap + $vss_spoke_half}]
     if {$side eq "north"} {
         set y1 [$ring yMin]
-        set y2 [expr {[$box yMax] - int(160.0 * $dbu)}]
+        set y2 [$box yMin]
+        set pad_y1 [$box yMin]
+        set pad_y2 [expr {[$box yMax] - int(160.0 * $dbu)}]
     } else {
-        set y1 [expr {[$box yMin] + int(160.0 * $dbu)}]
+        set pad_y1 [expr {[$box yMin] + int(160.0 * $dbu)}]
+        set pad_y2 [$box yMax]
+        set y1 [$box yMax]
         set y2 [$ring yMax]
     }
     set swire [odb::dbSWire_create $vss ROUTED]
     odb::dbSBox_create $swire $top_metal1 $x1 $y1 $x2 $y2 STRIPE
+
+    # End the spoke inside the pad's own width, since the fillers beside the pad carry other
+    # rails on TopMetal1. The strap nearest the pad's centre can lie half a mesh pitch off it.
+    set pad_x1 [expr {max($x1, [$box xMin] + $pin_inset)}]
+    set pad_x2 [expr {min($x2, [$box xMax] - $pin_inset)}]
+    odb::dbSBox_create $swire $top_metal1 $pad_x1 $pad_y1 $pad_x2 $pad_y2 STRIPE
 
     # Cuts between the spoke and the ring, clear of the strap's own via array
     for {set x [expr {$x1 + $cut_margin}]} {$x <= $x2 - $cut_margin} {incr x $cut_pitch} {

@@ -23,6 +23,49 @@ set_dont_touch [get_cells *u_mux_*u_cell]
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Put each DAC data pin's output gate, the two registers behind it and the buffers between them
+# beside the pin's pad. Their only timing is the pin budget, which the placer spends on wire: it
+# left them mid-die on the larger core, 1.2 ns of wire from their pads at the slow corner. Their
+# inputs come from the DAC FIFO a sample period ahead.
+set core [$block getCoreArea]
+set step [expr {int(12.0 * $dbu)}]
+foreach port [get_ports dac_data*] {
+    set pad_pin [core_pin [get_full_name $port]]
+    set pad_box [[$pad_pin getInst] getBBox]
+    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    set x [expr {[$core xMax] - $step}]
+
+    # Walk back from the pad through buffers and the output gate to the registers
+    set stage {}
+    set nets [list [$pad_pin getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {![$iterm isOutputSignal] || $driver in $stage} {
+                continue
+            }
+            set kind [[$driver getMaster] getName]
+            if {[string match sg13g2_sdfrbp* $kind]} {
+                lappend stage $driver
+            } elseif {[regexp {^sg13g2_(buf|inv|xor2|xnor2)_} $kind]} {
+                lappend stage $driver
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend nets [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    foreach inst $stage {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x - $step}]
+    }
+    puts "DAC pin [get_full_name $port]: [llength $stage] cells beside its pad"
+}
+
 # Scan chains
 
 # Sort the scan flops into groups that follow each other in every chain: falling-edge flops first,

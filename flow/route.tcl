@@ -23,10 +23,12 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
 global_route -congestion_report_file $::env(ROUTE_DIR)/6_congestion.rpt
 
-# Repair timing on the global routes
+# Repair load and slew on the global routes, with a fifth of each load limit in hand for the
+# detailed routes' detours, then timing
 estimate_parasitics -global_routing
+repair_design -cap_margin 20
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 
 # Protect gates on long wires with diodes, with a margin under the kit's ratios
 repair_antennas sg13g2_antennanp -ratio_margin 10
