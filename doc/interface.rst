@@ -332,8 +332,9 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x5049
-     - chip identity
+     - 0x5042 or 0x5043
+     - chip identity, 0x5040 plus the number of lanes. It reads 0x5042 on
+       ``petunia`` (two lanes) and 0x5043 on ``petunia3`` (three lanes).
    * - 0x01
      - ``CTRL``
      - RW

@@ -1,6 +1,18 @@
 // Petunia-ICS chip testbench
 `timescale 1ns/1ps
 
+// Lane count of the level, as the chip top takes it
+`ifndef PETUNIA_LANES
+`define PETUNIA_LANES 2
+`endif
+
+// Case file of the level. Each lane count has its own folder of cases from the model, picked by
+// pasting the count into a macro name, so that a count without cases fails to compile.
+`define PETUNIA_CASE_2(name) `"tests/cases/name`"
+`define PETUNIA_CASE_3(name) `"tests/cases/lanes3/name`"
+`define PETUNIA_CASE_PICK(lanes, name) `PETUNIA_CASE_``lanes(name)
+`define PETUNIA_CASE(name) `PETUNIA_CASE_PICK(`PETUNIA_LANES, name)
+
 module petunia_tb;
 
     // Register map
@@ -59,15 +71,21 @@ module petunia_tb;
     localparam int PHASE_INV = 6;
     localparam int PHASE_LOAD = 7;
 
-    // Fixed figures of the specification
+    // Sizes that follow the lane count
+    localparam int LANES = `PETUNIA_LANES;
+    localparam int TAPS = 13 * LANES;
+    localparam int LAST_TAP = TAPS - 1;
+    localparam int MEMORIES = LANES + 7;
+    localparam int CHIP_ID = 'h5040 + LANES;
+
+    // Fixed figures of the specification. The tap update grows by the load of 13 taps a lane.
     localparam int LATENCY = 6;
     localparam int LATENCY_LIMIT = 7;
     localparam int SLOT_CYCLES = 13;
     localparam int UPDATE_LIMIT = 5400;
-    localparam int UPDATE_ABOUT = 3470;
+    localparam int UPDATE_ABOUT = 3470 + 13 * (LANES - 2);
     localparam int BIST_CYCLES = 10260;
     localparam int CHECK_CYCLES = 1070;
-    localparam int CHIP_ID = 'h5049;
     localparam int HISTORY = 65536;
 
     // Pin budgets in ns and the reaction of the pins in rising edges of adc_clk
@@ -82,10 +100,10 @@ module petunia_tb;
     // A load is seen through BLOCKS up to two SPI frames and a pause late
     localparam int POLL_PAIRS = 80;
 
-    // Settings and figures of the cases in tests/cases
-    `include "tests/cases/reflector.vh"
-    `include "tests/cases/guard.vh"
-    `include "tests/cases/startup.vh"
+    // Settings and figures of the level's cases
+    `include `PETUNIA_CASE(reflector.vh)
+    `include `PETUNIA_CASE(guard.vh)
+    `include `PETUNIA_CASE(startup.vh)
 
     // Pins
     logic adc_clk = 1'b1;
@@ -127,7 +145,6 @@ module petunia_tb;
     // Run settings
     string test_name = "workload";
     int seed = 1;
-    int lanes = 2;
     real core_period = 8.333;
     real sample_period = 109.409;
     real spi_half = 50.0;
@@ -181,15 +198,13 @@ module petunia_tb;
         end
         if ($value$plusargs("seed=%d", seed)) begin
         end
-        if ($value$plusargs("lanes=%d", lanes)) begin
-        end
         $timeformat(-9, 1, " ns", 12);
         void'($urandom(seed));
         core_phase = core_period * ($urandom_range(0, 999) / 1000.0);
         sample_phase = sample_period * ($urandom_range(0, 999) / 1000.0);
         adc_skew = 3.0 + $urandom_range(0, 18);
-        $display("RUN test=%s seed=%0d core_period=%.3f ns core_phase=%.3f ns sample_phase=%.3f ns adc_skew=%.1f ns",
-                 test_name, seed, core_period, core_phase, sample_phase, adc_skew);
+        $display("RUN test=%s seed=%0d lanes=%0d core_period=%.3f ns core_phase=%.3f ns sample_phase=%.3f ns adc_skew=%.1f ns",
+                 test_name, seed, LANES, core_period, core_phase, sample_phase, adc_skew);
 
         // Drop rst_n after time 0, so that every asynchronous reset sees an edge
         #(1.0);
@@ -1288,7 +1303,7 @@ module petunia_tb;
     // UPDATE_CYCLES of the last load against the tap update budget
     task automatic expect_update_cycles(output int value);
         reg_read(REG_UPDATE_CYCLES, value);
-        expect_range("UPDATE_CYCLES, about 3,470 less two by the tap update budget", value,
+        expect_range($sformatf("UPDATE_CYCLES, about %0d less two by the tap update budget", UPDATE_ABOUT), value,
                      UPDATE_ABOUT * 98 / 100, UPDATE_ABOUT * 102 / 100);
         expect_true($sformatf("UPDATE_CYCLES %0d beyond the limit %0d", value, UPDATE_LIMIT), value <= UPDATE_LIMIT);
     endtask
@@ -1490,7 +1505,7 @@ module petunia_tb;
         // Tracking enabled while muted starts no block
         case_registers(STARTUP_DELAY, STARTUP_DC_SHIFT, STARTUP_AVG_SHIFT, STARTUP_FLOOR, STARTUP_GAIN_TARGET,
                        STARTUP_GAIN_MIN, STARTUP_GAIN_STEP, STARTUP_GAIN_BACKOFF, STARTUP_MARGIN, STARTUP_MUTE_TH);
-        load_stimulus("tests/cases/reflector_stimulus.hex", REFLECTOR_PERIOD);
+        load_stimulus(`PETUNIA_CASE(reflector_stimulus.hex), REFLECTOR_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, REFLECTOR_LAG, REFLECTOR_C_I, REFLECTOR_C_Q);
@@ -2192,7 +2207,7 @@ module petunia_tb;
             end
             "tap": begin
                 first_bit = 7;
-                last_bit = 6 + lanes;
+                last_bit = MEMORIES - 1;
             end
             default: fail($sformatf("unknown fault kind %s", kind));
         endcase
@@ -2850,7 +2865,7 @@ module petunia_tb;
         set_reg(REG_MARGIN, 'hFFFF);
         set_reg(REG_FLOOR, 'hFFFF);
         reg_expect(REG_FLOOR, 'hF, "FLOOR written 0xFFFF");
-        load_stimulus("tests/cases/guard_stimulus.hex", GUARD_PERIOD);
+        load_stimulus(`PETUNIA_CASE(guard_stimulus.hex), GUARD_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, GUARD_LAG, GUARD_C_I, GUARD_C_Q);
@@ -2965,7 +2980,7 @@ module petunia_tb;
         set_reg(REG_CTRL, 0);
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", blocks);
         reflector_registers();
-        load_stimulus("tests/cases/reflector_stimulus.hex", REFLECTOR_PERIOD);
+        load_stimulus(`PETUNIA_CASE(reflector_stimulus.hex), REFLECTOR_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, REFLECTOR_LAG, REFLECTOR_C_I, REFLECTOR_C_Q);
@@ -3043,7 +3058,7 @@ module petunia_tb;
         floor_blocks();
         case_registers(GUARD_DELAY, GUARD_DC_SHIFT, GUARD_AVG_SHIFT, GUARD_FLOOR, GUARD_GAIN_TARGET,
                        GUARD_GAIN_MIN, GUARD_GAIN_STEP, GUARD_GAIN_BACKOFF, GUARD_MARGIN, GUARD_MUTE_TH);
-        load_stimulus("tests/cases/guard_stimulus.hex", GUARD_PERIOD);
+        load_stimulus(`PETUNIA_CASE(guard_stimulus.hex), GUARD_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, GUARD_LAG, REFLECTOR_C_I, REFLECTOR_C_Q);
@@ -3086,9 +3101,9 @@ module petunia_tb;
             dcgain_in[i] = 24'hXXXXXX;
             dcgain_out[i] = 24'hXXXXXX;
         end
-        $display("INFO %t: reading tests/cases/dcgain_in.hex and dcgain_out.hex", $time);
-        $readmemh("tests/cases/dcgain_in.hex", dcgain_in);
-        $readmemh("tests/cases/dcgain_out.hex", dcgain_out);
+        $display("INFO %t: reading %s and %s", $time, `PETUNIA_CASE(dcgain_in.hex), `PETUNIA_CASE(dcgain_out.hex));
+        $readmemh(`PETUNIA_CASE(dcgain_in.hex), dcgain_in);
+        $readmemh(`PETUNIA_CASE(dcgain_out.hex), dcgain_out);
         case_source_i.delete();
         case_source_q.delete();
         for (int i = 0; i < 2048; i++) begin
