@@ -255,9 +255,9 @@ module petunia_tb;
     // The lag L counts ADC pairs between the chip's output d(n - L) and the
     // input x(n), so the DAC word of d(m) left the pins at edge m + 6.
     int path_count = 0;
-    int path_lag [4];
-    int path_gain_i [4];
-    int path_gain_q [4];
+    int path_lag [8];
+    int path_gain_i [8];
+    int path_gain_q [8];
 
     // ADC history by rising edge index
     int adc_edges = 0;
@@ -1395,7 +1395,7 @@ module petunia_tb;
                  $time, what, status, blocks, gain, peak & 'h3F, peak >> 8, flags);
     endtask
 
-    // Sustained tracking with full-scale noise and reflectors in both lanes
+    // Sustained tracking with full-scale noise and reflectors in every lane
     task automatic test_workload();
         int gain;
         int latency;
@@ -1404,6 +1404,8 @@ module petunia_tb;
         real db;
         real track_time;
         real first_load_us;
+        string paths_text;
+        string taps_text;
         chip_start();
         unmute(gain);
         open_loop_start(gain, 0);
@@ -1411,14 +1413,21 @@ module petunia_tb;
         open_loop_stop();
         $display("FIGURE latency_samples %0d", latency);
 
-        // Paths at taps 2, 9 and 24, checks of the monitor off. The DELAY write among the case's
-        // registers mutes, so unmute again after its memory clear.
+        // Paths at taps 2 and 9 in lane 0 and at tap 11 of every further lane (24, and 37 at three
+        // lanes), checks of the monitor off. The DELAY write among the case's registers mutes, so
+        // unmute again after its memory clear.
         reflector_registers();
         wait_clear_end("memory clear after the case's DELAY write");
         unmute(gain);
         set_path(0, shadow[REG_DELAY] + 2, 9830, 3277);
         set_path(1, shadow[REG_DELAY] + 9, -2621, 3932);
-        set_path(2, shadow[REG_DELAY] + 24, 1638, -1311);
+        paths_text = "0.3 + 0.1j, 0.12j - 0.08";
+        taps_text = "2, 9";
+        for (int lane = 1; lane < LANES; lane++) begin
+            set_path(lane + 1, shadow[REG_DELAY] + 13 * lane + 11, 1638, -1311);
+            paths_text = {paths_text, ", 0.05 - 0.04j"};
+            taps_text = $sformatf("%s, %0d", taps_text, 13 * lane + 11);
+        end
         noise_rms = 363.0;
         source_kind = SOURCE_NOISE;
         set_reg(REG_CTRL, CTRL_TRACK);
@@ -1433,7 +1442,7 @@ module petunia_tb;
                               first_load_us), first_load_us > 472.0 * 0.92 && first_load_us < 472.0 * 1.08 + 7.0);
         report_state("first load");
         reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR with GAIN_MIN 32");
-        expect_tap_peak("of paths 0.3 + 0.1j, 0.12j - 0.08 and 0.05 - 0.04j at taps 2, 9 and 24", 2, 85, 120);
+        expect_tap_peak($sformatf("of paths %s at taps %s", paths_text, taps_text), 2, 85, 120);
 
         // Window over the transform, averaging and divide of the second block
         poll_block_phases(300.0);
@@ -1455,8 +1464,8 @@ module petunia_tb;
 
         // The reference model on this configuration (these three paths, a Gaussian source of the same
         // level, the reflector case's registers) gives 7.0 to 10.1 dB over the 512 pairs after the
-        // third load, for 8 source seeds and block gaps of 600, 706 and 800 slots. The bound is 2 dB
-        // under the worst.
+        // third load, for 8 source seeds and block gaps of 600, 706 and 800 slots. With the fourth
+        // path at three lanes it gives 7.0 to 9.6 dB. The bound is 2 dB under the worst.
         expect_true($sformatf("cancellation %.1f dB after the third load, the reference model gives at least 7.0 dB, bound 5 dB", db),
                     db >= 5.0);
 
@@ -2768,8 +2777,13 @@ module petunia_tb;
     // Tap magnitudes at the end of the window, and the divisor on a coloured spectrum. Each block
     // follows a memory clear, so the loop holds the path alone, with a loop gain of 0.15. A path
     // 0.3 at tap 12 on the full chirp reads about 9830 >> 7 = 76, as in monitor_limits.
-    // With no window a path at tap 24 or 25 loads the magnitude it loads at tap 12, where the
-    // taper 12288/32768 and 4096/32768 of the last taps would leave 0.375 and 0.125 of it.
+    // With no window a path at either of the last two taps (24 and 25, or 37 and 38 at three
+    // lanes) loads the magnitude it loads at tap 12, where the taper 12288/32768 and 4096/32768
+    // of the last taps would leave 0.375 and 0.125 of it. Those taps lie in the last lane, so
+    // their loads and cancellation also cover its tap bank, its correlator lags and the delay
+    // line through every lane before it. The reference model gives 21.7, 19.0 and 21.3 dB at
+    // two lanes for tap 12, tap 12 on the coloured source and the last taps, and 14.9, 14.4 and
+    // 20.0 dB at three, where the loop's own echo of the path at tap 12 falls inside the window.
     // On the coloured source the correlation holds the path convolved with the autocorrelation,
     // c at tap 12 and 0.4 c at taps 11 and 13. Dividing per bin by the smoothed auto-spectrum
     // (within 2.5% of the spectrum at every bin) leaves the path alone, while one mean divisor
@@ -2813,12 +2827,13 @@ module petunia_tb;
 
         // The same path at the last two taps
         tolerance = (reference / 8 > 4) ? reference / 8 : 4;
-        chirp_block(24, "at tap 24 on the full chirp", peak, db);
-        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 24 against tap 12", peak >> 8, reference - tolerance,
-                     reference + tolerance);
-        chirp_block(25, "at tap 25 on the full chirp", peak, db);
-        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 25 against tap 12", peak >> 8, reference - tolerance,
-                     reference + tolerance);
+        for (int tap = LAST_TAP - 1; tap <= LAST_TAP; tap++) begin
+            chirp_block(tap, $sformatf("at tap %0d on the full chirp", tap), peak, db);
+            expect_range($sformatf("TAP_PEAK magnitude of a path 0.3 at tap %0d against tap 12", tap), peak >> 8,
+                         reference - tolerance, reference + tolerance);
+            expect_true($sformatf("cancellation %.1f dB after one block with a path at tap %0d, bound 12 dB (%.1f dB at tap 12)",
+                                  db, tap, flat_db), db >= 12.0);
+        end
 
         // The same path on the coloured source
         coloured_source(1000.0);
