@@ -88,6 +88,14 @@ module petunia_tb;
     localparam int CHECK_CYCLES = 1070;
     localparam int HISTORY = 65536;
 
+    // Reset values of the estimator's fields at this lane count
+    localparam int RESET_AVG_SHIFT = 4;
+    localparam int RESET_MARGIN = 'h2000;
+
+    // Loads in the convergence from rst_n: the ramp with up to two back-offs, then steady state
+    localparam int RAMP_LOADS_MAX = 12;
+    localparam int STEADY_LOADS = 10;
+
     // Pin budgets in ns and the reaction of the pins in rising edges of adc_clk
     localparam real DAC_BUDGET = 25.0;
     localparam real STATUS_PIN_BUDGET = 50.0;
@@ -211,6 +219,11 @@ module petunia_tb;
         rst_n = 1'b0;
         if (test_name == "reflector" || test_name == "guard" || test_name == "startup" || test_name == "mute") begin
             watchdog_us = 6000.0;
+        end
+
+        // Add the convergence from rst_n to the startup run beyond two lanes
+        if (test_name == "startup" && LANES > 2) begin
+            watchdog_us += 1.2 * (((1 << RESET_AVG_SHIFT) - 1) * 113.0 + (RAMP_LOADS_MAX + STEADY_LOADS + 1) * 133.0);
         end
         configured = 1'b1;
     end
@@ -1045,13 +1058,13 @@ module petunia_tb;
         end
         shadow[REG_DELAY] = 6;
         shadow[REG_DC_SHIFT] = 10;
-        shadow[REG_AVG_SHIFT] = 4;
+        shadow[REG_AVG_SHIFT] = RESET_AVG_SHIFT;
         shadow[REG_FLOOR] = 0;
         shadow[REG_GAIN_TARGET] = 32;
         shadow[REG_GAIN_MIN] = 8;
         shadow[REG_GAIN_STEP] = 4;
         shadow[REG_GAIN_BACKOFF] = 8;
-        shadow[REG_MARGIN] = 'h2000;
+        shadow[REG_MARGIN] = RESET_MARGIN;
         shadow[REG_MUTE_TH] = 'h6000;
     endtask
 
@@ -1589,6 +1602,139 @@ module petunia_tb;
         wait_next_block(blocks);
         reg_expect(REG_GAIN_CUR, 40, "GAIN_CUR after a passing check at 20 with GAIN_STEP 250 and GAIN_TARGET 40");
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after the gain steps");
+
+        // More lanes raise the noise of the change that the monitor checks
+        if (LANES > 2) begin
+            converge_from_reset();
+        end
+    endtask
+
+    // Convergence from rst_n with every estimator field at its reset value, on the specification's
+    // case of one path 0.25 + 0.125j at tap 9 and white noise of -12 dBFS. Only track_en and the
+    // unmute are written. The ramp may back off, but it must reach the target gain without a mute,
+    // and from then on no check may fail: the gain stays at the target, nothing mutes and
+    // check_fail stays 0. The reference model on this case at three lanes, with Gaussian sources
+    // of 12 seeds and block gaps of 600, 706 and 800 slots, gives 4.4 to 12.5 dB in the windows
+    // after the target is reached. The bound is 2 dB.
+    task automatic converge_from_reset();
+        int value;
+        int gain;
+        int previous;
+        int blocks;
+        int flags;
+        int warmups;
+        int target_load;
+        int backoffs;
+        int failures;
+        real unmute_time;
+        real load_us;
+        real expected_us;
+        real db;
+        $display("INFO %t: convergence from rst_n with the reset values at %0d lanes", $time, LANES);
+        chip_start();
+        expect_registers("reset value ahead of the convergence from rst_n");
+        reg_expect(REG_GAIN_CUR, shadow[REG_GAIN_MIN], "GAIN_CUR ahead of the convergence from rst_n");
+
+        // Path, source, track_en and the unmute
+        set_path(0, shadow[REG_DELAY] + 9, 8192, 4096);
+        noise_rms = 363.0;
+        source_kind = SOURCE_NOISE;
+        set_reg(REG_CTRL, CTRL_TRACK);
+        reg_write(REG_CMD, CMD_UNMUTE);
+        unmute_time = spi_edge24_time;
+        expect_mute_after_command(1'b0, "unmute at the reset values");
+
+        // First load after the warm-up blocks of about 113 us and a normal block of about 133 us
+        warmups = (1 << shadow[REG_AVG_SHIFT]) - 1;
+        expected_us = warmups * 113.0 + 133.0;
+        wait_blocks(1, expected_us * 1.2, blocks);
+        load_us = (spi_edge8_time - unmute_time) / 1000.0;
+        $display("INFO %t: first load %.1f us after the unmute, %0d warm-up blocks and one block take about %.0f us", $time,
+                 load_us, warmups, expected_us);
+        expect_true($sformatf("first load %.1f us after the unmute at the reset values, about %.0f us expected", load_us,
+                              expected_us), load_us > expected_us * 0.92 && load_us < expected_us * 1.08 + 7.0);
+        expect_equal("BLOCKS at the first load at the reset values", blocks, 1);
+
+        // Gain ramp: each check steps the gain up, or a failing one backs it off
+        previous = shadow[REG_GAIN_MIN];
+        target_load = 0;
+        backoffs = 0;
+        for (int load = 1; load <= RAMP_LOADS_MAX && target_load == 0; load++) begin
+            if (load > 1) begin
+                wait_next_block(blocks);
+            end
+            reg_read(REG_GAIN_CUR, gain);
+            reg_read(REG_STATUS, value);
+            reg_read(REG_IRQ_STATUS, flags);
+            $display("INFO %t: ramp BLOCKS %0d GAIN_CUR %0d IRQ_STATUS 0x%0h", $time, blocks, gain, flags);
+            expect_equal($sformatf("STATUS.muted and taps_valid in the ramp at BLOCKS %0d", blocks),
+                         value & (ST_MUTED | ST_TAPS_VALID), ST_TAPS_VALID);
+            expect_true($sformatf("mute pin in the ramp at BLOCKS %0d", blocks), mute === 1'b0);
+            if (gain < previous) begin
+                backoffs++;
+                expect_equal($sformatf("GAIN_CUR after a back-off in the ramp at BLOCKS %0d", blocks), gain,
+                             previous - shadow[REG_GAIN_BACKOFF]);
+            end else begin
+                expect_equal($sformatf("GAIN_CUR after a passing check in the ramp at BLOCKS %0d", blocks), gain,
+                             (previous + shadow[REG_GAIN_STEP] < shadow[REG_GAIN_TARGET]) ? previous + shadow[REG_GAIN_STEP]
+                                                                                         : shadow[REG_GAIN_TARGET]);
+            end
+            if (gain == shadow[REG_GAIN_TARGET]) begin
+                target_load = blocks;
+            end
+            previous = gain;
+        end
+        $display("INFO %t: target gain %0d at BLOCKS %0d after %0d back-offs in the ramp", $time, shadow[REG_GAIN_TARGET],
+                 target_load, backoffs);
+        checks++;
+        if (target_load == 0) begin
+            fail($sformatf("gain %0d short of the target %0d after %0d loads from rst_n", previous, shadow[REG_GAIN_TARGET],
+                           RAMP_LOADS_MAX));
+            return;
+        end
+
+        // Clear the ramp's check_fail. IRQ_STATUS is no estimator field.
+        if (flags != 0) begin
+            reg_write(REG_IRQ_STATUS, flags);
+            reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing the ramp's check_fail");
+        end
+
+        // Steady state: no back-off, no mute and no check_fail. A failing check is reported once and
+        // its flag cleared, so that each later one shows again.
+        failures = 0;
+        for (int load = 1; load <= STEADY_LOADS; load++) begin
+            wait_next_block(blocks);
+            reg_read(REG_GAIN_CUR, gain);
+            reg_read(REG_IRQ_STATUS, flags);
+            reg_read(REG_STATUS, value);
+            measure_cancellation(db);
+            $display("INFO %t: steady state BLOCKS %0d GAIN_CUR %0d IRQ_STATUS 0x%0h cancellation %.1f dB", $time, blocks,
+                     gain, flags, db);
+            checks++;
+            if (gain < previous || flags != 0 || (value & ST_MUTED) != 0 || mute !== 1'b0) begin
+                failures++;
+                fail($sformatf("check failed in steady state at BLOCKS %0d: GAIN_CUR %0d after %0d, IRQ_STATUS 0x%0h, STATUS 0x%03h",
+                               blocks, gain, previous, flags, value));
+                if ((value & ST_MUTED) != 0) begin
+                    break;
+                end
+                if (flags != 0) begin
+                    reg_write(REG_IRQ_STATUS, flags);
+                end
+            end else begin
+                expect_equal($sformatf("GAIN_CUR in steady state at BLOCKS %0d", blocks), gain,
+                             (previous + shadow[REG_GAIN_STEP] < shadow[REG_GAIN_TARGET]) ? previous + shadow[REG_GAIN_STEP]
+                                                                                         : shadow[REG_GAIN_TARGET]);
+            end
+            expect_equal($sformatf("STATUS.taps_valid in steady state at BLOCKS %0d", blocks), value & ST_TAPS_VALID,
+                         ST_TAPS_VALID);
+            expect_true($sformatf("cancellation %.1f dB in steady state at BLOCKS %0d, the reference model gives at least 4.4 dB, bound 2 dB",
+                                  db, blocks), db >= 2.0);
+            previous = gain;
+        end
+        $display("INFO %t: %0d failing checks in %0d steady-state loads from rst_n", $time, failures, STEADY_LOADS);
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
     endtask
 
     // One stall of clk: the core takes the newest waiting pair and the DAC sends zero for the rest
