@@ -52,7 +52,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*"
+      "tests/cases/*",
+      "tests/cases/lanes3/*"
     ],
     "seconds": 40,
     "plusargs": [
