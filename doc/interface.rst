@@ -408,8 +408,9 @@ Registers
    * - 0x0E
      - ``MARGIN``
      - RW
-     - 0x2000
-     - [15:0] loop-gain margin, unsigned Q1.15
+     - 0x2000 or 0x3000
+     - [15:0] loop-gain margin, unsigned Q1.15. It resets to 0x2000 on
+       ``petunia`` and to 0x3000 on ``petunia3``.
    * - 0x0F
      - ``MUTE_TH``
      - RW

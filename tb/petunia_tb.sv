@@ -90,7 +90,7 @@ module petunia_tb;
 
     // Reset values of the estimator's fields at this lane count
     localparam int RESET_AVG_SHIFT = 4;
-    localparam int RESET_MARGIN = 'h2000;
+    localparam int RESET_MARGIN = (LANES > 2) ? 'h3000 : 'h2000;
 
     // Loads in the convergence from rst_n: the ramp with up to two back-offs, then steady state
     localparam int RAMP_LOADS_MAX = 12;
@@ -1613,9 +1613,10 @@ module petunia_tb;
     // case of one path 0.25 + 0.125j at tap 9 and white noise of -12 dBFS. Only track_en and the
     // unmute are written. The ramp may back off, but it must reach the target gain without a mute,
     // and from then on no check may fail: the gain stays at the target, nothing mutes and
-    // check_fail stays 0. The reference model on this case at three lanes, with Gaussian sources
-    // of 12 seeds and block gaps of 600, 706 and 800 slots, gives 4.4 to 12.5 dB in the windows
-    // after the target is reached. The bound is 2 dB.
+    // check_fail stays 0. The reference model on this case at three lanes and MARGIN 0x3000, with
+    // Gaussian sources of 12 seeds and block gaps of 600, 706 and 800 slots, reaches the target at
+    // the sixth load in every run, fails no check and gives 4.4 to 12.6 dB in the windows after
+    // the target is reached. The bound is 2 dB.
     task automatic converge_from_reset();
         int value;
         int gain;
