@@ -2165,8 +2165,8 @@ module petunia_tb;
         endcase
     endfunction
 
-    // One memory test, with a stuck bit in one macro of a kind or none
-    task automatic run_bist(input string kind, input int command, input bit second_start);
+    // One memory test, with a stuck bit in one macro of a kind, past the first skip of them, or none
+    task automatic run_bist(input string kind, input int skip, input int command, input bit second_start, output int flags);
         int value;
         int first_bit;
         int last_bit;
@@ -2174,6 +2174,7 @@ module petunia_tb;
         real took;
         sram_fault::kind = kind;
         sram_fault::claimed = 1'b0;
+        sram_fault::skip = skip;
         reg_write(REG_CMD, command);
         start_time = spi_edge24_time;
         reg_read(REG_STATUS, value);
@@ -2190,7 +2191,8 @@ module petunia_tb;
         expect_true($sformatf("memory test done %.0f core cycles after bist_start, about %0d expected", took, BIST_CYCLES),
                     took > BIST_CYCLES * 0.95 && took < BIST_CYCLES * 1.05 + 600.0);
         reg_read(REG_BIST_FAIL, value);
-        $display("INFO %t: BIST_FAIL 0x%04h with a fault in '%s'", $time, value, kind);
+        flags = value;
+        $display("INFO %t: BIST_FAIL 0x%04h with a fault in '%s' past %0d of its memories", $time, value, kind, skip);
         if (kind == "") begin
             expect_equal("BIST_FAIL on a clean chip", value, 0);
         end else begin
@@ -2251,18 +2253,31 @@ module petunia_tb;
         int value;
         int gain;
         int blocks;
+        int flags;
+        int all_flags;
+        int first_bit;
+        int last_bit;
+        string kinds [4] = '{"cap", "xspec", "spectrum", "tap"};
         real latest;
         chip_start();
         set_reg(REG_IRQ_ENABLE, IRQ_BIST_DONE);
 
         // A memory test requested with an unmute in the same write keeps the mute
         mute_must_hold = 1'b1;
-        run_bist("", CMD_BIST_START | CMD_UNMUTE, 1'b0);
-        run_bist("cap", CMD_BIST_START, 1'b0);
-        run_bist("xspec", CMD_BIST_START, 1'b0);
-        run_bist("spectrum", CMD_BIST_START, 1'b0);
-        run_bist("tap", CMD_BIST_START, 1'b0);
-        run_bist("", CMD_BIST_START, 1'b1);
+        run_bist("", 0, CMD_BIST_START | CMD_UNMUTE, 1'b0, flags);
+
+        // A stuck bit in each memory in turn, so that every flag of BIST_FAIL rises once
+        all_flags = 0;
+        foreach (kinds[i]) begin
+            fault_bits(kinds[i], first_bit, last_bit);
+            for (int skip = 0; skip <= last_bit - first_bit; skip++) begin
+                run_bist(kinds[i], skip, CMD_BIST_START, 1'b0, flags);
+                expect_true($sformatf("BIST_FAIL 0x%04h flags a memory already flagged", flags), (all_flags & flags) == 0);
+                all_flags |= flags;
+            end
+        end
+        expect_equal("BIST_FAIL flags over a stuck bit in each memory", all_flags, (1 << MEMORIES) - 1);
+        run_bist("", 0, CMD_BIST_START, 1'b1, flags);
         mute_must_hold = 1'b0;
 
         // Tracking unmuted, gain stepped up by the first check
@@ -2310,6 +2325,7 @@ module petunia_tb;
         // A core reset stops a running test, which then raises nothing
         sram_fault::kind = "cap";
         sram_fault::claimed = 1'b0;
+        sram_fault::skip = 0;
         reg_write(REG_CMD, CMD_BIST_START);
         wait_status(ST_BIST_BUSY, ST_BIST_BUSY, 20.0, "memory test start", value);
         #(20000.0);

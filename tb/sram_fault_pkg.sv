@@ -11,4 +11,7 @@ package sram_fault;
     // Set by the one instance that took the fault
     bit claimed = 1'b0;
 
+    // Instances of the kind that pass the fault on before one takes it
+    int skip = 0;
+
 endpackage

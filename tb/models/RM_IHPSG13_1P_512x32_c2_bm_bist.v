@@ -36,15 +36,22 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     wire [31:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
     // Access on the selected port
-    // While the fault kind is spectrum, the first instance of this macro that takes a
-    // test write to the fault address owns the stuck bit, so exactly one memory
-    // fails whatever the instance names are after synthesis.
+    // While the fault kind is spectrum, the first instance of this macro that takes a test
+    // write to the fault address, after sram_fault::skip others have passed it on, owns the
+    // stuck bit, so exactly one memory fails whatever the instance names are after synthesis.
+    // An owner from an earlier test lets go at its first edge before the new fault is taken.
     always @(posedge clock) begin
-        if (sram_fault::kind != "spectrum") begin
+        if (sram_fault::kind != "spectrum" || !sram_fault::claimed) begin
             fault_owned = 1'b0;
-        end else if (!sram_fault::claimed && A_BIST_EN && enable && write && address == sram_fault::ADDRESS) begin
-            sram_fault::claimed = 1'b1;
-            fault_owned = 1'b1;
+        end
+        if (sram_fault::kind == "spectrum" && !sram_fault::claimed
+            && A_BIST_EN && enable && write && address == sram_fault::ADDRESS) begin
+            if (sram_fault::skip > 0) begin
+                sram_fault::skip = sram_fault::skip - 1;
+            end else begin
+                sram_fault::claimed = 1'b1;
+                fault_owned = 1'b1;
+            end
         end
         if (enable && write) begin
             written = (memory[address] & ~mask) | (data & mask);

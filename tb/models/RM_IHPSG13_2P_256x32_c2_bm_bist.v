@@ -64,14 +64,22 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     wire [31:0] mask_b = B_BIST_EN ? B_BIST_BM : B_BM;
 
     // Port A access
-    // While the fault kind is tap, the first instance of this macro that takes a
-    // test write to the fault address, on either port, owns the stuck bit.
+    // While the fault kind is tap, the first instance of this macro that takes a test write to
+    // the fault address on either port, after sram_fault::skip others have passed it on, owns
+    // the stuck bit. An owner from an earlier test lets go at its first edge before the new
+    // fault is taken.
     always @(posedge clock_a) begin
-        if (sram_fault::kind != "tap") begin
+        if (sram_fault::kind != "tap" || !sram_fault::claimed) begin
             fault_owned = 1'b0;
-        end else if (!sram_fault::claimed && A_BIST_EN && enable_a && write_a && address_a == sram_fault::ADDRESS) begin
-            sram_fault::claimed = 1'b1;
-            fault_owned = 1'b1;
+        end
+        if (sram_fault::kind == "tap" && !sram_fault::claimed
+            && A_BIST_EN && enable_a && write_a && address_a == sram_fault::ADDRESS) begin
+            if (sram_fault::skip > 0) begin
+                sram_fault::skip = sram_fault::skip - 1;
+            end else begin
+                sram_fault::claimed = 1'b1;
+                fault_owned = 1'b1;
+            end
         end
         if (enable_a && write_a) begin
             written_a = (memory[address_a] & ~mask_a) | (data_a & mask_a);
@@ -86,11 +94,17 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     // Port B access
     always @(posedge clock_b) begin
-        if (sram_fault::kind != "tap") begin
+        if (sram_fault::kind != "tap" || !sram_fault::claimed) begin
             fault_owned = 1'b0;
-        end else if (!sram_fault::claimed && B_BIST_EN && enable_b && write_b && address_b == sram_fault::ADDRESS) begin
-            sram_fault::claimed = 1'b1;
-            fault_owned = 1'b1;
+        end
+        if (sram_fault::kind == "tap" && !sram_fault::claimed
+            && B_BIST_EN && enable_b && write_b && address_b == sram_fault::ADDRESS) begin
+            if (sram_fault::skip > 0) begin
+                sram_fault::skip = sram_fault::skip - 1;
+            end else begin
+                sram_fault::claimed = 1'b1;
+                fault_owned = 1'b1;
+            end
         end
         if (enable_b && write_b) begin
             written_b = (memory[address_b] & ~mask_b) | (data_b & mask_b);
