@@ -1,6 +1,18 @@
 // Petunia-ICS chip testbench
 `timescale 1ns/1ps
 
+// Lane count of the level, as the chip top takes it
+`ifndef PETUNIA_LANES
+`define PETUNIA_LANES 2
+`endif
+
+// Case file of the level. Each lane count has its own folder of cases from the model, picked by
+// pasting the count into a macro name, so that a count without cases fails to compile.
+`define PETUNIA_CASE_2(name) `"tests/cases/name`"
+`define PETUNIA_CASE_3(name) `"tests/cases/lanes3/name`"
+`define PETUNIA_CASE_PICK(lanes, name) `PETUNIA_CASE_``lanes(name)
+`define PETUNIA_CASE(name) `PETUNIA_CASE_PICK(`PETUNIA_LANES, name)
+
 module petunia_tb;
 
     // Register map
@@ -59,16 +71,30 @@ module petunia_tb;
     localparam int PHASE_INV = 6;
     localparam int PHASE_LOAD = 7;
 
-    // Fixed figures of the specification
+    // Sizes that follow the lane count
+    localparam int LANES = `PETUNIA_LANES;
+    localparam int TAPS = 13 * LANES;
+    localparam int LAST_TAP = TAPS - 1;
+    localparam int MEMORIES = LANES + 7;
+    localparam int CHIP_ID = 'h5040 + LANES;
+
+    // Fixed figures of the specification. The tap update grows by the load of 13 taps a lane.
     localparam int LATENCY = 6;
     localparam int LATENCY_LIMIT = 7;
     localparam int SLOT_CYCLES = 13;
     localparam int UPDATE_LIMIT = 5400;
-    localparam int UPDATE_ABOUT = 3470;
+    localparam int UPDATE_ABOUT = 3470 + 13 * (LANES - 2);
     localparam int BIST_CYCLES = 10260;
     localparam int CHECK_CYCLES = 1070;
-    localparam int CHIP_ID = 'h5049;
     localparam int HISTORY = 65536;
+
+    // Reset values of the estimator's fields at this lane count
+    localparam int RESET_AVG_SHIFT = 4;
+    localparam int RESET_MARGIN = (LANES > 2) ? 'h3000 : 'h2000;
+
+    // Loads in the convergence from rst_n: the ramp with up to two back-offs, then steady state
+    localparam int RAMP_LOADS_MAX = 12;
+    localparam int STEADY_LOADS = 10;
 
     // Pin budgets in ns and the reaction of the pins in rising edges of adc_clk
     localparam real DAC_BUDGET = 25.0;
@@ -82,10 +108,10 @@ module petunia_tb;
     // A load is seen through BLOCKS up to two SPI frames and a pause late
     localparam int POLL_PAIRS = 80;
 
-    // Settings and figures of the cases in tests/cases
-    `include "tests/cases/reflector.vh"
-    `include "tests/cases/guard.vh"
-    `include "tests/cases/startup.vh"
+    // Settings and figures of the level's cases
+    `include `PETUNIA_CASE(reflector.vh)
+    `include `PETUNIA_CASE(guard.vh)
+    `include `PETUNIA_CASE(startup.vh)
 
     // Pins
     logic adc_clk = 1'b1;
@@ -127,7 +153,6 @@ module petunia_tb;
     // Run settings
     string test_name = "workload";
     int seed = 1;
-    int lanes = 2;
     real core_period = 8.333;
     real sample_period = 109.409;
     real spi_half = 50.0;
@@ -181,21 +206,24 @@ module petunia_tb;
         end
         if ($value$plusargs("seed=%d", seed)) begin
         end
-        if ($value$plusargs("lanes=%d", lanes)) begin
-        end
         $timeformat(-9, 1, " ns", 12);
         void'($urandom(seed));
         core_phase = core_period * ($urandom_range(0, 999) / 1000.0);
         sample_phase = sample_period * ($urandom_range(0, 999) / 1000.0);
         adc_skew = 3.0 + $urandom_range(0, 18);
-        $display("RUN test=%s seed=%0d core_period=%.3f ns core_phase=%.3f ns sample_phase=%.3f ns adc_skew=%.1f ns",
-                 test_name, seed, core_period, core_phase, sample_phase, adc_skew);
+        $display("RUN test=%s seed=%0d lanes=%0d core_period=%.3f ns core_phase=%.3f ns sample_phase=%.3f ns adc_skew=%.1f ns",
+                 test_name, seed, LANES, core_period, core_phase, sample_phase, adc_skew);
 
         // Drop rst_n after time 0, so that every asynchronous reset sees an edge
         #(1.0);
         rst_n = 1'b0;
         if (test_name == "reflector" || test_name == "guard" || test_name == "startup" || test_name == "mute") begin
             watchdog_us = 6000.0;
+        end
+
+        // Add the convergence from rst_n to the startup run beyond two lanes
+        if (test_name == "startup" && LANES > 2) begin
+            watchdog_us += 1.2 * (((1 << RESET_AVG_SHIFT) - 1) * 113.0 + (RAMP_LOADS_MAX + STEADY_LOADS + 1) * 133.0);
         end
         configured = 1'b1;
     end
@@ -240,9 +268,9 @@ module petunia_tb;
     // The lag L counts ADC pairs between the chip's output d(n - L) and the
     // input x(n), so the DAC word of d(m) left the pins at edge m + 6.
     int path_count = 0;
-    int path_lag [4];
-    int path_gain_i [4];
-    int path_gain_q [4];
+    int path_lag [8];
+    int path_gain_i [8];
+    int path_gain_q [8];
 
     // ADC history by rising edge index
     int adc_edges = 0;
@@ -1030,13 +1058,13 @@ module petunia_tb;
         end
         shadow[REG_DELAY] = 6;
         shadow[REG_DC_SHIFT] = 10;
-        shadow[REG_AVG_SHIFT] = 4;
+        shadow[REG_AVG_SHIFT] = RESET_AVG_SHIFT;
         shadow[REG_FLOOR] = 0;
         shadow[REG_GAIN_TARGET] = 32;
         shadow[REG_GAIN_MIN] = 8;
         shadow[REG_GAIN_STEP] = 4;
         shadow[REG_GAIN_BACKOFF] = 8;
-        shadow[REG_MARGIN] = 'h2000;
+        shadow[REG_MARGIN] = RESET_MARGIN;
         shadow[REG_MUTE_TH] = 'h6000;
     endtask
 
@@ -1288,7 +1316,7 @@ module petunia_tb;
     // UPDATE_CYCLES of the last load against the tap update budget
     task automatic expect_update_cycles(output int value);
         reg_read(REG_UPDATE_CYCLES, value);
-        expect_range("UPDATE_CYCLES, about 3,470 less two by the tap update budget", value,
+        expect_range($sformatf("UPDATE_CYCLES, about %0d less two by the tap update budget", UPDATE_ABOUT), value,
                      UPDATE_ABOUT * 98 / 100, UPDATE_ABOUT * 102 / 100);
         expect_true($sformatf("UPDATE_CYCLES %0d beyond the limit %0d", value, UPDATE_LIMIT), value <= UPDATE_LIMIT);
     endtask
@@ -1380,7 +1408,7 @@ module petunia_tb;
                  $time, what, status, blocks, gain, peak & 'h3F, peak >> 8, flags);
     endtask
 
-    // Sustained tracking with full-scale noise and reflectors in both lanes
+    // Sustained tracking with full-scale noise and reflectors in every lane
     task automatic test_workload();
         int gain;
         int latency;
@@ -1389,6 +1417,8 @@ module petunia_tb;
         real db;
         real track_time;
         real first_load_us;
+        string paths_text;
+        string taps_text;
         chip_start();
         unmute(gain);
         open_loop_start(gain, 0);
@@ -1396,14 +1426,21 @@ module petunia_tb;
         open_loop_stop();
         $display("FIGURE latency_samples %0d", latency);
 
-        // Paths at taps 2, 9 and 24, checks of the monitor off. The DELAY write among the case's
-        // registers mutes, so unmute again after its memory clear.
+        // Paths at taps 2 and 9 in lane 0 and at tap 11 of every further lane (24, and 37 at three
+        // lanes), checks of the monitor off. The DELAY write among the case's registers mutes, so
+        // unmute again after its memory clear.
         reflector_registers();
         wait_clear_end("memory clear after the case's DELAY write");
         unmute(gain);
         set_path(0, shadow[REG_DELAY] + 2, 9830, 3277);
         set_path(1, shadow[REG_DELAY] + 9, -2621, 3932);
-        set_path(2, shadow[REG_DELAY] + 24, 1638, -1311);
+        paths_text = "0.3 + 0.1j, 0.12j - 0.08";
+        taps_text = "2, 9";
+        for (int lane = 1; lane < LANES; lane++) begin
+            set_path(lane + 1, shadow[REG_DELAY] + 13 * lane + 11, 1638, -1311);
+            paths_text = {paths_text, ", 0.05 - 0.04j"};
+            taps_text = $sformatf("%s, %0d", taps_text, 13 * lane + 11);
+        end
         noise_rms = 363.0;
         source_kind = SOURCE_NOISE;
         set_reg(REG_CTRL, CTRL_TRACK);
@@ -1418,7 +1455,7 @@ module petunia_tb;
                               first_load_us), first_load_us > 472.0 * 0.92 && first_load_us < 472.0 * 1.08 + 7.0);
         report_state("first load");
         reg_expect(REG_GAIN_CUR, 32, "GAIN_CUR with GAIN_MIN 32");
-        expect_tap_peak("of paths 0.3 + 0.1j, 0.12j - 0.08 and 0.05 - 0.04j at taps 2, 9 and 24", 2, 85, 120);
+        expect_tap_peak($sformatf("of paths %s at taps %s", paths_text, taps_text), 2, 85, 120);
 
         // Window over the transform, averaging and divide of the second block
         poll_block_phases(300.0);
@@ -1440,8 +1477,8 @@ module petunia_tb;
 
         // The reference model on this configuration (these three paths, a Gaussian source of the same
         // level, the reflector case's registers) gives 7.0 to 10.1 dB over the 512 pairs after the
-        // third load, for 8 source seeds and block gaps of 600, 706 and 800 slots. The bound is 2 dB
-        // under the worst.
+        // third load, for 8 source seeds and block gaps of 600, 706 and 800 slots. With the fourth
+        // path at three lanes it gives 7.0 to 9.6 dB. The bound is 2 dB under the worst.
         expect_true($sformatf("cancellation %.1f dB after the third load, the reference model gives at least 7.0 dB, bound 5 dB", db),
                     db >= 5.0);
 
@@ -1490,7 +1527,7 @@ module petunia_tb;
         // Tracking enabled while muted starts no block
         case_registers(STARTUP_DELAY, STARTUP_DC_SHIFT, STARTUP_AVG_SHIFT, STARTUP_FLOOR, STARTUP_GAIN_TARGET,
                        STARTUP_GAIN_MIN, STARTUP_GAIN_STEP, STARTUP_GAIN_BACKOFF, STARTUP_MARGIN, STARTUP_MUTE_TH);
-        load_stimulus("tests/cases/reflector_stimulus.hex", REFLECTOR_PERIOD);
+        load_stimulus(`PETUNIA_CASE(reflector_stimulus.hex), REFLECTOR_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, REFLECTOR_LAG, REFLECTOR_C_I, REFLECTOR_C_Q);
@@ -1565,6 +1602,140 @@ module petunia_tb;
         wait_next_block(blocks);
         reg_expect(REG_GAIN_CUR, 40, "GAIN_CUR after a passing check at 20 with GAIN_STEP 250 and GAIN_TARGET 40");
         reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after the gain steps");
+
+        // More lanes raise the noise of the change that the monitor checks
+        if (LANES > 2) begin
+            converge_from_reset();
+        end
+    endtask
+
+    // Convergence from rst_n with every estimator field at its reset value, on the specification's
+    // case of one path 0.25 + 0.125j at tap 9 and white noise of -12 dBFS. Only track_en and the
+    // unmute are written. The ramp may back off, but it must reach the target gain without a mute,
+    // and from then on no check may fail: the gain stays at the target, nothing mutes and
+    // check_fail stays 0. The reference model on this case at three lanes and MARGIN 0x3000, with
+    // Gaussian sources of 12 seeds and block gaps of 600, 706 and 800 slots, reaches the target at
+    // the sixth load in every run, fails no check and gives 4.4 to 12.6 dB in the windows after
+    // the target is reached. The bound is 2 dB.
+    task automatic converge_from_reset();
+        int value;
+        int gain;
+        int previous;
+        int blocks;
+        int flags;
+        int warmups;
+        int target_load;
+        int backoffs;
+        int failures;
+        real unmute_time;
+        real load_us;
+        real expected_us;
+        real db;
+        $display("INFO %t: convergence from rst_n with the reset values at %0d lanes", $time, LANES);
+        chip_start();
+        expect_registers("reset value ahead of the convergence from rst_n");
+        reg_expect(REG_GAIN_CUR, shadow[REG_GAIN_MIN], "GAIN_CUR ahead of the convergence from rst_n");
+
+        // Path, source, track_en and the unmute
+        set_path(0, shadow[REG_DELAY] + 9, 8192, 4096);
+        noise_rms = 363.0;
+        source_kind = SOURCE_NOISE;
+        set_reg(REG_CTRL, CTRL_TRACK);
+        reg_write(REG_CMD, CMD_UNMUTE);
+        unmute_time = spi_edge24_time;
+        expect_mute_after_command(1'b0, "unmute at the reset values");
+
+        // First load after the warm-up blocks of about 113 us and a normal block of about 133 us
+        warmups = (1 << shadow[REG_AVG_SHIFT]) - 1;
+        expected_us = warmups * 113.0 + 133.0;
+        wait_blocks(1, expected_us * 1.2, blocks);
+        load_us = (spi_edge8_time - unmute_time) / 1000.0;
+        $display("INFO %t: first load %.1f us after the unmute, %0d warm-up blocks and one block take about %.0f us", $time,
+                 load_us, warmups, expected_us);
+        expect_true($sformatf("first load %.1f us after the unmute at the reset values, about %.0f us expected", load_us,
+                              expected_us), load_us > expected_us * 0.92 && load_us < expected_us * 1.08 + 7.0);
+        expect_equal("BLOCKS at the first load at the reset values", blocks, 1);
+
+        // Gain ramp: each check steps the gain up, or a failing one backs it off
+        previous = shadow[REG_GAIN_MIN];
+        target_load = 0;
+        backoffs = 0;
+        for (int load = 1; load <= RAMP_LOADS_MAX && target_load == 0; load++) begin
+            if (load > 1) begin
+                wait_next_block(blocks);
+            end
+            reg_read(REG_GAIN_CUR, gain);
+            reg_read(REG_STATUS, value);
+            reg_read(REG_IRQ_STATUS, flags);
+            $display("INFO %t: ramp BLOCKS %0d GAIN_CUR %0d IRQ_STATUS 0x%0h", $time, blocks, gain, flags);
+            expect_equal($sformatf("STATUS.muted and taps_valid in the ramp at BLOCKS %0d", blocks),
+                         value & (ST_MUTED | ST_TAPS_VALID), ST_TAPS_VALID);
+            expect_true($sformatf("mute pin in the ramp at BLOCKS %0d", blocks), mute === 1'b0);
+            if (gain < previous) begin
+                backoffs++;
+                expect_equal($sformatf("GAIN_CUR after a back-off in the ramp at BLOCKS %0d", blocks), gain,
+                             previous - shadow[REG_GAIN_BACKOFF]);
+            end else begin
+                expect_equal($sformatf("GAIN_CUR after a passing check in the ramp at BLOCKS %0d", blocks), gain,
+                             (previous + shadow[REG_GAIN_STEP] < shadow[REG_GAIN_TARGET]) ? previous + shadow[REG_GAIN_STEP]
+                                                                                         : shadow[REG_GAIN_TARGET]);
+            end
+            if (gain == shadow[REG_GAIN_TARGET]) begin
+                target_load = blocks;
+            end
+            previous = gain;
+        end
+        $display("INFO %t: target gain %0d at BLOCKS %0d after %0d back-offs in the ramp", $time, shadow[REG_GAIN_TARGET],
+                 target_load, backoffs);
+        checks++;
+        if (target_load == 0) begin
+            fail($sformatf("gain %0d short of the target %0d after %0d loads from rst_n", previous, shadow[REG_GAIN_TARGET],
+                           RAMP_LOADS_MAX));
+            return;
+        end
+
+        // Clear the ramp's check_fail. IRQ_STATUS is no estimator field.
+        if (flags != 0) begin
+            reg_write(REG_IRQ_STATUS, flags);
+            reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing the ramp's check_fail");
+        end
+
+        // Steady state: no back-off, no mute and no check_fail. A failing check is reported once and
+        // its flag cleared, so that each later one shows again.
+        failures = 0;
+        for (int load = 1; load <= STEADY_LOADS; load++) begin
+            wait_next_block(blocks);
+            reg_read(REG_GAIN_CUR, gain);
+            reg_read(REG_IRQ_STATUS, flags);
+            reg_read(REG_STATUS, value);
+            measure_cancellation(db);
+            $display("INFO %t: steady state BLOCKS %0d GAIN_CUR %0d IRQ_STATUS 0x%0h cancellation %.1f dB", $time, blocks,
+                     gain, flags, db);
+            checks++;
+            if (gain < previous || flags != 0 || (value & ST_MUTED) != 0 || mute !== 1'b0) begin
+                failures++;
+                fail($sformatf("check failed in steady state at BLOCKS %0d: GAIN_CUR %0d after %0d, IRQ_STATUS 0x%0h, STATUS 0x%03h",
+                               blocks, gain, previous, flags, value));
+                if ((value & ST_MUTED) != 0) begin
+                    break;
+                end
+                if (flags != 0) begin
+                    reg_write(REG_IRQ_STATUS, flags);
+                end
+            end else begin
+                expect_equal($sformatf("GAIN_CUR in steady state at BLOCKS %0d", blocks), gain,
+                             (previous + shadow[REG_GAIN_STEP] < shadow[REG_GAIN_TARGET]) ? previous + shadow[REG_GAIN_STEP]
+                                                                                         : shadow[REG_GAIN_TARGET]);
+            end
+            expect_equal($sformatf("STATUS.taps_valid in steady state at BLOCKS %0d", blocks), value & ST_TAPS_VALID,
+                         ST_TAPS_VALID);
+            expect_true($sformatf("cancellation %.1f dB in steady state at BLOCKS %0d, the reference model gives at least 4.4 dB, bound 2 dB",
+                                  db, blocks), db >= 2.0);
+            previous = gain;
+        end
+        $display("INFO %t: %0d failing checks in %0d steady-state loads from rst_n", $time, failures, STEADY_LOADS);
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
     endtask
 
     // One stall of clk: the core takes the newest waiting pair and the DAC sends zero for the rest
@@ -1994,8 +2165,8 @@ module petunia_tb;
         endcase
     endfunction
 
-    // One memory test, with a stuck bit in one macro of a kind or none
-    task automatic run_bist(input string kind, input int command, input bit second_start);
+    // One memory test, with a stuck bit in one macro of a kind, past the first skip of them, or none
+    task automatic run_bist(input string kind, input int skip, input int command, input bit second_start, output int flags);
         int value;
         int first_bit;
         int last_bit;
@@ -2003,6 +2174,7 @@ module petunia_tb;
         real took;
         sram_fault::kind = kind;
         sram_fault::claimed = 1'b0;
+        sram_fault::skip = skip;
         reg_write(REG_CMD, command);
         start_time = spi_edge24_time;
         reg_read(REG_STATUS, value);
@@ -2019,7 +2191,8 @@ module petunia_tb;
         expect_true($sformatf("memory test done %.0f core cycles after bist_start, about %0d expected", took, BIST_CYCLES),
                     took > BIST_CYCLES * 0.95 && took < BIST_CYCLES * 1.05 + 600.0);
         reg_read(REG_BIST_FAIL, value);
-        $display("INFO %t: BIST_FAIL 0x%04h with a fault in '%s'", $time, value, kind);
+        flags = value;
+        $display("INFO %t: BIST_FAIL 0x%04h with a fault in '%s' past %0d of its memories", $time, value, kind, skip);
         if (kind == "") begin
             expect_equal("BIST_FAIL on a clean chip", value, 0);
         end else begin
@@ -2080,18 +2253,31 @@ module petunia_tb;
         int value;
         int gain;
         int blocks;
+        int flags;
+        int all_flags;
+        int first_bit;
+        int last_bit;
+        string kinds [4] = '{"cap", "xspec", "spectrum", "tap"};
         real latest;
         chip_start();
         set_reg(REG_IRQ_ENABLE, IRQ_BIST_DONE);
 
         // A memory test requested with an unmute in the same write keeps the mute
         mute_must_hold = 1'b1;
-        run_bist("", CMD_BIST_START | CMD_UNMUTE, 1'b0);
-        run_bist("cap", CMD_BIST_START, 1'b0);
-        run_bist("xspec", CMD_BIST_START, 1'b0);
-        run_bist("spectrum", CMD_BIST_START, 1'b0);
-        run_bist("tap", CMD_BIST_START, 1'b0);
-        run_bist("", CMD_BIST_START, 1'b1);
+        run_bist("", 0, CMD_BIST_START | CMD_UNMUTE, 1'b0, flags);
+
+        // A stuck bit in each memory in turn, so that every flag of BIST_FAIL rises once
+        all_flags = 0;
+        foreach (kinds[i]) begin
+            fault_bits(kinds[i], first_bit, last_bit);
+            for (int skip = 0; skip <= last_bit - first_bit; skip++) begin
+                run_bist(kinds[i], skip, CMD_BIST_START, 1'b0, flags);
+                expect_true($sformatf("BIST_FAIL 0x%04h flags a memory already flagged", flags), (all_flags & flags) == 0);
+                all_flags |= flags;
+            end
+        end
+        expect_equal("BIST_FAIL flags over a stuck bit in each memory", all_flags, (1 << MEMORIES) - 1);
+        run_bist("", 0, CMD_BIST_START, 1'b1, flags);
         mute_must_hold = 1'b0;
 
         // Tracking unmuted, gain stepped up by the first check
@@ -2139,6 +2325,7 @@ module petunia_tb;
         // A core reset stops a running test, which then raises nothing
         sram_fault::kind = "cap";
         sram_fault::claimed = 1'b0;
+        sram_fault::skip = 0;
         reg_write(REG_CMD, CMD_BIST_START);
         wait_status(ST_BIST_BUSY, ST_BIST_BUSY, 20.0, "memory test start", value);
         #(20000.0);
@@ -2192,7 +2379,7 @@ module petunia_tb;
             end
             "tap": begin
                 first_bit = 7;
-                last_bit = 6 + lanes;
+                last_bit = MEMORIES - 1;
             end
             default: fail($sformatf("unknown fault kind %s", kind));
         endcase
@@ -2753,8 +2940,13 @@ module petunia_tb;
     // Tap magnitudes at the end of the window, and the divisor on a coloured spectrum. Each block
     // follows a memory clear, so the loop holds the path alone, with a loop gain of 0.15. A path
     // 0.3 at tap 12 on the full chirp reads about 9830 >> 7 = 76, as in monitor_limits.
-    // With no window a path at tap 24 or 25 loads the magnitude it loads at tap 12, where the
-    // taper 12288/32768 and 4096/32768 of the last taps would leave 0.375 and 0.125 of it.
+    // With no window a path at either of the last two taps (24 and 25, or 37 and 38 at three
+    // lanes) loads the magnitude it loads at tap 12, where the taper 12288/32768 and 4096/32768
+    // of the last taps would leave 0.375 and 0.125 of it. Those taps lie in the last lane, so
+    // their loads and cancellation also cover its tap bank, its correlator lags and the delay
+    // line through every lane before it. The reference model gives 21.7, 19.0 and 21.3 dB at
+    // two lanes for tap 12, tap 12 on the coloured source and the last taps, and 14.9, 14.4 and
+    // 20.0 dB at three, where the loop's own echo of the path at tap 12 falls inside the window.
     // On the coloured source the correlation holds the path convolved with the autocorrelation,
     // c at tap 12 and 0.4 c at taps 11 and 13. Dividing per bin by the smoothed auto-spectrum
     // (within 2.5% of the spectrum at every bin) leaves the path alone, while one mean divisor
@@ -2798,12 +2990,13 @@ module petunia_tb;
 
         // The same path at the last two taps
         tolerance = (reference / 8 > 4) ? reference / 8 : 4;
-        chirp_block(24, "at tap 24 on the full chirp", peak, db);
-        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 24 against tap 12", peak >> 8, reference - tolerance,
-                     reference + tolerance);
-        chirp_block(25, "at tap 25 on the full chirp", peak, db);
-        expect_range("TAP_PEAK magnitude of a path 0.3 at tap 25 against tap 12", peak >> 8, reference - tolerance,
-                     reference + tolerance);
+        for (int tap = LAST_TAP - 1; tap <= LAST_TAP; tap++) begin
+            chirp_block(tap, $sformatf("at tap %0d on the full chirp", tap), peak, db);
+            expect_range($sformatf("TAP_PEAK magnitude of a path 0.3 at tap %0d against tap 12", tap), peak >> 8,
+                         reference - tolerance, reference + tolerance);
+            expect_true($sformatf("cancellation %.1f dB after one block with a path at tap %0d, bound 12 dB (%.1f dB at tap 12)",
+                                  db, tap, flat_db), db >= 12.0);
+        end
 
         // The same path on the coloured source
         coloured_source(1000.0);
@@ -2850,7 +3043,7 @@ module petunia_tb;
         set_reg(REG_MARGIN, 'hFFFF);
         set_reg(REG_FLOOR, 'hFFFF);
         reg_expect(REG_FLOOR, 'hF, "FLOOR written 0xFFFF");
-        load_stimulus("tests/cases/guard_stimulus.hex", GUARD_PERIOD);
+        load_stimulus(`PETUNIA_CASE(guard_stimulus.hex), GUARD_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, GUARD_LAG, GUARD_C_I, GUARD_C_Q);
@@ -2965,7 +3158,7 @@ module petunia_tb;
         set_reg(REG_CTRL, 0);
         wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after core_reset", blocks);
         reflector_registers();
-        load_stimulus("tests/cases/reflector_stimulus.hex", REFLECTOR_PERIOD);
+        load_stimulus(`PETUNIA_CASE(reflector_stimulus.hex), REFLECTOR_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, REFLECTOR_LAG, REFLECTOR_C_I, REFLECTOR_C_Q);
@@ -3043,7 +3236,7 @@ module petunia_tb;
         floor_blocks();
         case_registers(GUARD_DELAY, GUARD_DC_SHIFT, GUARD_AVG_SHIFT, GUARD_FLOOR, GUARD_GAIN_TARGET,
                        GUARD_GAIN_MIN, GUARD_GAIN_STEP, GUARD_GAIN_BACKOFF, GUARD_MARGIN, GUARD_MUTE_TH);
-        load_stimulus("tests/cases/guard_stimulus.hex", GUARD_PERIOD);
+        load_stimulus(`PETUNIA_CASE(guard_stimulus.hex), GUARD_PERIOD);
         case_start_edge = adc_edges + 2;
         source_kind = SOURCE_CASE;
         set_path(0, GUARD_LAG, REFLECTOR_C_I, REFLECTOR_C_Q);
@@ -3086,9 +3279,9 @@ module petunia_tb;
             dcgain_in[i] = 24'hXXXXXX;
             dcgain_out[i] = 24'hXXXXXX;
         end
-        $display("INFO %t: reading tests/cases/dcgain_in.hex and dcgain_out.hex", $time);
-        $readmemh("tests/cases/dcgain_in.hex", dcgain_in);
-        $readmemh("tests/cases/dcgain_out.hex", dcgain_out);
+        $display("INFO %t: reading %s and %s", $time, `PETUNIA_CASE(dcgain_in.hex), `PETUNIA_CASE(dcgain_out.hex));
+        $readmemh(`PETUNIA_CASE(dcgain_in.hex), dcgain_in);
+        $readmemh(`PETUNIA_CASE(dcgain_out.hex), dcgain_out);
         case_source_i.delete();
         case_source_q.delete();
         for (int i = 0; i < 2048; i++) begin
