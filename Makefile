@@ -10,11 +10,13 @@ BUILD := build
 DESIGN_JSON := design.json
 RTL_DEFINES :=
 PAD_TABLE := doc/pad_table.rst
+DROP_MAPS := runs/ir_drop
 else ifeq ($(LEVEL),petunia3)
 BUILD := build/petunia3
 DESIGN_JSON := designs/petunia3.json
 RTL_DEFINES := PETUNIA_LANES=3
 PAD_TABLE := doc/pad_table_petunia3.rst
+DROP_MAPS := runs/petunia3_ir_drop
 else
 $(error LEVEL is petunia or petunia3, not $(LEVEL))
 endif
@@ -366,7 +368,7 @@ idle-power: $(POWER_OUT)/peak/peak.saif $(POWER_OUT)/idle/idle.saif $(POWER_LAYO
 power-figures: $(POWER_OUT)/ir_em.rpt
 	$(PYTHON) tests/power/pad_currents.py $(POWER_OUT)/ir_em $(TECH_LEF) $(POWER_OUT)/pad_currents.rpt \
 	  --density-share $(DENSITY_SHARE)
-	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/ir_em runs/ir_drop
+	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/ir_em $(DROP_MAPS)
 	$(PYTHON) tests/power/decaps.py $(POWER_LAYOUT)/$(DESIGN).def $(POWER_OUT)/decaps.rpt --pdk-root $(PDK_ROOT) \
 	  --supply-v $(SUPPLY_V)
 
