@@ -373,6 +373,8 @@ def summary(row, results):
             f" last three loads at least {span([figure['final'] for figure in figures], unit=' dB')},"
             f" ADC clipped in {span([100.0 * figure['clipped'] for figure in figures], 0, '%')} of the slots of the"
             " last ten blocks",
+            "  after the change: per run, lowest of the last three loads and clipping "
+            + "; ".join(f"{span([figure['final']], unit=' dB')} {100.0 * figure['clipped']:.0f}%" for figure in figures),
         ]
     return lines
 
