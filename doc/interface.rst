@@ -407,8 +407,9 @@ Registers
    * - 0x0E
      - ``MARGIN``
      - RW
-     - 0x2000
-     - [15:0] loop-gain margin, unsigned Q1.15
+     - 0x2000 or 0x3000
+     - [15:0] loop-gain margin, unsigned Q1.15. It resets to 0x2000 on
+       ``petunia`` and to 0x3000 on ``petunia3``.
    * - 0x0F
      - ``MUTE_TH``
      - RW
@@ -457,7 +458,7 @@ Registers
 
 Gains are unsigned with 5 fraction bits, so 32 is unity and 8 is one
 quarter. ``MARGIN`` and ``MUTE_TH`` are magnitudes of the loop gain with 15
-fraction bits, so 0x2000 is 0.25 and 0x6000 is 0.75. How the core uses
+fraction bits, so 0x2000 is 0.25, 0x3000 is 0.375 and 0x6000 is 0.75. How the core uses
 ``DELAY``, ``DC_SHIFT``, ``AVG_SHIFT``, ``FLOOR`` and the gain fields is given
 in the design specification, section Arithmetic. Why the estimator's fields
 reset to these values is given there in section Reset settings.

@@ -123,7 +123,8 @@ and the number of lanes").
 The design is built with **N_LANES = 2**, the default of ``petunia_core``.
 The filter has 26 taps and covers lags D to D + 25 samples, 2.8 us of
 coupling path. Every figure in this document that depends on ``N_LANES`` is
-given for 2.
+given for 2. The sections Reset settings and Closed-loop behaviour also give
+the figures of N_LANES = 3.
 
 The chip is about twice the planned cell count. The plan's estimate of 32,000
 cells predates the correlator in each lane, which the second design review
@@ -611,30 +612,86 @@ with one coupling path. ``AVG_SHIFT`` resets to 4, because the gain ramp
 needs at least that memory at the margin 0x2000. ``FLOOR`` resets to 0, so no bin
 is divided by less than the all-bin mean. The bins of a source's occupied
 band lie above the mean and are divided by their own smoothed auto-spectrum,
-and the guard bins of a band-limited source stay bounded. ``MARGIN`` (0x2000, a loop gain of 0.25) and ``MUTE_TH`` (0x6000,
-0.75) were kept after the closed-loop runs below. In those runs the largest
-check statistic was 0.13, about half the margin, while a failure would still
-mute (at the gains 8 and 12), and 0.36 at any gain, far from the mute
-threshold. The gain starts at 8 (one quarter) and climbs by 4 per
-passing check to 32 (unity), and a failing check backs off by 8. Every reset
-value is listed in the guide to ports and registers, section Registers.
+and the guard bins of a band-limited source stay bounded. The gain starts at
+8 (one quarter) and climbs by 4 per passing check to 32 (unity), and a
+failing check backs off by 8. Every reset value is listed in the guide to
+ports and registers, section Registers.
+
+``MARGIN`` and ``MUTE_TH`` are set from the closed-loop runs below. Only the
+reset of ``MARGIN`` depends on the lane count.
+
+.. list-table:: Reset values that the closed-loop runs set
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Register
+     - N_LANES = 2
+     - N_LANES = 3
+     - Meaning
+   * - ``AVG_SHIFT``
+     - 4
+     - 4
+     - averaging memory of 16 blocks
+   * - ``MARGIN``
+     - 0x2000
+     - 0x3000
+     - loop gain 0.25 at two lanes, 0.375 at three
+   * - ``MUTE_TH``
+     - 0x6000
+     - 0x6000
+     - loop gain 0.75
+
+At two lanes, in the 108 runs at -12 dBFS with one or three paths, the check
+statistic reached 0.10 at the gains 8 and 12, where a failing check mutes,
+0.30 in the ramp and 0.24 at the gain 32, against the margin of 0.25. Each
+bin of the change that the monitor checks sums the estimation noise of every
+lag, so 39 lags raise it by about the square root of 39/26. At three lanes
+with ``MARGIN`` 0x2000 the same runs reached up to 0.36 at the gain 32, and
+22 of the 108 backed off at the gain 32, besides the back-offs in the ramp.
+With ``MARGIN`` 0x3000 none of them backed off at all, and the statistic
+reached 0.14 at the gains 8 and 12, 0.37 in the ramp and 0.36 at the gain
+32. That leaves the same share of the margin as at two lanes.
+
+The generator of the section Closed-loop behaviour takes another reset value
+with ``--set``, and it made the figures of the values that were not chosen
+(``--lanes 3 --set margin=0x2000``, ``--set margin=0x2800``, and ``--set
+margin=0x2000 --set avg_shift=5``). ``AVG_SHIFT`` 5 at three lanes, with
+``MARGIN`` at 0x2000, was the other way to lower the change noise. It halves
+the weight of each block, so a real step of the coupling shows a smaller
+change as well (0.21 to 0.25 against 0.33 to 0.35 for the large step below),
+and the same 108 runs still backed off at the gain 32 in 4 runs. It doubles
+the warm-up to 31 blocks, so the first load comes 3.6 ms after the unmute
+and the gain reaches 32 at block 36 (4.3 ms). After the path's sign was
+turned, the cancellation did not come back to 10 dB within 35 blocks, and at
+-30 dBFS 5 of 6 runs muted. ``MARGIN`` 0x2800 still backed off at the gain
+32 in 2 of the 18 runs with three paths.
+
+``MARGIN`` is only the threshold of the check, so the tap update and the
+block timing do not depend on it. At three lanes the first load still comes
+1.8 ms after the unmute and the gain reaches 32 at block 20 (2.5 ms), as at
+two lanes.
 
 
 Closed-loop behaviour
 ---------------------
 
-The figures below come from the bit-accurate reference model at commit
-ea9c25d, run in closed loop with an air path that adds the coupling of the
-DAC output to the ADC input. Every register is at its reset value (``FLOOR``
-is 0, so the level is the all-bin mean), the chip is unmuted and tracking from
-the first slot, and the source is white multicarrier noise. The model leaves
-520 slots after a warm-up capture and 700 after a normal one. A block is
-counted from the unmute, so blocks 0 to 14 are warm-up blocks and the first
-check and load come with block 15. Cancellation is the power of the coupled
-signal at the input over the power of the coupling that remains in the
-output, referred to the input, over the 512 samples after a load.
+The figures below come from the bit-accurate reference model, run in closed
+loop with an air path that adds the coupling of the DAC output to the ADC
+input. The model's closed-loop generator ``model/closed_loop_tables.py`` at
+commit d88f3cd made every table and figure of this section, with ``--lanes 2``
+and ``--lanes 3``, and you can run it again to repeat them. Every register is
+at its reset value for the lane count unless a row says otherwise (``FLOOR``
+is 0, so the level is the all-bin mean, and ``MARGIN`` is 0x2000 at two
+lanes and 0x3000 at three). The chip is unmuted and tracking from the first
+slot, and the source is white multicarrier noise, with source seeds 1, 2 and
+so on. The model leaves 520 slots after a warm-up capture and 700 after a
+normal one. A block is counted from the unmute, so blocks 0 to 14 are
+warm-up blocks and the first check and load come with block 15.
+Cancellation is the power of the coupled signal at the input over the power
+of the coupling that remains in the output, referred to the input, over the
+512 samples after a load.
 
-.. list-table::
+.. list-table:: At two lanes
    :header-rows: 1
    :widths: 40 10 20 30
 
@@ -646,96 +703,164 @@ output, referred to the input, over the 512 samples after a load.
      - none
      - 20
      - 15.9 to 17.9 dB, worst single block 13.9 dB
-   * - three paths at taps 2, 9 and 24, -12 dBFS (18)
+   * - same, seeds 19 to 54 (36)
+     - none
+     - 20
+     - 15.2 to 18.5 dB, worst single block 12.7 dB
+   * - three paths at taps 2, 9 and 24 (0.3 + 0.1j, -0.08 + 0.12j and
+       0.05 - 0.04j), -12 dBFS (18)
      - none
      - 20 or 23
-     - 17.8 to 20.1 dB, worst single block 15.5 dB
+     - 17.7 to 19.6 dB, worst single block 15.4 dB
+   * - same, seeds 19 to 54 (36)
+     - none
+     - 20
+     - 17.2 to 20.3 dB, worst single block 14.5 dB
    * - one path 0.5 + 0.25j, -12 dBFS (6)
      - none
      - 20
-     - 21.0 to 22.9 dB
+     - 21.2 to 22.9 dB
    * - one path 0.25 + 0.125j, -6 dBFS (6)
      - none
      - 20
-     - 15.7 to 17.1 dB
-   * - one path, gaps after the capture of 560 or 760 slots (12)
+     - 15.4 to 17.1 dB
+   * - one path, gaps after a normal capture of 560 or 760 slots (12)
      - none
      - 20
-     - 13.9 to 16.5 dB
+     - 14.2 to 16.6 dB
    * - one path, ``GAIN_MIN`` 16 and ``GAIN_STEP`` 16, -12 dBFS (6)
      - none
      - 15
-     - 16.4 to 17.9 dB, worst single block 14.3 dB
+     - 16.3 to 18.5 dB, worst single block 14.8 dB
+
+.. list-table:: At three lanes
+   :header-rows: 1
+   :widths: 40 10 20 30
+
+   * - Case (runs)
+     - Mutes
+     - Gain 32 at block
+     - Cancellation in blocks 40 to 44
+   * - one path 0.25 + 0.125j at tap 9, -12 dBFS (18)
+     - none
+     - 20
+     - 14.4 to 16.1 dB, worst single block 12.7 dB
+   * - same, seeds 19 to 54 (36)
+     - none
+     - 20
+     - 14.0 to 16.8 dB, worst single block 12.1 dB
+   * - three paths at taps 2, 9 and 24, -12 dBFS (18)
+     - none
+     - 20
+     - 16.3 to 18.1 dB, worst single block 14.6 dB
+   * - same, seeds 19 to 54 (36)
+     - none
+     - 20
+     - 16.1 to 18.7 dB, worst single block 14.0 dB
+   * - one path 0.5 + 0.25j, -12 dBFS (6)
+     - none
+     - 20
+     - 19.5 to 21.0 dB
+   * - one path 0.25 + 0.125j, -6 dBFS (6)
+     - none
+     - 20
+     - 14.2 to 15.6 dB
+   * - one path, gaps after a normal capture of 560 or 760 slots (12)
+     - none
+     - 20
+     - 12.4 to 15.0 dB
+   * - one path, ``GAIN_MIN`` 16 and ``GAIN_STEP`` 16, -12 dBFS (6)
+     - none
+     - 15
+     - 15.1 to 17.0 dB, worst single block 13.4 dB
 
 The first load comes 1.8 ms after the unmute. The gain then rises by
 ``GAIN_STEP`` with every check and reaches 32 at block 20 (2.5 ms after the
-unmute) in 35 of the 36 runs with one or three paths. In the other run the
-change check failed once at the gain 28, and the gain reached 32 at block 23
-(2.9 ms). The check statistic stays at 0.05 to 0.10 of unity at the gains 8
-and 12 and reaches at most 0.25 during the ramp, or 0.26 in the run that
-backed off. In steady state at the gain 32 it stays between 0.03 and 0.24
-against the margin of 0.25, in every run with one, three or the strong path.
-Runs of 90 blocks (6) give 16.5 to 18.8 dB in blocks 85 to 89.
+unmute). At two lanes that holds in 107 of the 108 runs with one or three
+paths. In the other run the change check failed once at the gain 28, and
+the gain reached 32 at block 23 (2.9 ms). The check statistic stays at 0.02
+to 0.10 of unity at the gains 8 and 12 and reaches at most 0.25 during the
+ramp, or 0.30 in the run that backed off. In steady state at the gain 32 it
+stays between 0.02 and 0.24 against the margin of 0.25, in every run with
+one, three or the strong path. Runs of 90 blocks (6) give 16.7 to 18.7 dB in
+blocks 85 to 89.
+
+At three lanes the gain reaches 32 at block 20 in all 108 runs with one or
+three paths. The statistic stays at 0.03 to 0.14 at the gains 8 and 12,
+reaches at most 0.37 during the ramp and stays between 0.03 and 0.36 at the
+gain 32, against the margin of 0.375. The cancellation lies 1 to 2 dB under
+that of two lanes, because 39 taps raise the estimate's noise floor by
+1.8 dB (section Budgets). Runs of 90 blocks give 15.6 to 17.7 dB. With
+``MARGIN`` at the two-lane value 0x2000 the same runs back off, as the
+section Reset settings gives.
 
 The output power check compares the power of the block's own output with
 four times the power of the block before, and only when the two blocks ran
 at the same gain. Warm-up blocks pass their power and gain on, so the first
 block that decides already has a previous block at ``GAIN_MIN`` to compare
-with. During the gain ramp every block after that runs at a new gain, so
-the check does not apply until the gain stops changing. A step of the ramp
-from G to G + 4 raises the output power by about (G + 4)^2 / G^2, which is
-2.25 for the step from 8 to 12, and the loop adds a little to that. In the
-120 runs with a white source and the ramp at the reset ``GAIN_STEP`` of 4
-(the first five rows above, the runs of 90 blocks, the
-steps below and every level in the second table) the largest ratio across a
-gain step was 2.09 to 2.67 at -6 to -27 dBFS and 2.48 to 4.10 at -30 dBFS.
-With ``GAIN_STEP`` 16 the first check doubles the gain from 16 to 32, and
-the next block's power is 3.8 to 4.8 times the block before (above four in
-4 of 6 runs). The power check does not apply to these blocks, and it never
-fails in these 126 runs. Between blocks at the same gain the ratio stays at
-1.2 or less, and at 1.6 or less after the coupling steps below. With
-``AVG_SHIFT`` 2, 3, 5, 6 or 7 the ramp never fails the power check either.
-Besides the level steps and the large coupling step described below, the
-power check fails only where the loop is already unstable, with the
-band-limited source at ``FLOOR`` 4 and the gain fixed at 32. There it fails
-in 2 blocks in which the change statistic also mutes the chip. With
-``MARGIN`` and ``MUTE_TH`` at 0xFFFF it fails in 8 of 56 deciding blocks
-(4.9 to 16.9 times the previous block), each in the block that mutes or in
-the one before it.
+with. During the gain ramp every block after that runs at a new gain, so the
+check does not apply until the gain stops changing. A step of the ramp from
+G to G + 4 raises the output power by about (G + 4)^2 / G^2, which is 2.25
+for the step from 8 to 12, and the loop adds a little to that. In the 208
+runs at each lane count with a white source and the ramp at the reset values
+(every white-source row of both tables that writes no register before the
+unmute), the largest ratio across a gain step was 1.97 to 2.63 at -6 to -27
+dBFS and 2.31 to 7.32 at -30 dBFS. With ``GAIN_STEP`` 16 the first check
+doubles the gain from 16 to 32, and the next block's power is 3.7 to 4.3
+times the block before (above four in 4 of 6 runs at two lanes and in 5 of 6
+at three). The power check does not apply to these blocks, and before a
+change of path or level it never fails in these runs. Between blocks at the
+same gain the ratio stays at 1.29 or less, and at 1.72 or less in the first
+block after the turned or added path below. With ``AVG_SHIFT`` 2, 3, 5, 6 or
+7 the ramp never fails the power check either. Besides the level steps and
+the large coupling step described below, the power check fails only where
+the loop is already unstable, with the band-limited source at ``FLOOR`` 2 or
+4 and the gain fixed at 32. With ``MARGIN`` and ``MUTE_TH`` at 0xFFFF it
+fails there in 13 of 87 deciding blocks at two lanes and in 10 of 137 at
+three lanes.
 
 The change check sees a change of the coupling only through the average,
 with a weight of 2^-s(b) per block. At the reset values, turning the sign of
-the path after block 44 (6 runs) gave a check statistic of 0.11 to 0.14 and
-no failure of either check. The cancellation fell to -5 dB and came back to
-10 dB in the 28th to 30th block after the change. Adding a path of 0.5 at
-tap 20 (6 runs) gave 0.09 to 0.18 and no failure, and 10 dB against the new
-coupling in the 14th or 15th block.
+the path after block 44 (6 runs) gave a check statistic of 0.11 to 0.17 at
+two lanes and 0.13 to 0.19 at three, and no failure of either check. The
+cancellation fell to -5 dB and came back to 10 dB in the 28th to 31st block
+after the change at both lane counts. Adding a path of 0.5 at tap 20 (6
+runs) gave 0.11 to 0.18 at two lanes and 0.17 to 0.25 at three, no failure,
+and 10 dB against the new coupling in the 14th or 15th block at two lanes
+and in the 15th to 17th at three.
 
 A path of 0.75 + 0.75j added at tap 4 makes the loop unstable at the gain
-32. At ``AVG_SHIFT`` 4 the first check after that step failed in 3 of 3
-runs (change statistic 0.33 to 0.35, block power 11.0 to 13.8 times the
-previous block's). The gain fell to 24 and was back at 32 two blocks later.
-In two runs the cancellation then recovered to 7.8 and 9.0 dB within 29
-blocks. In the third the loop settled at the ADC's full scale (63% of the
-input samples clipped) at 2.2 to 2.4 dB, and no check failed again. With
-``AVG_SHIFT`` raised to 7 after convergence the change statistic stays at
-0.12 to 0.14, but the output power check fails in the first block after the
-step in 3 of 3 runs (11.4 to 13.7 times the previous block's power). The
-gain falls to 24 and is back at 32 two blocks later. The power check does
-not apply to the next three blocks, which run at the new gains 24, 28 and
-32, and in the last two of them the output power grows by 1.6 to 4.6 times
-per block until the input nears full scale. From then on the gain stays at
-32, the power changes by at most 1.26 times per block, and neither check
-fails for the rest of the 30 blocks. The ADC clips 73 to 76% of its
-samples, the output is about 12 dB above its level before the step and the
-cancellation stays at 2.2 to 2.5 dB.
+32. The runs move the path to tap 12 after block 34 and add the strong path
+50 blocks later (3 runs). At two lanes and ``AVG_SHIFT`` 4 the first check
+after the step failed in 3 of 3 runs on both tests (change statistic 0.33 to
+0.35, block power 11.0 to 13.8 times the previous block's). The gain fell to
+24 and was back at 32 two blocks later. In two runs the cancellation then
+recovered to 7.5 and 8.7 dB (the lowest of the last three loads). In the
+third the loop settled at the ADC's full scale (63% of the input samples
+clipped in the last ten blocks) at 2.1 dB, and no check failed again. At
+three lanes the change statistic of 0.33 to 0.35 stays under the margin of
+0.375, and the power check alone fails the first check after the step in 3
+of 3 runs (11.1 to 13.4 times), with the same gains after it. Two runs then
+recover to 5.4 and 8.2 dB, and the third settles at full scale (85% clipped)
+at 2.2 dB. With ``AVG_SHIFT`` raised to 7 together with the move, the first
+check after the step gives a change statistic of 0.12 to 0.14 at both lane
+counts, but its output power check fails in 3 of 3 runs (11.4 to 13.7 times
+the previous block's power at two lanes, 11.0 to 13.1 at three). The gain
+falls to 24 and is back at 32 two blocks later. The power check does not
+apply to the next three blocks, which run at the new gains 24, 28 and 32,
+and in the last two of them the output power grows by 1.6 to 4.6 times per
+block at two lanes (1.9 to 3.6 at three) until the input nears full scale.
+From then on the gain stays at 32, the power changes by at most 1.3 times
+per block, and neither check fails for the rest of the 30 blocks. The ADC
+clips 73 to 76% of its samples at two lanes and 81 to 86% at three, and the
+cancellation stays at 2.1 to 2.4 dB.
 
 The input level, its changes and the averaging memory set the range in
 which the chip converges from reset. The level follows the mean of the
 output's own auto-spectrum, so every input level below gives the same
 divisors relative to the signal.
 
-.. list-table::
+.. list-table:: At two lanes
    :header-rows: 1
    :widths: 40 60
 
@@ -743,79 +868,138 @@ divisors relative to the signal.
      - Result in the reference model
    * - white source, -6 to -21 dBFS rms (30, six each at -6, -9, -15, -18
        and -21, besides the 18 at -12 above)
-     - converges at the reset values to 15.5 to 17.9 dB. The change check
+     - converges at the reset values to 15.4 to 17.9 dB. The change check
        backs the ramp off once in 1 run at -21 dBFS. The output power check
        never fails.
    * - white source, -24 dBFS rms (6)
-     - converges to 14.6 to 16.4 dB, with one back-off by the change check in
-       4 runs
+     - converges to 15.0 to 16.5 dB, with one back-off by the change check in
+       5 runs (one of them at the gain 32)
    * - white source, -27 dBFS rms (6)
-     - converges to 12.5 to 14.1 dB, with one back-off by the change check in
-       every run (check statistic up to 0.61 during the ramp)
+     - converges to 13.3 to 13.7 dB, with one or two back-offs by the change
+       check in every run (check statistic up to 0.73 during the ramp)
    * - white source, -30 dBFS rms (6)
-     - mutes in 1 run, where the change statistic exceeds ``MUTE_TH`` at the
-       gain 20. The others back off once (1 run) or twice (4 runs) by the
-       change check and reach 9.8 to 10.5 dB.
+     - mutes in 2 runs, where the change statistic exceeds ``MUTE_TH`` at the
+       gain 20. The others back off twice by the change check and reach 9.9
+       to 10.6 dB.
    * - ``AVG_SHIFT`` 2, gain ramp from 8 (6)
-     - mutes in 2 runs, since the check statistic at the gain 12 reaches
-       0.21 to 0.27 and a back-off from 12 falls below ``GAIN_MIN``. The
-       others back off 1 to 3 times and reach 10.5 to 11.9 dB in blocks 29
-       to 33. The output power check never fails.
-   * - ``AVG_SHIFT`` 3, gain ramp from 8 (6)
-     - never mutes, backs off once in 4 runs (change check), reaches the
-       gain 32 at block 12 to 15 and 14.0 to 15.8 dB in blocks 33 to 37.
+     - mutes in 4 runs at the gain 12, since the check statistic at the
+       gains 8 and 12 reaches up to 0.39 and a back-off from 12 falls below
+       ``GAIN_MIN``. The others
+       back off 4 and 6 times and reach 10.3 to 10.9 dB in blocks 28 to 32.
        The output power check never fails.
+   * - ``AVG_SHIFT`` 3, gain ramp from 8 (6)
+     - never mutes, backs off once in 1 run (change check), reaches the gain
+       32 at block 12 or 15 and 14.1 to 15.1 dB in blocks 32 to 36. The
+       output power check never fails.
    * - ``AVG_SHIFT`` 5, 6 or 7, gain ramp from 8 (2 each)
      - never mutes and no check fails. The gain reaches 32 with the sixth
        check, and the block power rises by at most 2.42 times per block
        during the ramp, where the power check does not apply.
-   * - received level raised within one block at the gain 32, after
-       convergence (2 each at +3, +6, +7, +10 and +20 dB)
-     - +3 dB passes. From +6 dB on the output power check fails in the first
-       block (4.0 to 4.1 times the previous block at +6 dB, 5.0 to 5.1 at
-       +7 dB, 8.5 to 8.6 at +10 dB and 18.2 to 18.4 at +20 dB) and backs off
-       once. The gain is back at 32 two blocks later, without a mute. A
-       step of +6 dB raises the source power by 3.98 times, so it lies at
-       the check's limit.
+   * - source level raised within one block at the gain 32, after block 44
+       (2 each at +3, +6, +7, +10 and +20 dB)
+     - +3 and +6 dB pass (3.74 to 3.80 times the previous block's power at
+       +6 dB). From +7 dB on the output power check fails in the first block
+       (4.64 to 4.69 times at +7 dB, 8.0 to 8.2 at +10 dB and 18.1 to 18.2 at
+       +20 dB) and backs off once, at +20 dB with the change check. The gain
+       is back at 32 two blocks later, without a mute. A step of +6 dB
+       raises the source power by 3.98 times, so it lies at the check's limit.
    * - source band-limited to 80% of the channel, gain ramp from 8, -12
        and -20 dBFS (3 each)
      - at the reset value 0 of ``FLOOR`` never mutes and no check fails. The
-       gain reaches 32 at block 20 and the cancellation 8.1 to 8.6 dB.
+       gain reaches 32 at block 20 and the cancellation 8.1 to 8.5 dB.
    * - same source, gain ramp from 8, ``FLOOR`` raised (3 each at 1 and 2
        at -12 dBFS, 6 at 4 at -12 and -20 dBFS)
      - mutes in 2 of 3 runs at ``FLOOR`` 1 and in every run at 2 and 4
    * - same source, gain fixed at 32, ``MARGIN`` and ``MUTE_TH`` at their
        reset values (6 each at ``FLOOR`` 0, 1, 2 and 4)
-     - 9.3 to 9.9 dB at ``FLOOR`` 0, 6.5 to 7.1 dB at 1, 2.2 to 5.0 dB at
-       2 (single loads down to -0.1 dB), and a mute in every run at 4
+     - 9.1 to 10.1 dB at ``FLOOR`` 0, 6.2 to 7.5 dB at 1, 4.2 to 5.4 dB at
+       2 (single loads down to 3.9 dB), and a mute in every run at 4
    * - same source, gain fixed at 32, ``AVG_SHIFT`` 2, ``MARGIN`` and
        ``MUTE_TH`` at 0xFFFF, ``GAIN_BACKOFF`` 0 (12 each at ``FLOOR`` 0,
        1 and 4)
-     - at ``FLOOR`` 0, 125 to 231 bins divide by the level, the guard stays
-       20.3 dB or more under the band and the cancellation from the fifth
-       load is 5.9 to 9.1 dB. At ``FLOOR`` 1 the guard stays 20.5 dB under
-       the band and the cancellation is 3.9 to 7.1 dB. At ``FLOOR`` 4 the
-       loop oscillates in the guard bins, the guard rises up to 20.6 dB
-       above the band, DAC words reach full scale, and 10 of 12 runs mute
-       because H swings between saturated values.
+     - at ``FLOOR`` 0, 124 to 151 bins divide by the level, the guard stays
+       18.7 dB or more under the band and single loads from the fifth give
+       5.4 to 9.6 dB. At ``FLOOR`` 1 the guard stays 18.8 dB under the band
+       and single loads give 2.6 to 7.3 dB. At ``FLOOR`` 4 the loop
+       oscillates in the guard bins, the guard rises up to 19.8 dB above the
+       band, and every run mutes (change statistic up to 2.47).
    * - white source with a carrier holding 10% of the output power (3)
      - never mutes, backs off once by the change check, 1.1 to 1.7 dB
    * - white source with a carrier holding 25% of the output power (3)
      - never mutes, backs off 3 or 4 times by the change check, -3.3 to
        -3.1 dB
 
-A band-limited source correlates with itself at lags D to D + 25, and the
-lanes' 26-lag window spreads that correlation about 20 bins past each band
-edge, weighed by 1/g (4 at ``GAIN_MIN``). Every bin divides by its smoothed
-auto-spectrum held at the level or above. With ``FLOOR`` at 0 the level is
-the all-bin mean, so a guard bin next to the band edge divides by at least
-the mean, its estimate stays small, and its divisor changes smoothly between
-blocks. A higher ``FLOOR`` lowers the level to a fraction of the mean, so
-the guard bins just above the level get a large estimate and the loop
-oscillates in the guard. At a carrier the output is predictable from its own
-past, so the lanes' window does not break the identity x = d/g + e there,
-and the estimate at the carrier bins is off by about 1/g whatever taps are
-loaded. The divisor does not change this.
+.. list-table:: At three lanes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition (runs)
+     - Result in the reference model
+   * - white source, -6 to -21 dBFS rms (30, as at two lanes)
+     - converges at the reset values to 14.2 to 16.2 dB. No check fails.
+   * - white source, -24 dBFS rms (6)
+     - converges to 13.5 to 15.3 dB, with one back-off by the change check in
+       1 run
+   * - white source, -27 dBFS rms (6)
+     - converges to 11.6 to 13.3 dB, with one or two back-offs by the change
+       check in every run (check statistic up to 0.64 during the ramp)
+   * - white source, -30 dBFS rms (6)
+     - mutes in 1 run, where the change statistic exceeds ``MUTE_TH`` at the
+       gain 20. The others back off once or twice by the change check and
+       reach 9.3 to 10.1 dB.
+   * - ``AVG_SHIFT`` 2, gain ramp from 8 (6)
+     - mutes in 2 runs at the gain 12 (check statistic up to 0.62 at the
+       gains 8 and 12). The
+       others back off 2 to 4 times and reach 8.8 to 9.4 dB. The output
+       power check never fails.
+   * - ``AVG_SHIFT`` 3, gain ramp from 8 (6)
+     - never mutes and no check fails. The gain reaches 32 at block 12, and
+       the cancellation 12.6 to 13.5 dB.
+   * - ``AVG_SHIFT`` 5, 6 or 7, gain ramp from 8 (2 each)
+     - as at two lanes. No check fails, and the block power rises by at most
+       2.42 times per block during the ramp.
+   * - source level raised within one block at the gain 32, after block 44
+       (2 each at +3, +6, +7, +10 and +20 dB)
+     - the same power ratios as at two lanes. +3 and +6 dB pass, and from
+       +7 dB on the output power check alone fails the first block and backs
+       off once. The gain is back at 32 two blocks later, without a mute.
+   * - source band-limited to 80% of the channel, gain ramp from 8, -12
+       and -20 dBFS (3 each)
+     - never mutes and no check fails. The gain reaches 32 at block 20 and
+       the cancellation 7.8 to 8.4 dB.
+   * - same source, gain ramp from 8, ``FLOOR`` raised (as at two lanes)
+     - mutes in every run at ``FLOOR`` 1 and 4 and in 2 of 3 at 2
+   * - same source, gain fixed at 32, ``MARGIN`` and ``MUTE_TH`` at their
+       reset values (6 each at ``FLOOR`` 0, 1, 2 and 4)
+     - 8.8 to 9.9 dB at ``FLOOR`` 0, 6.0 to 7.3 dB at 1, 4.3 to 5.4 dB at 2
+       with a mute in 2 runs, and a mute in 5 of 6 runs at 4
+   * - same source, gain fixed at 32, ``AVG_SHIFT`` 2, ``MARGIN`` and
+       ``MUTE_TH`` at 0xFFFF, ``GAIN_BACKOFF`` 0 (12 each at ``FLOOR`` 0,
+       1 and 4)
+     - at ``FLOOR`` 0, 124 to 151 bins divide by the level, the guard stays
+       18.8 dB or more under the band and single loads from the fifth give
+       4.8 to 8.6 dB. At ``FLOOR`` 1 they give 2.0 to 6.7 dB. At ``FLOOR`` 4
+       the guard rises up to 18.8 dB above the band and 11 of 12 runs mute
+       (change statistic up to 2.83).
+   * - white source with a carrier holding 10% of the output power (3)
+     - never mutes, backs off once or twice by the change check (once at the
+       gain 32), 0.8 to 1.7 dB
+   * - white source with a carrier holding 25% of the output power (3)
+     - mutes in 1 run at the gain 24. The others back off twice by the
+       change check and reach -3.3 to -3.1 dB.
+
+A band-limited source correlates with itself at the lanes' lags D to D + 13
+N_LANES - 1, and that window spreads the correlation about 20 bins (13 at
+three lanes) past each band edge, weighed by 1/g (4 at ``GAIN_MIN``). Every
+bin divides by its smoothed auto-spectrum held at the level or above. With
+``FLOOR`` at 0 the level is the all-bin mean, so a guard bin next to the
+band edge divides by at least the mean, its estimate stays small, and its
+divisor changes smoothly between blocks. A higher ``FLOOR`` lowers the level
+to a fraction of the mean, so the guard bins just above the level get a
+large estimate and the loop oscillates in the guard. At a carrier the output
+is predictable from its own past, so the lanes' window does not break the
+identity x = d/g + e there, and the estimate at the carrier bins is off by
+about 1/g whatever taps are loaded. The divisor does not change this.
 
 A cancellation figure must name its source, since a band-limited source
 biases the estimate through its own correlation. Short testbench runs either
@@ -892,11 +1076,12 @@ residual coupling therefore lies about
 
 below the coupled power, where Pc is the energy of the coupling path (the
 sum of abs(c)^2 over its taps). For one path of 0.25 + 0.125j (Pc = 0.078),
-g = 1, A = 4 and N_LANES = 2 that is 16.8 dB, close to the 15.0 to 17.1 dB
-that the reference model reaches (section Closed-loop behaviour). Each step of A adds up to 3 dB at
-the cost of slower tracking. This is the limit of an ideal estimator, so a
-run's cancellation figure is the one that the reference model reaches on the
-same case, and the RTL must reach it too.
+g = 1, A = 4 and N_LANES = 2 that is 16.8 dB, close to the 15.2 to 18.5 dB
+that the reference model reaches (section Closed-loop behaviour). At N_LANES
+= 3 it is 15.0 dB, against 14.0 to 16.8 dB in the model. Each step of A adds
+up to 3 dB at the cost of slower tracking. This is the limit of an ideal
+estimator, so a run's cancellation figure is the one that the reference
+model reaches on the same case, and the RTL must reach it too.
 
 The testbench prints these measured figures, which the sign-off limits hold
 as goals.

@@ -28,6 +28,16 @@ routing stage.
      - 
      - 
      - ``estimator-closed-loop.rst``
+   * - Closed-loop tables at two and three lanes, reference model
+     - d88f3cd
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``estimator-three-lanes.rst``
    * - Cell count for 2, 3 and 4 lanes
      - caa66fa
      - synthesis
