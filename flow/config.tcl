@@ -7,11 +7,9 @@ set outline(petunia3) {1961.28 1961.82 7310000.0}
 lassign $outline($::env(LEVEL)) core_width core_height die_area_goal
 set memory_halo 10.0
 
-# Clock trees: buffers up the trunk that each memory's clock gate takes its clock from. The
-# derivative's larger tree is four buffers deeper at the memories, which left them only 0.32 ns
-# ahead of their registers at six.
-set memory_trunk_levels(petunia) 6
-set memory_trunk_levels(petunia3) 10
+# Clock trees: buffers up the trunk that each memory's clock gate and the SPI domain's scan clock
+# take their clocks from
+set memory_trunk_levels 6
 set spi_scan_trunk_levels 10
 
 # Placement and routing

@@ -45,7 +45,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 
 # Clock each memory early. The memories sample address and enables late inside (hold 0.85 to
 # 1.0 ns at the slow corner, negative address setup), and their read data binds, so the memory's
-# clock gate takes its clock some buffers up the trunk, about 0.7 ns ahead of the registers, the
+# clock gate takes its clock six buffers up the trunk, 0.3 to 0.7 ns ahead of the registers, the
 # memory hangs on the gate's first buffer, and as many buffers delay the registers behind the
 # gate back to the tree.
 proc clock_loads {net} {
@@ -111,7 +111,7 @@ proc trunk_net {net levels} {
     return [list $net $found]
 }
 
-set trunk_levels $memory_trunk_levels($::env(LEVEL))
+set trunk_levels $memory_trunk_levels
 foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
     set gate [$block findInst [get_full_name $cell]]
     set root [[$gate findITerm GCLK] getNet]
