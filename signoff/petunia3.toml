@@ -157,3 +157,10 @@ patch = "tests/faults/lanes_clocked_in_standby.patch"
 build = "make place LEVEL=petunia3"
 command = "make idle-power LEVEL=petunia3 POWER_STAGE=place"
 says = "FAIL idle power"
+
+# The own floorplan check must fail when the third lane's tap bank stands in the lower spine row
+[[fault]]
+patch = "tests/faults/tap_bank_lower_row.patch"
+build = "make place LEVEL=petunia3"
+command = "make check-floorplan LEVEL=petunia3"
+says = "FAIL tap banks"
