@@ -8,8 +8,10 @@ result to the DAC exactly six sample periods later. You configure it through
 an SPI register file and watch it on two status pins, ``mute`` and ``irq``.
 What the datapath computes, bit for bit, is given in the design specification,
 section Arithmetic. This guide gives what you see at the pins and registers,
-and the outcome wherever two requests meet. It describes the chip as built,
-with two cancellation lanes (26 taps).
+and the outcome wherever two requests meet. It describes both chips built
+from the same RTL: ``petunia`` with two cancellation lanes (26 taps) and
+``petunia3`` with three (39 taps). Where a figure depends on the number of
+lanes, N_LANES, the guide gives it for both.
 
 
 Pins
@@ -440,7 +442,8 @@ Registers
      - ``BIST_FAIL``
      - RO snapshot
      - 0
-     - [8:0] one fail flag per memory
+     - [N_LANES + 6:0] one fail flag per memory ([8:0] on ``petunia``,
+       [9:0] on ``petunia3``)
    * - 0x15
      - ``UPDATE_CYCLES``
      - RO snapshot
@@ -573,7 +576,8 @@ The memory clear (``phase`` 1) lasts 518 core cycles. During a core reset
 ``STATUS`` reads 0x0001. After
 the release it reads 0x0101 for the first 2 and the last 4 cycles of the
 clear and 0x0901 in between, then 0x0001, and 0x0081 once standby is
-reached, at the earliest D + 28 slots after the release.
+reached, at the earliest D + 13 x N_LANES + 2 slots after the release
+(D + 28 on ``petunia``, D + 41 on ``petunia3``).
 
 The other snapshot registers hold the following.
 
@@ -595,7 +599,8 @@ The other snapshot registers hold the following.
        is updated at the end of every group, muted or not. A core reset
        clears it, and it stands still while no slot runs.
    * - ``TAP_PEAK``
-     - for the last loaded taps, the index k (0 to 25) of the tap with the
+     - for the last loaded taps, the index k (0 to 13 x N_LANES - 1, so 0
+       to 25 on ``petunia`` and 0 to 38 on ``petunia3``) of the tap with the
        largest abs(T_I) + abs(T_Q), the lowest index on a tie, and bits 14
        to 7 of that sum, or 255 where the sum is 32,768 or more. It changes
        when the load phase ends.
@@ -604,9 +609,10 @@ The other snapshot registers hold the following.
        counts when the load phase ends, up to one slot before the taps come
        into use. Warm-up blocks load nothing and leave it as it is.
    * - ``BIST_FAIL``
-     - one sticky flag per memory from the last test, bit 0 to 8 in the
-       order ``CAP_RX_E``, ``CAP_RX_O``, ``CAP_TX_E``, ``CAP_TX_O``,
-       ``XSPEC``, ``ASPEC``, ``PREV``, ``TAP0``, ``TAP1``. All flags are set
+     - one sticky flag per memory from the last test, bit 0 to N_LANES + 6
+       in the order ``CAP_RX_E``, ``CAP_RX_O``, ``CAP_TX_E``, ``CAP_TX_O``,
+       ``XSPEC``, ``ASPEC``, ``PREV``, ``TAP0``, ``TAP1`` and, on
+       ``petunia3``, ``TAP2``. All flags are set
        when the test ends. Cleared when a test starts and by a core reset.
    * - ``UPDATE_CYCLES``
      - for the last loaded block, core cycles from the end of its averaging
@@ -763,13 +769,13 @@ while muted. The taps and ``taps_valid`` are kept through a mute, so an unmute
 brings the last loaded taps back at ``GAIN_MIN``.
 
 Once muted, the core keeps its lanes running for D + 13 x N_LANES + 2
-further slots (D + 28 at N_LANES = 2), so zeros fill the bulk delay and the
+further slots (D + 28 on ``petunia``, D + 41 on ``petunia3``), so zeros fill the bulk delay and the
 lanes' delay line. It also waits until the block in progress has ended or
 been dropped and a loaded page has been swapped in. It then stops the clocks
 of the lanes, transform engine, estimator, monitor and every SRAM, and sets
 ``STATUS.standby``. Only the converter interface, the level detect, the
 sequencer's state and the SPI logic stay clocked. An accepted unmute ends
-standby before the first slot after it. If the mute lasted D + 28 slots or
+standby before the first slot after it. If the mute lasted that many slots or
 more, the delay line holds only the zeros sent while muted, so the first
 estimates after the unmute use no output from before the mute.
 
@@ -781,7 +787,8 @@ Memory test
 ``taps_valid`` and makes every unmute ignored. The sequencer lets its
 current phase end and drops the block in progress, so no tap load follows.
 A capture waits for its slots, so with ``adc_clk`` stopped in a capture the
-test waits too. The test then runs March C- on all nine memories in three
+test waits too. The test then runs March C- on all memories (nine on
+``petunia``, ten on ``petunia3``) in three
 groups (``bist_busy`` at 1, about 10,260 core cycles), sets ``BIST_FAIL``,
 ``bist_done`` and ``IRQ_STATUS.bist_done``, and the memory clear follows.
 The transmitter stays muted until you unmute it after the clear, and the

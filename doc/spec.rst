@@ -120,11 +120,12 @@ and the number of lanes").
      - 11
      - 0.893 mm2
 
-The design is built with **N_LANES = 2**, the default of ``petunia_core``.
-The filter has 26 taps and covers lags D to D + 25 samples, 2.8 us of
+The chip ``petunia`` is built with **N_LANES = 2**, the default of the chip
+top. The filter has 26 taps and covers lags D to D + 25 samples, 2.8 us of
 coupling path. Every figure in this document that depends on ``N_LANES`` is
-given for 2. The sections Reset settings and Closed-loop behaviour also give
-the figures of N_LANES = 3.
+given for 2 unless it says otherwise. The sections Reset settings and
+Closed-loop behaviour also give the figures of N_LANES = 3, and section
+Three-lane derivative describes ``petunia3``.
 
 The chip is about twice the planned cell count. The plan's estimate of 32,000
 cells predates the correlator in each lane, which the second design review
@@ -135,6 +136,76 @@ of 34 bits and its own complex multiplier is about 40% of that. The estimator, t
 transform engine and the converter interface take most of the rest (about
 11,000, 7,000 and 7,500 cells). Even the smallest lane count is therefore
 about twice the estimate, and 2 is the value that lies nearest.
+
+
+Three-lane derivative
+---------------------
+
+``petunia3`` is the same RTL built with N_LANES = 3: 39 taps, lags D to
+D + 38 samples (4.3 us of coupling path) and ten SRAMs (``TAP0`` to
+``TAP2``). The define ``PETUNIA_LANES`` of the chip top chooses the lane
+count (two unless the build defines another), and the level's design file
+``designs/petunia3.json`` defines it as 3 for synthesis, the simulator and
+the testbench. You build the level with ``make ... LEVEL=petunia3`` into
+``build/petunia3``. Its pins, pads, pad order, clocks, modes and port budgets
+are those of ``petunia``.
+
+The lane count changes these figures and settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``petunia``
+     - ``petunia3``
+   * - Identity register ``ID``
+     - 0x5042
+     - 0x5043
+   * - Reset of ``MARGIN``
+     - 0x2000
+     - 0x3000
+   * - Taps, last tap index, span
+     - 26, 25, 2.8 us
+     - 39, 38, 4.3 us
+   * - Memories under BIST, ``BIST_FAIL`` bits
+     - 9, [8:0]
+     - 10, [9:0]
+   * - Tap update, last averaging write to new taps in use
+     - 3,458 cycles
+     - 3,471 cycles
+   * - Synthesized cells (registers)
+     - 60,211 (8,371)
+     - 74,597 (10,131)
+   * - Core, square at 53% of cells and memories
+     - 1788.48 x 1791.72 um
+     - 1961.28 x 1961.82 um
+   * - Die
+     - 2528.64 x 2532.60 um (6.40 mm2)
+     - 2701.44 x 2702.70 um (7.30 mm2)
+   * - Scan chain length
+     - 2,093
+     - 2,533
+
+The ``MARGIN`` reset follows from the closed-loop runs at three lanes
+(section Closed-loop behaviour): each bin of the change that the monitor
+checks sums the noise of every lag, so 39 lags need a wider margin than 26 to
+converge from reset with no other write. The throughput (13 cycles a slot)
+and the latency (6 sample periods) do not depend on the lane count.
+
+The outline was fixed at the derivative's first floorplan by the rule of
+section Floorplan: 1,242,236 um2 of cells at their scan twins' size and
+796,296 um2 of SRAM over 0.53 give a core of 1961.28 x 1961.82 um at 53.0%.
+The floorplan check holds each level to its own outline. The third lane's
+bank ``TAP2`` stands above the spine in the east column (R0, pins down), so
+lanes 0 and 2 face the spine from above and lane 1 from below, each lane at
+its own bank's pin edge between the bank and the converter edges. The wider
+core holds ``XSPEC``, ``ASPEC`` and ``PREV`` in the north row.
+
+The power grid is the same mesh. At 1.25 times the derivative's peak the
+core draws about 141 mW against 121 mW at two lanes, so the static drop and
+the current of the supply pads' spokes and TopVia2 groups rise in proportion.
+The power record gives the measured figures of both levels.
 
 
 Cancellation path
