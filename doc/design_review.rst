@@ -496,3 +496,84 @@ The results are for commit e7595c3, where all twelve testbench runs pass
        against 21.2 dB on the flat chirp. Model case 20 fails and stays
        listed: 1.4 dB at a = 0.1 and -3.2 dB at a = 0.25, against 16.4 dB
        for the white source and the case's bounds of 4 and 10 dB.
+
+Review of the three-lane derivative
+-----------------------------------
+
+The plan for ``petunia3`` (three lanes, 39 taps, ten SRAMs, from the same RTL) was reviewed
+by a reader who had no part in it, working from the plan, the released specification, its
+records, the floorplan scripts and the RTL. The rows below give what each case led to and the
+test or run that covers it. Testbench results are for commit b36ba80, where all twelve runs
+pass at both lane counts, in the sign-off's bench (Verilator) and four-state in the simulator
+(``make sim`` and ``make sim LEVEL=petunia3``). Layout results name the run that gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 27 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - 21
+     - Check margin at three lanes. Each bin of the change that the monitor checks sums the
+       noise of every lag, so 39 lags raise it by about 1.22 times. At two lanes the statistic
+       reached 0.24 in steady state against ``MARGIN`` 0.25, so three lanes would back off in
+       normal tracking from reset.
+     - serious
+     - The closed-loop tables were repeated at three lanes in the reference model
+       (``model/closed_loop_tables.py --lanes 3``, ``runs/estimator-three-lanes.rst``). At
+       0x2000, 22 of 108 runs at -12 dBFS backed off at the gain 32 (statistic up to 0.36),
+       where two lanes had none. ``MARGIN`` now resets to 0x3000 from three lanes on, and
+       two lanes keep 0x2000. ``AVG_SHIFT`` 5 was rejected: it still failed in 4 runs and
+       doubled the time to the first load.
+     - Model at 0x3000: no back-off in the 108 runs, none from -6 to -21 dBFS, gain 32 at
+       block 20. ``startup`` at three lanes adds a convergence from ``rst_n`` with no write
+       but ``track_en`` and the unmute. It failed on the RTL at 0x2000 (the first check after
+       the ramp backed off from 32 to 24) and passes at 0x3000, with no back-off, mute or
+       ``check_fail`` in the ten loads after the ramp. The specification gives the tables.
+   * - 22
+     - Place of ``TAP2``. The plan put it in the lower spine row, where the floorplan script
+       and check allow only odd lanes, and the check held the released outline.
+     - minor
+     - ``TAP2`` stands above the spine in the east column, R0, pins down, as the floorplan
+       script places even lanes. The check holds each level to its own outline and checks
+       that the tap banks stand in their columns and rows.
+     - ``make check-floorplan LEVEL=petunia3`` passes, tap banks included. With
+       ``tests/faults/tap_bank_lower_row.patch`` it fails ("FAIL tap banks"), a fault that
+       the sign-off plants at ``petunia3``.
+   * - 23
+     - The third lane carries no path. The peak workload had paths at taps 2, 9 and 24, and
+       the last-tap tests used taps 24 and 25, so lane 2 (taps 26 to 38) held only noise.
+     - serious
+     - At three lanes the workload adds a path of 0.05 - 0.04j at tap 37, and the last-tap
+       tests move to taps 37 and 38. The power window comes from that run.
+     - ``workload`` passes at three lanes (7.8 to 8.8 dB after the third load). The paths at
+       taps 37 and 38 give 20.0 dB and load the magnitude of tap 12. The power record of
+       ``petunia3`` takes its window from this run. The lane-2 path is small, so a dead
+       lane-2 MAC would not fail the workload's 5 dB bound; the tap 37 and 38 blocks check
+       lane 2's bank, lags and chain instead.
+   * - 24
+     - Identity. ``ID`` read the same at both levels.
+     - moderate
+     - ``ID`` reads 0x5040 plus the number of lanes.
+     - The bench reads 0x5042 at two lanes and 0x5043 at three in every run that reads
+       ``ID``. The guide to ports and registers gives both.
+   * - 25
+     - Setup from ``spi_mosi`` (risk). Release 1.0 closed at +0.244 ns, and the shift-mode
+       hold repair on that pin, whose overshoot was not traced, costs setup as the core tree
+       grows.
+     - risk
+     - Read at the clock tree stage of ``petunia3``: in shift mode the pin's hold counts
+       against the SPI domain's scan clock, which came from the leaf of a 15-buffer trunk, so
+       about 1.5 ns (fast corner) of delay cells stood on the pin, and they stand in the
+       functional path too, where the pin has 5 ns. The scan clock now comes ten buffers up
+       the trunk at both levels. The overshoot was traced to the hold repair of the clock
+       tree stage: right after it the pin read +0.27 ns in the repair's own parasitic
+       estimate against the 0.1 ns asked, and the repair's options for the amount kept in
+       hand did not change it. Its cause inside the repair is not known. The SPI clock
+       branch's delay stays: without it the pin's setup was 0.22 ns on the flow's estimate.
+     - ``runs/petunia3-layout.rst``. Sign-off timing of ``petunia3`` at commit edaa51c:
+       setup +0.376 ns, with ``spi_mosi`` no longer the worst path, and hold +0.124 ns.
+       ``petunia`` with the same flow: setup +0.743 ns, hold +0.134 ns.

@@ -239,3 +239,43 @@ routing stage.
      - 0 router; sign-off drc and lvs pass
      - 1,086,216
      - ``release-1.0.rst``
+   * - ``petunia3``, first route
+     - d44a68a
+     - routed, flow report only
+     - +0.426 (flow)
+     - 0
+     - -0.214 slow (flow, ``XSPEC`` inputs)
+     - 62 edges over the adjusted capacity
+     - 3 router shorts (VSS spokes)
+     - 1,332,205
+     - ``petunia3-layout.rst``
+   * - ``petunia3``, sign-off timing t1
+     - d44a68a and the spoke fix
+     - routed, sign-off timing
+     - +0.192
+     - 0
+     - +0.091 fast
+     - not recorded
+     - 0 router; 1 pin over its load limit
+     - 1,341,157
+     - ``petunia3-layout.rst``
+   * - ``petunia3``, sign-off timing t2 to t4
+     - up to 0ccfcf3
+     - routed, sign-off timing
+     - +0.104 to +0.299
+     - 0
+     - +0.038 to +0.103 fast
+     - not recorded
+     - 0 router
+     - not recorded
+     - ``petunia3-layout.rst``
+   * - ``petunia3``, sign-off timing t5
+     - edaa51c
+     - routed, sign-off timing
+     - +0.376
+     - 0
+     - +0.124 fast
+     - 18 edges over the adjusted capacity
+     - 0 router
+     - 1,373,543
+     - ``petunia3-layout.rst``
