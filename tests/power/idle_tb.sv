@@ -1,4 +1,9 @@
 // Muted standby testbench
+
+// Lane count of the level, two unless the build defines another
+`ifndef PETUNIA_LANES
+`define PETUNIA_LANES 2
+`endif
 `timescale 1ns/1ps
 
 module idle_tb;
@@ -10,7 +15,7 @@ module idle_tb;
     localparam int REG_STATUS = 'h03;
     localparam int REG_AVG_SHIFT = 'h08;
     localparam int REG_MUTE_TH = 'h0F;
-    localparam int CHIP_ID = 'h5049;
+    localparam int CHIP_ID = 'h5040 + `PETUNIA_LANES;
     localparam int CTRL_TRACK = 1;
     localparam int CMD_UNMUTE = 1;
     localparam int ST_MUTED = 'h001;

@@ -1,4 +1,9 @@
 // Unknown-output check after reset
+
+// Lane count of the level, two unless the build defines another
+`ifndef PETUNIA_LANES
+`define PETUNIA_LANES 2
+`endif
 `timescale 1ns/1ps
 
 module xcheck_tb;
@@ -14,7 +19,7 @@ module xcheck_tb;
     localparam int CTRL_CONV_RESET = 4;
     localparam int CMD_UNMUTE = 1;
     localparam int CMD_BIST_START = 2;
-    localparam int CHIP_ID = 'h5049;
+    localparam int CHIP_ID = 'h5040 + `PETUNIA_LANES;
 
     // Clocks
     localparam real CORE_PERIOD = 8.333;
