@@ -9,10 +9,13 @@ notes are for the package, board and bring-up teams. The behaviour at the pins a
 registers in full is given in the guide to ports and registers, and the design behind it in
 the design specification.
 
-Every measured figure below names its run. Unless a row says otherwise, it comes from the
-routed layout of the closure run at commit 0f46863 (``runs/closure.rst``), which is signed
-off: its sign-off ended ``SIGNOFF PASS``. The power figures come from ``runs/power.rst``, which
-names the layout of each.
+Every measured figure below names its run. Unless a row says otherwise, the sections up to
+Test give ``petunia`` as released in release 1.0, from the routed layout of the closure run at
+commit 0f46863 (``runs/closure.rst``), whose sign-off ended ``SIGNOFF PASS``. Release 1.1 signed
+``petunia`` off again on a new layout from the same RTL, with its identity value changed; section
+Release 1.1 of petunia gives the figures that moved, and section The three-lane derivative
+gives ``petunia3``. The power figures come from ``runs/power.rst`` and
+``runs/petunia3-power.rst``, which name the layout of each.
 
 
 Pad ring
@@ -404,6 +407,118 @@ slack at ``spi_mosi`` as in functional mode. ``make bist-netlist-sim`` ran the t
 routed netlist of 0f46863, clean and with a fault in each kind of memory, and passed.
 
 
+Release 1.1 of petunia
+----------------------
+
+Release 1.1 rebuilt ``petunia`` at commit a83375b and signed it off from an empty build folder
+(``SIGNOFF PASS``, 30 checks passed; ``runs/release-1.1.rst``). Its pins, pads, pad table, die
+and supplies are unchanged. ``ID`` now reads 0x5042 (0x5049 at release 1.0). The clock tree
+stage takes the SPI domain's scan clock ten buffers up the core clock's trunk, the placement
+puts the DAC output cells beside their pads, and the route stage repairs load and hold with more
+in hand, so its timing and power figures moved as below. The per-port figures of section Clocks
+and timing at the pins are release 1.0's. Release 1.1's stand in its sign-off report, and every
+port passes its budget in every mode at every corner there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (a83375b)
+     - Release 1.0 (0f46863)
+   * - Setup and hold at worst
+     - +0.743 ns (DAC data pins, shift mode), +0.134 ns
+     - +0.244 ns (``spi_mosi``), +0.094 ns
+   * - ``spi_mosi`` setup, slow corner
+     - at least +0.818 ns (not among the worst paths)
+     - +0.244 ns
+   * - Power over the ``workload`` run, sign-off
+     - 62.56 mW
+     - 61.98 mW
+   * - Standby against peak cell power
+     - 8.9% (3.768 of 42.400 mW)
+     - 8.5%
+   * - Load at 1.25 times the peak, every SRAM at one access a cycle
+     - 121.63 mW, 101.4 mA, 11.7 to 22.7 mA a pad
+     - 120.80 mW, 100.7 mA
+   * - Static drop at that load, VDD and VSS
+     - 5.28 mV (0.44%) and 6.83 mV (0.57%)
+     - 5.48 mV (0.46%) and 6.29 mV (0.52%)
+   * - Current density, worst
+     - 52% of the allowed, TopVia2 beside ``u_pad_vss_south_0``
+     - 52%
+   * - Decap cells
+     - 99,457, 3.292 nF
+     - 102,408, 3.399 nF
+
+
+The three-lane derivative
+-------------------------
+
+``petunia3`` is the same chip with three cancellation lanes (39 taps, 4.3 us of coupling
+path) and ten SRAMs, on a larger die of 2701.44 x 2702.70 um (7,301,182 um2). Its pins, pad
+cells, pad order, supplies, clocks, modes and pin budgets are those of ``petunia``, so the
+sections above apply to it, with its own bond-pad coordinates and figures below. Software
+tells the two apart by the identity register ``ID``, which reads 0x5042 on ``petunia`` and
+0x5043 on ``petunia3`` (0x5040 plus the number of lanes). ``MARGIN`` resets to 0x3000 on
+``petunia3`` and 0x2000 on ``petunia``, and the registers whose range follows the tap count
+(``TAP_PEAK``, ``BIST_FAIL``) are given for both in the guide to ports and registers.
+
+Bond every supply pad, as on ``petunia``. The derivative's pad pitch is 164 um on the north
+side, 112 um on the south side and 119 um on the east and west sides. The table is generated
+from its placed layout by ``make pad-table LEVEL=petunia3``, and ``make pad-order
+LEVEL=petunia3`` fails when the layout differs from it.
+
+.. include:: pad_table_petunia3.rst
+
+The derivative's figures, from its final run at commit a83375b (``runs/petunia3-signoff.rst``
+and ``runs/petunia3-power.rst``), at the typical corner where a power is given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``petunia3``
+     - Source
+   * - Setup and hold at worst, every mode and corner
+     - +0.376 ns (a lane's correlator path), +0.124 ns; every port within its budget
+     - sign-off slack and sdc
+   * - VDD and VSS, whole rail, peak workload
+     - 60.5 mA (72.6 mW of cells and SRAMs)
+     - ``make idle-power``
+   * - VDD and VSS, whole rail, standby
+     - 3.5 mA (4.17 mW)
+     - ``make idle-power``
+   * - IOVDD and IOVSS, peak and standby
+     - at most 1.8 mA and 0.25 mA (5.78 and 0.84 mW of pad power, estimate)
+     - ``make idle-power``
+   * - VDD and VSS at 1.25 times the peak, every SRAM at one access a cycle
+     - 123.0 mA a rail (147.62 mW), 14.9 to 27.9 mA a pad
+     - ``make ir-em``
+   * - Static drop at that load, VDD and VSS
+     - 6.16 mV (0.51%) and 7.00 mV (0.58%), limit 2%
+     - ``make ir-em``
+   * - Current density, worst
+     - 62% of the allowed, on the TopVia2 array of ``u_pad_vss_north_0``'s spoke (an upper
+       bound), limit 70%
+     - ``make ir-em``
+   * - Power over the ``workload`` run, sign-off
+     - 81.15 mW, drop 0.20% at that power (limit 1.6%)
+     - sign-off ``power`` and ``ir``
+   * - Decap cells
+     - 120,195 cells, 3.965 nF
+     - ``make power-figures``
+   * - Scan chains
+     - 2,533, 2,533, 2,533, 2,532 flops, shifted on the routed netlist
+     - ``make scan-shift-sim``
+   * - Memory test
+     - ten memories in three groups, each ``BIST_FAIL`` bit seen to rise alone
+     - ``make bist-netlist-sim``
+
+The hand-off views of the derivative come from ``make views LEVEL=petunia3`` into
+``build/petunia3/views``, with the same names and cell name (``petunia``) as those of
+``petunia``, so keep the two levels' views apart by folder.
+
+
 What was run and what was not
 -----------------------------
 
@@ -412,6 +527,10 @@ What was run and what was not
 
    * - Run
      - Result
+   * - Release 1.1: ``make signoff`` with ``--record`` from an empty build folder at a83375b,
+       ``petunia`` and then ``petunia3``, the own checks and the views of each
+     - both ``SIGNOFF PASS``, 30 checks passed each, and every own check passed
+       (``runs/release-1.1.rst``)
    * - Sign-off of the routed, filled GDS in modes func, shift and bist at the slow, typical
        and fast corners (closure run, 0f46863)
      - ``SIGNOFF PASS``, 30 checks passed; setup +0.244 ns and hold +0.094 ns at worst.

@@ -13,6 +13,51 @@ for the nominal figure. Skew is the largest less the smallest latency of the sin
 Depth counts the cells from the pad to the sink, the pad, muxes and gates included. The layout
 has two lanes, so it holds nine SRAMs with eleven clock pins (each tap bank has two ports).
 
+Release 1.1
+-----------
+
+Release 1.1 rebuilt ``petunia`` with the SPI domain's scan clock ten buffers up the core
+clock's trunk, and its final run at commit a83375b gave these figures (``make clock-report``
+on its routed database and the sign-off's extraction). Latency is in ns, min / median / max,
+with skew after it. The sections after this one give the release 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Slow
+     - Fast
+   * - ``clk_core`` registers, func
+     - 7,893
+     - 3.150 / 3.295 / 3.874, skew 0.724
+     - 1.361 / 1.419 / 1.636, skew 0.275
+   * - ``clk_core`` SRAM clock pins
+     - 11
+     - 1.618 / 2.179 / 2.451
+     - 0.722 / 0.952 / 1.062
+   * - ``clk_sample`` registers, rising and falling edges
+     - 287 and 24
+     - 1.996 / 2.107 / 2.208 and 3.166 / 3.194 / 3.203
+     - 0.854 / 0.921 / 0.958 and 1.775 / 1.810 / 1.813
+   * - ``clk_spi`` registers
+     - 167
+     - 2.142 / 2.191 / 2.203, skew 0.062
+     - 0.899 / 0.922 / 0.926, skew 0.027
+   * - ``clk_core`` registers, shift, rising edge
+     - 8,347
+     - 2.086 / 3.291 / 3.874, skew 1.789
+     - 0.904 / 1.418 / 1.636, skew 0.732
+   * - ``dac_clk`` pin, rise and fall, func
+     -
+     - 5.011 and 6.096
+     - 2.157 and 2.786
+
+In shift mode the SPI registers now sit at the low end of the core clock's spread (2.09 ns at
+the slow corner), which widens its skew from 0.645 to 1.789 ns at the slow corner. The scan links out of the SPI
+domain take hold cells for it, and the sign-off's port skew in shift mode is 1.14 ns against
+its bound of 1.5 ns.
+
 Latency and skew
 ----------------
 

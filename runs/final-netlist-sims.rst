@@ -8,6 +8,34 @@ lines below are from the repeat of the final run at commit 6a08910 (``runs/relea
 whose routed database equals that of the final run at 0f46863 byte for byte; the final run
 gave the same results. Both runs are functional and carry no delays from the layout.
 
+Release 1.1
+-----------
+
+``make signoff`` ran both simulations on the routed netlist of each level's final run of
+release 1.1, both at commit a83375b, and both passed. The memory test now moves its stuck bit
+through every memory in turn, so each flag of ``BIST_FAIL`` rises once: nine faulty runs at
+``petunia`` (flags 0x0001 to 0x0100) and ten at ``petunia3`` (to 0x0200), between a clean
+run at the start and another at the end, each test within 10,790 core cycles at ``petunia``
+and 10,611 at ``petunia3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``petunia`` (a83375b)
+     - ``petunia3`` (a83375b)
+   * - Scan chains, flops
+     - 2,093, 2,093, 2,093, 2,092
+     - 2,533, 2,533, 2,533, 2,532
+   * - Scan shift checks
+     - 16,953, 0 errors, 44 held flops, 1,470 reset nets watched
+     - 20,473, 0 errors, 44 held flops, 1,779 reset nets watched
+   * - Memory test flags
+     - each of bits 0 to 8 once, none in the clean runs
+     - each of bits 0 to 9 once, none in the clean runs
+
+The sections below give the release 1.0 lines.
+
 Scan shift
 ----------
 

@@ -279,3 +279,25 @@ routing stage.
      - 0 router
      - 1,373,543
      - ``petunia3-layout.rst``
+   * - Release 1.1, ``petunia`` from an empty build folder
+     - a83375b
+     - filled GDS, full sign-off with ``--record``: SIGNOFF PASS, 30 checks passed, own checks
+       and views pass
+     - +0.743
+     - 0
+     - +0.134 fast
+     - not recorded
+     - 0 router; sign-off drc and lvs pass
+     - 1,122,161
+     - ``release-1.1.rst``
+   * - Release 1.1, ``petunia3`` from an empty build folder
+     - a83375b
+     - filled GDS, full sign-off with ``--record``: SIGNOFF PASS, 30 checks passed, own checks
+       and views pass
+     - +0.376
+     - 0
+     - +0.124 fast
+     - 18 edges over the adjusted capacity
+     - 0 router; sign-off drc and lvs pass
+     - 1,373,543
+     - ``petunia3-signoff.rst``

@@ -7,10 +7,55 @@ current of each core supply pad. The detailed figures below come from the routed
 the closure's third run at commit e84437d (``runs/closure.rst``). The signed-off layout of the
 final run at commit 0f46863 differs from it by eight clock buffers on the SPI clock's
 functional branch and by its own timing repair; the same commands on it gave the figures in
-section Final layout, within 1% of these, and the two drop maps are drawn from it. All are at
+section Final layout, within 1% of these. The two drop maps are drawn from release 1.1's
+layout (section Release 1.1 layout). All are at
 the typical corner (1.20 V, 25 C) with the extracted wires. The runs were ``make ir-em
 idle-power`` on each layout's routed netlist and ``make power-figures`` on their outputs. Where
 a figure comes from another run, its row names it.
+
+Release 1.1 layout
+------------------
+
+Release 1.1 signed ``petunia`` off again on a new layout (final run at commit a83375b,
+``runs/release-1.1.rst``): the identity value changed, and the clock tree stage takes the SPI
+scan clock ten buffers up the trunk, the placement puts the DAC output cells beside their pads,
+and the route stage repairs load and hold with more in hand. ``make signoff`` ran ``make ir-em
+idle-power`` on its routed netlist, then ``make power-figures`` drew the drop maps above from
+it. The sections after this one give the release 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (a83375b)
+     - Release 1.0 (0f46863)
+   * - Standard cells, peak window (584,281 to 635,153 ns)
+     - 42.400 mW (sequential 18.648, combinational 10.733, clock tree 13.019)
+     - 41.745 mW
+   * - Standard cells, standby window
+     - 3.768 mW, 8.9% of the peak (limit 15%)
+     - 3.549 mW, 8.5%
+   * - SRAMs (estimate) and pads, peak window
+     - 13.999 and 5.713 mW
+     - 13.993 and 5.713 mW
+   * - Load of the IR and EM run
+     - 121.63 mW, 101.4 mA at 1.20 V
+     - 120.80 mW, 100.7 mA
+   * - Worst drop, VDD and VSS
+     - 5.28 mV (0.44%) and 6.83 mV (0.57%)
+     - 5.48 mV (0.46%) and 6.29 mV (0.52%)
+   * - Worst current density
+     - TopVia2 beside ``u_pad_vss_south_0``, 3.645 mA a cut, 52% of the allowed
+     - 3.655 mA, 52%
+   * - Supply pads, largest current
+     - ``u_pad_vss_west`` 22.73 mA, ``u_pad_vdd_south_0`` 22.15 mA
+     - 22.61 and 22.31 mA
+   * - Decoupling cells
+     - 99,457 cells, 3.292 nF
+     - 102,408 cells, 3.399 nF
+   * - Sign-off ``power`` over the whole ``workload`` run
+     - 62.56 mW
+     - 61.98 mW
 
 Final layout
 ------------
@@ -185,7 +230,7 @@ Each picture shows the worst drop in every 10 um square of the die at the cells'
 supply pins, the worst pin (x) and the current of each supply pad of the rail. Grey areas hold
 no supply pin in the solution (the SRAMs' inner area and the pad ring). ``tests/power/ir_map.py``
 draws them from the solution's pin voltages (``make power-figures``); the pictures are those
-of the final run (0f46863).
+of release 1.1's final run (a83375b).
 
 Supply pads and their vias
 --------------------------
