@@ -574,6 +574,7 @@ pass at both lane counts, in the sign-off's bench (Verilator) and four-state in 
        estimate against the 0.1 ns asked, and the repair's options for the amount kept in
        hand did not change it. Its cause inside the repair is not known. The SPI clock
        branch's delay stays: without it the pin's setup was 0.22 ns on the flow's estimate.
-     - ``runs/petunia3-layout.rst``. Sign-off timing of ``petunia3`` at commit edaa51c:
-       setup +0.376 ns, with ``spi_mosi`` no longer the worst path, and hold +0.124 ns.
-       ``petunia`` with the same flow: setup +0.743 ns, hold +0.134 ns.
+     - ``runs/petunia3-layout.rst``. The final runs of release 1.1 at commit a83375b:
+       ``petunia3`` setup +0.376 ns, with ``spi_mosi`` no longer the worst path (+2.95 ns at
+       the fast corner), and hold +0.124 ns; ``petunia`` setup +0.743 ns and hold +0.134 ns.
+       The overshoot of the repair remains.

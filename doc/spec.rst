@@ -174,9 +174,9 @@ The lane count changes these figures and settings:
    * - Tap update, last averaging write to new taps in use
      - 3,458 cycles
      - 3,471 cycles
-   * - Synthesized cells (registers)
-     - 60,211 (8,371)
-     - 74,597 (10,131)
+   * - Synthesized cells (registers), release 1.1
+     - 60,232 (8,371)
+     - 74,254 (10,131)
    * - Core, square at 53% of cells and memories
      - 1788.48 x 1791.72 um
      - 1961.28 x 1961.82 um
@@ -202,10 +202,13 @@ lanes 0 and 2 face the spine from above and lane 1 from below, each lane at
 its own bank's pin edge between the bank and the converter edges. The wider
 core holds ``XSPEC``, ``ASPEC`` and ``PREV`` in the north row.
 
-The power grid is the same mesh. At 1.25 times the derivative's peak the
-core draws about 141 mW against 121 mW at two lanes, so the static drop and
-the current of the supply pads' spokes and TopVia2 groups rise in proportion.
-The power record gives the measured figures of both levels.
+The power grid is the same mesh. At 1.25 times the peak, with every SRAM at
+one access per cycle, the derivative's core draws 147.6 mW against 121.6 mW at
+two lanes (the plan estimated about 141 mW), so the static drop and the
+current of the supply pads' spokes and TopVia2 groups rise in proportion: the
+drop to 0.58% and the worst TopVia2 group to 62% of the allowed current
+density, against the limits of 2% and 70%. The power records of both levels
+give the figures.
 
 
 Cancellation path

@@ -113,5 +113,5 @@ routes and the extraction.
      - +0.124
      - ``spi_mosi`` no longer the worst path; DAC pins +0.615
 
-Run t5 is the layout of commit edaa51c, which the final run rebuilds from an empty build
-folder. Not run here: the sign-off's other groups, which the final run gives.
+Run t5 is the layout of commit edaa51c. The final run at commit a83375b rebuilt it from an
+empty build folder and gave the same slacks (``runs/petunia3-signoff.rst``). Not run here: the sign-off's other groups, which the final run gives.
