@@ -301,3 +301,24 @@ routing stage.
      - 0 router; sign-off drc and lvs pass
      - 1,373,543
      - ``petunia3-signoff.rst``
+   * - Release 1.1, ``petunia3`` release run on the final layout
+     - a83375b, record of 6f0969c
+     - full sign-off with ``--release``: SIGNOFF PASS, 31 checks passed
+     - +0.376
+     - 0
+     - +0.124 fast
+     - not recorded
+     - 0 router; sign-off drc and lvs pass
+     - 1,373,543
+     - ``release-1.1.rst``
+   * - Release 1.1, ``petunia3`` fresh clone, empty build folder
+     - a83375b
+     - full sign-off: SIGNOFF FAIL on ``record`` alone (no row for the level at that commit),
+       29 passed; routed database equal to the final run's
+     - +0.376
+     - 0
+     - +0.124 fast
+     - not recorded
+     - 0 router; sign-off drc and lvs pass
+     - 1,373,543
+     - ``release-1.1.rst``

@@ -40,4 +40,82 @@ commit a83375b made both take the level's lane count::
     error miso_without_reset: the command fails without the fault: ERROR 6003.0 ns: ID reads 0x5042, expected 0x5049
     error lanes_clocked_in_standby: the command fails without the fault: ERROR 5166.0 ns: ID 0x5042
 
-@RELEASE_RUNS@
+Release run
+-----------
+
+``signoff run signoff/petunia3.toml --release`` on the final layout of ``petunia3`` (design
+of a83375b, record of 6f0969c) ended ``SIGNOFF PASS`` with 31 checks passed and nothing open;
+its record check compared the figures with ``runs/signoff.csv`` and passed (20 of 20). Its 115
+figures equal the final run's, but for the RTL simulation's run time::
+
+    PASS  drc          3 of 3 items passed, 2496 s
+    PASS  lvs          27 of 27 items passed, 3149 s
+    PASS  faults       8 of 8 items passed, 336 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS petunia3: 31 passed; not applicable: frozen, rebuilt, levels
+
+Fresh clone
+-----------
+
+A fresh clone of the repository, checked out at a83375b with an empty build folder, ran
+``make signoff LEVEL=petunia3`` once. It ended ``SIGNOFF FAIL`` on one check, ``record``, with
+29 checks passed and lock not applicable (a clone has no locked limits beside it)::
+
+    PASS  lvs          27 of 27 items passed, 3210 s
+    PASS  faults       8 of 8 items passed, 315 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for petunia3: run once with --record, and commit it
+    SIGNOFF FAIL petunia3 (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, levels
+
+The clone was taken at a83375b, the commit of the final runs, whose ``runs/signoff.csv`` predates
+the record that those runs wrote (committed at 6f0969c). The check that failed compares the run
+with that record, so the clone should have been taken at 6f0969c or later; it was not repeated
+there. Every other check passed, its routed database is byte-identical to the final run's
+(``6_route.odb`` and the routed DEF have the same SHA-256), and 114 of its 115 figures equal the
+final run's, the other being the RTL simulation's run time. ``make signoff`` stopped at the
+failed sign-off, so the clone's own checks and views did not run.
+
+Its figures against the final run in the checkout are generated in
+``runs/release-1.1-figures.rst`` (``tests/release/compare_runs.py``, the checkout's report as the
+reference). Against the README:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README (final run)
+     - Fresh clone
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, record only
+   * - Setup, hold at worst
+     - +0.376 ns, +0.124 ns
+     - +0.376 ns, +0.124 ns
+   * - Synthesized cells
+     - 74,254
+     - 74,254
+   * - Die
+     - 7,301,182 um2
+     - 7,301,182 um2
+   * - Power over the workload run
+     - 81.15 mW
+     - 81.15 mW
+   * - Tap update, cycles per sample, latency
+     - 3,471, 13, 6
+     - 3,471, 13, 6
+   * - Drop at the workload's power
+     - 0.20%
+     - 0.20%
+   * - Own checks and views
+     - passed
+     - not run
+
+Not run
+-------
+
+The release run and the fresh clone were run for ``petunia3``, the level that this release
+adds. ``petunia`` was signed off again from an empty build folder at the same commit, but
+neither its release run nor a fresh clone of it was repeated in release 1.1. The kit's extra
+DRC rules were not run at either level. Release 1.0 stays rebuildable from the tag
+``release-1.0``.
+
