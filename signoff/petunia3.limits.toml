@@ -115,3 +115,9 @@ max = 7.0
 [[goal]]
 figure = "bench_max_tap_update_cycles"
 max = 5400.0
+
+# square core at 53% of the three-lane cells and memories at the first floorplan (3.85 mm2),
+# framed by the pad ring, seal ring and core supply ring (7.30 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 7310000.0
