@@ -126,13 +126,21 @@ def lane_estimate(taps_re, taps_im, line_re, line_im):
     return sat16(sum_re >> 15), sat16(sum_im >> 15)
 
 
-def correlate(hp_re, hp_im, past_re, past_im, tap_count):
+# Correlator readout rules: the released chips truncate, rw(j) = sat16(acc(j) >>> 14); the ECO
+# named rounding rounds half up, rw(j) = sat16((acc(j) + 2^13) >>> 14)
+READOUTS = ("truncate", "round")
+
+
+def correlate(hp_re, hp_im, past_re, past_im, tap_count, readout="truncate"):
     """Correlator readout rw_j, j = 0 .. tap_count - 1, over one block.
 
     hp holds the block's high-pass samples hp(n0 .. n0 + 511). past holds
     d16(n0 - D - tap_count + 1 .. n0 + 511 - D), so that d16(n - D - j) of
-    block sample t is past[t + tap_count - 1 - j].
+    block sample t is past[t + tap_count - 1 - j]. readout is one of READOUTS.
     """
+    if readout not in READOUTS:
+        raise ValueError(f"readout {readout!r} is not one of {READOUTS}")
+    offset = (1 << 13) if readout == "round" else 0
     hp_re = as_int64(hp_re)
     hp_im = as_int64(hp_im)
     past_re = as_int64(past_re)
@@ -152,8 +160,8 @@ def correlate(hp_re, hp_im, past_re, past_im, tap_count):
         accumulator_im = int(term_im.sum())
         assert -(1 << 33) <= accumulator_re < (1 << 33)
         assert -(1 << 33) <= accumulator_im < (1 << 33)
-        rw_re[lag] = sat16(accumulator_re >> 14)
-        rw_im[lag] = sat16(accumulator_im >> 14)
+        rw_re[lag] = sat16((accumulator_re + offset) >> 14)
+        rw_im[lag] = sat16((accumulator_im + offset) >> 14)
     return rw_re, rw_im
 
 
@@ -560,7 +568,10 @@ class Chip:
     """
 
     def __init__(self, lanes=2, registers=None, gap_slots=700, warmup_gap_slots=520, check_slot=500,
-                 clear_slots=40):
+                 clear_slots=40, readout="truncate"):
+        if readout not in READOUTS:
+            raise ValueError(f"readout {readout!r} is not one of {READOUTS}")
+        self.readout = readout
         self.registers = reset_registers(lanes)
         for name, value in (registers or {}).items():
             self.store(name, value)
@@ -741,7 +752,7 @@ class Chip:
         """Run the estimator on the block just captured."""
         tap_count = self.tap_count
         rw_re, rw_im = correlate(self.capture_hp[0], self.capture_hp[1],
-                                 self.capture_past[0], self.capture_past[1], tap_count)
+                                 self.capture_past[0], self.capture_past[1], tap_count, self.readout)
         block = estimate_block(self.spectra, rw_re, rw_im,
                                self.capture_past[0, tap_count - 1:], self.capture_past[1, tap_count - 1:],
                                self.gain, self.registers, self.taps_valid)
