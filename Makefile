@@ -69,12 +69,6 @@ export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 export NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
-
-# Layout and bench files of the own checks, which an ECO points at its own
-export CHECK_DB ?= $(PLACE_DIR)/4_place.odb
-BENCH_FILE ?= tb/petunia_tb.sv
-XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
-IDLE_BENCH ?= tests/power/idle_tb.sv
 FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/pad_nets.tcl
 
 include tools/tools.mk
@@ -234,8 +228,8 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	  || (tail -20 $(@D)/picture.log; false)
 
 # Own check of the placed design and the flow settings against the floorplan and scan targets
-check-floorplan: $(CHECK_DB)
-	$(call run_layout,flow/check_floorplan.tcl,$(dir $(CHECK_DB))check_floorplan.log)
+check-floorplan: $(PLACE_DIR)/4_place.odb
+	$(call run_layout,flow/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log)
 
 # Constraints and taps on the placed layout
 early: $(PLACE_DIR)/$(DESIGN).def
@@ -289,18 +283,18 @@ scan-shift-sim: $(FINAL_NETLIST)
 	$(call run_check_simulation,$(BUILD)/scan_shift,scan_shift_tb,$< $(NETLIST_MODELS),tests/scan/scan_shift_tb.sv,+seed=1,SCAN SHIFT PASS)
 
 bist-netlist-sim: $(FINAL_NETLIST)
-	$(call run_check_simulation,$(BUILD)/bist_netlist,petunia_tb,$< $(NETLIST_MODELS),$(BENCH_FILE),+test=bist +seed=9 +period_ns=8.333,BENCH PASS)
+	$(call run_check_simulation,$(BUILD)/bist_netlist,petunia_tb,$< $(NETLIST_MODELS),tb/petunia_tb.sv,+test=bist +seed=9 +period_ns=8.333,BENCH PASS)
 
 xcheck:
-	$(call run_check_simulation,$(BUILD)/xcheck,xcheck_tb,$(RTL_FILES),$(XCHECK_BENCH),+seed=1,XCHECK PASS)
+	$(call run_check_simulation,$(BUILD)/xcheck,xcheck_tb,$(RTL_FILES),tests/xcheck/xcheck_tb.sv,+seed=1,XCHECK PASS)
 
-pad-order: export PAD_TABLE_DB = $(CHECK_DB)
+pad-order: export PAD_TABLE_DB = $(PLACE_DIR)/4_place.odb
 pad-order: export PAD_TABLE_FILE = $(PLACE_DIR)/pad_table.rst
 pad-order: export PAD_TABLE_REFERENCE = $(PAD_TABLE)
 pad-order: check-floorplan
-	@grep -E "^(PASS|FAIL) (utilization|pad sides)" $(dir $(CHECK_DB))check_floorplan.log
-	$(call run_layout_check,tests/pads/pad_order.tcl,$(dir $(CHECK_DB))pad_order.log)
-	$(call run_layout_check,tests/pads/pad_table.tcl,$(dir $(CHECK_DB))pad_table.log)
+	@grep -E "^(PASS|FAIL) (utilization|pad sides)" $(PLACE_DIR)/check_floorplan.log
+	$(call run_layout_check,tests/pads/pad_order.tcl,$(PLACE_DIR)/pad_order.log)
+	$(call run_layout_check,tests/pads/pad_table.tcl,$(PLACE_DIR)/pad_table.log)
 
 # Pad table of the placed layout for the integration notes, which make pad-order holds the layout to
 .PHONY: pad-table
@@ -345,11 +339,11 @@ IDLE_ENV = $(STAGE_ENV) POWER_SAIF=$(POWER_OUT)/idle/idle.saif POWER_SCOPE=idle_
 .PHONY: ir-em idle-power
 
 # Activity of the peak workload's window and of the standby window on the stage's netlist
-$(POWER_OUT)/peak/peak.saif: $(POWER_LAYOUT)/$(DESIGN).v $(RTL_FILES) $(BENCH_FILE)
+$(POWER_OUT)/peak/peak.saif: $(POWER_LAYOUT)/$(DESIGN).v $(RTL_FILES) tb/petunia_tb.sv
 	$(call run_peak_activity,$@,$(POWER_NETLIST),$(POWER_WORKLOAD))
 
-$(POWER_OUT)/idle/idle.saif: $(POWER_LAYOUT)/$(DESIGN).v $(IDLE_BENCH)
-	$(call run_power_simulation,$(@D),idle_tb,$(POWER_NETLIST),$(IDLE_BENCH),\
+$(POWER_OUT)/idle/idle.saif: $(POWER_LAYOUT)/$(DESIGN).v tests/power/idle_tb.sv
+	$(call run_power_simulation,$(@D),idle_tb,$(POWER_NETLIST),tests/power/idle_tb.sv,\
 	  +period_ns=$(CORE_PERIOD_NS) +idle_start_ns=$(IDLE_START_NS) +idle_end_ns=$(IDLE_END_NS),\
 	  $(call power_activity,$@,idle_tb.dut,$(IDLE_START_NS)),IDLE PASS)
 
@@ -449,11 +443,9 @@ views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
 # and the hand-off views
 .PHONY: signoff
 SIGNOFF_ARGS ?=
-ifeq ($(ECO),)
 signoff: gds route
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL) $(SIGNOFF_ARGS)
 	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
 	$(MAKE) views
-endif
 
 include eco/eco.mk

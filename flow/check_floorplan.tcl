@@ -2,7 +2,7 @@
 
 source flow/config.tcl
 lassign $outline($::env(LEVEL)) outline_width outline_height
-read_db $::env(CHECK_DB)
+read_db $::env(PLACE_DIR)/4_place.odb
 source flow/pad_nets.tcl
 
 set block [ord::get_db_block]
@@ -237,18 +237,8 @@ result "routing layers" [expr {$layers_set && $stray == 0}] \
 # each other, falling-edge flops first, no chain ending on a synchronizer's first stage
 set plain 0
 set scan_flops 0
-set spare_flops 0
 foreach inst [$block getInsts] {
     set kind [[$inst getMaster] getName]
-
-    # Leave out an ECO's spare flops: plain flops with their clocks tied off, kept off the
-    # chains for later metal-only fixes
-    if {[string match spare_* [$inst getName]]} {
-        if {[regexp {^sg13g2_dfrbp} $kind]} {
-            incr spare_flops
-        }
-        continue
-    }
     if {[regexp {^sg13g2_dfrbp} $kind]} {
         incr plain
     }
@@ -256,8 +246,7 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
-result "scan flops" [expr {$plain == 0 && $scan_flops > 0}] \
-    "$scan_flops scan flops, $plain plain flops, $spare_flops spare flops left out"
+result "scan flops" [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain plain flops"
 
 # Find the scan flop that a net feeds, through repair buffers, inverters and delay cells
 proc scan_sink {net} {

@@ -1,6 +1,6 @@
 # Pad order check
 
-read_db $::env(CHECK_DB)
+read_db $::env(PLACE_DIR)/4_place.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 }
 
 # Put each side in the pin table's direction and write the pad order
-set order_file [file dirname $::env(CHECK_DB)]/pad_order.txt
+set order_file $::env(PLACE_DIR)/pad_order.txt
 set report [open $order_file w]
 puts $report [format "%-6s %5s %-16s %10s" Side Pad Pin "Centre um"]
 foreach side {north east south west} {
