@@ -124,12 +124,12 @@ power_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)000 $
 # testbench's plusargs $(3). A run of the RTL gives the window that the testbench prints. The
 # netlist run is cut at the window's end, and its lines up to there must equal the RTL run's.
 define run_peak_activity
-	$(call run_power_simulation,$(dir $(1))rtl,petunia_tb,$(RTL_FILES),$(BENCH_FILE),$(3),,BENCH PASS)
+	$(call run_power_simulation,$(dir $(1))rtl,petunia_tb,$(RTL_FILES),tb/petunia_tb.sv,$(3),,BENCH PASS)
 	@sed -n 's/^FIGURE power_\(start\|end\)_ns \([0-9]*\)$$/\2/p' $(dir $(1))rtl/petunia_tb.log | paste -s -d ' ' \
 	  > $(dir $(1))window.txt
 	@echo "Peak window $$(cat $(dir $(1))window.txt) ns"
 	@test "$$(wc -w < $(dir $(1))window.txt)" = 2
-	$(call run_power_simulation,$(dir $(1))netlist,petunia_tb,$(2),$(BENCH_FILE),$(3),\
+	$(call run_power_simulation,$(dir $(1))netlist,petunia_tb,$(2),tb/petunia_tb.sv,$(3),\
 	  $(call power_activity,$(1),petunia_tb.dut,$$(cut -d ' ' -f 1 $(dir $(1))window.txt),$$(cut -d ' ' -f 2 $(dir $(1))window.txt)))
 	@grep -E "^(INFO|FIGURE|ERROR)" $(dir $(1))netlist/petunia_tb.log > $(dir $(1))netlist/lines.txt
 	@grep -E "^(INFO|FIGURE|ERROR)" $(dir $(1))rtl/petunia_tb.log | head -n $$(wc -l < $(dir $(1))netlist/lines.txt) \
@@ -146,15 +146,4 @@ define run_power_script
 	@rm -f $(2).status
 	@{ $(3) laypnr -exit -no_init -no_splash -threads $(POWER_THREADS) -log $(2) $(1) 2>&1; echo $$? > $(2).status; } \
 	  | grep --line-buffered -v -E "^\[(INFO|WARNING) (ODB|STA-1212|EST)"; test "$$(cat $(2).status)" = 0
-endef
-
-# Patch the cones of the registers that change into the routed database $(2), whose netlist and
-# DEF are $(3) and $(4), from the new synthesis $(5), into the folder $(1), with new cells and nets
-# named after $(6). The patch is taken again with the witnesses of each difference until the
-# checker proves the patched netlist equal to the new synthesis.
-define run_eco_patch
-	@rm -f $(1)/1_patch.odb
-	tools/eco/patch.sh $(1) $(2) $(3) $(4) $(5) $(6) > $(1).log 2>&1 || (tail -30 $(1).log; false)
-	@grep -E "^(Round|PASS|FAIL|\[cone_patch.*(change|copied|swept|PASS))" $(1).log
-	@test -f $(1)/1_patch.odb
 endef
