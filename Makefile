@@ -447,5 +447,3 @@ signoff: gds route
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL) $(SIGNOFF_ARGS)
 	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
 	$(MAKE) views
-
-include eco/eco.mk
