@@ -1,6 +1,7 @@
 # Closed-loop tables of the reference model
 
 import argparse
+import json
 import math
 import os
 import sys
@@ -104,6 +105,25 @@ def cases():
     return rows
 
 
+# Seeds of the longer low-level rows, apart from every seed of cases() (1 to 54)
+LOW_LEVEL_SEEDS = (30, 101)
+
+
+def low_level_cases():
+    """Rows of 30 seeds at the lowest levels, with the settings of the rows "one path, N dBFS"."""
+    count, first = LOW_LEVEL_SEEDS
+    return [case(f"one path, {level:.0f} dBFS, seeds {first} to {first + count - 1}",
+                 seeds(count, first=first, rms_dbfs=level), low_level=True)
+            for level in (-24.0, -27.0, -30.0)]
+
+
+ROW_SETS = {
+    "spec": cases,
+    "low": low_level_cases,
+    "all": lambda: cases() + low_level_cases(),
+}
+
+
 # One run
 
 def run(settings):
@@ -113,7 +133,7 @@ def run(settings):
     registers = dict(settings["reset"])
     registers.update(settings.get("writes", {}))
     chip = model.Chip(lanes=lanes, registers=registers, gap_slots=settings.get("gap", GAP),
-                      warmup_gap_slots=WARMUP_GAP)
+                      warmup_gap_slots=WARMUP_GAP, readout=settings.get("readout", "truncate"))
     occupied = settings.get("occupied", 1.0)
     rms_dbfs = settings.get("rms_dbfs", -12.0)
     s_i, s_q = source(settings["seed"], occupied=occupied, rms_dbfs=rms_dbfs, carrier=settings.get("carrier", 0.0))
@@ -234,7 +254,10 @@ def run_figures(result, options):
     same = [row["ratio"] for row in decided if row["ratio"] is not None and row["gain"] == row["gain_prev"]]
     reached = next((row["number"] for row in rows if row["decides"] and row["gain_after"] == target), None)
     mute = next((row for row in rows if row["muted"]), None)
+    deciding = [row for row in rows if row["decides"]]
     figures = {
+        "seed": settings["seed"], "position": result.get("position"),
+        "margin": registers["margin"] / 32768.0, "mute_th": registers["mute_th"] / 32768.0,
         "muted": result["muted"], "mute_gain": None if mute is None else mute["gain"],
         "mute_block": None if mute is None else mute["number"],
         "change_backoffs": sum(1 for row in decided if row["change_fail"] and not row["muted"]),
@@ -250,6 +273,11 @@ def run_figures(result, options):
         "steady_check_min": min((row["check"] for row in steady), default=None),
         "stepped_ratio": max(stepped, default=None), "same_ratio": max(same, default=None),
         "decided": len(decided),
+        # Over the whole run, before and after any event: every back-off (a failing check without a
+        # mute), the largest check statistic of a deciding block, and the statistic of a muting block
+        "backoffs": sum(1 for row in deciding if row["fail"] and not row["muted"]),
+        "check_max": max((row["check"] for row in deciding), default=None),
+        "mute_check": None if mute is None else mute["check"],
         "floored": [model.FFT_POINTS - row["count"] for row in rows if row["number"] in measured],
         "guard": [row["guard"] for row in rows if row["number"] in measured and row.get("guard") is not None],
         "singles": [row["cancellation"] for row in rows if row["number"] in measured and "cancellation" in row],
@@ -318,6 +346,11 @@ def total(figures, key):
     return sum(figure[key] for figure in figures)
 
 
+def mean(values):
+    present = [value for value in values if value is not None]
+    return sum(present) / len(present) if present else None
+
+
 def summary(row, results):
     """Text lines of a table row over its runs."""
     figures = [run_figures(result, row["options"]) for result in results]
@@ -343,6 +376,11 @@ def summary(row, results):
         f"  power ratio after a gain step {span([figure['stepped_ratio'] for figure in figures], 2)} (largest of"
         f" each run, above 4 in {sum(1 for figure in figures if (figure['stepped_ratio'] or 0.0) > 4.0)} runs),"
         f" at the same gain at most {span([largest(figures, 'same_ratio')], 2)}",
+        f"  whole run: back-offs {total(figures, 'backoffs')} (in {sum(1 for figure in figures if figure['backoffs'])}"
+        f" runs), largest check statistic {span([largest(figures, 'check_max')], 2)} against MARGIN"
+        f" {figures[0]['margin']:.3f} and MUTE_TH {figures[0]['mute_th']:.3f}, at a mute"
+        f" {span([figure['mute_check'] for figure in figures], 2)}, mean cancellation"
+        f" {span([mean([figure['cancellation'] for figure in figures])], 2, ' dB')}",
     ]
 
     # Guard of a band-limited source
@@ -385,30 +423,183 @@ def register_text(registers):
 
 
 def indexed_run(job):
-    index, settings = job
-    return index, run(settings)
+    index, position, settings = job
+    result = run(settings)
+    result["position"] = position
+    return index, result
+
+
+def figures_json(rows, results):
+    """Each row's name and options and every run's figures, for --compare."""
+    def plain(value):
+        if isinstance(value, (np.integer,)):
+            return int(value)
+        if isinstance(value, (np.floating,)):
+            return float(value)
+        if isinstance(value, range):
+            return list(value)
+        raise TypeError(f"cannot store {value!r}")
+    return json.loads(json.dumps([
+        {"name": row["name"], "options": row["options"],
+         "runs": [run_figures(result, row["options"]) for result in row_results]}
+        for row, row_results in zip(rows, results)], default=plain))
+
+
+# Comparison of two rules, or of any two runs of the tables
+
+# A row is worse under the second file than under the first when it has more mutes, more back-offs
+# in the runs that mute under neither (a mute ends a run's decisions, so a run that no longer mutes
+# may back off more), a mean cancellation lower by at least CANCELLATION_DB and by more than two
+# standard errors of the seed-paired difference, or (where MARGIN keeps the checks) a largest
+# statistic at the target gain higher by more than STATISTIC
+CANCELLATION_DB = 0.2
+STATISTIC = 0.02
+
+
+def paired(first, second, key):
+    """Mean and standard error of second - first over the runs both give a figure for."""
+    differences = [b[key] - a[key] for a, b in zip(first, second) if a[key] is not None and b[key] is not None]
+    if not differences:
+        return None, None
+    average = sum(differences) / len(differences)
+    if len(differences) < 2:
+        return average, None
+    variance = sum((value - average) ** 2 for value in differences) / (len(differences) - 1)
+    return average, math.sqrt(variance / len(differences))
+
+
+def row_changes(first, second):
+    """Figures of one row under two files and the ways the second is worse or better."""
+    a = first["runs"]
+    b = second["runs"]
+    assert [run["seed"] for run in a] == [run["seed"] for run in b], first["name"]
+    figures = {}
+    kept = [not x["muted"] and not y["muted"] for x, y in zip(a, b)]
+    for label, runs in (("first", a), ("second", b)):
+        figures[label] = {
+            "mutes": sum(1 for run in runs if run["muted"]),
+            "backoffs": sum(run["backoffs"] for run in runs),
+            "kept_backoffs": sum(run["backoffs"] for run, keep in zip(runs, kept) if keep),
+            "backoff_runs": sum(1 for run in runs if run["backoffs"]),
+            "low": smallest(runs, "cancellation"), "high": largest(runs, "cancellation"),
+            "mean": mean([run["cancellation"] for run in runs]), "worst": smallest(runs, "worst"),
+            "steady": largest(runs, "steady_check"), "ramp": largest(runs, "ramp_check"),
+            "check": largest(runs, "check_max"), "final": smallest(runs, "final") if "final" in runs[0] else None,
+        }
+    difference, error = paired(a, b, "cancellation")
+    one, two = figures["first"], figures["second"]
+    worse = []
+    better = []
+    for key, text in (("mutes", "mutes"), ("kept_backoffs", f"back-offs in the {sum(kept)} runs without a mute")):
+        if two[key] > one[key]:
+            worse.append(f"{text} {one[key]} to {two[key]}")
+        elif two[key] < one[key]:
+            better.append(f"{text} {one[key]} to {two[key]}")
+    if difference is not None and error is not None and abs(difference) >= CANCELLATION_DB \
+            and abs(difference) > 2.0 * error:
+        (worse if difference < 0.0 else better).append(f"cancellation {difference:+.2f} dB (+-{error:.2f})")
+    checks_kept = a[0]["margin"] < 0xFFFF / 32768.0
+    if checks_kept and one["steady"] is not None and two["steady"] is not None:
+        if two["steady"] > one["steady"] + STATISTIC:
+            worse.append(f"statistic at the target gain {one['steady']:.2f} to {two['steady']:.2f}")
+        elif two["steady"] < one["steady"] - STATISTIC:
+            better.append(f"statistic at the target gain {one['steady']:.2f} to {two['steady']:.2f}")
+    return {"name": first["name"], "runs": len(a), "kept": sum(kept), "first": one, "second": two,
+            "difference": difference,
+            "error": error, "worse": worse, "better": better, "margin": a[0]["margin"]}
+
+
+def number(value, digits=2):
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def compare(files):
+    """Text and a list-table of rows under pairs of files (first, second), one pair a column."""
+    pairs = []
+    for first_file, second_file in zip(files[0::2], files[1::2]):
+        with open(first_file) as handle:
+            first = json.load(handle)
+        with open(second_file) as handle:
+            second = json.load(handle)
+        assert [row["name"] for row in first["rows"]] == [row["name"] for row in second["rows"]]
+        pairs.append((first, second, [row_changes(x, y) for x, y in zip(first["rows"], second["rows"])]))
+    lines = []
+    for first, second, changes in pairs:
+        lines.append(f"{first['label']} against {second['label']}")
+        for change in changes:
+            one, two = change["first"], change["second"]
+            flags = "; ".join([f"WORSE {text}" for text in change["worse"]] + [f"better {text}" for text in change["better"]])
+            lines.append(
+                f"  {change['name']} ({change['runs']}): mutes {one['mutes']} -> {two['mutes']},"
+                f" back-offs {one['backoffs']} ({one['backoff_runs']} runs) -> {two['backoffs']} ({two['backoff_runs']}),"
+                f" in the {change['kept']} runs without a mute {one['kept_backoffs']} -> {two['kept_backoffs']},"
+                f" cancellation {number(one['low'], 1)} to {number(one['high'], 1)} (mean {number(one['mean'])})"
+                f" -> {number(two['low'], 1)} to {number(two['high'], 1)} (mean {number(two['mean'])}),"
+                f" paired {number(change['difference'])} +- {number(change['error'])} dB,"
+                f" largest statistic {number(one['check'])} -> {number(two['check'])},"
+                f" at the target gain {number(one['steady'])} -> {number(two['steady'])} (MARGIN {change['margin']:.3f})"
+                + (f", {flags}" if flags else ""))
+        worse = [change["name"] for change in changes if change["worse"]]
+        lines.append(f"  rows worse under {second['label']}: {len(worse)}" + (f" ({'; '.join(worse)})" if worse else ""))
+
+    # One list-table row a case: mutes, back-offs, cancellation and largest statistic, first -> second
+    table = [".. list-table::", "   :header-rows: 1", "", "   * - Case (runs)"]
+    table += [f"     - {first['label']} -> {second['label']}" for first, second, _ in pairs]
+    for index, change in enumerate(pairs[0][2]):
+        table.append(f"   * - {change['name']} ({change['runs']})")
+        for _, _, changes in pairs:
+            one, two = changes[index]["first"], changes[index]["second"]
+            table.append(
+                f"     - mutes {one['mutes']} -> {two['mutes']}, back-offs {one['backoffs']} -> {two['backoffs']}"
+                f" ({one['kept_backoffs']} -> {two['kept_backoffs']} in {changes[index]['kept']} runs without a mute),"
+                f" {number(one['mean'], 1)} -> {number(two['mean'], 1)} dB (paired"
+                f" {number(changes[index]['difference'])} +- {number(changes[index]['error'])}),"
+                f" statistic {number(one['check'])} -> {number(two['check'])}")
+    return "\n".join(lines), "\n".join(table)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run the closed-loop tables of the specification on the reference model.")
     parser.add_argument("--lanes", type=int, default=2, choices=(2, 3, 4))
+    parser.add_argument("--readout", default="truncate", choices=model.READOUTS,
+                        help="correlator readout rule: truncate as released, or round half up (the ECO rounding)")
+    parser.add_argument("--rows", default="spec", choices=sorted(ROW_SETS),
+                        help="spec: the rows of the specification (the default); low: 30 seeds each at -24, -27 and"
+                             " -30 dBFS with one path; all: both")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="reset value to use instead of the model's, such as margin=0x2000")
     parser.add_argument("--only", action="append", default=[], metavar="TEXT",
                         help="run only the rows whose name contains TEXT")
     parser.add_argument("--processes", type=int, default=PROCESSES)
     parser.add_argument("--output", help="file for the summary")
+    parser.add_argument("--json", help="file for every run's figures, for --compare")
+    parser.add_argument("--compare", nargs="+", metavar="JSON",
+                        help="instead of running, compare pairs of --json files (first, second, ...) row by row")
+    parser.add_argument("--table", help="with --compare, file for the comparison as a list-table")
     arguments = parser.parse_args()
+
+    if arguments.compare:
+        if len(arguments.compare) % 2:
+            parser.error("--compare takes pairs of files")
+        text, table = compare(arguments.compare)
+        print(text)
+        if arguments.table:
+            with open(arguments.table, "w") as handle:
+                handle.write(table + "\n")
+            print(f"wrote {arguments.table}")
+        return
 
     # Reset values of the lane count, with any replaced
     reset = model.reset_registers(arguments.lanes)
     for item in arguments.set:
         name, value = item.split("=")
         reset[name] = int(value, 0)
-    rows = [row for row in cases() if not arguments.only or any(text in row["name"] for text in arguments.only)]
-    jobs = [(index, dict(settings, lanes=arguments.lanes, reset=reset))
-            for index, row in enumerate(rows) for settings in row["runs"]]
-    print(f"closed-loop tables at {arguments.lanes} lanes ({model.TAPS_PER_LANE * arguments.lanes} taps),"
+    rows = [row for row in ROW_SETS[arguments.rows]()
+            if not arguments.only or any(text in row["name"] for text in arguments.only)]
+    jobs = [(index, position, dict(settings, lanes=arguments.lanes, reset=reset, readout=arguments.readout))
+            for index, row in enumerate(rows) for position, settings in enumerate(row["runs"])]
+    rule = "" if arguments.readout == "truncate" else f", readout {arguments.readout}"
+    print(f"closed-loop tables at {arguments.lanes} lanes ({model.TAPS_PER_LANE * arguments.lanes} taps){rule},"
           f" reset values {register_text(reset)}, {len(rows)} rows, {len(jobs)} runs on {arguments.processes}"
           " processes", flush=True)
 
@@ -427,30 +618,41 @@ def main():
                   f" check at the target gain {span([figures['steady_check']], 2)}, {cancellation}", flush=True)
 
     # Summary of each row
-    lines = [f"Closed-loop tables at {arguments.lanes} lanes, reset values {register_text(reset)}",
+    lines = [f"Closed-loop tables at {arguments.lanes} lanes{rule}, reset values {register_text(reset)}",
              f"{len(jobs)} runs in {time.time() - started:.0f} s on {arguments.processes} processes"]
     for row, row_results in zip(rows, results):
-        row_results.sort(key=lambda result: result["settings"]["seed"])
+        row_results.sort(key=lambda result: (result["settings"]["seed"], result["position"]))
         lines.extend(summary(row, row_results))
 
-    # Power ratios of every white-source run with the ramp at the reset values, the lowest level apart
-    ramps = [(result["settings"].get("rms_dbfs", -12.0), run_figures(result, row["options"]))
-             for row, row_results in zip(rows, results) for result in row_results
-             if result["settings"].get("occupied", 1.0) == 1.0 and not result["settings"].get("carrier")
-             and not result["settings"].get("writes")]
-    for label, chosen in (("above -30 dBFS", [figure for level, figure in ramps if level > -30.0]),
-                          ("at -30 dBFS", [figure for level, figure in ramps if level <= -30.0])):
-        if chosen:
-            lines.append(f"white source {label}, ramp at the reset values ({len(chosen)} runs): power ratio after a"
-                         f" gain step {span([figure['stepped_ratio'] for figure in chosen], 2)} (largest of each run),"
-                         f" at the same gain at most {span([largest(chosen, 'same_ratio')], 2)},"
-                         f" power check fails {total(chosen, 'power_fails')}")
+    # Power ratios of every white-source run with the ramp at the reset values, the lowest level apart,
+    # over the specification's rows and, apart, over the 30-seed rows
+    for rows_label, chosen_rows in (("", [row for row in rows if not row["options"].get("low_level")]),
+                                    (" (30-seed rows)", [row for row in rows if row["options"].get("low_level")])):
+        ramps = [(result["settings"].get("rms_dbfs", -12.0), run_figures(result, row["options"]))
+                 for row, row_results in zip(rows, results) if row in chosen_rows for result in row_results
+                 if result["settings"].get("occupied", 1.0) == 1.0 and not result["settings"].get("carrier")
+                 and not result["settings"].get("writes")]
+        for label, chosen in (("above -30 dBFS", [figure for level, figure in ramps if level > -30.0]),
+                              ("at -30 dBFS", [figure for level, figure in ramps if level <= -30.0])):
+            if chosen:
+                lines.append(f"white source {label}{rows_label}, ramp at the reset values ({len(chosen)} runs): power"
+                             f" ratio after a gain step {span([figure['stepped_ratio'] for figure in chosen], 2)}"
+                             f" (largest of each run), at the same gain at most"
+                             f" {span([largest(chosen, 'same_ratio')], 2)}, power check fails"
+                             f" {total(chosen, 'power_fails')}")
     text = "\n".join(lines)
     print(text, flush=True)
     if arguments.output:
         with open(arguments.output, "w") as handle:
             handle.write(text + "\n")
         print(f"wrote {arguments.output}", flush=True)
+    if arguments.json:
+        label = f"{arguments.lanes} lanes, {arguments.readout}" + "".join(f", {item}" for item in arguments.set)
+        with open(arguments.json, "w") as handle:
+            json.dump({"label": label, "lanes": arguments.lanes, "readout": arguments.readout,
+                       "set": arguments.set, "rows": figures_json(rows, results)}, handle, indent=1)
+            handle.write("\n")
+        print(f"wrote {arguments.json}", flush=True)
 
 
 if __name__ == "__main__":
