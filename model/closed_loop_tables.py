@@ -255,6 +255,15 @@ def run_figures(result, options):
     reached = next((row["number"] for row in rows if row["decides"] and row["gain_after"] == target), None)
     mute = next((row for row in rows if row["muted"]), None)
     deciding = [row for row in rows if row["decides"]]
+
+    # Settled at the target gain: from the third check in a row at the target gain on, so that the
+    # check of the ramp's last step, the first at the new gain, is left out
+    settled = []
+    in_row = 0
+    for row in decided:
+        in_row = in_row + 1 if row["gain"] == target else 0
+        if in_row >= 3:
+            settled.append(row)
     figures = {
         "seed": settings["seed"], "position": result.get("position"),
         "margin": registers["margin"] / 32768.0, "mute_th": registers["mute_th"] / 32768.0,
@@ -271,6 +280,8 @@ def run_figures(result, options):
         "ramp_check": max((row["check"] for row in ramp), default=None),
         "steady_check": max((row["check"] for row in steady), default=None),
         "steady_check_min": min((row["check"] for row in steady), default=None),
+        "settled_check": max((row["check"] for row in settled), default=None),
+        "settled_fails": sum(1 for row in settled if row["fail"]),
         "stepped_ratio": max(stepped, default=None), "same_ratio": max(same, default=None),
         "decided": len(decided),
         # Over the whole run, before and after any event: every back-off (a failing check without a
@@ -379,7 +390,8 @@ def summary(row, results):
         f"  whole run: back-offs {total(figures, 'backoffs')} (in {sum(1 for figure in figures if figure['backoffs'])}"
         f" runs), largest check statistic {span([largest(figures, 'check_max')], 2)} against MARGIN"
         f" {figures[0]['margin']:.3f} and MUTE_TH {figures[0]['mute_th']:.3f}, at a mute"
-        f" {span([figure['mute_check'] for figure in figures], 2)}, mean cancellation"
+        f" {span([figure['mute_check'] for figure in figures], 2)}, at the target gain from its third check on at most"
+        f" {span([largest(figures, 'settled_check')], 2)} (fails {total(figures, 'settled_fails')}), mean cancellation"
         f" {span([mean([figure['cancellation'] for figure in figures])], 2, ' dB')}",
     ]
 
@@ -451,7 +463,8 @@ def figures_json(rows, results):
 # in the runs that mute under neither (a mute ends a run's decisions, so a run that no longer mutes
 # may back off more), a mean cancellation lower by at least CANCELLATION_DB and by more than two
 # standard errors of the seed-paired difference, or (where MARGIN keeps the checks) a largest
-# statistic at the target gain higher by more than STATISTIC
+# statistic settled at the target gain (from the third check in a row at that gain on) higher by
+# more than STATISTIC
 CANCELLATION_DB = 0.2
 STATISTIC = 0.02
 
@@ -472,7 +485,8 @@ def row_changes(first, second):
     """Figures of one row under two files and the ways the second is worse or better."""
     a = first["runs"]
     b = second["runs"]
-    assert [run["seed"] for run in a] == [run["seed"] for run in b], first["name"]
+    assert [(run["seed"], run["position"]) for run in a] == [(run["seed"], run["position"]) for run in b], \
+        first["name"]
     figures = {}
     kept = [not x["muted"] and not y["muted"] for x, y in zip(a, b)]
     for label, runs in (("first", a), ("second", b)):
@@ -484,6 +498,7 @@ def row_changes(first, second):
             "low": smallest(runs, "cancellation"), "high": largest(runs, "cancellation"),
             "mean": mean([run["cancellation"] for run in runs]), "worst": smallest(runs, "worst"),
             "steady": largest(runs, "steady_check"), "ramp": largest(runs, "ramp_check"),
+            "settled": largest(runs, "settled_check"), "target_fails": sum(run["steady_backoffs"] for run in runs),
             "check": largest(runs, "check_max"), "final": smallest(runs, "final") if "final" in runs[0] else None,
         }
     difference, error = paired(a, b, "cancellation")
@@ -499,11 +514,11 @@ def row_changes(first, second):
             and abs(difference) > 2.0 * error:
         (worse if difference < 0.0 else better).append(f"cancellation {difference:+.2f} dB (+-{error:.2f})")
     checks_kept = a[0]["margin"] < 0xFFFF / 32768.0
-    if checks_kept and one["steady"] is not None and two["steady"] is not None:
-        if two["steady"] > one["steady"] + STATISTIC:
-            worse.append(f"statistic at the target gain {one['steady']:.2f} to {two['steady']:.2f}")
-        elif two["steady"] < one["steady"] - STATISTIC:
-            better.append(f"statistic at the target gain {one['steady']:.2f} to {two['steady']:.2f}")
+    if checks_kept and one["settled"] is not None and two["settled"] is not None:
+        if two["settled"] > one["settled"] + STATISTIC:
+            worse.append(f"settled statistic {one['settled']:.2f} to {two['settled']:.2f}")
+        elif two["settled"] < one["settled"] - STATISTIC:
+            better.append(f"settled statistic {one['settled']:.2f} to {two['settled']:.2f}")
     return {"name": first["name"], "runs": len(a), "kept": sum(kept), "first": one, "second": two,
             "difference": difference,
             "error": error, "worse": worse, "better": better, "margin": a[0]["margin"]}
@@ -537,7 +552,9 @@ def compare(files):
                 f" -> {number(two['low'], 1)} to {number(two['high'], 1)} (mean {number(two['mean'])}),"
                 f" paired {number(change['difference'])} +- {number(change['error'])} dB,"
                 f" largest statistic {number(one['check'])} -> {number(two['check'])},"
-                f" at the target gain {number(one['steady'])} -> {number(two['steady'])} (MARGIN {change['margin']:.3f})"
+                f" at the target gain {number(one['steady'])} -> {number(two['steady'])} (fails there"
+                f" {one['target_fails']} -> {two['target_fails']}), settled there {number(one['settled'])} ->"
+                f" {number(two['settled'])} (MARGIN {change['margin']:.3f})"
                 + (f", {flags}" if flags else ""))
         worse = [change["name"] for change in changes if change["worse"]]
         lines.append(f"  rows worse under {second['label']}: {len(worse)}" + (f" ({'; '.join(worse)})" if worse else ""))
@@ -554,7 +571,8 @@ def compare(files):
                 f" ({one['kept_backoffs']} -> {two['kept_backoffs']} in {changes[index]['kept']} runs without a mute),"
                 f" {number(one['mean'], 1)} -> {number(two['mean'], 1)} dB (paired"
                 f" {number(changes[index]['difference'])} +- {number(changes[index]['error'])}),"
-                f" statistic {number(one['check'])} -> {number(two['check'])}")
+                f" statistic {number(one['check'])} -> {number(two['check'])}, settled {number(one['settled'])} ->"
+                f" {number(two['settled'])}")
     return "\n".join(lines), "\n".join(table)
 
 
