@@ -117,6 +117,17 @@ def low_level_cases():
             for level in (-24.0, -27.0, -30.0)]
 
 
+def reseeded(row, first, count):
+    """The row with each of its settings run on the seeds first .. first + count - 1 instead."""
+    templates = []
+    for settings in row["runs"]:
+        template = {name: value for name, value in settings.items() if name != "seed"}
+        if repr(template) not in map(repr, templates):
+            templates.append(template)
+    runs = [dict(template, seed=seed) for template in templates for seed in range(first, first + count)]
+    return dict(row, name=f"{row['name']}, seeds {first} to {first + count - 1}", runs=runs)
+
+
 ROW_SETS = {
     "spec": cases,
     "low": low_level_cases,
@@ -588,6 +599,8 @@ def main():
                         help="reset value to use instead of the model's, such as margin=0x2000")
     parser.add_argument("--only", action="append", default=[], metavar="TEXT",
                         help="run only the rows whose name contains TEXT")
+    parser.add_argument("--seeds", metavar="FIRST:COUNT",
+                        help="run each chosen row's settings on COUNT seeds from FIRST instead of its own")
     parser.add_argument("--processes", type=int, default=PROCESSES)
     parser.add_argument("--output", help="file for the summary")
     parser.add_argument("--json", help="file for every run's figures, for --compare")
@@ -614,6 +627,9 @@ def main():
         reset[name] = int(value, 0)
     rows = [row for row in ROW_SETS[arguments.rows]()
             if not arguments.only or any(text in row["name"] for text in arguments.only)]
+    if arguments.seeds:
+        first, count = (int(value) for value in arguments.seeds.split(":"))
+        rows = [reseeded(row, first, count) for row in rows]
     jobs = [(index, position, dict(settings, lanes=arguments.lanes, reset=reset, readout=arguments.readout))
             for index, row in enumerate(rows) for position, settings in enumerate(row["runs"])]
     rule = "" if arguments.readout == "truncate" else f", readout {arguments.readout}"
