@@ -472,8 +472,9 @@ def figures_json(rows, results):
 
 # A row is worse under the second file than under the first when it has more mutes, more back-offs
 # in the runs that mute under neither (a mute ends a run's decisions, so a run that no longer mutes
-# may back off more), a mean cancellation lower by at least CANCELLATION_DB and by more than two
-# standard errors of the seed-paired difference, or (where MARGIN keeps the checks) a largest
+# may back off more), a mean cancellation (after a change of path or level, of the last three
+# loads) lower by at least CANCELLATION_DB and by more than two standard errors of the seed-paired
+# difference, or (where MARGIN keeps the checks) a largest
 # statistic settled at the target gain (from the third check in a row at that gain on) higher by
 # more than STATISTIC
 CANCELLATION_DB = 0.2
@@ -513,6 +514,11 @@ def row_changes(first, second):
             "check": largest(runs, "check_max"), "final": smallest(runs, "final") if "final" in runs[0] else None,
         }
     difference, error = paired(a, b, "cancellation")
+    final = paired(a, b, "final") if "final" in a[0] else None
+    for label, runs in (("first", a), ("second", b)):
+        if final is not None:
+            figures[label]["final_low"] = smallest(runs, "final")
+            figures[label]["final_high"] = largest(runs, "final")
     one, two = figures["first"], figures["second"]
     worse = []
     better = []
@@ -521,9 +527,11 @@ def row_changes(first, second):
             worse.append(f"{text} {one[key]} to {two[key]}")
         elif two[key] < one[key]:
             better.append(f"{text} {one[key]} to {two[key]}")
-    if difference is not None and error is not None and abs(difference) >= CANCELLATION_DB \
-            and abs(difference) > 2.0 * error:
-        (worse if difference < 0.0 else better).append(f"cancellation {difference:+.2f} dB (+-{error:.2f})")
+    # After a change of path or level, the last three loads' cancellation
+    compared, compared_error = (difference, error) if final is None else final
+    if compared is not None and compared_error is not None and abs(compared) >= CANCELLATION_DB \
+            and abs(compared) > 2.0 * compared_error:
+        (worse if compared < 0.0 else better).append(f"cancellation {compared:+.2f} dB (+-{compared_error:.2f})")
     checks_kept = a[0]["margin"] < 0xFFFF / 32768.0
     if checks_kept and one["settled"] is not None and two["settled"] is not None:
         if two["settled"] > one["settled"] + STATISTIC:
@@ -531,7 +539,7 @@ def row_changes(first, second):
         elif two["settled"] < one["settled"] - STATISTIC:
             better.append(f"settled statistic {one['settled']:.2f} to {two['settled']:.2f}")
     return {"name": first["name"], "runs": len(a), "kept": sum(kept), "first": one, "second": two,
-            "difference": difference,
+            "difference": difference, "final": final,
             "error": error, "worse": worse, "better": better, "margin": a[0]["margin"]}
 
 
@@ -570,20 +578,35 @@ def compare(files):
         worse = [change["name"] for change in changes if change["worse"]]
         lines.append(f"  rows worse under {second['label']}: {len(worse)}" + (f" ({'; '.join(worse)})" if worse else ""))
 
-    # One list-table row a case: mutes, back-offs, cancellation and largest statistic, first -> second
-    table = [".. list-table::", "   :header-rows: 1", "", "   * - Case (runs)"]
-    table += [f"     - {first['label']} -> {second['label']}" for first, second, _ in pairs]
-    for index, change in enumerate(pairs[0][2]):
-        table.append(f"   * - {change['name']} ({change['runs']})")
-        for _, _, changes in pairs:
-            one, two = changes[index]["first"], changes[index]["second"]
-            table.append(
-                f"     - mutes {one['mutes']} -> {two['mutes']}, back-offs {one['backoffs']} -> {two['backoffs']}"
-                f" ({one['kept_backoffs']} -> {two['kept_backoffs']} in {changes[index]['kept']} runs without a mute),"
-                f" {number(one['mean'], 1)} -> {number(two['mean'], 1)} dB (paired"
-                f" {number(changes[index]['difference'])} +- {number(changes[index]['error'])}),"
-                f" statistic {number(one['check'])} -> {number(two['check'])}, settled {number(one['settled'])} ->"
-                f" {number(two['settled'])}")
+    # One list-table a pair, one row a case, each cell first / second: mutes, back-offs, the second's
+    # cancellation (the last three loads after a change of path or level) and its seed-paired change,
+    # and the largest statistic with the largest settled at the target gain
+    table = []
+    for first, second, changes in pairs:
+        title = f"{first['label']} / {second['label']}"
+        if (first["lanes"], first["set"]) == (second["lanes"], second["set"]):
+            title = f"{first['label']} / {second['readout']}"
+        table += [f".. list-table:: {title}", "   :header-rows: 1",
+                  "   :widths: 34 8 12 16 12 18", "",
+                  "   * - Case (runs)", "     - Mutes", "     - Back-offs", f"     - Cancellation, {second['readout']}",
+                  "     - Change of cancellation", "     - Largest statistic (settled at the target gain)"]
+        for change in changes:
+            one, two = change["first"], change["second"]
+            backoffs = f"{one['backoffs']} / {two['backoffs']}"
+            if change["kept"] < change["runs"]:
+                backoffs += f" ({one['kept_backoffs']} / {two['kept_backoffs']} in the {change['kept']} runs without a mute)"
+            if change["final"] is not None:
+                cancellation = f"last loads {span([two['final_low'], two['final_high']], 1)} dB"
+                difference, error = change["final"]
+            else:
+                cancellation = span([two["low"], two["high"]], 1, " dB")
+                difference, error = change["difference"], change["error"]
+            shift = "-" if difference is None else f"{difference:+.2f} dB" + ("" if error is None else f" (+-{error:.2f})")
+            table += [f"   * - {change['name']} ({change['runs']})", f"     - {one['mutes']} / {two['mutes']}",
+                      f"     - {backoffs}", f"     - {cancellation}", f"     - {shift}",
+                      f"     - {number(one['check'])} / {number(two['check'])} ({number(one['settled'])} /"
+                      f" {number(two['settled'])})"]
+        table.append("")
     return "\n".join(lines), "\n".join(table)
 
 
