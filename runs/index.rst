@@ -322,3 +322,14 @@ routing stage.
      - 0 router; sign-off drc and lvs pass
      - 1,373,543
      - ``release-1.1.rst``
+   * - Readout rounding (ECO ``rounding``, release 1.2) in the closed-loop tables at two and
+       three lanes, reference model
+     - bb40c6c
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rounding-closed-loop.rst``
