@@ -1080,627 +1080,19 @@ biases the estimate through its own correlation. Short testbench runs either
 raise ``MARGIN`` or fix the gain (``GAIN_MIN`` = ``GAIN_TARGET``), since the
 ramp needs ``AVG_SHIFT`` of 4 or more and so at least 16 blocks.
 
-The released chips truncate the correlator readout,
-rw(j) = sat16(acc(j) >>> 14), and all the figures above are for that rule. The
-ECO named ``rounding``, for release 1.2, rounds half up instead,
-rw(j) = sat16((acc(j) + 2^13) >>> 14), so the readout no longer loses half an
-LSB on every lag. The tables below give every row of the tables above with
-both rules, made by the same generator at commit bb40c6c
-(``--readout truncate`` and ``--readout round``, with ``--rows all``; the
-record is ``runs/rounding-closed-loop.rst``). Each table ends with three new
-rows of 30 seeds each (seeds 101 to 130) at -24, -27 and -30 dBFS, with one
-path and the other settings of the rows "one path, N dBFS". Each cell gives
-released / rounding over the same seeds. Back-offs are the failing checks that
-did not mute. Where a run mutes under either rule, the back-offs of the runs
-that mute under neither follow in brackets. The cancellation is that of
-rounding, in blocks 40 to 44 unless the row says otherwise, and after a change
-of path or level it is the lowest of each run's last three loads. Its change
-is the mean over seeds of rounding less truncation, with the standard error.
-The last column gives the largest check statistic of any deciding block and,
-in brackets, the largest at the gain 32 from the third check in a row there
-on.
-
-With rounding the -30 dBFS rows of the tables above no longer mute at either
-lane count. On the 30 new seeds, the mutes at -30 dBFS go from 11 to 1 at two
-lanes and from 16 to 0 at three, and at -27 dBFS from 3 and 5 to 0. The one
-mute left, at the gain 24, has a statistic of 0.79 against ``MUTE_TH`` 0.75.
-On 100 further seeds at -30 dBFS, rounding leaves 2 of 28 mutes at two lanes
-and 4 of 56 at three. Rounding does not change mutes, back-offs or
-cancellation beyond seed noise from -6 to -21 dBFS, after a change of path or
-level, or with a band-limited source or a carrier. In two rows of three runs
-with a band-limited source and a raised ``FLOOR`` one run more mutes
-(``FLOOR`` 1 at two lanes, 2 at three), which 30 further seeds do not repeat.
-The cancellation rises by 0.4 to 0.7 dB at -24 dBFS, 1.2 to 1.3 dB at -27 and
-1.6 to 2.2 dB at -30. At -30 dBFS, on the 100 further seeds, the largest
-statistic settled at the gain 32 rises from 0.16 to 0.22 at two lanes and from
-0.18 to 0.33 at three. The record gives the rows that its criterion flags and
-their checks on more seeds.
-
-.. list-table:: With rounding, at two lanes (released / rounding)
-   :header-rows: 1
-   :widths: 34 8 12 16 12 18
-
-   * - Case (runs)
-     - Mutes
-     - Back-offs
-     - Cancellation with rounding
-     - Change of cancellation
-     - Largest statistic (settled at the target gain)
-   * - one path 0.25 + 0.125j at tap 9, -12 dBFS (18)
-     - 0 / 0
-     - 0 / 0
-     - 15.9 to 17.9 dB
-     - +0.00 dB (+-0.00)
-     - 0.25 / 0.25 (0.17 / 0.17)
-   * - three paths at taps 2, 9 and 24, -12 dBFS (18)
-     - 0 / 0
-     - 1 / 1
-     - 17.7 to 19.6 dB
-     - +0.00 dB (+-0.00)
-     - 0.30 / 0.30 (0.17 / 0.17)
-   * - one path 0.25 + 0.125j at tap 9, -12 dBFS, seeds 19 to 54 (36)
-     - 0 / 0
-     - 0 / 0
-     - 15.2 to 18.5 dB
-     - +0.01 dB (+-0.00)
-     - 0.23 / 0.23 (0.16 / 0.16)
-   * - three paths at taps 2, 9 and 24, -12 dBFS, seeds 19 to 54 (36)
-     - 0 / 0
-     - 0 / 0
-     - 17.2 to 20.3 dB
-     - +0.01 dB (+-0.00)
-     - 0.24 / 0.24 (0.17 / 0.17)
-   * - one path 0.5 + 0.25j, -12 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 21.2 to 22.9 dB
-     - +0.01 dB (+-0.00)
-     - 0.24 / 0.24 (0.13 / 0.13)
-   * - one path, -6 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 15.4 to 17.1 dB
-     - +0.00 dB (+-0.00)
-     - 0.20 / 0.20 (0.13 / 0.13)
-   * - one path, gap after a normal capture of 560 or 760 slots (12)
-     - 0 / 0
-     - 0 / 0
-     - 14.2 to 16.6 dB
-     - +0.00 dB (+-0.00)
-     - 0.24 / 0.24 (0.13 / 0.13)
-   * - one path, GAIN_MIN 16 and GAIN_STEP 16 (6)
-     - 0 / 0
-     - 0 / 0
-     - 16.3 to 18.6 dB
-     - +0.01 dB (+-0.00)
-     - 0.16 / 0.16 (0.15 / 0.15)
-   * - one path, 75 blocks after the warm-up (6)
-     - 0 / 0
-     - 0 / 0
-     - 16.7 to 18.7 dB
-     - +0.01 dB (+-0.00)
-     - 0.22 / 0.22 (0.13 / 0.13)
-   * - sign of the path turned 30 blocks after the warm-up (6)
-     - 0 / 0
-     - 0 / 0
-     - last loads 11.5 to 12.7 dB
-     - -0.01 dB (+-0.00)
-     - 0.22 / 0.22 (0.13 / 0.13)
-   * - path of 0.5 at tap 20 added 30 blocks after the warm-up (6)
-     - 0 / 0
-     - 0 / 0
-     - last loads 17.5 to 19.1 dB
-     - +0.01 dB (+-0.00)
-     - 0.22 / 0.22 (0.13 / 0.13)
-   * - path moved to tap 12 after 20 blocks, path of 0.75 + 0.75j at tap 4 added 50 blocks later (3)
-     - 0 / 0
-     - 3 / 3
-     - last loads 2.3 to 8.7 dB
-     - +0.07 dB (+-0.07)
-     - 0.35 / 0.35 (0.15 / 0.15)
-   * - path moved to tap 12 after 20 blocks, AVG_SHIFT 7 written with the move, path of 0.75 + 0.75j at tap 4 added 50 blocks later (3)
-     - 0 / 0
-     - 3 / 3
-     - last loads 2.3 to 2.4 dB
-     - -0.04 dB (+-0.05)
-     - 0.17 / 0.17 (0.11 / 0.11)
-   * - one path, -9 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 15.8 to 17.9 dB
-     - +0.00 dB (+-0.00)
-     - 0.22 / 0.22 (0.13 / 0.13)
-   * - one path, -15 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 15.9 to 17.9 dB
-     - +0.02 dB (+-0.00)
-     - 0.22 / 0.22 (0.13 / 0.13)
-   * - one path, -18 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 15.9 to 17.8 dB
-     - +0.05 dB (+-0.01)
-     - 0.22 / 0.22 (0.13 / 0.13)
-   * - one path, -21 dBFS (6)
-     - 0 / 0
-     - 1 / 1
-     - 15.8 to 17.6 dB
-     - +0.14 dB (+-0.02)
-     - 0.27 / 0.26 (0.12 / 0.13)
-   * - one path, -24 dBFS (6)
-     - 0 / 0
-     - 5 / 4
-     - 15.5 to 17.0 dB
-     - +0.48 dB (+-0.04)
-     - 0.38 / 0.36 (0.14 / 0.14)
-   * - one path, -27 dBFS (6)
-     - 0 / 0
-     - 8 / 5
-     - 14.1 to 15.3 dB
-     - +1.18 dB (+-0.14)
-     - 0.73 / 0.48 (0.13 / 0.14)
-   * - one path, -30 dBFS (6)
-     - 2 / 0
-     - 9 / 11 (8 / 7 in the 4 runs without a mute)
-     - 11.3 to 12.2 dB
-     - +1.67 dB (+-0.12)
-     - 1.02 / 0.49 (0.11 / 0.11)
-   * - one path, AVG_SHIFT 2 (6)
-     - 4 / 4
-     - 10 / 10 (10 / 10 in the 2 runs without a mute)
-     - 10.3 to 10.9 dB
-     - -0.00 dB (+-0.00)
-     - 0.46 / 0.46 (0.16 / 0.16)
-   * - one path, AVG_SHIFT 3 (6)
-     - 0 / 0
-     - 1 / 2
-     - 14.0 to 15.1 dB
-     - -0.02 dB (+-0.03)
-     - 0.31 / 0.31 (0.17 / 0.16)
-   * - one path, AVG_SHIFT 5 (2)
-     - 0 / 0
-     - 0 / 0
-     - 16.7 to 17.9 dB
-     - +0.01 dB (+-0.01)
-     - 0.14 / 0.14 (0.12 / 0.12)
-   * - one path, AVG_SHIFT 6 (2)
-     - 0 / 0
-     - 0 / 0
-     - 17.5 to 18.4 dB
-     - +0.02 dB (+-0.02)
-     - 0.09 / 0.09 (0.08 / 0.08)
-   * - one path, AVG_SHIFT 7 (2)
-     - 0 / 0
-     - 0 / 0
-     - 17.6 to 19.6 dB
-     - +0.07 dB (+-0.00)
-     - 0.06 / 0.06 (0.04 / 0.04)
-   * - source raised by 3 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 0 / 0
-     - last loads 15.2 to 15.6 dB
-     - -0.01 dB (+-0.00)
-     - 0.17 / 0.17 (0.11 / 0.11)
-   * - source raised by 6 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 0 / 0
-     - last loads 12.0 to 12.7 dB
-     - +0.00 dB (+-0.00)
-     - 0.17 / 0.17 (0.11 / 0.11)
-   * - source raised by 7 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 2 / 2
-     - last loads 11.1 to 11.9 dB
-     - +0.00 dB (+-0.00)
-     - 0.17 / 0.17 (0.11 / 0.11)
-   * - source raised by 10 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 2 / 2
-     - last loads 8.3 to 8.7 dB
-     - +0.00 dB (+-0.00)
-     - 0.23 / 0.23 (0.11 / 0.11)
-   * - source raised by 20 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 2 / 2
-     - last loads 4.6 to 5.2 dB
-     - +0.00 dB (+-0.00)
-     - 0.30 / 0.30 (0.11 / 0.11)
-   * - band-limited source, -12 dBFS (3)
-     - 0 / 0
-     - 0 / 0
-     - 8.0 to 8.4 dB
-     - -0.00 dB (+-0.00)
-     - 0.23 / 0.23 (0.12 / 0.12)
-   * - band-limited source, -20 dBFS (3)
-     - 0 / 0
-     - 0 / 0
-     - 8.1 to 8.5 dB
-     - +0.00 dB (+-0.00)
-     - 0.23 / 0.23 (0.13 / 0.13)
-   * - band-limited source, FLOOR 1 (3)
-     - 2 / 3
-     - 2 / 1 (0 / 0 in the 0 runs without a mute)
-     - -
-     - -
-     - 1.44 / 1.44 (0.09 / -)
-   * - band-limited source, FLOOR 2 (3)
-     - 3 / 3
-     - 0 / 0 (0 / 0 in the 0 runs without a mute)
-     - -
-     - -
-     - 1.65 / 1.65 (- / -)
-   * - band-limited source, FLOOR 4 (6)
-     - 6 / 6
-     - 10 / 12 (0 / 0 in the 0 runs without a mute)
-     - -
-     - -
-     - 2.14 / 2.16 (- / -)
-   * - band-limited source, gain fixed at 32, FLOOR 0 (6)
-     - 0 / 0
-     - 0 / 0
-     - 9.1 to 10.1 dB
-     - -0.00 dB (+-0.00)
-     - 0.05 / 0.05 (0.05 / 0.05)
-   * - band-limited source, gain fixed at 32, FLOOR 1 (6)
-     - 0 / 0
-     - 0 / 0
-     - 6.2 to 7.5 dB
-     - -0.00 dB (+-0.00)
-     - 0.06 / 0.06 (0.05 / 0.05)
-   * - band-limited source, gain fixed at 32, FLOOR 2 (6)
-     - 0 / 0
-     - 0 / 0
-     - 4.2 to 5.3 dB
-     - -0.01 dB (+-0.00)
-     - 0.06 / 0.06 (0.06 / 0.06)
-   * - band-limited source, gain fixed at 32, FLOOR 4 (6)
-     - 6 / 6
-     - 0 / 0 (0 / 0 in the 0 runs without a mute)
-     - -
-     - -
-     - 1.35 / 1.35 (0.95 / 0.96)
-   * - band-limited source, gain fixed at 32, AVG_SHIFT 2, checks open, FLOOR 0 (12)
-     - 0 / 0
-     - 0 / 0
-     - 6.9 to 7.5 dB
-     - -0.00 dB (+-0.00)
-     - 0.26 / 0.26 (0.26 / 0.26)
-   * - band-limited source, gain fixed at 32, AVG_SHIFT 2, checks open, FLOOR 1 (12)
-     - 0 / 0
-     - 0 / 0
-     - 4.5 to 5.3 dB
-     - -0.00 dB (+-0.00)
-     - 0.33 / 0.33 (0.33 / 0.33)
-   * - band-limited source, gain fixed at 32, AVG_SHIFT 2, checks open, FLOOR 4 (12)
-     - 12 / 12
-     - 4 / 4 (0 / 0 in the 0 runs without a mute)
-     - -10.3 to -6.7 dB
-     - -0.87 dB (+-0.87)
-     - 2.47 / 2.77 (2.47 / 2.77)
-   * - carrier holding 10% of the output power (3)
-     - 0 / 0
-     - 3 / 3
-     - 1.1 to 1.7 dB
-     - +0.00 dB (+-0.00)
-     - 0.35 / 0.35 (0.20 / 0.20)
-   * - carrier holding 25% of the output power (3)
-     - 0 / 0
-     - 10 / 10
-     - -3.3 to -3.1 dB
-     - -0.00 dB (+-0.00)
-     - 0.60 / 0.60 (0.10 / 0.10)
-   * - one path, -24 dBFS, seeds 101 to 130 (30)
-     - 0 / 0
-     - 27 / 8
-     - 14.5 to 17.7 dB
-     - +0.69 dB (+-0.06)
-     - 0.50 / 0.36 (0.16 / 0.18)
-   * - one path, -27 dBFS, seeds 101 to 130 (30)
-     - 3 / 0
-     - 38 / 35 (38 / 31 in the 27 runs without a mute)
-     - 13.1 to 15.9 dB
-     - +1.28 dB (+-0.07)
-     - 0.87 / 0.50 (0.16 / 0.14)
-   * - one path, -30 dBFS, seeds 101 to 130 (30)
-     - 11 / 1
-     - 48 / 47 (43 / 31 in the 19 runs without a mute)
-     - 10.6 to 13.0 dB
-     - +2.15 dB (+-0.08)
-     - 1.52 / 0.79 (0.14 / 0.14)
-
-.. list-table:: With rounding, at three lanes (released / rounding)
-   :header-rows: 1
-   :widths: 34 8 12 16 12 18
-
-   * - Case (runs)
-     - Mutes
-     - Back-offs
-     - Cancellation with rounding
-     - Change of cancellation
-     - Largest statistic (settled at the target gain)
-   * - one path 0.25 + 0.125j at tap 9, -12 dBFS (18)
-     - 0 / 0
-     - 0 / 0
-     - 14.4 to 16.1 dB
-     - +0.00 dB (+-0.00)
-     - 0.31 / 0.31 (0.27 / 0.27)
-   * - three paths at taps 2, 9 and 24, -12 dBFS (18)
-     - 0 / 0
-     - 0 / 0
-     - 16.3 to 18.1 dB
-     - +0.00 dB (+-0.00)
-     - 0.36 / 0.36 (0.22 / 0.22)
-   * - one path 0.25 + 0.125j at tap 9, -12 dBFS, seeds 19 to 54 (36)
-     - 0 / 0
-     - 0 / 0
-     - 14.0 to 16.8 dB
-     - +0.00 dB (+-0.00)
-     - 0.31 / 0.31 (0.23 / 0.23)
-   * - three paths at taps 2, 9 and 24, -12 dBFS, seeds 19 to 54 (36)
-     - 0 / 0
-     - 0 / 0
-     - 16.1 to 18.7 dB
-     - +0.01 dB (+-0.00)
-     - 0.37 / 0.37 (0.22 / 0.22)
-   * - one path 0.5 + 0.25j, -12 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 19.5 to 21.0 dB
-     - +0.01 dB (+-0.00)
-     - 0.33 / 0.33 (0.21 / 0.21)
-   * - one path, -6 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 14.2 to 15.6 dB
-     - -0.00 dB (+-0.00)
-     - 0.27 / 0.27 (0.20 / 0.20)
-   * - one path, gap after a normal capture of 560 or 760 slots (12)
-     - 0 / 0
-     - 0 / 0
-     - 12.4 to 15.0 dB
-     - +0.00 dB (+-0.00)
-     - 0.33 / 0.33 (0.18 / 0.18)
-   * - one path, GAIN_MIN 16 and GAIN_STEP 16 (6)
-     - 0 / 0
-     - 0 / 0
-     - 15.1 to 17.0 dB
-     - +0.00 dB (+-0.00)
-     - 0.21 / 0.21 (0.19 / 0.19)
-   * - one path, 75 blocks after the warm-up (6)
-     - 0 / 0
-     - 0 / 0
-     - 15.6 to 17.7 dB
-     - +0.01 dB (+-0.00)
-     - 0.28 / 0.28 (0.20 / 0.20)
-   * - sign of the path turned 30 blocks after the warm-up (6)
-     - 0 / 0
-     - 0 / 0
-     - last loads 11.2 to 12.3 dB
-     - -0.01 dB (+-0.00)
-     - 0.28 / 0.28 (0.20 / 0.20)
-   * - path of 0.5 at tap 20 added 30 blocks after the warm-up (6)
-     - 0 / 0
-     - 0 / 0
-     - last loads 16.4 to 17.6 dB
-     - +0.00 dB (+-0.00)
-     - 0.28 / 0.28 (0.20 / 0.20)
-   * - path moved to tap 12 after 20 blocks, path of 0.75 + 0.75j at tap 4 added 50 blocks later (3)
-     - 0 / 0
-     - 3 / 3
-     - last loads 2.2 to 8.2 dB
-     - +0.00 dB (+-0.00)
-     - 0.35 / 0.35 (0.20 / 0.20)
-   * - path moved to tap 12 after 20 blocks, AVG_SHIFT 7 written with the move, path of 0.75 + 0.75j at tap 4 added 50 blocks later (3)
-     - 0 / 0
-     - 3 / 3
-     - last loads 2.0 to 2.3 dB
-     - -0.07 dB (+-0.04)
-     - 0.22 / 0.22 (0.18 / 0.18)
-   * - one path, -9 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 14.4 to 16.2 dB
-     - +0.00 dB (+-0.00)
-     - 0.28 / 0.28 (0.20 / 0.20)
-   * - one path, -15 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 14.4 to 16.1 dB
-     - +0.01 dB (+-0.01)
-     - 0.28 / 0.28 (0.20 / 0.20)
-   * - one path, -18 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 14.4 to 16.1 dB
-     - +0.03 dB (+-0.01)
-     - 0.28 / 0.28 (0.20 / 0.20)
-   * - one path, -21 dBFS (6)
-     - 0 / 0
-     - 0 / 0
-     - 14.3 to 16.0 dB
-     - +0.11 dB (+-0.02)
-     - 0.29 / 0.28 (0.20 / 0.20)
-   * - one path, -24 dBFS (6)
-     - 0 / 0
-     - 1 / 0
-     - 14.1 to 15.6 dB
-     - +0.42 dB (+-0.11)
-     - 0.48 / 0.37 (0.18 / 0.20)
-   * - one path, -27 dBFS (6)
-     - 0 / 0
-     - 7 / 3
-     - 12.9 to 14.5 dB
-     - +1.15 dB (+-0.06)
-     - 0.64 / 0.56 (0.18 / 0.18)
-   * - one path, -30 dBFS (6)
-     - 1 / 0
-     - 7 / 7 (7 / 6 in the 5 runs without a mute)
-     - 10.8 to 12.1 dB
-     - +1.59 dB (+-0.11)
-     - 1.03 / 0.63 (0.16 / 0.20)
-   * - one path, AVG_SHIFT 2 (6)
-     - 2 / 2
-     - 11 / 11 (11 / 11 in the 4 runs without a mute)
-     - 8.8 to 9.4 dB
-     - -0.00 dB (+-0.00)
-     - 0.62 / 0.62 (0.27 / 0.27)
-   * - one path, AVG_SHIFT 3 (6)
-     - 0 / 0
-     - 0 / 0
-     - 12.6 to 13.4 dB
-     - +0.00 dB (+-0.00)
-     - 0.37 / 0.37 (0.23 / 0.22)
-   * - one path, AVG_SHIFT 5 (2)
-     - 0 / 0
-     - 0 / 0
-     - 16.2 to 17.2 dB
-     - +0.02 dB (+-0.00)
-     - 0.17 / 0.17 (0.15 / 0.15)
-   * - one path, AVG_SHIFT 6 (2)
-     - 0 / 0
-     - 0 / 0
-     - 16.9 to 17.4 dB
-     - +0.02 dB (+-0.02)
-     - 0.13 / 0.13 (0.11 / 0.11)
-   * - one path, AVG_SHIFT 7 (2)
-     - 0 / 0
-     - 0 / 0
-     - 16.9 to 18.8 dB
-     - +0.08 dB (+-0.00)
-     - 0.08 / 0.08 (0.06 / 0.06)
-   * - source raised by 3 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 0 / 0
-     - last loads 13.5 to 14.2 dB
-     - -0.00 dB (+-0.00)
-     - 0.22 / 0.22 (0.18 / 0.18)
-   * - source raised by 6 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 0 / 0
-     - last loads 10.8 to 10.9 dB
-     - -0.00 dB (+-0.00)
-     - 0.22 / 0.22 (0.18 / 0.18)
-   * - source raised by 7 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 2 / 2
-     - last loads 10.0 to 10.1 dB
-     - -0.00 dB (+-0.00)
-     - 0.22 / 0.22 (0.18 / 0.18)
-   * - source raised by 10 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 2 / 2
-     - last loads 7.3 to 7.7 dB
-     - -0.00 dB (+-0.00)
-     - 0.28 / 0.28 (0.18 / 0.18)
-   * - source raised by 20 dB 30 blocks after the warm-up (2)
-     - 0 / 0
-     - 2 / 2
-     - last loads 4.2 to 4.9 dB
-     - -0.00 dB (+-0.00)
-     - 0.35 / 0.35 (0.18 / 0.18)
-   * - band-limited source, -12 dBFS (3)
-     - 0 / 0
-     - 0 / 0
-     - 7.8 to 8.3 dB
-     - -0.00 dB (+-0.00)
-     - 0.27 / 0.27 (0.19 / 0.19)
-   * - band-limited source, -20 dBFS (3)
-     - 0 / 0
-     - 0 / 0
-     - 7.9 to 8.4 dB
-     - -0.01 dB (+-0.01)
-     - 0.27 / 0.27 (0.19 / 0.19)
-   * - band-limited source, FLOOR 1 (3)
-     - 3 / 3
-     - 0 / 0 (0 / 0 in the 0 runs without a mute)
-     - -
-     - -
-     - 1.51 / 1.54 (- / -)
-   * - band-limited source, FLOOR 2 (3)
-     - 2 / 3
-     - 4 / 1 (0 / 0 in the 0 runs without a mute)
-     - -
-     - -
-     - 1.53 / 1.53 (1.23 / 1.23)
-   * - band-limited source, FLOOR 4 (6)
-     - 6 / 6
-     - 7 / 9 (0 / 0 in the 0 runs without a mute)
-     - -
-     - -
-     - 2.65 / 2.49 (- / 1.48)
-   * - band-limited source, gain fixed at 32, FLOOR 0 (6)
-     - 0 / 0
-     - 0 / 0
-     - 8.8 to 9.9 dB
-     - -0.00 dB (+-0.00)
-     - 0.06 / 0.06 (0.06 / 0.06)
-   * - band-limited source, gain fixed at 32, FLOOR 1 (6)
-     - 0 / 0
-     - 0 / 0
-     - 6.0 to 7.3 dB
-     - -0.00 dB (+-0.00)
-     - 0.07 / 0.07 (0.07 / 0.07)
-   * - band-limited source, gain fixed at 32, FLOOR 2 (6)
-     - 2 / 2
-     - 0 / 0 (0 / 0 in the 4 runs without a mute)
-     - 4.4 to 5.4 dB
-     - +0.02 dB (+-0.02)
-     - 1.06 / 1.05 (1.06 / 1.05)
-   * - band-limited source, gain fixed at 32, FLOOR 4 (6)
-     - 5 / 5
-     - 0 / 0 (0 / 0 in the 1 runs without a mute)
-     - -3.8 to 2.1 dB
-     - +2.71 dB (+-2.64)
-     - 1.89 / 1.95 (1.89 / 1.95)
-   * - band-limited source, gain fixed at 32, AVG_SHIFT 2, checks open, FLOOR 0 (12)
-     - 0 / 0
-     - 0 / 0
-     - 6.1 to 6.6 dB
-     - -0.00 dB (+-0.00)
-     - 0.35 / 0.35 (0.35 / 0.35)
-   * - band-limited source, gain fixed at 32, AVG_SHIFT 2, checks open, FLOOR 1 (12)
-     - 0 / 0
-     - 0 / 0
-     - 3.9 to 4.6 dB
-     - -0.00 dB (+-0.00)
-     - 0.38 / 0.38 (0.38 / 0.38)
-   * - band-limited source, gain fixed at 32, AVG_SHIFT 2, checks open, FLOOR 4 (12)
-     - 11 / 9
-     - 4 / 3 (1 / 1 in the 1 runs without a mute)
-     - -10.6 to -1.2 dB
-     - +1.17 dB (+-1.05)
-     - 2.83 / 2.72 (2.83 / 2.72)
-   * - carrier holding 10% of the output power (3)
-     - 0 / 0
-     - 4 / 4
-     - 0.8 to 1.7 dB
-     - +0.00 dB (+-0.00)
-     - 0.51 / 0.51 (0.18 / 0.18)
-   * - carrier holding 25% of the output power (3)
-     - 1 / 1
-     - 4 / 4 (4 / 4 in the 2 runs without a mute)
-     - -3.3 to -3.1 dB
-     - +0.00 dB (+-0.00)
-     - 1.07 / 1.07 (0.16 / 0.16)
-   * - one path, -24 dBFS, seeds 101 to 130 (30)
-     - 0 / 0
-     - 16 / 2
-     - 14.2 to 16.5 dB
-     - +0.58 dB (+-0.04)
-     - 0.61 / 0.42 (0.25 / 0.24)
-   * - one path, -27 dBFS, seeds 101 to 130 (30)
-     - 5 / 0
-     - 25 / 20 (25 / 17 in the 25 runs without a mute)
-     - 12.6 to 15.2 dB
-     - +1.17 dB (+-0.05)
-     - 1.09 / 0.61 (0.27 / 0.27)
-   * - one path, -30 dBFS, seeds 101 to 130 (30)
-     - 16 / 0
-     - 24 / 34 (23 / 16 in the 14 runs without a mute)
-     - 10.6 to 12.4 dB
-     - +1.97 dB (+-0.11)
-     - 1.28 / 0.69 (0.21 / 0.19)
+The chips truncate the correlator readout, rw(j) = sat16(acc(j) >>> 14), and
+every figure above is for that rule. Rounding half up,
+rw(j) = sat16((acc(j) + 2^13) >>> 14), was tried in the reference model as an
+ECO for both levels (run record Readout rounding in the closed loop). On 30
+further seeds at -30 dBFS it takes the mutes from 11 to 1 at two lanes and from
+16 to 0 at three, at -27 dBFS from 3 and 5 to 0, and it raises the
+cancellation at -30 dBFS by 1.6 to 2.2 dB. It does not remove the mutes: one is
+left at two lanes (at the gain 24, with a statistic of 0.79 against
+``MUTE_TH`` 0.75), and on 100 more seeds 2 of 28 are left at two lanes and 4 of
+56 at three. At -30 dBFS the statistic settled at the gain 32 also rises, from
+0.16 to 0.22 against 0.25 at two lanes and from 0.18 to 0.33 against 0.375 at
+three. The ECO was to be made only if rounding removed the mutes and made no
+row worse, so neither chip has it.
 
 
 Budgets

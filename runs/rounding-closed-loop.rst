@@ -4,7 +4,8 @@ Readout rounding in the closed loop
 Run: the reference model's closed-loop generator ``model/closed_loop_tables.py`` at commit
 bb40c6c (``model/petunia_model.py`` as at ab921e3, which added the readout rule), every row of
 the specification's section Closed-loop behaviour and three new rows of 30 seeds, with the
-released readout and with the ECO named ``rounding`` (release 1.2), at two and three lanes.
+released readout and with rounding half up, the readout rule proposed as an ECO for release
+1.2, at two and three lanes.
 Each table is 406 runs (the 316 of the specification and 90 new) on four processes::
 
    python3 model/closed_loop_tables.py --lanes 2 --readout truncate --rows all --json l2-truncate.json   69 s
@@ -706,7 +707,7 @@ By the criterion, rounding makes six rows of the two tables worse, three at each
 * three lanes, -30 dBFS (6 runs): settled statistic from 0.16 to 0.20 against 0.375, from
   seed 5. On seeds 101 to 130 it falls from 0.21 to 0.17.
 
-The first three do not hold on 30 further seeds, so I count them as seed noise in rows of 3
+The first three do not hold on 30 further seeds, so they are taken as seed noise in rows of 3
 and 6 runs. The fourth is a row where the loop is already unstable under both rules. The last
 two, a higher settled statistic at the lowest levels, are small, but the effect holds on the 100
 further seeds at -30 dBFS. There the statistic settled at the gain 32 reaches 0.22 against 0.25
@@ -730,6 +731,15 @@ within their standard error. Below -21 dBFS the cancellation rises with rounding
 level falls: +0.42 to +0.69 dB at -24 dBFS, +1.15 to +1.28 dB at -27 and +1.59 to +2.15 dB
 at -30. The largest statistic over the whole run falls at -24 to -30 dBFS (at -30 dBFS on
 seeds 101 to 130 from 1.52 to 0.79 at two lanes and from 1.28 to 0.69 at three).
+
+Outcome
+-------
+
+The ECO was to go ahead only if rounding removed the mutes at -30 dBFS and made no row worse.
+At two lanes one mute is left in the 30 new seeds, and at both lane counts the statistic
+settled at the gain 32 rises at the lowest levels, so neither condition holds. No ECO was made:
+both chips keep the truncating readout of release 1.1, and the mutes at -30 dBFS stay listed as
+a weakness in the README and the specification.
 
 Side checks
 -----------
@@ -834,10 +844,9 @@ One path at -30 dBFS on seeds 131 to 230:
 Failed or not checked
 ---------------------
 
-* Nothing failed to run. The brief expected about 100 s a table; the 406 runs took 69 to 74 s.
-* Only the model was run. The RTL patch ``eco/rounding/rounding.patch`` was not simulated, and
-  it was not checked bit for bit against the model's rounding. ``model/gen_cases.py`` has no
-  readout option, so there are no testbench cases for the rounding rule yet.
+* Nothing failed to run.
+* Only the model was run. No RTL with the rounding was simulated against the model's rule, and
+  the testbench has no case for it, because no ECO was made.
 * The path from the bias to a change statistic above ``MUTE_TH`` was not traced beyond the
   size of the lags.
 * Four lanes were not run. Most rows of the specification still have 2 to 6 seeds. Only the
@@ -846,5 +855,5 @@ Failed or not checked
   44 includes the load after block 44, whose window already sees the change (for the turned
   sign, -0.4 to 0.0 dB). This is older than this run and the specification does not quote the
   figure. The comparison uses the last three loads instead.
-* ``README.rst`` says that rounding would remove the -30 dBFS mutes. The runs above show that it
-  removes most of them, not all. That file was left as it is.
+* The README said that rounding would remove the -30 dBFS mutes. The runs above show that it
+  removes most of them, not all, and the README now says so.
