@@ -126,8 +126,8 @@ def lane_estimate(taps_re, taps_im, line_re, line_im):
     return sat16(sum_re >> 15), sat16(sum_im >> 15)
 
 
-# Correlator readout rules: the released chips truncate, rw(j) = sat16(acc(j) >>> 14); the ECO
-# named rounding rounds half up, rw(j) = sat16((acc(j) + 2^13) >>> 14)
+# Correlator readout rules: the chips truncate, rw(j) = sat16(acc(j) >>> 14); rounding half up,
+# rw(j) = sat16((acc(j) + 2^13) >>> 14), was tried for an ECO and not made
 READOUTS = ("truncate", "round")
 
 
