@@ -578,3 +578,73 @@ pass at both lane counts, in the sign-off's bench (Verilator) and four-state in 
        ``petunia3`` setup +0.376 ns, with ``spi_mosi`` no longer the worst path (+2.95 ns at
        the fast corner), and hold +0.124 ns; ``petunia`` setup +0.743 ns and hold +0.134 ns.
        The overshoot of the repair remains.
+
+Review of the readout rounding ECO plan
+---------------------------------------
+
+The plan for release 1.2 rounded the correlator readout half up, as an ECO on both levels'
+routed layouts, with spare cells. It was reviewed by a reader who had no part in it, working
+from the plan, the released specification and records, the RTL, the testbench and the flow.
+The plan's first step was the evidence in the reference model, and the ECO was to go ahead
+only if rounding removed the mutes at -30 dBFS and made no row of the closed-loop tables worse.
+It did not (run record "Readout rounding in the closed loop"): one mute of 30 is left at two
+lanes, and the statistic settled at the gain 32 rises at the lowest levels. No ECO was made,
+so the fixes below that belong to the ECO itself were not carried out, and the rows say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 27 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - 26
+     - The start cannot be rebuilt or shown identical as planned. No record held a checksum
+       of the released layouts, ``petunia`` had been built once at release 1.1, tags do not
+       reach every clone, and the plan edited the frozen design in place.
+     - serious
+     - The release record keeps the SHA-256 of each level's routed database and DEF from
+       builds from empty folders. The patch, its cases and its sign-off configurations were
+       planned for ``eco/rounding/``; they were not made, since no ECO was made.
+     - Two builds of ``petunia`` from empty folders (the final run at a83375b and a build at
+       627445e) and three of ``petunia3`` (the final run and the fresh clone at a83375b, and
+       a build at 627445e) give equal hashes (run record "Release 1.1", section Rebuilds).
+   * - 27
+     - The planned bench check cannot see a lag. No pin or register gives a lag at LSB
+       resolution, and ``TAP_PEAK`` is in steps of 128 LSB, so a readout check passes on the
+       released RTL too.
+     - serious
+     - A model-generated case with a seed for which the two rules give different DAC words
+       or ``TAP_PEAK``, compared bit-exactly. Not made, since no ECO was made.
+     - Not run.
+   * - 28
+     - Spare flops fail the own scan checks: plain flops fail the floorplan check's count of
+       unswapped flops, scan flops the chain check's count of flops on no chain.
+     - serious
+     - Plain spare flops with tied-off clocks, named ``spare_*``, left out by name in both
+       checks. Not made, since no spare cells went in without the ECO.
+     - Not run.
+   * - 29
+     - No free sites. The released route fills every gap with decaps or fill, so with every
+       start cell locked neither the patch nor the spares can be placed.
+     - serious
+     - The ECO's first stage takes out fill and decaps and its last puts them back. Not made.
+     - Not run.
+   * - 30
+     - Wrong path in the budget, and the clock wires. The +0.376 ns path at ``petunia3`` is the
+       correlator's multiplier stage, which the change does not touch. The paths that it
+       lengthens (the load and accumulate leg, and the readout from ``spec``'s lag index
+       through the lane's 13-way mux and ``saturate_lag`` to ``spec``'s host write data) had
+       no recorded slack, and an add ahead of the saturation would put a 21-bit carry chain on
+       the readout.
+     - serious
+     - Round by loading 2^13 with a block's first product, a constant on the existing load
+       leg. Read both paths' slack on the released databases first. The ECO itself, and the
+       clock reports before and after it, were not made.
+     - The path report of commit 06134cc (``eco/flow/paths.tcl``) on the released routed
+       databases, functional mode, kit's extraction rules. ``petunia``: accumulate setup
+       +2.070 ns (slow corner), hold +0.226 ns (fast); readout setup +3.721 ns, hold
+       +0.564 ns. ``petunia3``: accumulate setup +1.762 ns, hold +0.226 ns; readout setup
+       +3.658 ns, hold +0.628 ns. Both legs have over 1.5 ns of setup in hand.

@@ -110,6 +110,37 @@ reference). Against the README:
      - passed
      - not run
 
+Rebuilds
+--------
+
+Release 1.1 rebuilds from the tree: each level's routed database (``route/6_route.odb``) and
+routed DEF came out byte-identical from every build from an empty build folder. The SHA-256
+sums (``sha256sum``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Builds from an empty folder
+     - File
+     - SHA-256
+   * - ``petunia``
+     - final run at a83375b; ``make route gds`` at 627445e
+     - ``6_route.odb``
+     - 1e769f9a10c086d4f0c83bceeec966ff8a6a18b3992daa6af1f49acd2257eb81
+   * - ``petunia``
+     - the same
+     - routed DEF
+     - 405696899bdaddf57d9bcdbeaaccef47ed1ccdba2d5c539e95070f42e266b37f
+   * - ``petunia3``
+     - final run and fresh clone at a83375b; ``make route gds LEVEL=petunia3`` at 627445e
+     - ``6_route.odb``
+     - b4b033c6a61ab5c3a36cfa9d59ec999e9e0cd4302e4ff0ad0c8a7c516ad3f2a8
+   * - ``petunia3``
+     - the same
+     - routed DEF
+     - f91ca55dbaef2f11928168cd650177f2960898c3e4f5b6254aba5e1ca37bdbce
+
 Not run
 -------
 
