@@ -439,6 +439,13 @@ views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
 	  --gds $(FINAL_DIR)/$(DESIGN).gds --signoff-parasitics $(SIGNOFF_PARASITICS) --modes $(VIEW_MODES) \
 	  --model-modes $(VIEW_MODEL_MODES) --corners $(VIEW_CORNERS) --report $(VIEWS_DIR)/work/check.txt
 
+# Per-port timing tables of the integration notes, from the views check of the level
+PORT_TIMING_RUN ?= make views at $(shell git rev-parse --short HEAD)
+.PHONY: port-timing
+port-timing: views
+	$(PYTHON) tests/views/port_timing.py $(VIEWS_DIR)/work/check.txt doc/port_timing_$(LEVEL).rst --level $(LEVEL) \
+	  --run "$(PORT_TIMING_RUN)"
+
 # Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
 # and the hand-off views
 .PHONY: signoff

@@ -155,9 +155,7 @@ running whenever the chip must work. With ``clk`` stopped, the DAC sends zero an
 reads return 0x0000.
 
 Every input is timed with a board edge of 1.0 ns and no driving cell, and every output with a
-board load of 5 pF. Each budget below counts from the named clock edge at its pin. The slack
-is the worst of the three corners (slow 1.08 V 125 C, typical, fast 1.32 V -40 C) in
-functional mode, from the sign-off's timing reports (closure run, 0f46863).
+board load of 5 pF. Each budget below counts from the named clock edge at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -165,49 +163,47 @@ functional mode, from the sign-off's timing reports (closure run, 0f46863).
    * - Pins
      - Budget
      - What it means at the board
-     - Setup slack
-     - Hold slack
    * - ``adc_data[11:0]``
      - input 2 ns min, 24 ns max after each edge of ``adc_clk``
      - The chip takes the word at a rising edge as I and at a falling edge as Q. Each word
        must be stable from 24 ns after the edge before its sampling edge until 2 ns after
        it, a window of 32.7 ns in every half period.
-     - +23.86 ns
-     - +1.01 ns
    * - ``dac_data[11:0]``
      - output 25 ns max, 0 ns min against each edge of ``dac_clk``
      - I leaves after a rising edge of ``dac_clk`` and Q after a falling edge. Sample I at
        the falling edge that follows and Q at the next rising edge. The budget gives the
        DAC 25 ns of setup and 0 ns of hold.
-     - +25.55 ns
-     - +0.27 ns
    * - ``spi_cs_n``, ``spi_mosi``
      - input 45 ns max after the falling edge of ``spi_sclk``
      - Mode 0. The master changes them after a falling edge and the chip samples them at
        the next rising edge.
-     - +0.244 ns (``spi_mosi``), +4.07 ns (``spi_cs_n`` into the frame reset)
-     - at least +0.094 ns, the design's worst hold
    * - ``spi_miso``
      - output 45 ns max, 0 ns min after the rising edge of ``spi_sclk``
      - The master samples it at the next rising edge.
-     - +47.52 ns
-     - +2.24 ns
    * - ``mute``, ``irq``
      - output 50 ns max, 0 ns min after the rising edge of ``adc_clk``
      - Status pins. Read them as asynchronous, or at the next rising edge of ``adc_clk``.
-     - +52.38 ns
-     - +2.10 ns
    * - ``rst_n``
      - asynchronous, at most one core period from the pin to every reset synchronizer
      - No timing against any clock. It asserts at once and is released through each
        domain's synchronizer.
-     - +1.14 ns (the bound of one core period), +1.96 ns (recovery)
-     - none required
 
-The SPI input has the least margin. The chip needs ``spi_mosi`` about 4.76 ns before the
-rising edge of ``spi_sclk`` at the slow corner, 0.244 ns less than the budget's 45 ns after the
-falling edge leaves at 10 MHz. A slower ``spi_sclk`` adds its extra half period to the margin.
-The DAC words settle at the pins about 4 ns after their ``dac_clk`` edge at the slow corner.
+The tables below give the slack at the pins of each chip against these budgets, from its
+hand-off timing models (``make views``), in the functional and the
+scan shift mode at the slow, typical and fast corner. Each row gives the worst pin of its group
+and the corner where it falls. ``rst_n`` has no slack of its own: the models give its setup
+arcs into the three clocks, at most 5.29 ns (``petunia``) and 5.79 ns (``petunia3``) at the slow
+corner, within the bound of one core period.
+
+.. include:: port_timing_petunia.rst
+
+.. include:: port_timing_petunia3.rst
+
+In functional mode the SPI inputs have the least setup margin (``spi_mosi`` +1.63 ns at
+``petunia`` and +1.44 ns at ``petunia3``, slow corner), and a slower ``spi_sclk`` adds its
+extra half period to it. The DAC words have the least hold margin, at the fast corner. In
+scan shift mode the DAC words' hold at the fast corner is thinnest at ``petunia3``
+(+0.005 ns), which touches only scan testing.
 
 The outputs switch at IOVDD. The kit's Liberty gives ``sg13g2_IOPadOut16mA`` a 16 mA drive, and
 at 5 pF a delay of 3.40 ns (rise) and 3.25 ns (fall) with edges of about 2.1 ns at the slow
@@ -416,8 +412,7 @@ and supplies are unchanged. ``ID`` now reads 0x5042 (0x5049 at release 1.0). The
 stage takes the SPI domain's scan clock ten buffers up the core clock's trunk, the placement
 puts the DAC output cells beside their pads, and the route stage repairs load and hold with more
 in hand, so its timing and power figures moved as below. The per-port figures of section Clocks
-and timing at the pins are release 1.0's. Release 1.1's stand in its sign-off report, and every
-port passes its budget in every mode at every corner there.
+and timing at the pins are release 1.1's, from the hand-off views of its final runs.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +542,10 @@ What was run and what was not
      - pass, figures in section Supplies and ``runs/power.rst``
    * - ``make power-figures`` on those outputs
      - pad and via currents, drop maps and decap capacitance in ``runs/power.rst``
+   * - ``make port-timing`` (``tests/views/port_timing.py``) on the views check of release
+       1.1's final runs at a83375b, at both levels
+     - the per-port tables of section Clocks and timing at the pins; every pin passes its
+       budget in both modes at every corner
 
 The following was not run or is not covered, as the records say.
 
