@@ -110,6 +110,23 @@ reference). Against the README:
      - passed
      - not run
 
+Release run of petunia
+----------------------
+
+``signoff run signoff/petunia.toml --release`` ran once on the layout of a build from an empty
+folder at 627445e, whose routed database is byte-identical to the final run's (section
+Rebuilds). It passed with nothing open, in about 30 minutes::
+
+    PASS  drc          3 of 3 items passed, 1313 s
+    PASS  lvs          27 of 27 items passed, 1590 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 180 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS petunia: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal the final run's: setup +0.743 ns, hold +0.134 ns, 60,232 synthesized cells,
+62.56 mW. As at any release of over 10,000 cells, the kit's extra DRC rules were left out.
+
 Rebuilds
 --------
 
@@ -145,8 +162,7 @@ Not run
 -------
 
 The release run and the fresh clone were run for ``petunia3``, the level that this release
-adds. ``petunia`` was signed off again from an empty build folder at the same commit, but
-neither its release run nor a fresh clone of it was repeated in release 1.1. The kit's extra
+adds, and later the release run of ``petunia`` (section Release run of petunia). The kit's extra
 DRC rules were not run at either level. Release 1.0 stays rebuildable from the tag
 ``release-1.0``.
 
