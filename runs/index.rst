@@ -322,8 +322,8 @@ routing stage.
      - 0 router; sign-off drc and lvs pass
      - 1,373,543
      - ``release-1.1.rst``
-   * - Readout rounding (ECO ``rounding``, release 1.2) in the closed-loop tables at two and
-       three lanes, reference model
+   * - Readout rounding, tried for an ECO, in the closed-loop tables at two and three lanes,
+       reference model: the ECO's condition is not met, and no ECO was made
      - bb40c6c
      - model
      - 
@@ -333,3 +333,14 @@ routing stage.
      - 
      - 
      - ``rounding-closed-loop.rst``
+   * - Release 1.1, ``petunia`` release run on a build from an empty folder (routed database
+       equal to the final run's)
+     - 627445e
+     - full sign-off with ``--release``: SIGNOFF PASS, 31 checks passed
+     - +0.743
+     - 0
+     - +0.134 fast
+     - not recorded
+     - 0 router; sign-off drc and lvs pass
+     - 1,122,161
+     - ``release-1.1.rst``
