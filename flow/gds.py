@@ -135,7 +135,12 @@ def fill(input_file, output):
         free_dense = free & rows_area
         free_sparse = free - rows_area.sized(600)
         pieces = ((free_dense & dense[0]) & dense[1]) + ((free_sparse & sparse[0]) & sparse[1])
-        pieces = pieces.sized(-500).sized(500)
+        pieces = pieces.sized(-500).sized(500).merged()
+
+        # Drop the pieces that two grids' squares join into a step narrower than 1 um, which the
+        # kit's fill width rule marks
+        narrow = pieces.width_check(1000).polygons(1)
+        pieces = pieces - pieces.interacting(narrow)
         top.shapes(layout.layer(layer, 22)).insert(pieces)
         print(f"Filled {name}: {pieces.count()} pieces, {pieces.area() / 1e6:.0f} um2")
 
