@@ -127,6 +127,61 @@ Rebuilds). It passed with nothing open, in about 30 minutes::
 Its figures equal the final run's: setup +0.743 ns, hold +0.134 ns, 60,232 synthesized cells,
 62.56 mW. As at any release of over 10,000 cells, the kit's extra DRC rules were left out.
 
+Fresh clone of petunia3 with the record
+---------------------------------------
+
+A fresh clone at 3e6c773, which holds the record of the final runs, ran ``make signoff
+LEVEL=petunia3`` from an empty build folder in 53 minutes. It ended ``SIGNOFF PASS`` with 30
+checks passed (lock not applicable in a clone), the record check among them, and every own
+check and the views passed::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS petunia3: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    PASS IR drop VDD: 6.16 mV, 0.51% of 1.20 V (limit 2.00%), at clkbuf_6_0_0__026_ (1159.9, 1681.6)
+    PASS IR drop VSS: 7.00 mV, 0.58% of 1.20 V (limit 2.00%), at DECAP_108157 (1299.6, 785.8)
+    IDLE PASS
+    VIEWS PASS
+
+Its routed database is byte-identical to the final run's (section Rebuilds), and
+``tests/release/compare_runs.py`` finds none of its 115 figures more than 2% from the final
+run's.
+
+Extra DRC rules and the fill
+----------------------------
+
+The kit's DRC deck with its extra rules ran once on ``petunia``'s released GDS
+(``signoff run signoff/petunia-drc.toml --only drc``, 46 minutes, the other DRC rules and the
+black boxes as in the level's own run). It failed on two causes::
+
+    FAIL  drc          3 of 9 items passed, 2748 s
+            fail rule/M2Fil.a1: 66 of 'Min. Metal2:filler width = 1.00' at (1535.19, 1956.36) ...
+            fail rule/M3Fil.a1: 52 of 'Min. Metal3:filler width = 1.00' at (1662.48, 1901.55) ...
+            fail rule/M4Fil.a1: 18 of 'Min. Metal4:filler width = 1.00' at (1438.56, 1368.57) ...
+            fail rule/M5Fil.a1: 12 of 'Min. Metal5:filler width = 1.00' at (1766.43, 1391.99) ...
+            fail rule/Slt.c.TM1: 4 of 'Max. TopMetal1 width without requiring a slit = 30.00' ...
+            fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring a slit = 30.00' ...
+
+The fill markers stand where two fill pieces of Metal2 to Metal5 overlap: each piece is at
+least 1 um wide, but their union makes a step narrower than 1 um. The fill step now merges the
+pieces and drops those that fail a 1 um width check (commit 19574c2, ``flow/gds.py``). A width
+check of the fill layers in KLayout gave the deck's counts on the old GDS and none on the new,
+where 234, 72, 32 and 15 pieces of Metal2 to Metal5 went. The routed databases do not change.
+
+The slit markers are the four supply spokes that join the north and south supply pads to the
+core ring: 40 um of TopMetal1 and 65 um of TopMetal2, where the rule asks for slits above
+30 um. Slitting them or splitting each into two straps changes the power grid and so the
+drop and density figures, and is left for the next layout change of either level.
+
+Fresh clones with the new fill
+------------------------------
+
+Fresh clones at 19574c2 ran ``make signoff LEVEL=petunia3`` and ``make signoff``, each from an
+empty build folder, one after the other. Both ended ``SIGNOFF PASS`` with 30 checks passed,
+``drc`` and ``lvs`` on the new GDS among them (``petunia3`` 1,505 s and 2,208 s, ``petunia``
+1,343 s and 1,855 s, cumulative), and every own check and the views passed. Their routed
+databases are byte-identical to the final runs', and ``tests/release/compare_runs.py`` finds
+114 of each run's 115 figures equal to the final run's and the other a run time.
+
 Rebuilds
 --------
 
@@ -142,7 +197,7 @@ sums (``sha256sum``):
      - File
      - SHA-256
    * - ``petunia``
-     - final run at a83375b; ``make route gds`` at 627445e
+     - final run at a83375b; ``make route gds`` at 627445e; fresh clone at 19574c2
      - ``6_route.odb``
      - 1e769f9a10c086d4f0c83bceeec966ff8a6a18b3992daa6af1f49acd2257eb81
    * - ``petunia``
@@ -150,7 +205,8 @@ sums (``sha256sum``):
      - routed DEF
      - 405696899bdaddf57d9bcdbeaaccef47ed1ccdba2d5c539e95070f42e266b37f
    * - ``petunia3``
-     - final run and fresh clone at a83375b; ``make route gds LEVEL=petunia3`` at 627445e
+     - final run and fresh clone at a83375b; ``make route gds LEVEL=petunia3`` at 627445e;
+       fresh clones at 3e6c773 and 19574c2
      - ``6_route.odb``
      - b4b033c6a61ab5c3a36cfa9d59ec999e9e0cd4302e4ff0ad0c8a7c516ad3f2a8
    * - ``petunia3``
