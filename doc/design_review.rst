@@ -608,9 +608,12 @@ so the fixes below that belong to the ECO itself were not carried out, and the r
      - The release record keeps the SHA-256 of each level's routed database and DEF from
        builds from empty folders. The patch, its cases and its sign-off configurations were
        planned for ``eco/rounding/``; they were not made, since no ECO was made.
-     - Two builds of ``petunia`` from empty folders (the final run at a83375b and a build at
-       627445e) and three of ``petunia3`` (the final run and the fresh clone at a83375b, and
-       a build at 627445e) give equal hashes (run record "Release 1.1", section Rebuilds).
+     - Every build from an empty folder gives the same hashes: three of ``petunia`` (the final
+       run at a83375b, a build at 627445e, a fresh clone at 19574c2) and five of ``petunia3``
+       (the final run and a fresh clone at a83375b, a build at 627445e, fresh clones at
+       3e6c773 and 19574c2). The fresh clones at 3e6c773 and 19574c2 signed off with the
+       record (run record "Release 1.1", sections Rebuilds and Fresh clones with the new
+       fill).
    * - 27
      - The planned bench check cannot see a lag. No pin or register gives a lag at LSB
        resolution, and ``TAP_PEAK`` is in steps of 128 LSB, so a readout check passes on the

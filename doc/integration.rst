@@ -526,6 +526,11 @@ What was run and what was not
        ``petunia`` and then ``petunia3``, the own checks and the views of each
      - both ``SIGNOFF PASS``, 30 checks passed each, and every own check passed
        (``runs/release-1.1.rst``)
+   * - ``signoff run --release`` on ``petunia``, and ``make signoff`` for both levels from
+       fresh clones at 19574c2, after the GDS fill's fix
+     - ``SIGNOFF PASS`` each (31 checks passed at the release run), every own check and the
+       views passed, routed databases equal to the final runs' byte for byte
+       (``runs/release-1.1.rst``)
    * - Sign-off of the routed, filled GDS in modes func, shift and bist at the slow, typical
        and fast corners (closure run, 0f46863)
      - ``SIGNOFF PASS``, 30 checks passed; setup +0.244 ns and hold +0.094 ns at worst.

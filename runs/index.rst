@@ -344,3 +344,34 @@ routing stage.
      - 0 router; sign-off drc and lvs pass
      - 1,122,161
      - ``release-1.1.rst``
+   * - Release 1.1, ``petunia3`` fresh clone with the record, empty build folder
+     - 3e6c773
+     - full sign-off: SIGNOFF PASS, 30 checks passed; own checks and views pass
+     - +0.376
+     - 0
+     - +0.124 fast
+     - not recorded
+     - 0 router; sign-off drc and lvs pass
+     - 1,373,543
+     - ``release-1.1.rst``
+   * - Kit's DRC deck with its extra rules on ``petunia``'s released GDS
+     - 3e6c773
+     - drc only: FAIL, fill width at Metal2 to Metal5 (148 markers) and four supply spokes
+       without slits on TopMetal1 and TopMetal2
+     - 
+     - 
+     - 
+     - 
+     - 148 fill, 8 slit
+     - 
+     - ``release-1.1.rst``
+   * - Fresh clones of both levels after the fill's fix, empty build folders
+     - 19574c2
+     - full sign-off: SIGNOFF PASS at each level, 30 checks passed; own checks and views pass
+     - +0.743, +0.376
+     - 0
+     - +0.134, +0.124 fast
+     - not recorded
+     - 0 router; sign-off drc and lvs pass
+     - 1,122,161, 1,373,543
+     - ``release-1.1.rst``
