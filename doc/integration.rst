@@ -554,9 +554,11 @@ What was run and what was not
 
 The following was not run or is not covered, as the records say.
 
-* The kit's extra DRC rules were not run. DRC and LVS take the SRAMs, pads, bond pads and pad
-  fillers as the kit's black boxes, and 822 markers where a bond pad meets its I/O cell, inside
-  those boxes, are not counted (second sign-off, 54d199f).
+* The kit's extra DRC rules mark the four north and south supply spokes at each level, which
+  stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um). DRC and LVS
+  take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
+  where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
+  54d199f).
 * No dynamic IR drop, no package or bond-wire model, and no IR analysis of IOVDD and IOVSS.
   The SRAM power rests on the kit's typical Liberty and is an estimate, and so is every IR,
   current density and pad current figure that includes it. Glitch power is left out.

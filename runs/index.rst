@@ -375,3 +375,14 @@ routing stage.
      - 0 router; sign-off drc and lvs pass
      - 1,122,161, 1,373,543
      - ``release-1.1.rst``
+   * - Kit's DRC deck with its extra rules on both levels' GDS after the fill's fix
+     - 19574c2
+     - drc only: FAIL at each level on the four supply spokes without slits (TopMetal1 and
+       TopMetal2) alone
+     - 
+     - 
+     - 
+     - 
+     - 8 slit at each level
+     - 
+     - ``release-1.1.rst``

@@ -167,6 +167,14 @@ pieces and drops those that fail a 1 um width check (commit 19574c2, ``flow/gds.
 check of the fill layers in KLayout gave the deck's counts on the old GDS and none on the new,
 where 234, 72, 32 and 15 pieces of Metal2 to Metal5 went. The routed databases do not change.
 
+On the new GDS the same run (``-j 3``) leaves only the slit markers, at ``petunia`` in 58
+minutes and at ``petunia3`` (``signoff/petunia3-drc.toml``) in 72 minutes, four of each rule
+at each level::
+
+    FAIL  drc          3 of 5 items passed, 3473 s
+            fail rule/Slt.c.TM1: 4 of 'Max. TopMetal1 width without requiring a slit = 30.00' ...
+            fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring a slit = 30.00' ...
+
 The slit markers are the four supply spokes that join the north and south supply pads to the
 core ring: 40 um of TopMetal1 and 65 um of TopMetal2, where the rule asks for slits above
 30 um. Slitting them or splitting each into two straps changes the power grid and so the
@@ -219,6 +227,7 @@ Not run
 
 The release run and the fresh clone were run for ``petunia3``, the level that this release
 adds, and later the release run of ``petunia`` (section Release run of petunia). The kit's extra
-DRC rules were not run at either level. Release 1.0 stays rebuildable from the tag
-``release-1.0``.
+DRC rules ran once on each level's GDS as above; the release runs leave them out, as they do
+for any release of over 10,000 cells. The release runs were not repeated on the new fill.
+Release 1.0 stays rebuildable from the tag ``release-1.0``.
 
