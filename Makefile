@@ -68,6 +68,28 @@ export PLACE_DIR := $(BUILD)/place
 export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
+
+# The released state of the level. Release 1.2 is release 1.1's routed layout with the slits ECO
+# on its supply spokes (eco/slits/slits.mk), in a folder of its own, from which the GDS, the
+# sign-off, the power analysis, the clock report and the hand-off views read. ECO=none selects
+# release 1.1's own layout and sign-off configuration.
+ECO ?= slits
+ifeq ($(ECO),slits)
+SLITS_DIR := $(BUILD)/slits
+SIGNED_DIR := $(SLITS_DIR)
+SIGNED_DEF := $(SLITS_DIR)/$(DESIGN).def
+SIGNOFF_NAME := $(LEVEL)-slits
+RELEASED_STAGE := slits
+else ifeq ($(ECO),none)
+SIGNED_DIR := $(FINAL_DIR)
+SIGNED_DEF := $(BUILD)/route/$(DESIGN).def
+SIGNOFF_NAME := $(LEVEL)
+RELEASED_STAGE := route
+else
+$(error ECO is slits or none, not $(ECO))
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
 export NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/pad_nets.tcl
 
@@ -164,16 +186,17 @@ $(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl flow/modes.t
 
 # Clock latency, skew and tree depth of the routed layout at each corner, on the sign-off's
 # extracted parasitics, in the functional and the scan shift mode, one session each
-CLOCK_DB ?= $(FINAL_DIR)/$(DESIGN).odb
-CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
+CLOCK_DB ?= $(SIGNED_DIR)/$(DESIGN).odb
+CLOCK_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_MODES := func shift
+CLOCK_DIR := $(if $(filter none,$(ECO)),$(ROUTE_DIR),$(SIGNED_DIR))
 
 .PHONY: clock-report
-clock-report: $(ROUTE_DIR)/clock_report_slow.txt $(ROUTE_DIR)/clock_report_fast.txt
+clock-report: $(CLOCK_DIR)/clock_report_slow.txt $(CLOCK_DIR)/clock_report_fast.txt
 
-$(ROUTE_DIR)/clock_report_slow.txt: $(CLOCK_PARASITICS)/slow_1p08V_125C.spef
-$(ROUTE_DIR)/clock_report_fast.txt: $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
-$(ROUTE_DIR)/clock_report_%.txt: $(CLOCK_DB) flow/clock_report.tcl $(SDC_FILES)
+$(CLOCK_DIR)/clock_report_slow.txt: $(CLOCK_PARASITICS)/slow_1p08V_125C.spef
+$(CLOCK_DIR)/clock_report_fast.txt: $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
+$(CLOCK_DIR)/clock_report_%.txt: $(CLOCK_DB) flow/clock_report.tcl $(SDC_FILES)
 	@echo "Clock report at the $* corner into $@"
 	@mkdir -p $(@D)
 	@for mode in $(CLOCK_MODES); do \
@@ -188,27 +211,31 @@ $(ROUTE_DIR)/clock_report_%.txt: $(CLOCK_DB) flow/clock_report.tcl $(SDC_FILES)
 
 # GDS: the routed layout streamed with the kit's layouts, the kit's seal ring around the die
 # (its width runs along y) and fill inside it
-$(FINAL_DIR)/merged.gds: $(ROUTE_DIR)/$(DESIGN).def flow/gds.py
-	@echo "Stream $< into $@"
-	@mkdir -p $(@D)
-	@rm -f $@
-	klayout -b -rd step=merge -rd def_file=$< -rd output=$@ -r flow/gds.py > $(@D)/merge.log 2>&1
-	@test -f $@ || (tail -20 $(@D)/merge.log; false)
+# $(1): the folder, $(2): the DEF
+define stream_gds
+$(1)/merged.gds: $(2) flow/gds.py
+	@echo "Stream $$< into $$@"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	klayout -b -rd step=merge -rd def_file=$$< -rd output=$$@ -r flow/gds.py > $$(@D)/merge.log 2>&1
+	@test -f $$@ || (tail -20 $$(@D)/merge.log; false)
 
-$(FINAL_DIR)/sealed.gds: $(FINAL_DIR)/merged.gds $(ROUTE_DIR)/$(DESIGN).def
-	@echo "Seal ring around $<"
-	@rm -f $@
-	width=$$(awk '/^DIEAREA/ {print ($$8 - $$4) / 1000; exit}' $(ROUTE_DIR)/$(DESIGN).def); \
-	height=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(ROUTE_DIR)/$(DESIGN).def); \
+$(1)/sealed.gds: $(1)/merged.gds $(2)
+	@echo "Seal ring around $$<"
+	@rm -f $$@
+	width=$$$$(awk '/^DIEAREA/ {print ($$$$8 - $$$$4) / 1000; exit}' $(2)); \
+	height=$$$$(awk '/^DIEAREA/ {print ($$$$7 - $$$$3) / 1000; exit}' $(2)); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$$width -rd height=$$height -rd input=$< -rd output=$@ > $(@D)/sealring.log 2>&1
-	@test -f $@ || (tail -20 $(@D)/sealring.log; false)
+	  -rd width=$$$$width -rd height=$$$$height -rd input=$$< -rd output=$$@ > $$(@D)/sealring.log 2>&1
+	@test -f $$@ || (tail -20 $$(@D)/sealring.log; false)
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/sealed.gds flow/gds.py
-	@echo "Fill $< into $@"
-	@rm -f $@
-	klayout -b -rd step=fill -rd source=$< -rd output=$@ -r flow/gds.py > $(@D)/fill.log 2>&1
-	@test -f $@ || (tail -20 $(@D)/fill.log; false)
+$(1)/$(DESIGN).gds: $(1)/sealed.gds flow/gds.py
+	@echo "Fill $$< into $$@"
+	@rm -f $$@
+	klayout -b -rd step=fill -rd source=$$< -rd output=$$@ -r flow/gds.py > $$(@D)/fill.log 2>&1
+	@test -f $$@ || (tail -20 $$(@D)/fill.log; false)
+endef
+$(eval $(call stream_gds,$(FINAL_DIR),$(ROUTE_DIR)/$(DESIGN).def))
 
 # The routed database as OpenROAD writes it, with every abstract inside, for the sign-off
 $(FINAL_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).def flow/export.tcl
@@ -305,7 +332,7 @@ pad-table: $(PLACE_DIR)/4_place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
-	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck $(VIEWS_DIR)
+	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck $(VIEWS_DIR) $(SLITS_DIR)
 
 FORCE:
 
@@ -313,8 +340,8 @@ FORCE:
 # muted standby against the peak workload's window, and static IR drop and current density of the
 # core supplies at 1.25 times the peak with every memory at one access per cycle, fed at the
 # supply pads alone. POWER_STAGE=place works before the routed layout exists, without the clock
-# tree, whose power then is missing.
-POWER_STAGE ?= route
+# tree, whose power then is missing. The released state's stage is the default.
+POWER_STAGE ?= $(RELEASED_STAGE)
 POWER_LAYOUT = $(BUILD)/$(POWER_STAGE)
 POWER_OUT = $(BUILD)/power/$(POWER_STAGE)
 POWER_NETLIST = $(POWER_LAYOUT)/$(DESIGN).v tests/netlist/bondpad_70x70.v
@@ -387,21 +414,21 @@ VIEW_MODEL_FILES := $(foreach mode,$(VIEW_MODEL_MODES),$(VIEW_CORNERS:%=$(VIEWS_
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
               $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) \
               $(VIEW_SPEF_FILES) $(VIEW_MODEL_FILES)
-SIGNOFF_PARASITICS := $(BUILD)/signoff/$(LEVEL)/parasitics
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 
 # Split a model's name, such as func_slow_1p08V_125C, into its mode and its corner
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 
 # Find the sign-off's extraction of a corner where it is newer than the database that it read
-signoff_spef = $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(FINAL_DIR)/$(DESIGN).odb && echo $(SIGNOFF_PARASITICS)/$(1).spef)
+signoff_spef = $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(SIGNED_DIR)/$(DESIGN).odb && echo $(SIGNOFF_PARASITICS)/$(1).spef)
 
 .PHONY: views views-check
 
 views: $(VIEW_FILES) views-check
 
 # GDS with seal ring and fill, as the sign-off judged it
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+$(VIEWS_DIR)/$(DESIGN).gds: $(SIGNED_DIR)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -415,7 +442,7 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEW
 # Each corner's extraction: a copy of the sign-off's, or else the kit's nominal extraction of the
 # routed database, the same at every corner
 $(VIEWS_DIR)/$(DESIGN)_%.spef: export VIEWS_SPEF = $@
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(ROUTE_DIR)/6_route.odb $(FINAL_DIR)/$(DESIGN).odb flow/views_extract.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(ROUTE_DIR)/6_route.odb $(SIGNED_DIR)/$(DESIGN).odb flow/views_extract.tcl
 	@mkdir -p $(@D)
 	@echo "$(if $(call signoff_spef,$*),Copy the sign-off's extraction of $*,Extract $* with the kit's rules)"
 	$(if $(call signoff_spef,$*),cp $(call signoff_spef,$*) $@,$(call run_layout,flow/views_extract.tcl,$(VIEWS_DIR)/work/extract_$*.log))
@@ -435,8 +462,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_MODEL_MODES:%=$(VIEWS_DIR)/work/%.sdc) $(VI
 # port budgets, the netlists' ports and cells, and the copies against their sources
 views-check: $(VIEW_FILES) $(PAD_TABLE) tests/views/check_views.py
 	$(PYTHON) tests/views/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --rtl rtl/$(DESIGN).v \
-	  --pad-table $(PAD_TABLE) --def $(ROUTE_DIR)/$(DESIGN).def --limits signoff/$(LEVEL).limits.toml \
-	  --gds $(FINAL_DIR)/$(DESIGN).gds --signoff-parasitics $(SIGNOFF_PARASITICS) --modes $(VIEW_MODES) \
+	  --pad-table $(PAD_TABLE) --def $(SIGNED_DEF) --limits signoff/$(LEVEL).limits.toml \
+	  --gds $(SIGNED_DIR)/$(DESIGN).gds --signoff-parasitics $(SIGNOFF_PARASITICS) --modes $(VIEW_MODES) \
 	  --model-modes $(VIEW_MODEL_MODES) --corners $(VIEW_CORNERS) --report $(VIEWS_DIR)/work/check.txt
 
 # Per-port timing tables of the integration notes, from the views check of the level
@@ -446,11 +473,13 @@ port-timing: views
 	$(PYTHON) tests/views/port_timing.py $(VIEWS_DIR)/work/check.txt doc/port_timing_$(LEVEL).rst --level $(LEVEL) \
 	  --run "$(PORT_TIMING_RUN)"
 
-# Sign-off of the routed and filled layout, then the project's own checks on the routed netlist
-# and the hand-off views
+# Sign-off of the released state, the routed and filled layout with its ECO, then the project's
+# own checks on the routed netlist and the released layout, and the hand-off views
 .PHONY: signoff
 SIGNOFF_ARGS ?=
-signoff: gds route
-	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL) $(SIGNOFF_ARGS)
+signoff: gds route $(if $(SLITS_DIR),slits)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
 	$(MAKE) views
+
+include eco/slits/slits.mk
