@@ -374,11 +374,15 @@ $(POWER_OUT)/idle/idle.saif: $(POWER_LAYOUT)/$(DESIGN).v tests/power/idle_tb.sv
 	  +period_ns=$(CORE_PERIOD_NS) +idle_start_ns=$(IDLE_START_NS) +idle_end_ns=$(IDLE_END_NS),\
 	  $(call power_activity,$@,idle_tb.dut,$(IDLE_START_NS)),IDLE PASS)
 
-ir-em: $(POWER_OUT)/peak/peak.saif $(POWER_LAYOUT)/$(DESIGN).def
+# With the slits ECO, the routed layout's report also gives the supply spokes' own density, before
+# (POWER_STAGE=route) and after the ECO, from the ECO's table of their shapes
+IR_EM_SPOKES := $(if $(and $(SLITS_DIR),$(filter route slits,$(POWER_STAGE))),$(SLITS_DIR)/shapes.csv)
+
+ir-em: $(POWER_OUT)/peak/peak.saif $(POWER_LAYOUT)/$(DESIGN).def $(IR_EM_SPOKES)
 	$(call run_power_script,tests/power/ir_em.tcl,$(POWER_OUT)/ir_em/ir_em.log,$(PEAK_ENV) \
 	  IR_EM_DIR=$(POWER_OUT)/ir_em IR_EM_SCALE=$(PEAK_SCALE) IR_EM_SUPPLY_V=$(SUPPLY_V) IR_EM_PERIOD_NS=$(CORE_PERIOD_NS))
 	$(PYTHON) tests/power/ir_em_check.py $(POWER_OUT)/ir_em $(TECH_LEF) $(POWER_OUT)/ir_em.rpt \
-	  --drop-pct $(IR_DROP_LIMIT_PCT) --density-share $(DENSITY_SHARE)
+	  --drop-pct $(IR_DROP_LIMIT_PCT) --density-share $(DENSITY_SHARE) $(if $(IR_EM_SPOKES),--spokes $(IR_EM_SPOKES))
 
 idle-power: $(POWER_OUT)/peak/peak.saif $(POWER_OUT)/idle/idle.saif $(POWER_LAYOUT)/$(DESIGN).def
 	$(call run_power_script,tests/power/cell_power.tcl,$(POWER_OUT)/peak/cell_power.log,$(PEAK_ENV) \

@@ -46,10 +46,11 @@ $(SLITS_DIR)/compare.txt: $(FINAL_DIR)/$(DESIGN).gds $(SLITS_DIR)/$(DESIGN).gds 
 	  -rd shapes=$(SLITS_DIR)/shapes.csv -rd report=$@.new -r eco/slits/compare_gds.py
 	@mv $@.new $@
 
-# Pictures of a north VDD and a north VSS spoke of the level, before and after
-slits-picture: $(FINAL_DIR)/$(DESIGN).gds $(SLITS_DIR)/$(DESIGN).gds $(SLITS_DIR)/shapes.csv
-	$(PYTHON) eco/slits/picture.py --released $(FINAL_DIR)/$(DESIGN).gds --eco $(SLITS_DIR)/$(DESIGN).gds \
-	  --shapes $(SLITS_DIR)/shapes.csv --level $(LEVEL) --run "make slits-picture at $(shell git rev-parse --short HEAD)" \
-	  --output runs/slits_$(LEVEL).png
+# Pictures of a north VDD and a north VSS spoke of the level, before and after, for the run record
+slits-picture: $(FINAL_DIR)/$(DESIGN).gds $(SLITS_DIR)/$(DESIGN).gds $(SLITS_DIR)/shapes.csv eco/slits/picture.py
+	klayout -b -rd released=$(FINAL_DIR)/$(DESIGN).gds -rd eco=$(SLITS_DIR)/$(DESIGN).gds \
+	  -rd shapes=$(SLITS_DIR)/shapes.csv -rd level=$(LEVEL) \
+	  -rd run="make slits-picture LEVEL=$(LEVEL) at $(shell git rev-parse --short HEAD)" \
+	  -rd output=runs/slits_$(LEVEL).png -r eco/slits/picture.py
 
 endif

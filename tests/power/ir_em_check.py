@@ -63,7 +63,17 @@ class Boxes:
         return found
 
 
-def check_net(net, folder, layers, share, report):
+def read_spokes(path, net):
+    """Boxes of the net's supply spokes by layer, from the slits ECO's table of shapes."""
+    spokes = defaultdict(list)
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if row["net"] == net:
+                spokes[row["layer"]].append(tuple(float(row[key]) for key in ("x1", "y1", "x2", "y2")))
+    return spokes
+
+
+def check_net(net, folder, layers, share, report, spokes_file=None):
     """Judge every wire piece and via array of one net. Returns the failures."""
     limit = {name: value for name, _, value in layers if value is not None}
     between = cut_between(layers)
@@ -191,18 +201,51 @@ def check_net(net, folder, layers, share, report):
     order = [name for name, _, _ in layers]
     report.append(f"Pad currents of {net}: " + ", ".join(f"{pad} {1000.0 * current:.1f} mA"
                                                       for pad, current in sorted(pad_current.items())))
-    report.append(f"Current density of {net}, {share * 100:.0f}% of the technology's DC limit")
-    report.append(f"  {'layer':<10} {'pieces':>8} {'worst':>9} {'allowed':>9} {'use':>6}  {'where (um)':<20} carried")
+    report.append(f"Current density of {net}, allowed {share * 100:.0f}% of the technology's DC limit; "
+                  f"'use' is the share of the allowed density, 'of limit' the share of the DC limit")
+    report.append(f"  {'layer':<10} {'pieces':>8} {'worst':>9} {'allowed':>9} {'use':>6} {'of limit':>9}  "
+                  f"{'where (um)':<20} carried")
     for layer in sorted(worst, key=order.index):
         use, density, allowed, carried, x, y = worst[layer]
         unit = "mA/cut" if layer in vias else "mA/um"
         verdict = "FAIL" if over[layer] else "pass"
-        report.append(f"  {layer:<10} {counted[layer]:>8} {density:>9.3f} {allowed:>9.3f} {use * 100:>5.0f}%  "
-                      f"({x:.1f}, {y:.1f}){'':<4} {carried} {unit} {verdict}")
+        report.append(f"  {layer:<10} {counted[layer]:>8} {density:>9.3f} {allowed:>9.3f} {use * 100:>5.0f}% "
+                      f"{use * share * 100:>8.0f}%  ({x:.1f}, {y:.1f}){'':<4} {carried} {unit} {verdict}")
         if over[layer]:
             failures += 1
             report.append(f"FAIL current density {net} {layer}: {over[layer]} of {counted[layer]} pieces over "
                           f"{allowed:.3f} {unit}, worst {density:.3f} at ({x:.1f}, {y:.1f})")
+
+    # The supply spokes' own metal, where a table of their shapes is given
+    if spokes_file:
+        spokes = read_spokes(spokes_file, net)
+        if not spokes:
+            failures += 1
+            report.append(f"FAIL current density {net}: no spoke of the net in {spokes_file}")
+        for layer in sorted(spokes, key=order.index):
+            found = None
+            count = 0
+            for piece_layer, shape, along, line, current, x, y in pieces:
+                # A piece of a spoke is carried by a shape that lies inside a spoke's box
+                if piece_layer != layer:
+                    continue
+                x_low, y_low, x_high, y_high = wires[layer].items[shape][0]
+                if not any(inside(box, x_low, y_low) and inside(box, x_high, y_high) for box in spokes[layer]):
+                    continue
+                count += 1
+                width = widths[(piece_layer, shape, along, line)]
+                density = 1000.0 * current / width
+                if found is None or density > found[0]:
+                    found = (density, f"{current * 1000.0:.3f} mA over {width:.2f} um", x, y)
+            if found is None:
+                failures += 1
+                report.append(f"FAIL current density {net}: no piece of the solution in the spokes on {layer}")
+                continue
+            density, carried, x, y = found
+            allowed = share * limit[layer]
+            report.append(f"  spokes' {layer} ({count} pieces): worst {density:.3f} mA/um, {100.0 * density / allowed:.0f}% "
+                          f"of the allowed, {100.0 * density / limit[layer]:.0f}% of the DC limit, at ({x:.1f}, {y:.1f}), "
+                          f"{carried}")
     for reason, count in sorted(skipped.items()):
         report.append(f"  not judged: {count} pieces, {reason}")
     if not pieces or not via_current:
@@ -238,6 +281,8 @@ def main():
     parser.add_argument("report", help="report file to write")
     parser.add_argument("--drop-pct", type=float, required=True, help="IR drop limit in percent of the supply")
     parser.add_argument("--density-share", type=float, required=True, help="share of the DC current limit")
+    parser.add_argument("--spokes", help="table of the supply spokes' shapes (net, layer, box in um) whose "
+                        "worst density is given by layer")
     arguments = parser.parse_args()
 
     figures = {}
@@ -267,7 +312,8 @@ def main():
         print(f"Check {net}", flush=True)
         failures += check_drop(net, arguments.folder, supply, arguments.drop_pct, report)
     for net in ("VDD", "VSS"):
-        failures += check_net(net, arguments.folder, read_limits(arguments.tech_lef), arguments.density_share, report)
+        failures += check_net(net, arguments.folder, read_limits(arguments.tech_lef), arguments.density_share, report,
+                              arguments.spokes)
     report.append("IR EM PASS" if failures == 0 else f"IR EM FAIL ({failures} checks)")
 
     with open(arguments.report, "w") as handle:
