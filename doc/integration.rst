@@ -49,7 +49,8 @@ supply pad. The grid's figures below assume all six pads of each core rail.
 On the die, VDD and VSS form a core ring and a mesh of 6 um straps every 60 um on TopMetal1
 and TopMetal2. The north and south VDD pads reach the ring by 65 um TopMetal2 spokes, and the
 north and south VSS pads by 40 um TopMetal1 spokes joined to the VSS ring by TopVia2 arrays.
-The design specification, section Power grid, gives the grid in full.
+The design specification, section Power grid, gives the grid in full. From release 1.2 each
+spoke is slit lengthwise into straps (section Release 1.2: slits in the supply spokes).
 
 The currents below are at the typical corner. The peak workload is the testbench's tracking
 run with every memory in use, and standby is the muted chip with only the converter
@@ -446,6 +447,46 @@ and timing at the pins are release 1.1's, from the hand-off views of its final r
      - 102,408, 3.399 nF
 
 
+Release 1.2: slits in the supply spokes
+---------------------------------------
+
+Release 1.2 changes only the supply spokes on the top metals, by an ECO on release 1.1's routed
+layout (``runs/slits.rst``). Each VDD spoke (65 um of TopMetal2) is now three straps of 19.8 um
+and each VSS spoke (40 um of TopMetal1) two of 18.6 um, with 2.8 um gaps running from the core
+ring up to the pad's pin, so that the GDS meets the kit's slit rule. Pins, pads, pad table, pad
+order, die, bond pads, cells, signal wires and timing are unchanged, and so are the abstract
+(LEF) and the netlists; the GDS of the hand-off views changes on TopMetal1 and TopMetal2 inside
+the spokes alone. Bond and supply the pads as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1.25 times the peak, every SRAM at one access a cycle
+     - ``petunia``, release 1.2 (5ac3268)
+     - ``petunia``, release 1.1
+   * - Static drop, VDD and VSS
+     - 5.40 mV (0.45%) and 6.85 mV (0.57%)
+     - 5.28 mV (0.44%) and 6.83 mV (0.57%)
+   * - Current density, worst
+     - 53% of the allowed 70% (37% of the DC limit), TopVia2 beside ``u_pad_vss_south_0``
+     - 52% (36%)
+   * - Current density in the spokes
+     - TopMetal2 10% of the allowed (7% of the limit), TopMetal1 6% (4%)
+     - TopMetal2 4% (3%), TopMetal1 6% (4%)
+   * - Each VDD and VSS pad
+     - 11.7 to 22.9 mA
+     - 11.7 to 22.7 mA
+   * - Static drop at the workload's own power (sign-off ``ir``)
+     - 2.255 mV (0.19%)
+     - 2.216 mV (0.18%)
+
+Standby and peak power (8.9% of the peak in standby), the per-port timing of section Clocks
+and timing at the pins and the clock trees are release 1.1's unchanged: the hand-off views of
+release 1.2's recorded run at 5ac3268 give the same per-port table. ``petunia3``'s release 1.2
+was not yet signed off when these notes were written; section The three-lane derivative gives
+its release 1.1 figures.
+
+
 The three-lane derivative
 -------------------------
 
@@ -522,6 +563,11 @@ What was run and what was not
 
    * - Run
      - Result
+   * - Release 1.2 of ``petunia``: ``make signoff`` with ``--record`` from an empty build folder
+       at 5ac3268, with the ``slits`` ECO and the kit's extra DRC rules, the own checks and the
+       views
+     - ``SIGNOFF PASS``, 30 checks passed, no DRC marker with the extra rules, every own check
+       and the views passed (``runs/slits.rst``)
    * - Release 1.1: ``make signoff`` with ``--record`` from an empty build folder at a83375b,
        ``petunia`` and then ``petunia3``, the own checks and the views of each
      - both ``SIGNOFF PASS``, 30 checks passed each, and every own check passed
@@ -554,8 +600,10 @@ What was run and what was not
 
 The following was not run or is not covered, as the records say.
 
-* The kit's extra DRC rules mark the four north and south supply spokes at each level, which
-  stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um). DRC and LVS
+* The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
+  level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
+  Release 1.2's ``slits`` ECO clears them at ``petunia``; at ``petunia3`` its sign-off had not
+  finished when these notes were written. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

@@ -1577,6 +1577,13 @@ over macros, since signals route on Metal1 to Metal5 everywhere else.
        cuts at 1.96 um pitch
    * - East and west pads
      - joined by the ring's own connections to the pads
+   * - Slits in the spokes (release 1.2)
+     - every north and south spoke split lengthwise into straps of at most
+       28 um with gaps of 2.8 um in the metal, from the ring to the pad's pin
+       (VDD: three of 19.8 um; VSS: two of 18.6 um, the gap on the mesh
+       strap's centre line), no piece wider than 30 um without a slit, as the
+       kit's rule Slt.c asks; drawn by the ``slits`` ECO, not by the grid
+       script
 
 The grid is sized for an estimated peak of 100 mW at 1.2 V (83 mA), to be
 replaced by the peak-workload power once it is measured. At 1.25 times that,

@@ -386,3 +386,26 @@ routing stage.
      - 8 slit at each level
      - 
      - ``release-1.1.rst``
+   * - ``slits`` ECO trial at both levels: the GDS comparison, the frozen check alone, pictures
+     - 5ac3268, c422522
+     - only the spokes' TopMetal1 and TopMetal2 differ from the release; frozen 19 of 19 at
+       each level, 0 cells added, removed, moved or resized, 2 nets rerouted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``slits.rst``
+   * - ``petunia`` release 1.2 (``slits`` ECO), recorded sign-off with the extra DRC rules from an
+       empty build folder
+     - 5ac3268
+     - full sign-off: SIGNOFF PASS, 30 checks passed; own checks and views pass; 112 of 115
+       figures equal to release 1.1's
+     - +0.743
+     - 0
+     - +0.134 fast
+     - not recorded
+     - 0, Slt.c included
+     - 1,122,161
+     - ``slits.rst``

@@ -17,6 +17,24 @@ petunia,setup_slack_ns,0.742984
 petunia,synth_cells,60232
 petunia,timed_endpoints,60576
 petunia,wire_length_um,3.52642e+06
+petunia-slits,bench_cycles_per_sample,13
+petunia-slits,bench_latency_samples,6
+petunia-slits,bench_power_end_ns,635478
+petunia-slits,bench_power_start_ns,584226
+petunia-slits,bench_tap_update_cycles,3458
+petunia-slits,cell_area_um2,1.12216e+06
+petunia-slits,core_area_um2,3.20446e+06
+petunia-slits,die_area_um2,6.40403e+06
+petunia-slits,excepted_endpoints,928
+petunia-slits,exceptions,20
+petunia-slits,hold_slack_ns,0.133583
+petunia-slits,max_delays_ns,8.333
+petunia-slits,period_ns,8.333
+petunia-slits,power_mw,62.5556
+petunia-slits,setup_slack_ns,0.742984
+petunia-slits,synth_cells,60232
+petunia-slits,timed_endpoints,60576
+petunia-slits,wire_length_um,3.52642e+06
 petunia3,bench_cycles_per_sample,13
 petunia3,bench_latency_samples,6
 petunia3,bench_power_end_ns,635478

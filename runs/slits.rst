@@ -1,0 +1,324 @@
+Slits in the supply spokes (release 1.2)
+=========================================
+
+The kit's extra DRC rules, run on both levels' released GDS with the fill of commit 19574c2
+(``signoff run signoff/LEVEL-drc.toml --only drc``, run record "Release 1.1", section Extra DRC
+rules), marked rule Slt.c of TopMetal1 and TopMetal2 (no piece wider than 30 um without a slit),
+four markers of each layer at each level, and nothing else. Release 1.2 clears them by a
+metal-only ECO on the top metals of each level's released database, named ``slits``
+(``eco/slits/``). Nothing is re-implemented: ``rtl/``, the flow's scripts (the grid script
+included), the testbench and its cases are release 1.1's, and the routed databases that this
+tree builds are release 1.1's byte for byte (section The start).
+
+What ran
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+   * - Extra DRC rules on the released GDS
+     - 1354121
+     - ``signoff run signoff/LEVEL-drc.toml --only drc`` at each level, the markers below
+   * - ECO trial
+     - 5ac3268, c422522
+     - ``make slits`` and ``make slits LEVEL=petunia3`` in the release 1.1 build folder, with
+       the GDS comparison, ``signoff run signoff/LEVEL-slits.toml --only frozen`` and ``make
+       slits-picture``
+   * - Release 1.1's power and clocks on this tree
+     - c422522
+     - ``make ir-em POWER_STAGE=route`` and ``make clock-report ECO=none`` at each level in the
+       same folder (the clock report on the extraction of release 1.1's sign-off at
+       ``petunia``, and of ``signoff run signoff/petunia3.toml --only parasitics`` at
+       ``petunia3``): the "release 1.1" columns below
+   * - Rebuilds of the start
+     - 1354121, 5ac3268, c422522
+     - builds from empty folders, hashed (section The start)
+   * - ``petunia``'s recorded sign-off
+     - 5ac3268
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder:
+       flow, ECO, GDS, ``signoff/petunia-slits.toml`` with the extra rules, own checks and
+       views, 71 minutes; then ``make clock-report`` there, and the spokes' density from its
+       drop analysis (``tests/power/ir_em_check.py --spokes`` of c422522)
+   * - ``petunia3``'s recorded sign-off
+     - c422522
+     - started after ``petunia``'s; not finished when this record was written
+
+The markers
+-----------
+
+``eco/slits/markers.py`` reads each Slt.c marker of the release's report and finds which shape
+it marks. Every marker lies wholly (100.0% of its area) inside the shapes that the grid script
+drew for a spoke, so none marks a pad cell's own metal. Each covers the spoke's body from the
+ring to the pad, and, where the spoke goes on into the I/O cell, its part there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rule
+     - Marker box (um)
+     - What it marks
+   * - ``petunia``
+     - Slt.c.TM2, 4
+     - (556.50, 281.50) to (621.50, 350.44) and three more of 65.00 x 68.34 to 68.94 um
+     - each VDD spoke on TopMetal2, its body and its 65.00 x 38.50 um part inside the I/O cell
+       up to the pad's pin (``u_pad_vdd_south_0``, ``_south_1``, ``_north_0``, ``_north_1``)
+   * - ``petunia``
+     - Slt.c.TM1, 4
+     - (670.08, 300.00) to (710.08, 364.44) and three more
+     - each VSS spoke on TopMetal1, its 40 um body and its 20 um part inside the I/O cell
+       (40.00, 30.42, 38.58 and 32.58 um wide)
+   * - ``petunia3``
+     - Slt.c.TM2, 4
+     - (583.50, 281.50) to (648.50, 350.44) and three more
+     - as at ``petunia``: each VDD spoke with its 65.00 x 38.50 um part inside the I/O cell
+   * - ``petunia3``
+     - Slt.c.TM1, 4
+     - (730.08, 300.00) to (770.08, 364.44) and three more
+     - three VSS spokes with their part inside the I/O cell (30.42, 40.00 and 40.00 um wide);
+       at ``u_pad_vss_north_1`` the body alone, (1870.08, 2338.26) to (1910.08, 2382.00),
+       since its part inside the cell is only 22.58 um wide: that is the neck of section The
+       neck
+
+The ECO
+-------
+
+``eco/slits/slits.tcl`` runs in OpenROAD on ``build/final/petunia.odb`` (the database that the
+sign-off reads) and writes ``build/slits/``. It finds the spokes by query: shapes of VDD or VSS
+on TopMetal1 or TopMetal2, wider than 30 um on both sides, outside the core. It found the eight
+spokes of each level and no other shape. Each is drawn again as straps of equal width, as few as
+keep each at most 28 um, with gaps of 2.8 um in the metal itself, lengthwise, so along the
+current; the kit's slit layer is not used. The part of a VSS spoke inside its pad is drawn as
+wide as the spoke within the pad's outline and slit the same way. A gap stops short of a row of
+via cuts only where cuts lie within 1.4 um of it, keeping 2 um of metal beyond the row; no via
+is moved, added or removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spoke
+     - Width
+     - Straps
+     - Gaps, and metal kept across them
+   * - VDD, TopMetal2
+     - 65.0 um
+     - three of 19.8 um
+     - two of 2.8 um, from the ring to the pad's pin; at the spokes that a VDD mesh strap's
+       TopVia2 array meets at the ring, metal is kept across that gap over the ring's 10 um and
+       2 um more (two spokes at ``petunia``, three at ``petunia3``)
+   * - VSS, TopMetal1
+     - 40.0 um
+     - two of 18.6 um
+     - one of 2.8 um on the centre line of the mesh's VSS strap, open from the pad's rail to
+       the end of that 6 um strap, which runs under the gap from there; metal is kept across
+       the gap over the strap's TopVia2 array onto the VSS ring and 2 um more
+
+Every gap runs through the spoke's part inside the I/O cell up to the pad's own metal: the VDD
+pad's pin band (141.5 to 156.5 um from its outer edge) and the VSS pad's rail. The pads' own top
+metal is already slit; the pictures below show the VDD pad's two 5 um slits above its pin band.
+``build/slits/slits.txt`` lists every spoke's old box, its gaps and its new shapes, and
+``build/slits/shapes.csv`` the same as a table, which the GDS comparison, the pictures and the
+density report read.
+
+The neck
+~~~~~~~~
+
+The mesh's VSS strap nearest ``u_pad_vss_north_1`` at ``petunia3`` lies 29.9 um off the pad's
+centre, and release 1.1 kept the spoke's part inside the pad to the pad's width less 7.5 um a
+side: 22.58 um under a 40 um body. With the centre gap at the strap, that part would have
+joined the left strap over only 1.18 um. The ECO draws the part as wide as the spoke within the
+pad's outline, 1880.00 to 1910.08 um (30.08 um), so the left strap joins it over 8.68 um and the
+right over 18.60 um. The same rule widens the part of ``petunia3``'s ``u_pad_vss_south_0`` and
+``petunia``'s ``u_pad_vss_south_1`` (30.42 to 37.92 um) and ``petunia``'s two north VSS parts,
+which lost 1.42 and 7.42 um to the inset (to 40.00 um). The part stays inside the pad's outline,
+where the I/O fillers beside it cannot be reached. The release's "0.62 um neck" was the width
+that the drop analysis gave the line of its solution at (1882.9, 2365.6) in the spoke's body,
+not a drawn width; section Before and after gives the figure there after the ECO.
+
+The start
+---------
+
+The ECO reads one file, the level's ``build/final/petunia.odb``, which ``flow/export.tcl`` writes
+from the routed DEF. Builds from empty folders give the same bytes, and the ECO gives the same
+database and DEF from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (SHA-256)
+     - ``petunia``
+     - ``petunia3``
+   * - ``build/final/petunia.odb``, the ECO's start
+     - d2542d53281688a8cd731c8a7a88a768114b9104cd90deac0584a65e62c9d7aa
+     - de1e4f31de66b25bce19e324a1163fb49fabce1193cba5b15670f82f873271ed
+   * - ``build/slits/petunia.odb``
+     - 8f90e1b96b208001b9557069024826c79e08965fe5a4e748599e0324acbf9478
+     - 0bdda6efab188bb59b3041357109a3573f541051256aa3f96fa72c04cc1c2236
+   * - ``build/slits/petunia.def``
+     - fab3540cc122960b5b6cd1f899857bf23bbeec8fa0a83c8098c2d7b718b03fae
+     - bfd0f7171fc6f3997673ea9167416e93abbbe8dda0b5122b67b9bfdf9a763efe
+
+At ``petunia`` the three builds are the release 1.1 folder, a build from an empty folder at
+1354121 and the recorded sign-off's at 5ac3268; at ``petunia3`` the first two. Each of them
+rebuilt the routed database and DEF with release 1.1's sums (run record "Release 1.1", section
+Rebuilds). The GDS files differ in their header's time stamp only: the comparison below finds
+their content equal outside the spokes.
+
+The GDS comparison
+------------------
+
+``make slits`` ends with ``eco/slits/compare_gds.py``, an own check: the ECO's GDS against the
+released GDS, cell by cell and layer by layer, with every instance of the top cell (cells, pads,
+memories, vias, seal ring and every fill cell). It passes only when the top cell's own TopMetal1
+and TopMetal2 drawing alone differs, and only inside the spoke shapes that the ECO replaced or
+drew. Both levels pass::
+
+    petunia   Instances of the top cell: 828725 released, 828725 ECO, 0 missing, 0 added
+              126/0 TopMetal1: 776.368 (449.568 removed, 326.800 added), 0.000 outside the spokes' boxes
+              134/0 TopMetal2: 1302.336 (1302.336 removed, 0.000 added), 0.000 outside the spokes' boxes
+    petunia3  Instances of the top cell: 1020540 released, 1020540 ECO, 0 missing, 0 added
+              126/0 TopMetal1: 749.008 (449.008 removed, 300.000 added), 0.000 outside the spokes' boxes
+              134/0 TopMetal2: 1295.616 (1295.616 removed, 0.000 added), 0.000 outside the spokes' boxes
+
+So every fill layer, TopMetal fill included, is as released, and no fill lies in a gap. Seen
+failing: given the table of shapes less the rows of ``petunia``'s ``u_pad_vss_south_1``, the
+same GDS gives ``FAIL TopMetal1 differs outside the spokes' boxes, within (1948.680, 300.000) to
+(1968.000, 340.440)`` and exit 1.
+
+Sign-off of ``petunia``
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at 5ac3268 ended::
+
+    PASS  frozen       19 of 19 items passed, 385 s
+    PASS  lvs          27 of 27 items passed, 1912 s
+    PASS  drc          3 of 3 items passed, 3102 s
+            note: not counted: 822 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 201 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.74298 hold_slack_ns=0.13358 ...
+    SIGNOFF PASS petunia-slits: 30 passed; not applicable: lock, rebuilt, levels, record
+
+The DRC ran the deck's 863 rules with the extra rules, Slt.c.TM1 and Slt.c.TM2 among them, and
+found no marker outside the kit's black boxes; the 822 uncounted ones are the bond pads' joins
+to their I/O cells, as at release 1.1. ``lock`` is not applicable in a clone, which has no locked limits
+beside it; ``signoff lock`` passes in the working tree. The frozen check's
+figures: 0 cells added, removed, moved and resized, and 2 nets rerouted (VDD and VSS), with
+every kept item and layer from Metal1 to TopVia2 unchanged. Every own check then passed on the
+ECO's layout and the routed netlist: floorplan and pad order, pad table, scan shift, netlist
+BIST, unknown outputs, IR drop and current density, idle power; and ``make views`` ended
+``VIEWS PASS``, its GDS equal to ``build/slits/petunia.gds``.
+
+``tests/release/compare_runs.py`` on release 1.1's final report and this one: 115 figures
+compared, 112 equal, 2 within the tolerance (the sign-off's drop at the workload's power, 2.216
+to 2.255 mV, 0.185% to 0.188%), one run time, and the frozen check's five figures in this run
+only. Every setup and hold slack of every mode and corner, the port skew of shift mode and the
+clock skew are equal to release 1.1's.
+
+Before and after
+----------------
+
+Release 1.1's figures come from this tree's ``make ir-em POWER_STAGE=route`` and ``make
+clock-report ECO=none``, whose drops and densities equal release 1.1's records; the ECO's from
+the recorded sign-off. Densities are the worst piece, as a share of the allowed 70% of the DC
+limit and of the limit itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``petunia``, release 1.1
+     - ``petunia``, slits
+     - ``petunia3``, release 1.1
+   * - Slt.c markers, TopMetal1 and TopMetal2
+     - 4 and 4
+     - 0 and 0
+     - 4 and 4
+   * - Other markers of the extra rules (outside black boxes)
+     - 0
+     - 0
+     - 0
+   * - Drop at 1.25 times the peak, VDD
+     - 5.28 mV (0.44%)
+     - 5.40 mV (0.45%)
+     - 6.16 mV (0.51%)
+   * - Drop at 1.25 times the peak, VSS
+     - 6.83 mV (0.57%)
+     - 6.85 mV (0.57%)
+     - 7.00 mV (0.58%)
+   * - Spokes' TopMetal2 (VDD)
+     - 0.439 mA/um, 4% (3% of the limit)
+     - 1.167 mA/um, 10% (7%)
+     - 0.464 mA/um, 4% (3%)
+   * - Spokes' TopMetal1 (VSS)
+     - 0.589 mA/um, 6% (4%)
+     - 0.639 mA/um, 6% (4%)
+     - 6.080 mA/um over 0.62 um, 58% (41%), the neck
+   * - TopMetal1, every shape
+     - 8% (6%), VSS
+     - 10% (7%), VSS
+     - 58% (41%), the neck
+   * - TopMetal2, every shape
+     - 8% (5%), VDD
+     - 10% (7%), VDD spoke
+     - 9% (7%), VDD
+   * - TopVia2, worst cut
+     - 52% (36%), ``u_pad_vss_south_0``
+     - 53% (37%), the same cut
+     - 62% (44%), ``u_pad_vss_north_0``
+   * - TopVia1, Metal5
+     - 13% (9%), 14% (10%)
+     - 12% (9%), 14% (10%)
+     - 16% (11%), 19% (13%)
+   * - Worst setup, worst hold (sign-off)
+     - +0.743 ns, +0.134 ns
+     - +0.743 ns, +0.134 ns
+     - +0.376 ns, +0.124 ns
+   * - Shift mode's port skew (sign-off)
+     - 1.144 ns
+     - 1.144 ns
+     - 1.43 ns
+   * - Clock report, slow and fast
+     - release 1.1's
+     - equal, line for line
+     - release 1.1's
+   * - Frozen check
+     -
+     - 0 cells added, removed, moved, resized; 2 nets rerouted
+     - 0, 0, 0, 0; 2 (``--only frozen`` trial)
+   * - Idle against peak cell power
+     - 8.9%
+     - 8.9%
+     - 7.5%
+
+The VDD spokes' worst density rises where a strap meets the ring, since each strap carries a
+third of the spoke's current: 1.167 mA/um against 16 mA/um allowed at 70% of the limit. The
+VSS spokes change little: the worst piece was and is beside the pad. No limit is approached.
+
+The pictures
+------------
+
+``make slits-picture`` (``eco/slits/picture.py``) draws a north VDD spoke on TopMetal2 and a
+north VSS spoke on TopMetal1, with their TopVia2 cuts, from the released GDS and from the ECO's,
+the pad cells' own metal and the fill included.
+
+.. image:: slits_petunia.png
+   :alt: a north VDD and a north VSS spoke of petunia, before and after the slits ECO
+
+.. image:: slits_petunia3.png
+   :alt: a north VDD and a north VSS spoke of petunia3, before and after the slits ECO
+
+Both pictures are of the ECO trial's layouts, whose databases have the hashes above, drawn at
+commit c422522.
+
+What stays open
+---------------
+
+* ``petunia3``'s recorded sign-off, its release run and both levels' release runs and fresh
+  clones of release 1.2 are not in this record yet.
+* The grid script still draws release 1.1's solid spokes; a re-implementation or a derivative
+  must take the slits into its grid.
