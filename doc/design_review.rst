@@ -660,7 +660,8 @@ slits the north and south supply spokes of both released layouts by a metal-only
 metals. It was reviewed by a reader who had no part in it, working from the plan, the grid, GDS
 and make scripts, the power records and their scripts, the kit's slit rules and technology LEF,
 and the sign-off command's help, and by working the rule's geometry on test shapes. The plan was
-corrected where a finding held. The runs are in run record "Slits in the supply spokes".
+corrected where a finding held. The runs are in run record "Slits in the supply spokes". Each
+finding below has its run, at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -680,8 +681,8 @@ corrected where a finding held. The runs are in run record "Slits in the supply 
      - None; the plan states that the pads' own metal is slit.
      - Every release marker lies wholly inside the spokes' drawn shapes, none on a pad's own
        metal (``eco/slits/markers.py``). ``petunia``'s recorded sign-off with the extra rules
-       (5ac3268): no Slt.c.TM1 or Slt.c.TM2 marker at any supply pad; the picture shows the
-       VDD pad's slits above the straps. ``petunia3``: not yet run.
+       (5ac3268) and ``petunia3``'s (c422522): no Slt.c.TM1 or Slt.c.TM2 marker at any supply
+       pad; the pictures show the VDD pad's slits above the straps.
    * - 32
      - Gaps kept out of the pad's outline leave the VDD spoke solid for 65 x 38.5 um inside the
        I/O cell, which the rule still marks; the same holds for a solid widening of the VSS neck.
@@ -689,9 +690,8 @@ corrected where a finding held. The runs are in run record "Slits in the supply 
      - The gaps run the whole spoke up to the pad's pin, and the VSS part inside the pad,
        widened to the spoke's width within the pad's outline, is slit like the rest.
      - The release markers cover each spoke's part inside the I/O cell (65.00 x 38.50 um of
-       every VDD spoke). ``petunia``'s recorded sign-off with the extra rules: Slt.c clean. The
+       every VDD spoke). Both levels' recorded sign-offs with the extra rules: Slt.c clean. The
        pictures of a north VDD and VSS spoke at both levels show the gaps through the cell.
-       ``petunia3``: not yet run.
    * - 33
      - A goal of zero nets rerouted cannot pass: the frozen check counts a net whose wiring
        changes on any layer, and compares each via by name and place, so a re-drawn TopVia2
@@ -699,9 +699,8 @@ corrected where a finding held. The runs are in run record "Slits in the supply 
      - serious
      - Goals of exactly two nets rerouted (VDD, VSS) and no cell added, removed, moved or
        resized; the ECO draws no via and moves none, and stops a gap short of cut rows.
-     - ``petunia``'s recorded sign-off: frozen 19 of 19 items, ``layer/TopVia1`` and
+     - Both levels' recorded sign-offs: frozen 19 of 19 items, ``layer/TopVia1`` and
        ``layer/TopVia2`` 0 changes, figures 0, 0, 0, 0 and 2 nets rerouted, goals 10 of 10.
-       ``petunia3``'s ``--only frozen`` trial: the same figures.
    * - 34
      - make would measure and hand off the unslit layout: the drop analysis read the route
        stage's DEF, the views the final folder's GDS.
@@ -709,13 +708,13 @@ corrected where a finding held. The runs are in run record "Slits in the supply 
      - The ECO has its own folder, ``build/slits``; ``ECO=slits`` (the default) makes the
        sign-off, the drop analysis, the clock report and the views read it. The LEF view does
        not change.
-     - ``petunia``'s recorded sign-off: ``make ir-em`` on ``build/slits`` (0.45% and 0.57%,
-       with the spokes' densities), ``make views`` ``VIEWS PASS`` with its GDS equal to the
-       ECO's. ``petunia3``: not yet run.
+     - Both levels' recorded sign-offs: ``make ir-em`` on ``build/slits`` (0.45% and 0.57% at
+       ``petunia``, 0.52% and 0.58% at ``petunia3``, with the spokes' densities), ``make views``
+       ``VIEWS PASS`` with its GDS equal to the ECO's.
    * - 35
      - A slit-layer alternative cannot pass: Slt.b marks a slit shape with an edge over 20 um,
        and the flow's stream map has no slit layer.
      - moderate
      - Straps only, with gaps in the metal itself.
      - The GDS comparison finds only the top cell's TopMetal1 and TopMetal2 drawing changed, at
-       both levels; ``petunia``'s recorded sign-off with the extra rules has no Slt marker.
+       both levels; both levels' recorded sign-offs with the extra rules have no Slt marker.

@@ -464,27 +464,39 @@ the spokes alone. Bond and supply the pads as before.
    * - Figure at 1.25 times the peak, every SRAM at one access a cycle
      - ``petunia``, release 1.2 (5ac3268)
      - ``petunia``, release 1.1
+     - ``petunia3``, release 1.2 (c422522)
+     - ``petunia3``, release 1.1
    * - Static drop, VDD and VSS
      - 5.40 mV (0.45%) and 6.85 mV (0.57%)
      - 5.28 mV (0.44%) and 6.83 mV (0.57%)
+     - 6.28 mV (0.52%) and 7.00 mV (0.58%)
+     - 6.16 mV (0.51%) and 7.00 mV (0.58%)
    * - Current density, worst
      - 53% of the allowed 70% (37% of the DC limit), TopVia2 beside ``u_pad_vss_south_0``
      - 52% (36%)
+     - 72% (50%), TopVia2 beside ``u_pad_vss_south_0``
+     - 62% (44%), TopVia2 beside ``u_pad_vss_north_0``
    * - Current density in the spokes
      - TopMetal2 10% of the allowed (7% of the limit), TopMetal1 6% (4%)
      - TopMetal2 4% (3%), TopMetal1 6% (4%)
+     - TopMetal2 11% (7%), TopMetal1 11% (8%)
+     - TopMetal2 4% (3%), TopMetal1 58% (41%)
    * - Each VDD and VSS pad
      - 11.7 to 22.9 mA
      - 11.7 to 22.7 mA
+     - 14.9 to 27.9 mA
+     - 14.9 to 27.9 mA
    * - Static drop at the workload's own power (sign-off ``ir``)
      - 2.255 mV (0.19%)
      - 2.216 mV (0.18%)
+     - 2.494 mV (0.21%)
+     - 2.459 mV (0.20%)
 
 Standby and peak power (8.9% of the peak in standby), the per-port timing of section Clocks
 and timing at the pins and the clock trees are release 1.1's unchanged: the hand-off views of
-release 1.2's recorded run at 5ac3268 give the same per-port table. ``petunia3``'s release 1.2
-was not yet signed off when these notes were written; section The three-lane derivative gives
-its release 1.1 figures.
+release 1.2's recorded runs (5ac3268 and c422522) give the same per-port tables. At
+``petunia3`` the worst TopVia2 cut carries more than at release 1.1 (72% of the allowed density
+against 62%), within the limit.
 
 
 The three-lane derivative
@@ -568,6 +580,9 @@ What was run and what was not
        views
      - ``SIGNOFF PASS``, 30 checks passed, no DRC marker with the extra rules, every own check
        and the views passed (``runs/slits.rst``)
+   * - Release 1.2 of ``petunia3``: the same at c422522
+     - ``SIGNOFF PASS``, 30 checks passed, no DRC marker with the extra rules, every own check
+       and the views passed (``runs/slits.rst``)
    * - Release 1.1: ``make signoff`` with ``--record`` from an empty build folder at a83375b,
        ``petunia`` and then ``petunia3``, the own checks and the views of each
      - both ``SIGNOFF PASS``, 30 checks passed each, and every own check passed
@@ -602,8 +617,8 @@ The following was not run or is not covered, as the records say.
 
 * The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
   level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
-  Release 1.2's ``slits`` ECO clears them at ``petunia``; at ``petunia3`` its sign-off had not
-  finished when these notes were written. DRC and LVS
+  Release 1.2's ``slits`` ECO clears them at both levels. Release 1.2's release run at
+  ``petunia3`` and its fresh clones at both levels were not run yet. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

@@ -409,3 +409,15 @@ routing stage.
      - 0, Slt.c included
      - 1,122,161
      - ``slits.rst``
+   * - ``petunia3`` release 1.2 (``slits`` ECO), recorded sign-off with the extra DRC rules from
+       an empty build folder
+     - c422522
+     - full sign-off: SIGNOFF PASS, 30 checks passed; own checks and views pass; 112 of 115
+       figures equal to release 1.1's
+     - +0.376
+     - 0
+     - +0.124 fast
+     - not recorded
+     - 0, Slt.c included
+     - 1,373,543
+     - ``slits.rst``

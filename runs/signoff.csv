@@ -53,3 +53,21 @@ petunia3,setup_slack_ns,0.376149
 petunia3,synth_cells,74254
 petunia3,timed_endpoints,72627
 petunia3,wire_length_um,4.62909e+06
+petunia3-slits,bench_cycles_per_sample,13
+petunia3-slits,bench_latency_samples,6
+petunia3-slits,bench_power_end_ns,635478
+petunia3-slits,bench_power_start_ns,584226
+petunia3-slits,bench_tap_update_cycles,3471
+petunia3-slits,cell_area_um2,1.37354e+06
+petunia3-slits,core_area_um2,3.84768e+06
+petunia3-slits,die_area_um2,7.30118e+06
+petunia3-slits,excepted_endpoints,928
+petunia3-slits,exceptions,20
+petunia3-slits,hold_slack_ns,0.123748
+petunia3-slits,max_delays_ns,8.333
+petunia3-slits,period_ns,8.333
+petunia3-slits,power_mw,81.1485
+petunia3-slits,setup_slack_ns,0.376149
+petunia3-slits,synth_cells,74254
+petunia3-slits,timed_endpoints,72627
+petunia3-slits,wire_length_um,4.62909e+06

@@ -44,7 +44,11 @@ What ran
        drop analysis (``tests/power/ir_em_check.py --spokes`` of c422522)
    * - ``petunia3``'s recorded sign-off
      - c422522
-     - started after ``petunia``'s; not finished when this record was written
+     - the same at ``LEVEL=petunia3`` in a fresh clone, started when ``petunia``'s had ended,
+       95 minutes; then ``make clock-report LEVEL=petunia3`` and the spokes' density there
+   * - ``petunia``'s release run
+     - 8a335f5
+     - ``signoff run signoff/petunia-slits.toml --release`` on the recorded run's build folder
 
 The markers
 -----------
@@ -131,12 +135,14 @@ centre, and release 1.1 kept the spoke's part inside the pad to the pad's width 
 side: 22.58 um under a 40 um body. With the centre gap at the strap, that part would have
 joined the left strap over only 1.18 um. The ECO draws the part as wide as the spoke within the
 pad's outline, 1880.00 to 1910.08 um (30.08 um), so the left strap joins it over 8.68 um and the
-right over 18.60 um. The same rule widens the part of ``petunia3``'s ``u_pad_vss_south_0`` and
+right over 18.60 um. After the ECO the drop analysis puts 14% of the allowed density at worst
+on any TopMetal1 shape of ``petunia3`` and 11% on the spokes' TopMetal1, against 58% at the
+release's neck. The same rule widens the part of ``petunia3``'s ``u_pad_vss_south_0`` and
 ``petunia``'s ``u_pad_vss_south_1`` (30.42 to 37.92 um) and ``petunia``'s two north VSS parts,
 which lost 1.42 and 7.42 um to the inset (to 40.00 um). The part stays inside the pad's outline,
 where the I/O fillers beside it cannot be reached. The release's "0.62 um neck" was the width
 that the drop analysis gave the line of its solution at (1882.9, 2365.6) in the spoke's body,
-not a drawn width; section Before and after gives the figure there after the ECO.
+not a drawn width.
 
 The start
 ---------
@@ -161,8 +167,8 @@ database and DEF from them:
      - fab3540cc122960b5b6cd1f899857bf23bbeec8fa0a83c8098c2d7b718b03fae
      - bfd0f7171fc6f3997673ea9167416e93abbbe8dda0b5122b67b9bfdf9a763efe
 
-At ``petunia`` the three builds are the release 1.1 folder, a build from an empty folder at
-1354121 and the recorded sign-off's at 5ac3268; at ``petunia3`` the first two. Each of them
+At each level the three builds are the release 1.1 folder, a build from an empty folder at
+1354121 and the recorded sign-off's (5ac3268 at ``petunia``, c422522 at ``petunia3``). Each of them
 rebuilt the routed database and DEF with release 1.1's sums (run record "Release 1.1", section
 Rebuilds). The GDS files differ in their header's time stamp only: the comparison below finds
 their content equal outside the spokes.
@@ -219,6 +225,30 @@ to 2.255 mV, 0.185% to 0.188%), one run time, and the frozen check's five figure
 only. Every setup and hold slack of every mode and corner, the port skew of shift mode and the
 clock skew are equal to release 1.1's.
 
+Sign-off of ``petunia3``
+------------------------
+
+``make signoff LEVEL=petunia3 SIGNOFF_ARGS=--record`` from an empty build folder at c422522
+ended::
+
+    PASS  frozen       19 of 19 items passed
+    PASS  lvs          27 of 27 items passed, 2635 s
+    PASS  drc          3 of 3 items passed, 4223 s
+            note: not counted: 822 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 289 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS petunia3-slits: 30 passed; not applicable: lock, rebuilt, levels, record
+
+As at ``petunia``: no DRC marker outside the kit's black boxes with the extra rules, the frozen
+check's figures 0, 0, 0, 0 and 2 nets rerouted, every own check passed on the ECO's layout and
+the routed netlist, and ``make views LEVEL=petunia3`` ended ``VIEWS PASS`` with its GDS equal to
+``build/petunia3/slits/petunia.gds``. Against release 1.1's final report: 115 figures compared,
+112 equal, the sign-off's drop at the workload's power within the tolerance (2.459 to
+2.494 mV), one run time, and the frozen check's five figures in this run only. Every slack, the
+shift mode's port skew (1.428 ns) and the clock reports are equal to release 1.1's. The routed
+database, DEF, start and ECO outputs had the sums of section The start.
+
 Before and after
 ----------------
 
@@ -234,11 +264,14 @@ limit and of the limit itself.
      - ``petunia``, release 1.1
      - ``petunia``, slits
      - ``petunia3``, release 1.1
+     - ``petunia3``, slits
    * - Slt.c markers, TopMetal1 and TopMetal2
      - 4 and 4
      - 0 and 0
      - 4 and 4
+     - 0 and 0
    * - Other markers of the extra rules (outside black boxes)
+     - 0
      - 0
      - 0
      - 0
@@ -246,58 +279,78 @@ limit and of the limit itself.
      - 5.28 mV (0.44%)
      - 5.40 mV (0.45%)
      - 6.16 mV (0.51%)
+     - 6.28 mV (0.52%)
    * - Drop at 1.25 times the peak, VSS
      - 6.83 mV (0.57%)
      - 6.85 mV (0.57%)
+     - 7.00 mV (0.58%)
      - 7.00 mV (0.58%)
    * - Spokes' TopMetal2 (VDD)
      - 0.439 mA/um, 4% (3% of the limit)
      - 1.167 mA/um, 10% (7%)
      - 0.464 mA/um, 4% (3%)
+     - 1.176 mA/um, 11% (7%)
    * - Spokes' TopMetal1 (VSS)
      - 0.589 mA/um, 6% (4%)
      - 0.639 mA/um, 6% (4%)
      - 6.080 mA/um over 0.62 um, 58% (41%), the neck
+     - 1.152 mA/um, 11% (8%)
    * - TopMetal1, every shape
      - 8% (6%), VSS
      - 10% (7%), VSS
      - 58% (41%), the neck
+     - 14% (10%), VSS
    * - TopMetal2, every shape
      - 8% (5%), VDD
      - 10% (7%), VDD spoke
      - 9% (7%), VDD
+     - 11% (7%), VDD spoke
    * - TopVia2, worst cut
      - 52% (36%), ``u_pad_vss_south_0``
      - 53% (37%), the same cut
      - 62% (44%), ``u_pad_vss_north_0``
+     - 72% (50%), ``u_pad_vss_south_0``
    * - TopVia1, Metal5
      - 13% (9%), 14% (10%)
      - 12% (9%), 14% (10%)
+     - 16% (11%), 19% (13%)
      - 16% (11%), 19% (13%)
    * - Worst setup, worst hold (sign-off)
      - +0.743 ns, +0.134 ns
      - +0.743 ns, +0.134 ns
      - +0.376 ns, +0.124 ns
+     - +0.376 ns, +0.124 ns
    * - Shift mode's port skew (sign-off)
      - 1.144 ns
      - 1.144 ns
-     - 1.43 ns
+     - 1.428 ns
+     - 1.428 ns
    * - Clock report, slow and fast
      - release 1.1's
      - equal, line for line
      - release 1.1's
+     - equal, line for line
    * - Frozen check
      -
      - 0 cells added, removed, moved, resized; 2 nets rerouted
-     - 0, 0, 0, 0; 2 (``--only frozen`` trial)
+     -
+     - 0, 0, 0, 0; 2
    * - Idle against peak cell power
      - 8.9%
      - 8.9%
      - 7.5%
+     - 7.5%
 
 The VDD spokes' worst density rises where a strap meets the ring, since each strap carries a
-third of the spoke's current: 1.167 mA/um against 16 mA/um allowed at 70% of the limit. The
-VSS spokes change little: the worst piece was and is beside the pad. No limit is approached.
+third of the spoke's current: about 1.17 mA/um against 11.2 mA/um allowed at 70% of the limit.
+At ``petunia`` the VSS spokes change little. At ``petunia3`` the release's TopMetal1 neck is
+gone (58% to 14% of the allowed at worst), but the worst TopVia2 cut rose from 62% to 72% of
+the allowed (44% to 50% of the DC limit) and moved to the east end of the VSS ring array of
+``u_pad_vss_south_0`` (765.4, 360.4 um, 5.02 mA), whose pad carries 27.9 mA before and after.
+That cut stands under the east strap, which now joins the pad's part over 16.5 um where the
+part ended at 760.5 um before the ECO widened it to 768.0 um; no run isolated that as the
+cause. The cut holds its limit with 20 points of the DC limit to spare, but it is the one
+figure that the ECO made worse, and it is listed as open.
 
 The pictures
 ------------
@@ -318,7 +371,9 @@ commit c422522.
 What stays open
 ---------------
 
-* ``petunia3``'s recorded sign-off, its release run and both levels' release runs and fresh
-  clones of release 1.2 are not in this record yet.
+* ``petunia3``'s release run and the fresh clones of release 1.2 at both levels are not in
+  this record yet.
+* At ``petunia3`` the worst TopVia2 cut rose from 62% to 72% of the allowed density (section
+  Before and after).
 * The grid script still draws release 1.1's solid spokes; a re-implementation or a derivative
   must take the slits into its grid.
