@@ -617,8 +617,8 @@ The following was not run or is not covered, as the records say.
 
 * The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
   level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
-  Release 1.2's ``slits`` ECO clears them at both levels. Release 1.2's release run at
-  ``petunia3`` and its fresh clones at both levels were not run yet. DRC and LVS
+  Release 1.2's ``slits`` ECO clears them at both levels, and its release runs passed at both
+  levels. Fresh clones of release 1.2 were not run yet. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

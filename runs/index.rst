@@ -421,3 +421,14 @@ routing stage.
      - 0, Slt.c included
      - 1,373,543
      - ``slits.rst``
+   * - Release runs of release 1.2 at both levels (``--release``)
+     - 8a335f5, b624ac7
+     - SIGNOFF PASS at each level, 31 checks passed, nothing open; the extra rules left out at
+       this size, as the release bar does
+     - +0.743, +0.376
+     - 0
+     - +0.134, +0.124 fast
+     - not recorded
+     - 0 (without the extra rules)
+     - 1,122,161, 1,373,543
+     - ``slits.rst``

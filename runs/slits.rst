@@ -46,9 +46,14 @@ What ran
      - c422522
      - the same at ``LEVEL=petunia3`` in a fresh clone, started when ``petunia``'s had ended,
        95 minutes; then ``make clock-report LEVEL=petunia3`` and the spokes' density there
+   * - ``petunia3``'s release run
+     - b624ac7
+     - ``signoff run signoff/petunia3-slits.toml --release`` on its recorded run's build folder:
+       ``SIGNOFF PASS``, 31 passed
    * - ``petunia``'s release run
      - 8a335f5
-     - ``signoff run signoff/petunia-slits.toml --release`` on the recorded run's build folder
+     - ``signoff run signoff/petunia-slits.toml --release`` on the recorded run's build folder:
+       ``SIGNOFF PASS``, 31 passed
 
 The markers
 -----------
@@ -249,6 +254,27 @@ the routed netlist, and ``make views LEVEL=petunia3`` ended ``VIEWS PASS`` with 
 shift mode's port skew (1.428 ns) and the clock reports are equal to release 1.1's. The routed
 database, DEF, start and ECO outputs had the sums of section The start.
 
+Release runs
+------------
+
+``signoff run signoff/petunia-slits.toml --release`` at 8a335f5, on the recorded run's build
+folder, 39 minutes::
+
+    PASS  drc          3 of 3 items passed, 1521 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS petunia-slits: 31 passed; not applicable: lock, rebuilt, levels
+
+``signoff run signoff/petunia3-slits.toml --release`` at b624ac7, on ``petunia3``'s recorded
+run's build folder, 48 minutes, ended the same way: ``SIGNOFF PASS petunia3-slits: 31 passed;
+not applicable: lock, rebuilt, levels``, ``record`` 20 of 20 items passed, and the same note on
+the extra rules.
+
+Nothing was open in either, and every recorded figure was within its bar of
+``runs/signoff.csv``. As the
+note says, a release run leaves the extra rules out at this size whatever the configuration
+asks, so Slt.c is shown clean by the recorded runs above, not by this one.
+
 Before and after
 ----------------
 
@@ -371,8 +397,8 @@ commit c422522.
 What stays open
 ---------------
 
-* ``petunia3``'s release run and the fresh clones of release 1.2 at both levels are not in
-  this record yet.
+* The fresh clones of release 1.2 (``make signoff`` at both levels from a clone of the commit
+  that holds the records) were not run yet.
 * At ``petunia3`` the worst TopVia2 cut rose from 62% to 72% of the allowed density (section
   Before and after).
 * The grid script still draws release 1.1's solid spokes; a re-implementation or a derivative
