@@ -496,7 +496,9 @@ Standby and peak power (8.9% of the peak in standby), the per-port timing of sec
 and timing at the pins and the clock trees are release 1.1's unchanged: the hand-off views of
 release 1.2's recorded runs (5ac3268 and c422522) give the same per-port tables. At
 ``petunia3`` the worst TopVia2 cut carries more than at release 1.1 (72% of the allowed density
-against 62%), within the limit.
+against 62%), within the limit. That figure charges a node of the drop solver, which lumps
+several cuts, to one cut; the array beside ``u_pad_vss_south_0`` carries 20.09 mA over 71 cuts,
+against 19.34 mA at release 1.1 (``runs/slits.rst``, section The TopVia2 trial).
 
 
 The three-lane derivative

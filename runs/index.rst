@@ -432,3 +432,16 @@ routing stage.
      - 0 (without the extra rules)
      - 1,122,161, 1,373,543
      - ``slits.rst``
+   * - ``petunia3`` TopVia2 trial: the ECO's layout with ``u_pad_vss_south_0``'s part cut back to
+       its released width, ``make ir-em`` on it, on the ECO's layout and on release 1.1's
+     - a5de3af
+     - drop analysis only: worst TopVia2 cut 63% of the allowed (72% with the ECO, 62% at
+       release 1.1); the array's current 19.63 mA (20.09, 19.34); the rise is the solver's
+       lumping, charged to one cut
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``slits.rst``

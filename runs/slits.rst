@@ -374,9 +374,63 @@ gone (58% to 14% of the allowed at worst), but the worst TopVia2 cut rose from 6
 the allowed (44% to 50% of the DC limit) and moved to the east end of the VSS ring array of
 ``u_pad_vss_south_0`` (765.4, 360.4 um, 5.02 mA), whose pad carries 27.9 mA before and after.
 That cut stands under the east strap, which now joins the pad's part over 16.5 um where the
-part ended at 760.5 um before the ECO widened it to 768.0 um; no run isolated that as the
-cause. The cut holds its limit with 20 points of the DC limit to spare, but it is the one
-figure that the ECO made worse, and it is listed as open.
+part ended at 760.5 um before the ECO widened it to 768.0 um. Section The TopVia2 trial finds
+the cause: the widened part moves the solver's nodes, not the array's current. The cut holds its
+limit with 20 points of the DC limit to spare; it is the one figure that the ECO made worse,
+and it stays listed.
+
+The TopVia2 trial
+~~~~~~~~~~~~~~~~~
+
+A trial on a build of ``petunia3`` from an empty folder at a5de3af, whose ECO database had the
+hash of section The start, cut the east strap of ``u_pad_vss_south_0``'s part back to the
+released east end (751.48 to 760.50 um in place of 768.00 um) with ``eco/slits/trial_part.tcl``,
+which writes a DEF alone, into ``build/petunia3/slitsx``; ``make ir-em LEVEL=petunia3
+POWER_STAGE=slitsx`` then ran on it with the ECO's own netlist and activity. The same build ran
+``make ir-em`` on the ECO's layout and ``POWER_STAGE=route`` on release 1.1's, each giving the
+recorded figures above. ``eco/slits/array_nodes.py`` read the array's part of each run's VSS
+currents, the box (725, 340) to (775, 370) um with ``--shapes`` and ``--net VSS``. The trial
+script refuses a box that matches no shape (seen failing on (751.48, 300) to (767, 320) um), and
+the node script a box with no resistor or cut (seen failing on (1, 1) to (2, 2) um and on
+``--net VDD``). The trial is not a release, and no other shape changed: its DEF differs from the
+ECO's in that one line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``petunia3``, VSS
+     - Release 1.1
+     - Slits
+     - Slits, part cut back (trial)
+   * - Worst TopVia2 cut, as the check charges it
+     - 62% (44%), ``u_pad_vss_north_0``, (945.4, 2344.2)
+     - 72% (50%), ``u_pad_vss_south_0``, (765.4, 360.4)
+     - 63% (44%), ``u_pad_vss_north_0``, (945.4, 2344.2)
+   * - Current through ``u_pad_vss_south_0``'s ring array (71 cuts)
+     - 19.34 mA
+     - 20.09 mA
+     - 19.63 mA
+   * - The solver's TopMetal2 nodes in that array, and their largest current
+     - 8, 3.79 mA at 763.44 um
+     - 9, 5.02 mA at 765.40 um
+     - 10, 3.72 mA at 737.96 um
+   * - Drop at 1.25 times the peak, VSS
+     - 7.00 mV
+     - 7.00 mV
+     - 7.03 mV
+
+The solver joins an array's single cuts into a few resistors at nodes on the shapes' centre
+lines, and ``tests/power/ir_em_check.py`` charges each node's current to the one cut whose box
+holds it: an upper bound for one cut, as the power records say. The array carries within 4% of
+the same current in all three layouts, 0.27 to 0.28 mA a cut spread over its 71 cuts, against
+7.0 mA allowed. The widened part's centre line moved the east strap's nodes, so that one
+TopMetal2 node at 765.40 um takes 5.02 mA from two TopMetal1 nodes (2.80 and 2.22 mA), where
+release 1.1 had two nodes at 763.44 and 767.36 um with 3.79 and 2.09 mA; with the part cut back
+the east end again has two nodes (3.52 and 1.98 mA), and the worst cut is
+``u_pad_vss_north_0``'s, as at release 1.1. So the rise is in the check's charge of a lumped
+node to one cut, not in the current that the array carries. The check cannot give one cut's
+own current where the solver lumps cuts; that weakness of the check stands, and its figure
+stays pessimistic.
 
 The pictures
 ------------
@@ -399,7 +453,8 @@ What stays open
 
 * The fresh clones of release 1.2 (``make signoff`` at both levels from a clone of the commit
   that holds the records) were not run yet.
-* At ``petunia3`` the worst TopVia2 cut rose from 62% to 72% of the allowed density (section
-  Before and after).
+* At ``petunia3`` the worst TopVia2 cut rose from 62% to 72% of the allowed density; the trial
+  of section The TopVia2 trial puts the rise in the solver's lumping of cuts, which the check
+  charges to one cut, but the released figure is 72%.
 * The grid script still draws release 1.1's solid spokes; a re-implementation or a derivative
   must take the slits into its grid.
