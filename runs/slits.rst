@@ -54,6 +54,10 @@ What ran
      - 8a335f5
      - ``signoff run signoff/petunia-slits.toml --release`` on the recorded run's build folder:
        ``SIGNOFF PASS``, 31 passed
+   * - ``petunia``'s fresh clone
+     - a5de3af
+     - ``make signoff`` in a fresh clone with an empty build folder, then ``make clock-report``
+       there: ``SIGNOFF PASS``, 31 passed, the record check among them (section Fresh clones)
 
 The markers
 -----------
@@ -275,6 +279,48 @@ Nothing was open in either, and every recorded figure was within its bar of
 note says, a release run leaves the extra rules out at this size whatever the configuration
 asks, so Slt.c is shown clean by the recorded runs above, not by this one.
 
+Fresh clones
+------------
+
+Fresh clones of the repository at a5de3af, which holds both levels' records, ran ``make
+signoff`` from empty build folders, one level after the other, with ``signoff`` 1.6d.
+
+``petunia``: 62.5 minutes of make, ending::
+
+    PASS  frozen       19 of 19 items passed, 334 s
+    PASS  lvs          27 of 27 items passed, 1545 s
+    PASS  drc          3 of 3 items passed, 2775 s
+            note: not counted: 822 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 161 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS petunia-slits: 31 passed; not applicable: lock, rebuilt, levels
+
+The DRC ran the deck's 863 rules with the six decks of the extra rules, Slt.c among them, and
+each extra deck's report holds no marker. The record check compared the run's figures with the
+rows ``petunia-slits`` of ``runs/signoff.csv``, each within its bar. Every own check then
+passed on the ECO's layout and the routed netlist (``PASS`` lines of make's log: utilization
+54.5%, pad order and pad table, ``SCAN SHIFT PASS`` with 2,093, 2,093, 2,093 and 2,092 flops
+and no wrong output, the netlist BIST bench, ``XCHECK PASS``, ``IR EM PASS``, ``IDLE PASS``),
+the GDS comparison against the release passed with the areas of section The GDS comparison,
+and ``make views`` ended ``VIEWS PASS``. ``make clock-report`` ran in the clone afterwards.
+
+Figure by figure against the README's table of release 1.2 and this record's figures, the
+clone gives the same values:
+setup +0.743 ns (shift, slow) and +0.818 ns in func and bist, 2.01 ns typical and 2.73 ns
+fast; hold +0.134 ns (fast); 60,232 cells synthesized, 57,028 without buffers and ties, 8,371
+registers; die 2528.64 x 2532.60 um; 62.56 mW over the workload run; the sign-off's drop
+2.255 mV (0.19%); 13 cycles a sample, 6 sample periods, 3,458 cycles to new taps; mutants 26
+of 30 (86.7%) and 17 of 20 in control logic (85.0%); coverage 99.65% of lines and 98.69% of
+branches; the shift mode's port skew 1.144 ns; DRC 0 with the extra rules; the frozen check
+0, 0, 0, 0 and 2 nets rerouted; drop at 1.25 times the peak 5.40 mV (0.45%) on VDD and
+6.85 mV (0.57%) on VSS; current density 53% of the allowed at worst (TopVia2 beside
+``u_pad_vss_south_0``), spokes' TopMetal2 10% and TopMetal1 6%; idle power 8.9% (3.768 of
+42.400 mW); clock trees of ``clk_core`` 3.150 to 3.874 ns at the slow corner (skew 0.724),
+1.361 to 1.636 ns fast, SRAM pins 1.618 to 2.451 ns slow. Its routed database and DEF have
+release 1.1's sums (run record "Release 1.1", section Rebuilds), and the ECO's start, database
+and DEF the sums of section The start.
+
 Before and after
 ----------------
 
@@ -451,8 +497,9 @@ commit c422522.
 What stays open
 ---------------
 
-* The fresh clones of release 1.2 (``make signoff`` at both levels from a clone of the commit
-  that holds the records) were not run yet.
+* The fresh clone of ``petunia3`` (``make signoff LEVEL=petunia3`` from a clone of the commit
+  that holds the records) had not ended when this record was written; ``petunia``'s passed
+  (section Fresh clones).
 * At ``petunia3`` the worst TopVia2 cut rose from 62% to 72% of the allowed density; the trial
   of section The TopVia2 trial puts the rise in the solver's lumping of cuts, which the check
   charges to one cut, but the released figure is 72%.
