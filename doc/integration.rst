@@ -585,10 +585,11 @@ What was run and what was not
    * - Release 1.2 of ``petunia3``: the same at c422522
      - ``SIGNOFF PASS``, 30 checks passed, no DRC marker with the extra rules, every own check
        and the views passed (``runs/slits.rst``)
-   * - Release 1.2 of ``petunia``: ``make signoff`` from a fresh clone at a5de3af, which holds
-       the records
-     - ``SIGNOFF PASS``, 31 checks passed with the record check, no DRC marker with the extra
-       rules, every own check and the views passed, the same figures (``runs/slits.rst``)
+   * - Release 1.2 of both levels: ``make signoff`` from fresh clones at a5de3af, which holds
+       the records, ``petunia`` and then ``petunia3``
+     - ``SIGNOFF PASS`` each, 31 checks passed with the record check, no DRC marker with the
+       extra rules, every own check and the views passed, the same figures
+       (``runs/slits.rst``)
    * - Release 1.1: ``make signoff`` with ``--record`` from an empty build folder at a83375b,
        ``petunia`` and then ``petunia3``, the own checks and the views of each
      - both ``SIGNOFF PASS``, 30 checks passed each, and every own check passed
@@ -624,8 +625,7 @@ The following was not run or is not covered, as the records say.
 * The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
   level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
   Release 1.2's ``slits`` ECO clears them at both levels, and its release runs passed at both
-  levels. A fresh clone of ``petunia``'s release 1.2 signed off with the same figures; that of
-  ``petunia3`` had not ended at this commit. DRC and LVS
+  levels, as did fresh clones of both levels' release 1.2, with the same figures. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

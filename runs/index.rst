@@ -443,6 +443,17 @@ routing stage.
      - 0, Slt.c included
      - 1,122,161
      - ``slits.rst``
+   * - ``petunia3`` release 1.2, fresh clone of the records' commit, empty build folder
+     - a5de3af
+     - full sign-off: SIGNOFF PASS, 31 checks passed with the record; own checks and views pass;
+       figures equal to the record's, databases with the record's sums
+     - +0.376
+     - 0
+     - +0.124 fast
+     - not recorded
+     - 0, Slt.c included
+     - 1,373,543
+     - ``slits.rst``
    * - ``petunia3`` TopVia2 trial: the ECO's layout with ``u_pad_vss_south_0``'s part cut back to
        its released width, ``make ir-em`` on it, on the ECO's layout and on release 1.1's
      - a5de3af

@@ -58,6 +58,10 @@ What ran
      - a5de3af
      - ``make signoff`` in a fresh clone with an empty build folder, then ``make clock-report``
        there: ``SIGNOFF PASS``, 31 passed, the record check among them (section Fresh clones)
+   * - ``petunia3``'s fresh clone
+     - a5de3af
+     - the same at ``LEVEL=petunia3``, started when ``petunia``'s had ended: ``SIGNOFF PASS``,
+       31 passed, the record check among them
 
 The markers
 -----------
@@ -179,8 +183,9 @@ database and DEF from them:
 At each level the three builds are the release 1.1 folder, a build from an empty folder at
 1354121 and the recorded sign-off's (5ac3268 at ``petunia``, c422522 at ``petunia3``). Each of them
 rebuilt the routed database and DEF with release 1.1's sums (run record "Release 1.1", section
-Rebuilds). The GDS files differ in their header's time stamp only: the comparison below finds
-their content equal outside the spokes.
+Rebuilds). The fresh clones of section Fresh clones, and at ``petunia3`` the build of section
+The TopVia2 trial, gave the same sums again. The GDS files differ in their header's time stamp
+only: the comparison below finds their content equal outside the spokes.
 
 The GDS comparison
 ------------------
@@ -283,7 +288,8 @@ Fresh clones
 ------------
 
 Fresh clones of the repository at a5de3af, which holds both levels' records, ran ``make
-signoff`` from empty build folders, one level after the other, with ``signoff`` 1.6d.
+signoff`` from empty build folders, one level after the other, with ``signoff`` 1.6d. Both
+signed off with the extra rules, and every figure that they measure equals the record's.
 
 ``petunia``: 62.5 minutes of make, ending::
 
@@ -320,6 +326,39 @@ branches; the shift mode's port skew 1.144 ns; DRC 0 with the extra rules; the f
 1.361 to 1.636 ns fast, SRAM pins 1.618 to 2.451 ns slow. Its routed database and DEF have
 release 1.1's sums (run record "Release 1.1", section Rebuilds), and the ECO's start, database
 and DEF the sums of section The start.
+
+``petunia3``: ``make signoff LEVEL=petunia3``, started when ``petunia``'s had ended, 85.0
+minutes of make, ending::
+
+    PASS  frozen       19 of 19 items passed, 449 s
+    PASS  lvs          27 of 27 items passed, 2298 s
+    PASS  drc          3 of 3 items passed, 3817 s
+            note: not counted: 822 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 231 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS petunia3-slits: 31 passed; not applicable: lock, rebuilt, levels
+
+As at ``petunia``: the six extra decks hold no marker, the record check compared the figures
+with the rows ``petunia3-slits``, and every own check passed (utilization 54.1%, pad order
+and pad table, ``SCAN SHIFT PASS`` with 2,533, 2,533, 2,533 and 2,532 flops and no wrong
+output, the netlist BIST bench, ``XCHECK PASS``, ``IR EM PASS``, ``IDLE PASS``), the GDS
+comparison passed with the areas of section The GDS comparison, ``make views LEVEL=petunia3``
+ended ``VIEWS PASS``, and ``make clock-report LEVEL=petunia3`` ran in the clone afterwards.
+Against the README's table and this record: setup +0.376 ns in func and bist (slow), +0.615 ns
+in shift, 1.90 ns typical and 2.67 ns fast; hold +0.124 ns (fast); 74,254 cells synthesized,
+70,294 without buffers and ties, 10,131 registers; die 2701.44 x 2702.70 um; 81.15 mW over the
+workload run; the sign-off's drop 2.494 mV; 13 cycles a sample, 6 sample periods, 3,471 cycles
+to new taps; mutants 27 of 30 and 17 of 20 in control logic; coverage 99.65% and 98.69%; the
+shift mode's port skew 1.428 ns; DRC 0 with the extra rules; the frozen check 0, 0, 0, 0 and 2;
+drop at 1.25 times the peak 6.28 mV (0.52%) on VDD and 7.00 mV (0.58%) on VSS; current density
+72% of the allowed at worst (the TopVia2 cut of section The TopVia2 trial), spokes' TopMetal2
+11% and TopMetal1 11%; idle power 7.5% (4.162 of 55.347 mW); clock trees of ``clk_core`` 3.610
+to 4.289 ns slow (skew 0.679), 1.590 to 1.886 ns fast, SRAM pins 1.919 to 2.721 ns slow. Its
+routed database and DEF have release 1.1's sums, and the ECO's start, database and DEF those
+of section The start. One figure differs from the README: the floorplan check's utilization
+of the placed core, 54.1% here, which the README gave as 54.0% for ``petunia3``; the database
+is release 1.1's byte for byte, so the README's figure was wrong, and it now reads 54.1%.
 
 Before and after
 ----------------
@@ -497,9 +536,6 @@ commit c422522.
 What stays open
 ---------------
 
-* The fresh clone of ``petunia3`` (``make signoff LEVEL=petunia3`` from a clone of the commit
-  that holds the records) had not ended when this record was written; ``petunia``'s passed
-  (section Fresh clones).
 * At ``petunia3`` the worst TopVia2 cut rose from 62% to 72% of the allowed density; the trial
   of section The TopVia2 trial puts the rise in the solver's lumping of cuts, which the check
   charges to one cut, but the released figure is 72%.
