@@ -293,16 +293,17 @@ ci:
 ci-level:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) sim
-	$(MAKE) check-floorplan pad-order scan-shift-sim bist-netlist-sim xcheck early equivalence
+	$(MAKE) check-floorplan pad-order scan-shift-sim bist-netlist-sim xcheck reset-crossings early equivalence
 
 # Own checks outside the sign-off command: scan shift through every chain and memory BIST on the
 # last netlist of the flow, the pad order of the placed layout against the pin table (after the
-# floorplan check, which holds pad sides and utilization) and against the committed pad table, and a
-# four-state run of the RTL in which no output is unknown after reset
+# floorplan check, which holds pad sides and utilization) and against the committed pad table, a
+# four-state run of the RTL in which no output is unknown after reset, and the reset-domain
+# crossings of the synthesized netlist against their reviewed table
 FINAL_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 NETLIST_MODELS := tests/netlist/bondpad_70x70.v
 
-.PHONY: scan-shift-sim bist-netlist-sim xcheck pad-order
+.PHONY: scan-shift-sim bist-netlist-sim xcheck pad-order reset-crossings
 
 scan-shift-sim: $(FINAL_NETLIST)
 	@mkdir -p $(BUILD)/scan_shift
@@ -322,6 +323,10 @@ pad-order: check-floorplan
 	@grep -E "^(PASS|FAIL) (utilization|pad sides)" $(PLACE_DIR)/check_floorplan.log
 	$(call run_layout_check,tests/pads/pad_order.tcl,$(PLACE_DIR)/pad_order.log)
 	$(call run_layout_check,tests/pads/pad_table.tcl,$(PLACE_DIR)/pad_table.log)
+
+# Reset-domain crossings of the synthesized netlist against the reviewed table
+reset-crossings: $(NETLIST)
+	$(PYTHON) tests/resets/reset_crossings.py --top $(SYNTH_TOP) $(NETLIST) tests/resets/reviewed.txt
 
 # Pad table of the placed layout for the integration notes, which make pad-order holds the layout to
 .PHONY: pad-table
@@ -483,7 +488,7 @@ port-timing: views
 SIGNOFF_ARGS ?=
 signoff: gds route $(if $(SLITS_DIR),slits)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
+	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck reset-crossings ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
 	$(MAKE) views
 
 include eco/slits/slits.mk

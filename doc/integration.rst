@@ -152,8 +152,8 @@ Clocks and timing at the pins
 
 ``clk``, ``adc_clk`` and ``spi_sclk`` are mutually asynchronous. You may run them from
 unrelated oscillators, and every crossing inside the chip is synchronized. Keep ``clk``
-running whenever the chip must work. With ``clk`` stopped, the DAC sends zero and snapshot
-reads return 0x0000.
+running whenever the chip must work. With ``clk`` stopped, the DAC sends zero, snapshot
+reads return 0x0000, and register writes wait in a queue of 16 for the core.
 
 Every input is timed with a board edge of 1.0 ns and no driving cell, and every output with a
 board load of 5 pF. Each budget below counts from the named clock edge at its pin.

@@ -305,18 +305,22 @@ address return 0. Unused bits read 0 and ignore writes.
 A read of a read-write register returns the value that the SPI side holds,
 which is the last value written (after clamping), so a read in the frame right
 after a write returns the new value. Each write to an address from ``CTRL``
-to ``MUTE_TH`` crosses to the core once, by a toggle that carries no
-acknowledge, and reaches the core's copy within 4 core cycles after edge
-24. A command acts within 6 core cycles after edge 24. ``SCRATCH`` stays in
-the SPI domain. ``CTRL.core_reset`` and ``CTRL.conv_reset`` act straight
-from the SPI register, at edge 24.
+to ``MUTE_TH`` enters a queue of 16 writes to the core, which applies them in
+order, one a core cycle, and reaches the core's copy within 4 core cycles
+after edge 24. A command acts within 6 core cycles after edge 24. While
+``clk`` is stopped the queue keeps the writes, and the core applies them in
+order once ``clk`` runs, so its copies end up as the SPI side holds them. A
+write that finds 16 writes waiting changes the SPI side's register but does
+not reach the core, so write no more than 16 times while ``clk`` is stopped.
+``SCRATCH`` stays in the SPI domain. ``CTRL.core_reset`` and
+``CTRL.conv_reset`` act straight from the SPI register, at edge 24.
 
 A read of a snapshot register returns the addressed register as the core
 captured it in one core cycle, 2 to 3 core cycles after edge 8 of the read
 frame. All bits of one register come from that cycle. Two registers read in
 two frames are two separate snapshots. The core's answer must be back in the
-SPI domain by edge 16, which it is whenever ``clk`` runs. If ``clk`` is
-stopped the read returns 0x0000.
+SPI domain by edge 16, which it is whenever ``clk`` runs. While ``clk`` is
+stopped every read of a snapshot register returns 0x0000.
 
 
 Registers
@@ -856,13 +860,15 @@ that port accepts nothing.
        before or during the reset are in use. The latency is six sample
        periods again.
    * - ``conv_reset``
-     - The sample domain (ADC capture, DAC drive, the ``mute`` and ``irq``
-       output registers, the underrun flag) and both sides of both FIFOs are
-       in reset. ``mute`` is 1, ``irq`` and ``dac_data`` are 0 and ADC pairs
-       are dropped. ``STATUS.muted`` keeps the core's state. The core keeps
-       its state but starts no slot, so a capture and a page swap wait,
-       while the other phases run on. The SPI port and the core's commands
-       work.
+     - The DAC drive, the ``mute`` and ``irq`` output registers and the
+       underrun flag are in reset from edge 24. ``mute`` is 1, ``irq`` and
+       ``dac_data`` are 0 and ADC pairs are dropped. The core sees the reset
+       2 to 3 core cycles after edge 24 and starts no slot from then on. The
+       slot in progress completes, so its output enters the delay line, but
+       it does not leave the DAC. Then both sides of both FIFOs are held in
+       reset. ``STATUS.muted`` keeps the core's state. The core keeps its
+       state, so a capture and a page swap wait, while the other phases run
+       on. The SPI port and the core's commands work.
      - ``mute`` and ``irq`` follow the core again, and ``STATUS.underrun``
        is 0. The block in progress goes on with the new pairs. The latency
        is six sample periods again.
@@ -1003,6 +1009,9 @@ outcomes.
    * - ``core_reset`` during the memory test
      - The test stops, ``BIST_FAIL`` and ``bist_done`` read 0, and no
        ``bist_done`` interrupt is raised.
+   * - ``check_fail``, ``mute_event`` or ``bist_done`` in the core cycle in
+       which ``core_reset`` asserts
+     - The bit of ``IRQ_STATUS`` is set or not (either).
    * - ``conv_reset`` during a block
      - The block waits and then goes on with the pairs after the release.
    * - A stall of ``clk`` and ADC traffic

@@ -1289,23 +1289,26 @@ the schemes below.
      - Gray core write pointer through a two-stage synchronizer, which
        enables the DAC output register (qualified read at a fixed offset)
    * - Register write, SPI to core
-     - one toggle per write through a two-stage synchronizer, with no
-       acknowledge. Address and data stay stable in the SPI domain until the
-       next write, at least 24 SPI clocks later, and the core copies them
-       when the toggle arrives.
+     - a queue of 16 writes. The SPI side stores address and data in the
+       entry and steps a Gray write pointer, which reaches the core through
+       two-stage synchronizers. The core applies one entry a cycle, in order,
+       and returns its Gray read pointer, which the SPI side uses to find the
+       queue full.
    * - Snapshot, core to SPI
      - a request toggle at the last address bit. The core captures the
        addressed register in one cycle, holds it and returns an acknowledge
        toggle, which the SPI side synchronizes before it loads the value at
        the launch of the first data bit, eight SPI periods after the
-       request.
+       request. The SPI side takes the snapshot only when the acknowledge has
+       changed since its own request and matches it, so a read with ``clk``
+       stopped returns 0x0000.
    * - Single-bit status
      - two-stage synchronizers (mute and interrupt into the sample domain,
        underrun into the core, the underrun clear toggle into the sample
        domain)
    * - Resets
-     - asserted asynchronously, released through a two-stage synchronizer in
-       each domain
+     - released through a two-stage synchronizer in each domain, and
+       asserted as section Resets gives
 
 The mute crosses as its inverse, the unmuted state, so that every register
 on its way that is in reset means muted. In the scan shift mode every domain
@@ -1317,8 +1320,12 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously in every domain and released through a
-synchronizer per domain. Two bits of ``CTRL`` reset one domain alone, and
-feed the asynchronous assert of the synchronizers below.
+synchronizer per domain. Two bits of ``CTRL`` reset part of the chip.
+``core_reset`` feeds the asynchronous assert of the core's synchronizer and
+of the FIFOs' converter side, and ``conv_reset`` that of the sample domain's
+output stages, so each reset asserts at once every register that its domain
+holds in reset. ``conv_reset`` reaches the core and the FIFOs through the
+core, between slots, as described below.
 
 .. list-table::
    :header-rows: 1
@@ -1331,26 +1338,26 @@ feed the asynchronous assert of the synchronizers below.
    * - ``rst_cfg_n``
      - core
      - ``rst_n``
-     - the core's copies of the configuration, both handshake receivers,
-       ``IRQ_STATUS``
+     - the core's copies of the configuration, the core side of the write
+       queue, the snapshot receiver, ``IRQ_STATUS`` and the ``conv_reset``
+       synchronizer
    * - ``rst_core_n``
      - core
      - ``rst_n``, ``core_reset``
-     - core datapath (high-pass, bulk delay, level detect), ``seq``,
-       ``xform``, ``spec``, ``lgm`` (mute and gain), lanes, ``mbist``
-   * - ``rst_fifo_core_n``
-     - core
-     - ``rst_n``, ``core_reset``, ``conv_reset``
-     - core sides of both FIFOs and the slot timer
+     - core datapath (high-pass, bulk delay, level detect), the slot timer,
+       the core sides of both FIFOs, ``seq``, ``xform``, ``spec``, ``lgm``
+       (mute and gain), lanes, ``mbist``
    * - ``rst_sample_n``
      - sample
      - ``rst_n``, ``conv_reset``
-     - the underrun clear receiver and the ``irq`` synchronizer
+     - the underrun clear receiver and the ``irq`` synchronizer, and with
+       ``rst_fifo_sample_n`` the DAC output registers, the underrun flag and
+       the ``mute`` synchronizer
    * - ``rst_fifo_sample_n``
      - sample
-     - ``rst_n``, ``core_reset``, ``conv_reset``
-     - converter sides of both FIFOs, the DAC output registers, the underrun
-       flag and the ``mute`` synchronizer
+     - ``rst_n``, ``core_reset``, ``conv_quiet``
+     - converter sides of both FIFOs, and with ``rst_sample_n`` the DAC
+       output registers, the underrun flag and the ``mute`` synchronizer
    * - ``rst_spi_n``
      - SPI
      - ``rst_n``
@@ -1358,9 +1365,19 @@ feed the asynchronous assert of the synchronizers below.
 
 So a reset of one domain alone resets both ends of each FIFO, mutes the
 transmitter and makes the DAC output zero. ``core_reset`` leaves the
-configuration and the handshakes alone, so a write during it is applied and
-no handshake loses its parity. ``conv_reset`` leaves the core's state alone,
-and the core simply waits for slots. The SPI logic leaves reset after two
+configuration, the write queue and the snapshot handshake alone, so a write
+during it is applied and no handshake loses its parity.
+
+``conv_reset`` leaves the core's state alone, and the core simply waits for
+slots. It enters the core as a level through a two-stage synchronizer,
+2 to 3 core cycles after edge 24 of its write, and from then on no slot
+starts. The slot in progress completes, so its output enters the bulk delay
+and the lanes' delay line in step, but it never leaves the DAC. Pairs that
+wait in the ADC FIFO or arrive later are dropped, because the read pointer
+follows the write pointer while no slot runs. Once the slot timer is idle,
+the core raises ``conv_quiet``, which holds the converter sides of both
+FIFOs in reset, and returns its own sides to entry 0. ``conv_quiet`` falls
+one cycle after the synchronizer shows the release. The SPI logic leaves reset after two
 ``spi_sclk`` edges, hence the dummy byte before the first frame. What you see
 at the pins during and after each reset is given in the guide to ports and
 registers, section Resets.

@@ -11,12 +11,13 @@ module clk_rst #(
     input  wire               scan_en,
     input  wire               core_reset,
     input  wire               conv_reset,
+    input  wire               conv_quiet,
     output wire               clk_core,
     output wire               clk_sample,
     output wire               clk_spi,
     output wire               rst_cfg_n,
     output wire               rst_core_n,
-    output wire               rst_fifo_core_n,
+    output wire               conv_hold,
     output wire               rst_sample_n,
     output wire               rst_fifo_sample_n,
     output wire               rst_spi_n,
@@ -36,12 +37,12 @@ module clk_rst #(
 
     wire core_request;
     wire conv_request;
+    wire quiet_request;
     wire core_assert_n;
     wire fifo_assert_n;
     wire sample_assert_n;
     wire cfg_sync_n;
     wire core_sync_n;
-    wire fifo_core_sync_n;
     wire sample_sync_n;
     wire fifo_sample_sync_n;
     wire spi_sync_n;
@@ -66,10 +67,14 @@ module clk_rst #(
     // Block the register resets in test mode
     assign core_request = core_reset & ~test_mode;
     assign conv_request = conv_reset & ~test_mode;
+    assign quiet_request = conv_quiet & ~test_mode;
 
     // Combine the sources of each reset
+    // conv_reset reaches the converter sides of both FIFOs through the core, which raises
+    // conv_quiet once it has stopped taking slots and clears its own FIFO pointers meanwhile.
+    // So the pointers are only reset while no slot can start.
     assign core_assert_n = rst_n & ~core_request;
-    assign fifo_assert_n = rst_n & ~core_request & ~conv_request;
+    assign fifo_assert_n = rst_n & ~core_request & ~quiet_request;
     assign sample_assert_n = rst_n & ~conv_request;
 
     // Reset synchronizers
@@ -87,11 +92,12 @@ module clk_rst #(
         .q(core_sync_n)
     );
 
-    cell_sync u_sync_fifo_core (
+    // Bring conv_reset into the core as a level, which holds off slot starts
+    cell_sync u_sync_conv (
         .clk(clk_core),
-        .rst_n(fifo_assert_n),
-        .d(1'b1),
-        .q(fifo_core_sync_n)
+        .rst_n(rst_cfg_n),
+        .d(conv_request),
+        .q(conv_hold)
     );
 
     cell_sync u_sync_sample (
@@ -130,13 +136,6 @@ module clk_rst #(
         .A1(rst_n),
         .S(test_mode),
         .X(rst_core_n)
-    );
-
-    cell_clkmux u_bypass_fifo_core (
-        .A0(fifo_core_sync_n),
-        .A1(rst_n),
-        .S(test_mode),
-        .X(rst_fifo_core_n)
     );
 
     cell_clkmux u_bypass_sample (

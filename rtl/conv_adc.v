@@ -8,7 +8,7 @@ module conv_adc #(
     input  wire [11:0]           adc_data,
     input  wire                  clk,
     input  wire                  rst_n,
-    input  wire                  rst_fifo_n,
+    input  wire                  conv_hold,
     input  wire                  scan_en,
     input  wire [3:0]            dc_shift,
     input  wire [4:0]            delay,
@@ -19,6 +19,7 @@ module conv_adc #(
     input  wire [N_LANES*38-1:0] lane_sum_q,
     output reg                   slot_start,
     output reg  [3:0]            slot_cycle,
+    output reg                   conv_quiet,
     output wire [31:0]           hp,
     output wire [31:0]           d_base,
     output wire [31:0]           d_lag,
@@ -146,7 +147,7 @@ module conv_adc #(
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_wptr_sync
             cell_sync u_sync (
                 .clk(clk),
-                .rst_n(rst_fifo_n),
+                .rst_n(rst_n),
                 .d(adc_wptr_gray_s[bit_index]),
                 .q(write_gray_core[bit_index])
             );
@@ -163,7 +164,7 @@ module conv_adc #(
     wire       start_now;
 
     assign pending = write_core - read_pointer;
-    assign start_now = (pending != 4'd0) && (slot_cycle >= 4'd12);
+    assign start_now = (pending != 4'd0) && (slot_cycle >= 4'd12) && !conv_hold;
 
     // Jump to the newest sample when more than one waits, because the older ones
     // would reach the DAC FIFO after their read
@@ -173,8 +174,8 @@ module conv_adc #(
     // Choose the sample in the cycle that starts its slot
     // For two cycles after the core clock restarts, the synchronizer still shows the pointer
     // from before the stop, so a second look one cycle later could name another entry.
-    always @(posedge clk or negedge rst_fifo_n) begin
-        if (!rst_fifo_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             slot_start <= 1'b0;
             slot_cycle <= IDLE_CYCLE;
             read_pointer <= 4'd0;
@@ -185,7 +186,20 @@ module conv_adc #(
                 read_pointer <= read_index + 4'd1;
             end else if (slot_cycle != IDLE_CYCLE) begin
                 slot_cycle <= slot_cycle + 4'd1;
+            end else if (conv_hold) begin
+                read_pointer <= write_core;
             end
+        end
+    end
+
+    // Let conv_reset reach the FIFOs once the slot in progress has ended
+    // While held, the read pointer follows the write pointer, so pairs that arrive meanwhile
+    // and the pointer's return to zero are passed over without a slot.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            conv_quiet <= 1'b0;
+        end else begin
+            conv_quiet <= conv_hold && (slot_cycle == IDLE_CYCLE);
         end
     end
 
@@ -225,11 +239,13 @@ module conv_adc #(
 
     // Name the DAC FIFO entry of this slot from its first cycle, so that the DAC side
     // can pass over skipped entries before the write
-    always @(posedge gclk_start or negedge rst_fifo_n) begin
-        if (!rst_fifo_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             dac_widx <= 4'd0;
-        end else begin
+        end else if (start_now) begin
             dac_widx <= read_index;
+        end else if (conv_quiet) begin
+            dac_widx <= 4'd0;
         end
     end
 
@@ -368,8 +384,8 @@ module conv_adc #(
     assign y_q = saturate_output(product_q);
 
     // DAC FIFO write, one entry every slot
-    always @(posedge clk or negedge rst_fifo_n) begin
-        if (!rst_fifo_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             dac_we <= 1'b0;
         end else begin
             dac_we <= (slot_cycle == 4'd7);

@@ -2,7 +2,8 @@
 
 module conv_dac (
     input  wire        clk,
-    input  wire        rst_fifo_n,
+    input  wire        rst_n,
+    input  wire        conv_quiet,
     input  wire        scan_en,
     input  wire        dac_we,
     input  wire [3:0]  dac_widx,
@@ -33,9 +34,10 @@ module conv_dac (
 
     // DAC FIFO write side
     // The pointer moves by one entry a cycle, so the sample domain never sees a multi-bit
-    // change. Entries that the core skipped are passed over from the slot's first cycle,
-    // each written as zero and marked as not stored. Up to eight of them are passed before
-    // the slot's own write at the end of cycle 8.
+    // change, except for the return to 0 under conv_quiet, which holds that side in reset.
+    // Entries that the core skipped are passed over from the slot's first cycle, each written
+    // as zero and marked as not stored. Up to eight of them are passed before the slot's own
+    // write at the end of cycle 8.
     reg  [3:0] write_gray;
     wire [3:0] write_count;
     wire [3:0] write_next;
@@ -55,8 +57,11 @@ module conv_dac (
     assign pass_over = (write_ahead != 4'd0) && (write_ahead != 4'd15);
     assign advance = store | pass_over;
 
-    always @(posedge clk or negedge rst_fifo_n) begin
-        if (!rst_fifo_n) begin
+    // Return to entry 0 with the converter side, which conv_quiet holds in reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_gray <= 4'd0;
+        end else if (conv_quiet) begin
             write_gray <= 4'd0;
         end else if (advance) begin
             write_gray <= write_next ^ (write_next >> 1);
@@ -200,11 +205,16 @@ module conv_dac (
         end
     end
 
+    // Output stages, reset at once by conv_reset as well as with the FIFO
+    wire output_reset_n;
+
+    assign output_reset_n = rst_sample_n & rst_fifo_sample_n;
+
     // Output register, zero on a miss
     reg [23:0] read_word;
 
-    always @(posedge clk_s or negedge rst_fifo_sample_n) begin
-        if (!rst_fifo_sample_n) begin
+    always @(posedge clk_s or negedge output_reset_n) begin
+        if (!output_reset_n) begin
             read_word <= 24'd0;
         end else if (entry_ready) begin
             read_word <= fifo_words[read_index[2:0]*24 +: 24];
@@ -241,8 +251,8 @@ module conv_dac (
         end
     end
 
-    always @(posedge clk_s or negedge rst_fifo_sample_n) begin
-        if (!rst_fifo_sample_n) begin
+    always @(posedge clk_s or negedge output_reset_n) begin
+        if (!output_reset_n) begin
             underrun_s <= 1'b0;
         end else if (missed) begin
             underrun_s <= 1'b1;
@@ -259,8 +269,8 @@ module conv_dac (
     reg [11:0] fall_bits;
     reg [11:0] held_q;
 
-    always @(posedge clk_s or negedge rst_fifo_sample_n) begin
-        if (!rst_fifo_sample_n) begin
+    always @(posedge clk_s or negedge output_reset_n) begin
+        if (!output_reset_n) begin
             rise_bits <= 12'd0;
             held_q <= 12'd0;
         end else begin
@@ -269,8 +279,8 @@ module conv_dac (
         end
     end
 
-    always @(negedge clk_s or negedge rst_fifo_sample_n) begin
-        if (!rst_fifo_sample_n) begin
+    always @(negedge clk_s or negedge output_reset_n) begin
+        if (!output_reset_n) begin
             fall_bits <= 12'd0;
         end else begin
             fall_bits <= held_q ^ rise_bits;
@@ -287,8 +297,8 @@ module conv_dac (
     reg unmuted_core;
     reg irq_hold;
 
-    always @(posedge clk or negedge rst_fifo_n) begin
-        if (!rst_fifo_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             unmuted_core <= 1'b0;
         end else begin
             unmuted_core <= ~mute_core;
@@ -302,15 +312,12 @@ module conv_dac (
     // Mute and interrupt pins
     // Each pin comes straight from the last stage of its synchronizer, so that a change
     // in the core shows within three rising edges of the sample clock.
-    wire mute_reset_n;
     wire unmuted_sync;
     wire irq_sync;
 
-    assign mute_reset_n = rst_sample_n & rst_fifo_sample_n;
-
     cell_sync u_sync_unmute (
         .clk(clk_s),
-        .rst_n(mute_reset_n),
+        .rst_n(output_reset_n),
         .d(unmuted_core),
         .q(unmuted_sync)
     );

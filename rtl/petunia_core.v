@@ -29,7 +29,8 @@ module petunia_core #(
     wire clk_spi;
     wire rst_cfg_n;
     wire rst_core_n;
-    wire rst_fifo_core_n;
+    wire conv_hold;
+    wire conv_quiet;
     wire rst_sample_n;
     wire rst_fifo_sample_n;
     wire rst_spi_n;
@@ -216,12 +217,13 @@ module petunia_core #(
         .scan_en(scan_en),
         .core_reset(ctrl_core_reset),
         .conv_reset(ctrl_conv_reset),
+        .conv_quiet(conv_quiet),
         .clk_core(clk_core),
         .clk_sample(clk_sample),
         .clk_spi(clk_spi),
         .rst_cfg_n(rst_cfg_n),
         .rst_core_n(rst_core_n),
-        .rst_fifo_core_n(rst_fifo_core_n),
+        .conv_hold(conv_hold),
         .rst_sample_n(rst_sample_n),
         .rst_fifo_sample_n(rst_fifo_sample_n),
         .rst_spi_n(rst_spi_n),
@@ -247,7 +249,7 @@ module petunia_core #(
         .adc_data(adc_data),
         .clk(clk_core),
         .rst_n(rst_core_n),
-        .rst_fifo_n(rst_fifo_core_n),
+        .conv_hold(conv_hold),
         .scan_en(scan_en),
         .dc_shift(cfg_dc_shift),
         .delay(cfg_delay),
@@ -258,6 +260,7 @@ module petunia_core #(
         .lane_sum_q(lane_sum_q),
         .slot_start(slot_start),
         .slot_cycle(slot_cycle),
+        .conv_quiet(conv_quiet),
         .hp(hp),
         .d_base(d_chain[31:0]),
         .d_lag(d_lag),
@@ -270,7 +273,8 @@ module petunia_core #(
 
     conv_dac u_conv_dac (
         .clk(clk_core),
-        .rst_fifo_n(rst_fifo_core_n),
+        .rst_n(rst_core_n),
+        .conv_quiet(conv_quiet),
         .scan_en(scan_en),
         .dac_we(dac_we),
         .dac_widx(dac_widx),

@@ -82,6 +82,19 @@ module spi_regs #(
     // converge from reset
     localparam [15:0] MARGIN_RESET = N_LANES > 2 ? 16'h3000 : 16'h2000;
 
+    localparam QUEUE_DEPTH = 16;
+
+    function [4:0] gray_to_binary;
+        input [4:0] gray;
+        integer index;
+        begin
+            gray_to_binary[4] = gray[4];
+            for (index = 3; index >= 0; index = index - 1) begin
+                gray_to_binary[index] = gray_to_binary[index + 1] ^ gray[index];
+            end
+        end
+    endfunction
+
     // Frame bit positions, counted in rising edges from the start of a frame
     localparam BIT_ADDRESS_DONE = 6'd7;
     localparam BIT_READ_LOAD = 6'd15;
@@ -114,11 +127,17 @@ module spi_regs #(
     reg [15:0] spi_mute_th;
     reg [15:0] scratch;
 
-    reg write_req;
-    reg [3:0] write_addr;
-    reg [15:0] write_data;
+    reg [4:0] queue_write;
+    reg [4:0] queue_write_gray;
+    wire [4:0] queue_read_gray_spi;
+    wire [4:0] queue_read_spi;
+    wire [4:0] queue_used;
+    wire queue_full;
+    wire [4:0] queue_write_next;
     reg snapshot_req;
     reg [6:0] read_addr;
+    reg snapshot_wait;
+    reg snapshot_ack_last;
     wire snapshot_ack_spi;
     wire snapshot_ready;
 
@@ -129,8 +148,15 @@ module spi_regs #(
     reg [15:0] read_value;
 
     // Core side
-    wire write_req_core;
-    reg write_seen;
+    wire [4:0] queue_write_gray_core;
+    wire [4:0] queue_write_core;
+    reg [4:0] queue_read;
+    reg [4:0] queue_read_gray;
+    wire [4:0] queue_read_next;
+    wire [4:0] queue_head_index;
+    reg [19:0] queue_head;
+    wire [3:0] write_addr;
+    wire [15:0] write_data;
     wire write_pulse;
     wire snapshot_req_core;
     reg snapshot_ack;
@@ -202,13 +228,23 @@ module spi_regs #(
     end
 
     // Request a status snapshot as soon as a read address is complete
+    // The request waits for a change of the acknowledge, because two requests made while clk
+    // is stopped leave the toggles level again.
     always @(posedge clk_spi or negedge rst_spi_n) begin
         if (!rst_spi_n) begin
             snapshot_req <= 1'b0;
             read_addr <= 7'd0;
-        end else if (bit_count == BIT_ADDRESS_DONE && command_next[7]) begin
-            snapshot_req <= ~snapshot_req;
-            read_addr <= command_next[6:0];
+            snapshot_wait <= 1'b0;
+            snapshot_ack_last <= 1'b0;
+        end else begin
+            snapshot_ack_last <= snapshot_ack_spi;
+            if (bit_count == BIT_ADDRESS_DONE && command_next[7]) begin
+                snapshot_req <= ~snapshot_req;
+                read_addr <= command_next[6:0];
+                snapshot_wait <= 1'b1;
+            end else if (snapshot_ack_spi != snapshot_ack_last) begin
+                snapshot_wait <= 1'b0;
+            end
         end
     end
 
@@ -230,9 +266,6 @@ module spi_regs #(
             spi_margin <= MARGIN_RESET;
             spi_mute_th <= 16'h6000;
             scratch <= 16'd0;
-            write_req <= 1'b0;
-            write_addr <= 4'd0;
-            write_data <= 16'd0;
         end else if (write_frame && bit_count == BIT_WRITE_DONE) begin
             case (frame_addr)
                 ADDR_CTRL: begin
@@ -253,15 +286,59 @@ module spi_regs #(
                 ADDR_MUTE_TH: spi_mute_th <= data_next;
                 ADDR_SCRATCH: scratch <= data_next;
             endcase
-
-            // Hand the write to the core
-            if (write_to_core) begin
-                write_req <= ~write_req;
-                write_addr <= frame_addr[3:0];
-                write_data <= write_value;
-            end
         end
     end
+
+    // Queue the write for the core
+    // The core takes one entry a cycle. While clk is stopped the queue keeps up to 16 writes,
+    // and a write that finds it full reaches only the SPI side's register.
+    assign queue_write_next = queue_write + 5'd1;
+    assign queue_read_spi = gray_to_binary(queue_read_gray_spi);
+    assign queue_used = queue_write - queue_read_spi;
+    assign queue_full = queue_used[4];
+
+    always @(posedge clk_spi or negedge rst_spi_n) begin
+        if (!rst_spi_n) begin
+            queue_write <= 5'd0;
+            queue_write_gray <= 5'd0;
+        end else if (write_frame && bit_count == BIT_WRITE_DONE && write_to_core && !queue_full) begin
+            queue_write <= queue_write_next;
+            queue_write_gray <= queue_write_next ^ (queue_write_next >> 1);
+        end
+    end
+
+    wire [QUEUE_DEPTH*20-1:0] queue_words;
+
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_queue
+            reg [19:0] word;
+
+            always @(posedge clk_spi) begin
+                if (write_frame && bit_count == BIT_WRITE_DONE && write_to_core && !queue_full
+                    && queue_write[3:0] == entry) begin
+                    word <= {frame_addr[3:0], write_value};
+                end
+            end
+
+            assign queue_words[entry*20 +: 20] = word;
+        end
+    endgenerate
+
+    // Bring the core's read pointer back for the full check
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_read_sync
+            cell_sync u_sync (
+                .clk(clk_spi),
+                .rst_n(rst_spi_n),
+                .d(queue_read_gray[bit_index]),
+                .q(queue_read_gray_spi[bit_index])
+            );
+        end
+    endgenerate
 
     // Synchronize the snapshot acknowledge
     cell_sync u_snapshot_ack_sync (
@@ -271,7 +348,8 @@ module spi_regs #(
         .q(snapshot_ack_spi)
     );
 
-    assign snapshot_ready = snapshot_ack_spi == snapshot_req;
+    assign snapshot_ready = (snapshot_ack_spi == snapshot_req)
+                            && (!snapshot_wait || snapshot_ack_spi != snapshot_ack_last);
 
     // Select the read value, with status words only after the snapshot has returned
     always @(*) begin
@@ -303,21 +381,42 @@ module spi_regs #(
         endcase
     end
 
-    // Receive register writes in the core
-    cell_sync u_write_sync (
-        .clk(clk),
-        .rst_n(rst_cfg_n),
-        .d(write_req),
-        .q(write_req_core)
-    );
+    // Receive register writes in the core, one queue entry a cycle
+    generate
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_write_sync
+            cell_sync u_sync (
+                .clk(clk),
+                .rst_n(rst_cfg_n),
+                .d(queue_write_gray[bit_index]),
+                .q(queue_write_gray_core[bit_index])
+            );
+        end
+    endgenerate
 
-    assign write_pulse = write_req_core ^ write_seen;
+    assign queue_write_core = gray_to_binary(queue_write_gray_core);
+    assign write_pulse = queue_write_core != queue_read;
+    assign queue_read_next = queue_read + 5'd1;
+
+    // Hold the entry that the core applies next
+    // The register takes it in every cycle. An entry is applied only once the synchronized write
+    // pointer shows it written, a cycle or more after it settled, so a word caught while the SPI
+    // side writes it is replaced before use.
+    assign queue_head_index = write_pulse ? queue_read_next : queue_read;
+
+    always @(posedge clk) begin
+        queue_head <= queue_words[queue_head_index[3:0]*20 +: 20];
+    end
+
+    assign write_addr = queue_head[19:16];
+    assign write_data = queue_head[15:0];
 
     always @(posedge clk or negedge rst_cfg_n) begin
         if (!rst_cfg_n) begin
-            write_seen <= 1'b0;
-        end else begin
-            write_seen <= write_req_core;
+            queue_read <= 5'd0;
+            queue_read_gray <= 5'd0;
+        end else if (write_pulse) begin
+            queue_read <= queue_read_next;
+            queue_read_gray <= queue_read_next ^ (queue_read_next >> 1);
         end
     end
 

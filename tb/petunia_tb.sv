@@ -523,7 +523,7 @@ module petunia_tb;
     int case_pairs = 0;
 
     // Gains a pair may have used while GAIN_MIN changes under it
-    task automatic pair_gains(input int k, output int first, output int second);
+    function automatic void pair_gains(input int k, output int first, output int second);
         first = open_loop_gain;
         second = open_loop_gain;
         if (gain_switch_from >= 0 && k < gain_switch_from) begin
@@ -532,7 +532,7 @@ module petunia_tb;
         end else if (gain_switch_from >= 0 && k <= gain_switch_to) begin
             first = gain_before;
         end
-    endtask
+    endfunction
 
     task automatic check_dac_pair(input int e, input int d_i, input int d_q);
         int k;
@@ -638,7 +638,8 @@ module petunia_tb;
     end
 
     // Replay the high-pass over pairs first to last with a run of pairs dropped,
-    // and count the DAC pairs that disagree up to compare_to
+    // and count the DAC pairs that disagree up to compare_to. A pair in the window
+    // of a gain switch may show either gain.
     function automatic int replay_pairs(input int first, input int last, input int compare_to, input int zero_from,
                                         input int zero_to, input int drop_from, input int drop_count, input bit commit,
                                         output int zeros);
@@ -648,6 +649,10 @@ module petunia_tb;
         int hp_q;
         int want_i;
         int want_q;
+        int other_i;
+        int other_q;
+        int gain_a;
+        int gain_b;
         int d_i;
         int d_q;
         int slot;
@@ -670,8 +675,11 @@ module petunia_tb;
             if (!dropped) begin
                 hp_i = high_pass(acc_i, adc_word_i[slot] * 16, replica_shift);
                 hp_q = high_pass(acc_q, adc_word_q[slot] * 16, replica_shift);
-                want_i = open_loop_word(hp_i, open_loop_gain);
-                want_q = open_loop_word(hp_q, open_loop_gain);
+                pair_gains(k, gain_a, gain_b);
+                want_i = open_loop_word(hp_i, gain_b);
+                want_q = open_loop_word(hp_q, gain_b);
+                other_i = open_loop_word(hp_i, gain_a);
+                other_q = open_loop_word(hp_q, gain_a);
                 if (commit) begin
                     hp_x_i[slot] = hp_i;
                     hp_x_q[slot] = hp_q;
@@ -688,7 +696,7 @@ module petunia_tb;
                         mismatches++;
                     end
                     zeros++;
-                end else if (d_i == want_i && d_q == want_q) begin
+                end else if ((d_i == want_i && d_q == want_q) || (d_i == other_i && d_q == other_q)) begin
                 end else if (k >= zero_from && k <= zero_to && (d_i == want_i || d_i == 0) && (d_q == want_q || d_q == 0)) begin
                     zeros++;
                 end else begin
@@ -1198,12 +1206,24 @@ module petunia_tb;
     real stall_stop_time = 0.0;
     real stall_start_time = 0.0;
 
+    // Register writes sent while clk is stopped, which may make the stop longer
+    int stall_write_address [$];
+    int stall_write_value [$];
+
     task automatic stall_core(input int pairs);
+        real restart_time;
         #($urandom_range(0, 1000) / 10.0);
         core_running = 1'b0;
         stall_stop_time = $realtime;
-        $display("INFO %t: clk stopped for %0d sample periods", $time, pairs);
-        #(pairs * sample_period + $urandom_range(0, 400) / 10.0);
+        restart_time = $realtime + pairs * sample_period + $urandom_range(0, 400) / 10.0;
+        $display("INFO %t: clk stopped for %0d sample periods and %0d register writes", $time, pairs,
+                 stall_write_address.size());
+        while (stall_write_address.size() > 0) begin
+            set_reg(stall_write_address.pop_front(), stall_write_value.pop_front());
+        end
+        if ($realtime < restart_time) begin
+            #(restart_time - $realtime);
+        end
         core_running = 1'b1;
         stall_start_time = $realtime;
         $display("INFO %t: clk running again", $time);
@@ -1738,8 +1758,9 @@ module petunia_tb;
         path_count = 0;
     endtask
 
-    // One stall of clk: the core takes the newest waiting pair and the DAC sends zero for the rest
-    task automatic stall_and_resolve(input int pairs);
+    // One stall of clk: the core takes the newest waiting pair and the DAC sends zero for the rest.
+    // The pairs after the stall take the gain given, and those around the restart either gain.
+    task automatic stall_and_resolve(input int periods, input int gain);
         int stall_edge;
         int restart_edge;
         int drop_from;
@@ -1747,11 +1768,19 @@ module petunia_tb;
         int zeros;
         int most;
         int least;
+        int pairs;
         stall_edge = adc_edges;
         hold_from = stall_edge - 4;
         holding = 1'b1;
-        stall_core(pairs);
+        stall_core(periods);
+        pairs = $rtoi((stall_start_time - stall_stop_time) / sample_period);
         restart_edge = adc_edges;
+        if (gain != open_loop_gain) begin
+            gain_before = open_loop_gain;
+            open_loop_gain = gain;
+            gain_switch_from = restart_edge - 3;
+            gain_switch_to = restart_edge + 2;
+        end
         wait_pairs(200);
         resolve_drops($sformatf("stall of %0d sample periods", pairs), hold_from, restart_edge + 6, stall_edge - 4,
                       stall_edge + 2, 0, pairs + 3, drop_from, drop_count, zeros);
@@ -1766,12 +1795,123 @@ module petunia_tb;
                      (least > 1) ? least - 1 : 0, (most > 1) ? most - 1 : 0);
     endtask
 
+    // Snapshot reads with clk stopped return 0, and the reads after the restart are correct again
+    task automatic snapshots_with_clk_stopped();
+        int value;
+        int first_checks;
+        int addresses [7];
+        int first_errors;
+        first_checks = checks;
+        first_errors = errors;
+        addresses[0] = REG_STATUS;
+        addresses[1] = REG_GAIN_CUR;
+        addresses[2] = REG_SLOT_MIN;
+        addresses[3] = REG_GAIN_CUR;
+        addresses[4] = REG_IRQ_STATUS;
+        addresses[5] = REG_BLOCKS;
+        addresses[6] = REG_STATUS;
+        wait_status(ST_STANDBY, ST_STANDBY, 30.0, "standby after rst_n", value);
+        expect_equal("STATUS in standby", value, ST_MUTED | ST_STANDBY);
+        reg_write(REG_CMD, CMD_UNMUTE);
+
+        // Stop clk once the unmute has acted
+        #(COMMAND_CYCLES * core_period);
+        core_running = 1'b0;
+        wait (clk === 1'b0);
+        $display("INFO %t: clk stopped for snapshot reads", $time);
+        for (int i = 0; i < 7; i++) begin
+            reg_expect(addresses[i], 0, $sformatf("snapshot read %0d with clk stopped", i + 1));
+        end
+
+        // Read registers of the SPI side, which answer without clk
+        reg_expect(REG_ID, CHIP_ID, "ID with clk stopped");
+        reg_expect(REG_GAIN_MIN, shadow[REG_GAIN_MIN], "GAIN_MIN with clk stopped");
+        reg_expect(REG_GAIN_CUR, 0, "snapshot read after reads of the SPI side with clk stopped");
+        core_running = 1'b1;
+        $display("INFO %t: clk running again", $time);
+
+        // Read the underrun of the stop, which the core sees only now
+        wait_pairs(20);
+        reg_expect(REG_STATUS, ST_UNDERRUN, "STATUS after clk restarted (unmuted, underrun from the stop)");
+        reg_expect(REG_GAIN_CUR, shadow[REG_GAIN_MIN], "GAIN_CUR after clk restarted");
+        reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after clk restarted");
+        reg_expect(REG_SLOT_MIN, SLOT_CYCLES, "SLOT_MIN after clk restarted");
+        reg_expect(REG_BLOCKS, 0, "BLOCKS after clk restarted");
+        reg_write(REG_CMD, CMD_CLEAR_UNDERRUN);
+        reg_write(REG_IRQ_STATUS, IRQ_UNDERRUN);
+        reg_expect(REG_STATUS, 0, "STATUS after clear_underrun");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after write 1 to clear");
+        $display("INFO %t: snapshot reads with clk stopped: %0d checks, %0d errors", $time, checks - first_checks,
+                 errors - first_errors);
+    endtask
+
+    // Writes with clk stopped reach the core in order once it runs: first two, then three
+    task automatic writes_with_clk_stopped(input int gain);
+        int first_checks;
+        int switch_edge;
+        int first_errors;
+        first_checks = checks;
+        first_errors = errors;
+
+        // Raise the gain to 60 at the minimum, where it moves at once
+        gain_before = gain;
+        set_reg(REG_GAIN_MIN, 60);
+        switch_edge = edge_after(spi_edge24_time);
+        gain_switch_from = switch_edge - 2;
+        gain_switch_to = switch_edge + 1;
+        open_loop_gain = 60;
+        reg_expect(REG_GAIN_CUR, 60, "GAIN_CUR after GAIN_MIN written at the minimum gain");
+        wait_pairs(60);
+
+        // Write GAIN_STEP, then GAIN_MIN
+        stall_write_address.push_back(REG_GAIN_STEP);
+        stall_write_value.push_back(2);
+        stall_write_address.push_back(REG_GAIN_MIN);
+        stall_write_value.push_back(37);
+        stall_and_resolve(0, 37);
+        reg_expect(REG_GAIN_CUR, 37, "GAIN_CUR after GAIN_STEP and GAIN_MIN written with clk stopped");
+        reg_expect(REG_GAIN_STEP, 2, "GAIN_STEP written with clk stopped");
+        reg_expect(REG_GAIN_MIN, 37, "GAIN_MIN written with clk stopped");
+        reg_expect(REG_STATUS, ST_UNDERRUN, "STATUS after the stop with two writes");
+        reg_write(REG_CMD, CMD_CLEAR_UNDERRUN);
+        reg_write(REG_IRQ_STATUS, IRQ_UNDERRUN);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after write 1 to clear");
+        wait_pairs(20);
+
+        // Write IRQ_ENABLE, GAIN_STEP, then GAIN_MIN, so that the underrun of the stop reaches irq
+        stall_write_address.push_back(REG_IRQ_ENABLE);
+        stall_write_value.push_back(IRQ_UNDERRUN);
+        stall_write_address.push_back(REG_GAIN_STEP);
+        stall_write_value.push_back(3);
+        stall_write_address.push_back(REG_GAIN_MIN);
+        stall_write_value.push_back(48);
+        stall_and_resolve(0, 48);
+        checks++;
+        if (irq !== 1'b1) begin
+            fail("irq pin not 1 after the stop with the underrun pending and IRQ_ENABLE written with clk stopped");
+        end
+        reg_expect(REG_GAIN_CUR, 48, "GAIN_CUR after three writes with clk stopped");
+        reg_expect(REG_IRQ_ENABLE, IRQ_UNDERRUN, "IRQ_ENABLE written with clk stopped");
+        reg_expect(REG_GAIN_STEP, 3, "GAIN_STEP written with clk stopped");
+        reg_expect(REG_IRQ_STATUS, IRQ_UNDERRUN, "IRQ_STATUS after the stop with three writes");
+
+        // Clear the interrupt and the flag
+        set_reg(REG_IRQ_ENABLE, 0);
+        expect_irq_after_write(1'b0, "IRQ_ENABLE written 0");
+        reg_write(REG_CMD, CMD_CLEAR_UNDERRUN);
+        reg_write(REG_IRQ_STATUS, IRQ_UNDERRUN);
+        reg_expect(REG_STATUS, 0, "STATUS after clear_underrun");
+        $display("INFO %t: register writes with clk stopped: %0d checks, %0d errors", $time, checks - first_checks,
+                 errors - first_errors);
+    endtask
+
     // Clock stalls in mid-traffic: zeros for missed pairs, sticky underrun and its interrupt
     task automatic test_stall();
         int gain;
         int latency;
         int lengths [3];
         chip_start();
+        snapshots_with_clk_stopped();
 
         // A fast high-pass tells apart every count of dropped pairs
         set_reg(REG_DC_SHIFT, 4);
@@ -1791,7 +1931,7 @@ module petunia_tb;
         lengths[1] = 4;
         lengths[2] = 7;
         for (int s = 0; s < 3; s++) begin
-            stall_and_resolve(lengths[s]);
+            stall_and_resolve(lengths[s], gain);
             reg_expect(REG_STATUS, ST_UNDERRUN, "STATUS after the stall");
             if (s == 0) begin
                 irq_matrix(IRQ_UNDERRUN, "underrun");
@@ -1806,6 +1946,8 @@ module petunia_tb;
             reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after clear_underrun");
             wait_pairs(20);
         end
+
+        writes_with_clk_stopped(gain);
 
         // Level of an impulse in the noise
         level_impulse(37, -1700);
@@ -1898,6 +2040,545 @@ module petunia_tb;
         wait_pairs(150);
         expect_true("open-loop output errors with DC_SHIFT 12 and GAIN_MIN 12, then 20", open_loop_errors == 0);
         open_loop_stop();
+    endtask
+
+    // Model of the cancellation path, in the order of the pairs that the core processed. Its delay
+    // line holds the chip's output words where the DAC shows them, and its own where the DAC does not.
+    localparam int MODEL_SIZE = 16384;
+    localparam int FIT_PAIRS = 2048;
+    int model_tap_i [TAPS];
+    int model_tap_q [TAPS];
+    int model_out_i [MODEL_SIZE];
+    int model_out_q [MODEL_SIZE];
+    int model_count = 0;
+    int model_next = 0;
+    longint model_acc_i = 0;
+    longint model_acc_q = 0;
+    int model_gain = 32;
+    int model_delay = 6;
+
+    // DAC word of pair k, and whether the bench saw it
+    function automatic bit dac_of_pair(input int k, output int word_i, output int word_q);
+        int e;
+        e = k + LATENCY;
+        word_i = dac_word_i[e % HISTORY];
+        word_q = dac_word_q[e % HISTORY];
+        return dac_stamp[e % HISTORY] == e;
+    endfunction
+
+    function automatic int word_difference(input int a_i, input int a_q, input int b_i, input int b_q);
+        int difference;
+        difference = magnitude(a_i - b_i);
+        if (magnitude(a_q - b_q) > difference) begin
+            difference = magnitude(a_q - b_q);
+        end
+        return difference;
+    endfunction
+
+    // Difference of a DAC component from the expected one, or from zero where that is nearer
+    function automatic int cleared_difference(input int got, input int want);
+        return (magnitude(got) < magnitude(got - want)) ? magnitude(got) : magnitude(got - want);
+    endfunction
+
+    // Output word from the high-passed input and the estimate of a sum over the taps
+    function automatic int cancelled_word(input int hp, input longint sum);
+        return open_loop_word(saturate(longint'(hp) - saturate(sum >>> 15, 16), 16), model_gain);
+    endfunction
+
+    // Output word of the processed pair j from the delay line
+    function automatic void model_word(input int j, input int hp_i, input int hp_q, output int word_i, output int word_q);
+        longint sum_i;
+        longint sum_q;
+        int index;
+        int d_i;
+        int d_q;
+        sum_i = 0;
+        sum_q = 0;
+        for (int t = 0; t < TAPS; t++) begin
+            index = (j - model_delay - t) % MODEL_SIZE;
+            d_i = model_out_i[index] * 16;
+            d_q = model_out_q[index] * 16;
+            sum_i += longint'(model_tap_i[t]) * d_i - longint'(model_tap_q[t]) * d_q;
+            sum_q += longint'(model_tap_i[t]) * d_q + longint'(model_tap_q[t]) * d_i;
+        end
+        word_i = cancelled_word(hp_i, sum_i);
+        word_q = cancelled_word(hp_q, sum_q);
+    endfunction
+
+    // Start the model at pair first, with the delay line from the DAC and the replica's high-pass
+    task automatic model_start(input int first);
+        int word_i;
+        int word_q;
+        model_delay = shadow[REG_DELAY];
+        model_count = model_delay + TAPS;
+        for (int u = 1; u <= model_count; u++) begin
+            checks++;
+            if (!dac_of_pair(first - u, word_i, word_q)) begin
+                fail($sformatf("no DAC word of pair %0d for the model's delay line", first - u));
+            end
+            model_out_i[model_count - u] = word_i;
+            model_out_q[model_count - u] = word_q;
+        end
+        model_acc_i = acc_before_i[first % HISTORY];
+        model_acc_q = acc_before_q[first % HISTORY];
+        model_next = first;
+    endtask
+
+    // Run the model up to pair last with every pair processed, each output bit for bit
+    task automatic model_advance(input int last, input string what);
+        int hp_i;
+        int hp_q;
+        int want_i;
+        int want_q;
+        int got_i;
+        int got_q;
+        int first;
+        int wrong;
+        int worst;
+        bit seen;
+        first = model_next;
+        wrong = 0;
+        worst = 0;
+        for (int k = first; k < last; k++) begin
+            hp_i = high_pass(model_acc_i, adc_word_i[k % HISTORY] * 16, replica_shift);
+            hp_q = high_pass(model_acc_q, adc_word_q[k % HISTORY] * 16, replica_shift);
+            model_word(model_count, hp_i, hp_q, want_i, want_q);
+            seen = dac_of_pair(k, got_i, got_q);
+            if (!seen || got_i != want_i || got_q != want_q) begin
+                wrong++;
+                if (word_difference(got_i, got_q, want_i, want_q) > worst) begin
+                    worst = word_difference(got_i, got_q, want_i, want_q);
+                end
+                if (wrong <= 3) begin
+                    $display("INFO %t: %s: DAC pair %0d for ADC pair %0d is (%0d, %0d), the arithmetic gives (%0d, %0d)",
+                             $time, what, k + LATENCY, k, got_i, got_q, want_i, want_q);
+                end
+            end
+            model_out_i[model_count % MODEL_SIZE] = seen ? got_i : want_i;
+            model_out_q[model_count % MODEL_SIZE] = seen ? got_q : want_q;
+            model_count++;
+        end
+        model_next = last;
+        checks++;
+        if (wrong > 0) begin
+            fail($sformatf("%s: %0d of the outputs of ADC pairs %0d to %0d differ from the arithmetic with the fitted taps, by up to %0d",
+                           what, wrong, first, last - 1, worst));
+        end
+    endtask
+
+    // Replay a conversion reset from pair first to last: pairs up to last_before processed, none
+    // after it until the release, those at the four edges from release_edge as the mask's bits
+    // say, and every one from release_edge + 4 on. A DAC word is exact outside the reset, and inside it
+    // each component may also be zero. Counts the wrong words, and with commit takes the model on.
+    function automatic int reset_replay(input int first, input int last, input int last_before, input int reset_edge,
+                                        input int release_edge, input int mask, input bit commit, input bit quick,
+                                        output int worst);
+        longint acc_i;
+        longint acc_q;
+        int count;
+        int wrong;
+        int hp_i;
+        int hp_q;
+        int want_i;
+        int want_q;
+        int got_i;
+        int got_q;
+        int difference;
+        bit seen;
+        bit processed;
+        bit exact;
+        acc_i = model_acc_i;
+        acc_q = model_acc_q;
+        count = model_count;
+        wrong = 0;
+        worst = 0;
+        for (int k = first; k < last && !(quick && wrong > 0); k++) begin
+            processed = k <= last_before || k >= release_edge + 4
+                        || (k >= release_edge && ((mask >> (k - release_edge)) & 1) == 1);
+            exact = k + LATENCY < reset_edge - 1 || k >= release_edge + 4;
+            want_i = 0;
+            want_q = 0;
+            if (processed) begin
+                hp_i = high_pass(acc_i, adc_word_i[k % HISTORY] * 16, replica_shift);
+                hp_q = high_pass(acc_q, adc_word_q[k % HISTORY] * 16, replica_shift);
+                model_word(count, hp_i, hp_q, want_i, want_q);
+            end
+            seen = dac_of_pair(k, got_i, got_q);
+            difference = word_difference(got_i, got_q, want_i, want_q);
+
+            // Inside the reset the DAC register of each component may have been cleared on its own
+            if (!exact) begin
+                difference = cleared_difference(got_i, want_i);
+                if (cleared_difference(got_q, want_q) > difference) begin
+                    difference = cleared_difference(got_q, want_q);
+                end
+            end
+            if (!seen || difference > 0) begin
+                wrong++;
+            end
+            if (difference > worst) begin
+                worst = difference;
+            end
+            if (processed) begin
+                model_out_i[count % MODEL_SIZE] = (exact && seen) ? got_i : want_i;
+                model_out_q[count % MODEL_SIZE] = (exact && seen) ? got_q : want_q;
+                count++;
+            end
+        end
+        if (commit) begin
+            model_acc_i = acc_i;
+            model_acc_q = acc_q;
+            model_count = count;
+            model_next = last;
+        end
+        return wrong;
+    endfunction
+
+    // One conversion reset whose edge 24 lands step core periods after a rising edge of adc_clk
+    task automatic conv_reset_trial(input int step);
+        int masks [16];
+        int reset_edge;
+        int release_edge;
+        int first;
+        int last;
+        int hold;
+        int wrong;
+        int worst;
+        int best;
+        int best_worst;
+        int best_mask;
+        int best_before;
+        bit found;
+        real lead;
+        real rise;
+        real target;
+        real offset;
+        real assert_time;
+        masks = '{15, 14, 12, 8, 0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 13};
+
+        // Start the frame so that its edge 24 falls at the chosen phase of adc_clk
+        lead = spi_half * 47.0;
+        wait (!spi_busy);
+        rise = adc_edge_time[(adc_edges - 1) % HISTORY];
+        target = rise + sample_period * $ceil(($realtime + lead + 100.0 - rise) / sample_period) + 1.0 + step * core_period;
+        #(target - lead - $realtime);
+        reg_write(REG_CTRL, CTRL_CONV_RESET);
+        assert_time = spi_edge24_time;
+        reset_edge = edge_after(assert_time);
+        offset = assert_time - adc_edge_time[(reset_edge - 1) % HISTORY];
+        first = reset_edge - 8;
+        expect_true($sformatf("conv_reset at ADC edge %0d, after the model's last pair %0d", reset_edge, model_next),
+                    first >= model_next);
+        model_advance(first, "outputs before a conv_reset");
+
+        // Hold the reset, release it, and collect the outputs after it
+        hold = $urandom_range(0, 30);
+        #(hold * sample_period);
+        reg_write(REG_CTRL, 0);
+        release_edge = edge_after(spi_edge24_time);
+        last = release_edge + 4 + model_delay + TAPS + 12;
+        wait (dac_last_edge >= last + LATENCY);
+
+        // Find the pairs that the core processed: the last before the reset, and those at the first four edges after it
+        found = 1'b0;
+        best = 1 << 30;
+        best_worst = 0;
+        best_mask = 15;
+        best_before = reset_edge - 2;
+        for (int m = 0; m < 16 && !found; m++) begin
+            for (int candidate = reset_edge - 4; candidate <= reset_edge && !found; candidate++) begin
+                wrong = reset_replay(first, last, candidate, reset_edge, release_edge, masks[m], 1'b0, 1'b1, worst);
+                if (wrong == 0) begin
+                    found = 1'b1;
+                    best = 0;
+                    best_mask = masks[m];
+                    best_before = candidate;
+                end
+            end
+        end
+        for (int m = 0; m < 16 && !found; m++) begin
+            for (int candidate = reset_edge - 4; candidate <= reset_edge; candidate++) begin
+                wrong = reset_replay(first, last, candidate, reset_edge, release_edge, masks[m], 1'b0, 1'b0, worst);
+                if (wrong < best) begin
+                    best = wrong;
+                    best_worst = worst;
+                    best_mask = masks[m];
+                    best_before = candidate;
+                end
+            end
+        end
+        wrong = reset_replay(first, last, best_before, reset_edge, release_edge, best_mask, 1'b1, 1'b0, worst);
+        $display("INFO %t: conv_reset at %5.1f ns after a rising edge of adc_clk, held %0d sample periods: last pair before it %0d (edge %0d), pairs at edges 1 to 4 after the release taken %0d%0d%0d%0d, %0d of %0d outputs wrong, worst difference %0d",
+                 $time, offset, $rtoi((spi_edge24_time - assert_time) / sample_period), best_before - reset_edge,
+                 reset_edge, best_mask & 1, (best_mask >> 1) & 1, (best_mask >> 2) & 1, (best_mask >> 3) & 1, wrong,
+                 last - first, worst);
+        checks++;
+        if (wrong > 0) begin
+            fail($sformatf("conv_reset at %.1f ns after a rising edge of adc_clk: no drop of pairs explains the outputs of ADC pairs %0d to %0d with the fitted taps; best has %0d wrong, by up to %0d",
+                           offset, first, last - 1, wrong, worst));
+        end
+    endtask
+
+    // Taps fitted to the outputs, as least squares on the estimate that each output word bounds,
+    // rounded, then moved by single steps of one while that removes wrong outputs
+    real fit_a_re [TAPS][TAPS];
+    real fit_a_im [TAPS][TAPS];
+    real fit_b_re [TAPS];
+    real fit_b_im [TAPS];
+    real fit_d_re [TAPS];
+    real fit_d_im [TAPS];
+    real fit_t_re [TAPS];
+    real fit_t_im [TAPS];
+    longint fit_sum_i [FIT_PAIRS];
+    longint fit_sum_q [FIT_PAIRS];
+
+    function automatic bit fit_right(input int k, input longint sum_i, input longint sum_q);
+        int got_i;
+        int got_q;
+        bit seen;
+        seen = dac_of_pair(k, got_i, got_q);
+        return seen && got_i == cancelled_word(hp_x_i[k % HISTORY], sum_i)
+               && got_q == cancelled_word(hp_x_q[k % HISTORY], sum_q);
+    endfunction
+
+    // Wrong outputs with one part of one tap moved by a step
+    function automatic int fit_wrong_with(input int first, input int count, input int part, input int step);
+        int tap;
+        int d_i;
+        int d_q;
+        int wrong;
+        longint sum_i;
+        longint sum_q;
+        tap = part % TAPS;
+        wrong = 0;
+        for (int m = 0; m < count; m++) begin
+            void'(dac_of_pair(first + m - model_delay - tap, d_i, d_q));
+            if (part < TAPS) begin
+                sum_i = fit_sum_i[m] + longint'(step) * d_i * 16;
+                sum_q = fit_sum_q[m] + longint'(step) * d_q * 16;
+            end else begin
+                sum_i = fit_sum_i[m] - longint'(step) * d_q * 16;
+                sum_q = fit_sum_q[m] + longint'(step) * d_i * 16;
+            end
+            if (!fit_right(first + m, sum_i, sum_q)) begin
+                wrong++;
+            end
+        end
+        return wrong;
+    endfunction
+
+    task automatic fit_taps(input int first, input int count);
+        int got_i;
+        int got_q;
+        int d_i;
+        int d_q;
+        int used;
+        int wrong;
+        int rounded_wrong;
+        int steps;
+        int largest;
+        int trial_wrong;
+        bit improved;
+        real z_re;
+        real z_im;
+        real f_re;
+        real f_im;
+        real pivot;
+        real sum_re;
+        real sum_im;
+        model_delay = shadow[REG_DELAY];
+        for (int s = 0; s < TAPS; s++) begin
+            fit_b_re[s] = 0.0;
+            fit_b_im[s] = 0.0;
+            for (int t = 0; t < TAPS; t++) begin
+                fit_a_re[s][t] = 0.0;
+                fit_a_im[s][t] = 0.0;
+            end
+        end
+
+        // Accumulate the normal equations over the outputs that are not clipped. An output word
+        // bounds the residual to a range of about 512 / G, and the estimate is hp less the residual,
+        // plus one half for the shift that rounds toward minus infinity.
+        used = 0;
+        for (int m = 0; m < count; m++) begin
+            if (!dac_of_pair(first + m, got_i, got_q) || got_i >= 2047 || got_i <= -2048 || got_q >= 2047 || got_q <= -2048) begin
+                continue;
+            end
+            used++;
+            z_re = hp_x_i[(first + m) % HISTORY] + 0.5
+                   - ($ceil(512.0 * got_i / model_gain) + $ceil((512.0 * got_i + 512.0) / model_gain) - 1.0) / 2.0;
+            z_im = hp_x_q[(first + m) % HISTORY] + 0.5
+                   - ($ceil(512.0 * got_q / model_gain) + $ceil((512.0 * got_q + 512.0) / model_gain) - 1.0) / 2.0;
+            for (int t = 0; t < TAPS; t++) begin
+                void'(dac_of_pair(first + m - model_delay - t, d_i, d_q));
+                fit_d_re[t] = d_i * 16.0 / 32768.0;
+                fit_d_im[t] = d_q * 16.0 / 32768.0;
+            end
+            for (int s = 0; s < TAPS; s++) begin
+                fit_b_re[s] += fit_d_re[s] * z_re + fit_d_im[s] * z_im;
+                fit_b_im[s] += fit_d_re[s] * z_im - fit_d_im[s] * z_re;
+                for (int t = s; t < TAPS; t++) begin
+                    fit_a_re[s][t] += fit_d_re[s] * fit_d_re[t] + fit_d_im[s] * fit_d_im[t];
+                    fit_a_im[s][t] += fit_d_re[s] * fit_d_im[t] - fit_d_im[s] * fit_d_re[t];
+                end
+            end
+        end
+        for (int s = 0; s < TAPS; s++) begin
+            for (int t = 0; t < s; t++) begin
+                fit_a_re[s][t] = fit_a_re[t][s];
+                fit_a_im[s][t] = -fit_a_im[t][s];
+            end
+        end
+
+        // Solve by elimination, then back substitution
+        for (int p = 0; p < TAPS; p++) begin
+            pivot = fit_a_re[p][p] * fit_a_re[p][p] + fit_a_im[p][p] * fit_a_im[p][p];
+            for (int row = p + 1; row < TAPS; row++) begin
+                f_re = (fit_a_re[row][p] * fit_a_re[p][p] + fit_a_im[row][p] * fit_a_im[p][p]) / pivot;
+                f_im = (fit_a_im[row][p] * fit_a_re[p][p] - fit_a_re[row][p] * fit_a_im[p][p]) / pivot;
+                for (int col = p; col < TAPS; col++) begin
+                    fit_a_re[row][col] -= f_re * fit_a_re[p][col] - f_im * fit_a_im[p][col];
+                    fit_a_im[row][col] -= f_re * fit_a_im[p][col] + f_im * fit_a_re[p][col];
+                end
+                fit_b_re[row] -= f_re * fit_b_re[p] - f_im * fit_b_im[p];
+                fit_b_im[row] -= f_re * fit_b_im[p] + f_im * fit_b_re[p];
+            end
+        end
+        for (int p = TAPS - 1; p >= 0; p--) begin
+            sum_re = fit_b_re[p];
+            sum_im = fit_b_im[p];
+            for (int col = p + 1; col < TAPS; col++) begin
+                sum_re -= fit_a_re[p][col] * fit_t_re[col] - fit_a_im[p][col] * fit_t_im[col];
+                sum_im -= fit_a_re[p][col] * fit_t_im[col] + fit_a_im[p][col] * fit_t_re[col];
+            end
+            pivot = fit_a_re[p][p] * fit_a_re[p][p] + fit_a_im[p][p] * fit_a_im[p][p];
+            fit_t_re[p] = (sum_re * fit_a_re[p][p] + sum_im * fit_a_im[p][p]) / pivot;
+            fit_t_im[p] = (sum_im * fit_a_re[p][p] - sum_re * fit_a_im[p][p]) / pivot;
+        end
+
+        // Round, and count the outputs that the rounded taps miss
+        for (int t = 0; t < TAPS; t++) begin
+            model_tap_i[t] = round_half_away(fit_t_re[t]);
+            model_tap_q[t] = round_half_away(fit_t_im[t]);
+        end
+        wrong = 0;
+        for (int m = 0; m < count; m++) begin
+            fit_sum_i[m] = 0;
+            fit_sum_q[m] = 0;
+            for (int t = 0; t < TAPS; t++) begin
+                void'(dac_of_pair(first + m - model_delay - t, d_i, d_q));
+                fit_sum_i[m] += longint'(model_tap_i[t]) * d_i * 16 - longint'(model_tap_q[t]) * d_q * 16;
+                fit_sum_q[m] += longint'(model_tap_i[t]) * d_q * 16 + longint'(model_tap_q[t]) * d_i * 16;
+            end
+            if (!fit_right(first + m, fit_sum_i[m], fit_sum_q[m])) begin
+                wrong++;
+            end
+        end
+        rounded_wrong = wrong;
+
+        // Step single parts of taps by one while that lowers the count
+        steps = 0;
+        for (int sweep = 0; sweep < 4 && wrong > 0; sweep++) begin
+            improved = 1'b0;
+            for (int part = 0; part < 2 * TAPS && wrong > 0; part++) begin
+                for (int step = -1; step <= 1; step += 2) begin
+                    trial_wrong = fit_wrong_with(first, count, part, step);
+                    if (trial_wrong < wrong) begin
+                        wrong = trial_wrong;
+                        improved = 1'b1;
+                        steps++;
+                        for (int m = 0; m < count; m++) begin
+                            void'(dac_of_pair(first + m - model_delay - part % TAPS, d_i, d_q));
+                            if (part < TAPS) begin
+                                fit_sum_i[m] += longint'(step) * d_i * 16;
+                                fit_sum_q[m] += longint'(step) * d_q * 16;
+                            end else begin
+                                fit_sum_i[m] -= longint'(step) * d_q * 16;
+                                fit_sum_q[m] += longint'(step) * d_i * 16;
+                            end
+                        end
+                        if (part < TAPS) begin
+                            model_tap_i[part] += step;
+                        end else begin
+                            model_tap_q[part - TAPS] += step;
+                        end
+                    end
+                end
+            end
+            if (!improved) begin
+                break;
+            end
+        end
+        largest = 0;
+        for (int t = 1; t < TAPS; t++) begin
+            if (magnitude(model_tap_i[t]) + magnitude(model_tap_q[t]) > magnitude(model_tap_i[largest]) + magnitude(model_tap_q[largest])) begin
+                largest = t;
+            end
+        end
+        $display("INFO %t: taps fitted on %0d pairs (%0d not clipped): %0d outputs wrong after rounding, %0d after %0d single steps; largest tap %0d is (%0d, %0d)",
+                 $time, count, used, rounded_wrong, wrong, steps, largest, model_tap_i[largest], model_tap_q[largest]);
+    endtask
+
+    // Conversion reset landing in every cycle of a slot with taps in use: every output after the
+    // release follows the arithmetic, from the outputs of the pairs processed before it in order
+    task automatic conv_reset_in_slots();
+        int value;
+        int gain;
+        int first_checks;
+        int fit_first;
+        int first_errors;
+        first_checks = checks;
+        first_errors = errors;
+
+        // Reset the chip for three sample periods with both clocks running
+        source_kind = SOURCE_ZERO;
+        path_count = 0;
+        rst_n = 1'b0;
+        wait_pairs(3);
+        rst_n = 1'b1;
+        replica_clear();
+        replica_shift = 10;
+        shadow_reset();
+        $display("INFO %t: rst_n released", $time);
+        wait_pairs(3);
+        spi_dummy_byte();
+        wait_status(ST_CLEAR_BUSY, 0, 50.0, "memory clear after rst_n", value);
+
+        // Load taps from one block. At gain 45 the check of a first block can neither fail nor mute
+        // with MARGIN and MUTE_TH at 0xFFFF, and the output words are fine enough for the fit.
+        set_reg(REG_AVG_SHIFT, 0);
+        set_reg(REG_MARGIN, 'hFFFF);
+        set_reg(REG_MUTE_TH, 'hFFFF);
+        set_reg(REG_GAIN_TARGET, 45);
+        set_reg(REG_GAIN_MIN, 45);
+        unmute(gain);
+        set_path(0, shadow[REG_DELAY] + 5, 8192, 4096);
+        noise_rms = 500.0;
+        source_kind = SOURCE_NOISE;
+        set_reg(REG_CTRL, CTRL_TRACK);
+        wait_status(ST_TRACKING, ST_TRACKING, 20.0, "block under way", value);
+        set_reg(REG_CTRL, 0);
+        wait_status(ST_TAPS_VALID | ST_TRACKING | ST_PHASE, ST_TAPS_VALID, 300.0, "taps of the block in use", value);
+        reg_read(REG_GAIN_CUR, model_gain);
+        expect_equal("GAIN_CUR after the check with GAIN_TARGET at GAIN_MIN", model_gain, 45);
+        reg_expect(REG_BLOCKS, 1, "BLOCKS after one block");
+
+        // Fit the taps on the outputs after the page swap, and check them on every output
+        wait_pairs(20);
+        fit_first = adc_edges;
+        wait_pairs(FIT_PAIRS + LATENCY + 4);
+        fit_taps(fit_first, FIT_PAIRS);
+        model_start(fit_first);
+        model_advance(fit_first + FIT_PAIRS, "outputs with the fitted taps");
+
+        // Sweep the reset over one sample period in steps of one core period
+        for (int step = 0; step < 14; step++) begin
+            conv_reset_trial(step);
+        end
+        wait_pairs(40);
+        model_advance(dac_last_edge - LATENCY, "outputs after the last conv_reset");
+        $display("INFO %t: conv_reset in every slot cycle: %0d checks, %0d errors", $time, checks - first_checks,
+                 errors - first_errors);
     endtask
 
     // Each reset alone in mid-traffic, with an access right after it
@@ -2033,6 +2714,9 @@ module petunia_tb;
         set_reg(REG_SCRATCH, 'h5555);
         spi_cut(24, {8'h00, 1'b0, 7'(REG_SCRATCH), 16'hAAAA}, 20);
         reg_expect(REG_SCRATCH, 'h5555, "SCRATCH after a write cut at edge 20");
+
+        // Conversion reset in every cycle of a slot, with taps in use
+        conv_reset_in_slots();
     endtask
 
     // Register file, snapshots, unknown addresses and cut frames
