@@ -69,10 +69,10 @@ export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 
-# The released state of the level. Release 1.2 is release 1.1's routed layout with the slits ECO
-# on its supply spokes (eco/slits/slits.mk), in a folder of its own, from which the GDS, the
-# sign-off, the power analysis, the clock report and the hand-off views read. ECO=none selects
-# release 1.1's own layout and sign-off configuration.
+# The released state of the level: the routed layout with the slits stage on its supply spokes
+# (eco/slits/slits.mk), in a folder of its own, from which the GDS, the sign-off, the power
+# analysis, the clock report and the hand-off views read. ECO=none signs off the layout without
+# the slits, with the level's configuration, which leaves out the kit's extra DRC rules.
 ECO ?= slits
 ifeq ($(ECO),slits)
 SLITS_DIR := $(BUILD)/slits
@@ -140,7 +140,9 @@ $(FLOORPLAN_DIR)/3_grid.sha: $(FLOORPLAN_DIR)/2_scan.odb flow/grid.tcl $(FLOW_SE
 $(FLOORPLAN_DIR)/3_grid.odb: $(FLOORPLAN_DIR)/3_grid.sha
 	$(call run_layout,flow/grid.tcl,$(FLOORPLAN_DIR)/3_grid.log)
 
-$(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/3_grid.odb
+# A stage's side outputs take an empty recipe, which makes make read their dates again once the
+# stage has run, so that the stages behind them see the new files
+$(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/3_grid.odb ; @true
 
 # Placement, scan stitching and timing repair
 $(PLACE_DIR)/4_place.sha: $(FLOORPLAN_DIR)/3_grid.odb $(SDC_FILES) flow/place.tcl $(FLOW_SETTINGS) FORCE
@@ -149,7 +151,7 @@ $(PLACE_DIR)/4_place.sha: $(FLOORPLAN_DIR)/3_grid.odb $(SDC_FILES) flow/place.tc
 $(PLACE_DIR)/4_place.odb: $(PLACE_DIR)/4_place.sha
 	$(call run_layout,flow/place.tcl,$(PLACE_DIR)/4_place.log)
 
-$(PLACE_DIR)/$(DESIGN).def $(PLACE_DIR)/$(DESIGN).v: $(PLACE_DIR)/4_place.odb
+$(PLACE_DIR)/$(DESIGN).def $(PLACE_DIR)/$(DESIGN).v: $(PLACE_DIR)/4_place.odb ; @true
 
 # Clock trees, then timing repair against port budgets that follow the trees
 $(CTS_DIR)/5_cts.sha: $(PLACE_DIR)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FAST_LIB_FILES) FORCE
@@ -158,7 +160,7 @@ $(CTS_DIR)/5_cts.sha: $(PLACE_DIR)/4_place.odb $(SDC_FILES) flow/cts.tcl flow/mo
 $(CTS_DIR)/5_cts.odb: $(CTS_DIR)/5_cts.sha
 	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/5_cts.log)
 
-$(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/5_cts.odb
+$(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/5_cts.odb ; @true
 
 # Global and detailed routing, antenna repair, decoupling capacitors and fill
 $(ROUTE_DIR)/6_route.sha: $(CTS_DIR)/5_cts.odb $(SDC_FILES) flow/route.tcl flow/modes.tcl $(FLOW_SETTINGS) FORCE
@@ -167,7 +169,7 @@ $(ROUTE_DIR)/6_route.sha: $(CTS_DIR)/5_cts.odb $(SDC_FILES) flow/route.tcl flow/
 $(ROUTE_DIR)/6_route.odb: $(ROUTE_DIR)/6_route.sha
 	$(call run_layout,flow/route.tcl,$(ROUTE_DIR)/6_route.log)
 
-$(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v: $(ROUTE_DIR)/6_route.odb
+$(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v: $(ROUTE_DIR)/6_route.odb ; @true
 
 # Timing, cells and utilization of a stage at each corner, one corner to a session
 $(CTS_DIR)/report_%.txt: export REPORT_DB = $(CTS_DIR)/5_cts.odb
@@ -482,7 +484,7 @@ port-timing: views
 	$(PYTHON) tests/views/port_timing.py $(VIEWS_DIR)/work/check.txt doc/port_timing_$(LEVEL).rst --level $(LEVEL) \
 	  --run "$(PORT_TIMING_RUN)"
 
-# Sign-off of the released state, the routed and filled layout with its ECO, then the project's
+# Sign-off of the released state, the routed and filled layout with its slits, then the project's
 # own checks on the routed netlist and the released layout, and the hand-off views
 .PHONY: signoff
 SIGNOFF_ARGS ?=

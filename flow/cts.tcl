@@ -263,7 +263,7 @@ propagate_clocks
 # Repair slew and load, the test pins' nets included, then setup at the slow corner and hold at
 # both, in every mode, with 0.1 ns of hold in hand, which the memories' inputs need
 estimate_parasitics -placement
-repair_design_with_test_nets
+repair_design_with_test_nets -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

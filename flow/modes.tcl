@@ -46,10 +46,11 @@ proc propagate_clocks {} {
     set_mode func
 }
 
-# Repair the nets of the test pins as well. Case analysis holds test_mode and scan_en constant in
-# every mode, so the timer gives their nets no slew, while the sign-off judges their slew all the
-# same (a memory clock gate's scan enable was seen at 2.64 ns against 2.51).
-proc repair_design_with_test_nets {} {
+# Repair the nets of the test pins as well, with parasitics from the placement or the global
+# routes and the repair's own margins. Case analysis holds test_mode and scan_en constant in every
+# mode, so the timer gives their nets no slew, while the sign-off judges their slew all the same (a
+# memory clock gate's scan enable was seen at 2.64 ns and 2.71 ns against 2.51).
+proc repair_design_with_test_nets {estimate args} {
     set pins [get_ports {test_mode scan_en}]
     foreach mode $::timing_modes {
         set_mode $mode
@@ -58,8 +59,8 @@ proc repair_design_with_test_nets {} {
     set_mode func
 
     # Estimate again: the nets that were constant have no parasitics until then
-    estimate_parasitics -placement
-    repair_design
+    estimate_parasitics $estimate
+    repair_design {*}$args
 
     # Restore each mode's case analysis from its constraints
     foreach mode $::timing_modes {

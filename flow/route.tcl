@@ -23,10 +23,10 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
 global_route -congestion_report_file $::env(ROUTE_DIR)/6_congestion.rpt
 
-# Repair load and slew on the global routes, with a fifth of each load limit in hand for the
-# detailed routes' detours, then timing
+# Repair load and slew on the global routes, the test pins' nets included, with a fifth of each
+# load and slew limit in hand for the detailed routes' detours, then timing
 estimate_parasitics -global_routing
-repair_design -cap_margin 20
+repair_design_with_test_nets -global_routing -cap_margin 20 -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.2
 

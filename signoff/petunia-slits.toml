@@ -1,6 +1,6 @@
-# Release 1.2 of petunia: release 1.1's routed layout with the slits ECO on its supply spokes
-# (eco/slits/slits.tcl). Every setting below the frozen check repeats release 1.1's own
-# configuration, signoff/petunia.toml, which stays as released.
+# The released state of petunia: the routed layout with the slits stage on its supply spokes
+# (eco/slits/slits.tcl). Every setting below the frozen check repeats signoff/petunia.toml, the
+# configuration of the layout without the slits.
 include = "signoff/petunia.limits.toml"
 design = "design.json"
 
@@ -16,13 +16,13 @@ odb = "build/slits/petunia.odb"
 gds = "build/slits/petunia.gds"
 
 # A metal-only ECO on the top metals: the cells, their places, the clock tree, the pins, the
-# outline and every layer up to TopVia2 stay as released. Only the spokes' TopMetal1 and TopMetal2
+# outline and every layer up to TopVia2 stay as routed. Only the spokes' TopMetal1 and TopMetal2
 # change, so VDD and VSS are the only nets whose wiring changes.
 [frozen]
 start = "build/final/petunia.odb"
 keep = ["netlist", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "slits in the supply spokes, drawn on TopMetal1 and TopMetal2 of the released database"
+reason = "slits in the supply spokes, drawn on TopMetal1 and TopMetal2 of the final database"
 
 # The ECO's own goals on the frozen check's figures
 [[goal]]
@@ -139,15 +139,16 @@ says = "FAIL north pad order"
 scheme = "synchroniser"
 from = ["u_core.u_conv_adc.adc_wptr_gray_s", "u_core.u_conv_dac.write_gray", "u_core.u_conv_dac.irq_hold",
         "u_core.u_conv_dac.underrun_s", "u_core.u_conv_dac.unmuted_core", "u_core.u_spi_regs.snapshot_req",
-        "u_core.u_spi_regs.snapshot_ack", "u_core.u_spi_regs.underrun_clear_tgl", "u_core.u_spi_regs.write_req"]
-reason = "ADC and DAC FIFO pointers in Gray code, single-bit levels and handshake toggles, each into a two-stage synchronizer"
+        "u_core.u_spi_regs.snapshot_ack", "u_core.u_spi_regs.underrun_clear_tgl", "u_core.u_spi_regs.queue_write_gray",
+        "u_core.u_spi_regs.queue_read_gray"]
+reason = "ADC, DAC and write queue pointers in Gray code, single-bit levels and handshake toggles, each into a two-stage synchronizer"
 
 # The chip reset and the two soft resets are released through each domain's synchronizer
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_spi_regs.conv_reset", "u_core.u_spi_regs.core_reset"]
+from = ["rst_n", "u_core.u_spi_regs.conv_reset", "u_core.u_spi_regs.core_reset", "u_core.u_conv_adc.conv_quiet"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously, released through a two-stage synchronizer in each domain"
+reason = "rst_n and core_reset are asserted at once in every domain they reset, with all of its registers; conv_reset is asserted at once only in the sample domain's output stages, which feed pins and synchronizers, enters the core through a two-stage synchronizer that holds off slot starts, and resets the FIFOs through conv_quiet, which the core raises between slots; each is released through a two-stage synchronizer in each domain"
 
 # Words held in one domain and taken in the other once a synchronized pointer or toggle says so
 [[crossing]]
@@ -162,8 +163,8 @@ reason = "DAC FIFO words and their stored marks, read only once the synchronized
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi_regs.write_addr", "u_core.u_spi_regs.write_data"]
-reason = "a register write's address and data, held in the SPI domain and copied by the core on the synchronized write toggle"
+from = ["u_core.u_spi_regs.g_queue[*].word"]
+reason = "write queue entries, each an address and data written with the Gray write pointer's step, read by the core only once the synchronized pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,9 +1,9 @@
-# Release 1.2: slits in the supply spokes, a metal-only ECO on the top metals of release 1.1's
-# routed layout, included by the Makefile when ECO=slits (the default)
+# Slits in the supply spokes, a metal-only stage on the top metals of the routed layout, included
+# by the Makefile when ECO=slits (the default)
 #
-# The ECO starts at the level's released database, which the frozen tree rebuilds, and writes its
-# database, DEF, GDS (streamed, sealed and filled as released) and the routed netlist, which it
-# leaves as it is, into a folder of its own. The sign-off, the power analysis, the clock report and
+# The stage starts at the level's final database and writes its database, DEF, GDS (streamed,
+# sealed and filled as the final one) and the routed netlist, which it leaves as it is, into a
+# folder of its own. The sign-off, the power analysis, the clock report and
 # the hand-off views of the released state read that folder. The ECO runs in OpenROAD, which
 # wrote the released database for the sign-off and writes the ECO's in the same form; the
 # router's own tool reads only its newer database schema (tools/README.rst).
@@ -29,7 +29,7 @@ $(SLITS_DIR)/$(DESIGN).odb: $(SLITS_DIR)/slits.sha
 	  || (tail -20 $(SLITS_DIR)/slits.log; false)
 	@sha256sum $(FINAL_DIR)/$(DESIGN).odb $@ $(SLITS_DIR)/$(DESIGN).def
 
-$(SLITS_DIR)/$(DESIGN).def $(SLITS_DIR)/slits.txt $(SLITS_DIR)/shapes.csv: $(SLITS_DIR)/$(DESIGN).odb
+$(SLITS_DIR)/$(DESIGN).def $(SLITS_DIR)/slits.txt $(SLITS_DIR)/shapes.csv: $(SLITS_DIR)/$(DESIGN).odb ; @true
 
 # The netlist does not change
 $(SLITS_DIR)/$(DESIGN).v: $(ROUTE_DIR)/$(DESIGN).v

@@ -1,4 +1,4 @@
-# Slits in the supply spokes: a metal-only ECO on the top metals of the released database
+# Slits in the supply spokes: a metal-only ECO on the top metals of the final database
 #
 # The kit's rule Slt.c marks any TopMetal1 or TopMetal2 piece wider than 30 um that has no slit.
 # The grid draws each north and south supply spoke as one solid shape: VDD on TopMetal2, 65 um
@@ -11,7 +11,7 @@
 # the pad through a neck. Nothing else changes: no cell, no via, no signal wire, no other supply
 # shape.
 #
-# In:  SLITS_DB_IN, the released database
+# In:  SLITS_DB_IN, the final database
 # Out: SLITS_DB, SLITS_DEF, SLITS_REPORT, a text of each spoke's old and new shapes, and
 #      SLITS_SHAPES, the same shapes as a table (net, layer, old or new, box in um)
 
