@@ -246,7 +246,7 @@ reset to tracking as follows.
      - nothing
    * - 3
      - Read ``ID`` (0x00).
-     - 0x5049
+     - 0x5042 on ``petunia``, 0x5043 on ``petunia3``
    * - 4
      - Read ``STATUS`` (0x03) until ``clear_busy`` (bit 11) is 0.
      - ``muted``, and ``standby`` once the clear has ended

@@ -220,12 +220,18 @@ so the taps stay valid across resets. The limit is seven.
 The core processes one pair every 13 core cycles (9.23 Msps), which is
 faster than the ADC, so in steady state it waits for each pair. The ADC FIFO
 holds eight pairs. After a stall of the core, for example because ``clk``
-stopped, the core looks at the FIFO at every slot start. With two or more
-pairs waiting it takes the newest pair and drops the others, because a pair
-processed later than that would miss its DAC read. A stall of k sample periods
-therefore costs k or k + 1 zero pairs at the DAC (up to k + 3 after a stop of
-seven periods or more), and the output then resumes at the six-period
-latency. The high-pass sees only the pairs that the core processes.
+stopped, the core looks at the FIFO at every slot start. In the first slot
+after ``clk`` restarts, the core still sees the write pointer from before the
+stop and takes the pair that it names, which after a stop of eight periods or
+more can be a later pair in that entry. That slot's output leaves as zero,
+but its pair passes through the high-pass and its output enters the delay
+line. From the next slot start on, with two or more pairs waiting, it takes
+the newest pair and drops the others, because a pair processed later than
+that would miss its DAC read. A stall of k sample periods therefore costs at
+most k + 1 zero pairs at the DAC (k + 3 after a stop of seven periods or
+more), and the output then resumes at the six-period latency. For
+D + 13 x N_LANES slots after the restart the estimate is not that of the
+pairs sent.
 
 The DAC side reads each pair four sample periods after the ADC side wrote it.
 It sends the pair only when the core's write pointer, as the sample domain
@@ -307,7 +313,8 @@ which is the last value written (after clamping), so a read in the frame right
 after a write returns the new value. Each write to an address from ``CTRL``
 to ``MUTE_TH`` enters a queue of 16 writes to the core, which applies them in
 order, one a core cycle, and reaches the core's copy within 4 core cycles
-after edge 24. A command acts within 6 core cycles after edge 24. While
+after edge 24. ``CMD.unmute`` and ``CMD.bist_start`` act within 6 core cycles
+after edge 24, and ``CMD.clear_underrun`` as the ``CMD`` table gives. While
 ``clk`` is stopped the queue keeps the writes, and the core applies them in
 order once ``clk`` runs, so its copies end up as the SPI side holds them. A
 write that finds 16 writes waiting changes the SPI side's register but does
@@ -516,7 +523,10 @@ Control and commands
        runs or waits to start, and while the core is in reset.
    * - ``CMD[2]``
      - ``clear_underrun``
-     - clears ``STATUS.underrun``. Ignored while the core is in reset.
+     - clears the flag ``STATUS.underrun`` in the sample domain at the third
+       or fourth rising edge of ``adc_clk`` after edge 24. A miss before that
+       edge is cleared with it, and one at that edge or later sets it again.
+       Ignored while the core is in reset.
 
 A command bit written as 0 does nothing. Commands are not held while they
 are ignored, so send them again when the condition has ended.
@@ -600,8 +610,9 @@ The other snapshot registers hold the following.
    * - ``LEVEL``
      - max(abs(I), abs(Q)) of the 12-bit ADC words, peak over the last
        completed group of 1024 processed pairs, with -2048 read as 2047. It
-       is updated at the end of every group, muted or not. A core reset
-       clears it, and it stands still while no slot runs.
+       is updated at the end of every group, muted or not. Groups count
+       processed pairs from the first slot after ``rst_n`` or a core reset.
+       A core reset clears it, and it stands still while no slot runs.
    * - ``TAP_PEAK``
      - for the last loaded taps, the index k (0 to 13 x N_LANES - 1, so 0
        to 25 on ``petunia`` and 0 to 38 on ``petunia3``) of the tap with the
@@ -773,15 +784,17 @@ while muted. The taps and ``taps_valid`` are kept through a mute, so an unmute
 brings the last loaded taps back at ``GAIN_MIN``.
 
 Once muted, the core keeps its lanes running for D + 13 x N_LANES + 2
-further slots (D + 28 on ``petunia``, D + 41 on ``petunia3``), so zeros fill the bulk delay and the
-lanes' delay line. It also waits until the block in progress has ended or
-been dropped and a loaded page has been swapped in. It then stops the clocks
-of the lanes, transform engine, estimator, monitor and every SRAM, and sets
-``STATUS.standby``. Only the converter interface, the level detect, the
-sequencer's state and the SPI logic stay clocked. An accepted unmute ends
-standby before the first slot after it. If the mute lasted that many slots or
-more, the delay line holds only the zeros sent while muted, so the first
-estimates after the unmute use no output from before the mute.
+further slots (D + 28 on ``petunia``, D + 41 on ``petunia3``), counted from
+the mute with the D in use, so zeros fill the bulk delay and the lanes' delay
+line. It also waits until the block in progress has ended or been dropped,
+a loaded page has been swapped in, and a pending memory clear or memory test
+has ended. It then stops the clocks of the lanes, transform engine,
+estimator, monitor and every SRAM, and sets ``STATUS.standby``. Only the
+converter interface, the level detect, the sequencer's state and the SPI
+logic stay clocked. An accepted unmute ends standby before the first slot
+after it. If the mute lasted that many slots or more, the delay line holds
+only the zeros sent while muted, so the first estimates after the unmute use
+no output from before the mute.
 
 
 Memory test
@@ -851,9 +864,10 @@ that port accepts nothing.
        sides of both FIFOs are in reset. ``mute`` is 1 and ``dac_data`` is
        0. ADC pairs are dropped. The SPI port works fully. Writes reach the
        core's copies and are applied. Commands are dropped. Snapshots return
-       the reset values of the core's status. ``IRQ_STATUS`` and ``irq``
-       keep their values and keep working. ``STATUS.underrun`` is cleared,
-       because the reset covers both sides of both FIFOs.
+       the reset values of the core's status. ``GAIN_CUR`` reads
+       ``GAIN_MIN``. ``IRQ_STATUS`` and ``irq`` keep their values and keep
+       working. ``STATUS.underrun`` is cleared, because the reset covers
+       both sides of both FIFOs.
      - As after ``rst_n`` for the core. ``GAIN_CUR`` reads ``GAIN_MIN``,
        ``BLOCKS``, ``BIST_FAIL``, ``TAP_PEAK``, ``UPDATE_CYCLES`` and
        ``LEVEL`` read 0, ``SLOT_MIN`` reads 255. Register values written
@@ -915,7 +929,9 @@ outcomes.
        cleared by it.
    * - ``IRQ_STATUS`` snapshot and a new event in the same core cycle
      - The read shows either. The bit is never lost, since it stays set.
-   * - ``CMD.clear_underrun`` and a new underrun in the same sample period
+   * - ``CMD.clear_underrun`` and a new underrun at the rising edge of
+       ``adc_clk`` at which the clear reaches the flag (section Control and
+       commands)
      - ``STATUS.underrun`` stays set.
    * - Any snapshot and a change of status in the same core cycle
      - The read shows either the old or the new value of each bit, and all
@@ -948,7 +964,8 @@ outcomes.
        whatever the phase, and the memory clear follows. If the write finds
        the load phase running, the load ends, ``BLOCKS`` counts it and
        ``TAP_PEAK`` shows its peak, but ``taps_valid`` stays 0, so its taps
-       are never used, and the clear zeroes them.
+       are never used, and the clear zeroes them. A page swap that still
+       waits for its slot is cancelled.
    * - A write of ``DELAY`` during a divide phase
      - The check that ends before the phase ends takes no decision. If it
        fails, ``IRQ_STATUS.check_fail`` is still set.
@@ -982,8 +999,9 @@ outcomes.
    * - ``bist_start`` while tracking
      - The mute, the minimum gain and ``taps_valid`` at 0 take effect at
        once. The block in progress is dropped when its current phase
-       ends, whatever the phase, so no tap load follows. The test then
-       starts, and the memory clear follows it.
+       ends, whatever the phase, so no tap load follows. A page swap that
+       still waits for its slot is cancelled. The test then starts, and the
+       memory clear follows it.
    * - ``bist_start`` during a divide phase
      - The check that ends before the phase ends takes no decision. If it
        fails, ``IRQ_STATUS.check_fail`` is still set.
@@ -1016,9 +1034,9 @@ outcomes.
      - The block waits and then goes on with the pairs after the release.
    * - A stall of ``clk`` and ADC traffic
      - Pairs that the DAC side reads before the core has written them go out
-       as zero and set ``STATUS.underrun``. When ``clk`` returns with two or
-       more pairs waiting, the core takes the newest pair and drops the
-       others.
+       as zero and set ``STATUS.underrun``. From the second slot after
+       ``clk`` returns, with two or more pairs waiting, the core takes the
+       newest pair and drops the others (section Converter ports).
    * - A read of ``SLOT_MIN`` and a slot start in its snapshot cycle
      - The interval ending at that slot start is counted in the next period,
        not in the value read.

@@ -223,8 +223,9 @@ During the slot of sample n the core does the following:
 
 * ``conv_adc`` reads x(n) from the ADC FIFO in cycle 0, passes it through the
   high-pass, subtracts the estimate e(n) computed in the previous slot,
-  applies the gain and saturates. The result d(n) is written to the DAC FIFO
-  at the end of cycle 8 and enters the delay line.
+  applies the gain and saturates. The gain stage takes G at the end of
+  cycle 6. The result d(n) is written to the DAC FIFO at the end of cycle 8
+  and enters the delay line.
 * Each lane reads one tap per cycle (cycles 0 to 12) from the active page of
   its tap bank, multiplies it with one entry of the delay line and
   accumulates, so that the sum of both lanes is e(n + 1) at the end of the
@@ -268,14 +269,15 @@ long stop. A missed entry sends zero and sets the sticky
 underrun flag. Both pointers live in the sample domain, so the latency is the
 same number of sample periods after every reset.
 
-After a stall of the core clock, the core takes the newest pair at a slot
-start whenever two or more pairs wait in the ADC FIFO, and drops the others.
-With two pairs waiting the older one would be written about 22 cycles after
-its deadline and the core would catch up by only 0.13 cycles a sample, so the
-DAC would miss dozens of pairs. Skipping costs k or k + 1 zero pairs for a
-stall of k sample periods. The skipped entries of the DAC FIFO are written as
-not stored, one a cycle, so the qualified read never takes a word from an
-earlier lap. The ADC FIFO holds eight pairs.
+After a stall of the core clock, from the second slot after the restart,
+the core takes the newest pair at a slot start whenever two or more pairs
+wait in the ADC FIFO, and drops the others. With two pairs waiting the older
+one would be written about 22 cycles after its deadline and the core would
+catch up by only 0.13 cycles a sample, so the DAC would miss dozens of pairs.
+Skipping costs at most k + 1 zero pairs for a stall of k sample periods
+(k + 3 after a stop of seven periods or more). The skipped entries of the
+DAC FIFO are written as not stored, one a cycle, so the qualified read never
+takes a word from an earlier lap. The ADC FIFO holds eight pairs.
 
 
 Estimation
@@ -657,7 +659,9 @@ at 9.14 Msps.
 
 A normal block lasts about 15,900 core cycles (133 us, about 1,210 sample
 periods). A warm-up block, and a block in which no bin lies above the level,
-ends after its divide phase, in about 13,500 core cycles (113 us). A capture starts at the first slot after its phase begins.
+ends after its divide phase, in about 13,500 core cycles (113 us). A capture
+starts at the first slot after its phase begins. After a load, the capture's
+first slot is the swap's slot or the next one (either).
 
 A block whose averaging phase has ended runs its divide, inverse transform
 and load even if the transmitter is muted meanwhile, so ``PREV``, the
@@ -752,15 +756,16 @@ Closed-loop behaviour
 The figures below come from the bit-accurate reference model, run in closed
 loop with an air path that adds the coupling of the DAC output to the ADC
 input. The model's closed-loop generator ``model/closed_loop_tables.py`` at
-commit d88f3cd made every table and figure of this section, with ``--lanes 2``
-and ``--lanes 3``, and you can run it again to repeat them. Every register is
-at its reset value for the lane count unless a row says otherwise (``FLOOR``
-is 0, so the level is the all-bin mean, and ``MARGIN`` is 0x2000 at two
-lanes and 0x3000 at three). The chip is unmuted and tracking from the first
-slot, and the source is white multicarrier noise, with source seeds 1, 2 and
-so on. The model leaves 520 slots after a warm-up capture and 700 after a
-normal one. A block is counted from the unmute, so blocks 0 to 14 are
-warm-up blocks and the first check and load come with block 15.
+commit d88f3cd made every table and figure of this section that names no run
+record, with ``--lanes 2`` and ``--lanes 3``, and you can run it again to
+repeat them. Every register is at its reset value for the lane count unless
+a row says otherwise (``FLOOR`` is 0, so the level is the all-bin mean, and
+``MARGIN`` is 0x2000 at two lanes and 0x3000 at three). The chip is unmuted
+and tracking from the first slot. The source is random QPSK on every bin of
+one 16,384-sample period, repeated, at the given complex rms, with source
+seeds 1, 2 and so on. The model leaves 520 slots after a warm-up capture and
+700 after a normal one. A block is counted from the unmute, so blocks 0 to
+14 are warm-up blocks and the first check and load come with block 15.
 Cancellation is the power of the coupled signal at the input over the power
 of the coupling that remains in the output, referred to the input, over the
 512 samples after a load.
@@ -776,7 +781,10 @@ of the coupling that remains in the output, referred to the input, over the
    * - one path 0.25 + 0.125j at tap 9, -12 dBFS (18)
      - none
      - 20
-     - 15.9 to 17.9 dB, worst single block 13.9 dB
+     - 15.9 to 17.9 dB, worst single block 13.9 dB. With a Gaussian white
+       source at -12 dBFS complex rms, 13.2 to 15.9 dB over seeds 1 to 16,
+       with one back-off at the gain 32 (reference model, run record
+       Gaussian source in the closed loop).
    * - same, seeds 19 to 54 (36)
      - none
      - 20
@@ -818,7 +826,9 @@ of the coupling that remains in the output, referred to the input, over the
    * - one path 0.25 + 0.125j at tap 9, -12 dBFS (18)
      - none
      - 20
-     - 14.4 to 16.1 dB, worst single block 12.7 dB
+     - 14.4 to 16.1 dB, worst single block 12.7 dB. With a Gaussian white
+       source at -12 dBFS complex rms, 12.0 to 13.6 dB over seeds 1 to 16
+       (reference model, run record Gaussian source in the closed loop).
    * - same, seeds 19 to 54 (36)
      - none
      - 20
@@ -1122,9 +1132,9 @@ cycles) of the ADC write W. Its path takes at most 3 cycles through the
 Gray-pointer synchronizer to the slot start, and 9 more through the slot's
 cycles 0 to 8 to the write. That is 12 cycles in steady state, where the slot
 timer waits for the pair, and 24 when a slot has just begun, so the offset
-holds. After a stall the core takes the newest pair, so the newest pair
-waits at most one period and the synchronizer for its slot and is written
-within 25 of the 26 cycles.
+holds. From the second slot after a stall the core takes the newest pair,
+so the newest pair waits at most one period and the synchronizer for its
+slot and is written within 25 of the 26 cycles.
 
 Tap update, from the last averaging write to new taps in use:
 

@@ -17,7 +17,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import petunia_model as model
-from review_cases import PERIOD, source
+from review_cases import source
 
 PROCESSES = 4
 
@@ -137,6 +137,16 @@ ROW_SETS = {
 
 # One run
 
+def gaussian(seed, length, rms_dbfs):
+    """Gaussian white noise at the complex rms rms_dbfs as 12-bit words, drawn afresh for every slot."""
+    generator = np.random.default_rng(seed)
+    signal = generator.standard_normal(length) + 1j * generator.standard_normal(length)
+    signal *= 2048.0 * 10.0 ** (rms_dbfs / 20.0) / np.sqrt(np.mean(np.abs(signal) ** 2))
+    s_i = np.clip(np.round(signal.real), -2048, 2047).astype(np.int64)
+    s_q = np.clip(np.round(signal.imag), -2048, 2047).astype(np.int64)
+    return s_i, s_q
+
+
 def run(settings):
     """Run the chip from the unmute in closed loop and return one row of figures per block."""
     started = time.time()
@@ -147,7 +157,6 @@ def run(settings):
                       warmup_gap_slots=WARMUP_GAP, readout=settings.get("readout", "truncate"))
     occupied = settings.get("occupied", 1.0)
     rms_dbfs = settings.get("rms_dbfs", -12.0)
-    s_i, s_q = source(settings["seed"], occupied=occupied, rms_dbfs=rms_dbfs, carrier=settings.get("carrier", 0.0))
     delay = chip.registers["delay"]
     paths = {delay + tap: value for tap, value in settings.get("paths", ONE_PATH).items()}
     # Count blocks and events from the end of the warm-up
@@ -158,6 +167,13 @@ def run(settings):
 
     # Record of the slots
     capacity = blocks * (model.BLOCK_SLOTS + max(GAP, settings.get("gap", GAP))) + 4096
+
+    # Source, repeated after its length
+    if settings.get("gaussian") is not None:
+        s_i, s_q = gaussian(settings["seed"], capacity, settings["gaussian"])
+    else:
+        s_i, s_q = source(settings["seed"], occupied=occupied, rms_dbfs=rms_dbfs,
+                          carrier=settings.get("carrier", 0.0))
     record = {name: np.zeros(capacity, dtype=np.int64) for name in ("dac_i", "dac_q", "s_i", "s_q", "u_i", "u_q")}
     clipped = np.zeros(capacity, dtype=bool)
     chip.unmute()
@@ -180,8 +196,8 @@ def run(settings):
 
         # Air path and chip
         sum_re, sum_im = model.coupling_term(paths, record["dac_i"], record["dac_q"], n)
-        s_re = int(s_i[n % PERIOD])
-        s_im = int(s_q[n % PERIOD])
+        s_re = int(s_i[n % s_i.size])
+        s_im = int(s_q[n % s_q.size])
         x_i = model.sat12(s_re + (sum_re >> 15))
         x_q = model.sat12(s_im + (sum_im >> 15))
         record["s_i"][n] = s_re
@@ -622,8 +638,13 @@ def main():
                         help="reset value to use instead of the model's, such as margin=0x2000")
     parser.add_argument("--only", action="append", default=[], metavar="TEXT",
                         help="run only the rows whose name contains TEXT")
+    parser.add_argument("--row", action="append", default=[], metavar="NAME",
+                        help="run only the row named exactly NAME (with --only, that row as well)")
     parser.add_argument("--seeds", metavar="FIRST:COUNT",
                         help="run each chosen row's settings on COUNT seeds from FIRST instead of its own")
+    parser.add_argument("--gaussian", type=float, metavar="DBFS",
+                        help="replace the multicarrier source by Gaussian white noise at the complex rms DBFS, drawn"
+                             " afresh for every slot; only for rows of the white source at its default level")
     parser.add_argument("--processes", type=int, default=PROCESSES)
     parser.add_argument("--output", help="file for the summary")
     parser.add_argument("--json", help="file for every run's figures, for --compare")
@@ -649,13 +670,25 @@ def main():
         name, value = item.split("=")
         reset[name] = int(value, 0)
     rows = [row for row in ROW_SETS[arguments.rows]()
-            if not arguments.only or any(text in row["name"] for text in arguments.only)]
+            if not (arguments.only or arguments.row) or any(text in row["name"] for text in arguments.only)
+            or row["name"] in arguments.row]
     if arguments.seeds:
         first, count = (int(value) for value in arguments.seeds.split(":"))
         rows = [reseeded(row, first, count) for row in rows]
     jobs = [(index, position, dict(settings, lanes=arguments.lanes, reset=reset, readout=arguments.readout))
             for index, row in enumerate(rows) for position, settings in enumerate(row["runs"])]
     rule = "" if arguments.readout == "truncate" else f", readout {arguments.readout}"
+
+    # Gaussian source in place of the multicarrier
+    if arguments.gaussian is not None:
+        shaped = sorted({rows[index]["name"] for index, _, settings in jobs
+                         if {"rms_dbfs", "occupied", "carrier"} & set(settings)
+                         or any(event[1] == "level" for event in settings.get("events", []))})
+        if shaped:
+            parser.error(f"--gaussian replaces only the white source at its default level, not in: {'; '.join(shaped)}")
+        for _, _, settings in jobs:
+            settings.update(gaussian=arguments.gaussian, rms_dbfs=arguments.gaussian)
+        rule += f", Gaussian source at {arguments.gaussian:g} dBFS"
     print(f"closed-loop tables at {arguments.lanes} lanes ({model.TAPS_PER_LANE * arguments.lanes} taps){rule},"
           f" reset values {register_text(reset)}, {len(rows)} rows, {len(jobs)} runs on {arguments.processes}"
           " processes", flush=True)
@@ -705,6 +738,8 @@ def main():
         print(f"wrote {arguments.output}", flush=True)
     if arguments.json:
         label = f"{arguments.lanes} lanes, {arguments.readout}" + "".join(f", {item}" for item in arguments.set)
+        if arguments.gaussian is not None:
+            label += f", Gaussian {arguments.gaussian:g} dBFS"
         with open(arguments.json, "w") as handle:
             json.dump({"label": label, "lanes": arguments.lanes, "readout": arguments.readout,
                        "set": arguments.set, "rows": figures_json(rows, results)}, handle, indent=1)

@@ -467,3 +467,15 @@ routing stage.
      - 
      - 
      - ``slits.rst``
+   * - Gaussian white source at -12 dBFS in the closed-loop tables' first row, 16 seeds at two
+       and three lanes, reference model: 13.2 to 15.9 dB and 12.0 to 13.6 dB, about 3 dB under
+       the QPSK source
+     - 129c4cc and ``--gaussian``
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``gaussian-source.rst``
