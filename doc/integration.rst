@@ -15,7 +15,9 @@ commit 0f46863 (``runs/closure.rst``), whose sign-off ended ``SIGNOFF PASS``. Re
 ``petunia`` off again on a new layout from the same RTL, with its identity value changed; section
 Release 1.1 of petunia gives the figures that moved, and section The three-lane derivative
 gives ``petunia3``. The power figures come from ``runs/power.rst`` and
-``runs/petunia3-power.rst``, which name the layout of each.
+``runs/petunia3-power.rst``, which name the layout of each. Release 1.3 laid both levels out
+again, and section Release 1.3: resets and the SPI port with clk stopped gives the figures that
+moved; the per-port tables of section Clocks and timing at the pins are release 1.3's.
 
 
 Pad ring
@@ -193,18 +195,18 @@ The tables below give the slack at the pins of each chip against these budgets, 
 hand-off timing models (``make views``), in the functional and the
 scan shift mode at the slow, typical and fast corner. Each row gives the worst pin of its group
 and the corner where it falls. ``rst_n`` has no slack of its own: the models give its setup
-arcs into the three clocks, at most 5.29 ns (``petunia``) and 5.79 ns (``petunia3``) at the slow
+arcs into the three clocks, at most 4.07 ns (``petunia``) and 5.51 ns (``petunia3``) at the slow
 corner, within the bound of one core period.
 
 .. include:: port_timing_petunia.rst
 
 .. include:: port_timing_petunia3.rst
 
-In functional mode the SPI inputs have the least setup margin (``spi_mosi`` +1.63 ns at
-``petunia`` and +1.44 ns at ``petunia3``, slow corner), and a slower ``spi_sclk`` adds its
+In functional mode the SPI inputs have the least setup margin (``spi_mosi`` +2.28 ns at
+``petunia`` and +0.23 ns at ``petunia3``, slow corner), and a slower ``spi_sclk`` adds its
 extra half period to it. The DAC words have the least hold margin, at the fast corner. In
 scan shift mode the DAC words' hold at the fast corner is thinnest at ``petunia3``
-(+0.005 ns), which touches only scan testing.
+(+0.050 ns), which touches only scan testing.
 
 The outputs switch at IOVDD. The kit's Liberty gives ``sg13g2_IOPadOut16mA`` a 16 mA drive, and
 at 5 pF a delay of 3.40 ns (rise) and 3.25 ns (fall) with edges of about 2.1 ns at the slow
@@ -501,6 +503,81 @@ several cuts, to one cut; the array beside ``u_pad_vss_south_0`` carries 20.09 m
 against 19.34 mA at release 1.1 (``runs/slits.rst``, section The TopVia2 trial).
 
 
+Release 1.3: resets and the SPI port with clk stopped
+-----------------------------------------------------
+
+Release 1.3 changes the RTL in three places and lays both levels out again
+(``runs/conv-reset-and-handshakes.rst``). Pins, pads, pad table, pad order, die, supplies and
+clocks are unchanged, so bond, supply and clock the chip as before. What changes for you:
+
+* ``conv_reset`` still sets ``mute`` and clears ``dac_data`` and ``irq`` at edge 24 of its write.
+  The core sees it 2 to 3 core cycles later and starts no slot from then on. The slot in
+  progress completes, so the estimate after the release goes on with the outputs in step, and
+  only then are the FIFOs reset. As before, every pair from the fifth rising edge of ``adc_clk``
+  after the release leaves the DAC at the six-period latency.
+* With ``clk`` stopped every read of a snapshot register returns 0x0000.
+* Register writes made while ``clk`` is stopped wait in a queue of 16 and reach the core, in
+  order, when ``clk`` runs again. Write no more than 16 times while ``clk`` is stopped.
+
+The new layouts move the figures below. The per-port tables of section Clocks and timing at the
+pins come from the hand-off views of these layouts (``make port-timing`` after the recorded
+sign-offs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``petunia``, release 1.3
+     - ``petunia``, release 1.2
+     - ``petunia3``, release 1.3
+     - ``petunia3``, release 1.2
+   * - Setup and hold at worst, sign-off
+     - +0.784 ns (DAC data pins, shift mode), +0.125 ns
+     - +0.743 ns, +0.134 ns
+     - +0.180 ns (``rst_n`` to a reset bypass mux), +0.155 ns
+     - +0.376 ns, +0.124 ns
+   * - Power over the ``workload`` run, sign-off
+     - 63.35 mW
+     - 62.56 mW
+     - 80.97 mW
+     - 81.15 mW
+   * - Standby against peak cell power
+     - 9.0% (3.878 of 43.279 mW)
+     - 8.9%
+     - 7.8% (4.300 of 55.048 mW)
+     - 7.5%
+   * - Load at 1.25 times the peak, every SRAM at one access a cycle
+     - 122.79 mW, 102.3 mA, 11.7 to 22.3 mA a pad
+     - 121.63 mW
+     - 147.32 mW, 122.8 mA, 14.8 to 28.1 mA a pad
+     - 147.62 mW
+   * - Static drop at that load, VDD and VSS
+     - 5.46 mV (0.46%) and 5.44 mV (0.45%)
+     - 5.40 mV (0.45%) and 6.85 mV (0.57%)
+     - 4.89 mV (0.41%) and 7.76 mV (0.65%)
+     - 6.28 mV (0.52%) and 7.00 mV (0.58%)
+   * - Current density, worst
+     - 52% of the allowed 70% (36% of the DC limit), TopVia2 beside ``u_pad_vss_south_0``
+     - 53% (37%)
+     - 72% (50%), TopVia2 beside ``u_pad_vss_south_0``
+     - 72% (50%)
+   * - ``clk_core`` insertion delay at the registers, slow corner
+     - 3.01 to 3.46 ns (skew 0.46 ns)
+     - 3.15 to 3.87 ns (skew 0.72 ns)
+     - 3.71 to 4.18 ns (skew 0.47 ns)
+     - 3.61 to 4.29 ns (skew 0.68 ns)
+
+   * - Scan chains, flops, shifted on the routed netlist
+     - 2,183, 2,183, 2,182, 2,182 (8,730 flops)
+     - 2,093, 2,093, 2,093, 2,092
+     - 2,623, 2,623, 2,622, 2,622 (10,490 flops)
+     - 2,533, 2,533, 2,533, 2,532
+
+Release 1.2's figures come from its recorded runs (5ac3268 and c422522), release 1.3's from its
+recorded runs on the build of 244e06e, each with ``make ir-em``, ``make idle-power``, ``make
+scan-shift-sim`` and ``make clock-report`` after the sign-off.
+
+
 The three-lane derivative
 -------------------------
 
@@ -577,6 +654,14 @@ What was run and what was not
 
    * - Run
      - Result
+   * - Release 1.3 of ``petunia``: ``make signoff`` with ``--record`` at 244e06e, on the build
+       of its layout laid out again from the synthesis, with the slits stage and the kit's extra
+       DRC rules, then ``make clock-report`` and ``make port-timing``
+     - ``SIGNOFF PASS``, 31 checks passed, no DRC marker with the extra rules, every own check
+       and the views passed (``runs/conv-reset-and-handshakes.rst``)
+   * - Release 1.3 of ``petunia3``: the same at 0dba3f5, which changes documents alone
+     - ``SIGNOFF PASS``, 31 checks passed, no DRC marker with the extra rules, every own check
+       and the views passed (``runs/conv-reset-and-handshakes.rst``)
    * - Release 1.2 of ``petunia``: ``make signoff`` with ``--record`` from an empty build folder
        at 5ac3268, with the ``slits`` ECO and the kit's extra DRC rules, the own checks and the
        views
@@ -624,8 +709,9 @@ The following was not run or is not covered, as the records say.
 
 * The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
   level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
-  Release 1.2's ``slits`` ECO clears them at both levels, and its release runs passed at both
-  levels, as did fresh clones of both levels' release 1.2, with the same figures. DRC and LVS
+  The ``slits`` stage clears them at both levels: release 1.2's release runs and fresh clones
+  passed, and release 1.3's recorded runs passed with the extra rules. No release run and no
+  fresh clone was made for release 1.3. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

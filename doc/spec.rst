@@ -174,18 +174,18 @@ The lane count changes these figures and settings:
    * - Tap update, last averaging write to new taps in use
      - 3,458 cycles
      - 3,471 cycles
-   * - Synthesized cells (registers), release 1.1
-     - 60,232 (8,371)
-     - 74,254 (10,131)
+   * - Synthesized cells (registers), release 1.3
+     - 61,418 (8,730)
+     - 75,332 (10,490)
    * - Core, square at 53% of cells and memories
      - 1788.48 x 1791.72 um
      - 1961.28 x 1961.82 um
    * - Die
      - 2528.64 x 2532.60 um (6.40 mm2)
      - 2701.44 x 2702.70 um (7.30 mm2)
-   * - Scan chain length
-     - 2,093
-     - 2,533
+   * - Scan chain length, release 1.3
+     - 2,183
+     - 2,623
 
 The ``MARGIN`` reset follows from the closed-loop runs at three lanes
 (section Closed-loop behaviour): each bin of the change that the monitor

@@ -1,10 +1,10 @@
 Gaussian source in the closed loop
 ==================================
 
-Run: the reference model's closed-loop generator ``model/closed_loop_tables.py`` on 129c4cc
-with its new option ``--gaussian DBFS``, the first row of the specification's section
-Closed-loop behaviour ("one path 0.25 + 0.125j at tap 9, -12 dBFS") at two and three lanes,
-on four processes::
+Run: the reference model's closed-loop generator ``model/closed_loop_tables.py`` with the option
+``--gaussian DBFS``, which commit 0dba3f5 adds to the generator of 129c4cc, the first row of
+the specification's section Closed-loop behaviour ("one path 0.25 + 0.125j at tap 9,
+-12 dBFS") at two and three lanes, on four processes::
 
    python3 model/closed_loop_tables.py --lanes 2 --row "one path 0.25 + 0.125j at tap 9, -12 dBFS" \
        --seeds 1:16 --gaussian -12 --processes 4                                              4.1 s

@@ -470,7 +470,7 @@ routing stage.
    * - Gaussian white source at -12 dBFS in the closed-loop tables' first row, 16 seeds at two
        and three lanes, reference model: 13.2 to 15.9 dB and 12.0 to 13.6 dB, about 3 dB under
        the QPSK source
-     - 129c4cc and ``--gaussian``
+     - 0dba3f5
      - model
      - 
      - 
@@ -479,3 +479,33 @@ routing stage.
      - 
      - 
      - ``gaussian-source.rst``
+   * - Mended RTL, first layouts: ``petunia3`` without ``queue_head``, ``petunia`` with it
+     - the RTL of 594ef19 without ``queue_head``, then with it, in the build folders before 244e06e
+     - routed, sign-off slack and electrical
+     - -0.028 (``petunia3``), +0.767 (``petunia``)
+     - -0.066 (``petunia3``)
+     - +0.125 fast (``petunia``)
+     - not read
+     - 0 router; ``petunia``'s electrical failed on the scan enables
+     - not read
+     - ``conv-reset-and-handshakes.rst``
+   * - ``petunia`` release 1.3, recorded sign-off with the extra rules
+     - 244e06e
+     - full sign-off: SIGNOFF PASS, 31 checks passed; own checks and views pass
+     - +0.784
+     - 0
+     - +0.125 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c included
+     - 1,165,500
+     - ``conv-reset-and-handshakes.rst``
+   * - ``petunia3`` release 1.3, recorded sign-off with the extra rules
+     - 0dba3f5 (the layouts of 244e06e)
+     - full sign-off: SIGNOFF PASS, 31 checks passed; own checks and views pass
+     - +0.180
+     - 0
+     - +0.155 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c included
+     - 1,410,865
+     - ``conv-reset-and-handshakes.rst``

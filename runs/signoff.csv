@@ -22,19 +22,19 @@ petunia-slits,bench_latency_samples,6
 petunia-slits,bench_power_end_ns,635478
 petunia-slits,bench_power_start_ns,584226
 petunia-slits,bench_tap_update_cycles,3458
-petunia-slits,cell_area_um2,1.12216e+06
+petunia-slits,cell_area_um2,1.16554e+06
 petunia-slits,core_area_um2,3.20446e+06
 petunia-slits,die_area_um2,6.40403e+06
-petunia-slits,excepted_endpoints,928
+petunia-slits,excepted_endpoints,664
 petunia-slits,exceptions,20
-petunia-slits,hold_slack_ns,0.133583
+petunia-slits,hold_slack_ns,0.125447
 petunia-slits,max_delays_ns,8.333
 petunia-slits,period_ns,8.333
-petunia-slits,power_mw,62.5556
-petunia-slits,setup_slack_ns,0.742984
-petunia-slits,synth_cells,60232
-petunia-slits,timed_endpoints,60576
-petunia-slits,wire_length_um,3.52642e+06
+petunia-slits,power_mw,63.3549
+petunia-slits,setup_slack_ns,0.783857
+petunia-slits,synth_cells,61418
+petunia-slits,timed_endpoints,62787
+petunia-slits,wire_length_um,3.69963e+06
 petunia3,bench_cycles_per_sample,13
 petunia3,bench_latency_samples,6
 petunia3,bench_power_end_ns,635478
@@ -58,16 +58,16 @@ petunia3-slits,bench_latency_samples,6
 petunia3-slits,bench_power_end_ns,635478
 petunia3-slits,bench_power_start_ns,584226
 petunia3-slits,bench_tap_update_cycles,3471
-petunia3-slits,cell_area_um2,1.37354e+06
+petunia3-slits,cell_area_um2,1.41086e+06
 petunia3-slits,core_area_um2,3.84768e+06
 petunia3-slits,die_area_um2,7.30118e+06
-petunia3-slits,excepted_endpoints,928
+petunia3-slits,excepted_endpoints,664
 petunia3-slits,exceptions,20
-petunia3-slits,hold_slack_ns,0.123748
+petunia3-slits,hold_slack_ns,0.154626
 petunia3-slits,max_delays_ns,8.333
 petunia3-slits,period_ns,8.333
-petunia3-slits,power_mw,81.1485
-petunia3-slits,setup_slack_ns,0.376149
-petunia3-slits,synth_cells,74254
-petunia3-slits,timed_endpoints,72627
-petunia3-slits,wire_length_um,4.62909e+06
+petunia3-slits,power_mw,80.9702
+petunia3-slits,setup_slack_ns,0.18025
+petunia3-slits,synth_cells,75332
+petunia3-slits,timed_endpoints,74838
+petunia3-slits,wire_length_um,4.52088e+06
