@@ -15,12 +15,12 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 # Hold between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
 
-# SPI to core: register write toggles with their words, command toggles
+# SPI to core: the write queue's Gray pointer with its entries, and conv_reset into its synchronizer
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 
-# Core to SPI: snapshot words and handshake acknowledges
+# Core to SPI: snapshot words, the snapshot acknowledge and the write queue's read pointer
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 # Hold between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
