@@ -659,6 +659,8 @@ What was run and what was not
        DRC rules, then ``make clock-report`` and ``make port-timing``
      - ``SIGNOFF PASS``, 31 checks passed, no DRC marker with the extra rules, every own check
        and the views passed (``runs/conv-reset-and-handshakes.rst``)
+   * - Release 1.3 of ``petunia``: ``signoff run --release`` on that build at e3ffffe
+     - ``SIGNOFF PASS``, 32 checks passed with the record, nothing open
    * - Release 1.3 of ``petunia3``: the same at 0dba3f5, which changes documents alone
      - ``SIGNOFF PASS``, 31 checks passed, no DRC marker with the extra rules, every own check
        and the views passed (``runs/conv-reset-and-handshakes.rst``)
@@ -710,8 +712,8 @@ The following was not run or is not covered, as the records say.
 * The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
   level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
   The ``slits`` stage clears them at both levels: release 1.2's release runs and fresh clones
-  passed, and release 1.3's recorded runs passed with the extra rules. No release run and no
-  fresh clone was made for release 1.3. DRC and LVS
+  passed, and release 1.3's recorded runs passed with the extra rules. At release 1.3 only
+  ``petunia`` had a release run, and no fresh clone went through the whole sign-off. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

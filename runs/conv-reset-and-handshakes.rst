@@ -274,5 +274,15 @@ reset-domain crossings, IR drop and current density, idle power), and ``make vie
 ``petunia3``'s slow corner (+1.44 ns at release 1.2) and +2.28 ns at ``petunia`` (+1.63 ns); the
 cause of the drop at ``petunia3`` was not traced.
 
-Not run: the release runs (``--release``) and fresh clones of release 1.3. CI ran on a clean
-clone of 0dba3f5 with an empty HOME and passed in 19 min 12 s, beside ``petunia``'s sign-off.
+A fresh clone of e3ffffe, which changes two comments of ``constraints/crossings.sdc`` after the
+records, ran ``make route`` from an empty build folder: its synthesized netlist and its
+``6_route.odb`` equal the recorded build's byte for byte (sha256 2c44488c... and 2dd5b2f0...).
+
+``signoff run signoff/petunia-slits.toml --release`` then ran on ``petunia``'s recorded build
+at e3ffffe: ``SIGNOFF PASS petunia-slits: 32 passed``, the record check 20 of 20 against the new
+rows, nothing open (the extra rules are left out at a release of this size, as the run notes).
+CI ran on clean clones with an empty HOME and passed: 0dba3f5 in 19 min 12 s beside
+``petunia``'s sign-off, e3ffffe in 17 min 40 s beside the release run.
+
+Not run: a fresh clone through the whole sign-off at either level, and the release run at
+``petunia3``, which would not have ended within the session.
