@@ -285,4 +285,4 @@ CI ran on clean clones with an empty HOME and passed: 0dba3f5 in 19 min 12 s bes
 ``petunia``'s sign-off, e3ffffe in 17 min 40 s beside the release run.
 
 Not run: a fresh clone through the whole sign-off at either level, and the release run at
-``petunia3``, which would not have ended within the session.
+``petunia3``, for lack of time.
