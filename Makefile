@@ -67,11 +67,12 @@ export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
 export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
+export MARGIN_DIR := $(BUILD)/margin
 FINAL_DIR := $(BUILD)/final
 
-# The released state of the level: the routed layout with the slits stage on its supply spokes
-# (eco/slits/slits.mk), in a folder of its own, from which the GDS, the sign-off, the power
-# analysis, the clock report and the hand-off views read. ECO=none signs off the layout without
+# The released state of the level: the routed layout after the setup margin ECO (flow/margin.tcl),
+# with the slits stage on its supply spokes (eco/slits/slits.mk), in a folder of its own, from
+# which the GDS, the sign-off, the power analysis, the clock report and the hand-off views read. ECO=none signs off the layout without
 # the slits, with the level's configuration, which leaves out the kit's extra DRC rules.
 ECO ?= slits
 ifeq ($(ECO),slits)
@@ -82,9 +83,9 @@ SIGNOFF_NAME := $(LEVEL)-slits
 RELEASED_STAGE := slits
 else ifeq ($(ECO),none)
 SIGNED_DIR := $(FINAL_DIR)
-SIGNED_DEF := $(BUILD)/route/$(DESIGN).def
+SIGNED_DEF := $(MARGIN_DIR)/$(DESIGN).def
 SIGNOFF_NAME := $(LEVEL)
-RELEASED_STAGE := route
+RELEASED_STAGE := margin
 else
 $(error ECO is slits or none, not $(ECO))
 endif
@@ -95,7 +96,7 @@ FLOW_SETTINGS := flow/config.tcl flow/libraries.tcl flow/pad_nets.tcl
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds check-floorplan early equivalence sim cases ci clean FORCE
+.PHONY: synth floorplan place cts route margin gds check-floorplan early equivalence sim cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -103,6 +104,7 @@ floorplan: $(FLOORPLAN_DIR)/3_grid.odb $(FLOORPLAN_DIR)/$(DESIGN).png
 place: $(PLACE_DIR)/4_place.odb $(PLACE_DIR)/$(DESIGN).png
 cts: $(CTS_DIR)/5_cts.odb $(CTS_DIR)/report_slow.txt $(CTS_DIR)/report_fast.txt
 route: $(ROUTE_DIR)/6_route.odb $(ROUTE_DIR)/report_slow.txt $(ROUTE_DIR)/report_fast.txt $(ROUTE_DIR)/$(DESIGN).png
+margin: $(MARGIN_DIR)/7_margin.odb $(MARGIN_DIR)/report_slow.txt $(MARGIN_DIR)/report_fast.txt $(MARGIN_DIR)/$(DESIGN).png
 gds: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).odb
 
 # Stamp the content of a stage's inputs, so that a stage runs again only when they change
@@ -171,11 +173,29 @@ $(ROUTE_DIR)/6_route.odb: $(ROUTE_DIR)/6_route.sha
 
 $(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v: $(ROUTE_DIR)/6_route.odb ; @true
 
+# Setup margin ECO on the routed layout (flow/margin.tcl): delay cells that the hold repairs put
+# on paths under the setup margin come off where hold keeps its own margin. The stage aims at
+# 0.5 ns of setup, over the release's +0.244 ns with room for the sign-off's own extraction, and
+# keeps 0.25 ns of hold, over the release's +0.094 ns.
+export MARGIN_SETUP_NS := 0.5
+export MARGIN_HOLD_NS := 0.25
+$(MARGIN_DIR)/7_margin.sha: $(ROUTE_DIR)/6_route.odb $(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v $(SDC_FILES) \
+  flow/margin.tcl flow/modes.tcl $(FLOW_SETTINGS) FORCE
+	$(call stamp,$(MARGIN_SETUP_NS) $(MARGIN_HOLD_NS))
+
+$(MARGIN_DIR)/7_margin.odb: $(MARGIN_DIR)/7_margin.sha
+	$(call run_layout,flow/margin.tcl,$(MARGIN_DIR)/7_margin.log)
+	@cat $(MARGIN_DIR)/margin.txt
+
+$(MARGIN_DIR)/$(DESIGN).def $(MARGIN_DIR)/$(DESIGN).v $(MARGIN_DIR)/margin.txt: $(MARGIN_DIR)/7_margin.odb ; @true
+
 # Timing, cells and utilization of a stage at each corner, one corner to a session
 $(CTS_DIR)/report_%.txt: export REPORT_DB = $(CTS_DIR)/5_cts.odb
 $(CTS_DIR)/report_%.txt: export REPORT_ROUTED = 0
 $(ROUTE_DIR)/report_%.txt: export REPORT_DB = $(ROUTE_DIR)/6_route.odb
 $(ROUTE_DIR)/report_%.txt: export REPORT_ROUTED = 1
+$(MARGIN_DIR)/report_%.txt: export REPORT_DB = $(MARGIN_DIR)/7_margin.odb
+$(MARGIN_DIR)/report_%.txt: export REPORT_ROUTED = 1
 $(BUILD)/%/report_slow.txt: export REPORT_CORNER = slow
 $(BUILD)/%/report_fast.txt: export REPORT_CORNER = fast
 $(BUILD)/%/report_slow.txt $(BUILD)/%/report_fast.txt: export REPORT_FILE = $@
@@ -185,13 +205,16 @@ $(CTS_DIR)/report_%.txt: $(CTS_DIR)/5_cts.odb flow/report.tcl flow/modes.tcl $(S
 $(ROUTE_DIR)/report_%.txt: $(ROUTE_DIR)/6_route.odb flow/report.tcl flow/modes.tcl $(SDC_FILES)
 	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
 	@cat $@
+$(MARGIN_DIR)/report_%.txt: $(MARGIN_DIR)/7_margin.odb flow/report.tcl flow/modes.tcl $(SDC_FILES)
+	$(call run_layout,flow/report.tcl,$(@:.txt=.log))
+	@cat $@
 
 # Clock latency, skew and tree depth of the routed layout at each corner, on the sign-off's
 # extracted parasitics, in the functional and the scan shift mode, one session each
 CLOCK_DB ?= $(SIGNED_DIR)/$(DESIGN).odb
 CLOCK_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_MODES := func shift
-CLOCK_DIR := $(if $(filter none,$(ECO)),$(ROUTE_DIR),$(SIGNED_DIR))
+CLOCK_DIR := $(if $(filter none,$(ECO)),$(MARGIN_DIR),$(SIGNED_DIR))
 
 .PHONY: clock-report
 clock-report: $(CLOCK_DIR)/clock_report_slow.txt $(CLOCK_DIR)/clock_report_fast.txt
@@ -211,8 +234,8 @@ $(CLOCK_DIR)/clock_report_%.txt: $(CLOCK_DB) flow/clock_report.tcl $(SDC_FILES)
 	@rm $(foreach mode,$(CLOCK_MODES),$(@:.txt=_$(mode).txt))
 	@sed -n '/^Clock trees/p; /^Clock clk/,/^$$/p' $@
 
-# GDS: the routed layout streamed with the kit's layouts, the kit's seal ring around the die
-# (its width runs along y) and fill inside it
+# GDS: the routed layout after the setup margin ECO streamed with the kit's layouts, the kit's
+# seal ring around the die (its width runs along y) and fill inside it
 # $(1): the folder, $(2): the DEF
 define stream_gds
 $(1)/merged.gds: $(2) flow/gds.py
@@ -237,10 +260,10 @@ $(1)/$(DESIGN).gds: $(1)/sealed.gds flow/gds.py
 	klayout -b -rd step=fill -rd source=$$< -rd output=$$@ -r flow/gds.py > $$(@D)/fill.log 2>&1
 	@test -f $$@ || (tail -20 $$(@D)/fill.log; false)
 endef
-$(eval $(call stream_gds,$(FINAL_DIR),$(ROUTE_DIR)/$(DESIGN).def))
+$(eval $(call stream_gds,$(FINAL_DIR),$(MARGIN_DIR)/$(DESIGN).def))
 
 # The routed database as OpenROAD writes it, with every abstract inside, for the sign-off
-$(FINAL_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).def flow/export.tcl
+$(FINAL_DIR)/$(DESIGN).odb: $(MARGIN_DIR)/$(DESIGN).def flow/export.tcl
 	@echo "Database $@"
 	@mkdir -p $(@D)
 	EXPORT_DEF=$< EXPORT_DB=$@ openroad -no_init -no_splash -exit flow/export.tcl > $(@D)/export.log 2>&1 \
@@ -250,6 +273,7 @@ $(FINAL_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).def flow/export.tcl
 $(FLOORPLAN_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 1
 $(PLACE_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 0
 $(ROUTE_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 0
+$(MARGIN_DIR)/$(DESIGN).png: PICTURE_SUPPLIES := 0
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	@echo "Picture $@"
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_SUPPLIES=$(PICTURE_SUPPLIES) \
@@ -338,7 +362,7 @@ pad-table: $(PLACE_DIR)/4_place.odb
 	$(call run_layout_check,tests/pads/pad_table.tcl,$(PLACE_DIR)/pad_table.log)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(MARGIN_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/signoff/early $(BUILD)/signoff/ci \
 	  $(BUILD)/sim $(BUILD)/scan_shift $(BUILD)/bist_netlist $(BUILD)/xcheck $(VIEWS_DIR) $(SLITS_DIR)
 
 FORCE:
@@ -383,7 +407,7 @@ $(POWER_OUT)/idle/idle.saif: $(POWER_LAYOUT)/$(DESIGN).v tests/power/idle_tb.sv
 
 # With the slits ECO, the routed layout's report also gives the supply spokes' own density, before
 # (POWER_STAGE=route) and after the ECO, from the ECO's table of their shapes
-IR_EM_SPOKES := $(if $(and $(SLITS_DIR),$(filter route slits,$(POWER_STAGE))),$(SLITS_DIR)/shapes.csv)
+IR_EM_SPOKES := $(if $(and $(SLITS_DIR),$(filter route margin slits,$(POWER_STAGE))),$(SLITS_DIR)/shapes.csv)
 
 ir-em: $(POWER_OUT)/peak/peak.saif $(POWER_LAYOUT)/$(DESIGN).def $(IR_EM_SPOKES)
 	$(call run_power_script,tests/power/ir_em.tcl,$(POWER_OUT)/ir_em/ir_em.log,$(PEAK_ENV) \
@@ -443,8 +467,9 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(SIGNED_DIR)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract, both netlists and each mode's constraints, from the routed database
-$(VIEWS_DIR)/$(DESIGN).lef: $(ROUTE_DIR)/6_route.odb flow/views.tcl flow/modes.tcl $(SDC_FILES)
+# Abstract, both netlists and each mode's constraints, from the routed database after the setup
+# margin ECO
+$(VIEWS_DIR)/$(DESIGN).lef: $(MARGIN_DIR)/7_margin.odb flow/views.tcl flow/modes.tcl $(SDC_FILES)
 	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/work/views.log)
 
 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc) \
@@ -453,7 +478,7 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEW_MODES:%=$(VIEW
 # Each corner's extraction: a copy of the sign-off's, or else the kit's nominal extraction of the
 # routed database, the same at every corner
 $(VIEWS_DIR)/$(DESIGN)_%.spef: export VIEWS_SPEF = $@
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(ROUTE_DIR)/6_route.odb $(SIGNED_DIR)/$(DESIGN).odb flow/views_extract.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(MARGIN_DIR)/7_margin.odb $(SIGNED_DIR)/$(DESIGN).odb flow/views_extract.tcl
 	@mkdir -p $(@D)
 	@echo "$(if $(call signoff_spef,$*),Copy the sign-off's extraction of $*,Extract $* with the kit's rules)"
 	$(if $(call signoff_spef,$*),cp $(call signoff_spef,$*) $@,$(call run_layout,flow/views_extract.tcl,$(VIEWS_DIR)/work/extract_$*.log))
@@ -488,9 +513,9 @@ port-timing: views
 # own checks on the routed netlist and the released layout, and the hand-off views
 .PHONY: signoff
 SIGNOFF_ARGS ?=
-signoff: gds route $(if $(SLITS_DIR),slits)
+signoff: gds route margin $(if $(SLITS_DIR),slits)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck reset-crossings ir-em idle-power FINAL_NETLIST=$(ROUTE_DIR)/$(DESIGN).v
+	$(MAKE) pad-order scan-shift-sim bist-netlist-sim xcheck reset-crossings ir-em idle-power FINAL_NETLIST=$(MARGIN_DIR)/$(DESIGN).v
 	$(MAKE) views
 
 include eco/slits/slits.mk

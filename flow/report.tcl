@@ -21,9 +21,13 @@ foreach mode $timing_modes {
 }
 set_mode func
 
-# Extract a routed layout with the kit's rules, estimate a placed one
+# Extract a routed layout with the kit's rules, estimate a placed one. The extraction reaches
+# the timer only through a SPEF file that is read back.
 if {$::env(REPORT_ROUTED)} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    set spef [file rootname $::env(REPORT_FILE)].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

@@ -3,7 +3,7 @@
 source flow/modes.tcl
 source flow/libraries.tcl
 read_liberty views/bondpad_70x70.lib
-read_db $::env(ROUTE_DIR)/6_route.odb
+read_db $::env(MARGIN_DIR)/7_margin.odb
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 file mkdir $views/work

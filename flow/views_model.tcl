@@ -6,7 +6,7 @@ foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }
 read_liberty views/bondpad_70x70.lib
-read_db $::env(ROUTE_DIR)/6_route.odb
+read_db $::env(MARGIN_DIR)/7_margin.odb
 
 # Read the mode's constraints without driving cells, with every clock propagated
 read_sdc $::env(VIEWS_MODEL_SDC)

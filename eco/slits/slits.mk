@@ -32,7 +32,7 @@ $(SLITS_DIR)/$(DESIGN).odb: $(SLITS_DIR)/slits.sha
 $(SLITS_DIR)/$(DESIGN).def $(SLITS_DIR)/slits.txt $(SLITS_DIR)/shapes.csv: $(SLITS_DIR)/$(DESIGN).odb ; @true
 
 # The netlist does not change
-$(SLITS_DIR)/$(DESIGN).v: $(ROUTE_DIR)/$(DESIGN).v
+$(SLITS_DIR)/$(DESIGN).v: $(MARGIN_DIR)/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
