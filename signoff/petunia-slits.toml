@@ -42,6 +42,15 @@ figure = "nets_rerouted"
 min = 2
 max = 2
 
+# The release's timing margins against release 1.0 (README, Targets and results): the worst
+# setup slack and the worst hold slack over every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.244
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.094
+
 # pads' own Liberty beside the kit's cells
 [[corner]]
 name = "slow_1p08V_125C"
