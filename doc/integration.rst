@@ -17,7 +17,9 @@ Release 1.1 of petunia gives the figures that moved, and section The three-lane 
 gives ``petunia3``. The power figures come from ``runs/power.rst`` and
 ``runs/petunia3-power.rst``, which name the layout of each. Release 1.3 laid both levels out
 again, and section Release 1.3: resets and the SPI port with clk stopped gives the figures that
-moved; the per-port tables of section Clocks and timing at the pins are release 1.3's.
+moved. Release 1.4 takes four delay cells off ``petunia3``'s routed layout (section Release 1.4:
+setup margin of petunia3); the per-port tables of section Clocks and timing at the pins are
+release 1.4's.
 
 
 Pad ring
@@ -195,7 +197,7 @@ The tables below give the slack at the pins of each chip against these budgets, 
 hand-off timing models (``make views``), in the functional and the
 scan shift mode at the slow, typical and fast corner. Each row gives the worst pin of its group
 and the corner where it falls. ``rst_n`` has no slack of its own: the models give its setup
-arcs into the three clocks, at most 4.07 ns (``petunia``) and 5.51 ns (``petunia3``) at the slow
+arcs into the three clocks, at most 4.07 ns (``petunia``) and 4.91 ns (``petunia3``) at the slow
 corner, within the bound of one core period.
 
 .. include:: port_timing_petunia.rst
@@ -203,7 +205,7 @@ corner, within the bound of one core period.
 .. include:: port_timing_petunia3.rst
 
 In functional mode the SPI inputs have the least setup margin (``spi_mosi`` +2.28 ns at
-``petunia`` and +0.23 ns at ``petunia3``, slow corner), and a slower ``spi_sclk`` adds its
+``petunia`` and +0.693 ns at ``petunia3``, slow corner), and a slower ``spi_sclk`` adds its
 extra half period to it. The DAC words have the least hold margin, at the fast corner. In
 scan shift mode the DAC words' hold at the fast corner is thinnest at ``petunia3``
 (+0.050 ns), which touches only scan testing.
@@ -578,6 +580,38 @@ recorded runs on the build of 244e06e, each with ``make ir-em``, ``make idle-pow
 scan-shift-sim`` and ``make clock-report`` after the sign-off.
 
 
+Release 1.4: setup margin of petunia3
+-------------------------------------
+
+Release 1.4 keeps release 1.3's RTL and layouts and adds a stage after routing that takes delay
+cells of the hold repair off paths under 0.5 ns of setup, where hold keeps 0.25 ns in every mode
+(``runs/setup-margin.rst``). At ``petunia3`` it took four: one on the path from ``rst_n`` to the
+reset bypass of the configuration registers, and three on the paths from ``spi_mosi`` into SPI
+registers. ``petunia``'s layout is release 1.3's unchanged. Pins, pads, die, supplies, clock trees
+and the register map are unchanged, so nothing changes for package, board or software. The
+figures that moved at ``petunia3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``petunia3``, release 1.4
+     - ``petunia3``, release 1.3
+   * - Setup and hold at worst, sign-off
+     - +0.656 ns (``rst_n`` recovery, shift mode), +0.155 ns
+     - +0.180 ns (``rst_n`` to a reset bypass mux), +0.155 ns
+   * - Setup in func and bist, slow corner
+     - +0.692 ns (a lane's correlator path)
+     - +0.180 ns
+   * - ``spi_mosi`` setup at the slow corner, hand-off models
+     - +0.693 ns
+     - +0.234 ns
+
+Power, IR drop, current density, idle power, clock insertion delay and skew, and scan chains are
+release 1.3's figures at both levels in the release 1.4 runs (``make signoff`` with its own checks,
+``make clock-report``).
+
+
 The three-lane derivative
 -------------------------
 
@@ -654,6 +688,11 @@ What was run and what was not
 
    * - Run
      - Result
+   * - Release 1.4: ``make signoff`` with ``--record`` at 7004478 on the build of fca576e's
+       layouts, ``petunia3`` and then ``petunia``, with the kit's extra DRC rules, then ``make
+       clock-report`` and ``make port-timing``
+     - ``SIGNOFF PASS`` each, 31 checks passed with 12 of 12 goals, no DRC marker with the extra
+       rules, every own check and the views passed (``runs/setup-margin.rst``)
    * - Release 1.3 of ``petunia``: ``make signoff`` with ``--record`` at 244e06e, on the build
        of its layout laid out again from the synthesis, with the slits stage and the kit's extra
        DRC rules, then ``make clock-report`` and ``make port-timing``
@@ -712,8 +751,8 @@ The following was not run or is not covered, as the records say.
 * The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
   level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
   The ``slits`` stage clears them at both levels: release 1.2's release runs and fresh clones
-  passed, and release 1.3's recorded runs passed with the extra rules. At release 1.3 only
-  ``petunia`` had a release run, and no fresh clone went through the whole sign-off. DRC and LVS
+  passed, and the recorded runs of releases 1.3 and 1.4 passed with the extra rules. Release 1.4
+  had no release run, and no fresh clone went through its whole sign-off. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

@@ -509,3 +509,44 @@ routing stage.
      - 0 router, 0 sign-off, Slt.c included
      - 1,410,865
      - ``conv-reset-and-handshakes.rst``
+   * - ``petunia3`` release 1.3 built again, with the goals on setup and hold margin
+     - c68fc62, with the configuration of 7004478
+     - sign-off slack and goals: the setup goal fails (0.18025, at least 0.244)
+     - +0.180
+     - 0
+     - +0.155 fast
+     - not read
+     - not run
+     - not read
+     - ``setup-margin.rst``
+   * - Setup margin stage on release 1.3's routed databases: four delay cells off at
+       ``petunia3``, none at ``petunia``
+     - fca576e, 7004478
+     - ``margin`` stage; sign-off slack, electrical and goals at ``petunia3``: both goals pass
+     - +0.656
+     - 0
+     - +0.155 fast
+     - not read
+     - 0 router, 0 antenna
+     - 1,410,801 (stage report)
+     - ``setup-margin.rst``
+   * - ``petunia3`` release 1.4, recorded sign-off with the extra rules
+     - 7004478 (the layouts of fca576e)
+     - full sign-off: SIGNOFF PASS, 31 checks passed, 12 of 12 goals; own checks and views pass
+     - +0.656
+     - 0
+     - +0.155 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c included
+     - 1,410,801
+     - ``setup-margin.rst``
+   * - ``petunia`` release 1.4, recorded sign-off with the extra rules (release 1.3's layout)
+     - 7004478 (the layouts of fca576e)
+     - full sign-off: SIGNOFF PASS, 31 checks passed, 12 of 12 goals; own checks and views pass
+     - +0.784
+     - 0
+     - +0.125 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c included
+     - 1,165,542
+     - ``setup-margin.rst``

@@ -58,7 +58,7 @@ petunia3-slits,bench_latency_samples,6
 petunia3-slits,bench_power_end_ns,635478
 petunia3-slits,bench_power_start_ns,584226
 petunia3-slits,bench_tap_update_cycles,3471
-petunia3-slits,cell_area_um2,1.41086e+06
+petunia3-slits,cell_area_um2,1.4108e+06
 petunia3-slits,core_area_um2,3.84768e+06
 petunia3-slits,die_area_um2,7.30118e+06
 petunia3-slits,excepted_endpoints,664
@@ -67,7 +67,7 @@ petunia3-slits,hold_slack_ns,0.154626
 petunia3-slits,max_delays_ns,8.333
 petunia3-slits,period_ns,8.333
 petunia3-slits,power_mw,80.9702
-petunia3-slits,setup_slack_ns,0.18025
+petunia3-slits,setup_slack_ns,0.655866
 petunia3-slits,synth_cells,75332
 petunia3-slits,timed_endpoints,74838
-petunia3-slits,wire_length_um,4.52088e+06
+petunia3-slits,wire_length_um,4.52086e+06
