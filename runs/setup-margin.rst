@@ -139,7 +139,11 @@ After the ECO, on this tree's build:
     PASS  electrical   28 of 28 items passed, 116 s
     figures: period_ns=8.333 setup_slack_ns=0.65587 hold_slack_ns=0.15463
 
-The other nine goals of those runs name figures of checks that ``--only`` left out (the bench,
+The configuration without the slits (``signoff run signoff/petunia3.toml --only slack,goals`` on
+the final database before the slits, after 1c30b28) gave the same figures, ``setup_slack_ns``
+0.65587 and ``hold_slack_ns`` 0.15463, and passed both margin goals.
+
+The other goals of those runs name figures of checks that ``--only`` left out (the bench,
 the die area, the slits' frozen check) and ended as errors; the recorded sign-offs below judge
 every goal.
 
