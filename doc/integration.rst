@@ -693,6 +693,8 @@ What was run and what was not
        clock-report`` and ``make port-timing``
      - ``SIGNOFF PASS`` each, 31 checks passed with 12 of 12 goals, no DRC marker with the extra
        rules, every own check and the views passed (``runs/setup-margin.rst``)
+   * - Release 1.4 of ``petunia3``: ``signoff run --release`` on that build at 4a2cba4
+     - ``SIGNOFF PASS``, 32 checks passed with the record, nothing open
    * - Release 1.3 of ``petunia``: ``make signoff`` with ``--record`` at 244e06e, on the build
        of its layout laid out again from the synthesis, with the slits stage and the kit's extra
        DRC rules, then ``make clock-report`` and ``make port-timing``
@@ -751,8 +753,8 @@ The following was not run or is not covered, as the records say.
 * The kit's extra DRC rules mark the four north and south supply spokes of release 1.1 at each
   level, which stand without slits (40 um of TopMetal1 and 65 um of TopMetal2, against 30 um).
   The ``slits`` stage clears them at both levels: release 1.2's release runs and fresh clones
-  passed, and the recorded runs of releases 1.3 and 1.4 passed with the extra rules. Release 1.4
-  had no release run, and no fresh clone went through its whole sign-off. DRC and LVS
+  passed, and the recorded runs of releases 1.3 and 1.4 passed with the extra rules. At release 1.4
+  only ``petunia3`` had a release run, and no fresh clone went through the whole sign-off. DRC and LVS
   take the SRAMs, pads, bond pads and pad fillers as the kit's black boxes, and 822 markers
   where a bond pad meets its I/O cell, inside those boxes, are not counted (second sign-off,
   54d199f).

@@ -550,3 +550,13 @@ routing stage.
      - 0 router, 0 sign-off, Slt.c included
      - 1,165,542
      - ``setup-margin.rst``
+   * - ``petunia3`` release 1.4, release run (a first try beside CI was killed for want of memory)
+     - 4a2cba4 (the layouts of fca576e)
+     - ``signoff run --release``: SIGNOFF PASS, 32 checks passed, record 20 of 20, nothing open
+     - +0.656
+     - 0
+     - +0.155 fast
+     - not read
+     - 0 router, 0 sign-off without the extra rules
+     - 1,410,801
+     - ``setup-margin.rst``

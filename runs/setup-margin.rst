@@ -36,6 +36,12 @@ What ran
      - ``make signoff SIGNOFF_ARGS=--record``, ``petunia3`` and then ``petunia``, on this tree's
        build, each with the kit's extra DRC rules; then ``make clock-report`` and ``make
        port-timing`` at each level
+   * - Configuration without the slits
+     - 1c30b28
+     - ``signoff run signoff/petunia3.toml --only slack,goals`` on ``petunia3``'s final database
+   * - Release run
+     - 4a2cba4
+     - ``signoff run signoff/petunia3-slits.toml --release`` on the recorded build
 
 The start
 ---------
@@ -271,6 +277,26 @@ pad's inverter and ``hold25100`` before the register, about 3.6 ns at the slow c
 scan shift mode's hold at that pin needs: the hand-off models leave it +0.379 ns of hold at the
 fast corner in shift. The stage leaves paths over 0.5 ns alone.
 
+
+Release run
+-----------
+
+``signoff run signoff/petunia3-slits.toml --release`` ran at 4a2cba4 on the recorded build. A
+first try, started with CI on a clean clone beside it, was killed by the kernel for want of
+memory after the ``frozen`` check (exit 137) and gave no result. The second ran alone in about
+54 minutes:
+
+::
+
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 293 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS petunia3-slits: 32 passed; not applicable: rebuilt, levels
+
+At a release of over 10,000 cells the run leaves the kit's extra DRC rules out, as it notes; the
+recorded run above ran them. ``petunia``'s release run was not repeated: its layout is release
+1.3's, whose release run passed at e3ffffe with the configuration before the goals. No fresh
+clone went through the whole sign-off at either level.
 
 The stage reports
 -----------------
