@@ -1585,8 +1585,12 @@ over macros, since signals route on Metal1 to Metal5 everywhere else.
    * - Part
      - Size
    * - Core ring
-     - VDD and VSS, 10 um each with 4 um spacing, 6 um from the core, on
-       TopMetal1 and TopMetal2
+     - VDD and VSS, 10 um each, on TopMetal1 (east and west sides) and
+       TopMetal2 (north and south sides): 4 um apart and 6 um from the core
+       on TopMetal1; 5 um apart on TopMetal2, as the kit's rule TM2.bR asks
+       of lines wider than 5 um over a run of more than 50 um, 6 um from the
+       core on the south side and 7 um on the north side, where the mesh's
+       last TopMetal2 strap ends above the core's edge
    * - TopMetal1 straps
      - 6 um wide, one VDD and one VSS every 60 um, from 20 um
    * - TopMetal2 straps

@@ -6,9 +6,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core mesh: TopMetal1 upright and TopMetal2 across, a ring on both, Metal1 rails below with
 # stacked vias to TopMetal1. The ring's own pad connections reach only the east and west pads.
+# The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one is wider than 5 um over a run
+# of more than 50 um: so the ring's two TopMetal2 sides (north and south) stand 5 um apart, and
+# the north side 7 um from the core, since the mesh's last TopMetal2 strap can end beyond the
+# core's top edge (1.28 um at petunia). The TopMetal1 sides keep 4 um and 6 um. The last of the
+# four offsets is the north side's.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 6.0 \
-    -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {4.0 5.0} \
+    -core_offsets {6.0 6.0 6.0 7.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
