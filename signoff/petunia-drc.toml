@@ -5,6 +5,9 @@ design = "design.json"
 # rules run on one core for over an hour, so the level's own configuration leaves them out.
 [decks]
 extra_rules = true
+# The kit's recommended rule TM2.bR as its rule table states it, which the kit's own deck does
+# not report between facing wide lines (signoff/rules/wide_space.drc)
+own = ["signoff/rules/wide_space.drc"]
 
 [files]
 synth = "build/synth/petunia.v"

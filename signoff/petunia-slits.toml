@@ -9,6 +9,9 @@ design = "design.json"
 # cells whatever this says, so the recorded run is the one that shows them.
 [decks]
 extra_rules = true
+# The kit's recommended rule TM2.bR as its rule table states it, which the kit's own deck does
+# not report between facing wide lines (signoff/rules/wide_space.drc)
+own = ["signoff/rules/wide_space.drc"]
 
 [files]
 synth = "build/synth/petunia.v"

@@ -5,6 +5,9 @@ design = "designs/petunia3.json"
 # here as at a release, and the run prints that
 [decks]
 extra_rules = false
+# The kit's recommended rule TM2.bR as its rule table states it, which the kit's own deck does
+# not report between facing wide lines (signoff/rules/wide_space.drc)
+own = ["signoff/rules/wide_space.drc"]
 
 [files]
 synth = "build/petunia3/synth/petunia.v"
