@@ -19,7 +19,8 @@ gives ``petunia3``. The power figures come from ``runs/power.rst`` and
 again, and section Release 1.3: resets and the SPI port with clk stopped gives the figures that
 moved. Release 1.4 takes four delay cells off ``petunia3``'s routed layout (section Release 1.4:
 setup margin of petunia3); the per-port tables of section Clocks and timing at the pins are
-release 1.4's.
+release 1.4's. Release 1.5 moves the core ring's TopMetal2 sides (section Release 1.5: the
+ring's TopMetal2 spacing) and nothing below the top metals.
 
 
 Pad ring
@@ -612,6 +613,20 @@ release 1.3's figures at both levels in the release 1.4 runs (``make signoff`` w
 ``make clock-report``).
 
 
+Release 1.5: the ring's TopMetal2 spacing
+-----------------------------------------
+
+Release 1.5 draws the core ring's TopMetal2 sides, north and south, 5 um apart in place of 4 um,
+and its north side 7 um from the core in place of 6 um, so that the kit's rule TM2.bR (5 um
+beside a line wider than 5 um over a run of more than 50 um) holds (``runs/ring-spacing.rst``).
+The outer VDD sides move outward by 1 um (south) and 2 um (north), the north VSS side by 1 um,
+and the spokes and TopMetal1 straps follow them. Cells, their places, clock trees and signal
+wires are release 1.4's, so pins, pads, die, timing at the pins, supplies and the register map
+are unchanged for package, board and software. At ``petunia`` the recorded sign-off gives
+release 1.4's figures: setup +0.784 ns, hold +0.125 ns, static drop 0.46% and 0.45% at 1.25 times
+the peak, worst current density 52% of the allowed, idle power 9.0% of the peak.
+``petunia3``'s recorded sign-off of release 1.5 had not ended when this was written.
+
 The three-lane derivative
 -------------------------
 
@@ -688,6 +703,10 @@ What was run and what was not
 
    * - Run
      - Result
+   * - Release 1.5 of ``petunia``: ``make signoff`` with ``--record`` at 7f2dbba on the build
+       of c92ff56's layouts, with the kit's extra DRC rules and the own TM2.bR deck
+     - ``SIGNOFF PASS``, 31 checks passed with 12 of 12 goals, no DRC marker, every own check
+       and the views passed (``runs/ring-spacing.rst``)
    * - Release 1.4: ``make signoff`` with ``--record`` at 7004478 on the build of fca576e's
        layouts, ``petunia3`` and then ``petunia``, with the kit's extra DRC rules, then ``make
        clock-report`` and ``make port-timing``

@@ -560,3 +560,36 @@ routing stage.
      - 0 router, 0 sign-off without the extra rules
      - 1,410,801
      - ``setup-margin.rst``
+   * - Rule TM2.bR: the kit's TopMetal2 table and the own deck on release 1.4's GDS of each level
+     - db2c49a (layouts), 7f2dbba (deck)
+     - DRC: the kit's table reports 0 (deep and flat); the own deck 3 at ``petunia``, 2 at
+       ``petunia3``
+     - 
+     - 
+     - 
+     - 
+     - 3 and 2 own-deck markers
+     - 
+     - ``ring-spacing.rst``
+   * - Release 1.5 grid (ring's TopMetal2 sides 5 um apart, north side 7 um from the core), both
+       levels
+     - c92ff56
+     - ``make slits``: routed DEFs equal to release 1.4's but for VDD's and VSS's top metal; own
+       deck 0 markers at both levels
+     - 
+     - 
+     - 
+     - 
+     - 0 own-deck markers
+     - 
+     - ``ring-spacing.rst``
+   * - ``petunia`` release 1.5, recorded sign-off with the extra rules and the own deck
+     - 7f2dbba (the layouts of c92ff56)
+     - full sign-off: SIGNOFF PASS, 31 checks passed, 12 of 12 goals; own checks and views pass
+     - +0.784
+     - 0
+     - +0.125 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c and TM2.bR included
+     - 1,165,542
+     - ``ring-spacing.rst``

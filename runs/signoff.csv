@@ -31,7 +31,7 @@ petunia-slits,hold_slack_ns,0.125447
 petunia-slits,max_delays_ns,8.333
 petunia-slits,period_ns,8.333
 petunia-slits,power_mw,63.3549
-petunia-slits,setup_slack_ns,0.783857
+petunia-slits,setup_slack_ns,0.783839
 petunia-slits,synth_cells,61418
 petunia-slits,timed_endpoints,62787
 petunia-slits,wire_length_um,3.69963e+06
