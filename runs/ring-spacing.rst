@@ -104,9 +104,10 @@ pads' 3.33 um TopMetal2 connections at 4.26 um over 52.7 um; neither line is wid
 the rule does not apply and the deck does not report them.
 
 The deck reads the drawn layer only, as the kit's does; fill has rules of its own. The slits'
-gaps in the spokes are notches of 2.8 um between straps of 19.8 um; each stops at the pad's own
-metal or at metal kept beside cuts within 43.3 um, so the deck passes them, and would report
-one that ran longer than 50 um.
+gaps in the spokes are notches of 2.8 um between straps of 19.8 um (VDD, TopMetal2). The deck
+takes notches too and passes them at both levels, so no open stretch of a gap runs more than
+50 um; the longest read by hand, at ``u_pad_vdd_north_0``, runs 41.3 um from the ring to the pad's
+own metal.
 
 The mend
 --------
@@ -114,8 +115,9 @@ The mend
 ``flow/grid.tcl`` (commit c92ff56) sets the ring's spacing per layer, 4 um on TopMetal1 and
 5 um on TopMetal2, and its core offsets to 6 um on the west, south and east sides and 7 um on
 the north side. The TopMetal2 sides run north and south, so the outer VDD side moves 1 um
-outward on the south side and the whole north pair 1 um and 2 um outward; the TopMetal1 sides,
-east and west, keep their places and grow 1 um longer at each end that they meet. The spokes
+outward on the south side, and on the north side VSS moves 1 um and VDD 2 um outward; the
+TopMetal1 sides, east and west, keep their places and grow 1 um at the south end and 2 um at the
+north end. The spokes
 follow the ring, as the grid script and the ``slits`` stage find it by query.
 
 .. list-table::
