@@ -625,7 +625,8 @@ wires are release 1.4's, so pins, pads, die, timing at the pins, supplies and th
 are unchanged for package, board and software. At ``petunia`` the recorded sign-off gives
 release 1.4's figures: setup +0.784 ns, hold +0.125 ns, static drop 0.46% and 0.45% at 1.25 times
 the peak, worst current density 52% of the allowed, idle power 9.0% of the peak.
-``petunia3``'s recorded sign-off of release 1.5 had not ended when this was written.
+``petunia3`` is not signed off at release 1.5: its recorded sign-off failed on the current
+density of a 0.32 um VSS TopMetal1 piece near ``u_pad_vss_north_1`` (``runs/ring-spacing.rst``).
 
 The three-lane derivative
 -------------------------

@@ -593,3 +593,14 @@ routing stage.
      - 0 router, 0 sign-off, Slt.c and TM2.bR included
      - 1,165,542
      - ``ring-spacing.rst``
+   * - ``petunia3`` release 1.5, recorded sign-off with the extra rules and the own deck
+     - 7f2dbba (the layouts of c92ff56)
+     - SIGNOFF FAIL: 30 checks passed, faults failed (``make ir-em``: a 0.32 um VSS TopMetal1
+       piece at 120% of the allowed density); own checks and views not run
+     - +0.656
+     - 0
+     - +0.155 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c and TM2.bR included
+     - 1,410,801
+     - ``ring-spacing.rst``

@@ -106,7 +106,7 @@ the rule does not apply and the deck does not report them.
 The deck reads the drawn layer only, as the kit's does; fill has rules of its own. The slits'
 gaps in the spokes are notches of 2.8 um between straps of 19.8 um (VDD, TopMetal2). The deck
 takes notches too and passes them at both levels, so no open stretch of a gap runs more than
-50 um; the longest read by hand, at ``u_pad_vdd_north_0``, runs 41.3 um from the ring to the pad's
+50 um; the longer of the two read by hand, at ``u_pad_vdd_north_0``, runs 41.3 um from the ring to the pad's
 own metal.
 
 The mend
@@ -193,5 +193,12 @@ The figures that the grid could move, against release 1.4's recorded run:
 The setup slack moved by 0.02 ps, through the extraction's coupling to the moved top metal.
 Every other figure that ``runs/signoff.csv`` records for ``petunia-slits`` is unchanged.
 
-``petunia3``'s recorded sign-off at 7f2dbba had not ended at this commit. The own deck, run
-alone on this tree's GDS of ``petunia3``, reports no marker.
+``make signoff LEVEL=petunia3 SIGNOFF_ARGS=--record`` at 7f2dbba ended ``SIGNOFF FAIL
+petunia3-slits (not signed off): 30 passed; failed: faults``. Every other check passed, drc
+included (5,098 s, the kit's rules with the extra decks and the own deck, no counted marker),
+with setup +0.65586 ns, hold +0.15463 ns and 12 of 12 goals. The faults check failed because
+its clean run of ``make ir-em`` fails: one VSS TopMetal1 piece, 0.32 um wide at (1882.9,
+2366.0) near ``u_pad_vss_north_1``, carries 4.029 mA, 12.571 mA/um, 120% of the allowed 70%
+(84% of the DC limit). The piece lies on the VSS spoke of ``u_pad_vss_north_1``, 1.7 um beyond
+the moved north VDD side of the ring; its cause is not traced and it is not mended. So ``petunia3`` is not signed off at release 1.5, and make
+stopped before the own checks and views.

@@ -67,7 +67,7 @@ petunia3-slits,hold_slack_ns,0.154626
 petunia3-slits,max_delays_ns,8.333
 petunia3-slits,period_ns,8.333
 petunia3-slits,power_mw,80.9702
-petunia3-slits,setup_slack_ns,0.655866
+petunia3-slits,setup_slack_ns,0.655856
 petunia3-slits,synth_cells,75332
 petunia3-slits,timed_endpoints,74838
 petunia3-slits,wire_length_um,4.52086e+06
