@@ -307,12 +307,12 @@ cases:
 	git diff --exit-code -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-# Continuous integration: the model and its cases, then at each level the sources, testbench,
-# coverage and mutants, the simulator's runs, and the flow through placement with its floorplan
-# check, early sign-off and equivalence
+# Continuous integration: the model and its cases and the current-density check's cases, then at
+# each level the sources, testbench, coverage and mutants, the simulator's runs, and the flow
+# through placement with its floorplan check, early sign-off and equivalence
 .PHONY: ci-level
 ci:
-	$(MAKE) cases
+	$(MAKE) cases ir-em-cases
 	$(MAKE) ci-level LEVEL=petunia
 	$(MAKE) ci-level LEVEL=petunia3
 
@@ -394,7 +394,7 @@ PEAK_ENV = $(STAGE_ENV) POWER_SAIF=$(POWER_OUT)/peak/peak.saif POWER_SCOPE=petun
 IDLE_ENV = $(STAGE_ENV) POWER_SAIF=$(POWER_OUT)/idle/idle.saif POWER_SCOPE=idle_tb/dut \
            POWER_WINDOW_NS=$$(($(IDLE_END_NS) - $(IDLE_START_NS)))
 
-.PHONY: ir-em idle-power
+.PHONY: ir-em ir-em-cases idle-power
 
 # Activity of the peak workload's window and of the standby window on the stage's netlist
 $(POWER_OUT)/peak/peak.saif: $(POWER_LAYOUT)/$(DESIGN).v $(RTL_FILES) tb/petunia_tb.sv
@@ -414,6 +414,24 @@ ir-em: $(POWER_OUT)/peak/peak.saif $(POWER_LAYOUT)/$(DESIGN).def $(IR_EM_SPOKES)
 	  IR_EM_DIR=$(POWER_OUT)/ir_em IR_EM_SCALE=$(PEAK_SCALE) IR_EM_SUPPLY_V=$(SUPPLY_V) IR_EM_PERIOD_NS=$(CORE_PERIOD_NS))
 	$(PYTHON) tests/power/ir_em_check.py $(POWER_OUT)/ir_em $(TECH_LEF) $(POWER_OUT)/ir_em.rpt \
 	  --drop-pct $(IR_DROP_LIMIT_PCT) --density-share $(DENSITY_SHARE) $(if $(IR_EM_SPOKES),--spokes $(IR_EM_SPOKES))
+
+# The current-density check on two small grid solutions: in a wide shape, lines of other columns
+# of the solution that lie close to a piece's line but run beside other stretches do not narrow
+# the piece, so the case passes; a narrow strap and a line hemmed in by lines that run beside it
+# still fail, on both nets
+IR_EM_CASES := $(BUILD)/ir_em_cases
+ir-em-cases:
+	@mkdir -p $(IR_EM_CASES)
+	$(PYTHON) tests/power/ir_em_check.py tests/cases/ir_em/beside $(TECH_LEF) $(IR_EM_CASES)/beside.rpt \
+	  --drop-pct $(IR_DROP_LIMIT_PCT) --density-share $(DENSITY_SHARE) --spokes tests/cases/ir_em/beside/spokes.csv \
+	  > $(IR_EM_CASES)/beside.log 2>&1 || (cat $(IR_EM_CASES)/beside.log; false)
+	! $(PYTHON) tests/power/ir_em_check.py tests/cases/ir_em/narrow $(TECH_LEF) $(IR_EM_CASES)/narrow.rpt \
+	  --drop-pct $(IR_DROP_LIMIT_PCT) --density-share $(DENSITY_SHARE) --spokes tests/cases/ir_em/narrow/spokes.csv \
+	  > $(IR_EM_CASES)/narrow.log 2>&1
+	grep -q "^FAIL current density VDD TopMetal1: 2 of 4 pieces" $(IR_EM_CASES)/narrow.rpt
+	grep -q "^FAIL current density VSS TopMetal1: 2 of 4 pieces" $(IR_EM_CASES)/narrow.rpt
+	grep -q "^IR EM FAIL (2 checks)$$" $(IR_EM_CASES)/narrow.rpt
+	@echo "IR EM CASES PASS"
 
 idle-power: $(POWER_OUT)/peak/peak.saif $(POWER_OUT)/idle/idle.saif $(POWER_LAYOUT)/$(DESIGN).def
 	$(call run_power_script,tests/power/cell_power.tcl,$(POWER_OUT)/peak/cell_power.log,$(PEAK_ENV) \

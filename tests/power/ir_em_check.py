@@ -2,6 +2,7 @@
 """Static IR drop and current density of the core supplies against their limits."""
 
 import argparse
+import bisect
 import csv
 import re
 import sys
@@ -71,6 +72,49 @@ def read_spokes(path, net):
             if row["net"] == net:
                 spokes[row["layer"]].append(tuple(float(row[key]) for key in ("x1", "y1", "x2", "y2")))
     return spokes
+
+
+def piece_widths(pieces, wires):
+    """Width of metal across the current that carries each wire piece.
+
+    A wide shape is solved as parallel lines, and the lines of different columns of the solution
+    need not line up. A piece carries the metal up to halfway to the nearest line on either side
+    that runs beside it, that is, whose piece spans along the current overlap its own span; on a
+    side with no such line it carries the metal up to the shape's edge. Lines that lie close by
+    but run beside other stretches of the shape do not narrow the piece.
+    """
+    groups = defaultdict(lambda: defaultdict(list))
+    for layer, shape, along, line, span, _, _, _ in pieces:
+        groups[(layer, shape, along)][line].append(span)
+    ordered = {}
+    for key, lines in groups.items():
+        for spans in lines.values():
+            spans.sort()
+        ordered[key] = sorted(lines)
+
+    def beside(spans, span):
+        # Spans of one line do not overlap each other, so the one starting last before the
+        # piece's end is the only candidate that can reach past the piece's start
+        index = bisect.bisect_left(spans, (span[1] - TOLERANCE,)) - 1
+        return index >= 0 and spans[index][1] > span[0] + TOLERANCE
+
+    widths = []
+    for layer, shape, along, line, span, _, _, _ in pieces:
+        x_low, y_low, x_high, y_high = wires[layer].items[shape][0]
+        start, end = (y_low, y_high) if along == "x" else (x_low, x_high)
+        lines = groups[(layer, shape, along)]
+        values = ordered[(layer, shape, along)]
+        position = bisect.bisect_left(values, line)
+        for other in reversed(values[:position]):
+            if beside(lines[other], span):
+                start = (other + line) / 2
+                break
+        for other in values[position + 1:]:
+            if beside(lines[other], span):
+                end = (line + other) / 2
+                break
+        widths.append(max(end - start, TOLERANCE))
+    return widths
 
 
 def check_net(net, folder, layers, share, report, spokes_file=None):
@@ -157,28 +201,16 @@ def check_net(net, folder, layers, share, report, spokes_file=None):
 
             shape = max(held, key=across)
             line = y0 if along == "x" else x0
-            pieces.append((layer0, shape, along, line, current, (x0 + x1) / 2, (y0 + y1) / 2))
+            span = (min(x0, x1), max(x0, x1)) if along == "x" else (min(y0, y1), max(y0, y1))
+            pieces.append((layer0, shape, along, line, span, current, (x0 + x1) / 2, (y0 + y1) / 2))
 
-    # A wide shape is solved as parallel lines; each line carries the width up to its neighbours
-    lines = defaultdict(set)
-    for layer, shape, along, line, _, _, _ in pieces:
-        lines[(layer, shape, along)].add(line)
-    widths = {}
-    for (layer, shape, along), values in lines.items():
-        x_low, y_low, x_high, y_high = wires[layer].items[shape][0]
-        low, high = (y_low, y_high) if along == "x" else (x_low, x_high)
-        ordered = sorted(values)
-        for index, value in enumerate(ordered):
-            start = low if index == 0 else (ordered[index - 1] + value) / 2
-            end = high if index == len(ordered) - 1 else (value + ordered[index + 1]) / 2
-            widths[(layer, shape, along, value)] = max(end - start, TOLERANCE)
+    widths = piece_widths(pieces, wires)
 
     # Worst piece of each layer, in mA per um of width or mA per cut, against its share of the limit
     worst = {}
     counted = defaultdict(int)
     over = defaultdict(int)
-    for layer, shape, along, line, current, x, y in pieces:
-        width = widths[(layer, shape, along, line)]
+    for (layer, shape, along, line, span, current, x, y), width in zip(pieces, widths):
         density = 1000.0 * current / width
         allowed = share * limit[layer]
         counted[layer] += 1
@@ -225,7 +257,7 @@ def check_net(net, folder, layers, share, report, spokes_file=None):
         for layer in sorted(spokes, key=order.index):
             found = None
             count = 0
-            for piece_layer, shape, along, line, current, x, y in pieces:
+            for (piece_layer, shape, along, line, span, current, x, y), width in zip(pieces, widths):
                 # A piece of a spoke is carried by a shape that lies inside a spoke's box
                 if piece_layer != layer:
                     continue
@@ -233,7 +265,6 @@ def check_net(net, folder, layers, share, report, spokes_file=None):
                 if not any(inside(box, x_low, y_low) and inside(box, x_high, y_high) for box in spokes[layer]):
                     continue
                 count += 1
-                width = widths[(piece_layer, shape, along, line)]
                 density = 1000.0 * current / width
                 if found is None or density > found[0]:
                     found = (density, f"{current * 1000.0:.3f} mA over {width:.2f} um", x, y)
