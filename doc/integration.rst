@@ -622,11 +622,41 @@ beside a line wider than 5 um over a run of more than 50 um) holds (``runs/ring-
 The outer VDD sides move outward by 1 um (south) and 2 um (north), the north VSS side by 1 um,
 and the spokes and TopMetal1 straps follow them. Cells, their places, clock trees and signal
 wires are release 1.4's, so pins, pads, die, timing at the pins, supplies and the register map
-are unchanged for package, board and software. At ``petunia`` the recorded sign-off gives
-release 1.4's figures: setup +0.784 ns, hold +0.125 ns, static drop 0.46% and 0.45% at 1.25 times
-the peak, worst current density 52% of the allowed, idle power 9.0% of the peak.
-``petunia3`` is not signed off at release 1.5: its recorded sign-off failed on the current
-density of a 0.32 um VSS TopMetal1 piece near ``u_pad_vss_north_1`` (``runs/ring-spacing.rst``).
+are unchanged for package, board and software.
+
+Both levels are signed off at release 1.5 by ``make signoff SIGNOFF_ARGS=--record`` at commit
+2343957, with the own checks and views (``runs/ring-spacing.rst``, section Sign-off). The grid's
+figures at 1.25 times the peak, every SRAM at one access a cycle, typical corner (``make ir-em``
+on the released layouts at 2343957):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``petunia``
+     - ``petunia3``
+   * - Static drop, VDD and VSS
+     - 5.46 mV (0.46%) and 5.44 mV (0.45%), 122.79 mW
+     - 4.89 mV (0.41%) and 7.76 mV (0.65%), 147.32 mW
+   * - Current density, worst
+     - 52% of the allowed 70% (36% of the DC limit), a TopVia2 cut beside ``u_pad_vss_south_0``
+     - 72% (50%), a TopVia2 cut beside ``u_pad_vss_south_0``
+   * - Current density in the spokes
+     - TopMetal2 4% of the allowed (3% of the limit), TopMetal1 6% (4%)
+     - TopMetal2 4% (3%), TopMetal1 11% (8%)
+   * - Each VDD and VSS pad
+     - 11.7 to 22.3 mA
+     - 14.8 to 28.1 mA
+   * - Idle cell power against the peak
+     - 9.0% (3.878 of 43.279 mW)
+     - 7.8% (4.300 of 55.048 mW)
+
+From release 1.5 (commit 2343957) the own current-density check gives each piece of the drop
+solver's solution the width of the metal beside it: up to halfway to the nearest line on either
+side whose span overlaps the piece's own. The spokes' figures of the sections above, read before
+that commit, also counted lines of other columns that lie close by without running beside the
+piece, and so read higher in the spokes' TopMetal2 (10% and 11% of the allowed at release 1.2);
+their worst figures, on the TopVia2 cuts, do not depend on widths.
 
 The three-lane derivative
 -------------------------

@@ -595,12 +595,47 @@ routing stage.
      - ``ring-spacing.rst``
    * - ``petunia3`` release 1.5, recorded sign-off with the extra rules and the own deck
      - 7f2dbba (the layouts of c92ff56)
-     - SIGNOFF FAIL: 30 checks passed, faults failed (``make ir-em``: a 0.32 um VSS TopMetal1
-       piece at 120% of the allowed density); own checks and views not run
+     - SIGNOFF FAIL: 30 checks passed, faults failed (the clean place-stage ``make ir-em``: the
+       current-density check of that commit gave a line of a 40 um VSS spoke 0.32 um); own
+       checks and views not run
      - +0.656
      - 0
      - +0.155 fast
      - not read
      - 0 router, 0 sign-off, Slt.c and TM2.bR included
      - 1,410,801
+     - ``ring-spacing.rst``
+   * - Current-density check: a piece's width from the lines beside it, both levels
+     - 2343957 (the layouts of c92ff56)
+     - ``make ir-em`` at the place stage and on the released layouts: all pass (the check of
+       3975f52 fails ``petunia3``'s place stage at 120%); ``make ir-em-cases`` passes (fails with
+       the check of 3975f52)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ring-spacing.rst``
+   * - ``petunia3`` release 1.5, recorded sign-off with the own checks and views
+     - 2343957 (the layouts of c92ff56)
+     - full sign-off: SIGNOFF PASS, 31 checks passed, 12 of 12 goals, faults 8 of 8; own checks
+       and views pass
+     - +0.656
+     - 0
+     - +0.155 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c and TM2.bR included
+     - 1,410,801
+     - ``ring-spacing.rst``
+   * - ``petunia`` release 1.5, recorded sign-off with the own checks and views
+     - 2343957 (the layouts of c92ff56)
+     - full sign-off: SIGNOFF PASS, 31 checks passed, 12 of 12 goals, faults 7 of 7; own checks
+       and views pass
+     - +0.784
+     - 0
+     - +0.125 fast
+     - not read
+     - 0 router, 0 sign-off, Slt.c and TM2.bR included
+     - 1,165,542
      - ``ring-spacing.rst``

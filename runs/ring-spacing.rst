@@ -36,10 +36,19 @@ What ran
    * - The own deck on this tree's build
      - 7f2dbba
      - as above, on this tree's GDS of each level
-   * - Recorded sign-offs
+   * - Recorded sign-offs, first
      - 7f2dbba
      - ``make signoff SIGNOFF_ARGS=--record``, ``petunia`` and then ``petunia3``, each with the
        kit's extra DRC rules and the own deck
+   * - The current-density check before and after its mend
+     - 3975f52 and 2343957
+     - ``make ir-em`` at the place stage and on the released layouts of each level, on a fresh
+       build of 3975f52's layouts (the same as c92ff56's); the check of 3975f52 run by hand on
+       the same solutions; ``make ir-em-cases`` with each check
+   * - Recorded sign-offs, release 1.5
+     - 2343957
+     - ``make signoff SIGNOFF_ARGS=--record``, ``petunia3`` and then ``petunia``, with the own
+       checks and views
 
 The breaks
 ----------
@@ -184,7 +193,8 @@ The figures that the grid could move, against release 1.4's recorded run:
      - 5.46 mV (0.46%) VDD, 5.44 mV (0.45%) VSS
      - 0.46% VDD, 0.45% VSS
    * - Worst current density, ``make ir-em``
-     - 52% of the allowed (TopVia2, ``u_pad_vss_south_0``); spokes TopMetal2 10%, TopMetal1 6%
+     - 52% of the allowed (TopVia2, ``u_pad_vss_south_0``); spokes TopMetal2 10%, TopMetal1 6%,
+       by the check of 7f2dbba (4% and 6% by that of 2343957, below)
      - the same
    * - Idle power, ``make idle-power``
      - 9.0% (3.878 of 43.279 mW)
@@ -196,9 +206,104 @@ Every other figure that ``runs/signoff.csv`` records for ``petunia-slits`` is un
 ``make signoff LEVEL=petunia3 SIGNOFF_ARGS=--record`` at 7f2dbba ended ``SIGNOFF FAIL
 petunia3-slits (not signed off): 30 passed; failed: faults``. Every other check passed, drc
 included (5,098 s, the kit's rules with the extra decks and the own deck, no counted marker),
-with setup +0.65586 ns, hold +0.15463 ns and 12 of 12 goals. The faults check failed because
-its clean run of ``make ir-em`` fails: one VSS TopMetal1 piece, 0.32 um wide at (1882.9,
-2366.0) near ``u_pad_vss_north_1``, carries 4.029 mA, 12.571 mA/um, 120% of the allowed 70%
-(84% of the DC limit). The piece lies on the VSS spoke of ``u_pad_vss_north_1``, 1.7 um beyond
-the moved north VDD side of the ring; its cause is not traced and it is not mended. So ``petunia3`` is not signed off at release 1.5, and make
-stopped before the own checks and views.
+with setup +0.65586 ns, hold +0.15463 ns and 12 of 12 goals. The faults check failed on the
+clean run of its fault "four of the six VDD pads feed no spoke", ``make ir-em LEVEL=petunia3
+POWER_STAGE=place``, and make stopped before the own checks and views. The layout was not the
+cause; the current-density check was (next section).
+
+The current-density check
+-------------------------
+
+The drop solver solves a wide shape as parallel lines, and the lines of its different columns
+need not line up. Up to 3975f52, ``tests/power/ir_em_check.py`` gave each line of a shape the
+width up to its neighbours, and took as neighbours every line of the shape that runs the same
+way, wherever it lies along that way. In ``petunia3``'s place-stage solution, the VSS TopMetal1
+line at y 2365.972 um, x 1878.58 to 1887.29 um, lies in the VSS spoke of ``u_pad_vss_north_1``,
+one TopMetal1 box 40 um wide (x 1870.08 to 1910.08, y 2339.26 to 2382.00). Lines of other
+columns lie at y 2365.401 (x 1890.29 to 1901.58) and y 2366.042 (x 1887.29 to 1890.29); neither
+runs beside the piece, but together they gave it 0.32 um, so its 4.029 mA read as 12.571 mA/um,
+120% of the allowed 70% (84% of the DC limit), and the check failed. The lines that run beside
+it lie at y 2355.287 and 2376.657: 10.7 um of metal, 0.38 mA/um, 4% of the allowed. Moving the
+north ring by 1 to 2 um moved the solution's lines so that these three came within 0.64 um of
+each other. The same widths fed the spokes' rows.
+
+From 2343957 the check takes, for each piece, the nearest line on either side whose span
+overlaps the piece's own span, and the shape's edge where there is none; the layers' table and
+the spokes' rows both use it. Limits, the share and the via figures are unchanged. Runs on one
+fresh build of 3975f52's layouts, the check of 3975f52 against that of 2343957:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check of 3975f52
+     - Check of 2343957
+   * - ``petunia3``, place stage
+     - FAIL: VSS TopMetal1 1 of 9,963 pieces over, 12.571 mA/um at (1882.9, 2366.0), 4.029 mA
+       over 0.32 um
+     - PASS: VSS TopMetal1 10% of the allowed, 6.471 mA over 6.00 um at (750.1, 367.9); every
+       other line of the report unchanged
+   * - ``petunia``, place stage
+     - PASS
+     - PASS, the same report line for line
+   * - ``petunia3``, released layout
+     - PASS; VDD TopMetal2 11%, spokes' TopMetal2 11% (6.284 mA over 5.30 um)
+     - PASS; VDD TopMetal2 9% (10.080 mA over 10.00 um), spokes' TopMetal2 4% (3.220 mA over
+       8.00 um); every other line unchanged: drop 0.41% and 0.65%, TopVia2 72%, spokes'
+       TopMetal1 11%
+   * - ``petunia``, released layout
+     - PASS; VDD TopMetal2 10%, spokes' TopMetal2 10% (6.130 mA over 5.30 um)
+     - PASS; VDD TopMetal2 7% (8.008 mA over 10.00 um), spokes' TopMetal2 4% (3.953 mA over
+       8.00 um); every other line unchanged: drop 0.46% and 0.45%, TopVia2 52%, spokes'
+       TopMetal1 6%
+   * - ``make ir-em-cases``
+     - FAIL: the case ``beside`` reads 13.333 mA/um over 0.30 um, 127% of the allowed, on both nets
+     - PASS: ``beside`` reads 0.400 mA/um over 10.00 um; ``narrow`` fails 2 of 4 pieces on each net
+
+The case ``beside`` is a 40 um TopMetal1 box whose 4 mA line has lines of other columns 0.3 um
+away, and ``narrow`` a 2 um strap carrying 25 mA beside a line hemmed in 0.2 um away by lines
+that run beside it; the target fails unless ``beside`` passes and ``narrow`` fails as stated.
+
+A piece whose neighbour overlaps only part of its span takes that neighbour's line for the whole
+span, which can only narrow it.
+
+Sign-off of release 1.5
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at 2343957, on the same build of the layouts, ``petunia3``
+and then ``petunia``; each ran the kit's deck with the extra rules and the own deck, then every
+own check on the netlist after the ``margin`` stage and on the slits' layout, and the views.
+``runs/signoff.csv`` did not change: every recorded figure equals the earlier record's.
+
+``petunia3``: ``SIGNOFF PASS petunia3-slits: 31 passed``, 12 of 12 goals, then every own check
+(``IR EM PASS``, idle power 7.8%, 4.300 of 55.048 mW) and ``VIEWS PASS``. Setup +0.655856 ns
+(shift, slow), hold +0.154626 ns (func, fast):
+
+.. code-block:: text
+
+   PASS  drc          4 of 4 items passed, 4265 s
+     own/wide_space   pass   1 rules ran
+     gds/wires        pass   0 shapes of the database are missing from the GDS
+     gds/cells        pass   0 cells differ between the GDS and the database
+     deck             pass   ran 863 KLayout rules, density
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 254 s
+     vdd_pads_without_spokes  pass  the command exited with 2 and printed 'FAIL supply pad'
+   SIGNOFF PASS petunia3-slits: 31 passed; not applicable: rebuilt, levels, record
+
+``petunia``: ``SIGNOFF PASS petunia-slits: 31 passed``, 12 of 12 goals, then every own check
+(``IR EM PASS``, idle power 9.0%, 3.878 of 43.279 mW) and ``VIEWS PASS``. Setup +0.783839 ns,
+hold +0.125447 ns:
+
+.. code-block:: text
+
+   PASS  drc          4 of 4 items passed, 3446 s
+     own/wide_space   pass   1 rules ran
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 231 s
+     vdd_pads_without_spokes  pass  the command exited with 2 and printed 'FAIL supply pad'
+   SIGNOFF PASS petunia-slits: 31 passed; not applicable: rebuilt, levels, record
+
+Not run at release 1.5: ``signoff run ... --release`` at either level, a fresh clone through
+the whole sign-off, ``make clock-report`` and ``make port-timing`` (the clock trees and signal
+wires are release 1.4's).
